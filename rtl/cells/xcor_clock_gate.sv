@@ -1,0 +1,18 @@
+// Clock gate cell wrapper
+
+module xcor_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic clk_gated
+);
+
+    // Instantiate the kit's latch-based gate so that simulation and timing see the same cell
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (clk_gated)
+    );
+
+endmodule
