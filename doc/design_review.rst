@@ -1,0 +1,164 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second review worked further cases through the revised plan. Every finding
+below was shown with a failing case, and every fix is now in the
+specification. Bench runs are named by their ``+test`` argument. Sign-off
+groups that need a placed or routed design are marked as not built yet.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``smp_sync`` anywhere from 0 to 10.3 ns after the neighbor's
+       sample edge and a two-flop synchronizer, ``clk_smp`` settled 3 or 4
+       core cycles after that edge. In the 3-cycle case the east outputs
+       changed inside the receivers' window, and a board near 5.7 ns could
+       flip between the cases from pulse to pulse.
+     - high
+     - The neighbor launches the strobe one core cycle after its sample edge
+       (6.0 to 10.3 ns). One timed flop captures it at the second core edge,
+       with a setup multicycle of 2 and the hold check at the first edge.
+     - ``+test=phase`` (strobe at both ends of its window, multicycle
+       assertion). ``timing`` at the slow and fast corners, not built yet.
+   * - DR-2
+     - Holding the count in a phase that enables a clock gate let the gate
+       pass every core edge, so ``clk_acc`` ran at 5.7 ns against the macro's
+       7.6 ns access. A held phase also repeated a beamformer product and a
+       pair's lag products.
+     - high
+     - Hold only at 0 or 2. Freeze the beamformer and lag accumulators
+       while held. Keep ``beam_valid`` low until the first alignment ends, and
+       do not integrate an aligning pulse.
+     - ``+test=phase`` (period assertions, all four start phases, after reset
+       and every strobe). ``+test=reset``.
+   * - DR-3
+     - Metal1 and Metal5 both run horizontally in this kit. A slice grid that
+       ended at Metal5 met a rail only where a strap lay on it, so about 11
+       of every 13 rails floated.
+     - high
+     - Vertical TopMetal1 straps with via stacks to the rails, and Metal5
+       straps over the macros' Metal4 supply pins. The top's TopMetal1 straps
+       lie on the slices' on the same pitch and offset.
+     - ``layout`` grid and IR checks at both levels, and the unconnected
+       supply check on the placed slice. Not built yet.
+   * - DR-4
+     - The east ports run on ``clk_smp`` but carried neither that clock nor
+       its phase, so a receiver could not tell which core edges were sample
+       edges.
+     - medium
+     - ``beam_phase`` and ``frm_phase``, ``clk_smp`` flops that toggle on every
+       sample edge, under the east port budgets.
+     - ``+test=workload`` (toggle with every word). ``timing`` port budgets,
+       not built yet.
+   * - DR-5
+     - With beams saturated to −32, an auto pair with a full-scale echo gives
+       2,048 per sample and 32,768 per gate, which wraps a 16-bit gate sum.
+     - medium
+     - Symmetric saturation to ±31. The largest gate sum is then 30,752, and
+       integrations are capped at 65,535 pulses.
+     - ``+test=fullscale``, checked against the model.
+   * - DR-6
+     - The active set spans dozens of register words written one handshake at
+       a time. A strobe that started an integration halfway through the weight
+       writes ran the whole integration with half the beams on new weights,
+       and nothing in the frames showed it.
+     - medium
+     - Staging registers and a ``COMMIT`` bit. The staging set is copied at
+       the first integration start after a commit, and ``STATUS`` shows a
+       pending commit.
+     - ``+test=commit``.
+   * - DR-7
+     - With only a 20 ns bound on each output and ``reg_rdata`` registered one
+       core cycle before ``reg_ack``, a 1 ns ack path and a 19 ns data path
+       showed the acknowledge about 12 ns before the data settled.
+     - medium
+     - ``reg_ack`` rises at least four core cycles after ``reg_rdata`` is
+       registered, and ``reg_rdata`` holds until the request falls.
+     - ``+test=registers`` (ordering assertion). ``timing`` 20 ns bounds, not
+       built yet.
+   * - C1
+     - The slice registered the top's phase count, so its copy lagged by one
+       cycle and had to predict the next value. During a hold at 0 the
+       predicting value repeated, the gate stayed enabled, and ``clk_acc``
+       pulsed on consecutive core edges, 5.7 ns apart.
+     - high
+     - The top drives ``smp_phase`` from a lead flop, so the slice's copy
+       equals the top's count in every cycle. Holds only at 0 or 2, and an
+       assertion on the spacing of ``clk_acc`` edges.
+     - ``+test=phase`` (``clk_acc`` spacing assertion in the slice).
+       ``+test=cases``.
+   * - C2
+     - The ``smp_sync`` window is counted from the neighbor's own sample edge.
+       A budget counted from the clock pin made the tree latency look like a
+       hold violation at the first edge, and hold repair could add enough
+       delay to move the capture by one core cycle.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers.
+       The block's tree latency stands for the neighbors', since both hang on
+       the chip clock. The integration notes state the latency mismatch that
+       the window tolerates (0.236 ns early, 0.958 ns late, less the flop's
+       hold and setup times).
+     - ``timing`` port budgets and the hold check at the first edge, not
+       built yet.
+   * - C3
+     - A staging write after a commit and before the next integration start
+       was copied with the committed set, mixing two configurations.
+     - medium
+     - Any staging write cancels a pending commit.
+     - ``+test=commit``.
+   * - C4
+     - A restart during the readout cut off the frame in progress, and the
+       receiver saw a header without its end.
+     - medium
+     - The framer completes the frame through ``frm_end`` and then stops. A
+       new integration waits for that frame to end.
+     - ``+test=restart``.
+   * - C5
+     - With the gate start below ``LAGS``, the first gate after a settings
+       change multiplied beams formed with the old set held in the history.
+     - medium
+     - The gate start has a floor of ``LAGS`` samples.
+     - ``+test=commit``, ``+test=cases``.
+   * - C6
+     - The effect of a sample set with ``smp_valid`` low on the gates and lags
+       was not defined.
+     - low
+     - Gates and lags count sample periods. An invalid set enters as zero
+       beams.
+     - ``+test=cases``, ``+test=workload``.
+
+Figures rechecked without a fault
+=================================
+
+* Correlation rate: 32 complex products per slice per sample set.
+* Drain load: 16 read-modify-writes per bank per gate, in 32 ``clk_acc``
+  cycles.
+* The 10-bit address map, and no access to one address on both macro ports
+  in one cycle.
+* Readout of every accumulator exactly once, 8,192 words per integration.
+* Readout time: at least 9,216 sample periods (210.6 µs) at ``LAGS`` = 8.
+* Register port input sampling: four core cycles against 20 ns, 2.86 ns of
+  margin.
+* Accumulator width: 65,535 pulses of 30,752 fit a signed 32-bit word.
+* Beam sum: 17 bits hold the exact extreme of ±32,640.
+* Beam latency: three sample periods, at most 105.2 ns pin to pin against
+  114 ns.
+* Slice area: about 47% utilization at the first outline, so the outline
+  shrinks to reach 52%.
+* Pin counts on the slice edges and tracks in the top's strips.
+* Beam broadcast: about 2 ns of wire against 4.6 ns.
+* Insertion delay: about 4 ns estimated against 5.1 ns.
+* SRAM read: about 2.2 ns left after OCV, uncertainty, setup and skew,
+  corrected from the 3 ns first estimated.

@@ -1,0 +1,738 @@
+===========================
+Foothill-XCOR specification
+===========================
+
+Foothill-XCOR forms eight beams from the eight subarray streams of the
+receiver and cross-correlates sixteen beam pairs at ``LAGS`` lags (8 planned,
+6 to 8 accepted). It is built in IHP SG13G2 for 175 MHz at the slow corner
+(1.08 V, 125 C) as two levels. The correlator slice ``xcor_slice`` is hardened
+once and placed four times. The top ``xcor_top`` holds the ingest register,
+the beamformer, the register port, the sequencer, the clock generator and the
+output framer. The ports, registers and frame format are specified in the
+interface specification. This document gives you the design behind them.
+
+Data flow
+=========
+
+A sample set is eight subarrays of 8-bit I and Q (128 bits). One set arrives
+in every ``clk_smp`` period of 22.856 ns, which is four ``clk_core`` cycles.
+The core cycles of a sample period are numbered by the phase count (0 to 3).
+The table follows one sample set through the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Stage
+     - Level
+     - Work and size
+   * - Ingest
+     - top, west
+     - ``smp_data`` and ``smp_valid`` are registered on ``clk_smp`` beside
+       the west pins (129 flops).
+   * - Beamformer
+     - top, west
+     - Eight complex multipliers, one per beam, each take one 8-bit sample
+       and one 6-bit weight per core cycle. Beam m (direction m/2, half m%2)
+       sums four products over subarrays 4·(m%2) to 4·(m%2)+3. The 17-bit sum
+       is shifted by ``SHIFT`` with rounding and saturated to ±31.
+   * - Beam register
+     - top, north strip
+     - The eight 12-bit beams (96 bits) are registered once on ``clk_smp``.
+       This register drives the east pins and the broadcast to all four
+       slices.
+   * - Pair select
+     - slice
+     - Each slice owns four pairs. The pair map picks beam A and beam B of
+       each pair from the broadcast.
+   * - Beam history
+     - slice
+     - For each pair the slice keeps beam B's last ``LAGS`` samples and beam
+       A's current one.
+   * - Lag multiply-accumulate
+     - slice
+     - ``LAGS`` complex multiply-accumulators compute a[n]·conj(b[n-k]) for
+       lag k. In phase p they all work on pair p, so the 4 × ``LAGS``
+       products of a sample set retire in one sample period. Each keeps four
+       16-bit I and Q gate sums, one per pair, over the 16 samples of a gate.
+   * - Gate buffer
+     - slice, ``clk_core``
+     - At the end of a gate the 4 × ``LAGS`` gate sums are copied to a
+       holding buffer and the gate sums restart. The buffer drains into the
+       accumulator banks during the next gate.
+   * - Accumulator banks
+     - slice, ``clk_acc``
+     - Two banks, each an I macro and a Q macro (1,024 × 32 bits). A
+       read-modify-write pipeline adds each gate sum into its 32-bit
+       accumulator. Each slice holds 4 pairs × 8 lags × 64 gates.
+   * - Readout and framer
+     - top, east, ``clk_smp``
+     - After an integration the framer reads every accumulator once and
+       sends one frame per pair and gate (a header word and ``LAGS`` lag
+       words of 64 bits). The banks write zero behind every read.
+   * - Register port and sequencer
+     - top, west
+     - An asynchronous request and acknowledge port writes staging registers
+       that a commit activates. The sequencer counts windows, gates, pulses
+       and integrations and drives the slices' ``seq_`` inputs.
+
+The block correlates 16 pairs × ``LAGS`` lags per sample set. At ``LAGS`` = 8
+that is 128 complex products per sample period, 32 in each slice.
+
+Floorplan
+=========
+
+The block sits in the chip's row between the down-converter on the west and
+the link block on the east. Signals route on Metal1 to Metal5. The grid uses
+Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+Slice
+-----
+
+The first outline of the slice is about 950 × 2,000 µm. Its four macros
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 × 385.37 µm) form a column along
+the west side. From north to south the column holds:
+
+#. the bank 0 I macro (R0, pins down),
+#. a logic band with bank 0's read-modify-write pipeline,
+#. the bank 0 Q macro (MX, pins up),
+#. the bank 1 I macro (R0, pins down),
+#. a second band with bank 1's pipeline,
+#. the bank 1 Q macro (MX, pins up).
+
+Each macro's pins face its band, so the read and write buses stay short.
+Macros are placed R0 or MX only and are never rotated by 90 degrees. The pair
+select, the history, the lag accumulators and the gate buffer sit in the east
+column and the bands.
+
+The main sizes follow from the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - One macro, 685.49 × 385.37 µm
+     - 0.2642 mm²
+   * - Four macros
+     - 1.0567 mm²
+   * - Macro column height, 4 × 385.37 µm
+     - 1,541.5 µm
+   * - Left for the two bands, 2,000 − 1,541.5 µm
+     - 458.5 µm (about 229 µm each, less keep-outs)
+   * - East column width, 950 − 685.49 µm
+     - 264.5 µm
+   * - Slice core, 950 × 2,000 µm
+     - 1.900 mm²
+   * - Core less macros
+     - 0.843 mm²
+   * - Standard cells at about 47% (18,500 cells of about 21 µm²)
+     - 0.396 mm²
+
+The outline is set at RTL freeze so that the slice's standard-cell
+utilization is 52%. Utilization is the placed standard-cell area (scan flops,
+clock gates and buffers included, fill and decap excluded) over the core area
+less the macros. With the estimate above, 52% needs 0.396 / 0.52 = 0.762 mm²
+beside the macros. At 2,000 µm height that is an outline about 910 µm wide.
+The figure is replaced by the trial netlist's area at RTL freeze.
+
+The slice's ``beam_``, ``seq_``, ``cfg_`` and ``smp_phase`` pins are on its
+north edge, and its ``rd_`` pins on its south edge. The clock, reset and test
+pins are also on the north edge, where the top's tree and scan segments
+arrive. The north edge carries about 140 pins and the south edge about 80, far
+below the sites on Metal2 and Metal4 (0.48 µm pitch) along 950 µm.
+
+Top
+---
+
+The first outline of the top is about 4,400 × 2,200 µm (2:1, 9.68 mm²). The
+four slices stand in a row with plain 40 µm channels between them, which
+takes 4 × 950 + 3 × 40 = 3,920 µm of the width. The remaining 480 µm holds the
+west and east regions. The 200 µm left over the slices' height forms a north
+and a south strip of about 100 µm each. When the slice outline shrinks at RTL
+freeze, the top outline is set again from the same arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents and pins
+   * - West
+     - Ingest, beamformer, register file and sequencer. ``smp_`` pins on the
+       west edge.
+   * - North edge
+     - ``clk_core`` and the clock generator at the middle, so the tree
+       reaches both ends and all four slices with similar delay. The register
+       port and the test pins above the west region.
+   * - North strip
+     - The beam register and the buses into the slices.
+   * - South strip
+     - The readout buses.
+   * - East
+     - Framer, ``beam_`` and ``frm_`` pins on the east edge.
+
+The strips are sized by their horizontal tracks. Metal3 and Metal5 run
+horizontally at a 0.42 µm pitch, so a 100 µm strip offers about 238 tracks on
+each layer, 476 in all. The north strip carries the 96-bit beam bus, four
+24-bit pair maps, the 9 ``seq_`` bits, ``smp_phase`` and the reset, test and
+scan nets, about 220 wires (46%). The south strip carries four 64-bit
+``rd_data`` buses and the 12 request bits, about 270 wires (57%).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Clock
+     - Source
+     - Period
+     - Structure
+   * - ``clk_core``
+     - north pin
+     - 5.714 ns
+     - A clock mux (``sg13g2_mux2_2``) selects ``scan_clk`` in test mode and
+       feeds one root.
+   * - ``clk_smp``
+     - top clock gate
+     - 22.856 ns
+     - ``sg13g2_slgcp_1`` on the root, enabled while the phase count is 3
+       (``-edges {1 2 9}``).
+   * - ``clk_acc``
+     - clock gate in each slice
+     - 11.428 ns
+     - ``sg13g2_slgcp_1`` on the slice's ``clk_core``, enabled while the
+       slice's copy of the phase is 1 or 3 (``-edges {1 2 5}``).
+   * - ``scan_clk``
+     - north pin
+     - 40 ns
+     - Shift mode only. Every clock gate's test enable is tied to
+       ``test_mode``, so the gates pass every edge.
+
+The phase count lives in the top's clock generator on the root clock. It
+steps by one in every core cycle except while alignment holds it, and reset
+release starts it at 0. ``clk_smp`` rises on the core edge where the count
+goes from 3 to 0. ``clk_acc`` rises where it goes from 1 to 2 and from 3 to 0,
+so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. Each gate's
+enable comes straight from a flop, with no logic between the flop and the
+gate's enable pin, to keep the enable glitch-free and timed.
+
+The dividers are clock gates rather than toggle flops. The divided clocks
+therefore leave the same tree as ``clk_core`` with one cell of delay, and the
+tree builder balances them as gated branches. The divider's delay stays out
+of the skew between related clocks.
+
+No false path or clock group is set among ``clk_core``, ``clk_acc`` and
+``clk_smp``. They come from one root and one phase count, so every crossing is
+synchronous and is timed at its closest edges. A false path would hide the
+crossings that the requirements, Floorplan and known risks, name as the main
+hold risk. No multicycle is set between the three clocks. The only multicycle
+is on the ``smp_sync`` port (see below), and a testbench assertion covers it.
+
+The slice's copy of the phase
+-----------------------------
+
+The slice has one clock port and makes ``clk_acc`` itself. The top drives the
+slice's ``smp_phase`` input from a lead flop that holds the value the phase
+count will take in the next core cycle. The slice registers ``smp_phase`` on
+``clk_core``, so its copy equals the top's count in every cycle, holds
+included. A hold at 0 or 2 therefore keeps the slice's gate off exactly when
+the top's gates are off.
+
+The copy must not lag. A slice that registered the top's count itself would
+see it one cycle late and would have to predict the next value to enable its
+gate in time. During a hold the predicting value repeats, the gate stays
+enabled, and ``clk_acc`` pulses on consecutive core edges 5.714 ns apart,
+which is shorter than the macro's 7.6 ns access.
+
+Period assertions in the clock generator and in the slice check that
+``clk_acc`` edges are at least two core cycles apart and ``clk_smp`` edges at
+least four.
+
+Pulse sync capture and alignment
+================================
+
+The down-converter launches ``smp_sync`` from a ``clk_core`` flop one core
+cycle after its own sample edge E0. The strobe therefore changes between 6.0
+and 10.3 ns after E0. Core edges after E0 are called E1, E2 and so on, 5.714 ns
+apart. The neighbors' sample edges are E0, E4, E8 and so on.
+
+One timed ``clk_core`` flop beside the west pin samples ``smp_sync`` on every
+core edge. The constraints give it a two-cycle setup multicycle from the port
+and leave the hold check at the first edge, so the window is checked on both
+sides. A rising strobe is first seen at E2, always. A second flop forms the
+edge detect. Capturing at a fixed edge removes the flip between 3 and 4 core
+cycles that a two-flop synchronizer would allow.
+
+The clocks are aligned when ``clk_smp`` rises on E4, E8 and so on. Then the
+phase count is 2 in the cycle from E2 to E3. At each detected rise the clock
+generator compares its count with that value. If it differs, or if this is the
+first rise after reset, the count is held at 0 or 2 for the extra cycles that
+put the next ``clk_smp`` edge on E8. The count is never held at 1 or 3,
+because a gate enabled in a held cycle would pass every core edge.
+
+.. list-table:: Alignment cases, by the phase count c in the cycle from E2 to E3
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - c
+     - Action
+     - Sequence from E2 (one value per core cycle)
+   * - 2
+     - none, aligned
+     - 2 3 | 0 1 2 3 | 0 (``clk_smp`` at E4 and E8)
+   * - 3
+     - hold 0 for one extra cycle
+     - 3 | 0 0 1 2 3 | 0 (``clk_smp`` at E3, then E8)
+   * - 0
+     - hold 2 for two extra cycles
+     - 0 1 2 2 2 3 | 0 (``clk_smp`` at E8)
+   * - 1
+     - hold 2 for three extra cycles
+     - 1 2 2 2 2 3 | 0 (``clk_smp`` at E8)
+
+Every case ends with the count at 3 in the cycle before E8, within seven core
+cycles of the capture. No ``clk_smp`` or ``clk_acc`` period is shorter than
+nominal. The extra periods are at most three core cycles longer. Each hold can
+start one cycle after detection, so a registered edge detect leaves time for
+the decision.
+
+While the count is held, logic that acts once per sample period must not act
+twice. Every such action is qualified by a phase value that is never held (1
+or 3), or by a step of the count. The beamformer and the lag accumulators are
+frozen during a hold. The first rise after reset is spent on alignment and is
+not integrated, and ``beam_valid`` stays low until that alignment ends. A later
+rise that finds a mismatch increments ``MISMATCH_COUNT``, realigns the same way
+and is not integrated. The testbench shows both divided clocks in the same
+phase after reset and after every strobe, from all four start phases.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously everywhere. It is released through a
+two-flop synchronizer on ``clk_core``, and the slices receive the synchronized
+reset. In test mode the synchronizer is bypassed. There is one reset for all
+three clock domains, so no domain is reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Domain or unit
+     - State in reset and at release
+   * - Clock generator
+     - Phase count 0, gate enables low, not aligned. The divided clocks do
+       not pulse during reset. The first ``clk_acc`` edge comes two core
+       cycles after release and the first ``clk_smp`` edge four.
+   * - ``clk_core`` logic
+     - Registers and staging at their reset values, no commit pending,
+       counters and block sequence number 0, sequencer idle.
+   * - ``clk_smp`` logic
+     - Beam register zero with ``beam_valid`` low, framer idle with
+       ``frm_valid`` low, phase outputs low.
+   * - ``clk_acc`` logic
+     - Read-modify-write pipeline empty, macro write enables low.
+   * - Register port
+     - ``reg_ack`` low. A request held through reset is ignored until
+       ``reg_req`` has been seen low.
+   * - Memories
+     - Not reset. The first pulse of an integration writes every
+       accumulator, so no clear pass is needed.
+
+No port accepts a transfer while the logic behind it is in reset. ``beam_valid``,
+``frm_valid`` and ``reg_ack`` stay low.
+
+The restart command (``CONTROL`` bit 1) is the only partial reset. It returns
+the sequencer to idle, sets the block sequence number to 0 and clears the
+pulse count. A readout in progress finishes the frame it has started and
+sends no more. Registers, counters and clocks are left as they are.
+
+Pipeline schedule
+=================
+
+The schedule is given in sample periods, numbered by the ``clk_smp`` edge k
+that starts them, and in core phases 0 to 3 within a period.
+
+Beamformer
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Period, phase
+     - Action
+   * - edge k
+     - The ingest register captures sample set n.
+   * - k, phase p
+     - Every beam's multiplier takes subarray 4·(m%2)+p with weight
+       w[m][p]. Products are summed as they come.
+   * - k+1 and k+2
+     - The last product is added, and the 17-bit sum is rounded, shifted and
+       saturated. The stages act once per sample period.
+   * - edge k+3
+     - The beam register launches set n's beams to the east pins and the
+       slices.
+
+The latency is three sample periods from the capturing edge at the west pins
+to the launching edge at the east pins, with the same count after every reset
+and pulse sync. Across the pins it is at most 4 × 22.856 + (22.856 − 9.1) =
+105.2 ns within the port budgets, below the 114 ns of the requirements,
+Targets.
+
+Slice lag multiply-accumulate
+-----------------------------
+
+The top launches ``beam_data``, ``seq_`` and ``cfg_`` on the sample edge, and
+they hold for the whole period j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Period, phase
+     - Action
+   * - j, phase 0
+     - The slice's input registers capture the beams and the ``seq_``
+       signals.
+   * - j, phase 3
+     - The pair crossbar loads beam A of each pair and shifts beam B into
+       the history.
+   * - j+1, phase p
+     - The ``LAGS`` multipliers form a[n]·conj(b[n-k]) for pair p.
+   * - j+1, phase p+1
+     - The products are added into pair p's gate sums. Pair 3's add falls in
+       phase 0 of period j+2 and is qualified by a step of the count.
+   * - after the last add of a gate
+     - Pair p's gate sums are copied to the gate buffer and its gate sums
+       restart.
+
+Gate buffer drain
+-----------------
+
+A gate lasts 16 sample periods, which is 32 ``clk_acc`` cycles. Each bank
+receives 4 pairs × 4 lags = 16 gate sums per gate (fewer in bank 1 when
+``LAGS`` is below 8). Each bank runs a read-modify-write pipeline on
+``clk_acc``:
+
+#. read the accumulator on port A at edge a,
+#. register the read data at edge a+1,
+#. add the sign-extended gate sum in a 32-bit adder,
+#. write the result on port B at edge a+2.
+
+Reads issue on consecutive ``clk_acc`` cycles, so the 16 updates finish in the
+first half of the next gate and the bank is busy half of its cycles. The first
+pulse of an integration writes the gate sum without adding. The two ports
+never access one address in the same cycle, because each address is read once
+and written two cycles later while a different address is read. The gate
+buffer launches on ``clk_core`` into the ``clk_acc`` adders, a one-core-cycle
+path at the closest edges.
+
+Readout
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Time
+     - Action
+   * - edge k
+     - The framer launches ``rd_valid``, ``rd_pair``, ``rd_lag`` and
+       ``rd_gate`` to one slice.
+   * - k, phase 0
+     - The slice registers the request.
+   * - ``clk_acc`` edge in k (phase 1 to 2)
+     - Port A of the bank reads the I and Q words.
+   * - edge k+1
+     - The read data is registered on ``clk_acc``.
+   * - k+1, end of phase 1
+     - ``rd_data`` is updated. It holds for one sample period, two core
+       cycles on either side of the next sample edge.
+   * - ``clk_acc`` edge in k+1 (phase 1 to 2)
+     - Port B writes zero to the address while port A reads the next
+       request's address.
+   * - edge k+2
+     - The top captures ``rd_data``.
+
+The framer issues reads against credits for a small FIFO, so it sends one word
+per sample period while ``frm_ready`` is high and stops reading when the FIFO
+fills.
+
+Memory map
+==========
+
+Pair P (0 to 15) lives in slice P/4 as local pair P%4. Within a slice, bank b
+holds the lags whose bit 2 is b. The word address in a bank is
+{pair[1:0], lag[1:0], gate[5:0]}, 4 × 4 × 64 = 1,024 words, so every word of
+every macro is used at ``LAGS`` = 8. The I macro of a bank holds the real part
+and the Q macro the imaginary part at the same address. One integration gives
+4 slices × 2 banks × 1,024 = 8,192 accumulator words of each part.
+
+Arithmetic
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Width
+     - Range and margin
+   * - Sample, weight
+     - 8, 6 bits
+     - Two's complement I and Q.
+   * - Beam sum (four products)
+     - 17 bits
+     - The bound 4 × 2 × 128 × 32 = 32,768 needs 17 bits. The exact
+       extreme is ±32,640.
+   * - Beam
+     - 6 bits
+     - Rounded half up, saturated symmetrically to ±31. −32 is never
+       produced.
+   * - Lag product part
+     - 12 bits
+     - At most 2 × 31² = 1,922.
+   * - Gate sum
+     - 16 bits
+     - At most 16 × 1,922 = 30,752, a margin of 2,015 below 32,767.
+   * - Accumulator
+     - 32 bits
+     - At most 65,535 × 30,752 = 2,015,332,320, a margin of 132,151,327
+       below 2³¹ − 1. Integrations are capped at 65,535 pulses.
+
+The symmetric saturation matters. With −32 allowed, a full-scale echo on an
+auto pair gives 2 × 32² = 2,048 per sample and 32,768 per gate, which wraps a
+16-bit gate sum.
+
+SRAM read budget
+----------------
+
+The macro's read data arrives about 7.6 ns after the ``clk_acc`` edge at the
+slow corner. The budget for the wire to the read register is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - ``clk_acc`` period
+     - 11.428
+   * - Read access, 7.6 ns with 5% OCV
+     - −7.98
+   * - Setup uncertainty (3% of 11.428 ns)
+     - −0.34
+   * - Skew allowed at the crossing flops
+     - −0.70
+   * - Register setup time, about
+     - −0.20
+   * - Left for the wire
+     - about 2.2
+
+The read register therefore sits in the band right beside the macro's pins.
+Address hold at the macro is near 0.8 ns at the slow corner, so hold repair
+must reach the macro pins.
+
+When requests meet
+==================
+
+The outcome at the ports of every such case is given in the interface
+specification, Where requests meet. This section gives the reasons.
+
+A pulse sync inside an active window is not integrated, because the running
+window owns the gate counters. It is counted in ``OVERLAP_COUNT``. A pulse
+sync during the drain or the readout is not integrated, because the banks are
+busy. It is counted in ``DROP_COUNT``. A pulse sync during an alignment is
+checked like any other, because the held count already leads to the aligned
+edge. A pulse sync that finds a mismatch realigns the clocks. Samples captured
+before it may have been taken at the wrong edge, so an integration whose
+windows are still running is abandoned, and the sequencer waits for the next
+aligned pulse with the same block sequence number. A drain wait or a readout
+in progress continues, because a hold only lengthens its periods.
+
+A register write during an integration changes only the staging registers. A
+commit copies them into the active set at the next integration start, and any
+staging write cancels a pending commit. A commit therefore always activates
+exactly the set that was written before it, and one integration never mixes
+two sets. The active set changes at the start of sample 0 of the window that
+starts the integration, and the gate start has a floor of ``LAGS`` samples.
+The first gate's history therefore holds only beams formed with the new set.
+
+``frm_ready`` low stalls the framer. Reads stop when the FIFO is full, and
+nothing is lost. The readout lasts longer, and pulses that arrive meanwhile
+are dropped and counted. The beam stream has no back-pressure and is not
+affected.
+
+A restart during a readout lets the framer finish the frame it has started,
+through ``frm_end``, so the receiver never sees a cut frame. A new integration
+cannot start until that frame has ended.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Interface
+     - Clock
+     - Budget
+   * - ``smp_sync``
+     - ``clk_smp``
+     - Input delay 6.0 ns min and 10.3 ns max, captured on ``clk_core`` at
+       the second core edge (setup multicycle 2, hold at the first edge).
+   * - ``smp_data``, ``smp_valid``
+     - ``clk_smp``
+     - Input delay 0 ns min, 10.3 ns max.
+   * - ``beam_*``
+     - ``clk_smp``
+     - Output delay 0 ns min, 9.1 ns max.
+   * - ``frm_*``
+     - ``clk_smp``
+     - Input and output delay 0 ns min, 11.4 ns max.
+   * - ``reg_*``
+     - none
+     - 20 ns maximum delay to or from the first flop. Hold is not checked.
+   * - Uncertainty
+     - all
+     - Setup 3% of the capturing period (0.17, 0.34 and 0.69 ns, 1.2 ns for
+       ``scan_clk``). Hold 0.05 ns.
+
+Port budgets are counted from the mean clock arrival at the registers behind
+the ports, not from the clock pin. The block's own tree latency to those
+registers stands for the latency of the neighbors' registers, because all of
+them hang on the chip clock. Setup is met at the slow corner with 5% OCV, and
+hold at the slow and fast corners in both modes. Insertion delay is at most
+5.1 ns in every functional clock. Skew is at most 0.7 ns within each clock and
+between related clocks at the flops that cross. Sign-off reports the worst
+setup and hold slack for each pair of clocks.
+
+The ``smp_sync`` window
+-----------------------
+
+The capture flop must see the strobe at E2 and never at E1 or E3. The hold
+check at E1 and the setup check at E2 give these margins before the flop's own
+hold and setup times:
+
+* hold: 6.0 − 5.714 − 0.05 = 0.236 ns,
+* setup: 11.428 − 10.3 − 0.17 = 0.958 ns.
+
+The window therefore tolerates a difference in clock latency between the
+neighbors' launching flop and the capture flop. The neighbors' clock may
+arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
+up to 0.958 ns later, less its setup time. The integration notes carry these
+figures for the chip team.
+
+Counting from the mean arrival also protects the capture edge. With a budget
+counted from the clock pin, the tree's latency would show up as a hold
+violation of several nanoseconds at E1. Hold repair would then add that much
+delay and push the strobe past E2, so the capture would move by one core cycle
+and every alignment with it.
+
+Other margins
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Derivation
+   * - ``smp_data`` into the ingest register
+     - 22.856 − 10.3 − 0.69 = 11.87 ns inside the block
+   * - Beam register to the east pins
+     - 22.856 − 9.1 − 0.69 = 13.07 ns
+   * - ``frm_`` inputs and outputs
+     - 22.856 − 11.4 − 0.69 = 10.77 ns
+   * - Beam broadcast to the farthest slice (one core cycle)
+     - 5.714 − 0.17 − 0.7 − 0.2 = 4.6 ns, about 2 ns of it wire
+   * - Register port sampling (four core cycles against 20 ns)
+     - 22.856 − 20 = 2.86 ns
+   * - ``reg_rdata`` ahead of ``reg_ack`` (four core cycles)
+     - 22.856 − 20 = 2.86 ns
+
+Every path between the top and a slice is a single-cycle path between
+``clk_core`` and ``clk_smp`` at the closest edges. The slice registers every
+input and drives every output from a ``clk_core`` flop, so its timing model is
+exact at the top. Sign-off of the top does not see latency or skew inside the
+slices, so a flat-timing script measures them across the hierarchy.
+
+Readout time
+============
+
+One integration gives 16 pairs × 64 gates = 1,024 frames of ``LAGS`` + 1
+words, sent at one word per sample period at most. The readout takes at least
+16 × 64 × (``LAGS`` + 1) sample periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LAGS``
+     - Readout, periods and time
+     - With the 32-period drain wait
+   * - 8
+     - 9,216 periods, 210.6 µs
+     - 9,248 periods, 211.4 µs
+   * - 6
+     - 7,168 periods, 163.8 µs
+     - 7,200 periods, 164.6 µs
+
+The readout runs in the radar's receive-off time after the last window of an
+integration. If the receive-off time is shorter, or if ``frm_ready`` stalls the
+framer, the pulses that arrive before the readout ends are dropped and counted
+in ``DROP_COUNT``. You must give the block at least these times between the end
+of the last window and the next pulse sync.
+
+Power grid
+==========
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. In this kit Metal1 and Metal5 both run horizontally, so a grid that
+ended at Metal5 would touch a rail only where a strap lay on it. The rails
+therefore reach the grid through TopMetal1.
+
+In the slice, the vertical TopMetal1 straps connect to the Metal1 rails by via
+stacks. Horizontal Metal5 straps cross the macros' vertical Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to the TopMetal1 straps. The
+slice's supply pins are its TopMetal1 straps.
+
+At the top, the TopMetal1 straps run across the whole die on the same pitch
+and offset as the slice's, so they lie on the slices' pins. The slices are
+placed on that pitch. The slice width plus one channel (990 µm at the first
+outline) must therefore be a whole number of strap pitches. The top's supply
+pins are its TopMetal1 straps, where the chip's TopMetal2 grid lands.
+
+Static IR drop is 3% per rail (36 mV). The slice's and the top's drops add,
+so each level gets 1.5% (18 mV). The top's feed points are its crossings with
+the chip's TopMetal2 grid, and the integration notes state the pitch assumed
+for that grid.
+
+Test
+====
+
+Every flop has a mux-D scan input. The slice has two chains
+(``scan_in[1:0]``, ``scan_out[1:0]``) and the top has eight
+(``scan_in[7:0]``, ``scan_out[7:0]``). Top chain c starts with top segments and
+ends through chain c%2 of slice c/2. A lockup latch sits where a chain leaves
+one clock branch for another, as between a top segment and a slice. No chain
+ends on a synchronizer's first stage.
+
+In shift mode ``test_mode`` and ``scan_en`` are high. The clock mux selects
+``scan_clk`` (25 MHz), every clock gate's test enable is on, and the reset
+synchronizer is bypassed, so ``rst_n`` must be held high while shifting. The
+scan ports are declared in the RTL, and ``scan_out`` is tied low there until
+the chains are stitched.
+
+Status
+======
+
+The following items come after placement and are not built yet: scan
+stitching, the clock tree, routing, and the IR-drop analysis. Every figure in
+this document is an estimate or a derivation from the kit's data and the
+specification's limits. Measured results are kept in the run records and the
+README.
