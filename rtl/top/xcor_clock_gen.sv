@@ -1,0 +1,136 @@
+// Clock generator and pulse-sync alignment
+
+module xcor_clock_gen (
+    input  logic        clk_core,
+    input  logic        scan_clk,
+    input  logic        test_mode,
+    input  logic        rst_n,
+    input  logic        smp_sync,
+    output logic        clk_root,
+    output logic        clk_smp,
+    output logic [1:0]  phase,
+    output logic [1:0]  slice_phase,
+    output logic        phase_step,
+    output logic        sample_edge,
+    output logic        aligned,
+    output logic        pulse_pending,
+    output logic        abandon_pending,
+    output logic [15:0] mismatch_count
+);
+
+    logic [1:0] lead_phase;
+    logic [1:0] lead_phase_next;
+    logic [1:0] hold_remaining;
+    logic [1:0] hold_pending;
+    logic       hold;
+    logic       lead_step;
+    logic       sync_capture;
+    logic       sync_delayed;
+    logic       sync_rise;
+    logic       rise_matches;
+    logic       mismatch;
+
+    // Select the root clock
+    xcor_clock_mux u_root_mux (
+        .clk_func    (clk_core),
+        .clk_test    (scan_clk),
+        .select_test (test_mode),
+        .clk_out     (clk_root)
+    );
+
+    // Capture pulse sync beside the pin
+    // The port has a two-cycle setup multicycle, so the rise is always seen two core edges after the neighbor's sample edge.
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_capture <= 1'b0;
+            sync_delayed <= 1'b1;
+        end else begin
+            sync_capture <= smp_sync;
+            sync_delayed <= sync_capture;
+        end
+    end
+
+    assign sync_rise = sync_capture & ~sync_delayed;
+
+    // Compare with the aligned phase
+    // The lead count runs one cycle ahead of the phase, so an aligned rise finds it at 3.
+    assign rise_matches = (lead_phase == 2'd3);
+    assign mismatch = sync_rise & aligned & ~rise_matches;
+
+    // Hold the lead count at 0 or 2 only
+    // A rise needs lead_phase + 1 extra cycles (mod 4) to move the next sample edge to the aligned one.
+    assign hold_pending = sync_rise ? lead_phase + 2'd1 : hold_remaining;
+    assign hold = ~lead_phase[0] & (hold_pending != 2'd0);
+    assign lead_phase_next = hold ? lead_phase : lead_phase + 2'd1;
+
+    // Count phases
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            lead_phase <= 2'd1;
+            hold_remaining <= 2'd0;
+            lead_step <= 1'b1;
+            phase <= 2'd0;
+            phase_step <= 1'b1;
+            sample_edge <= 1'b0;
+        end else begin
+            lead_phase <= lead_phase_next;
+            hold_remaining <= hold ? hold_pending - 2'd1 : hold_pending;
+            lead_step <= ~hold;
+            phase <= lead_phase;
+            phase_step <= lead_step;
+            sample_edge <= (lead_phase == 2'd3);
+        end
+    end
+
+    // Lead the phase by one cycle for the slices
+    assign slice_phase = lead_phase;
+
+    // Gate the sample clock
+    xcor_clock_gate u_smp_gate (
+        .clk         (clk_root),
+        .enable      (sample_edge),
+        .test_enable (test_mode),
+        .clk_gated   (clk_smp)
+    );
+
+    // Track alignment and pulse events
+    // Events are held until the next sample edge, where the sequencer takes them.
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            aligned <= 1'b0;
+            pulse_pending <= 1'b0;
+            abandon_pending <= 1'b0;
+        end else begin
+            aligned <= aligned | sync_rise;
+            pulse_pending <= (sync_rise & aligned & rise_matches) | (pulse_pending & ~sample_edge);
+            abandon_pending <= mismatch | (abandon_pending & ~sample_edge);
+        end
+    end
+
+    // Count mismatches
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            mismatch_count <= 16'd0;
+        end else if (mismatch && mismatch_count != 16'hffff) begin
+            mismatch_count <= mismatch_count + 16'd1;
+        end
+    end
+
+    // Check sample gate spacing
+    smp_gate_spacing : assert property (
+        @(posedge clk_root) disable iff (!rst_n || test_mode)
+        sample_edge |-> !$past(sample_edge, 1) && !$past(sample_edge, 2) && !$past(sample_edge, 3)
+    );
+
+    // Check that odd phases never hold
+    phase_one_advances : assert property (
+        @(posedge clk_root) disable iff (!rst_n || test_mode)
+        (phase == 2'd1) |=> (phase == 2'd2)
+    );
+
+    phase_three_advances : assert property (
+        @(posedge clk_root) disable iff (!rst_n || test_mode)
+        (phase == 2'd3) |=> (phase == 2'd0)
+    );
+
+endmodule

@@ -1,0 +1,169 @@
+// Register file with staged configuration
+
+module xcor_reg_file #(
+    parameter int LAGS = 8
+) (
+    input  logic         clk_root,
+    input  logic         clk_smp,
+    input  logic         rst_n,
+    input  logic         write_strobe,
+    input  logic [7:0]   access_addr,
+    input  logic [15:0]  access_data,
+    output logic [15:0]  read_data,
+    input  logic         sample_edge,
+    input  logic         integration_start,
+    input  logic         aligned,
+    input  logic         integrating,
+    input  logic         readout_active,
+    input  logic         window_active,
+    input  logic [31:0]  bsn,
+    input  logic [15:0]  mismatch_count,
+    input  logic [15:0]  drop_count,
+    input  logic [15:0]  overlap_count,
+    output logic         commit_pending,
+    output logic         restart_pending,
+    output logic [15:0]  staged_gate_start,
+    output logic [383:0] active_weights,
+    output logic [95:0]  active_pairs,
+    output logic [15:0]  active_int_length,
+    output logic [15:0]  active_gate_start,
+    output logic [3:0]   active_shift
+);
+
+    localparam logic [7:0] ADDR_ID = 8'h00;
+    localparam logic [7:0] ADDR_CONTROL = 8'h01;
+    localparam logic [7:0] ADDR_STATUS = 8'h02;
+    localparam logic [7:0] ADDR_INT_LENGTH = 8'h03;
+    localparam logic [7:0] ADDR_GATE_START = 8'h04;
+    localparam logic [7:0] ADDR_SHIFT = 8'h05;
+    localparam logic [7:0] ADDR_BSN_LOW = 8'h06;
+    localparam logic [7:0] ADDR_BSN_HIGH = 8'h07;
+    localparam logic [7:0] ADDR_MISMATCH = 8'h08;
+    localparam logic [7:0] ADDR_DROP = 8'h09;
+    localparam logic [7:0] ADDR_OVERLAP = 8'h0a;
+    localparam logic [7:0] ADDR_LAGS = 8'h0b;
+
+    logic [11:0] staged_weight [32];
+    logic [5:0]  staged_pair [16];
+    logic [15:0] staged_int_length;
+    logic [3:0]  staged_shift;
+    logic        weight_write;
+    logic        pair_write;
+    logic        scalar_write;
+    logic        control_write;
+    logic        staging_write;
+
+    // Decode writes
+    assign weight_write = write_strobe & (access_addr[7:5] == 3'b010);
+    assign pair_write = write_strobe & (access_addr[7:4] == 4'h8);
+    assign scalar_write = write_strobe & ((access_addr == ADDR_INT_LENGTH) | (access_addr == ADDR_GATE_START) | (access_addr == ADDR_SHIFT));
+    assign control_write = write_strobe & (access_addr == ADDR_CONTROL);
+    assign staging_write = weight_write | pair_write | scalar_write;
+
+    // Write the staging registers
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 32; index++) begin
+                staged_weight[index] <= 12'd0;
+            end
+        end else if (weight_write) begin
+            staged_weight[access_addr[4:0]] <= access_data[11:0];
+        end
+    end
+
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 16; index++) begin
+                staged_pair[index] <= {3'(index % 8), 3'(index % 8)};
+            end
+        end else if (pair_write) begin
+            staged_pair[access_addr[3:0]] <= {access_data[6:4], access_data[2:0]};
+        end
+    end
+
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_int_length <= 16'd1;
+            staged_gate_start <= 16'(LAGS);
+            staged_shift <= 4'd0;
+        end else if (scalar_write) begin
+            if (access_addr == ADDR_INT_LENGTH) begin
+                staged_int_length <= access_data;
+            end
+            if (access_addr == ADDR_GATE_START) begin
+                staged_gate_start <= access_data;
+            end
+            if (access_addr == ADDR_SHIFT) begin
+                staged_shift <= access_data[3:0];
+            end
+        end
+    end
+
+    // Track commit and restart
+    // A staging write cancels a pending commit. The integration start is decided in the cycle before a sample edge,
+    // so the commit clears on that edge together with the copy into the active set.
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_pending <= 1'b0;
+            restart_pending <= 1'b0;
+        end else begin
+            if (control_write && access_data[0]) begin
+                commit_pending <= 1'b1;
+            end else if (staging_write) begin
+                commit_pending <= 1'b0;
+            end else if (sample_edge && integration_start) begin
+                commit_pending <= 1'b0;
+            end
+            restart_pending <= (control_write & access_data[1]) | (restart_pending & ~sample_edge);
+        end
+    end
+
+    // Copy staging into the active set
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+        if (!rst_n) begin
+            active_weights <= 384'd0;
+            for (int index = 0; index < 16; index++) begin
+                active_pairs[6*index +: 6] <= {3'(index % 8), 3'(index % 8)};
+            end
+            active_int_length <= 16'd1;
+            active_gate_start <= 16'(LAGS);
+            active_shift <= 4'd0;
+        end else if (integration_start && commit_pending) begin
+            for (int index = 0; index < 32; index++) begin
+                active_weights[12*index +: 12] <= staged_weight[index];
+            end
+            for (int index = 0; index < 16; index++) begin
+                active_pairs[6*index +: 6] <= staged_pair[index];
+            end
+            active_int_length <= staged_int_length;
+            active_gate_start <= staged_gate_start;
+            active_shift <= staged_shift;
+        end
+    end
+
+    // Select read data
+    always_comb begin
+        read_data = 16'd0;
+        case (access_addr)
+            ADDR_ID: read_data = 16'h5843;
+            ADDR_STATUS: read_data = {11'd0, window_active, readout_active, integrating, aligned, commit_pending};
+            ADDR_INT_LENGTH: read_data = staged_int_length;
+            ADDR_GATE_START: read_data = staged_gate_start;
+            ADDR_SHIFT: read_data = {12'd0, staged_shift};
+            ADDR_BSN_LOW: read_data = bsn[15:0];
+            ADDR_BSN_HIGH: read_data = bsn[31:16];
+            ADDR_MISMATCH: read_data = mismatch_count;
+            ADDR_DROP: read_data = drop_count;
+            ADDR_OVERLAP: read_data = overlap_count;
+            ADDR_LAGS: read_data = 16'(LAGS);
+            default: begin
+                if (access_addr[7:5] == 3'b010) begin
+                    read_data = {4'd0, staged_weight[access_addr[4:0]]};
+                end else if (access_addr[7:4] == 4'h8) begin
+                    read_data = {9'd0, staged_pair[access_addr[3:0]][5:3], 1'b0, staged_pair[access_addr[3:0]][2:0]};
+                end
+            end
+        endcase
+    end
+
+endmodule

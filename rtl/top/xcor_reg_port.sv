@@ -1,0 +1,115 @@
+// Register port handshake
+
+module xcor_reg_port (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        reg_req,
+    input  logic        reg_write,
+    input  logic [7:0]  reg_addr,
+    input  logic [15:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [15:0] reg_rdata,
+    output logic        write_strobe,
+    output logic [7:0]  access_addr,
+    output logic [15:0] access_data,
+    input  logic [15:0] read_data
+);
+
+    typedef enum logic [2:0] {
+        WAIT_LOW,
+        IDLE,
+        SETTLE,
+        EXECUTE,
+        ACK_DELAY,
+        ACK
+    } port_state_t;
+
+    port_state_t state;
+    logic        request;
+    logic [1:0]  wait_count;
+    logic        access_write;
+
+    // Synchronize the request
+    xcor_sync2 u_req_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (reg_req),
+        .sync_out (request)
+    );
+
+    // Sequence the handshake
+    // Address and data are sampled four core cycles after the first synchronizer stage sees the request,
+    // and the acknowledge follows the read data by four cycles, so the 20 ns bound covers both directions.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= WAIT_LOW;
+            wait_count <= 2'd0;
+            reg_ack <= 1'b0;
+        end else begin
+            case (state)
+                WAIT_LOW: begin
+                    if (!request) begin
+                        state <= IDLE;
+                    end
+                end
+                IDLE: begin
+                    wait_count <= 2'd0;
+                    if (request) begin
+                        state <= SETTLE;
+                    end
+                end
+                SETTLE: begin
+                    wait_count <= wait_count + 2'd1;
+                    if (wait_count == 2'd1) begin
+                        state <= EXECUTE;
+                    end
+                end
+                EXECUTE: begin
+                    wait_count <= 2'd0;
+                    state <= ACK_DELAY;
+                end
+                ACK_DELAY: begin
+                    wait_count <= wait_count + 2'd1;
+                    if (wait_count == 2'd3) begin
+                        state <= ACK;
+                        reg_ack <= 1'b1;
+                    end
+                end
+                ACK: begin
+                    if (!request) begin
+                        state <= IDLE;
+                        reg_ack <= 1'b0;
+                    end
+                end
+                default: begin
+                    state <= WAIT_LOW;
+                end
+            endcase
+        end
+    end
+
+    // Sample the held inputs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_write <= 1'b0;
+            access_addr <= 8'd0;
+            access_data <= 16'd0;
+        end else if (state == SETTLE && wait_count == 2'd1) begin
+            access_write <= reg_write;
+            access_addr <= reg_addr;
+            access_data <= reg_wdata;
+        end
+    end
+
+    assign write_strobe = (state == EXECUTE) & access_write;
+
+    // Register the read data
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_rdata <= 16'd0;
+        end else if (state == EXECUTE && !access_write) begin
+            reg_rdata <= read_data;
+        end
+    end
+
+endmodule
