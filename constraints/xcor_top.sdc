@@ -1,0 +1,151 @@
+# Beamformer and correlator top constraints
+
+# Select mode
+# Sign-off names the mode (func or shift). Synthesis and layout read the file without one and get the
+# functional clocks with scan_en left free, so that scan paths are repaired at the core period.
+set mode layout
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift layout}} {
+    error "xcor_top.sdc: unknown mode $mode"
+}
+
+set core_period 5.714
+set scan_period 40.0
+
+# Find the clk_smp gate
+# The slices' own clk_acc gates sit inside their hardened blocks, so the top has exactly one.
+set smp_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $smp_gate] != 1} {
+    error "xcor_top.sdc: expected one sg13g2_slgcp_1 for clk_smp, found [llength $smp_gate]"
+}
+set smp_gate_out [get_pins -of_objects $smp_gate -filter "direction == output"]
+
+# Clocks
+if {$mode eq "shift"} {
+    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+    set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+} else {
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
+    set_clock_uncertainty -setup 0.17 [get_clocks clk_core]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+    # Define clk_smp at the output of the top's clock gate, which passes one core edge in four
+    # (enabled in phase 3). It is timed against clk_core at the closest edges, with no exception.
+    create_generated_clock -name clk_smp -source [get_ports clk_core] -master_clock clk_core \
+        -edges {1 2 9} $smp_gate_out
+    set_clock_uncertainty -setup 0.69 [get_clocks clk_smp]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
+}
+
+# Hold the test controls per mode
+if {$mode eq "func"} {
+    # Functional mode: the clock mux selects clk_core, the reset synchronizer is used and scan is off
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode: the mux selects scan_clk, every gate passes every edge, the scan muxes select scan data
+    # and the tester holds reset released
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports rst_n]
+} else {
+    # Hold the clock mux on clk_core during layout, because two clocks on its output stop the tree builder
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Load outputs
+set_load 0.01 [all_outputs]
+
+# Drive inputs
+# Timing views are written without a driving cell, because the model would count it into every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+if {$mode ne "shift"} {
+    # Budget the west and east ports against clk_smp
+    set sample_edge [at_mean_arrival clk_smp]
+    set core_edge [at_mean_arrival clk_core]
+
+    # West sample bus
+    set samples [get_ports {smp_data* smp_valid}]
+    set_input_delay {*}$sample_edge -max 10.3 $samples
+    set_input_delay {*}$sample_edge -min 0.0 $samples
+
+    # West pulse sync
+    set_input_delay {*}$sample_edge -max 10.3 [get_ports smp_sync]
+    set_input_delay {*}$sample_edge -min 6.0 [get_ports smp_sync]
+
+    # Capture pulse sync at the second core edge after the neighbor's sample edge. The down-converter
+    # launches it one core cycle after that edge, so it settles before the second edge, and the hold check
+    # stays at the first core edge so that the capture edge never moves.
+    set_multicycle_path -setup 2 -from [get_ports smp_sync]
+
+    # East beam stream
+    set beams [get_ports {beam_data* beam_valid beam_phase}]
+    set_output_delay {*}$sample_edge -max 9.1 $beams
+    set_output_delay {*}$sample_edge -min 0.0 $beams
+
+    # East frame port
+    set frames [get_ports {frm_data* frm_valid frm_start frm_end frm_phase}]
+    set_output_delay {*}$sample_edge -max 11.4 $frames
+    set_output_delay {*}$sample_edge -min 0.0 $frames
+    set_input_delay {*}$sample_edge -max 11.4 [get_ports frm_ready]
+    set_input_delay {*}$sample_edge -min 0.0 [get_ports frm_ready]
+
+    # Scan ports, unused in functional mode
+    set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_in*]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_out*]
+    set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+    if {$mode eq "layout"} {
+        set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_en]
+        set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+    }
+} else {
+    # Budget every clocked port against the tester's scan_clk
+    set tester [at_mean_arrival scan_clk]
+    set tester_budget [expr {0.4 * $scan_period}]
+    set tested_inputs [get_ports {smp_data* smp_valid smp_sync frm_ready scan_in*}]
+    set tested_outputs [get_ports {beam_data* beam_valid beam_phase frm_data* frm_valid frm_start frm_end frm_phase scan_out*}]
+    set_input_delay {*}$tester -max $tester_budget $tested_inputs
+    set_input_delay {*}$tester -min 0.0 $tested_inputs
+    set_output_delay {*}$tester -max $tester_budget $tested_outputs
+    set_output_delay {*}$tester -min 0.0 $tested_outputs
+}
+
+# Register port
+# The request passes a two-flop synchronizer, and address, direction and data are held by the handshake
+# until four core cycles after the first stage sees the request. Bound each input's delay to its first
+# flop instead of timing it against a clock, and check no hold, because the handshake holds the values.
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_max_delay 20.0 -ignore_clock_latency -from $register_inputs
+set_false_path -hold -from $register_inputs
+
+# Read data and acknowledge leave clk_core flops and the controller samples them asynchronously. Bound
+# their delay from the flop, and check no hold, because read data holds until the request falls and the
+# acknowledge rises four core cycles after it.
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_max_delay 20.0 -ignore_clock_latency -to $register_outputs
+set_false_path -hold -to $register_outputs
+
+# Reset
+# rst_n asserts asynchronously and reaches only the reset synchronizer in functional mode. Bound its
+# delay to the synchronizer, and check no hold, because its release is retimed there.
+if {$mode ne "shift"} {
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}

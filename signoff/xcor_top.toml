@@ -1,0 +1,83 @@
+include = "signoff/xcor_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xcor_top/synth/xcor_top.v"
+def = "build/xcor_top/final.def"
+gds = "build/xcor_top/final.gds"
+
+# Modes share one constraints file, which reads the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/xcor_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xcor_top.sdc"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports, unused in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every clocked port in shift mode, against the tester's scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The slice, hardened once and placed four times
+[[macro]]
+name = "xcor_slice"
+lef = "build/xcor_slice/views/xcor_slice.lef"
+gds = "build/xcor_slice/final.gds"
+lib = { slow = "build/xcor_slice/views/xcor_slice_slow.lib", typical = "build/xcor_slice/views/xcor_slice_typ.lib", fast = "build/xcor_slice/views/xcor_slice_fast.lib" }
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the controller's request is asynchronous and passes a two-flop synchronizer into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "held by the four-phase handshake and sampled four core cycles after the synchronized request"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizer is bypassed and the tester holds reset released during shift"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for a whole test, and at 0 in functional use"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low"
