@@ -1,0 +1,160 @@
+# Foothill-XCOR build
+
+PROJECT_ROOT := $(CURDIR)
+THREADS ?= 4
+SIGNOFF_OUT ?= build/signoff
+
+include tools/tools.mk
+
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice synth-top place-top bench early ci signoff clean FORCE
+all: place-slice synth-top
+
+# Kit views
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
+CELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+
+# Source lists
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+SLICE_RTL = $(call json_list,designs/xcor_slice.json,["files"])
+TOP_RTL = $(call json_list,design.json,["files"])
+
+# Content stamps
+# A stamp is rewritten only when the digest of its inputs changes, so a stage reruns on new content and
+# never on a new file date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@( sha256sum $(1); echo '$(2)' ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Count logic cells
+# Buffers, tie cells and macros are left out, as the size check counts them.
+define count_cells
+	@awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie|fill|decap|antenna)/ {n += $$1} END {print "logic cells", n}' $(1)
+endef
+
+SLICE = build/xcor_slice
+SLICE_RESULTS = $(PROJECT_ROOT)/$(SLICE)/orfs/results/ihp-sg13g2/xcor_slice/base
+SLICE_FLOW = flow/xcor_slice
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/$(SLICE_FLOW)/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/$(SLICE)/orfs PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS)
+SLICE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# Write a stage's database as DEF, which sign-off and the picture read
+define save_def
+	DB_FILE=$(SLICE_RESULTS)/$(1).odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit flow/save_def.tcl > $(SLICE)/$(1)_def.log 2>&1
+endef
+
+# Report a stage's timing at the slow corner in functional mode
+define report_timing
+	@echo "$(1): timing at the slow corner"
+	DB_FILE=$(SLICE_RESULTS)/$(if $(filter 1,$(2)),4_cts,3_place).odb SDC_FILE=constraints/xcor_slice.sdc \
+		SIGNOFF_MODE=func CLOCK_TREE_BUILT=$(2) LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+		REPORT_FILE=$(SLICE)/$(1)_timing.rpt \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(SLICE)/$(1)_timing.log 2>&1
+	@grep -E '^(clock|outputs|design|cells|utilization)' $(SLICE)/$(1)_timing.rpt
+endef
+
+# Slice synthesis
+$(SLICE)/synth.sha: FORCE
+	$(call stamp,$(SLICE_RTL) constraints/xcor_slice.sdc tools/synth.tcl tools/tools.mk,$(THREADS))
+
+$(SLICE)/synth/xcor_slice.v: $(SLICE)/synth.sha
+	@mkdir -p $(SLICE)/synth
+	@echo "synth-slice: synthesizing xcor_slice"
+	$(call synthesize,xcor_slice,$(SLICE_RTL),$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SLICE_LEFS),$(PROJECT_ROOT)/constraints/xcor_slice.sdc,$(SLICE)/synth,)
+	$(call count_cells,$(SLICE)/synth/xcor_slice.cells.rpt)
+
+synth-slice: $(SLICE)/synth/xcor_slice.v
+
+# Slice floorplan: outline, macros, rows and power grid
+$(SLICE)/floorplan.sha: $(SLICE)/synth/xcor_slice.v FORCE
+	$(call stamp,$< constraints/xcor_slice.sdc $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/rows.tcl \
+		$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl $(SLICE_FLOW)/route_layers.tcl tools/tools.mk,)
+
+$(SLICE)/floorplan.def: $(SLICE)/floorplan.sha
+	@echo "floorplan-slice: building the floorplan"
+	@mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth/xcor_slice.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/xcor_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth do-floorplan
+	$(call save_def,2_floorplan)
+
+floorplan-slice: $(SLICE)/floorplan.def
+
+# Slice placement: global placement, port buffers, repair_design, detailed placement
+$(SLICE)/place.sha: $(SLICE)/floorplan.def FORCE
+	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pins.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,)
+
+$(SLICE)/place.def: $(SLICE)/place.sha
+	@echo "place-slice: placing"
+	$(SLICE_ORFS) do-place
+	$(call save_def,3_place)
+	$(call report_timing,place,0)
+	@echo "place-slice: picture"
+	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(SLICE)/place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
+
+place-slice: $(SLICE)/place.def
+
+# Slice clock tree, with timing repaired against the constraints read again after it
+$(SLICE)/cts.sha: $(SLICE)/place.def FORCE
+	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/post_cts.tcl constraints/xcor_slice.sdc flow/report_timing.tcl tools/tools.mk,)
+
+$(SLICE)/cts.def: $(SLICE)/cts.sha
+	@echo "cts-slice: building the clock tree"
+	$(SLICE_ORFS) do-cts
+	$(call save_def,4_cts)
+	$(call report_timing,cts,1)
+
+cts-slice: $(SLICE)/cts.def
+
+# Top synthesis, with the slice as a black box read from its timing view once one is built
+TOP = build/xcor_top
+SLICE_VIEW = $(wildcard $(SLICE)/views/xcor_slice_slow.lib)
+
+$(TOP)/synth.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(SLICE_VIEW) constraints/xcor_top.sdc tools/synth.tcl tools/tools.mk,$(THREADS))
+
+$(TOP)/synth/xcor_top.v: $(TOP)/synth.sha
+	@mkdir -p $(TOP)/synth
+	@echo "synth-top: synthesizing xcor_top with xcor_slice as a black box"
+	$(call synthesize,xcor_top,$(TOP_RTL),$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(SLICE_VIEW),$(SLICE_LEFS),$(PROJECT_ROOT)/constraints/xcor_top.sdc,$(TOP)/synth,xcor_slice)
+	$(call count_cells,$(TOP)/synth/xcor_top.cells.rpt)
+
+synth-top: $(TOP)/synth/xcor_top.v
+
+place-top:
+	@echo "place-top: the top's layout flow is not written yet" && exit 1
+
+# Testbench on the RTL
+bench:
+	signoff run signoff/xcor_top.toml --only design,bench --out build/bench
+
+# Constraints and taps before routing
+early: $(SLICE)/place.def $(TOP)/synth/xcor_top.v
+	signoff run signoff/xcor_slice.toml --early $(SLICE)/place.def --out $(SIGNOFF_OUT)/xcor_slice.early
+	signoff run signoff/xcor_top.toml --early $(TOP)/synth/xcor_top.v --out $(SIGNOFF_OUT)/xcor_top.early
+
+ci:
+	signoff run signoff/xcor_top.toml --only lock,design,bench --out build/ci/bench
+	$(MAKE) place-slice synth-top
+	$(MAKE) early SIGNOFF_OUT=build/ci
+
+# Full sign-off of each level
+# Until the layouts reach GDS this judges what stands and fails on the rest.
+signoff:
+	signoff run signoff/xcor_slice.toml --out $(SIGNOFF_OUT)/xcor_slice
+	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top
+
+clean:
+	rm -rf $(SLICE) $(TOP) build/bench build/ci
+
+FORCE:

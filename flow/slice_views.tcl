@@ -1,0 +1,74 @@
+# Slice abstract and timing views
+
+# Each corner is written in a session of its own, because with several corners loaded every model takes
+# the slow corner's clock-to-output and the top no longer sees its hold misses.
+set corner $::env(VIEW_CORNER)
+set database $::env(DB_FILE)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+puts "slice_views: $corner corner from [file tail $database]"
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $database
+
+# Read the constraints
+# The views' SDC has no driving cell on the inputs, or the model would count it into every arc. Once the
+# tree is built, the port budgets follow the registers' mean clock arrival.
+regexp {^(\d)_} [file tail $database] -> stage
+set ::clock_tree_built [expr {$stage >= 4}]
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Estimate or read the parasitics
+if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Write the timing model
+# The model would otherwise include the clock's source latency in every arc.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name xcor_slice_$corner $views/xcor_slice_$corner.lib
+puts "slice_views: wrote $views/xcor_slice_$corner.lib"
+
+# Write the abstract once
+# Supply pins are the slice's TopMetal1 straps. Layers are blocked as whole, so the top routes no signal
+# over the slice on Metal1 to Metal5.
+set lef_file [expr {[info exists ::env(LEF_FILE)] ? $::env(LEF_FILE) : ""}]
+if {$lef_file ne ""} {
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Open TopMetal1 over the slice
+    # The slice has nothing on TopMetal1 but its supply straps, which are pins, and the top's straps must
+    # lie on them. A blanket obstruction there would cut the top's straps at the slice's edge.
+    set file [open $lef_file]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set in_obstruction 0
+    set skipping 0
+    foreach line $lines {
+        set word [lindex $line 0]
+        if {$word eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && $word eq "END"} {
+            set in_obstruction 0
+            set skipping 0
+        } elseif {$in_obstruction && $word eq "LAYER"} {
+            set skipping [expr {[lindex $line 1] eq "TopMetal1"}]
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    set file [open $lef_file w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    puts "slice_views: wrote $lef_file"
+}

@@ -1,0 +1,4 @@
+# Rows around the macros
+
+# Cut rows under each memory and its halo
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)

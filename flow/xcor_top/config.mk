@@ -1,0 +1,79 @@
+# Beamformer and correlator top layout settings
+
+# Design
+export DESIGN_NAME = xcor_top
+export DESIGN_NICKNAME = xcor_top
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = base
+
+TOP_FLOW = $(PROJECT_ROOT)/flow/xcor_top
+SLICE_VIEWS = $(PROJECT_ROOT)/build/xcor_slice/views
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/xcor_top/synth/xcor_top.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/xcor_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Slice views
+# The memories sit inside the slices, so the top reads only the slice's abstract and timing views.
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/xcor_slice.lef
+export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/xcor_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SLICE_VIEWS)/xcor_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SLICE_VIEWS)/xcor_slice_typ.lib
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+# The outline follows the slice's: a west region, four slices with channels of at most 40 um, an east
+# region, and a routing strip north and south of the row. The channel and strip widths are set in
+# floorplan.tcl's terms here so that the outline and the placement agree.
+export TOP_WEST_WIDTH = 320
+export TOP_EAST_WIDTH = 120
+export TOP_CHANNEL_WIDTH = 40
+export TOP_STRIP_HEIGHT = 100
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/xcor_slice.lef 2>/dev/null)
+SLICE_WIDTH = $(word 1,$(SLICE_SIZE))
+SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
+TOP_WIDTH := $(shell echo "$(TOP_WEST_WIDTH) + 4 * $(SLICE_WIDTH) + 3 * $(TOP_CHANNEL_WIDTH) + $(TOP_EAST_WIDTH)" | bc)
+TOP_HEIGHT := $(shell echo "$(SLICE_HEIGHT) + 2 * $(TOP_STRIP_HEIGHT)" | bc)
+
+# Keep one row and ten sites free along the edges for the pins
+ROW_HEIGHT = 3.78
+CORE_ROWS := $(shell echo "($(TOP_HEIGHT) - 2 * $(ROW_HEIGHT)) / $(ROW_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 4.8 $(ROW_HEIGHT) $(shell echo "$(TOP_WIDTH) - 4.8" | bc) \
+	$(shell echo "$(ROW_HEIGHT) * ($(CORE_ROWS) + 1)" | bc)
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/xcor_slice/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/xcor_slice/route_layers.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/xcor_slice/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/slice_straps.tcl
+
+# Cut rows half a channel beside each slice, so that the channels stay plain
+export MACRO_PLACE_HALO = 20 10
+export MACRO_ROWS_HALO_X = 20
+export MACRO_ROWS_HALO_Y = 10
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,86 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the slices
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "xcor_slice"} {
+        lappend slices $inst
+    }
+}
+if {[llength $slices] != 4} {
+    error "floorplan.tcl: expected four slices, found [llength $slices]"
+}
+
+# Order them west to east
+# Slice c owns pairs 4c to 4c+3, and the instance names carry c, so a dictionary sort gives the row.
+set by_name {}
+foreach inst $slices {
+    dict set by_name [$inst getName] $inst
+}
+set slices [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+puts "floorplan: slices west to east: [lmap inst $slices {$inst getName}]"
+
+# Measure the slice and its strap pitch
+set master [[lindex $slices 0] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+set strap_xs {}
+foreach mpin [[$master findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+            lappend strap_xs [$box xMin]
+        }
+    }
+}
+set strap_xs [lsort -integer -unique $strap_xs]
+if {[llength $strap_xs] < 2} {
+    error "floorplan.tcl: xcor_slice has fewer than two TopMetal1 VDD straps"
+}
+set strap_pitch [expr {([lindex $strap_xs 1] - [lindex $strap_xs 0]) / double($dbu)}]
+
+# Derive the channel
+# Every slice must stand a whole number of strap pitches from the first, so that the top's straps lie on
+# the pins of all four. The channel is what the pitch leaves beside the slice, at most the planned width.
+set channel_limit $::env(TOP_CHANNEL_WIDTH)
+set slice_step [expr {floor(($slice_width + $channel_limit) / $strap_pitch) * $strap_pitch}]
+set channel [expr {$slice_step - $slice_width}]
+if {$channel < 10.0} {
+    error "floorplan.tcl: a channel of $channel um is too narrow to route"
+}
+puts [format "floorplan: slice %.2f x %.2f um, strap pitch %.1f um, channel %.2f um" \
+    $slice_width $slice_height $strap_pitch $channel]
+
+# Place the row
+# Every slice stays R0, so that its broadcast pins face the north strip and its readout pins the south strip.
+set row_left $::env(TOP_WEST_WIDTH)
+set row_bottom $::env(TOP_STRIP_HEIGHT)
+set die [$block getDieArea]
+set row_right [expr {$row_left + 3 * $slice_step + $slice_width}]
+if {$row_right > [$die xMax] / double($dbu) - 50.0} {
+    error "floorplan.tcl: the row of slices leaves no east region"
+}
+set index 0
+foreach inst $slices {
+    set x [expr {$row_left + $index * $slice_step}]
+    place_macro -macro_name [$inst getName] -location [list $x $row_bottom] -orientation R0 -exact
+    puts [format "floorplan: %s at (%.2f, %.2f) R0" [$inst getName] $x $row_bottom]
+    incr index
+}
+
+# Keep global placement out of the strips
+# Left open, the strips fill with beamformer and register logic that the broadcast pulls east, and their
+# tracks are then lost to the buses. Soft blockages keep that logic in the west and east regions and
+# still let repair put repeaters and the bus registers' buffers in the strips.
+set strip_left [expr {$row_left - $channel / 2.0}]
+set strip_right [expr {$row_right + $channel / 2.0}]
+set row_top [expr {$row_bottom + $slice_height}]
+set core [$block getCoreArea]
+foreach {bottom top} [list [$core yMin] [expr {round($row_bottom * $dbu)}] [expr {round($row_top * $dbu)}] [$core yMax]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] $bottom \
+        [expr {round($strip_right * $dbu)}] $top]
+    $blockage setSoft
+}
+puts [format "floorplan: strips kept for wires from %.2f to %.2f um" $strip_left $strip_right]
