@@ -17,3 +17,6 @@ define synthesize
 	$(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(6)/synth.log 2>&1 || (tail -30 $(6)/synth.log; exit 1)
 	@grep -E '^(Note: \[FLOW-040\]|cells |registers |area |worst slack|total negative)' $(6)/synth.log
 endef
+
+# Equivalence of a layout netlist with the RTL
+EQUIV_SCRIPT = $(PROJECT_ROOT)/tools/equiv.sh
