@@ -158,3 +158,6 @@ clean:
 	rm -rf $(SLICE) $(TOP) build/bench build/ci
 
 FORCE:
+
+# Project checks
+include checks.mk

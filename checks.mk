@@ -1,0 +1,31 @@
+# Project checks on the placed slice
+
+.PHONY: equiv-slice check-floorplan-slice check-cases
+
+SLICE_LIBS_SLOW = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+# Equivalence of the placed netlist with the RTL
+$(SLICE)/place.v: $(SLICE)/place.def
+	DB_FILE=$(SLICE_RESULTS)/3_place.odb NETLIST_FILE=$@ $(LAYOUT_TOOL) -exit flow/write_netlist.tcl > $(SLICE)/place_netlist.log 2>&1
+
+equiv-slice: $(SLICE)/place.v
+	$(EQUIV_SCRIPT) xcor_slice $(SLICE)/equiv $< "$(SLICE_RTL)" "$(SLICE_LIBS_SLOW)"
+
+# Floorplan targets of the placed slice
+# The 52% utilization target joins at RTL freeze; until then the range only bounds the trial outline.
+SLICE_UTIL_RANGE ?= 35 60
+
+check-floorplan-slice: $(SLICE)/place.def
+	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$< LEVEL=xcor_slice CONFIG_MK=$(SLICE_FLOW)/config.mk \
+		UTIL_RANGE="$(SLICE_UTIL_RANGE)" openroad -exit flow/check_floorplan.tcl
+
+# Own checks against damaged inputs
+check-cases: $(SLICE)/place.def $(SLICE)/place.v
+	tests/floorplan_cases.sh xcor_slice $(SLICE)/place.def $(SLICE_FLOW)/config.mk "$(SLICE_LEFS)"
+	@mkdir -p build/cases
+	python3 tests/cases/equiv/and_to_or.py $(SLICE)/place.v build/cases/and_to_or.v
+	@if $(EQUIV_SCRIPT) xcor_slice build/cases/equiv $(PROJECT_ROOT)/build/cases/and_to_or.v "$(SLICE_RTL)" "$(SLICE_LIBS_SLOW)"; then \
+		echo "check-cases: the damaged netlist passed the equivalence check"; exit 1; \
+	else \
+		echo "check-cases: the damaged netlist fails the equivalence check, as it must"; \
+	fi
