@@ -131,8 +131,8 @@ $(TOP)/synth/xcor_top.v: $(TOP)/synth.sha
 
 synth-top: $(TOP)/synth/xcor_top.v
 
-place-top:
-	@echo "place-top: the top's layout flow is not written yet" && exit 1
+# Top layout and the slice's views
+include flow/xcor_top/top.mk
 
 # Testbench on the RTL
 bench:

@@ -38,8 +38,8 @@ write_timing_model -library_name xcor_slice_$corner $views/xcor_slice_$corner.li
 puts "slice_views: wrote $views/xcor_slice_$corner.lib"
 
 # Write the abstract once
-# Supply pins are the slice's TopMetal1 straps. Layers are blocked as whole, so the top routes no signal
-# over the slice on Metal1 to Metal5.
+# Supply pins are the slice's TopMetal1 straps. Every layer in use is blocked whole, so the top routes no
+# signal over the slice.
 set lef_file [expr {[info exists ::env(LEF_FILE)] ? $::env(LEF_FILE) : ""}]
 if {$lef_file ne ""} {
     write_abstract_lef -bloat_occupied_layers $lef_file

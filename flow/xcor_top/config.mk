@@ -12,7 +12,6 @@ SLICE_VIEWS = $(PROJECT_ROOT)/build/xcor_slice/views
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/xcor_top/synth/xcor_top.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/xcor_top.sdc
-export TOP_SDC = $(SDC_FILE)
 
 # Slice views
 # The memories sit inside the slices, so the top reads only the slice's abstract and timing views.
@@ -24,10 +23,15 @@ export ADDITIONAL_TYP_LIBS = $(SLICE_VIEWS)/xcor_slice_typ.lib
 # Corners
 export CORNERS = slow fast
 
+# Synthesis buffers
+# Take out the synthesized buffers before placement. Synthesis built its trees without a layout, and
+# timing repair grew the reset tree from them into chains of dozens of buffers.
+export REMOVE_ABC_BUFFERS = 1
+
 # Floorplan
 # The outline follows the slice's: a west region, four slices with channels of at most 40 um, an east
-# region, and a routing strip north and south of the row. The channel and strip widths are set in
-# floorplan.tcl's terms here so that the outline and the placement agree.
+# region, and a routing strip north and south of the row. floorplan.tcl places the slices from the same
+# widths, so the outline and the placement agree.
 export TOP_WEST_WIDTH = 320
 export TOP_EAST_WIDTH = 120
 export TOP_CHANNEL_WIDTH = 40

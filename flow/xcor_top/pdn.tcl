@@ -57,9 +57,13 @@ pdngen
 # Metal5 straps under the same TopMetal1 straps
 # Built in a second pass, because in one grid the builder wants every Metal1 rail joined to the parallel
 # Metal5 above it and stops on the rails that no strap covers. The flow builds this second grid.
+# Each strap runs midway between two rails, clear of the rails' via stacks, which would otherwise cut
+# it into floating pieces, so the pitch and offset are counted in rows.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE -starts_with $starts_with
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 100.0 -offset 20.0
+add_pdn_stripe -grid straps -layer Metal5 -width 1.6 -pitch [expr {26 * $row_height}] \
+    -offset [expr {5.5 * $row_height}]
 add_pdn_stripe -grid straps -layer TopMetal1 {*}$strap_options
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

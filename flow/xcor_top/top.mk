@@ -11,12 +11,13 @@ SRAM_LIB_fast = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 SRAM_LIB_slow = $(SRAM_LIB_SLOW)
 
 # Slice views from its latest database
-# The first database found, latest stage first, is the one the views describe. A routed slice brings its
-# extracted parasitics.
+# The views describe the stage database written last, so that a stage left over from an earlier run of
+# the slice never stands in for a newer one. A routed slice brings its extracted parasitics.
 SLICE_VIEWS = $(SLICE)/views
-SLICE_DB = $(firstword $(wildcard $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/5_route.odb \
-	$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/3_place.odb))
-SLICE_SPEF = $(wildcard $(SLICE_RESULTS)/6_final.spef)
+SLICE_STAGES = $(wildcard $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/5_route.odb \
+	$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/3_place.odb)
+SLICE_DB = $(if $(SLICE_STAGES),$(firstword $(shell ls -t $(SLICE_STAGES))))
+SLICE_SPEF = $(if $(filter %/6_final.odb,$(SLICE_DB)),$(wildcard $(SLICE_RESULTS)/6_final.spef))
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/xcor_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/xcor_slice_$(corner).lib)
 
 $(SLICE_VIEWS)/views.sha: FORCE
@@ -36,6 +37,9 @@ $(SLICE_VIEWS)/xcor_slice.lef: $(SLICE_VIEWS)/xcor_slice_slow.lib
 
 slice-views: $(SLICE_VIEW_FILES)
 
+# Build the views ahead of the top's synthesis, which reads the slow one
+$(TOP)/synth.sha: $(SLICE_VIEW_FILES)
+
 # Top flow
 TOP_FLOW = flow/xcor_top
 TOP_RESULTS = $(PROJECT_ROOT)/$(TOP)/orfs/results/ihp-sg13g2/xcor_top/base
@@ -47,7 +51,8 @@ TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(SLICE_VIEWS)/xcor_slice.lef
 # Top floorplan: outline, slices, rows and power grid
 $(TOP)/floorplan.sha: $(TOP)/synth/xcor_top.v $(SLICE_VIEW_FILES) FORCE
 	$(call stamp,$< $(SLICE_VIEW_FILES) constraints/xcor_top.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl \
-		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/slice_straps.tcl $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/tracks.tcl $(SLICE_FLOW)/route_layers.tcl tools/tools.mk,)
+		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/slice_straps.tcl $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/tracks.tcl \
+		$(SLICE_FLOW)/route_layers.tcl tools/tools.mk,)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.sha
 	@echo "floorplan-top: building the floorplan"
@@ -73,6 +78,13 @@ $(TOP)/place.def: $(TOP)/place.sha
 		LIB_FILES="$(CELL_LIB_SLOW) $(SLICE_VIEWS)/xcor_slice_slow.lib" REPORT_FILE=$(TOP)/place_timing.rpt \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(TOP)/place_timing.log 2>&1
 	@grep -E '^(clock|outputs|design|cells|utilization)' $(TOP)/place_timing.rpt
+	@echo "place-top: timing after a trial repair, which the clock tree stage does not take over"
+	$(TOP_ORFS) do-3_6_place_repair_timing > $(TOP)/place_repair.log 2>&1
+	DB_FILE=$(TOP_RESULTS)/3_6_place_repair_timing.odb SDC_FILE=constraints/xcor_top.sdc SIGNOFF_MODE=func \
+		CLOCK_TREE_BUILT=0 LIB_FILES="$(CELL_LIB_SLOW) $(SLICE_VIEWS)/xcor_slice_slow.lib" \
+		REPORT_FILE=$(TOP)/place_repair_timing.rpt \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(TOP)/place_repair_timing.log 2>&1
+	@grep -E '^(clock|outputs|design|cells)' $(TOP)/place_repair_timing.rpt
 	DB_FILE=$(TOP_RESULTS)/3_place.odb $(LAYOUT_TOOL) -exit $(TOP_FLOW)/utilization.tcl > $(TOP)/place_area.log 2>&1
 	@grep -E '^utilization' $(TOP)/place_area.log
 	@echo "place-top: picture"
@@ -80,3 +92,4 @@ $(TOP)/place.def: $(TOP)/place.sha
 		openroad -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
 
 place-top: $(TOP)/place.def
+	@echo "place-top: $(TOP)/place.def"
