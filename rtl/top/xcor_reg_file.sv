@@ -52,6 +52,19 @@ module xcor_reg_file #(
     logic        scalar_write;
     logic        control_write;
     logic        staging_write;
+    logic [11:0] read_weight;
+    logic [5:0]  read_pair;
+    logic [15:0] read_scalar;
+    logic [15:0] scalar_data;
+
+    typedef enum logic [1:0] {
+        GROUP_NONE,
+        GROUP_WEIGHT,
+        GROUP_PAIR,
+        GROUP_SCALAR
+    } read_group_t;
+
+    read_group_t read_group;
 
     // Decode writes
     assign weight_write = write_strobe & (access_addr[7:5] == 3'b010);
@@ -141,28 +154,56 @@ module xcor_reg_file #(
         end
     end
 
-    // Select read data
-    always_comb begin
-        read_data = 16'd0;
-        case (access_addr)
-            ADDR_ID: read_data = 16'h5843;
-            ADDR_STATUS: read_data = {11'd0, window_active, readout_active, integrating, aligned, commit_pending};
-            ADDR_INT_LENGTH: read_data = staged_int_length;
-            ADDR_GATE_START: read_data = staged_gate_start;
-            ADDR_SHIFT: read_data = {12'd0, staged_shift};
-            ADDR_BSN_LOW: read_data = bsn[15:0];
-            ADDR_BSN_HIGH: read_data = bsn[31:16];
-            ADDR_MISMATCH: read_data = mismatch_count;
-            ADDR_DROP: read_data = drop_count;
-            ADDR_OVERLAP: read_data = overlap_count;
-            ADDR_LAGS: read_data = 16'(LAGS);
-            default: begin
-                if (access_addr[7:5] == 3'b010) begin
-                    read_data = {4'd0, staged_weight[access_addr[4:0]]};
-                end else if (access_addr[7:4] == 4'h8) begin
-                    read_data = {9'd0, staged_pair[access_addr[3:0]][5:3], 1'b0, staged_pair[access_addr[3:0]][2:0]};
-                end
+    // Select read data by group
+    // The selection is split over two cycles, because the staged registers spread over the west region
+    // and one cycle of mux did not reach reg_rdata. The register port samples read_data two cycles after
+    // the address settles.
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            read_weight <= 12'd0;
+            read_pair <= 6'd0;
+            read_scalar <= 16'd0;
+            read_group <= GROUP_NONE;
+        end else begin
+            read_weight <= staged_weight[access_addr[4:0]];
+            read_pair <= staged_pair[access_addr[3:0]];
+            read_scalar <= scalar_data;
+            if (access_addr[7:5] == 3'b010) begin
+                read_group <= GROUP_WEIGHT;
+            end else if (access_addr[7:4] == 4'h8) begin
+                read_group <= GROUP_PAIR;
+            end else begin
+                read_group <= GROUP_SCALAR;
             end
+        end
+    end
+
+    // Select scalar registers
+    always_comb begin
+        scalar_data = 16'd0;
+        case (access_addr)
+            ADDR_ID: scalar_data = 16'h5843;
+            ADDR_STATUS: scalar_data = {11'd0, window_active, readout_active, integrating, aligned, commit_pending};
+            ADDR_INT_LENGTH: scalar_data = staged_int_length;
+            ADDR_GATE_START: scalar_data = staged_gate_start;
+            ADDR_SHIFT: scalar_data = {12'd0, staged_shift};
+            ADDR_BSN_LOW: scalar_data = bsn[15:0];
+            ADDR_BSN_HIGH: scalar_data = bsn[31:16];
+            ADDR_MISMATCH: scalar_data = mismatch_count;
+            ADDR_DROP: scalar_data = drop_count;
+            ADDR_OVERLAP: scalar_data = overlap_count;
+            ADDR_LAGS: scalar_data = 16'(LAGS);
+            default: scalar_data = 16'd0;
+        endcase
+    end
+
+    // Select the group
+    always_comb begin
+        case (read_group)
+            GROUP_WEIGHT: read_data = {4'd0, read_weight};
+            GROUP_PAIR: read_data = {9'd0, read_pair[5:3], 1'b0, read_pair[2:0]};
+            GROUP_SCALAR: read_data = read_scalar;
+            default: read_data = 16'd0;
         endcase
     end
 

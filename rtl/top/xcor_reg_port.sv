@@ -26,7 +26,7 @@ module xcor_reg_port (
 
     port_state_t state;
     logic        request;
-    logic [1:0]  wait_count;
+    logic [2:0]  wait_count;
     logic        access_write;
 
     // Synchronize the request
@@ -38,12 +38,13 @@ module xcor_reg_port (
     );
 
     // Sequence the handshake
-    // Address and data are sampled four core cycles after the first synchronizer stage sees the request,
-    // and the acknowledge follows the read data by four cycles, so the 20 ns bound covers both directions.
+    // Address and data are sampled four core cycles after the first synchronizer stage sees the request.
+    // The register file takes two cycles to select read data, and the acknowledge follows reg_rdata by
+    // four cycles, so the 20 ns bound covers both directions.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= WAIT_LOW;
-            wait_count <= 2'd0;
+            wait_count <= 3'd0;
             reg_ack <= 1'b0;
         end else begin
             case (state)
@@ -53,24 +54,24 @@ module xcor_reg_port (
                     end
                 end
                 IDLE: begin
-                    wait_count <= 2'd0;
+                    wait_count <= 3'd0;
                     if (request) begin
                         state <= SETTLE;
                     end
                 end
                 SETTLE: begin
-                    wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd1) begin
+                    wait_count <= wait_count + 3'd1;
+                    if (wait_count == 3'd1) begin
                         state <= EXECUTE;
                     end
                 end
                 EXECUTE: begin
-                    wait_count <= 2'd0;
+                    wait_count <= 3'd0;
                     state <= ACK_DELAY;
                 end
                 ACK_DELAY: begin
-                    wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd3) begin
+                    wait_count <= wait_count + 3'd1;
+                    if (wait_count == 3'd4) begin
                         state <= ACK;
                         reg_ack <= 1'b1;
                     end
@@ -94,7 +95,7 @@ module xcor_reg_port (
             access_write <= 1'b0;
             access_addr <= 8'd0;
             access_data <= 16'd0;
-        end else if (state == SETTLE && wait_count == 2'd1) begin
+        end else if (state == SETTLE && wait_count == 3'd1) begin
             access_write <= reg_write;
             access_addr <= reg_addr;
             access_data <= reg_wdata;
@@ -107,7 +108,7 @@ module xcor_reg_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= 16'd0;
-        end else if (state == EXECUTE && !access_write) begin
+        end else if (state == ACK_DELAY && wait_count == 3'd0 && !access_write) begin
             reg_rdata <= read_data;
         end
     end
