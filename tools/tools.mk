@@ -20,3 +20,6 @@ endef
 
 # Equivalence of a layout netlist with the RTL
 EQUIV_SCRIPT = $(PROJECT_ROOT)/tools/equiv.sh
+
+# Four-state simulation after reset
+FOUR_STATE_SCRIPT = $(PROJECT_ROOT)/tools/four_state.sh
