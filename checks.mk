@@ -29,3 +29,23 @@ check-cases: $(SLICE)/place.def $(SLICE)/place.v
 	else \
 		echo "check-cases: the damaged netlist fails the equivalence check, as it must"; \
 	fi
+
+# Four-state simulation: no control output unknown after reset
+.PHONY: four-state
+
+four-state:
+	$(FOUR_STATE_SCRIPT) build/four_state "$(TOP_RTL)"
+
+# Four-state check on a design with an unreset control flop
+.PHONY: four-state-case
+
+four-state-case:
+	@rm -rf build/cases/four_state && mkdir -p build/cases/four_state
+	cp -r rtl build/cases/four_state/
+	cd build/cases/four_state && patch -p1 -s < $(PROJECT_ROOT)/tests/cases/four_state/frame_phase_unreset.patch
+	@if $(FOUR_STATE_SCRIPT) build/cases/four_state/run "$(addprefix build/cases/four_state/,$(TOP_RTL))" > build/cases/four_state/run.log 2>&1; then \
+		echo "four-state-case: the unreset flop passed"; exit 1; \
+	else \
+		grep "four_state: 0 passed" build/cases/four_state/run.log; \
+		echo "four-state-case: the unreset flop fails the check, as it must"; \
+	fi
