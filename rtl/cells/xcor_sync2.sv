@@ -2,7 +2,6 @@
 
 module xcor_sync2 (
     input  logic clk,
-    input  logic rst_n,
     input  logic async_in,
     output logic sync_out
 );
@@ -10,14 +9,12 @@ module xcor_sync2 (
     logic stage1;
     logic stage2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= async_in;
-            stage2 <= stage1;
-        end
+    // Leave both stages without reset
+    // They keep sampling while the block is in reset, so the output shows the true input level at the
+    // first edge after release, and a request held through reset is told from one raised after it.
+    always_ff @(posedge clk) begin
+        stage1 <= async_in;
+        stage2 <= stage1;
     end
 
     assign sync_out = stage2;

@@ -40,9 +40,10 @@ module xcor_clock_gen (
 
     // Capture pulse sync beside the pin
     // The port has a two-cycle setup multicycle, so the rise is always seen two core edges after the neighbor's sample edge.
+    // Both flops reset high, so a strobe that is already high at release is not taken for a rise.
     always_ff @(posedge clk_root or negedge rst_n) begin
         if (!rst_n) begin
-            sync_capture <= 1'b0;
+            sync_capture <= 1'b1;
             sync_delayed <= 1'b1;
         end else begin
             sync_capture <= smp_sync;

@@ -32,7 +32,6 @@ module xcor_reg_port (
     // Synchronize the request
     xcor_sync2 u_req_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
         .async_in (reg_req),
         .sync_out (request)
     );
