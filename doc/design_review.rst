@@ -5,8 +5,10 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 a second review worked further cases through the revised plan. Every finding
 below was shown with a failing case, and every fix is now in the
-specification. Bench runs are named by their ``+test`` argument. Sign-off
-groups that need a placed or routed design are marked as not built yet.
+specification. Bench runs are named by their ``+test`` argument and run in
+the sign-off's ``bench`` group on the RTL. Sign-off checks are named by group
+and check (for example ``timing`` ``slack``). A check that needs a level that
+is not yet built is marked not yet run.
 
 Findings
 ========
@@ -30,8 +32,9 @@ Findings
      - The neighbor launches the strobe one core cycle after its sample edge
        (6.0 to 10.3 ns). One timed flop captures it at the second core edge,
        with a setup multicycle of 2 and the hold check at the first edge.
-     - ``+test=phase`` (strobe at both ends of its window, multicycle
-       assertion). ``timing`` at the slow and fast corners, not built yet.
+     - ``+test=phase`` (strobes at 6.0 and 10.3 ns, multicycle assertion at
+       the port). ``timing`` ``sdc``, ``exceptions`` and ``slack`` of the top
+       at the slow and fast corners: not yet run.
    * - DR-2
      - Holding the count in a phase that enables a clock gate let the gate
        pass every core edge, so ``clk_acc`` ran at 5.7 ns against the macro's
@@ -41,8 +44,10 @@ Findings
      - Hold only at 0 or 2. Freeze the beamformer and lag accumulators
        while held. Keep ``beam_valid`` low until the first alignment ends, and
        do not integrate an aligning pulse.
-     - ``+test=phase`` (period assertions, all four start phases, after reset
-       and every strobe). ``+test=reset``.
+     - ``+test=phase`` (period assertions in the clock generator and the
+       slice, all four start phases, after reset and every strobe).
+       ``+test=reset``. ``make four-state`` (no control output unknown after
+       reset).
    * - DR-3
      - Metal1 and Metal5 both run horizontally in this kit. A slice grid that
        ended at Metal5 met a rail only where a strap lay on it, so about 11
@@ -51,8 +56,10 @@ Findings
      - Vertical TopMetal1 straps with via stacks to the rails, and Metal5
        straps over the macros' Metal4 supply pins. The top's TopMetal1 straps
        lie on the slices' on the same pitch and offset.
-     - ``layout`` grid and IR checks at both levels, and the unconnected
-       supply check on the placed slice. Not built yet.
+     - ``layout`` ``grid`` and ``ir`` of the slice, run on the routed slice
+       (slice-route-1). The flow's supply check on the placed slice
+       (slice-scan-1) and the top's floorplan (top-floorplan-1). ``layout``
+       ``grid`` and ``ir`` of the top: not yet run.
    * - DR-4
      - The east ports run on ``clk_smp`` but carried neither that clock nor
        its phase, so a receiver could not tell which core edges were sample
@@ -60,8 +67,9 @@ Findings
      - medium
      - ``beam_phase`` and ``frm_phase``, ``clk_smp`` flops that toggle on every
        sample edge, under the east port budgets.
-     - ``+test=workload`` (toggle with every word). ``timing`` port budgets,
-       not built yet.
+     - ``+test=workload`` and ``+test=phase`` (both phase outputs toggle on
+       every sample edge). ``timing`` ``sdc`` and ``slack`` of the east port
+       budgets at the top: not yet run.
    * - DR-5
      - With beams saturated to −32, an auto pair with a full-scale echo gives
        2,048 per sample and 32,768 per gate, which wraps a 16-bit gate sum.
@@ -84,10 +92,11 @@ Findings
        core cycle before ``reg_ack``, a 1 ns ack path and a 19 ns data path
        showed the acknowledge about 12 ns before the data settled.
      - medium
-     - ``reg_ack`` rises at least four core cycles after ``reg_rdata`` is
-       registered, and ``reg_rdata`` holds until the request falls.
-     - ``+test=registers`` (ordering assertion). ``timing`` 20 ns bounds, not
-       built yet.
+     - ``reg_ack`` rises four core cycles after ``reg_rdata`` is registered,
+       and ``reg_rdata`` holds until the request falls.
+     - ``+test=registers`` (``reg_rdata`` steady for four core cycles before
+       ``reg_ack``). ``timing`` ``constrained`` and ``slack`` of the 20 ns
+       bounds at the top: not yet run.
    * - C1
      - The slice registered the top's phase count, so its copy lagged by one
        cycle and had to predict the next value. During a hold at 0 the
@@ -98,7 +107,8 @@ Findings
        equals the top's count in every cycle. Holds only at 0 or 2, and an
        assertion on the spacing of ``clk_acc`` edges.
      - ``+test=phase`` (``clk_acc`` spacing assertion in the slice).
-       ``+test=cases``.
+       ``+test=cases``. ``make clock-slice`` skew across the ``clk_core`` to
+       ``clk_acc`` crossing on the routed slice (slice-route-1).
    * - C2
      - The ``smp_sync`` window is counted from the neighbor's own sample edge.
        A budget counted from the clock pin made the tree latency look like a
@@ -110,14 +120,16 @@ Findings
        the chip clock. The integration notes state the latency mismatch that
        the window tolerates (0.236 ns early, 0.958 ns late, less the flop's
        hold and setup times).
-     - ``timing`` port budgets and the hold check at the first edge, not
-       built yet.
+     - ``timing`` ``sdc``, ``clocks`` and ``slack`` of the ``smp_sync``
+       budget and the hold check at the first edge, at the top: not yet
+       run.
    * - C3
      - A staging write after a commit and before the next integration start
        was copied with the committed set, mixing two configurations.
      - medium
      - Any staging write cancels a pending commit.
-     - ``+test=commit``.
+     - ``+test=commit``, ``+test=registers`` (commit, cancel and restart
+       against the pending bit).
    * - C4
      - A restart during the readout cut off the frame in progress, and the
        receiver saw a header without its end.
@@ -139,6 +151,18 @@ Findings
        beams.
      - ``+test=cases``, ``+test=workload``.
 
+State of the checks
+===================
+
+The bench runs above cover the RTL only. They carry over to a netlist
+through the equivalence check. ``make equiv-slice`` compares the placed
+slice's netlist with the RTL. The sign-off's ``logic`` ``equiv`` and ``rtl``
+checks on the final netlists, and ``gatesim``, ``coverage`` and ``mutants`` of
+the ``function`` group, have not yet run at either level. The ``timing`` and
+``layout`` groups have run on the routed slice (slice-route-1), but not on the
+top, which has been placed (top-place-4) and not routed. ``decks`` ``drc`` and
+``lvs`` have not yet run at either level.
+
 Figures rechecked without a fault
 =================================
 
@@ -156,7 +180,10 @@ Figures rechecked without a fault
 * Beam latency: three sample periods, at most 105.2 ns pin to pin against
   114 ns.
 * Slice area: about 47% utilization at the first outline, so the outline
-  shrinks to reach 52%.
+  shrinks to reach 52%. ``make check-floorplan-slice`` holds the placed slice
+  to the floorplan targets (utilization, keep-outs, macro orientation and
+  column order), and the same check holds the top's channels to 40 µm
+  (top-place-3, top-place-4).
 * Pin counts on the slice edges and tracks in the top's strips.
 * Beam broadcast: about 2 ns of wire against 4.6 ns.
 * Insertion delay: about 4 ns estimated against 5.1 ns.

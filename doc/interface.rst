@@ -284,7 +284,8 @@ pairs 0 to 3. The top passes no parameter to the slice, so the slice's
      - out
      - 64
      - {I[31:0], Q[31:0]} of the accumulator read. Zero when no read is
-       answered.
+       answered. A lag at or above ``LAGS`` returns a word that is never
+       written.
 
 The top launches ``beam_data``, ``seq_``, ``cfg_`` and ``rd_`` on the core edge
 where its phase count becomes 0, and they hold for the whole sample period.
@@ -292,8 +293,12 @@ The ``seq_`` signals describe the set on ``beam_data`` in the same period. The
 slice registers every input on ``clk_core`` and drives every output from a
 ``clk_core`` flop. A read request launched at ``clk_smp`` edge k is answered on
 ``rd_data`` so that the top captures it at edge k+2, exactly two sample periods
-later. ``rd_data`` changes once per sample period, two core cycles after a
-sample edge, so it is stable across the top's capture edge. Every path between
+later. ``rd_data`` is loaded at the core edge that ends phase 1 of period k+1,
+two core cycles after a sample edge, and holds until the same edge of period
+k+2, so it is stable across the top's capture edge. The ``seq_`` signals go out
+with the beams they describe, so ``seq_sample`` first rises with the beams of
+sample G (see Gates and integrations), three sample periods after that sample
+was captured. Every path between
 the top and a slice is a single-cycle path between ``clk_core`` and ``clk_smp``
 at the closest edges, without multicycle or false path.
 
@@ -409,22 +414,45 @@ sum is the sum of the 16 products of the gate, 16 bits each for I and Q.
 
 The first window of an integration writes its gate sums into the
 accumulators, and the later windows add theirs. An integration has
-``INT_LENGTH`` windows (0 counts as 1). After the last window has ended, the
-framer waits 32 sample periods for the last gate to drain and then sends the
-readout. The block sequence number increments when the last word of the
-readout transfers. The sequencer is then idle again.
+``INT_LENGTH`` windows (0 counts as 1).
+
+The readout follows the last window on a fixed schedule. Counted from the
+sample edge L on which you launch the last sample of the integration's last
+window, and with ``frm_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Sample edge
+     - Event at the ports
+   * - L + 42
+     - The first header word is offered on ``frm_data``.
+   * - L + 41 + 16 × 64 × (``LAGS`` + 1)
+     - The last lag word is offered. It transfers at the next edge.
+   * - L + 43 + 16 × 64 × (``LAGS`` + 1)
+     - The block sequence number has incremented (one sample period after
+       the last transfer), and the sequencer is idle.
+
+At ``LAGS`` = 8 the last edge is L + 9,259 (211.6 µs), and at ``LAGS`` = 6 it is
+L + 7,211 (164.8 µs). Before the first header the block waits 32 sample
+periods for the last gate to drain. A stall on ``frm_ready`` delays every later
+event by its length.
 
 The active set (weights, pair map, ``INT_LENGTH``, ``GATE_START`` and ``SHIFT``)
 changes only at the start of an integration, and only when a commit is
-pending. The new set applies from sample 0 of that integration's first
-window. The gate start floor means that the first gate's products use only
-beams formed with the new set.
+pending. It is copied at the sample edge that captures sample 0 of the
+integration's first window, and the new set applies from that sample on: its
+beams, its gates and its ``GATE_START``. The sets captured before it are
+formed with the old set. The gate start floor means that the first gate's
+products use only beams formed with the new set.
 
 Pulse sync outcomes
 -------------------
 
 At every detected rise of ``smp_sync``, the phase is checked first and the
-sequencer second. A strobe has exactly one of these outcomes.
+sequencer second. The sequencer takes the strobe at E4, the sample edge that
+captures its sample 0. A strobe has exactly one of these outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -437,30 +465,45 @@ sequencer second. A strobe has exactly one of these outcomes.
        aligned.
    * - Phase differs from the aligned value
      - Realigns and increments ``MISMATCH_COUNT``. Not integrated. An
-       integration whose windows are still running is abandoned, and the next
-       aligned strobe starts it again with the same BSN. A drain wait or a
-       readout in progress continues.
-   * - Aligned, sequencer idle
+       integration that is still collecting windows is abandoned: the
+       sequencer goes idle with the same BSN, and the next strobe that finds
+       it idle starts the integration again. A window already running
+       continues to its end. In the drain wait, the readout or idle, only
+       the clocks are realigned.
+   * - Aligned, sequencer idle, no window running, framer not busy
      - Starts an integration, and this window is pulse 0.
-   * - Aligned, integrating, sample 0 after the last sample of the previous
-       window
+   * - Aligned, integrating, no window running
      - Starts the next window of the integration.
-   * - Aligned, sample 0 at or before the last sample of the running window
+   * - Aligned, a window running
      - Not integrated. Increments ``OVERLAP_COUNT``. The running window
        continues.
-   * - Aligned, during the drain wait or the readout
+   * - Aligned, during the drain wait or the readout, or while the framer
+       finishes its last frame after a restart
      - Not integrated. Increments ``DROP_COUNT``.
+   * - Aligned, taken at the same sample edge as a restart or a mismatch
+     - Not integrated and not counted.
+
+A window runs from the sample edge that captures its sample 0 until the
+sequencer has passed its last sample, sample G + 1,023. That is four sample
+periods after you launch the last sample, so a strobe whose sample 0 you
+launch within four sample periods after the last sample of the running window
+counts as an overlap. The next window starts only from a strobe whose E0 is
+at least five sample periods after that sample, which makes the shortest
+pulse repetition interval G + 1,028 sample periods. A window that continues
+after a restart or a mismatch also counts as running.
 
 A rise during an alignment is checked like any other. While the count is
 held it already leads to the aligned edge, so a strobe on the same sample
 grid matches and follows the aligned rows. A strobe off that grid realigns to
-itself and counts a mismatch. The readout ends at the edge where
-its last word transfers. A strobe whose E0 is that edge or later finds the
-sequencer idle. One whose E0 is earlier is dropped.
+itself and counts a mismatch. The sequencer is idle again one sample period
+after the edge at which the last word of the readout transfers. A strobe
+whose E0 is that later edge or after starts the next integration. One whose
+E0 is earlier, the transfer edge included, is dropped.
 
-The radar must leave at least 16 × 64 × (``LAGS`` + 1) + 32 sample periods
-(211.4 µs at ``LAGS`` = 8) between the end of an integration's last window and
-the next strobe, or pulses are dropped.
+The radar must therefore leave at least 16 × 64 × (``LAGS`` + 1) + 43 sample
+periods (9,259 periods, 211.6 µs at ``LAGS`` = 8) from the sample edge on which
+the last sample of an integration's last window is launched to the E0 of the
+next strobe, or pulses are dropped.
 
 Register port
 =============
@@ -478,21 +521,31 @@ The port uses a four-phase handshake:
 
 You must keep ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from the rise
 of ``reg_req`` until you see ``reg_ack`` high. You must not raise ``reg_req``
-again until you see ``reg_ack`` low. The block gives these guarantees:
+again until you see ``reg_ack`` low. Each input reaches its first flop within
+20 ns. Counted in core edges after the edge C0 at which the first
+synchronizer stage sees ``reg_req`` high, the block acts as follows.
 
-* It samples the address, direction and data no earlier than four core
-  cycles after the first synchronizer stage sees ``reg_req``. That covers up to
-  20 ns of skew among the inputs.
-* A write takes effect in the core cycle in which it is sampled, and
-  ``reg_ack`` rises after that cycle.
-* For a read, ``reg_rdata`` is registered at least four core cycles
-  before ``reg_ack`` rises. It holds until ``reg_ack`` falls. After a write,
-  ``reg_rdata`` has no meaning.
-* ``reg_ack`` rises no later than 16 core cycles after the first synchronizer
-  stage sees ``reg_req`` high, and falls no later than 8 core cycles after it
-  sees ``reg_req`` low.
-* A read returns the value in the core cycle in which the request is
-  sampled.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Core edge
+     - Action
+   * - C0 + 4
+     - The address, direction and data are sampled. Four core cycles
+       (22.856 ns) cover up to 20 ns of skew between ``reg_req`` and them.
+   * - C0 + 5
+     - A write takes effect. For a read, the register's value in the cycle
+       before this edge is captured.
+   * - C0 + 6
+     - For a read, ``reg_rdata`` is registered.
+   * - C0 + 10
+     - ``reg_ack`` rises, four core cycles after ``reg_rdata``.
+
+``reg_ack`` falls at the second core edge after the first synchronizer stage
+sees ``reg_req`` low. Both counts are exact, not bounds. ``reg_rdata`` changes only when a read registers it, so it
+holds from C0 + 6 until the next read, at least until ``reg_ack`` falls. After a
+write it keeps the data of the last read.
 
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes.
 Unused bits read 0. Writes to read-only registers are ignored.
@@ -526,8 +579,8 @@ Addresses are 8-bit word addresses, and data is 16 bits.
      - ``STATUS``
      - RO
      - 0
-     - [0] commit pending, [1] aligned, [2] integrating, [3] readout active,
-       [4] window active.
+     - [0] commit pending, [1] aligned, [2] integrating, [3] framer busy,
+       [4] window running.
    * - 0x03
      - ``INT_LENGTH``
      - RW, staged
@@ -563,7 +616,8 @@ Addresses are 8-bit word addresses, and data is 16 bits.
      - ``DROP_COUNT``
      - RO
      - 0
-     - [15:0] strobes dropped in the drain wait or the readout, saturating.
+     - [15:0] strobes dropped in the drain wait, the readout, or while the
+       framer finishes its last frame after a restart, saturating.
    * - 0x0A
      - ``OVERLAP_COUNT``
      - RO
@@ -588,11 +642,36 @@ Addresses are 8-bit word addresses, and data is 16 bits.
 Reads of staged registers return the staging value. The active set is not
 readable. At reset the active set equals the staging reset values.
 
-``STATUS`` aligned is set by the first rise of ``smp_sync`` after reset and
-is cleared only by reset. Integrating is high from the start of an integration
-until its readout starts, drain wait included. Readout active is high from the
-first readout word until the last word transfers. Window active is high while
-a window is running.
+The ``STATUS`` bits mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - High
+   * - 0
+     - commit pending
+     - From a ``COMMIT`` write until the integration start that applies it,
+       or until a staging write cancels it.
+   * - 1
+     - aligned
+     - From the first rise of ``smp_sync`` after reset. Only reset clears it.
+   * - 2
+     - integrating
+     - While the sequencer collects the windows of an integration or waits
+       for the drain, from the integration's start until the readout starts.
+       It falls at once when a mismatch abandons the integration or a restart
+       is taken.
+   * - 3
+     - framer busy
+     - From the end of the drain wait until the last word of the readout has
+       transferred, including the frame that finishes after a restart.
+   * - 4
+     - window running
+     - While a window runs, as in Pulse sync outcomes, including a window
+       that continues after a restart or a mismatch.
 
 BSN is 32 bits and is read in two halves that are not captured together. To
 read it, read ``BSN_HIGH``, ``BSN_LOW`` and ``BSN_HIGH`` again, and repeat if the
@@ -628,7 +707,12 @@ Resets
 
 While ``rst_n`` is low, ``beam_valid``, ``frm_valid`` and ``reg_ack`` are low,
 ``beam_data`` is zero, and ``beam_phase`` and ``frm_phase`` are low. No port
-accepts a transfer. The divided clocks do not run.
+accepts a transfer. The divided clocks do not run. ``rst_n`` is released
+through a two-flop synchronizer, so the block leaves reset at the second core
+edge after ``rst_n`` rises. In the rest of this document, release means that
+edge. The first ``clk_acc`` edge follows two core edges after release and the
+first ``clk_smp`` edge four, which is six core edges after ``rst_n`` rises. In
+test mode the synchronizer is bypassed.
 
 After release the block is unaligned and idle. Registers hold their reset
 values, the counters and BSN are 0, and no commit is pending. The accumulator
@@ -636,10 +720,12 @@ memories keep their contents, which the next integration overwrites. The
 first strobe after release aligns the clocks.
 
 The ``RESTART`` command returns the sequencer to idle, sets BSN to 0 and
-clears the pulse count. An integration in progress is abandoned. A readout in
-progress finishes the frame it has started, through ``frm_end`` and under
-``frm_ready``, and sends no further frame. Registers, counters, the commit
-pending bit, the alignment and the clocks are left as they are.
+clears the pulse count. The sequencer takes it at the next sample edge. An
+integration in progress is abandoned, and a window that is running continues
+to its end. A readout in progress finishes the frame whose header has been
+offered on ``frm_data``, through ``frm_end`` and under ``frm_ready``, and sends
+no further frame. Registers, counters, the commit pending bit, the alignment
+and the clocks are left as they are.
 
 Where requests meet
 ===================
@@ -663,16 +749,21 @@ Where requests meet
    * - ``COMMIT`` and ``RESTART`` in one write
      - Both act. The sequencer goes idle and the commit stays pending.
    * - Restart during a readout
-     - The frame in progress completes through ``frm_end``. No further frame
-       is sent. Strobes detected before that frame ends are dropped and
-       counted in ``DROP_COUNT``.
+     - The frame whose header has been offered completes through
+       ``frm_end``. No further frame is sent. Strobes taken before that frame
+       has transferred are dropped and counted in ``DROP_COUNT``.
+   * - Restart or mismatch during a window
+     - The window runs to its end. Strobes taken before it ends count in
+       ``OVERLAP_COUNT``, and the first strobe after it starts an
+       integration.
    * - Restart and strobe close together
      - Both are taken by the sequencer at a sample edge. If the restart is
-       taken first, the strobe starts an integration with BSN 0. If both are
-       taken at the same edge, the restart wins and the strobe is lost
-       without a count. If the strobe is taken first, the restart abandons
-       the integration it started. At the ports the order is free within one
-       sample period.
+       taken first, the strobe starts an integration with BSN 0, unless a
+       window is still running. If both are taken at the same edge, the
+       restart wins and the strobe is lost without a count. If the strobe is
+       taken first, the restart abandons the integration it started, and its
+       first window runs to its end. At the ports the order is free within
+       one sample period.
    * - Strobe during an alignment
      - Checked like any other rise, as in Pulse sync outcomes.
    * - Strobe inside a window, during the drain wait or the readout, or with
@@ -698,8 +789,9 @@ Where requests meet
      - Accepted normally if ``reg_req`` was low at release and rises after it.
    * - Strobe in the first cycle after reset
      - Taken as the first rise and used for alignment, if ``smp_sync`` was low
-       at release. A strobe that is already high at release is not a rise and
-       is ignored. The first rise after it aligns the clocks.
+       at release (the second core edge after ``rst_n`` rises). A strobe that
+       is already high at release is not a rise and is ignored. The first
+       rise after it aligns the clocks.
    * - Samples and ``frm_ready`` in the first cycle after reset
      - Accepted by the ports. ``beam_valid`` stays low until the first
        alignment ends, and no frame is offered before an integration ends.

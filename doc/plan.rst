@@ -52,14 +52,16 @@ The table follows one sample set through the block.
    * - Lag multiply-accumulate
      - slice
      - ``LAGS`` complex multiply-accumulators compute a[n]·conj(b[n-k]) for
-       lag k. In phase p they all work on pair p, so the 4 × ``LAGS``
-       products of a sample set retire in one sample period. Each keeps four
-       16-bit I and Q gate sums, one per pair, over the 16 samples of a gate.
+       lag k. They take the four pairs one per core cycle, so the 4 ×
+       ``LAGS`` products of a sample set retire in one sample period. Each
+       keeps the 16-bit I and Q gate sums of the four pairs in a four-deep
+       ring over the 16 samples of a gate.
    * - Gate buffer
      - slice, ``clk_core``
      - At the end of a gate the 4 × ``LAGS`` gate sums are copied to a
        holding buffer and the gate sums restart. The buffer drains into the
-       accumulator banks during the next gate.
+       accumulator banks during the next gate, one sum per bank per sample
+       period.
    * - Accumulator banks
      - slice, ``clk_acc``
      - Two banks, each an I macro and a Q macro (1,024 × 32 bits). A
@@ -89,23 +91,28 @@ Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 Slice
 -----
 
-The first outline of the slice is about 950 × 2,000 µm. Its four macros
+The plan's first estimate for the slice was about 950 × 2,000 µm. The trial
+outline, which the layout now uses, is 960 × 2,003.4 µm, with the core from
+(4.8, 3.78) to (955.2, 1,999.62) µm. The height is 530 rows of 3.78 µm, and one
+row and ten sites are kept free along the edges for the pins. The width is
+set by the power grid (see Power grid below). The four macros
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 × 385.37 µm) form a column along
-the west side. From north to south the column holds:
+the west edge of the core. From north to south the column holds:
 
 #. the bank 0 I macro (R0, pins down),
-#. a logic band with bank 0's read-modify-write pipeline,
+#. a logic band of 59 rows (223 µm) with bank 0's read-modify-write pipeline,
 #. the bank 0 Q macro (MX, pins up),
-#. the bank 1 I macro (R0, pins down),
-#. a second band with bank 1's pipeline,
+#. the bank 1 I macro (R0, pins down), two rows (7.56 µm) below the bank 0 Q
+   macro,
+#. a second band of 59 rows with bank 1's pipeline,
 #. the bank 1 Q macro (MX, pins up).
 
 Each macro's pins face its band, so the read and write buses stay short.
-Macros are placed R0 or MX only and are never rotated by 90 degrees. The pair
-select, the history, the lag accumulators and the gate buffer sit in the east
-column and the bands.
+Macros are placed R0 or MX only and are never rotated by 90 degrees, and each
+has a 10 µm keep-out. The pair select, the history, the lag accumulators and
+the gate buffer sit in the east column and the bands.
 
-The main sizes follow from the macro.
+The main sizes follow from the macro and the trial outline.
 
 .. list-table::
    :header-rows: 1
@@ -119,39 +126,53 @@ The main sizes follow from the macro.
      - 1.0567 mm²
    * - Macro column height, 4 × 385.37 µm
      - 1,541.5 µm
-   * - Left for the two bands, 2,000 − 1,541.5 µm
-     - 458.5 µm (about 229 µm each, less keep-outs)
-   * - East column width, 950 − 685.49 µm
-     - 264.5 µm
-   * - Slice core, 950 × 2,000 µm
-     - 1.900 mm²
+   * - Core height, 528 rows of 3.78 µm
+     - 1,995.84 µm
+   * - Two bands, (1,995.84 − 1,541.48 − 7.56) / 2, rounded down to rows
+     - 59 rows, 223.0 µm each
+   * - East column width, 955.2 − 4.8 − 685.49 µm
+     - 264.9 µm
+   * - Slice core, 950.4 × 1,995.84 µm
+     - 1.897 mm²
    * - Core less macros
-     - 0.843 mm²
-   * - Standard cells at about 47% (18,500 cells of about 21 µm²)
-     - 0.396 mm²
+     - 0.840 mm²
 
-The outline is set at RTL freeze so that the slice's standard-cell
-utilization is 52%. Utilization is the placed standard-cell area (scan flops,
-clock gates and buffers included, fill and decap excluded) over the core area
-less the macros. With the estimate above, 52% needs 0.396 / 0.52 = 0.762 mm²
-beside the macros. At 2,000 µm height that is an outline about 910 µm wide.
-The figure is replaced by the trial netlist's area at RTL freeze.
+The planned size of the slice is about 18,500 cells. At the trial netlist the
+slice measured 18,256 logic cells at ``LAGS`` = 8 (3,519 registers) and 14,335
+at ``LAGS`` = 6, so ``LAGS`` = 8 stays. The flow's first synthesis run
+(slice-synth-1) counted 18,980 cells, 18,185 of them logic cells without
+buffers and ties, with 320,094 µm² of standard-cell area. These are trial
+figures.
+
+Utilization is the placed standard-cell area (scan flops, clock gates and
+buffers included, fill and decap excluded) over the core area less the
+macros. On the trial outline it measured 41.5% after placement
+(slice-place-1) and 48.2% with scan inserted (slice-scan-1). The 52% of the
+specification's limits is set on the outline at RTL freeze.
 
 The slice's ``beam_``, ``seq_``, ``cfg_`` and ``smp_phase`` pins are on its
 north edge, and its ``rd_`` pins on its south edge. The clock, reset and test
 pins are also on the north edge, where the top's tree and scan segments
-arrive. The north edge carries about 140 pins and the south edge about 80, far
-below the sites on Metal2 and Metal4 (0.48 µm pitch) along 950 µm.
+arrive. All pins are on Metal2 and lie over the east column only (x from 700
+to 950 µm), so that no pin wire crosses a macro. The north edge carries about
+140 pins and the south edge about 80, far below the 0.48 µm sites along
+250 µm.
 
 Top
 ---
 
-The first outline of the top is about 4,400 × 2,200 µm (2:1, 9.68 mm²). The
-four slices stand in a row with plain 40 µm channels between them, which
-takes 4 × 950 + 3 × 40 = 3,920 µm of the width. The remaining 480 µm holds the
-west and east regions. The 200 µm left over the slices' height forms a north
-and a south strip of about 100 µm each. When the slice outline shrinks at RTL
-freeze, the top outline is set again from the same arithmetic.
+The plan's first estimate for the top was about 4,400 × 2,200 µm. The trial
+outline is 4,400 × 2,203.4 µm (2:1, 9.69 mm²). The four slices stand R0 in a
+row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, so each slice and one
+plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
+
+* width: 320 µm west region + 4 × 960 µm + 3 × 40 µm + 120 µm east region =
+  4,400 µm,
+* height: 2,003.4 µm of slice + a 100 µm strip north + a 100 µm strip south =
+  2,203.4 µm.
+
+When the slice outline changes at RTL freeze, the top outline follows from
+the same widths. The layout reads the slice's size from its abstract.
 
 .. list-table::
    :header-rows: 1
@@ -159,26 +180,40 @@ freeze, the top outline is set again from the same arithmetic.
 
    * - Region
      - Contents and pins
-   * - West
+   * - West, 320 µm
      - Ingest, beamformer, register file and sequencer. ``smp_`` pins on the
        west edge.
    * - North edge
      - ``clk_core`` and the clock generator at the middle, so the tree
        reaches both ends and all four slices with similar delay. The register
        port and the test pins above the west region.
-   * - North strip
+   * - North strip, 100 µm
      - The beam register and the buses into the slices.
-   * - South strip
+   * - South strip, 100 µm
      - The readout buses.
-   * - East
-     - Framer, ``beam_`` and ``frm_`` pins on the east edge.
+   * - East, 120 µm
+     - Framer, ``beam_`` pins on the north half and ``frm_`` pins on the
+       south half of the east edge.
 
-The strips are sized by their horizontal tracks. Metal3 and Metal5 run
-horizontally at a 0.42 µm pitch, so a 100 µm strip offers about 238 tracks on
-each layer, 476 in all. The north strip carries the 96-bit beam bus, four
-24-bit pair maps, the 9 ``seq_`` bits, ``smp_phase`` and the reset, test and
-scan nets, about 220 wires (46%). The south strip carries four 64-bit
-``rd_data`` buses and the 12 request bits, about 270 wires (57%).
+The strips are kept for wires by soft placement blockages across the row of
+slices. Left open, they filled with beamformer and register logic, and global
+routing found 13,169 gcell edges over capacity (top-place-1). Repair can still
+put repeaters and bus buffers in them. The strips are sized by their
+horizontal tracks. Metal3 and Metal5 run horizontally at a 0.42 µm pitch, so a
+100 µm strip offers about 238 tracks on each layer, 476 in all. The north
+strip carries the 96-bit beam bus, four 24-bit pair maps, the 9 ``seq_`` bits,
+``smp_phase`` and the reset, test and scan nets, about 220 wires (46%). The
+south strip carries four 64-bit ``rd_data`` buses and the 12 request bits,
+about 270 wires (57%).
+
+The specification planned about 15,000 cells for the top's own logic. At the
+trial netlist the top measured 20,664 logic cells (2,967 registers). The
+excess comes from the 420 bits of staging and 420 bits of active
+configuration, the framer's FIFO and the 32 beamformer multipliers. The
+planned size of the top is therefore about 21,000 cells from now on. The
+specification's limits keep a ceiling of 30,000 cells for the top. The flow's
+first synthesis run (top-synth-1) counted 21,811 cells, 20,814 of them logic
+cells without buffers and ties.
 
 Clocks
 ======
@@ -204,8 +239,9 @@ Clocks
    * - ``clk_acc``
      - clock gate in each slice
      - 11.428 ns
-     - ``sg13g2_slgcp_1`` on the slice's ``clk_core``, enabled while the
-       slice's copy of the phase is 1 or 3 (``-edges {1 2 5}``).
+     - ``sg13g2_slgcp_1`` on the slice's ``clk_core``. Its enable is bit 0 of
+       the slice's registered copy of the phase, high in phases 1 and 3
+       (``-edges {1 2 5}``).
    * - ``scan_clk``
      - north pin
      - 40 ns
@@ -218,7 +254,9 @@ release starts it at 0. ``clk_smp`` rises on the core edge where the count
 goes from 3 to 0. ``clk_acc`` rises where it goes from 1 to 2 and from 3 to 0,
 so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. Each gate's
 enable comes straight from a flop, with no logic between the flop and the
-gate's enable pin, to keep the enable glitch-free and timed.
+gate's enable pin, to keep the enable glitch-free and timed. The ``clk_smp``
+enable is a flop that is set while the phase count is 3. The ``clk_acc``
+enable is bit 0 of the slice's phase input register.
 
 The dividers are clock gates rather than toggle flops. The divided clocks
 therefore leave the same tree as ``clk_core`` with one cell of delay, and the
@@ -296,9 +334,11 @@ because a gate enabled in a held cycle would pass every core edge.
 
 Every case ends with the count at 3 in the cycle before E8, within seven core
 cycles of the capture. No ``clk_smp`` or ``clk_acc`` period is shorter than
-nominal. The extra periods are at most three core cycles longer. Each hold can
-start one cycle after detection, so a registered edge detect leaves time for
-the decision.
+nominal. The extra periods are at most three core cycles longer. The rise is
+detected in the cycle after E2, from the capture flop and the second flop.
+The clock generator keeps a lead count one core cycle ahead of the phase
+count (the same count that drives the slices' ``smp_phase``), and holds the
+lead count from that cycle on, so the phase count holds from E3.
 
 While the count is held, logic that acts once per sample period must not act
 twice. Every such action is qualified by a phase value that is never held (1
@@ -325,8 +365,10 @@ three clock domains, so no domain is reset alone.
      - State in reset and at release
    * - Clock generator
      - Phase count 0, gate enables low, not aligned. The divided clocks do
-       not pulse during reset. The first ``clk_acc`` edge comes two core
-       cycles after release and the first ``clk_smp`` edge four.
+       not pulse during reset. The synchronized reset releases at the second
+       core edge after ``rst_n`` rises. The first ``clk_acc`` edge comes two
+       core edges after that release and the first ``clk_smp`` edge four, so
+       six core edges after ``rst_n`` rises.
    * - ``clk_core`` logic
      - Registers and staging at their reset values, no commit pending,
        counters and block sequence number 0, sequencer idle.
@@ -347,8 +389,10 @@ No port accepts a transfer while the logic behind it is in reset. ``beam_valid``
 
 The restart command (``CONTROL`` bit 1) is the only partial reset. It returns
 the sequencer to idle, sets the block sequence number to 0 and clears the
-pulse count. A readout in progress finishes the frame it has started and
-sends no more. Registers, counters and clocks are left as they are.
+pulse count. A window that is already running continues to its end, so the
+slices never see a gate cut short. A readout in progress finishes the frame
+it has started and sends no more. Registers, counters and clocks are left as
+they are.
 
 Pipeline schedule
 =================
@@ -367,12 +411,18 @@ Beamformer
      - Action
    * - edge k
      - The ingest register captures sample set n.
-   * - k, phase p
-     - Every beam's multiplier takes subarray 4·(m%2)+p with weight
-       w[m][p]. Products are summed as they come.
-   * - k+1 and k+2
-     - The last product is added, and the 17-bit sum is rounded, shifted and
-       saturated. The stages act once per sample period.
+   * - k, end of phase p
+     - The operand registers load subarray p of each half, and each beam's
+       weight register loads w[m][p]. Each loads once per phase, on a step
+       of the count.
+   * - one and two core cycles later
+     - The four real products are registered, and then added into the beam's
+       17-bit sum. The product of subarray 0 restarts the sum.
+   * - k+1, phase 2
+     - The sum is complete. It is rounded, shifted and saturated, and the
+       result is registered at the end of phase 2.
+   * - edge k+2
+     - A delay register takes the beams.
    * - edge k+3
      - The beam register launches set n's beams to the east pins and the
        slices.
@@ -381,13 +431,16 @@ The latency is three sample periods from the capturing edge at the west pins
 to the launching edge at the east pins, with the same count after every reset
 and pulse sync. Across the pins it is at most 4 × 22.856 + (22.856 − 9.1) =
 105.2 ns within the port budgets, below the 114 ns of the requirements,
-Targets.
+Targets. The shift is applied one sample period after the active set changes,
+because set n's sum is requantized in period k+1, so every beam is formed
+with one set of weights and shift.
 
 Slice lag multiply-accumulate
 -----------------------------
 
-The top launches ``beam_data``, ``seq_`` and ``cfg_`` on the sample edge, and
-they hold for the whole period j.
+The top launches ``beam_data``, ``seq_`` and ``cfg_`` on the sample edge that
+starts period j, and they hold for the whole period. The ``seq_`` signals
+describe the beams launched with them.
 
 .. list-table::
    :header-rows: 1
@@ -395,41 +448,60 @@ they hold for the whole period j.
 
    * - Period, phase
      - Action
-   * - j, phase 0
-     - The slice's input registers capture the beams and the ``seq_``
-       signals.
-   * - j, phase 3
+   * - j, end of phase 0
+     - The slice's input registers capture the beams, ``seq_``, ``cfg_`` and
+       ``rd_``.
+   * - j, end of phase 1
      - The pair crossbar loads beam A of each pair and shifts beam B into
        the history.
-   * - j+1, phase p
-     - The ``LAGS`` multipliers form a[n]·conj(b[n-k]) for pair p.
-   * - j+1, phase p+1
-     - The products are added into pair p's gate sums. Pair 3's add falls in
-       phase 0 of period j+2 and is qualified by a step of the count.
-   * - after the last add of a gate
-     - Pair p's gate sums are copied to the gate buffer and its gate sums
-       restart.
+   * - one pair per core cycle
+     - Pair p issues in the cycle with phase (p + 2) mod 4: pairs 0 and 1 in
+       phases 2 and 3 of period j, pairs 2 and 3 in phases 0 and 1 of period
+       j+1. The operands are registered at the end of the issuing cycle.
+   * - next cycle
+     - Each lag registers the four real 6 × 6 products.
+   * - next cycle
+     - The products are summed into the complex product and added to the
+       gate sum that leaves the lag's four-deep ring, and the result enters
+       the ring. The first sample of a gate loads instead of adding.
+   * - j+2, phase 0
+     - After pair 3 of a gate's last sample is added, the 4 × ``LAGS`` gate
+       sums are copied to the gate buffer.
+
+Every sample brings the pairs in the order 0 to 3, so the sum that leaves a
+ring always belongs to the pair being added, and the ring needs no pair
+index. Each issue is qualified by a step of the count, so an alignment hold
+adds nothing twice. A gate's first sample is any sample with ``seq_sample``
+high whose previous sample was outside a gate or ended one.
 
 Gate buffer drain
 -----------------
 
 A gate lasts 16 sample periods, which is 32 ``clk_acc`` cycles. Each bank
-receives 4 pairs × 4 lags = 16 gate sums per gate (fewer in bank 1 when
-``LAGS`` is below 8). Each bank runs a read-modify-write pipeline on
-``clk_acc``:
+receives 4 pairs × 4 lags = 16 gate sums per gate (8 in bank 1 at ``LAGS`` = 6).
+Each bank has two read slots per sample period on port A: the ``clk_acc``
+edge that ends phase 1 belongs to the readout, and the edge that ends phase 3
+to the drain. The drain issues one gate sum per bank in each sample period,
+so a gate drains during the 16 periods of the next gate, and each bank is
+busy half of its ``clk_acc`` cycles. Each update runs a read-modify-write
+pipeline on ``clk_acc``:
 
 #. read the accumulator on port A at edge a,
 #. register the read data at edge a+1,
 #. add the sign-extended gate sum in a 32-bit adder,
 #. write the result on port B at edge a+2.
 
-Reads issue on consecutive ``clk_acc`` cycles, so the 16 updates finish in the
-first half of the next gate and the bank is busy half of its cycles. The first
-pulse of an integration writes the gate sum without adding. The two ports
-never access one address in the same cycle, because each address is read once
-and written two cycles later while a different address is read. The gate
-buffer launches on ``clk_core`` into the ``clk_acc`` adders, a one-core-cycle
-path at the closest edges.
+The first pulse of an integration writes the gate sum without adding. The two
+ports never access one address in the same cycle, because each address is
+read once and written two edges later while a different address is read.
+Every ``clk_core`` signal into the macros changes only at the core edges that
+end phases 0 and 2, where ``clk_acc`` never rises. The gate buffer launches on
+``clk_core`` into the ``clk_acc`` adders, a one-core-cycle path at the closest
+edges.
+
+A gate's drain ends about 19 sample periods after the top launches the beams
+of its last sample. The last gate of a window therefore drains inside the
+32-period wait that the sequencer keeps before the readout.
 
 Readout
 -------
@@ -442,25 +514,27 @@ Readout
      - Action
    * - edge k
      - The framer launches ``rd_valid``, ``rd_pair``, ``rd_lag`` and
-       ``rd_gate`` to one slice.
-   * - k, phase 0
+       ``rd_gate`` to one slice. A header word takes a slot in the pipeline
+       without a read.
+   * - k, end of phase 0
      - The slice registers the request.
-   * - ``clk_acc`` edge in k (phase 1 to 2)
-     - Port A of the bank reads the I and Q words.
+   * - k, end of phase 1
+     - Port A of the bank reads the I and Q words in the readout slot.
    * - edge k+1
      - The read data is registered on ``clk_acc``.
    * - k+1, end of phase 1
-     - ``rd_data`` is updated. It holds for one sample period, two core
-       cycles on either side of the next sample edge.
-   * - ``clk_acc`` edge in k+1 (phase 1 to 2)
+     - ``rd_data`` is loaded. It holds until the end of phase 1 of period
+       k+2, two core cycles on either side of the next sample edge.
+   * - k+1, end of phase 1
      - Port B writes zero to the address while port A reads the next
        request's address.
    * - edge k+2
-     - The top captures ``rd_data``.
+     - The top captures ``rd_data`` and selects the answering slice's word.
 
-The framer issues reads against credits for a small FIFO, so it sends one word
-per sample period while ``frm_ready`` is high and stops reading when the FIFO
-fills.
+The framer issues reads against credits for a four-word FIFO. Words in
+flight count against the FIFO, so it sends one word per sample period while
+``frm_ready`` is high and stops reading when the FIFO fills. A read of a lag at
+or above ``LAGS`` returns a word that is never written.
 
 Memory map
 ==========
@@ -544,32 +618,49 @@ The outcome at the ports of every such case is given in the interface
 specification, Where requests meet. This section gives the reasons.
 
 A pulse sync inside an active window is not integrated, because the running
-window owns the gate counters. It is counted in ``OVERLAP_COUNT``. A pulse
-sync during the drain or the readout is not integrated, because the banks are
-busy. It is counted in ``DROP_COUNT``. A pulse sync during an alignment is
-checked like any other, because the held count already leads to the aligned
-edge. A pulse sync that finds a mismatch realigns the clocks. Samples captured
-before it may have been taken at the wrong edge, so an integration whose
-windows are still running is abandoned, and the sequencer waits for the next
-aligned pulse with the same block sequence number. A drain wait or a readout
-in progress continues, because a hold only lengthens its periods.
+window owns the gate counters. It is counted in ``OVERLAP_COUNT``. The
+sequencer sees a window as active until it has passed the window's last
+sample, which is four sample periods after that sample leaves the
+down-converter, because the sequencer's outputs travel with the beams. A
+pulse sync during the drain wait or the readout is not integrated, because
+the banks are busy. It is counted in ``DROP_COUNT``. A pulse sync during an
+alignment is checked like any other, because the held count already leads to
+the aligned edge.
+
+A pulse sync that finds a mismatch realigns the clocks. Samples captured
+before it may have been taken at the wrong edge, so an integration that is
+still collecting windows is abandoned, and the sequencer waits for the next
+aligned pulse with the same block sequence number. A window that is already
+running continues to its end, so the slices never see a gate cut short, and
+aligned pulses during it count as overlaps. Its sums land in the
+accumulators, and the first window of the restarted integration overwrites
+them. Once the last window has ended, the integration is kept: a mismatch in
+the drain wait or the readout changes nothing but the clocks, because a hold
+only lengthens periods. A pulse sync in the same sample period as a restart
+or a mismatch is neither integrated nor counted, because the sequencer takes
+the restart or the mismatch in its place.
 
 A register write during an integration changes only the staging registers. A
 commit copies them into the active set at the next integration start, and any
 staging write cancels a pending commit. A commit therefore always activates
 exactly the set that was written before it, and one integration never mixes
-two sets. The active set changes at the start of sample 0 of the window that
-starts the integration, and the gate start has a floor of ``LAGS`` samples.
-The first gate's history therefore holds only beams formed with the new set.
+two sets. The active set is held in ``clk_smp`` flops and is copied at the
+sample edge that starts the integration, which is the edge that captures
+sample 0. The weights apply from sample 0, and the shift one sample period
+later, when sample 0 reaches the requantizer. The first window uses the new
+``GATE_START``. The gate start has a floor of ``LAGS`` samples, so the first
+gate's history holds only beams formed with the new set.
 
 ``frm_ready`` low stalls the framer. Reads stop when the FIFO is full, and
 nothing is lost. The readout lasts longer, and pulses that arrive meanwhile
 are dropped and counted. The beam stream has no back-pressure and is not
 affected.
 
-A restart during a readout lets the framer finish the frame it has started,
-through ``frm_end``, so the receiver never sees a cut frame. A new integration
-cannot start until that frame has ended.
+A restart during a readout lets the framer finish the frame whose header has
+reached ``frm_data``, through ``frm_end``, so the receiver never sees a cut
+frame. Words already read for later frames are discarded. The framer counts
+as busy until that frame has ended, so pulses meanwhile are dropped and
+counted in ``DROP_COUNT``, and a new integration cannot start before then.
 
 Timing budgets
 ==============
@@ -624,8 +715,8 @@ hold and setup times:
 The window therefore tolerates a difference in clock latency between the
 neighbors' launching flop and the capture flop. The neighbors' clock may
 arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
-up to 0.958 ns later, less its setup time. The integration notes carry these
-figures for the chip team.
+up to 0.958 ns later, less its setup time. The Foothill-XCOR integration
+notes, The smp_sync window, carry these figures for the chip team.
 
 Counting from the mean arrival also protects the capture edge. With a budget
 counted from the clock pin, the tree's latency would show up as a hold
@@ -665,28 +756,54 @@ Readout time
 ============
 
 One integration gives 16 pairs × 64 gates = 1,024 frames of ``LAGS`` + 1
-words, sent at one word per sample period at most. The readout takes at least
-16 × 64 × (``LAGS`` + 1) sample periods.
+words, sent at one word per sample period at most, so the readout takes at
+least 16 × 64 × (``LAGS`` + 1) sample periods. Around it the block spends 43
+sample periods of its own, counted from the sample edge L on which the
+down-converter launches the last sample of the integration's last window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Sample edge
+     - Event
+   * - L + 5
+     - The sequencer has passed the window's last sample (one period to
+       capture it, three through the beam pipeline, one to register the end)
+       and starts the 32-period drain wait.
+   * - L + 37
+     - The drain wait ends and the framer starts reading.
+   * - L + 42
+     - The first header word is on ``frm_data``, after five periods of read
+       pipeline and FIFO.
+   * - L + 42 + 16 × 64 × (``LAGS`` + 1) − 1
+     - The last word is on ``frm_data``. It transfers at the next edge with
+       ``frm_ready`` high.
+   * - L + 43 + 16 × 64 × (``LAGS`` + 1)
+     - The sequencer is idle, and the block sequence number has
+       incremented. A pulse sync whose sample edge E0 is this edge or later
+       starts the next integration.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - ``LAGS``
-     - Readout, periods and time
-     - With the 32-period drain wait
+     - Readout alone, periods and time
+     - From L to the next pulse sync
    * - 8
      - 9,216 periods, 210.6 µs
-     - 9,248 periods, 211.4 µs
+     - 9,259 periods, 211.6 µs
    * - 6
      - 7,168 periods, 163.8 µs
-     - 7,200 periods, 164.6 µs
+     - 7,211 periods, 164.8 µs
 
 The readout runs in the radar's receive-off time after the last window of an
 integration. If the receive-off time is shorter, or if ``frm_ready`` stalls the
-framer, the pulses that arrive before the readout ends are dropped and counted
-in ``DROP_COUNT``. You must give the block at least these times between the end
-of the last window and the next pulse sync.
+framer, the pulses that arrive before the sequencer is idle again are dropped
+and counted in ``DROP_COUNT``. You must give the block at least the times in
+the last column between the last sample of an integration and the next pulse
+sync.
 
 Power grid
 ==========
@@ -697,20 +814,36 @@ ended at Metal5 would touch a rail only where a strap lay on it. The rails
 therefore reach the grid through TopMetal1.
 
 In the slice, the vertical TopMetal1 straps connect to the Metal1 rails by via
-stacks. Horizontal Metal5 straps cross the macros' vertical Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to the TopMetal1 straps. The
-slice's supply pins are its TopMetal1 straps.
+stacks. They are 4 µm wide on a 100 µm pitch, with VSS from 21 to 25 µm and
+VDD from 71 to 75 µm past each multiple of the pitch, counted from the slice's
+west edge. Horizontal Metal5 straps, 3 µm wide on a 24 µm pitch, cross the
+macros' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+connect to the TopMetal1 straps. The slice's supply pins are its TopMetal1
+straps.
 
 At the top, the TopMetal1 straps run across the whole die on the same pitch
-and offset as the slice's, so they lie on the slices' pins. The slices are
-placed on that pitch. The slice width plus one channel (990 µm at the first
-outline) must therefore be a whole number of strap pitches. The top's supply
-pins are its TopMetal1 straps, where the chip's TopMetal2 grid lands.
+and offset as the slice's, so they lie on the slices' pins, and they are drawn
+on across the slices from the south edge of the die to the north edge. The
+slices must therefore stand a whole number of strap pitches apart. The pitch
+follows from the slice step:
+
+* slice step = slice width + channel = 960 + 40 = 1,000 µm,
+* the pitch must divide the step, and 1,000 µm / 10 = 100 µm,
+* ten VDD and ten VSS straps cross each slice, and the routed slice showed a
+  static drop of 1.68 mV (0.14%) on that grid (slice-route-1), well inside
+  its share of 18 mV.
+
+With the slices at x = 320 + 1,000 k µm, the top's straps
+lie at 41 to 45 µm (VSS) and 91 to 95 µm (VDD) past each multiple of 100 µm
+from the die's west edge. The top adds Metal5 straps 1.6 µm wide on a pitch of
+26 rows (98.28 µm), each midway between two rails so that no via stack cuts
+it (top-floorplan-1). The top's supply pins are its TopMetal1 straps, where the
+chip's TopMetal2 grid lands.
 
 Static IR drop is 3% per rail (36 mV). The slice's and the top's drops add,
 so each level gets 1.5% (18 mV). The top's feed points are its crossings with
-the chip's TopMetal2 grid, and the integration notes state the pitch assumed
-for that grid.
+the chip's TopMetal2 grid. The Foothill-XCOR integration notes, Power, state
+the pitch assumed for that grid.
 
 Test
 ====
@@ -725,14 +858,20 @@ ends on a synchronizer's first stage.
 In shift mode ``test_mode`` and ``scan_en`` are high. The clock mux selects
 ``scan_clk`` (25 MHz), every clock gate's test enable is on, and the reset
 synchronizer is bypassed, so ``rst_n`` must be held high while shifting. The
-scan ports are declared in the RTL, and ``scan_out`` is tied low there until
-the chains are stitched.
+scan ports are declared in the RTL, and ``scan_out`` is tied low there. The
+layout flow swaps the flops for scan flops and stitches the chains by
+location. In the slice both chains hold 1,672 flops, and chain 0 passes from
+the ``clk_core`` flops to the 218 ``clk_acc`` flops through a lockup latch
+(slice-scan-1).
 
 Status
 ======
 
-The following items come after placement and are not built yet: scan
-stitching, the clock tree, routing, and the IR-drop analysis. Every figure in
-this document is an estimate or a derivation from the kit's data and the
-specification's limits. Measured results are kept in the run records and the
-README.
+The slice has been scan-stitched, given its clock tree and routed
+(slice-scan-1, slice-cts-1, slice-route-1). The top has been placed on the
+slice's views (top-place-4). The top's scan chains, clock tree, routing and
+IR-drop analysis are not built yet. The outlines are trial outlines until RTL
+freeze. Figures that name a run were measured in it, and the others are
+derivations from the kit's data and the specification's limits, or the
+plan's estimates. Figures that rest on the slice's abstract and timing views
+at the top are estimates.
