@@ -467,9 +467,9 @@ captures its sample 0. A strobe has exactly one of these outcomes.
      - Realigns and increments ``MISMATCH_COUNT``. Not integrated. An
        integration that is still collecting windows is abandoned: the
        sequencer goes idle with the same BSN, and the next strobe that finds
-       it idle starts the integration again. A window already running
-       continues to its end. In the drain wait, the readout or idle, only
-       the clocks are realigned.
+       it idle starts the integration again. A window that is running stops
+       at once. In the drain wait, the readout or idle, only the clocks are
+       realigned.
    * - Aligned, sequencer idle, no window running, framer not busy
      - Starts an integration, and this window is pulse 0.
    * - Aligned, integrating, no window running
@@ -721,8 +721,8 @@ first strobe after release aligns the clocks.
 
 The ``RESTART`` command returns the sequencer to idle, sets BSN to 0 and
 clears the pulse count. The sequencer takes it at the next sample edge. An
-integration in progress is abandoned, and a window that is running continues
-to its end. A readout in progress finishes the frame whose header has been
+integration in progress is abandoned, and a window that is running stops at
+once. A readout in progress finishes the frame whose header has been
 offered on ``frm_data``, through ``frm_end`` and under ``frm_ready``, and sends
 no further frame. Registers, counters, the commit pending bit, the alignment
 and the clocks are left as they are.
@@ -753,16 +753,14 @@ Where requests meet
        ``frm_end``. No further frame is sent. Strobes taken before that frame
        has transferred are dropped and counted in ``DROP_COUNT``.
    * - Restart or mismatch during a window
-     - The window runs to its end. Strobes taken before it ends count in
-       ``OVERLAP_COUNT``, and the first strobe after it starts an
+     - The window stops at once, and the next aligned strobe starts an
        integration.
    * - Restart and strobe close together
      - Both are taken by the sequencer at a sample edge. If the restart is
-       taken first, the strobe starts an integration with BSN 0, unless a
-       window is still running. If both are taken at the same edge, the
+       taken first, the strobe starts an integration with BSN 0. If both are taken at the same edge, the
        restart wins and the strobe is lost without a count. If the strobe is
-       taken first, the restart abandons the integration it started, and its
-       first window runs to its end. At the ports the order is free within
+       taken first, the restart abandons the integration it started and
+       stops its first window. At the ports the order is free within
        one sample period.
    * - Strobe during an alignment
      - Checked like any other rise, as in Pulse sync outcomes.

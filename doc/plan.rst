@@ -389,8 +389,9 @@ No port accepts a transfer while the logic behind it is in reset. ``beam_valid``
 
 The restart command (``CONTROL`` bit 1) is the only partial reset. It returns
 the sequencer to idle, sets the block sequence number to 0 and clears the
-pulse count. A window that is already running continues to its end, so the
-slices never see a gate cut short. A readout in progress finishes the frame
+pulse count. A window that is running stops at once. The slice starts a fresh
+sum at the first sample of every gate, so a gate cut short leaves nothing
+behind. A readout in progress finishes the frame
 it has started and sends no more. Registers, counters and clocks are left as
 they are.
 
@@ -630,11 +631,9 @@ the aligned edge.
 A pulse sync that finds a mismatch realigns the clocks. Samples captured
 before it may have been taken at the wrong edge, so an integration that is
 still collecting windows is abandoned, and the sequencer waits for the next
-aligned pulse with the same block sequence number. A window that is already
-running continues to its end, so the slices never see a gate cut short, and
-aligned pulses during it count as overlaps. Its sums land in the
-accumulators, and the first window of the restarted integration overwrites
-them. Once the last window has ended, the integration is kept: a mismatch in
+aligned pulse with the same block sequence number. A window that is running
+stops at once. A gate that was already copied drains into the accumulators,
+and the first window of the restarted integration overwrites those words. Once the last window has ended, the integration is kept: a mismatch in
 the drain wait or the readout changes nothing but the clocks, because a hold
 only lengthens periods. A pulse sync in the same sample period as a restart
 or a mismatch is neither integrated nor counted, because the sequencer takes

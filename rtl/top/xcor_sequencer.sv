@@ -125,7 +125,9 @@ module xcor_sequencer #(
     end
 
     // Step the window
-    // A window that is abandoned or restarted still runs to its end, so the slices never see a gate cut short.
+    // A restart or an abandoned integration stops the window at once. The slice loads a fresh sum at the
+    // first sample of every gate, so a gate cut short leaves nothing behind, and a gate already copied
+    // drains into words that the next integration's first pulse writes over.
     always_ff @(posedge clk_smp or negedge rst_n) begin
         if (!rst_n) begin
             window_state <= WINDOW_OFF;
@@ -135,6 +137,10 @@ module xcor_sequencer #(
             seq_gate_end <= 1'b0;
             seq_gate <= 6'd0;
             seq_first <= 1'b0;
+        end else if (restart_pending || (abandon_pending && state == INTEGRATE)) begin
+            window_state <= WINDOW_OFF;
+            seq_sample <= 1'b0;
+            seq_gate_end <= 1'b0;
         end else begin
             case (window_state)
                 WINDOW_OFF: begin
