@@ -1,0 +1,221 @@
+============
+Verification
+============
+
+The top-level testbench ``xcor_tb`` (``tb/xcor_tb.sv``) surrounds one
+``xcor_top``, instance ``dut``, with the blocks it meets in the receiver. It
+acts as the down-converter on the west sample bus, the recorder on the beam
+stream, the link block on the frame port and the radar controller on the
+register port. Everything is observed at the ports. The expected results come
+from the reference model ``xcor_model_pkg`` (``tb/xcor_model_pkg.sv``), which
+follows the interface specification bit for bit. The bench logs every sample
+set that it launches, and the model forms beams, gate sums, accumulators and
+frames from that log. The model was written from the specification alone,
+not from the RTL.
+
+Running the bench
+=================
+
+The sign-off command builds the bench with Verilator and runs every entry of
+the bench list in ``design.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/xcor_top.toml --only design,bench
+
+Each run reports its progress and ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the number of errors. The first 40 errors are printed with
+their simulation time. A run is chosen with ``+test=NAME``. ``+seed=N`` changes
+the random data and timing (default 1), and ``+period_ns`` sets the core
+clock period (default 5.714 ns). A watchdog ends a run after 2 ms of
+simulated time.
+
+To run the bench by hand, compile the RTL, the two bench files and the kit's
+SRAM model with ``-DFUNCTIONAL`` (``RM_IHPSG13_2P_1024x32_c2_bm_bist.v`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``) using
+``verilator --binary --timing --timescale 1ns/1ps``. The kit's models of
+``sg13g2_slgcp_1`` and ``sg13g2_mux2_2`` rely on timing checks that Verilator
+does not run, so you need plain behavioural models of these two cells. Keep
+them outside the repository. The sign-off command supplies its own.
+
+How the bench drives and checks the ports
+=========================================
+
+Neighbor timing
+---------------
+
+The bench keeps the neighbors' sample clock, a sample edge on every fourth
+core edge. It launches each sample set 0.5 to 10.3 ns after a sample edge,
+with random data unless a run says otherwise. It raises ``smp_sync`` 6.0 or
+10.3 ns after a sample edge and holds it for one to four core cycles. An
+assertion at the port checks that every change of ``smp_sync`` falls inside
+the capture window of the multicycle path (DR-1). ``frm_ready`` changes 2 ns
+after a sample edge. Outputs are sampled on the falling core edge before each
+sample edge. To put the block out of phase, the bench lengthens one of its
+sample periods by one to three core cycles.
+
+Beam stream
+-----------
+
+Every sample on the beam stream is compared with the model: a set launched
+after sample edge S must reach the recorder at S + 5 periods, which is three
+periods from the west pins to the east pins. ``beam_data`` must be zero
+whenever ``beam_valid`` is low, and ``beam_valid`` must stay low until the
+first alignment after reset has ended. Two groups of sets are left unchecked
+because the specification leaves them open:
+
+* sets captured before an alignment ends, up to the set captured at the
+  aligned edge,
+* the three sets before sample 0 of an integration that applies a commit,
+  which may be formed with either set of weights.
+
+Phase outputs
+-------------
+
+On every core cycle the bench checks that ``beam_phase`` and ``frm_phase``
+toggle together and that two toggles are never less than four core cycles
+apart (DR-2). From the aligned edge of each strobe on (E8), they must toggle
+on every sample edge and on no other core edge (DR-1, DR-4). The ``clk_acc``
+spacing cannot be seen at the ports and is checked by assertions in the RTL.
+
+Frames
+------
+
+The link block checks every transferred word against the model, in order: the
+header, then ``LAGS`` lag words, with ``frm_start`` on the header and ``frm_end``
+on the last lag word. While ``frm_ready`` is low the word and its flags must
+hold, and ``frm_valid`` must not fall. ``frm_valid`` must stay low whenever no
+frame is due, before alignment included. After a restart, the frame whose
+header was offered by the first sample edge after ``reg_ack`` rose may
+complete, and no later frame may start.
+
+Register port
+-------------
+
+The controller sets the address, direction and data, waits 0.5 to 15 ns and
+raises ``reg_req``. After ``reg_ack`` rises it waits up to 20 ns, reads
+``reg_rdata``, changes the address and data lines to random values and lowers
+``reg_req``. On every access the bench checks that:
+
+* ``reg_ack`` rises within 17 core cycles of the request and falls within
+  nine core cycles of its release,
+* for a read, ``reg_rdata`` did not change in the four core cycles before
+  ``reg_ack`` rose (DR-7) and holds until ``reg_ack`` falls,
+* the value read matches the model's register map.
+
+Resets
+------
+
+While ``rst_n`` is low, ``beam_valid``, ``frm_valid``, ``reg_ack``, ``beam_data``,
+``beam_phase`` and ``frm_phase`` must all be low. The model returns to its
+reset state when the bench asserts ``rst_n``. A frame cut by the reset is
+discarded.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Plusargs
+     - What the run does
+     - Covers
+   * - ``+test=workload``
+     - Random weights and pair map with two auto pairs, ``SHIFT`` 8,
+       ``GATE_START`` 10 and ``INT_LENGTH`` 2. Two windows of random data, a
+       readout with ``frm_ready`` always high, which must deliver one word in
+       every sample period. Prints the figures below. Gives the activity for
+       power.
+     - Beam stream, Frames, Gates and integrations. C6, DR-4.
+   * - ``+test=reset``
+     - Reset in the middle of gate 20 of a window, followed by a write in
+       the first core cycle after release. Reset in mid-readout while a read
+       request is held high, which must not be acknowledged until it has been
+       lowered and raised again. Then a complete integration over the stale
+       accumulators, and a strobe that rises in the first core cycle after
+       release, which must align the clocks.
+     - Resets, Where requests meet. DR-2.
+   * - ``+test=restart``
+     - Restart in mid-window, which must leave the sequencer idle so that the
+       next strobe starts an integration. A complete integration (BSN 0), then
+       a restart in mid-readout with a frame stalled halfway and
+       ``frm_ready`` random, and a complete integration with BSN 0 again.
+     - Resets (restart), Where requests meet. C4.
+   * - ``+test=phase``
+     - From each of the four release phases of reset: an aligning strobe, an
+       integration start, three realignments after the neighbor moves by one,
+       two and three core cycles, and a new start. Strobes alternate between
+       6.0 and 10.3 ns. The first ``clk_smp`` edge after release must fall the
+       same number of core cycles after it in all four cases.
+     - Pulse sync outcomes (mismatch). DR-1, DR-2, C1.
+   * - ``+test=fullscale``
+     - Every subarray at −128 − 128j and weights that saturate at ``SHIFT``
+       0, on two auto pairs and two cross pairs, ``INT_LENGTH`` 0 (acts as 1).
+       Lag 0 of gate 0 must read 30,752 on the auto pairs, −30,752 and
+       30,752j on the cross pairs, and every frame must match the model.
+     - Beam stream (saturation), Frames. DR-5.
+   * - ``+test=commit``
+     - Set A committed and used by a complete integration while half of set
+       B is staged. Set B staged in full without a commit, then with a commit
+       cancelled by a later staging write, each time followed by a start that
+       must still use set A. Set B committed and used by a complete
+       integration. Set B has ``GATE_START`` 2, so its first gate must use
+       only beams formed with set B.
+     - Commit. DR-6, C3, C5.
+   * - ``+test=registers``
+     - Reads all 256 addresses after reset. Writes three patterns to every
+       staged register and reads them back. Writes to the read-only and
+       unlisted addresses, which must be ignored. Commit, cancel and restart
+       against the pending bit. ``scan_clk`` runs at 40 ns with ``test_mode``
+       low through this run.
+     - Register port, Commit. DR-7, C3.
+   * - ``+test=backpressure``
+     - ``frm_ready`` low for 300 periods with the first header offered, 400
+       periods in mid-frame halfway through and 250 periods near the end, and
+       random low bursts of up to eight periods in between.
+     - Frames (stall rules), Where requests meet.
+   * - ``+test=cases``
+     - ``GATE_START`` 3, which acts as ``LAGS``. Invalid sets inside gates,
+       at the first and last sample of a gate, in the lag history of gate 0
+       and at the last sample of a window. A strobe inside the second window
+       (``OVERLAP_COUNT``), one during the drain wait and one during the
+       readout (``DROP_COUNT``).
+     - Gates and integrations, Pulse sync outcomes. C5, C6.
+
+All runs together take about 5 s of simulation with the RTL, and each
+integration with its readout about 11,000 sample periods.
+
+Figures
+=======
+
+The workload run prints three figures, which sign-off compares with the
+specification's goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - How it is measured
+   * - ``lags``
+     - The ``LAGS`` register, which every frame's header and length must
+       agree with.
+   * - ``lag_products_per_set``
+     - Lag products in the frames that matched the model (16 per lag word
+       and pulse) divided by the sample sets integrated (1,024 per window).
+       A full-rate correlator gives 16 × ``LAGS``.
+   * - ``beam_latency_periods``
+     - The delay that maps the recorded beam stream onto the model's beams
+       for 64 sample periods of random data, counted in ``clk_smp`` periods
+       from the capture edge at the west pins to the edge at which the beam
+       leaves on the east pins.
+
+Not covered
+===========
+
+The bench does not reach a saturated counter (65,535 strobes), a mismatch
+during the drain wait or the readout, a restart close to a strobe, or a
+commit on the start edge of an integration. The specification leaves the
+order free in the last two. Scan shift is checked by its own simulation, and
+the ``clk_acc`` period by assertions in the RTL.
