@@ -6,7 +6,8 @@ SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice synth-top place-top bench early ci signoff clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice clock-slice scan-slice \
+	slice-cases synth-top place-top bench early ci signoff clean FORCE
 all: place-slice synth-top
 
 # Kit views
@@ -42,6 +43,7 @@ endef
 SLICE = build/xcor_slice
 SLICE_RESULTS = $(PROJECT_ROOT)/$(SLICE)/orfs/results/ihp-sg13g2/xcor_slice/base
 SLICE_FLOW = flow/xcor_slice
+SLICE_ORFS_LOGS = $(PROJECT_ROOT)/$(SLICE)/orfs/logs/ihp-sg13g2/xcor_slice/base
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/$(SLICE_FLOW)/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(SLICE)/orfs PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS)
@@ -53,9 +55,10 @@ define save_def
 endef
 
 # Report a stage's timing at the slow corner in functional mode
+# $(1) report name, $(2) 1 once the tree is built, $(3) database, $(4) parasitics (placement by default)
 define report_timing
 	@echo "$(1): timing at the slow corner"
-	DB_FILE=$(SLICE_RESULTS)/$(if $(filter 1,$(2)),4_cts,3_place).odb SDC_FILE=constraints/xcor_slice.sdc \
+	DB_FILE=$(SLICE_RESULTS)/$(3).odb SDC_FILE=constraints/xcor_slice.sdc PARASITICS=$(4) \
 		SIGNOFF_MODE=func CLOCK_TREE_BUILT=$(2) LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
 		REPORT_FILE=$(SLICE)/$(1)_timing.rpt \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(SLICE)/$(1)_timing.log 2>&1
@@ -77,7 +80,8 @@ synth-slice: $(SLICE)/synth/xcor_slice.v
 # Slice floorplan: outline, macros, rows and power grid
 $(SLICE)/floorplan.sha: $(SLICE)/synth/xcor_slice.v FORCE
 	$(call stamp,$< constraints/xcor_slice.sdc $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/rows.tcl \
-		$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl $(SLICE_FLOW)/route_layers.tcl tools/tools.mk,)
+		$(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/tracks.tcl $(SLICE_FLOW)/route_layers.tcl $(SLICE_FLOW)/scan_insert.tcl \
+		$(SLICE_FLOW)/check_supplies.tcl tools/tools.mk,)
 
 $(SLICE)/floorplan.def: $(SLICE)/floorplan.sha
 	@echo "floorplan-slice: building the floorplan"
@@ -91,13 +95,14 @@ floorplan-slice: $(SLICE)/floorplan.def
 
 # Slice placement: global placement, port buffers, repair_design, detailed placement
 $(SLICE)/place.sha: $(SLICE)/floorplan.def FORCE
-	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pins.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,)
+	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/check_placed.tcl \
+		$(SLICE_FLOW)/check_supplies.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,)
 
 $(SLICE)/place.def: $(SLICE)/place.sha
 	@echo "place-slice: placing"
 	$(SLICE_ORFS) do-place
 	$(call save_def,3_place)
-	$(call report_timing,place,0)
+	$(call report_timing,place,0,3_place)
 	@echo "place-slice: picture"
 	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(SLICE)/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
@@ -112,9 +117,65 @@ $(SLICE)/cts.def: $(SLICE)/cts.sha
 	@echo "cts-slice: building the clock tree"
 	$(SLICE_ORFS) do-cts
 	$(call save_def,4_cts)
-	$(call report_timing,cts,1)
+	$(call report_timing,cts,1,4_cts)
 
 cts-slice: $(SLICE)/cts.def
+
+# Slice global route, with timing repaired on its parasitics and antennas repaired
+$(SLICE)/grt.sha: $(SLICE)/cts.def FORCE
+	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/reroute.tcl \
+		flow/report_timing.tcl tools/tools.mk,)
+
+$(SLICE)/grt.def: $(SLICE)/grt.sha
+	@echo "grt-slice: global routing"
+	$(SLICE_ORFS) do-5_1_grt
+	$(call save_def,5_1_grt)
+	@grep -E '^Total +[0-9]|GRT-9010' $(SLICE_ORFS_LOGS)/5_1_grt.log | tail -1
+	$(call report_timing,grt,1,5_1_grt,global_routing)
+
+grt-slice: $(SLICE)/grt.def
+
+# Slice detailed route, antenna repair and fill
+$(SLICE)/route.def: $(SLICE)/grt.def
+	@echo "route-slice: detailed routing"
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,5_route)
+	@grep -E 'Number of violations|antenna' $(SLICE_ORFS_LOGS)/5_2_route.log | tail -3
+
+route-slice: $(SLICE)/route.def
+
+# Slice final database, DEF and GDS at the paths that sign-off reads
+$(SLICE)/final.def: $(SLICE)/route.def
+	@echo "final-slice: final database and GDS"
+	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.def $@
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
+	$(call report_timing,final,1,6_final,extraction)
+	$(MAKE) --no-print-directory clock-slice
+
+final-slice: $(SLICE)/final.def
+
+# Clock tree figures of the latest stage with a tree
+SLICE_TREE_DB = $(lastword $(wildcard $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/6_final.odb))
+SLICE_CLOCK_CHECK = LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SDC_FILE=constraints/xcor_slice.sdc \
+	LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/clock_report.tcl
+
+clock-slice: $(SLICE)/cts.def
+	@echo "clock-slice: insertion delay and skew of $(notdir $(SLICE_TREE_DB))"
+	DB_FILE=$(SLICE_TREE_DB) REPORT_FILE=$(SLICE)/clock.rpt $(SLICE_CLOCK_CHECK) > $(SLICE)/clock.log 2>&1 \
+		|| (grep clock_report $(SLICE)/clock.log; exit 1)
+	@grep clock_report $(SLICE)/clock.log
+
+# Scan shift through both chains of the latest netlist
+SLICE_SCAN_DB = $(lastword $(wildcard $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.odb))
+
+scan-slice: $(SLICE)/place.def
+	@echo "scan-slice: shifting through the chains of $(notdir $(SLICE_SCAN_DB))"
+	LAYOUT_TOOL=$(LAYOUT_TOOL) tests/scan_shift.sh $(SLICE_SCAN_DB) $(SLICE_RESULTS)/scan_chains.txt $(SLICE)/scan
+
+# Layout gates and scan against damaged inputs
+slice-cases: $(SLICE)/cts.def
+	LAYOUT_TOOL=$(LAYOUT_TOOL) tests/slice_cases.sh
 
 # Top synthesis, with the slice as a black box read from its timing view once one is built
 TOP = build/xcor_top

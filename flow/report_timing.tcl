@@ -16,7 +16,19 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Estimate or extract parasitics for the stage
+# PARASITICS is placement (the default), global_routing or extraction.
+set parasitics placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
+    set parasitics $::env(PARASITICS)
+}
+if {$parasitics eq "extraction"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+    estimate_parasitics -$parasitics
+}
 
 set report [open $::env(REPORT_FILE) w]
 

@@ -38,6 +38,13 @@ export MACRO_PLACE_HALO = 10 10
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/check_supplies.tcl
+
+# Scan
+# Flops become mux-D scan flops before the grid is built, and the chains are stitched by location once
+# a first global placement has given every flop a place.
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
@@ -52,11 +59,13 @@ export IO_PLACER_H = Metal3
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/check_placed.tcl
 
 # Repair
-# Hold into the memories needs a margin of 0.1 ns.
+# Hold into the memories needs a margin of 0.1 ns. Repair reads the lag multiplier paths about 0.15 ns
+# better than extraction after routing does, so it aims 0.2 ns past zero for setup.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -64,7 +73,16 @@ export TNS_END_PERCENT = 100
 # sourced again after the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
-export CTS_CLUSTER_SIZE = 8
+# The tree builder trades skew for slack unless it is bounded, and the limit of 0.7 ns between clk_core
+# and clk_acc leaves room for routing only with a tighter bound here.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/reroute.tcl
+
+# Plain fill only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
 export SKIP_REPORT_METRICS = 1
