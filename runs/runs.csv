@@ -10,3 +10,10 @@ top-place-2,xcor_top,placement,-5.822,-1282.164,,0.0997,,361223,26221,strips blo
 top-place-3,xcor_top,placement,-8.885,-7146.338,,0.0988,,367636,26536,strips blocked and synthesis buffers removed; unrepaired reset and register read; trial repair meets all (setup +0.012 recovery +1.005); global route 9 edges over; utilization 19.0% (24.4% of rows)
 slice-views-2,xcor_slice,views,,,,,,,,views rewritten from the re-placed slice (3_place.odb written after 4_cts.odb); ideal clocks in the model
 top-place-4,xcor_top,placement,-7.478,-2189.443,,0.0993,,372230,27065,Metal5 straps between rails; new slice views and top netlist; trial repair leaves register read mux -0.893 (10 endpoints) and recovery +0.690; global route 161 edges over
+slice-scan-1,xcor_slice,placement,-1.260,-478.359,-0.321,,,405003,23133,mux-D scan on all 3344 flops in two chains of 1672 with one lockup latch; clk_core data setup -0.063 and the rest reset recovery; ideal clocks; utilization 48.2%
+slice-cts-2,xcor_slice,clock tree,-0.567,-256.214,0.187,,,423477,24322,tree under -max_skew 0.45: latency 1.256 to 1.629 ns and skew 0.373; lag multiplier -0.567; recovery -0.421
+slice-grt-1,xcor_slice,global route,-0.245,-9.262,0.172,207,,429418,24911,shared layer reserve (Metal2 0.65): 205 gcell edges over capacity; lag multiplier -0.245; recovery -0.076
+slice-route-1a,xcor_slice,routed,-0.255,-59.133,0.054,1,0,426382,25323,Metal2 0.45 Metal3 0.35; sign-off timing and layout: lag multiplier -0.255 (15 endpoints) and reset recovery -0.238 (755)
+slice-route-1b,xcor_slice,routed,-0.120,-0.234,0.061,0,0,433384,25503,Metal2 0.40 Metal3 0.30 with a full route and repair after the first; sign-off: only the lag multiplier misses (5 endpoints); recovery met
+slice-route-2,xcor_slice,routed,0.099,0.000,0.054,0,0,432927,25242,registered lag products (3520 flops); setup margin 0.2 and two full routes after repair; sign-off timing and layout pass; clock latency 1.404 and skew 0.099; IR 0.125%
+slice-signoff-1,xcor_slice,sign-off,0.099,0.000,0.054,0,0,432927,25242,whole sign-off of slice-route-2: layout timing equivalence DRC and LVS pass; bench coverage mutants and gatesim fail on the top's register port tests; no record row yet
