@@ -204,10 +204,23 @@ early: $(SLICE)/place.def $(TOP)/synth/xcor_top.v
 	signoff run signoff/xcor_slice.toml --early $(SLICE)/place.def --out $(SIGNOFF_OUT)/xcor_slice.early
 	signoff run signoff/xcor_top.toml --early $(TOP)/synth/xcor_top.v --out $(SIGNOFF_OUT)/xcor_top.early
 
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# Checks of every landing
+# The bench, its mutants and the lock first; then the slice through placement with its equivalence,
+# floorplan and scan checks, the early sign-off of both levels, and each own check on damaged inputs.
 ci:
-	signoff run signoff/xcor_top.toml --only lock,design,bench --out build/ci/bench
-	$(MAKE) place-slice synth-top
+	@echo "ci: bench, mutants and lock"
+	signoff run signoff/xcor_top.toml --only $(CI_FUNCTION_CHECKS) --out build/ci/bench -j $(THREADS)
+	@echo "ci: slice through placement"
+	$(MAKE) place-slice
+	$(MAKE) equiv-slice check-floorplan-slice scan-slice four-state
+	@echo "ci: early sign-off of both levels"
+	$(MAKE) synth-top
 	$(MAKE) early SIGNOFF_OUT=build/ci
+	@echo "ci: own checks on damaged inputs"
+	$(MAKE) check-cases four-state-case slice-cases
+	@echo "ci: all checks passed"
 
 # Full sign-off of each level
 # Until the layouts reach GDS this judges what stands and fails on the rest.

@@ -49,3 +49,13 @@ four-state-case:
 		grep "four_state: 0 passed" build/cases/four_state/run.log; \
 		echo "four-state-case: the unreset flop fails the check, as it must"; \
 	fi
+
+# Layout pictures for the documents
+# Generated from the final DEFs by flow/picture.tcl; the committed copies in doc/img come from here.
+.PHONY: pictures
+
+pictures: doc/img/xcor_slice.png
+
+doc/img/xcor_slice.png: $(SLICE)/final.def flow/picture.tcl
+	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=3.2 QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > build/picture_slice.log 2>&1

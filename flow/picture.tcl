@@ -5,5 +5,10 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 1.0 $::env(IMAGE_FILE)
+# Draw at the requested scale in um per pixel
+set resolution 1.0
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
 puts "picture: wrote $::env(IMAGE_FILE)"
