@@ -52,8 +52,13 @@ module xcor_reg_file #(
     logic        scalar_write;
     logic        control_write;
     logic        staging_write;
-    logic [11:0] read_weight;
-    logic [5:0]  read_pair;
+    logic [2:0]  weight_addr [4];
+    logic [2:0]  pair_addr [2];
+    logic [7:0]  scalar_addr;
+    logic [1:0]  read_part;
+    logic [1:0]  read_part_held;
+    logic [11:0] weight_value [4];
+    logic [5:0]  pair_value [2];
     logic [15:0] read_scalar;
     logic [15:0] scalar_data;
 
@@ -65,6 +70,7 @@ module xcor_reg_file #(
     } read_group_t;
 
     read_group_t read_group;
+    read_group_t read_group_held;
 
     // Decode writes
     assign weight_write = write_strobe & (access_addr[7:5] == 3'b010);
@@ -154,20 +160,31 @@ module xcor_reg_file #(
         end
     end
 
-    // Select read data by group
-    // The selection is split over two cycles, because the staged registers spread over the west region
-    // and one cycle of mux did not reach reg_rdata. The register port samples read_data two cycles after
-    // the address settles.
+    // Copy the read address beside each group
+    // The staged registers spread over the whole west region, and one cycle from the sampled address
+    // through a 32-way mux missed clk_core by over a nanosecond. The address is copied once for each
+    // group of eight words, the group's word is registered, and only then is the group chosen, so the
+    // register port samples read_data three cycles after the address settles.
     always_ff @(posedge clk_root or negedge rst_n) begin
         if (!rst_n) begin
-            read_weight <= 12'd0;
-            read_pair <= 6'd0;
-            read_scalar <= 16'd0;
+            for (int group = 0; group < 4; group++) begin
+                weight_addr[group] <= 3'd0;
+            end
+            for (int group = 0; group < 2; group++) begin
+                pair_addr[group] <= 3'd0;
+            end
+            scalar_addr <= 8'd0;
+            read_part <= 2'd0;
             read_group <= GROUP_NONE;
         end else begin
-            read_weight <= staged_weight[access_addr[4:0]];
-            read_pair <= staged_pair[access_addr[3:0]];
-            read_scalar <= scalar_data;
+            for (int group = 0; group < 4; group++) begin
+                weight_addr[group] <= access_addr[2:0];
+            end
+            for (int group = 0; group < 2; group++) begin
+                pair_addr[group] <= access_addr[2:0];
+            end
+            scalar_addr <= access_addr;
+            read_part <= access_addr[4:3];
             if (access_addr[7:5] == 3'b010) begin
                 read_group <= GROUP_WEIGHT;
             end else if (access_addr[7:4] == 4'h8) begin
@@ -178,10 +195,35 @@ module xcor_reg_file #(
         end
     end
 
+    // Register each group's word
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int group = 0; group < 4; group++) begin
+                weight_value[group] <= 12'd0;
+            end
+            for (int group = 0; group < 2; group++) begin
+                pair_value[group] <= 6'd0;
+            end
+            read_scalar <= 16'd0;
+            read_part_held <= 2'd0;
+            read_group_held <= GROUP_NONE;
+        end else begin
+            for (int group = 0; group < 4; group++) begin
+                weight_value[group] <= staged_weight[8 * group + int'(weight_addr[group])];
+            end
+            for (int group = 0; group < 2; group++) begin
+                pair_value[group] <= staged_pair[8 * group + int'(pair_addr[group])];
+            end
+            read_scalar <= scalar_data;
+            read_part_held <= read_part;
+            read_group_held <= read_group;
+        end
+    end
+
     // Select scalar registers
     always_comb begin
         scalar_data = 16'd0;
-        case (access_addr)
+        case (scalar_addr)
             ADDR_ID: scalar_data = 16'h5843;
             ADDR_STATUS: scalar_data = {11'd0, window_active, readout_active, integrating, aligned, commit_pending};
             ADDR_INT_LENGTH: scalar_data = staged_int_length;
@@ -199,9 +241,9 @@ module xcor_reg_file #(
 
     // Select the group
     always_comb begin
-        case (read_group)
-            GROUP_WEIGHT: read_data = {4'd0, read_weight};
-            GROUP_PAIR: read_data = {9'd0, read_pair[5:3], 1'b0, read_pair[2:0]};
+        case (read_group_held)
+            GROUP_WEIGHT: read_data = {4'd0, weight_value[read_part_held]};
+            GROUP_PAIR: read_data = {9'd0, pair_value[read_part_held[0]][5:3], 1'b0, pair_value[read_part_held[0]][2:0]};
             GROUP_SCALAR: read_data = read_scalar;
             default: read_data = 16'd0;
         endcase

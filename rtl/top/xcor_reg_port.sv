@@ -38,7 +38,7 @@ module xcor_reg_port (
 
     // Sequence the handshake
     // Address and data are sampled four core cycles after the first synchronizer stage sees the request.
-    // The register file takes two cycles to select read data, and the acknowledge follows reg_rdata by
+    // The register file takes three cycles to select read data, and the acknowledge follows reg_rdata by
     // four cycles, so the 20 ns bound covers both directions.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -70,7 +70,7 @@ module xcor_reg_port (
                 end
                 ACK_DELAY: begin
                     wait_count <= wait_count + 3'd1;
-                    if (wait_count == 3'd4) begin
+                    if (wait_count == 3'd5) begin
                         state <= ACK;
                         reg_ack <= 1'b1;
                     end
@@ -107,7 +107,7 @@ module xcor_reg_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= 16'd0;
-        end else if (state == ACK_DELAY && wait_count == 3'd0 && !access_write) begin
+        end else if (state == ACK_DELAY && wait_count == 3'd1 && !access_write) begin
             reg_rdata <= read_data;
         end
     end

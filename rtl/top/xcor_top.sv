@@ -33,6 +33,7 @@ module xcor_top #(
     logic         clk_root;
     logic         clk_smp;
     logic         rst_n_sync;
+    logic [3:0]   slice_rst_n;
     logic [1:0]   phase;
     logic [1:0]   slice_phase;
     logic         phase_step;
@@ -251,9 +252,23 @@ module xcor_top #(
     end
 
     // Correlator slices
+    // Synchronize the reset again beside each slice
+    // One synchronized reset reaching four slices across the die missed recovery by over a nanosecond
+    // through a long buffer chain. A local stage per slice keeps that path short. The slices leave reset
+    // two core cycles after the top, while they have nothing to do, and their phase copy follows the
+    // top's count from the next cycle on.
+    for (genvar s = 0; s < 4; s++) begin : gen_slice_reset
+        xcor_reset_sync u_slice_reset (
+            .clk         (clk_root),
+            .rst_n_async (rst_n_sync),
+            .test_mode   (test_mode),
+            .rst_n_sync  (slice_rst_n[s])
+        );
+    end
+
     xcor_slice u_slice0 (
         .clk_core     (clk_root),
-        .rst_n        (rst_n_sync),
+        .rst_n        (slice_rst_n[0]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (scan_in[1:0]),
@@ -275,7 +290,7 @@ module xcor_top #(
 
     xcor_slice u_slice1 (
         .clk_core     (clk_root),
-        .rst_n        (rst_n_sync),
+        .rst_n        (slice_rst_n[1]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (scan_in[3:2]),
@@ -297,7 +312,7 @@ module xcor_top #(
 
     xcor_slice u_slice2 (
         .clk_core     (clk_root),
-        .rst_n        (rst_n_sync),
+        .rst_n        (slice_rst_n[2]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (scan_in[5:4]),
@@ -319,7 +334,7 @@ module xcor_top #(
 
     xcor_slice u_slice3 (
         .clk_core     (clk_root),
-        .rst_n        (rst_n_sync),
+        .rst_n        (slice_rst_n[3]),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .scan_in      (scan_in[7:6]),
