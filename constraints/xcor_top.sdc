@@ -89,6 +89,13 @@ if {$mode ne "shift"} {
     set_input_delay {*}$sample_edge -max 10.3 [get_ports smp_sync]
     set_input_delay {*}$sample_edge -min 6.0 [get_ports smp_sync]
 
+    # Repair hold at pulse sync for shift mode too
+    # In shift mode the tester may change smp_sync right after its edge, so layout takes a minimum of 0 and
+    # the hold repair it makes also covers shift mode.
+    if {$mode eq "layout"} {
+        set_input_delay {*}$sample_edge -min 0.0 [get_ports smp_sync]
+    }
+
     # Capture pulse sync at the second core edge after the neighbor's sample edge. The down-converter
     # launches it one core cycle after that edge, so it settles before the second edge, and the hold check
     # stays at the first core edge so that the capture edge never moves.
