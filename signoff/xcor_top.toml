@@ -81,3 +81,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top scan chain passes from clk_core to the clk_smp branch, or from either into a slice's branch"
+
+# Unused state codes
+[[coverage.exclude]]
+module = "xcor_reg_port"
+text = ["default: begin"]
+reason = "the port's state has six of eight codes, and no input sequence leads from reset to the other two"
+
+[[coverage.exclude]]
+module = "xcor_sequencer"
+text = ["default: begin"]
+reason = "the window state has three of four codes, and no input sequence leads from reset to the fourth"

@@ -60,6 +60,12 @@ export MACRO_PLACE_HALO = 20 10
 export MACRO_ROWS_HALO_X = 20
 export MACRO_ROWS_HALO_Y = 10
 
+# Scan
+# Flops become mux-D scan flops before the grid is built, with the slice's own script, and the eight
+# chains are stitched through the slices by location once a first global placement has placed every flop.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/xcor_slice/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -78,6 +84,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is balanced against the insertion delay that the slice's timing views give behind its clk_core
+# pin, and bounded in skew, because the tree builder otherwise spends skew on slack and the limit of
+# 0.7 ns between top and slice flops leaves room for routing only with a tighter bound here. Timing repair
+# follows the constraints sourced again after the tree is built.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/reroute.tcl
+
+# Plain fill only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Merge the routed slice into the GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/xcor_slice/final.gds
 
 # Reports
 export SKIP_REPORT_METRICS = 1

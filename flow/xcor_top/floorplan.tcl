@@ -84,3 +84,42 @@ foreach {bottom top} [list [$core yMin] [expr {round($row_bottom * $dbu)}] [expr
     $blockage setSoft
 }
 puts [format "floorplan: strips kept for wires from %.2f to %.2f um" $strip_left $strip_right]
+
+# Fix the clock root below the clk_core pin
+# The root mux and the clk_smp gate stand at the middle of the north edge, so that the tree reaches both
+# ends of the row and all four slices with similar delay, and the gated branch leaves from the same
+# point as the rest.
+set root_cells {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2* $master_name]} {
+        set input_net [[$inst findITerm A0] getNet]
+        if {$input_net ne "NULL" && "clk_core" in [lmap bterm [$input_net getBTerms] {$bterm getName}]} {
+            lappend root_cells $inst
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend root_cells $inst
+    }
+}
+if {[llength $root_cells] != 2} {
+    error "floorplan.tcl: expected the root mux and the clk_smp gate, found [llength $root_cells] cells"
+}
+set rows_by_height [lsort -decreasing -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set index 0
+foreach inst $root_cells {
+    set row [lindex $rows_by_height [expr {2 + 2 * $index}]]
+    set site_width [[$row getSite] getWidth]
+    set row_left [[$row getBBox] xMin]
+    set x [expr {$row_left + (($middle - $row_left) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: clock root %s at (%.2f, %.2f)" [$inst getName] [expr {$x / double($dbu)}] \
+        [expr {[[$row getBBox] yMin] / double($dbu)}]]
+    incr index
+}

@@ -1,6 +1,6 @@
 # Top layout and slice views
 
-.PHONY: slice-views floorplan-top place-top
+.PHONY: slice-views floorplan-top place-top cts-top grt-top route-top final-top flat-timing flat-cases
 
 # Corner libraries
 CELL_LIB_typ = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -10,13 +10,13 @@ SRAM_LIB_typ = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_fast = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 SRAM_LIB_slow = $(SRAM_LIB_SLOW)
 
-# Slice views from its latest database
-# The views describe the stage database written last, so that a stage left over from an earlier run of
-# the slice never stands in for a newer one. A routed slice brings its extracted parasitics.
+# Slice views from its furthest stage
+# The stage is picked by its place in the flow, not by file dates, which a copy or a checkout can change.
+# The slice's own stages are redone whenever their inputs change, so the furthest one present is current.
+# A routed slice brings its extracted parasitics.
 SLICE_VIEWS = $(SLICE)/views
-SLICE_STAGES = $(wildcard $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/5_route.odb \
-	$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/3_place.odb)
-SLICE_DB = $(if $(SLICE_STAGES),$(firstword $(shell ls -t $(SLICE_STAGES))))
+SLICE_DB = $(lastword $(wildcard $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.odb \
+	$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.odb))
 SLICE_SPEF = $(if $(filter %/6_final.odb,$(SLICE_DB)),$(wildcard $(SLICE_RESULTS)/6_final.spef))
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/xcor_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/xcor_slice_$(corner).lib)
 
@@ -52,7 +52,7 @@ TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(SLICE_VIEWS)/xcor_slice.lef
 $(TOP)/floorplan.sha: $(TOP)/synth/xcor_top.v $(SLICE_VIEW_FILES) FORCE
 	$(call stamp,$< $(SLICE_VIEW_FILES) constraints/xcor_top.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl \
 		$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/slice_straps.tcl $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/tracks.tcl \
-		$(SLICE_FLOW)/route_layers.tcl tools/tools.mk,)
+		$(SLICE_FLOW)/route_layers.tcl $(SLICE_FLOW)/scan_insert.tcl tools/tools.mk,)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.sha
 	@echo "floorplan-top: building the floorplan"
@@ -66,8 +66,8 @@ floorplan-top: $(TOP)/floorplan.def
 
 # Top placement: global placement, port buffers, repair_design, detailed placement
 $(TOP)/place.sha: $(TOP)/floorplan.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/utilization.tcl flow/report_timing.tcl \
-		tools/tools.mk,)
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/utilization.tcl \
+		flow/report_timing.tcl tools/tools.mk,)
 
 $(TOP)/place.def: $(TOP)/place.sha
 	@echo "place-top: placing"
@@ -93,3 +93,108 @@ $(TOP)/place.def: $(TOP)/place.sha
 
 place-top: $(TOP)/place.def
 	@echo "place-top: $(TOP)/place.def"
+
+# Save a top stage as DEF
+define save_top_def
+	DB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit flow/save_def.tcl > $(TOP)/$(1)_def.log 2>&1
+endef
+
+# Report a top stage's timing at the slow corner in functional mode
+# $(1) report name, $(2) database, $(3) parasitics
+define report_top_timing
+	@echo "$(1)-top: timing at the slow corner"
+	DB_FILE=$(TOP_RESULTS)/$(2).odb SDC_FILE=constraints/xcor_top.sdc PARASITICS=$(3) SIGNOFF_MODE=func \
+		CLOCK_TREE_BUILT=1 LIB_FILES="$(CELL_LIB_SLOW) $(SLICE_VIEWS)/xcor_slice_slow.lib" \
+		REPORT_FILE=$(TOP)/$(1)_timing.rpt \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(TOP)/$(1)_timing.log 2>&1
+	@grep -E '^(clock|outputs|design|cells)' $(TOP)/$(1)_timing.rpt
+endef
+
+TOP_LOGS = $(PROJECT_ROOT)/$(TOP)/orfs/logs/ihp-sg13g2/xcor_top/base
+TOP_REPORTS = $(PROJECT_ROOT)/$(TOP)/orfs/reports/ihp-sg13g2/xcor_top/base
+
+# Top clock tree, with timing repaired against the constraints read again after it
+$(TOP)/cts.sha: $(TOP)/place.def FORCE
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl constraints/xcor_top.sdc flow/report_timing.tcl \
+		tools/tools.mk,)
+
+$(TOP)/cts.def: $(TOP)/cts.sha
+	@echo "cts-top: building the clock tree"
+	$(TOP_ORFS) do-cts
+	$(call save_top_def,4_cts)
+	$(call report_top_timing,cts,4_cts,placement)
+
+cts-top: $(TOP)/cts.def
+
+# Top global route, with antenna diodes at the slices and timing repaired on its parasitics
+$(TOP)/grt.sha: $(TOP)/cts.def FORCE
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/reroute.tcl flow/report_timing.tcl \
+		tools/tools.mk,)
+
+$(TOP)/grt.def: $(TOP)/grt.sha
+	@echo "grt-top: global routing"
+	$(TOP_ORFS) do-5_1_grt
+	$(call save_top_def,5_1_grt)
+	@grep -E '^reroute:' $(TOP_LOGS)/5_1_grt.log
+	@echo "grt-top: $$(grep -c bbox $(TOP_REPORTS)/congestion_final.rpt) gcells over capacity after the last route"
+	$(call report_top_timing,grt,5_1_grt,global_routing)
+
+grt-top: $(TOP)/grt.def
+
+# Top detailed route, antenna repair and fill
+$(TOP)/route.def: $(TOP)/grt.def
+	@echo "route-top: detailed routing"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_top_def,5_route)
+	@grep -E 'Number of violations|antenna' $(TOP_LOGS)/5_2_route.log | tail -3
+
+route-top: $(TOP)/route.def
+
+# Top final database, DEF and GDS with the slice merged, at the paths that sign-off reads
+$(TOP)/final.def: $(TOP)/route.def $(SLICE)/final.gds
+	@echo "final-top: final database and GDS"
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(call report_top_timing,final,6_final,extraction)
+	@echo "final-top: picture"
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(TOP)/final.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+final-top: $(TOP)/final.def
+
+# Flat timing of the top with the four slices, from each level's netlist and parasitics
+FLAT = $(TOP)/flat
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+FLAT_MUTATION ?=
+
+# Time one mode at one corner
+# $(1) mode, $(2) corner
+define flat_run
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+		LIB_FILES="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" SDC_FILE=constraints/xcor_top.sdc \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF="$(wildcard $(FLAT_TOP_SPEF))" \
+		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) MUTATION=$(FLAT_MUTATION) \
+		LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 REPORT_FILE=$(FLAT)/$(1)_$(2).rpt \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 \
+		|| (touch $(FLAT)/failed; grep -E 'Error|ERROR' $(FLAT)/$(1)_$(2).log | head -3)
+	@grep '^flat_timing' $(FLAT)/$(1)_$(2).log
+
+endef
+
+flat-timing:
+	@rm -rf $(FLAT)
+	@mkdir -p $(FLAT)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))
+	@test ! -e $(FLAT)/failed || (echo "flat-timing: FAILED"; exit 1)
+	@echo "flat-timing: PASSED"
+
+# Show the flat timing failing on a slice whose clock arrives late
+flat-cases:
+	@echo "flat-cases: a late clock into u_slice3 must fail"
+	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case FLAT_MUTATION=tests/cases/flat/late_slice_clock.tcl
+	@grep -q 'slice edges.*FAIL' $(TOP)/flat_case/func_slow.log || (echo "flat-cases: failed for another reason"; exit 1)
+	@echo "flat-cases: PASSED"
