@@ -40,13 +40,16 @@ module xcor_clock_gen (
 
     // Capture pulse sync beside the pin
     // The port has a two-cycle setup multicycle, so the rise is always seen two core edges after the neighbor's sample edge.
-    // Both flops reset high, so a strobe that is already high at release is not taken for a rise.
+    // The capture flop has no reset and keeps sampling in reset, and the delayed copy resets high, so a strobe
+    // already high at release is not a rise and one that rises in the first cycle after release is.
+    always_ff @(posedge clk_root) begin
+        sync_capture <= smp_sync;
+    end
+
     always_ff @(posedge clk_root or negedge rst_n) begin
         if (!rst_n) begin
-            sync_capture <= 1'b1;
             sync_delayed <= 1'b1;
         end else begin
-            sync_capture <= smp_sync;
             sync_delayed <= sync_capture;
         end
     end

@@ -34,6 +34,7 @@ module xcor_top #(
     logic         clk_smp;
     logic         rst_n_sync;
     logic [3:0]   slice_rst_n;
+    logic         east_rst_n;
     logic [1:0]   phase;
     logic [1:0]   slice_phase;
     logic         phase_step;
@@ -214,7 +215,7 @@ module xcor_top #(
         .LAGS (LAGS)
     ) u_framer (
         .clk_smp       (clk_smp),
-        .rst_n         (rst_n_sync),
+        .rst_n         (east_rst_n),
         .readout_start (readout_start),
         .readout_abort (restart_pending),
         .bsn           (bsn),
@@ -235,8 +236,8 @@ module xcor_top #(
     );
 
     // Frame port phase
-    always_ff @(posedge clk_smp or negedge rst_n_sync) begin
-        if (!rst_n_sync) begin
+    always_ff @(posedge clk_smp or negedge east_rst_n) begin
+        if (!east_rst_n) begin
             frm_phase <= 1'b0;
         end else begin
             frm_phase <= ~frm_phase;
@@ -252,6 +253,16 @@ module xcor_top #(
     end
 
     // Correlator slices
+    // Synchronize the reset again in the east region
+    // The framer stands 4 mm from the reset synchronizer, which missed recovery there by 0.8 ns. It leaves
+    // reset two core cycles after the rest of the top, before the first clk_smp edge.
+    xcor_reset_sync u_east_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (east_rst_n)
+    );
+
     // Synchronize the reset again beside each slice
     // One synchronized reset reaching four slices across the die missed recovery by over a nanosecond
     // through a long buffer chain. A local stage per slice keeps that path short. The slices leave reset
