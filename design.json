@@ -37,16 +37,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=reset",
-      "+test=restart",
-      "+test=phase",
-      "+test=fullscale",
-      "+test=commit",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=cases"
-    ]
+        "+test=workload",
+        "+test=reset",
+        "+test=testmode",
+        "+test=restart",
+        "+test=phase",
+        "+test=fullscale",
+        "+test=commit",
+        "+test=registers",
+        "+test=backpressure",
+        "+test=cases",
+        "+test=release"
+      ]
   },
   "spec": null,
   "model": null,

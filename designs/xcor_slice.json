@@ -37,16 +37,18 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=reset",
-      "+test=restart",
-      "+test=phase",
-      "+test=fullscale",
-      "+test=commit",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=cases"
-    ]
+        "+test=workload",
+        "+test=reset",
+        "+test=restart",
+        "+test=phase",
+        "+test=fullscale",
+        "+test=commit",
+        "+test=registers",
+        "+test=backpressure",
+        "+test=cases",
+        "+test=testmode",
+        "+test=release"
+      ]
   },
   "spec": null,
   "model": null,

@@ -151,6 +151,49 @@ Findings
        beams.
      - ``+test=cases``, ``+test=workload``.
 
+Found while building
+====================
+
+Three faults were found by the testbench and by reading the RTL against the
+interface specification, after the plan was reviewed. Each was fixed in the
+RTL, since the specification already stated the intended outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - The request synchronizer reset low, so its output read low at release
+       whatever ``reg_req`` was. A request held through reset was then taken
+       as a new one and acknowledged.
+     - medium
+     - The synchronizer stages have no reset and keep sampling in reset, so
+       the port sees the true level of ``reg_req`` at release.
+     - ``+test=reset``.
+   * - B-2
+     - The pulse-sync capture flop reset low, so a strobe already high at
+       release was taken for a rise one edge late, and ``clk_smp`` aligned
+       one core cycle off the neighbors' sample edges.
+     - high
+     - Both capture flops reset high, so a strobe high at release is not a
+       rise.
+     - ``+test=reset``, ``+test=phase``.
+   * - B-3
+     - A running window continued after a restart or an abandoned
+       integration. The next aligned strobe was counted as an overlap instead
+       of starting the integration again, and ``STATUS`` showed a window with
+       nothing integrating.
+     - medium
+     - The sequencer stops the window at once. The slice starts a fresh sum
+       at the first sample of every gate, so a cut gate leaves nothing
+       behind.
+     - ``+test=restart``, ``+test=phase``, ``+test=commit``.
+
 State of the checks
 ===================
 

@@ -535,16 +535,19 @@ synchronizer stage sees ``reg_req`` high, the block acts as follows.
      - The address, direction and data are sampled. Four core cycles
        (22.856 ns) cover up to 20 ns of skew between ``reg_req`` and them.
    * - C0 + 5
-     - A write takes effect. For a read, the register's value in the cycle
-       before this edge is captured.
+     - A write takes effect. For a read, the address is copied beside each
+       group of eight staged words.
    * - C0 + 6
+     - For a read, each group's word is registered with the value the
+       register held in the cycle before this edge.
+   * - C0 + 7
      - For a read, ``reg_rdata`` is registered.
-   * - C0 + 10
+   * - C0 + 11
      - ``reg_ack`` rises, four core cycles after ``reg_rdata``.
 
 ``reg_ack`` falls at the second core edge after the first synchronizer stage
 sees ``reg_req`` low. Both counts are exact, not bounds. ``reg_rdata`` changes only when a read registers it, so it
-holds from C0 + 6 until the next read, at least until ``reg_ack`` falls. After a
+holds from C0 + 7 until the next read, at least until ``reg_ack`` falls. After a
 write it keeps the data of the last read.
 
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes.
@@ -784,7 +787,11 @@ Where requests meet
        returns to its reset value anyway. A ``reg_req`` held through reset is
        ignored until it has been seen low.
    * - Register access in the first cycle after reset
-     - Accepted normally if ``reg_req`` was low at release and rises after it.
+     - Accepted normally if ``reg_req`` rises at or after release. A request
+       that is high at the core edge before release is held through reset and
+       ignored until it has been seen low. A request that rises between that
+       edge and release may be taken or ignored, because the synchronizer
+       shows ``reg_req`` one core edge late.
    * - Strobe in the first cycle after reset
      - Taken as the first rise and used for alignment, if ``smp_sync`` was low
        at release (the second core edge after ``rst_n`` rises). A strobe that

@@ -22,8 +22,9 @@ top-place-5,xcor_top,placement,-7.539,-1790.194,,0.0997,,425689,28466,mux-D scan
 top-cts-1,xcor_top,clock tree,-0.620,-7.629,0.253,,,427690,27796,one root balanced against the slices' tree path; top registers 2.43 to 2.65 ns and slice pins 1.09 to 1.11 ns; scan_en timed from the edge and three legalized repair passes (one pass left recovery -2.537)
 top-route-1a,xcor_top,routed,-1.249,,-0.165,14,0,449625,29618,sign-off timing and layout: reset into u_slice1/rst_n -1.249 and recovery -1.092; scan_out[4] -0.450; shift hold at smp_sync -0.165; 2 antenna nets at slice inputs whose diodes lay 90 to 130 um away
 top-route-1,xcor_top,routed,-1.534,-12.97,-0.123,6,0,433041,28614,sign-off timing and layout: only slack fails (register read mux -1.534 over 38 endpoints; recovery -0.031 at 7; shift hold at smp_sync -0.123); antenna clean with diodes fixed at the slice pins; flat: insertion 2.21 to 2.78 ns and skew across slice edges 0.285 ns
-bench-run-1,xcor_top,bench,,,,,,,,ten runs pass on the RTL (testmode added; reset checks release as specified); 3.7 s of simulation in all; release run kept out of the list because the RTL fails it
-bench-cov-1,xcor_top,coverage,,,,,,,,lines 100% (697 of 697) and branches 100% (295 of 295); two unused state codes excluded; test-mode arm reached by the testmode run
-bench-cov-1,xcor_slice,coverage,,,,,,,,lines 100% (210 of 210) and branches 100% (72 of 72) through the top's testbench
-bench-mut-1,xcor_top,mutants,,,,,,,,27 of 30 caught over all modules and 16 of 20 in control logic; up from 25 and 13 before the testmode run and the readout schedule and drain-wait mismatch checks
-bench-mut-1,xcor_slice,mutants,,,,,,,,28 of 30 caught over all modules and 16 of 20 in control logic; survivors are redundant loads under the slice's request timing
+bench-run-1,xcor_top,bench,,,,,,,,ten runs on the RTL of the three-cycle register read; all fail on reg_ack at C0 + 11 where the specification says C0 + 10 (registers: 1120 errors); on the RTL before that change all ten pass; 4.9 s of simulation in all; release run out of the list because the RTL fails it
+bench-cov-1,xcor_top,coverage,,,,,,,,RTL before the three-cycle register read; lines 100% (697 of 697) and branches 100% (295 of 295); two unused state codes excluded; test-mode arm reached by the testmode run
+bench-cov-1,xcor_slice,coverage,,,,,,,,RTL before the three-cycle register read; lines 100% (210 of 210) and branches 100% (72 of 72) through the top's testbench
+bench-mut-1,xcor_top,mutants,,,,,,,,RTL before the three-cycle register read; 27 of 30 caught over all modules and 16 of 20 in control logic; up from 25 and 13 before the testmode run and the readout schedule and drain-wait mismatch checks
+bench-mut-1,xcor_slice,mutants,,,,,,,,RTL before the three-cycle register read; 28 of 30 caught over all modules and 16 of 20 in control logic; survivors are redundant loads under the slice's request timing
+bench-run-2,xcor_top,bench,,,,,,,,eleven runs pass on the RTL with the register read over three cycles and the pulse-sync capture flop sampling in reset (build/lead/so-bench)

@@ -58,6 +58,7 @@ package xcor_model_pkg;
         PULSE_NEXT,
         PULSE_OVERLAP,
         PULSE_DROP,
+        PULSE_IGNORED,
         PULSE_AMBIGUOUS
     } pulse_kind_t;
 
@@ -159,6 +160,7 @@ package xcor_model_pkg;
             PULSE_NEXT: return "next";
             PULSE_OVERLAP: return "overlap";
             PULSE_DROP: return "drop";
+            PULSE_IGNORED: return "ignored";
             default: return "ambiguous";
         endcase
     endfunction

@@ -96,6 +96,7 @@ module xcor_tb;
     data_mode_t data_mode;
     bit invalid_set[int];
     bit pulse_requested;
+    bit pulse_held;
     real pulse_delay_ns;
     int pulse_width;
     real sync_delay_ns;
@@ -145,6 +146,8 @@ module xcor_tb;
     int readouts_done;
     int readout_first_edge;
     int readout_last_edge;
+    int header_checked_for;
+    bit schedule_shifted;
     int readout_bubbles;
     longint lag_words_verified;
     longint lag_products_verified;
@@ -274,7 +277,8 @@ module xcor_tb;
         if (sync_fall_countdown != 0) begin
             fail("bench: pulse sync requested before the previous strobe ended");
         end
-        kind = model.pulse(n, phase_match);
+        kind = pulse_held ? PULSE_IGNORED : model.pulse(n, phase_match);
+        pulse_held = 0;
         sync_delay_ns = pulse_delay_ns;
         smp_sync <= #(sync_delay_ns) 1'b1;
         sync_fall_countdown = pulse_width;
@@ -292,6 +296,12 @@ module xcor_tb;
         end
         if (kind == PULSE_ALIGN) begin
             beam_low_until = n + 2;
+        end
+        if (kind == PULSE_REALIGN) begin
+            schedule_shifted = 1;
+        end
+        if (kind == PULSE_START) begin
+            schedule_shifted = 0;
         end
         if (kind == PULSE_AMBIGUOUS) begin
             fail($sformatf("bench: pulse sync at edge %0d falls where the outcome is not specified", n));
@@ -495,6 +505,17 @@ module xcor_tb;
         word = {seen_frm_start, seen_frm_end, seen_frm_data};
         header_offered = seen_frm_valid && seen_frm_start;
 
+        // Check that the first header is offered 42 periods after the last sample's launch
+        if (header_offered && model.frame_words.size() > 0 && header_checked_for != model.last_window_last) begin
+            header_checked_for = model.last_window_last;
+            if (!schedule_shifted && n != model.last_window_last + 43) begin
+                fail($sformatf("first header offered at edge %0d, %0d periods after the last sample's launch, expected 42",
+                               n - 1, n - 1 - model.last_window_last));
+            end else if (!schedule_shifted) begin
+                note($sformatf("first header offered 42 periods after the last sample's launch (edge %0d)", n - 1));
+            end
+        end
+
         // Check the stall rules
         if (hold_pending) begin
             if (!seen_frm_valid) begin
@@ -605,6 +626,9 @@ module xcor_tb;
         realtime ack_time;
         realtime req_rise_time;
         realtime req_fall_time;
+        realtime first_edge_time;
+        int edges;
+        bit edge_clear;
         bit ok;
         reg_addr = addr;
         reg_write = write;
@@ -615,6 +639,8 @@ module xcor_tb;
         #(setup_ns);
         reg_req = 1'b1;
         req_rise_time = $realtime;
+        first_edge_time = core_edge_time + period_ns;
+        edge_clear = (req_rise_time - core_edge_time > 0.01);
         wait_ack(1'b1, 400, ok);
         if (!ok) begin
             fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", addr));
@@ -625,6 +651,13 @@ module xcor_tb;
         ack_time = $realtime;
         if (ack_time - req_rise_time > 17.0 * period_ns + 0.001) begin
             fail($sformatf("reg_ack rose %0.3f ns after reg_req (address %h)", ack_time - req_rise_time, addr));
+        end
+
+        // Check that reg_ack rises exactly eleven core edges after the first stage sees the request
+        // A request that rises within 10 ps of a core edge is left out, because the edge that sees it is undecided.
+        edges = int'((ack_time - first_edge_time) / period_ns);
+        if (edge_clear && edges != 11) begin
+            fail($sformatf("reg_ack rose at C0 + %0d, expected C0 + 11 (address %h)", edges, addr));
         end
 
         // Check the read data settled four core cycles before the acknowledge
@@ -650,11 +683,14 @@ module xcor_tb;
         #(0.5 + real'($urandom_range(0, 40)) / 10.0);
         reg_req = 1'b0;
         req_fall_time = $realtime;
+        first_edge_time = core_edge_time + period_ns;
+        edge_clear = (req_fall_time - core_edge_time > 0.01);
         wait_ack(1'b0, 400, ok);
+        edges = int'(($realtime - first_edge_time) / period_ns);
         if (!ok) begin
             fail($sformatf("reg_ack stuck high after %s of address %h", write ? "write" : "read", addr));
-        end else if ($realtime - req_fall_time > 9.0 * period_ns + 0.001) begin
-            fail($sformatf("reg_ack fell %0.3f ns after reg_req (address %h)", $realtime - req_fall_time, addr));
+        end else if (edge_clear && edges != 2) begin
+            fail($sformatf("reg_ack fell at C0 + %0d after reg_req fell, expected C0 + 2 (address %h)", edges, addr));
         end
         if (!write && rdata_change_time > ack_time && rdata_change_time < $realtime) begin
             fail($sformatf("reg_rdata changed before reg_ack fell (address %h)", addr));
@@ -811,8 +847,17 @@ module xcor_tb;
         note($sformatf("rst_n released %0d core cycles after a sample edge", release_offset));
     endtask
 
-    // Release reset 1.03 ns before a strobe that rises 10.3 ns after its sample edge
-    task automatic reset_with_strobe();
+    // Wait for the negedge that follows core edge count after rst_n rose
+    task automatic wait_release_edges(int count);
+        while (cycle < release_cycle + count) begin
+            @(negedge clk_core);
+        end
+    endtask
+
+    // Release reset so that the strobe is already high at release and must be ignored
+    // rst_n rises 1.03 ns before a strobe launched 10.3 ns after its sample edge, so the strobe is high at both
+    // synchronizer edges.
+    task automatic reset_with_held_strobe();
         assert_reset();
         repeat (6) begin
             @(negedge clk_core);
@@ -822,14 +867,59 @@ module xcor_tb;
         end
         pulse_delay_ns = 10.3;
         pulse_width = 4;
+        pulse_held = 1;
         pulse_requested = 1;
         @(negedge clk_core);
         @(negedge clk_core);
         #(0.7);
         release_reset();
         note("rst_n released in the core cycle in which smp_sync rises");
+    endtask
+
+    // Release reset so that the strobe rises in the first core cycle after release
+    // The neighbor's sample edge is the first core edge after rst_n rises, so a strobe 6.0 to 10.3 ns after it
+    // rises 0.29 to 4.59 ns after release.
+    task automatic reset_with_early_strobe(real delay_ns);
+        assert_reset();
+        repeat (6) begin
+            @(negedge clk_core);
+        end
+        while (edge_countdown != 0) begin
+            @(negedge clk_core);
+        end
+        pulse_delay_ns = delay_ns;
+        pulse_width = 3;
+        pulse_requested = 1;
+        #(0.7);
+        release_reset();
+        note("rst_n released one core cycle before the strobe's sample edge");
+        while (pulse_requested) begin
+            @(negedge clk_core);
+        end
         if (last_pulse_kind != PULSE_ALIGN) begin
-            fail("bench: strobe at reset release not taken as the aligning pulse");
+            fail("bench: strobe in the first cycle after release not planned as the aligning pulse");
+        end
+    endtask
+
+    // Raise a request that the port must ignore, then lower it after 40 core cycles
+    task automatic held_request(string what);
+        bit ok;
+        reg_req = 1'b1;
+        repeat (40) begin
+            @(negedge clk_core);
+            if (reg_ack) begin
+                fail($sformatf("reg_ack rose for a request %s", what));
+                break;
+            end
+        end
+        reg_req = 1'b0;
+        wait_ack(1'b0, 400, ok);
+        repeat (10) begin
+            @(negedge clk_core);
+            if (reg_ack) begin
+                fail($sformatf("reg_ack rose after a request %s was lowered", what));
+                break;
+            end
         end
     endtask
 
@@ -922,9 +1012,10 @@ module xcor_tb;
         wait_until_edge(edge_index + 8 + 16 * 20 + 5);
         apply_reset(5, 1);
 
-        // Request in the first core cycle after reset
-        reg_write_word(ADDR_GATE_START, 16'd12, 0.4);
-        reg_check(ADDR_GATE_START, "written in the first cycle after reset");
+        // Write in the first core cycle after release
+        wait_release_edges(2);
+        reg_write_word(ADDR_GATE_START, 16'd12, 0.5);
+        reg_check(ADDR_GATE_START, "written in the first cycle after release");
         reg_check(ADDR_ID, "ID");
         check_counters();
 
@@ -948,22 +1039,7 @@ module xcor_tb;
             fail("no reg_ack before the mid-readout reset");
         end
         apply_reset(5, 2);
-        repeat (40) begin
-            @(negedge clk_core);
-            if (reg_ack) begin
-                fail("reg_ack rose for a request held through reset");
-                break;
-            end
-        end
-        reg_req = 1'b0;
-        wait_ack(1'b0, 400, ok);
-        repeat (10) begin
-            @(negedge clk_core);
-            if (reg_ack) begin
-                fail("reg_ack rose after a request held through reset was lowered");
-                break;
-            end
-        end
+        held_request("held through reset");
         reg_check(ADDR_ID, "ID after the held request");
         check_counters();
 
@@ -979,10 +1055,86 @@ module xcor_tb;
         wait_readout(0);
         check_counters();
 
-        // Strobe in the first core cycle after reset
-        reset_with_strobe();
-        wait_edges(30);
+        // Strobe and request that are already high at release
+        reg_addr = ADDR_STATUS;
+        reg_write = 1'b0;
+        reset_with_held_strobe();
+        #(0.4);
+        held_request("raised before the first core edge after rst_n");
+        wait_edges(4);
         check_counters();
+        align(6.0);
+        check_counters();
+    endtask
+
+    task automatic test_release();
+        real delays[2];
+        start_run(2);
+        delays = '{6.0, 10.3};
+        foreach (delays[i]) begin
+            reg_write_word(ADDR_SHIFT, 16'(i + 5));
+
+            // Strobe in the first core cycle after release
+            // A request raised in the core cycle before release may be taken or ignored, so none is raised here.
+            reset_with_early_strobe(delays[i]);
+            wait_edges(12);
+            check_counters();
+            reg_check(ADDR_SHIFT, "SHIFT after reset");
+        end
+    endtask
+
+    task automatic test_testmode();
+        logic expected;
+
+        // Hold reset with scan_clk as the root clock
+        // scan_en stays low, so a netlist with scan flops captures as the RTL does.
+        assert_reset();
+        test_mode = 1'b1;
+        scan_clock_on = 1;
+        repeat (4) begin
+            @(posedge scan_clk);
+        end
+
+        // Release between scan_clk edges, with the synchronizer bypassed
+        @(negedge scan_clk);
+        #(5.0);
+        release_reset();
+        note("rst_n released in test mode");
+        expected = 1'b0;
+        for (int i = 0; i < 12; i++) begin
+            @(posedge scan_clk);
+            #(2.0);
+            expected = ~expected;
+            if (beam_phase !== expected || frm_phase !== expected) begin
+                fail($sformatf("scan_clk edge %0d after release in test mode: beam_phase %b frm_phase %b, expected %b",
+                               i + 1, beam_phase, frm_phase, expected));
+            end
+        end
+
+        // Assert reset between scan_clk edges, which must clear the outputs without a clock
+        @(negedge scan_clk);
+        #(3.0);
+        rst_n = 1'b0;
+        #(1.0);
+        if (beam_phase !== 1'b0 || frm_phase !== 1'b0) begin
+            fail("phase outputs not cleared at once by rst_n in test mode");
+        end
+        assert_reset();
+        repeat (3) begin
+            @(posedge scan_clk);
+        end
+
+        // Return to functional mode inside reset
+        test_mode = 1'b0;
+        note("test mode off");
+        start_run(1);
+        reg_write_word(ADDR_INT_LENGTH, 16'd3);
+        align(10.3);
+        if (first_toggle_after_reset != 6) begin
+            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected 6", first_toggle_after_reset));
+        end
+        check_counters();
+        reg_check(ADDR_INT_LENGTH, "INT_LENGTH");
     endtask
 
     task automatic test_restart();
@@ -1038,6 +1190,15 @@ module xcor_tb;
         check_counters();
     endtask
 
+    // Lengthen one neighbor sample period and stop checking what the misaligned block sends
+    task automatic shift_neighbor(int cycles);
+        stretch_cycles = cycles;
+        phase_match = 0;
+        stream_check_on = 0;
+        phase_check_on = 0;
+        link_on = 0;
+    endtask
+
     task automatic test_phase();
         xcor_config_t cfg;
         int edge_index;
@@ -1074,11 +1235,7 @@ module xcor_tb;
             shifts[1] = 1 + (offset + 1) % 3;
             shifts[2] = 1 + (offset + 2) % 3;
             foreach (shifts[i]) begin
-                stretch_cycles = shifts[i];
-                phase_match = 0;
-                stream_check_on = 0;
-                phase_check_on = 0;
-                link_on = 0;
+                shift_neighbor(shifts[i]);
                 wait_edges(6);
                 delay_ns = (i % 2 == 0) ? 10.3 : 6.0;
                 pulse(delay_ns, 1 + i, PULSE_REALIGN, edge_index);
@@ -1088,6 +1245,9 @@ module xcor_tb;
             pulse(6.0, 4, PULSE_START, edge_index);
             wait_edges(24);
             check_counters();
+        end
+        if (first_toggle[0] != 6) begin
+            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected 6", first_toggle[0]));
         end
         for (int offset = 1; offset < 4; offset++) begin
             if (first_toggle[offset] != first_toggle[0]) begin
@@ -1342,8 +1502,16 @@ module xcor_tb;
         wait_edges(20);
         check_counters();
 
-        // Pulse sync while the last gate drains, then during readout
+        // Move the neighbor while the last gate drains, which realigns without abandoning the integration
+        // A shift of three core cycles holds the count at 2 for an odd number of cycles, so the drain and the
+        // accumulator banks see a hold in mid-drain.
         begin_readout_count();
+        wait_until_edge(second_edge + window_periods() + 5);
+        shift_neighbor(3);
+        wait_edges(2);
+        pulse(10.3, 2, PULSE_REALIGN, edge_index);
+
+        // Pulse sync while the last gate drains, then during readout
         wait_until_edge(second_edge + window_periods() + 19);
         if (words_in_readout == 0) begin
             pulse(6.0, 2, PULSE_DROP, edge_index);
@@ -1355,6 +1523,16 @@ module xcor_tb;
         end
         pulse(6.0, 4, PULSE_DROP, edge_index);
         wait_edges(20);
+        check_counters();
+
+        // Move the neighbor in mid-readout with frm_ready held low across the realignment
+        ready_mode = READY_LOW;
+        wait_edges(3);
+        shift_neighbor(1);
+        wait_edges(2);
+        pulse(6.0, 3, PULSE_REALIGN, edge_index);
+        wait_edges(12);
+        ready_mode = READY_HIGH;
         check_counters();
         wait_readout(0);
         check_counters();
@@ -1387,6 +1565,7 @@ module xcor_tb;
         phase_match = 0;
         data_mode = DATA_RANDOM;
         pulse_requested = 0;
+        pulse_held = 0;
         sync_fall_countdown = 0;
         sync_watch = 0;
         stream_check_on = 0;
@@ -1398,6 +1577,8 @@ module xcor_tb;
         ready_percent = 100;
         ready_low_left = 0;
         readouts_done = 0;
+        header_checked_for = -1;
+        schedule_shifted = 0;
         reset_link();
         begin_readout_count();
 
@@ -1421,6 +1602,8 @@ module xcor_tb;
         case (test_name)
             "workload": test_workload();
             "reset": test_reset();
+            "release": test_release();
+            "testmode": test_testmode();
             "restart": test_restart();
             "phase": test_phase();
             "fullscale": test_fullscale();
