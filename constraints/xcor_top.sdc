@@ -17,10 +17,17 @@ set core_period 5.714
 set scan_period 40.0
 
 # Find the clk_smp gate
-# The slices' own clk_acc gates sit inside their hardened blocks, so the top has exactly one.
-set smp_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# The top has two clock gates (clk_smp and the active configuration's), and a flat session also sees the
+# slices' clk_acc gates, so the gate is picked by its instance path.
+set smp_gate {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set path [get_full_name $gate]
+    if {[string match "*u_clock_gen*u_smp_gate*" $path] && ![string match "*u_slice*" $path]} {
+        lappend smp_gate $gate
+    }
+}
 if {[llength $smp_gate] != 1} {
-    error "xcor_top.sdc: expected one sg13g2_slgcp_1 for clk_smp, found [llength $smp_gate]"
+    error "xcor_top.sdc: expected one clk_smp gate, found [llength $smp_gate]"
 }
 set smp_gate_out [get_pins -of_objects $smp_gate -filter "direction == output"]
 

@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [string match *u_smp_gate* [$inst getName]]} {
         lappend root_cells $inst
     }
 }

@@ -6,6 +6,7 @@ module xcor_reg_file #(
     input  logic         clk_root,
     input  logic         clk_smp,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic         write_strobe,
     input  logic [7:0]   access_addr,
     input  logic [15:0]  access_data,
@@ -71,6 +72,8 @@ module xcor_reg_file #(
 
     read_group_t read_group;
     read_group_t read_group_held;
+    logic        active_load;
+    logic        clk_active;
 
     // Decode writes
     assign weight_write = write_strobe & (access_addr[7:5] == 3'b010);
@@ -137,8 +140,21 @@ module xcor_reg_file #(
         end
     end
 
+    // Gate the active set's clock
+    // The copy enable is decided in the last core cycle before the sample edge, and as a mux enable on
+    // some 600 flops it missed clk_smp by 0.3 ns through its fan-out tree. A clock gate takes the enable at
+    // one pin instead. Test mode keeps the gate open, so the flops shift with the rest.
+    assign active_load = integration_start & commit_pending;
+
+    xcor_clock_gate u_active_gate (
+        .clk         (clk_smp),
+        .enable      (active_load),
+        .test_enable (test_mode),
+        .clk_gated   (clk_active)
+    );
+
     // Copy staging into the active set
-    always_ff @(posedge clk_smp or negedge rst_n) begin
+    always_ff @(posedge clk_active or negedge rst_n) begin
         if (!rst_n) begin
             active_weights <= 384'd0;
             for (int index = 0; index < 16; index++) begin
@@ -147,7 +163,7 @@ module xcor_reg_file #(
             active_int_length <= 16'd1;
             active_gate_start <= 16'(LAGS);
             active_shift <= 4'd0;
-        end else if (integration_start && commit_pending) begin
+        end else begin
             for (int index = 0; index < 32; index++) begin
                 active_weights[12*index +: 12] <= staged_weight[index];
             end

@@ -159,6 +159,7 @@ module xcor_top #(
         .clk_root          (clk_root),
         .clk_smp           (clk_smp),
         .rst_n             (rst_n_sync),
+        .test_mode         (test_mode),
         .write_strobe      (write_strobe),
         .access_addr       (access_addr),
         .access_data       (access_data),
