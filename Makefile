@@ -235,3 +235,6 @@ FORCE:
 
 # Project checks
 include checks.mk
+
+# Hand-off views
+include handoff.mk

@@ -29,64 +29,6 @@ What the block needs from the chip
   window (see The smp_sync window), and whose port timing keeps to the
   budgets in the interface specification, Ports of xcor_top.
 
-Hand-off views
-==============
-
-``make`` writes every view under ``build/`` in the repository. The constraints
-are kept in the repository itself, one file per level, and select the mode
-(``func`` or ``shift``) from ``SIGNOFF_MODE``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 20 48
-
-   * - View
-     - Level
-     - Target
-     - File
-   * - GDS
-     - slice
-     - ``final-slice``
-     - ``build/xcor_slice/final.gds``, with the DEF beside it
-       (``final.def``)
-   * - LEF abstract
-     - slice
-     - ``slice-views``
-     - ``build/xcor_slice/views/xcor_slice.lef``
-   * - Liberty
-     - slice
-     - ``slice-views``
-     - ``build/xcor_slice/views/xcor_slice_slow.lib``, ``_typ.lib`` and
-       ``_fast.lib`` (1.08 V 125 °C, 1.20 V 25 °C, 1.32 V −40 °C)
-   * - Netlist
-     - slice
-     - ``synth-slice``, ``final-slice``
-     - ``build/xcor_slice/synth/xcor_slice.v`` (synthesized) and
-       ``6_final.v`` in the flow's results folder,
-       ``build/xcor_slice/orfs/results/ihp-sg13g2/xcor_slice/base/``
-   * - SPEF
-     - slice
-     - ``final-slice``
-     - ``6_final.spef`` in the same results folder
-   * - Netlist
-     - top
-     - ``synth-top``
-     - ``build/xcor_top/synth/xcor_top.v`` (synthesized, slices as black
-       boxes)
-   * - Placed DEF
-     - top
-     - ``place-top``
-     - ``build/xcor_top/place.def``
-   * - SDC
-     - both
-     - none
-     - ``constraints/xcor_slice.sdc`` and ``constraints/xcor_top.sdc``
-
-The slice's views are written from the furthest stage of its layout that
-exists, with its extracted parasitics once it is routed. The top's GDS, LEF
-abstract, Liberty, final netlist and SPEF have no target yet, because the top
-has not been routed. The top is placed (top-place-4).
-
 Pins
 ====
 
@@ -308,3 +250,74 @@ In shift mode you hold ``test_mode``, ``scan_en`` and ``rst_n`` high and clock
 c%2 of slice c/2. In the slice both chains are stitched (1,672 flops each,
 slice-scan-1). The top's segments are not stitched yet, so the chain lengths
 at the top are not yet known.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views that you need to place the block in the
+chip. It builds them from the final databases of both levels, and runs the
+layout flow first if either level is out of date. Each level has a folder of
+its own, ``build/handoff/xcor_slice/`` and ``build/handoff/xcor_top/``, and
+every file in it is named after the level (``NAME`` below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - Layout. The top's contains the four slices and their memories.
+   * - ``NAME.lef``
+     - Abstract: the outline, the pins, and obstructions over every layer in
+       use up to Metal5. TopMetal1 is left open but for the supply straps,
+       which are the ``VDD`` and ``VSS`` pins.
+   * - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``,
+       ``NAME_fast_1p32V_m40C.lib``
+     - Timing model of the cell ``NAME``, one file per corner.
+   * - ``NAME.v``
+     - Final netlist, without fill and other physical-only cells.
+   * - ``NAME.spef``
+     - Parasitics extracted from the routed level.
+   * - ``NAME.sdc``
+     - The level's constraints, copied unchanged.
+   * - ``NAME.pins``
+     - Signal pins, one a line, sorted by edge and along it: port,
+       direction, edge, layer, and the pin's center (x and y in µm from
+       the die's lower left corner).
+
+The three Liberty files are these corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Liberty
+     - Standard cells
+     - Memories (in the slice)
+   * - ``NAME_slow_1p08V_125C.lib``
+     - slow, 1.08 V, 125 °C
+     - slow, 1.08 V, 125 °C
+   * - ``NAME_typ_1p20V_25C.lib``
+     - typical, 1.20 V, 25 °C
+     - typical, 1.20 V, 25 °C
+   * - ``NAME_fast_1p32V_m40C.lib``
+     - fast, 1.32 V, −40 °C
+     - fast, 1.32 V, −55 °C, the kit's only fast view of the memory
+
+Each Liberty file is written in a session that has its corner alone loaded,
+so the fast view carries the fast corner's clock-to-output and your hold
+checks see the block as it is. The constraints are read without their
+driving cell, so every arc starts at the pin and your own driver is added by
+your timing. The views time the functional clocks with ``scan_en`` free,
+which times the scan paths at the core period. Shift mode at 25 MHz is not in
+the views, and ``NAME.sdc`` gives it for your own runs. The register port's
+20 ns bounds to its outputs are exceptions that a timing model cannot hold, so
+take them from ``xcor_top.sdc`` as well.
+
+The top's view is timed through the slices. Its session reads the slice's
+view of the same corner, so the arcs at the top's pins include the paths into
+and out of the slices.
+
+The kit's extraction rules have a single corner, so each level has one SPEF.
+Use it with each of the three Liberty corners.

@@ -21,16 +21,16 @@ SLICE_SPEF = $(if $(filter %/6_final.odb,$(SLICE_DB)),$(wildcard $(SLICE_RESULTS
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/xcor_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/xcor_slice_$(corner).lib)
 
 $(SLICE_VIEWS)/views.sha: FORCE
-	$(call stamp,$(SLICE_DB) $(SLICE_SPEF) constraints/xcor_slice.sdc flow/slice_views.tcl tools/tools.mk,)
+	$(call stamp,$(SLICE_DB) $(SLICE_SPEF) constraints/xcor_slice.sdc flow/block_views.tcl tools/tools.mk,)
 
 # Write each corner in a session of its own, and the abstract with the slow corner
 $(SLICE_VIEWS)/xcor_slice_%.lib: $(SLICE_VIEWS)/views.sha
 	@test -n "$(SLICE_DB)" || (echo "slice-views: the slice has no placed database yet"; exit 1)
 	@echo "slice-views: $* corner from $(notdir $(SLICE_DB))"
-	VIEW_CORNER=$* DB_FILE=$(SLICE_DB) SPEF_FILE="$(SLICE_SPEF)" VIEWS_DIR=$(SLICE_VIEWS) \
+	LEVEL=xcor_slice VIEW_CORNER=$* DB_FILE=$(SLICE_DB) SPEF_FILE="$(SLICE_SPEF)" VIEWS_DIR=$(SLICE_VIEWS) \
 		SDC_FILE=constraints/xcor_slice.sdc SDC_FOR_VIEWS=1 LIB_FILES="$(CELL_LIB_$*) $(SRAM_LIB_$*)" \
 		LEF_FILE=$(if $(filter slow,$*),$(SLICE_VIEWS)/xcor_slice.lef) \
-		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/slice_views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/block_views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
 		|| (tail -20 $(SLICE_VIEWS)/$*.log; exit 1)
 
 $(SLICE_VIEWS)/xcor_slice.lef: $(SLICE_VIEWS)/xcor_slice_slow.lib

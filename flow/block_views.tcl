@@ -1,17 +1,22 @@
-# Slice abstract and timing views
+# Abstract and timing views of a level
 
 # Each corner is written in a session of its own, because with several corners loaded every model takes
-# the slow corner's clock-to-output and the top no longer sees its hold misses.
+# the slow corner's clock-to-output and the next level up no longer sees its hold misses.
+set level $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
 set database $::env(DB_FILE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
-puts "slice_views: $corner corner from [file tail $database]"
+puts "block_views: $level $corner corner from [file tail $database]"
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $database
+set block_name [[ord::get_db_block] getName]
+if {$block_name ne $level} {
+    error "block_views: [file tail $database] holds $block_name, not $level"
+}
 
 # Read the constraints
 # The views' SDC has no driving cell on the inputs, or the model would count it into every arc. Once the
@@ -34,19 +39,19 @@ if {$::clock_tree_built} {
 # Write the timing model
 # The model would otherwise include the clock's source latency in every arc.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name xcor_slice_$corner $views/xcor_slice_$corner.lib
-puts "slice_views: wrote $views/xcor_slice_$corner.lib"
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+puts "block_views: wrote $views/${level}_$corner.lib"
 
 # Write the abstract once
-# Supply pins are the slice's TopMetal1 straps. Every layer in use is blocked whole, so the top routes no
-# signal over the slice.
+# Supply pins are the level's TopMetal1 straps. Every layer in use is blocked whole, so the level above
+# routes no signal over the block.
 set lef_file [expr {[info exists ::env(LEF_FILE)] ? $::env(LEF_FILE) : ""}]
 if {$lef_file ne ""} {
     write_abstract_lef -bloat_occupied_layers $lef_file
 
-    # Open TopMetal1 over the slice
-    # The slice has nothing on TopMetal1 but its supply straps, which are pins, and the top's straps must
-    # lie on them. A blanket obstruction there would cut the top's straps at the slice's edge.
+    # Open TopMetal1 over the block
+    # Neither level has anything on TopMetal1 but its supply straps, which are pins, and the straps of the
+    # level above must lie on them. A blanket obstruction there would cut those straps at the block's edge.
     set file [open $lef_file]
     set lines [split [read $file] "\n"]
     close $file
@@ -70,5 +75,5 @@ if {$lef_file ne ""} {
     set file [open $lef_file w]
     puts -nonewline $file [join $kept "\n"]
     close $file
-    puts "slice_views: wrote $lef_file"
+    puts "block_views: wrote $lef_file"
 }
