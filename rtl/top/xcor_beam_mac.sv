@@ -2,7 +2,6 @@
 
 module xcor_beam_mac (
     input  logic               clk,
-    input  logic               rst_n,
     input  logic [1:0]         phase,
     input  logic               phase_step,
     input  logic signed [7:0]  operand_i,
@@ -24,25 +23,19 @@ module xcor_beam_mac (
     logic signed [16:0] base_q;
 
     // Select the weight of this phase
-    // The weight register is loaded with the operand so that both reach the multipliers together.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            weight_i <= 6'sd0;
-            weight_q <= 6'sd0;
-        end else if (phase_step) begin
+    // The weight register is loaded with the operand so that both reach the multipliers together. The
+    // data path has no reset, which keeps the reset tree short: a sum made before the first valid set is
+    // dropped by the valid flag.
+    always_ff @(posedge clk) begin
+        if (phase_step) begin
             weight_i <= weights[12*phase+6 +: 6];
             weight_q <= weights[12*phase +: 6];
         end
     end
 
     // Register the real products
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_ii <= 14'sd0;
-            product_qq <= 14'sd0;
-            product_iq <= 14'sd0;
-            product_qi <= 14'sd0;
-        end else if (phase_step) begin
+    always_ff @(posedge clk) begin
+        if (phase_step) begin
             product_ii <= operand_i * weight_i;
             product_qq <= operand_q * weight_q;
             product_iq <= operand_i * weight_q;
@@ -57,11 +50,8 @@ module xcor_beam_mac (
     assign base_i = (phase == 2'd2) ? 17'sd0 : sum_i;
     assign base_q = (phase == 2'd2) ? 17'sd0 : sum_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_i <= 17'sd0;
-            sum_q <= 17'sd0;
-        end else if (phase_step) begin
+    always_ff @(posedge clk) begin
+        if (phase_step) begin
             sum_i <= base_i + term_i;
             sum_q <= base_q + term_q;
         end

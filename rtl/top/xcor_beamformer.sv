@@ -28,12 +28,10 @@ module xcor_beamformer (
     logic               delay_valid;
 
     // Load the subarray operands
-    // Beams of one half share a subarray in each phase, so one operand register serves four beams.
-    always_ff @(posedge clk_root or negedge rst_n) begin
-        if (!rst_n) begin
-            operand[0] <= 16'd0;
-            operand[1] <= 16'd0;
-        end else if (phase_step) begin
+    // Beams of one half share a subarray in each phase, so one operand register serves four beams. The
+    // data path has no reset, which keeps the reset tree short, and the valid flags clear what it holds.
+    always_ff @(posedge clk_root) begin
+        if (phase_step) begin
             operand[0] <= sample_data[16*phase +: 16];
             operand[1] <= sample_data[64+16*phase +: 16];
         end
@@ -52,7 +50,6 @@ module xcor_beamformer (
     for (genvar m = 0; m < 8; m++) begin : gen_beam
         xcor_beam_mac u_mac (
             .clk        (clk_root),
-            .rst_n      (rst_n),
             .phase      (phase),
             .phase_step (phase_step),
             .operand_i  (operand[m%2][15:8]),
@@ -87,26 +84,32 @@ module xcor_beamformer (
 
     // Register the requantized beams
     // The sums are complete in phase 2, and an invalid set gives zero beams.
-    always_ff @(posedge clk_root or negedge rst_n) begin
-        if (!rst_n) begin
-            result_data <= 96'd0;
-            result_valid <= 1'b0;
-        end else if (phase_step && phase == 2'd2) begin
+    always_ff @(posedge clk_root) begin
+        if (phase_step && phase == 2'd2) begin
             for (int m = 0; m < 8; m++) begin
                 result_data[12*m +: 12] <= operand_valid ? {level_i[m], level_q[m]} : 12'd0;
             end
+        end
+    end
+
+    always_ff @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+        end else if (phase_step && phase == 2'd2) begin
             result_valid <= operand_valid;
         end
     end
 
     // Delay one sample period
     // This stage sets the latency from the ingest edge to the beam register at exactly three sample periods.
+    always_ff @(posedge clk_smp) begin
+        delay_data <= result_data;
+    end
+
     always_ff @(posedge clk_smp or negedge rst_n) begin
         if (!rst_n) begin
-            delay_data <= 96'd0;
             delay_valid <= 1'b0;
         end else begin
-            delay_data <= result_data;
             delay_valid <= result_valid;
         end
     end
@@ -118,7 +121,7 @@ module xcor_beamformer (
             beam_valid <= 1'b0;
             beam_phase <= 1'b0;
         end else begin
-            beam_data <= delay_data;
+            beam_data <= delay_valid ? delay_data : 96'd0;
             beam_valid <= delay_valid;
             beam_phase <= ~beam_phase;
         end
