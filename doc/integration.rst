@@ -174,7 +174,7 @@ down-converter's sample edges. A receiver that runs on ``clk_core`` captures
 the east ports on its own sample edges, and the phase output tells it that
 those edges are the block's: it holds the opposite value at every correct
 capture. Both phase outputs are low in reset, and the first ``clk_smp`` edge
-(six core edges after ``rst_n`` rises) sets them high. Until the first
+(eight core edges after ``rst_n`` rises) sets them high. Until the first
 ``smp_sync`` has aligned the block, its ``clk_smp`` edges need not be the
 neighbors' sample edges, and ``beam_valid`` stays low.
 

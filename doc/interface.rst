@@ -711,11 +711,12 @@ Resets
 While ``rst_n`` is low, ``beam_valid``, ``frm_valid`` and ``reg_ack`` are low,
 ``beam_data`` is zero, and ``beam_phase`` and ``frm_phase`` are low. No port
 accepts a transfer. The divided clocks do not run. ``rst_n`` is released
-through a two-flop synchronizer, so the block leaves reset at the second core
-edge after ``rst_n`` rises. In the rest of this document, release means that
-edge. The first ``clk_acc`` edge follows two core edges after release and the
-first ``clk_smp`` edge four, which is six core edges after ``rst_n`` rises. In
-test mode the synchronizer is bypassed.
+through a two-flop synchronizer and a second stage beside each unit and slice,
+so every flop of the block leaves reset at the fourth core edge after
+``rst_n`` rises. In the rest of this document, release means that edge. The
+first ``clk_acc`` edge follows two core edges after release and the first
+``clk_smp`` edge four, which is eight core edges after ``rst_n`` rises. In test
+mode both stages are bypassed.
 
 After release the block is unaligned and idle. Registers hold their reset
 values, the counters and BSN are 0, and no commit is pending. The accumulator
@@ -794,7 +795,7 @@ Where requests meet
        shows ``reg_req`` one core edge late.
    * - Strobe in the first cycle after reset
      - Taken as the first rise and used for alignment, if ``smp_sync`` was low
-       at release (the second core edge after ``rst_n`` rises). A strobe that
+       at release (the fourth core edge after ``rst_n`` rises). A strobe that
        is already high at release is not a rise and is ignored. The first
        rise after it aligns the clocks.
    * - Samples and ``frm_ready`` in the first cycle after reset

@@ -353,8 +353,10 @@ Resets
 ======
 
 ``rst_n`` asserts asynchronously everywhere. It is released through a
-two-flop synchronizer on ``clk_core``, and the slices receive the synchronized
-reset. In test mode the synchronizer is bypassed. There is one reset for all
+two-flop synchronizer on ``clk_core``. The synchronized reset drives only a
+second stage beside each unit of the top and each slice, which keeps every
+reset tree local (one tree across the die missed recovery by up to 2 ns), and
+every flop leaves reset at the same edge. In test mode the synchronizer is bypassed. There is one reset for all
 three clock domains, so no domain is reset alone.
 
 .. list-table::
@@ -365,10 +367,11 @@ three clock domains, so no domain is reset alone.
      - State in reset and at release
    * - Clock generator
      - Phase count 0, gate enables low, not aligned. The divided clocks do
-       not pulse during reset. The synchronized reset releases at the second
-       core edge after ``rst_n`` rises. The first ``clk_acc`` edge comes two
-       core edges after that release and the first ``clk_smp`` edge four, so
-       six core edges after ``rst_n`` rises.
+       not pulse during reset. The reset releases at the fourth core edge
+       after ``rst_n`` rises, through the synchronizer and the second stage
+       beside each unit. The first ``clk_acc`` edge comes two core edges after
+       that release and the first ``clk_smp`` edge four, so eight core edges
+       after ``rst_n`` rises.
    * - ``clk_core`` logic
      - Registers and staging at their reset values, no commit pending,
        counters and block sequence number 0, sequencer idle.

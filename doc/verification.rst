@@ -156,7 +156,7 @@ Runs
        ``beam_phase`` and ``frm_phase`` must toggle on every ``scan_clk``
        edge from the first on. ``rst_n`` asserted between edges must clear
        them at once. Then functional mode, where the first ``clk_smp`` edge
-       must come six core edges after ``rst_n`` rises.
+       must come eight core edges after ``rst_n`` rises.
      - Resets (test mode), Clocks.
    * - ``+test=restart``
      - Restart in mid-window, which must leave the sequencer idle so that the
@@ -168,7 +168,7 @@ Runs
      - From each of the four release phases of reset: an aligning strobe, an
        integration start, three realignments after the neighbor moves by one,
        two and three core cycles, and a new start. Strobes alternate between
-       6.0 and 10.3 ns. The first ``clk_smp`` edge must come six core edges
+       6.0 and 10.3 ns. The first ``clk_smp`` edge must come eight core edges
        after ``rst_n`` rises in all four cases.
      - Pulse sync outcomes (mismatch). DR-1, DR-2, C1.
    * - ``+test=fullscale``

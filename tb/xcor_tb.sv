@@ -59,6 +59,7 @@ module xcor_tb;
     );
 
     localparam int BEAM_DELAY_EDGES = 5;
+    localparam int RELEASE_EDGES = 4;
     localparam int ERROR_LIMIT = 40;
 
     typedef enum int {
@@ -845,6 +846,7 @@ module xcor_tb;
         #(0.7);
         release_reset();
         note($sformatf("rst_n released %0d core cycles after a sample edge", release_offset));
+        wait_release_edges(RELEASE_EDGES);
     endtask
 
     // Wait for the negedge that follows core edge count after rst_n rose
@@ -877,14 +879,14 @@ module xcor_tb;
     endtask
 
     // Release reset so that the strobe rises in the first core cycle after release
-    // The neighbor's sample edge is the first core edge after rst_n rises, so a strobe 6.0 to 10.3 ns after it
-    // rises 0.29 to 4.59 ns after release.
+    // The neighbor's sample edge is the core edge before release, so a strobe 6.0 to 10.3 ns after it rises
+    // 0.29 to 4.59 ns after release.
     task automatic reset_with_early_strobe(real delay_ns);
         assert_reset();
         repeat (6) begin
             @(negedge clk_core);
         end
-        while (edge_countdown != 0) begin
+        while (edge_countdown != RELEASE_EDGES - 2) begin
             @(negedge clk_core);
         end
         pulse_delay_ns = delay_ns;
@@ -892,7 +894,7 @@ module xcor_tb;
         pulse_requested = 1;
         #(0.7);
         release_reset();
-        note("rst_n released one core cycle before the strobe's sample edge");
+        note("rst_n released so that the strobe's sample edge is the core edge before release");
         while (pulse_requested) begin
             @(negedge clk_core);
         end
@@ -1013,7 +1015,7 @@ module xcor_tb;
         apply_reset(5, 1);
 
         // Write in the first core cycle after release
-        wait_release_edges(2);
+        wait_release_edges(RELEASE_EDGES);
         reg_write_word(ADDR_GATE_START, 16'd12, 0.5);
         reg_check(ADDR_GATE_START, "written in the first cycle after release");
         reg_check(ADDR_ID, "ID");
@@ -1130,8 +1132,9 @@ module xcor_tb;
         start_run(1);
         reg_write_word(ADDR_INT_LENGTH, 16'd3);
         align(10.3);
-        if (first_toggle_after_reset != 6) begin
-            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected 6", first_toggle_after_reset));
+        if (first_toggle_after_reset != RELEASE_EDGES + 4) begin
+            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected %0d", first_toggle_after_reset,
+                           RELEASE_EDGES + 4));
         end
         check_counters();
         reg_check(ADDR_INT_LENGTH, "INT_LENGTH");
@@ -1246,8 +1249,9 @@ module xcor_tb;
             wait_edges(24);
             check_counters();
         end
-        if (first_toggle[0] != 6) begin
-            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected 6", first_toggle[0]));
+        if (first_toggle[0] != RELEASE_EDGES + 4) begin
+            fail($sformatf("first clk_smp edge %0d core edges after rst_n rose, expected %0d", first_toggle[0],
+                           RELEASE_EDGES + 4));
         end
         for (int offset = 1; offset < 4; offset++) begin
             if (first_toggle[offset] != first_toggle[0]) begin

@@ -35,6 +35,11 @@ module xcor_top #(
     logic         rst_n_sync;
     logic [3:0]   slice_rst_n;
     logic         east_rst_n;
+    logic         clock_rst_n;
+    logic         ingest_rst_n;
+    logic         beam_rst_n;
+    logic         register_rst_n;
+    logic         sequence_rst_n;
     logic [1:0]   phase;
     logic [1:0]   slice_phase;
     logic         phase_step;
@@ -88,7 +93,7 @@ module xcor_top #(
         .clk_core        (clk_core),
         .scan_clk        (scan_clk),
         .test_mode       (test_mode),
-        .rst_n           (rst_n_sync),
+        .rst_n           (clock_rst_n),
         .smp_sync        (smp_sync),
         .clk_root        (clk_root),
         .clk_smp         (clk_smp),
@@ -113,7 +118,7 @@ module xcor_top #(
     // West ingest
     xcor_ingest u_ingest (
         .clk_smp      (clk_smp),
-        .rst_n        (rst_n_sync),
+        .rst_n        (ingest_rst_n),
         .smp_data     (smp_data),
         .smp_valid    (smp_valid),
         .aligned      (aligned),
@@ -125,7 +130,7 @@ module xcor_top #(
     xcor_beamformer u_beamformer (
         .clk_root     (clk_root),
         .clk_smp      (clk_smp),
-        .rst_n        (rst_n_sync),
+        .rst_n        (beam_rst_n),
         .phase        (phase),
         .phase_step   (phase_step),
         .sample_data  (sample_data),
@@ -140,7 +145,7 @@ module xcor_top #(
     // Register port
     xcor_reg_port u_reg_port (
         .clk          (clk_root),
-        .rst_n        (rst_n_sync),
+        .rst_n        (register_rst_n),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -158,7 +163,7 @@ module xcor_top #(
     ) u_reg_file (
         .clk_root          (clk_root),
         .clk_smp           (clk_smp),
-        .rst_n             (rst_n_sync),
+        .rst_n             (register_rst_n),
         .test_mode         (test_mode),
         .write_strobe      (write_strobe),
         .access_addr       (access_addr),
@@ -189,7 +194,7 @@ module xcor_top #(
         .LAGS (LAGS)
     ) u_sequencer (
         .clk_smp           (clk_smp),
-        .rst_n             (rst_n_sync),
+        .rst_n             (sequence_rst_n),
         .pulse_pending     (pulse_pending),
         .abandon_pending   (abandon_pending),
         .restart_pending   (restart_pending),
@@ -254,9 +259,45 @@ module xcor_top #(
     end
 
     // Correlator slices
-    // Synchronize the reset again in the east region
-    // The framer stands 4 mm from the reset synchronizer, which missed recovery there by 0.8 ns. It leaves
-    // reset two core cycles after the rest of the top, before the first clk_smp edge.
+    // Synchronize the reset again beside each unit
+    // One synchronized reset reaching every flop across the die missed recovery by up to 2 ns through
+    // long buffer chains. The top's synchronizer now drives only a second stage for each unit, placed
+    // beside the unit, and every unit and slice leaves reset at the same edge, two core cycles later.
+    xcor_reset_sync u_clock_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (clock_rst_n)
+    );
+
+    xcor_reset_sync u_ingest_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (ingest_rst_n)
+    );
+
+    xcor_reset_sync u_beam_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (beam_rst_n)
+    );
+
+    xcor_reset_sync u_register_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (register_rst_n)
+    );
+
+    xcor_reset_sync u_sequence_reset (
+        .clk         (clk_root),
+        .rst_n_async (rst_n_sync),
+        .test_mode   (test_mode),
+        .rst_n_sync  (sequence_rst_n)
+    );
+
     xcor_reset_sync u_east_reset (
         .clk         (clk_root),
         .rst_n_async (rst_n_sync),
@@ -265,10 +306,6 @@ module xcor_top #(
     );
 
     // Synchronize the reset again beside each slice
-    // One synchronized reset reaching four slices across the die missed recovery by over a nanosecond
-    // through a long buffer chain. A local stage per slice keeps that path short. The slices leave reset
-    // two core cycles after the top, while they have nothing to do, and their phase copy follows the
-    // top's count from the next cycle on.
     for (genvar s = 0; s < 4; s++) begin : gen_slice_reset
         xcor_reset_sync u_slice_reset (
             .clk         (clk_root),
