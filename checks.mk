@@ -54,8 +54,12 @@ four-state-case:
 # Generated from the final DEFs by flow/picture.tcl; the committed copies in doc/img come from here.
 .PHONY: pictures
 
-pictures: doc/img/xcor_slice.png
+pictures: doc/img/xcor_slice.png doc/img/xcor_top.png
 
 doc/img/xcor_slice.png: $(SLICE)/final.def flow/picture.tcl
 	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=3.2 QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > build/picture_slice.log 2>&1
+
+doc/img/xcor_top.png: $(TOP)/final.def flow/picture.tcl
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SLICE)/views/xcor_slice.lef" DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=8 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/picture_top.log 2>&1

@@ -28,3 +28,9 @@ bench-cov-1,xcor_slice,coverage,,,,,,,,RTL before the three-cycle register read;
 bench-mut-1,xcor_top,mutants,,,,,,,,RTL before the three-cycle register read; 27 of 30 caught over all modules and 16 of 20 in control logic; up from 25 and 13 before the testmode run and the readout schedule and drain-wait mismatch checks
 bench-mut-1,xcor_slice,mutants,,,,,,,,RTL before the three-cycle register read; 28 of 30 caught over all modules and 16 of 20 in control logic; survivors are redundant loads under the slice's request timing
 bench-run-2,xcor_top,bench,,,,,,,,eleven runs pass on the RTL with the register read over three cycles and the pulse-sync capture flop sampling in reset (build/lead/so-bench)
+top-route-2,xcor_top,routed,-0.785,,0.174,,,,,flow report at the slow corner: slice reset stages and three-cycle register read close the read mux; recovery -0.785 at the framer 4 mm east of the reset synchronizer (539 endpoints); a layout minimum of 0 at smp_sync put hold buffers on the multicycle path (-0.607 setup)
+top-route-3,xcor_top,routed,-0.309,-30.96,0.329,,,,,flow report: east reset stage and the tester's input minimum close recovery (+0.306); the active set's copy enable misses clk_smp by 0.309 through its fan-out to 600 flops (265 endpoints)
+top-route-4,xcor_top,routed,-0.404,-7.51,0.215,,,,,flow report: clock gate on the active set closes the copy enable; recovery -0.404 at the beamformer's delay and beam registers; phase to beam sums -0.067
+top-route-5,xcor_top,routed,-1.988,-306.4,0.191,,,,,flow report: data path of the beamformer without reset; setup -0.027 but recovery -1.988 at the register file's read registers through a 60-buffer chain across the west region
+top-route-6,xcor_top,routed,-1.621,-1184,0.122,,,,,flow report: second reset stage beside every unit; recovery +0.180 after the tree but -1.561 after global route and -1.621 routed at the register unit (1188 endpoints); setup -0.331
+top-route-7,xcor_top,routed,-1.171,-19.7,0.151,,,,,flow report: reset stages moved to the median of their loads after global placement; recovery -1.171 and setup -0.919; the hook was taken out again
