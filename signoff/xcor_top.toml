@@ -22,17 +22,23 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # Scan ports, unused in functional mode
+# Nothing samples scan_out in functional mode, so it only has to settle within the core period.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 0.0]
 
 # Every clocked port in shift mode, against the tester's scan_clk
+# The tester changes its inputs from a tenth of the period on and samples outputs at 40% of it.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [10.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[macro]]
@@ -63,12 +69,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronizer on clk_core"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizer is bypassed and the tester holds reset released during shift"
-
 # Test controls
 [[crossing]]
 scheme = "static"
@@ -78,9 +78,9 @@ reason = "held by the tester for a whole test, and at 0 in functional use"
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low"
+reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low, and each slice chain is entered from a top segment that the layout stitches"
 
 # Scan lockup latches
 [[allow]]

@@ -6,7 +6,7 @@ module xcor_tb;
 
     logic         clk_core;
     logic         scan_clk;
-    logic         rst_n;
+    logic         rst_n = 1'b0;
     logic         test_mode;
     logic         scan_en;
     logic [7:0]   scan_in;
