@@ -111,20 +111,27 @@ flop and macro and 0.7 ns of skew.
      - Skew
      - Run
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
-     - 1.447 to 1.586 ns
-     - 0.140 ns
-     - slice-route-1
+     - 1.33 to 1.43 ns
+     - 0.098 ns
+     - slice-route-2
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
-     - 1.205 to 1.565 ns
-     - 0.360 ns
-     - slice-route-1
-   * - Top ``clk_core`` pin to every flop, macro and slice (total)
-     - not yet measured
-     - not yet measured
-     - top clock tree not built
+     - 1.06 to 1.45 ns
+     - 0.391 ns
+     - slice-route-2
+   * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
+     - 2.49 to 3.00 ns
+     - 0.516 ns
+     - top-route-6, flat timing
+   * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
+     - 2.39 to 2.85 ns
+     - 0.453 ns
+     - top-route-6, flat timing
+   * - Top ``clk_core`` pin to every ``clk_smp`` flop
+     - 2.51 to 2.83 ns
+     - 0.320 ns
+     - top-route-6, flat timing
 
-The design review estimated about 4 ns for the total. Fill in the last row
-from the routed top.
+The design review estimated about 4 ns for the total.
 
 Port budgets are counted from the mean clock arrival at the registers behind
 the ports, not from the clock pin. The block's insertion delay therefore

@@ -869,11 +869,13 @@ the ``clk_core`` flops to the 218 ``clk_acc`` flops through a lockup latch
 Status
 ======
 
-The slice has been scan-stitched, given its clock tree and routed
-(slice-scan-1, slice-cts-1, slice-route-1). The top has been placed on the
-slice's views (top-place-4). The top's scan chains, clock tree, routing and
-IR-drop analysis are not built yet. The outlines are trial outlines until RTL
-freeze. Figures that name a run were measured in it, and the others are
+Both levels have been scan-stitched, given their clock trees, routed and
+streamed to GDS (slice-route-2, top-route-6). The slice passes every layout
+and timing check of the sign-off. The top still misses reset recovery at its
+register unit and the beam broadcast's setup into the nearest slice, as the
+sign-off's pending list records. RTL freeze is not yet declared, so the
+outlines are trial outlines: the slice's standard-cell utilization is 51.5%
+against the 52% that freeze sets. Figures that name a run were measured in it, and the others are
 derivations from the kit's data and the specification's limits, or the
 plan's estimates. Figures that rest on the slice's abstract and timing views
 at the top are estimates.
