@@ -6,7 +6,7 @@ module xcor_tb;
 
     logic         clk_core;
     logic         scan_clk;
-    logic         rst_n = 1'b0;
+    logic         rst_n = 1'b1;
     logic         test_mode;
     logic         scan_en;
     logic [7:0]   scan_in;
@@ -213,6 +213,13 @@ module xcor_tb;
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
         $display("BENCH FAIL watchdog");
         $finish;
+    end
+
+    // Assert reset before the first clock edge
+    // A falling edge right after time zero clears every flop at once, whatever value it powered up with.
+    initial begin
+        #(0.1);
+        rst_n = 1'b0;
     end
 
     always @(posedge clk_core) begin
