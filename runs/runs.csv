@@ -34,3 +34,5 @@ top-route-4,xcor_top,routed,-0.404,-7.51,0.215,,,,,flow report: clock gate on th
 top-route-5,xcor_top,routed,-1.988,-306.4,0.191,,,,,flow report: data path of the beamformer without reset; setup -0.027 but recovery -1.988 at the register file's read registers through a 60-buffer chain across the west region
 top-route-6,xcor_top,routed,-1.621,-1184,0.122,,,,,flow report: second reset stage beside every unit; recovery +0.180 after the tree but -1.561 after global route and -1.621 routed at the register unit (1188 endpoints); setup -0.331
 top-route-7,xcor_top,routed,-1.171,-19.7,0.151,,,,,flow report: reset stages moved to the median of their loads after global placement; recovery -1.171 and setup -0.919; the hook was taken out again
+slice-signoff-2,xcor_slice,sign-off,0.099,0.000,0.054,0,0,432927,25242,whole sign-off at commit 235f3c0 with --record: every check passes but gatesim (beams after alignment from a random start; bench judged power-up values from all ones); mutants 28/30 and 16/20; coverage 100%
+top-signoff-1,xcor_top,sign-off,-2.049,,,,,,,whole sign-off of top-route-6: layout checks pass; recovery -2.049 and broadcast setup -0.986; crossings equiv sdc lvs fail on configuration items mended after the run; gatesim as slice-signoff-2
