@@ -204,13 +204,13 @@ early: $(SLICE)/place.def $(TOP)/synth/xcor_top.v
 	signoff run signoff/xcor_slice.toml --early $(SLICE)/place.def --out $(SIGNOFF_OUT)/xcor_slice.early
 	signoff run signoff/xcor_top.toml --early $(TOP)/synth/xcor_top.v --out $(SIGNOFF_OUT)/xcor_top.early
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Checks of every landing
 # The bench, its mutants and the lock first; then the slice through placement with its equivalence,
 # floorplan and scan checks, the early sign-off of both levels, and each own check on damaged inputs.
 ci:
-	@echo "ci: bench, mutants and lock"
+	@echo "ci: bench, mutants, coverage and lock"
 	signoff run signoff/xcor_top.toml --only $(CI_FUNCTION_CHECKS) --out build/ci/bench -j $(THREADS)
 	@echo "ci: slice through placement"
 	$(MAKE) place-slice
