@@ -197,14 +197,16 @@ RTL, since the specification already stated the intended outcome.
 State of the checks
 ===================
 
-The bench runs above cover the RTL only. They carry over to a netlist
-through the equivalence check. ``make equiv-slice`` compares the placed
-slice's netlist with the RTL. The sign-off's ``logic`` ``equiv`` and ``rtl``
-checks on the final netlists, and ``gatesim``, ``coverage`` and ``mutants`` of
-the ``function`` group, have not yet run at either level. The ``timing`` and
-``layout`` groups have run on the routed slice (slice-route-1), but not on the
-top, which has been placed (top-place-4) and not routed. ``decks`` ``drc`` and
-``lvs`` have not yet run at either level.
+The bench runs above cover the RTL, and the sign-off repeats them on the
+synthesized and final netlists. The whole sign-off has run at both levels on
+the routed databases (slice-signoff-2, top-signoff-1). At the slice every
+check passes but the gate-level runs. At the top the layout checks pass, and
+timing misses reset recovery and the beam broadcast's setup. Where a row
+above names a top-level timing check as not yet run, that check has now run
+in top-signoff-1, and its open items are listed in the sign-off's pending list.
+The gate-level runs show beams that are wrong for the first sample sets after
+the aligning pulse from one random power-up state, which no row above covers
+yet.
 
 Figures rechecked without a fault
 =================================
