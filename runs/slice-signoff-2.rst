@@ -35,6 +35,7 @@ start, the bench first asserted ``rst_n`` after the first clock edges, so power-
 the bench now asserts it with a falling edge right after time zero. From the first random start (seed 1)
 the beams of the first seven sample sets after the aligning pulse are saturated where the model expects
 zero. The top's RTL alone shows the same error with a random initial state in the simulator
-(``+verilator+rand+reset+2 +verilator+seed+1``), also with the beamformer's data-path resets put back,
-so the cause lies in some other power-up state of the top. It was not found in this session and stays on
+(``+verilator+rand+reset+2 +verilator+seed+1``), also with the beamformer's data-path resets put back
+and with the active set loaded through a plain enable again, so the cause lies in some other power-up
+state of the top. It was not found in this session and stays on
 the pending list.

@@ -30,4 +30,8 @@ The recovery and the broadcast are the design's. The reset net of the register u
 pins over most of the west region, and the repair after global routing builds it as a chain of large
 buffers (top-route-2 to top-route-7). The broadcast's miss into the nearest slice is 0.30 ns in flat
 timing and 0.99 ns against the slice's timing view, whose input budget keeps 40% of the core period
-inside the slice. Whether the top's DRC and mutants finished is stated in ``signoff/pending``.
+inside the slice.
+
+Mutants passed (after about an hour of the run). The DRC with the extra rules over the 4.4 x 2.2 mm die
+had not finished when the run was stopped at the end of the session, so ``drc``, ``levels``, ``goals``
+and ``record`` have no verdict from this run.

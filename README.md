@@ -43,9 +43,9 @@ commit 235f3c0 (the RTL, constraints and layout scripts of both routed databases
 | Slice utilization at RTL freeze | 52% | 51.5% | | slice-route-2 |
 | Channels between slices | at most 40 um | | 40 um | top-route-6 |
 | Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 21,108 logic cells | slice-signoff-2, top-route-6 |
-| DRC and LVS | clean | pass | LVS waits for the slice's own pass; DRC as in `signoff/pending` | slice-signoff-2, top-signoff-1 |
+| DRC and LVS | clean | pass | not finished: LVS waits for the slice's own pass, and the DRC run was stopped | slice-signoff-2, top-signoff-1 |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-2, top-signoff-1 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 28, 16 | passes in CI | slice-signoff-2, CI |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 28, 16 | passes | slice-signoff-2, top-signoff-1 |
 | No control output unknown after reset | | | passes (`make four-state`) | CI |
 | Timing across the hierarchy, both modes and corners | no negative slack | | fails on the same recovery and broadcast, and on shift-mode output hold at `frm_data[27]` (-0.044 ns) | top-route-6 (`make flat-timing`) |
 
