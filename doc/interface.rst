@@ -710,13 +710,19 @@ Resets
 
 While ``rst_n`` is low, ``beam_valid``, ``frm_valid`` and ``reg_ack`` are low,
 ``beam_data`` is zero, and ``beam_phase`` and ``frm_phase`` are low. No port
-accepts a transfer. The divided clocks do not run. ``rst_n`` is released
-through a two-flop synchronizer and a second stage beside each unit and slice,
-so every flop of the block leaves reset at the fourth core edge after
-``rst_n`` rises. In the rest of this document, release means that edge. The
-first ``clk_acc`` edge follows two core edges after release and the first
-``clk_smp`` edge four, which is eight core edges after ``rst_n`` rises. In test
-mode both stages are bypassed.
+accepts a transfer. ``rst_n`` is released through a two-flop synchronizer and
+a second stage beside each unit and slice, so every flop of the block leaves
+reset at the fourth core edge after ``rst_n`` rises. In the rest of this
+document, release means that edge. The first ``clk_acc`` edge follows two core
+edges after release and the first ``clk_smp`` edge four, which is eight core
+edges after ``rst_n`` rises. In test mode both stages are bypassed.
+
+``clk_smp`` runs at the core rate while the first synchronizer holds, which is
+while ``rst_n`` is low and for two core edges after it rises, and the active
+configuration's clock gate is open in reset. Every sample-clock flop is then
+cleared by clock edges as well as by its reset level, which a simulation from a
+random power-up state needs. ``clk_smp`` stops two core edges before release,
+and ``clk_acc`` does not run in reset.
 
 After release the block is unaligned and idle. Registers hold their reset
 values, the counters and BSN are 0, and no commit is pending. The accumulator

@@ -155,6 +155,8 @@ module xcor_tb;
     bit restart_cut_armed;
     bit cut_after_frame;
     bit stray_valid_seen;
+    // Outputs are defined only once rst_n has been low
+    bit reset_applied;
     logic [63:0] first_lag_word[PAIRS];
 
     // Register port
@@ -347,6 +349,9 @@ module xcor_tb;
 
         // Check that no port accepts a transfer in reset
         if (!rst_n) begin
+            reset_applied = 1;
+        end
+        if (!rst_n) begin
             if (beam_valid || frm_valid || reg_ack) begin
                 fail($sformatf("transfer during reset: beam_valid %0b frm_valid %0b reg_ack %0b",
                                beam_valid, frm_valid, reg_ack));
@@ -358,7 +363,7 @@ module xcor_tb;
         end
 
         // Check that frm_valid stays low while no frame is due, aligned or not
-        if (rst_n && frm_valid && word_in_frame == 0 && model.frame_words.size() == 0) begin
+        if (reset_applied && rst_n && frm_valid && word_in_frame == 0 && model.frame_words.size() == 0) begin
             if (!stray_valid_seen) begin
                 fail($sformatf("frm_valid high in cycle %0d with no frame due", cycle));
             end
@@ -422,7 +427,7 @@ module xcor_tb;
         logic [95:0] expected;
         observed_beam.push_back(seen_beam_data);
         observed_valid.push_back(seen_beam_valid);
-        if (!rst_n) begin
+        if (!rst_n || !reset_applied) begin
             return;
         end
         if (!seen_beam_valid && seen_beam_data != '0) begin

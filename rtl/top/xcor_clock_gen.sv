@@ -5,6 +5,7 @@ module xcor_clock_gen (
     input  logic        scan_clk,
     input  logic        test_mode,
     input  logic        rst_n,
+    input  logic        first_rst_n,
     input  logic        smp_sync,
     output logic        clk_root,
     output logic        clk_smp,
@@ -29,6 +30,7 @@ module xcor_clock_gen (
     logic       sync_rise;
     logic       rise_matches;
     logic       mismatch;
+    logic       smp_enable;
 
     // Select the root clock
     xcor_clock_mux u_root_mux (
@@ -90,9 +92,14 @@ module xcor_clock_gen (
     assign slice_phase = lead_phase;
 
     // Gate the sample clock
+    // clk_smp also runs at the core rate while the first reset stage holds, so every sample-clock flop is
+    // cleared by clock edges as well as by its reset level. It stops two core edges before the units leave
+    // reset, so the first sample edge after reset is unchanged.
+    assign smp_enable = sample_edge | ~first_rst_n;
+
     xcor_clock_gate u_smp_gate (
         .clk         (clk_root),
-        .enable      (sample_edge),
+        .enable      (smp_enable),
         .test_enable (test_mode),
         .clk_gated   (clk_smp)
     );
@@ -124,6 +131,14 @@ module xcor_clock_gen (
     smp_gate_spacing : assert property (
         @(posedge clk_root) disable iff (!rst_n || test_mode)
         sample_edge |-> !$past(sample_edge, 1) && !$past(sample_edge, 2) && !$past(sample_edge, 3)
+    );
+
+    // Check that no clk_smp edge comes in the three core edges after the reset's release
+    // The constraints give the release of every unit's reset four core cycles to the clk_smp flops.
+    // While the first stage holds, clk_smp runs on purpose and the units are still in reset.
+    smp_after_release : assert property (
+        @(posedge clk_root) disable iff (test_mode || !first_rst_n)
+        (rst_n && !$past(rst_n, 3)) |-> !smp_enable
     );
 
     // Check that odd phases never hold

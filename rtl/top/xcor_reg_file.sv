@@ -73,6 +73,7 @@ module xcor_reg_file #(
     read_group_t read_group;
     read_group_t read_group_held;
     logic        active_load;
+    logic        active_enable;
     logic        clk_active;
 
     // Decode writes
@@ -144,11 +145,14 @@ module xcor_reg_file #(
     // The copy enable is decided in the last core cycle before the sample edge, and as a mux enable on
     // some 600 flops it missed clk_smp by 0.3 ns through its fan-out tree. A clock gate takes the enable at
     // one pin instead. Test mode keeps the gate open, so the flops shift with the rest.
+    // The gate also stays open in reset, so the active set is cleared by the clk_smp edges that run while
+    // the first reset stage holds as well as by its reset level.
     assign active_load = integration_start & commit_pending;
+    assign active_enable = active_load | ~rst_n;
 
     xcor_clock_gate u_active_gate (
         .clk         (clk_smp),
-        .enable      (active_load),
+        .enable      (active_enable),
         .test_enable (test_mode),
         .clk_gated   (clk_active)
     );

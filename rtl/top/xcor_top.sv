@@ -94,6 +94,7 @@ module xcor_top #(
         .scan_clk        (scan_clk),
         .test_mode       (test_mode),
         .rst_n           (clock_rst_n),
+        .first_rst_n     (rst_n_sync),
         .smp_sync        (smp_sync),
         .clk_root        (clk_root),
         .clk_smp         (clk_smp),
@@ -303,6 +304,13 @@ module xcor_top #(
         .rst_n_async (rst_n_sync),
         .test_mode   (test_mode),
         .rst_n_sync  (east_rst_n)
+    );
+
+    // Check that every unit and slice leaves reset on the same core edge
+    // The constraints give each unit's release four core cycles to the clk_smp flops on that ground.
+    units_leave_reset_together : assert property (
+        @(posedge clk_root) disable iff (!rst_n_sync || test_mode)
+        {ingest_rst_n, beam_rst_n, register_rst_n, sequence_rst_n, east_rst_n, slice_rst_n} == {9{clock_rst_n}}
     );
 
     // Synchronize the reset again beside each slice
