@@ -23,3 +23,6 @@ EQUIV_SCRIPT = $(PROJECT_ROOT)/tools/equiv.sh
 
 # Four-state simulation after reset
 FOUR_STATE_SCRIPT = $(PROJECT_ROOT)/tools/four_state.sh
+
+# Testbench with assertions on
+ASSERTIONS_SCRIPT = $(PROJECT_ROOT)/tools/assertions.sh
