@@ -20,7 +20,8 @@ mkdir -p "$work"
     realpath tests/four_state_tb.sv
 } > "$work/files.f"
 status=0
-poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --top four_state_tb --seed 1 > "$work/sim.log" 2>&1 || status=$?
+poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --top four_state_tb --seed 1 --threads 4 --build-threads 4 \
+    > "$work/sim.log" 2>&1 || status=$?
 grep "four_state:" "$work/sim.log" || true
 if [ "$status" -ne 0 ] || ! grep -q "four_state: 1 passed, 0 failed" "$work/sim.log"; then
     grep -iv "warning" "$work/sim.log" | tail -5

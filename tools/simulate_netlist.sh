@@ -15,4 +15,7 @@ for parameter in $parameters; do
     arguments+=(-G "$parameter")
 done
 
-poppy sim -nospecify -f "$file_list" --top "$top" --seed 1 "${arguments[@]}" > "$log" 2>&1
+# Pin the thread count, which otherwise follows the machine
+threads=${THREADS:-4}
+poppy sim -nospecify -f "$file_list" --top "$top" --seed 1 --threads "$threads" --build-threads "$threads" \
+    "${arguments[@]}" > "$log" 2>&1
