@@ -64,7 +64,7 @@ export MACRO_ROWS_HALO_Y = 10
 # Flops become mux-D scan flops before the grid is built, with the slice's own script, and the eight
 # chains are stitched through the slices by location once a first global placement has placed every flop.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/xcor_slice/scan_insert.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_skip_io.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
@@ -78,6 +78,8 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Global placement moves the beam copies again, so they are put back beside the slices' pins after it
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/beam_copies.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair

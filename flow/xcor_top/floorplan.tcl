@@ -78,11 +78,44 @@ set strip_left [expr {$row_left - $channel / 2.0}]
 set strip_right [expr {$row_right + $channel / 2.0}]
 set row_top [expr {$row_bottom + $slice_height}]
 set core [$block getCoreArea]
-foreach {bottom top} [list [$core yMin] [expr {round($row_bottom * $dbu)}] [expr {round($row_top * $dbu)}] [$core yMax]] {
-    set blockage [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] $bottom \
-        [expr {round($strip_right * $dbu)}] $top]
+proc soft_blockage {block dbu left bottom right top} {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
     $blockage setSoft
 }
+soft_blockage $block $dbu $strip_left [expr {[$core yMin] / double($dbu)}] $strip_right $row_bottom
+
+# Leave a pocket above each slice's beam pins
+# The beam register's copy for each slice stands there, beside the pins it drives, and flops can't be
+# legalized inside a soft blockage.
+set pin_left 1e9
+set pin_right -1e9
+foreach mterm [$master getMTerms] {
+    if {![string match {beam_data*} [$mterm getName]]} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_left [expr {min($pin_left, [$box xMin] / double($dbu))}]
+            set pin_right [expr {max($pin_right, [$box xMax] / double($dbu))}]
+        }
+    }
+}
+if {$pin_left > $pin_right} {
+    error "floorplan.tcl: xcor_slice has no beam_data pins"
+}
+set pocket_height 50.0
+set pocket_top [expr {$row_top + $pocket_height}]
+set left $strip_left
+foreach inst $slices {
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    soft_blockage $block $dbu $left $row_top [expr {$x + $pin_left - 10.0}] $pocket_top
+    set left [expr {$x + $pin_right + 10.0}]
+}
+soft_blockage $block $dbu $left $row_top $strip_right $pocket_top
+soft_blockage $block $dbu $strip_left $pocket_top $strip_right [expr {[$core yMax] / double($dbu)}]
+puts [format "floorplan: pockets of %.0f um above the beam pins, x = %.2f to %.2f um in each slice" \
+    $pocket_height [expr {$pin_left - 10.0}] [expr {$pin_right + 10.0}]]
 puts [format "floorplan: strips kept for wires from %.2f to %.2f um" $strip_left $strip_right]
 
 # Fix the clock root below the clk_core pin

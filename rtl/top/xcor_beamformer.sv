@@ -12,7 +12,8 @@ module xcor_beamformer (
     input  logic [3:0]   shift,
     output logic [95:0]  beam_data,
     output logic         beam_valid,
-    output logic         beam_phase
+    output logic         beam_phase,
+    output logic [95:0]  slice_beam_data [4]
 );
 
     logic [15:0]        operand [2];
@@ -124,6 +125,23 @@ module xcor_beamformer (
             beam_data <= delay_valid ? delay_data : 96'd0;
             beam_valid <= delay_valid;
             beam_phase <= ~beam_phase;
+        end
+    end
+
+    // Register one copy of the beams for each slice
+    // The slices take the beams on the clk_core edge after the sample edge, and one register driving the
+    // east pins and all four slices across 3.7 mm missed that edge by 0.99 ns. Each copy is placed beside
+    // its slice's pins, so the long wires run between clk_smp registers, where a whole sample period is
+    // free. The copies are kept apart through synthesis.
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                slice_beam_data[s] <= 96'd0;
+            end
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                slice_beam_data[s] <= delay_valid ? delay_data : 96'd0;
+            end
         end
     end
 

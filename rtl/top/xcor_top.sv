@@ -34,6 +34,7 @@ module xcor_top #(
     logic         clk_smp;
     logic         rst_n_sync;
     logic [3:0]   slice_rst_n;
+    logic [95:0]  slice_beam_data [4];
     logic         east_rst_n;
     logic         clock_rst_n;
     logic         ingest_rst_n;
@@ -140,7 +141,8 @@ module xcor_top #(
         .shift        (active_shift),
         .beam_data    (beam_data),
         .beam_valid   (beam_valid),
-        .beam_phase   (beam_phase)
+        .beam_phase   (beam_phase),
+        .slice_beam_data (slice_beam_data)
     );
 
     // Register port
@@ -331,7 +333,7 @@ module xcor_top #(
         .scan_in      (scan_in[1:0]),
         .scan_out     (slice_scan_out[0]),
         .smp_phase    (slice_phase),
-        .beam_data    (beam_data),
+        .beam_data    (slice_beam_data[0]),
         .seq_sample   (seq_sample),
         .seq_gate_end (seq_gate_end),
         .seq_gate     (seq_gate),
@@ -353,7 +355,7 @@ module xcor_top #(
         .scan_in      (scan_in[3:2]),
         .scan_out     (slice_scan_out[1]),
         .smp_phase    (slice_phase),
-        .beam_data    (beam_data),
+        .beam_data    (slice_beam_data[1]),
         .seq_sample   (seq_sample),
         .seq_gate_end (seq_gate_end),
         .seq_gate     (seq_gate),
@@ -375,7 +377,7 @@ module xcor_top #(
         .scan_in      (scan_in[5:4]),
         .scan_out     (slice_scan_out[2]),
         .smp_phase    (slice_phase),
-        .beam_data    (beam_data),
+        .beam_data    (slice_beam_data[2]),
         .seq_sample   (seq_sample),
         .seq_gate_end (seq_gate_end),
         .seq_gate     (seq_gate),
@@ -397,7 +399,7 @@ module xcor_top #(
         .scan_in      (scan_in[7:6]),
         .scan_out     (slice_scan_out[3]),
         .smp_phase    (slice_phase),
-        .beam_data    (beam_data),
+        .beam_data    (slice_beam_data[3]),
         .seq_sample   (seq_sample),
         .seq_gate_end (seq_gate_end),
         .seq_gate     (seq_gate),
