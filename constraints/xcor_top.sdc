@@ -153,6 +153,29 @@ set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_max_delay 20.0 -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
+# Units' resets into the sample clock
+# Each unit's reset leaves its own synchronizer on the same core edge. clk_smp runs in reset only while
+# the first synchronizer holds, and after release its first edge is the fourth core edge after the units
+# leave reset (the clock generator's assertion smp_after_release and the top's units_leave_reset_together,
+# and the bench's check of the first clk_smp edge). The release therefore has four core cycles to every
+# clk_smp flop and to the active set's clock gate, and its removal check stays at the launching edge.
+if {$mode ne "shift"} {
+    set unit_reset_flops {}
+    foreach cell [get_cells -hierarchical *stage2*] {
+        set name [get_full_name $cell]
+        if {[regexp {u_(clock|ingest|beam|register|sequence|east)_reset[./]stage2} $name] && ![string match "*u_slice*" $name]} {
+            lappend unit_reset_flops $cell
+        }
+    }
+    if {[llength $unit_reset_flops] != 6} {
+        error "xcor_top.sdc: expected six unit reset synchronizers, found [llength $unit_reset_flops]"
+    }
+    # Four core cycles from each unit's reset release to the next clk_smp edge, as proven above
+    set_multicycle_path -setup -start 4 -from $unit_reset_flops -to [get_clocks clk_smp]
+    # The removal check stays at the launching core edge
+    set_multicycle_path -hold -start 3 -from $unit_reset_flops -to [get_clocks clk_smp]
+}
+
 # Reset
 # rst_n asserts asynchronously and reaches only the reset synchronizer in functional mode. Bound its
 # delay to the synchronizer, and check no hold, because its release is retimed there.

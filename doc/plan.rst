@@ -38,9 +38,9 @@ The table follows one sample set through the block.
        is shifted by ``SHIFT`` with rounding and saturated to ±31.
    * - Beam register
      - top, north strip
-     - The eight 12-bit beams (96 bits) are registered once on ``clk_smp``.
-       This register drives the east pins and the broadcast to all four
-       slices.
+     - The eight 12-bit beams (96 bits) are registered on ``clk_smp`` five
+       times over: one copy drives the east pins and one copy stands beside
+       each slice's north pins.
    * - Pair select
      - slice
      - Each slice owns four pairs. The pair map picks beam A and beam B of
@@ -267,8 +267,14 @@ No false path or clock group is set among ``clk_core``, ``clk_acc`` and
 ``clk_smp``. They come from one root and one phase count, so every crossing is
 synchronous and is timed at its closest edges. A false path would hide the
 crossings that the requirements, Floorplan and known risks, name as the main
-hold risk. No multicycle is set between the three clocks. The only multicycle
-is on the ``smp_sync`` port (see below), and a testbench assertion covers it.
+hold risk. One multicycle is set between them: each unit's reset synchronizer
+releases the unit on a core edge at least four core cycles ahead of the next
+``clk_smp`` edge, so the release has four core cycles to every ``clk_smp``
+flop (setup multicycle 4 on the launching clock, removal at the launching
+edge). The assertions ``smp_after_release`` and ``units_leave_reset_together``
+state this, and ``make assertions`` runs them with the testbench. The other
+multicycle is on the ``smp_sync`` port (see below), and a testbench assertion
+covers it.
 
 The slice's copy of the phase
 -----------------------------
@@ -741,12 +747,21 @@ Other margins
      - 22.856 − 9.1 − 0.69 = 13.07 ns
    * - ``frm_`` inputs and outputs
      - 22.856 − 11.4 − 0.69 = 10.77 ns
-   * - Beam broadcast to the farthest slice (one core cycle)
-     - 5.714 − 0.17 − 0.7 − 0.2 = 4.6 ns, about 2 ns of it wire
+   * - Beam broadcast, beamformer to each slice's beam register copy
+     - 22.856 − 0.69 = 22.17 ns, wire across up to 4 mm
+   * - Beam register copy into its slice (one core cycle)
+     - 5.714 × 60% = 3.43 ns of the slice's port budget, a few µm of wire
    * - Register port sampling (four core cycles against 20 ns)
      - 22.856 − 20 = 2.86 ns
    * - ``reg_rdata`` ahead of ``reg_ack`` (four core cycles)
      - 22.856 − 20 = 2.86 ns
+
+A single register driving the east pins and all four slices missed the
+slice's capture by 0.99 ns (top-signoff-1), because the wire to the slices
+spans 3.7 mm and the capture comes one core cycle after the sample edge. The
+register is therefore copied once for each slice, and the layout places each
+copy just outside its slice's north edge beside the pins it drives, so the
+long wires run between ``clk_smp`` registers.
 
 Every path between the top and a slice is a single-cycle path between
 ``clk_core`` and ``clk_smp`` at the closest edges. The slice registers every
