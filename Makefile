@@ -6,8 +6,8 @@ SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice clock-slice scan-slice \
-	slice-cases synth-top place-top bench early ci signoff clean FORCE
+.PHONY: all utilization-slice synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice clock-slice scan-slice \
+	slice-cases synth-top place-top bench assertions assertion-cases early ci signoff clean FORCE
 all: place-slice synth-top
 
 # Kit views
@@ -155,6 +155,12 @@ $(SLICE)/final.def: $(SLICE)/route.def
 
 final-slice: $(SLICE)/final.def
 
+# Standard-cell utilization of the routed slice, fill left out
+utilization-slice: $(SLICE)/final.def
+	DB_FILE=$(SLICE_RESULTS)/6_final.odb $(LAYOUT_TOOL) -exit flow/utilization.tcl > $(SLICE)/utilization.log 2>&1 \
+		|| (tail -5 $(SLICE)/utilization.log; exit 1)
+	@grep -E '^(outline|cells|utilization)' $(SLICE)/utilization.log
+
 # Clock tree figures of the latest stage with a tree
 SLICE_TREE_DB = $(lastword $(wildcard $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/6_final.odb))
 SLICE_CLOCK_CHECK = LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SDC_FILE=constraints/xcor_slice.sdc \
@@ -199,6 +205,31 @@ include flow/xcor_top/top.mk
 bench:
 	signoff run signoff/xcor_top.toml --only design,bench --out build/bench
 
+# Testbench with the RTL's assertions on
+BENCH_FILES = $(call json_list,design.json,["bench"]["files"])
+BENCH_TESTS = $(patsubst +test=%,%,$(call json_list,design.json,["bench"]["plusargs"]))
+ASSERTIONS_OUT ?= build/assertions
+
+assertions:
+	$(ASSERTIONS_SCRIPT) $(ASSERTIONS_OUT) "$(TOP_RTL) $(BENCH_FILES)" xcor_tb "$(BENCH_TESTS)" +period_ns=5.714
+
+# Assertions on a clock generator that passes a clk_smp edge right after the units leave reset
+ASSERTION_CASE ?= build/cases/assertions
+
+assertion-cases:
+	@rm -rf $(ASSERTION_CASE) && mkdir -p $(ASSERTION_CASE)
+	cp -r rtl $(ASSERTION_CASE)/
+	cd $(ASSERTION_CASE) && patch -p1 -s < $(PROJECT_ROOT)/tests/cases/assertions/smp_edge_after_release.patch
+	@if $(ASSERTIONS_SCRIPT) --no-site-check $(ASSERTION_CASE)/run "$(addprefix $(ASSERTION_CASE)/,$(TOP_RTL)) $(BENCH_FILES)" \
+		xcor_tb release +period_ns=5.714 > $(ASSERTION_CASE)/run.log 2>&1; then \
+		echo "assertion-cases: the damaged clock generator passed"; exit 1; \
+	elif grep "u_clock_gen.smp_after_release fired" $(ASSERTION_CASE)/run.log; then \
+		echo "assertion-cases: the damaged clock generator trips smp_after_release, as it must"; \
+	else \
+		tail -5 $(ASSERTION_CASE)/run.log; \
+		echo "assertion-cases: the damaged clock generator failed, but not on smp_after_release"; exit 1; \
+	fi
+
 # Constraints and taps before routing
 early: $(SLICE)/place.def $(TOP)/synth/xcor_top.v
 	signoff run signoff/xcor_slice.toml --early $(SLICE)/place.def --out $(SIGNOFF_OUT)/xcor_slice.early
@@ -214,12 +245,12 @@ ci:
 	signoff run signoff/xcor_top.toml --only $(CI_FUNCTION_CHECKS) --out build/ci/bench -j $(THREADS)
 	@echo "ci: slice through placement"
 	$(MAKE) place-slice
-	$(MAKE) equiv-slice check-floorplan-slice scan-slice four-state
+	$(MAKE) equiv-slice check-floorplan-slice scan-slice four-state assertions
 	@echo "ci: early sign-off of both levels"
 	$(MAKE) synth-top
 	$(MAKE) early SIGNOFF_OUT=build/ci
 	@echo "ci: own checks on damaged inputs"
-	$(MAKE) check-cases four-state-case slice-cases
+	$(MAKE) check-cases four-state-case assertion-cases slice-cases
 	@echo "ci: all checks passed"
 
 # Full sign-off of each level

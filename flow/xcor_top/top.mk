@@ -66,7 +66,8 @@ floorplan-top: $(TOP)/floorplan.def
 
 # Top placement: global placement, port buffers, repair_design, detailed placement
 $(TOP)/place.sha: $(TOP)/floorplan.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/utilization.tcl \
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_skip_io.tcl \
+		$(TOP_FLOW)/beam_copies.tcl flow/utilization.tcl \
 		flow/report_timing.tcl tools/tools.mk,)
 
 $(TOP)/place.def: $(TOP)/place.sha
@@ -85,7 +86,7 @@ $(TOP)/place.def: $(TOP)/place.sha
 		REPORT_FILE=$(TOP)/place_repair_timing.rpt \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl > $(TOP)/place_repair_timing.log 2>&1
 	@grep -E '^(clock|outputs|design|cells)' $(TOP)/place_repair_timing.rpt
-	DB_FILE=$(TOP_RESULTS)/3_place.odb $(LAYOUT_TOOL) -exit $(TOP_FLOW)/utilization.tcl > $(TOP)/place_area.log 2>&1
+	DB_FILE=$(TOP_RESULTS)/3_place.odb $(LAYOUT_TOOL) -exit flow/utilization.tcl > $(TOP)/place_area.log 2>&1
 	@grep -E '^utilization' $(TOP)/place_area.log
 	@echo "place-top: picture"
 	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$@ IMAGE_FILE=$(TOP)/place.png QT_QPA_PLATFORM=offscreen \
@@ -198,3 +199,37 @@ flat-cases:
 	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case FLAT_MUTATION=tests/cases/flat/late_slice_clock.tcl
 	@grep -q 'slice edges.*FAIL' $(TOP)/flat_case/func_slow.log || (echo "flat-cases: failed for another reason"; exit 1)
 	@echo "flat-cases: PASSED"
+
+.PHONY: scan-top scan-top-case
+
+# Scan shift through the eight top chains and the slice chains behind them
+# The results are taken as they stand, and no layout stage is started. A missing file fails the shift.
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_SLICE_CHAINS ?= $(SLICE_RESULTS)/scan_chains.txt
+SCAN_TOP_WORK ?= $(TOP)/scan
+SCAN_TOP_SHIFT = LAYOUT_TOOL=$(LAYOUT_TOOL) tests/scan_shift_top.sh
+
+scan-top:
+	@echo "scan-top: shifting through the chains of $(notdir $(SCAN_TOP_NETLIST))"
+	$(SCAN_TOP_SHIFT) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SCAN_TOP_WORK)
+
+# Show the shift failing on a top chain that skips one flop
+# The undamaged database goes the same way first, so the case fails on the damage alone.
+scan-top-case:
+	@rm -rf $(SCAN_TOP_WORK)_case && mkdir -p $(SCAN_TOP_WORK)_case
+	@echo "scan-top-case: the undamaged database must pass"
+	@$(SCAN_TOP_SHIFT) $(SCAN_TOP_DB) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) \
+		$(SCAN_TOP_WORK)_case/clean > $(SCAN_TOP_WORK)_case/clean.log 2>&1 \
+		|| (tail -5 $(SCAN_TOP_WORK)_case/clean.log; exit 1)
+	@echo "scan-top-case: chain 5 without one of its flops must fail one flop short"
+	@! MUTATION=tests/cases/scan/skip_flop.tcl $(SCAN_TOP_SHIFT) $(SCAN_TOP_DB) $(SCAN_TOP_CHAINS) \
+		$(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS) $(SCAN_TOP_WORK)_case/skip_flop \
+		> $(SCAN_TOP_WORK)_case/skip_flop.log 2>&1 || (echo "scan-top-case: the skipped flop passed"; exit 1)
+	@grep -h 'chain 5 FAILED' $(SCAN_TOP_WORK)_case/skip_flop.log
+	@grep -q 'chain 5 FAILED, measured length [0-9]* is 1 short of' $(SCAN_TOP_WORK)_case/skip_flop.log \
+		&& test $$(grep -c 'scan_shift_top: chain [0-7] PASS' $(SCAN_TOP_WORK)_case/skip_flop.log) -eq 7 \
+		|| (echo "scan-top-case: failed for another reason"; tail -5 $(SCAN_TOP_WORK)_case/skip_flop.log; exit 1)
+	@echo "scan-top-case: PASSED"
