@@ -1,6 +1,9 @@
 include = "signoff/xcor_top.limits.toml"
 design = "design.json"
 
+# The die is 9.7 mm2 and every tool's time-out is doubled
+patience = 2
+
 [files]
 synth = "build/xcor_top/synth/xcor_top.v"
 def = "build/xcor_top/final.def"
@@ -98,3 +101,8 @@ reason = "the port's state has six of eight codes, and no input sequence leads f
 module = "xcor_sequencer"
 text = ["default: begin"]
 reason = "the window state has three of four codes, and no input sequence leads from reset to the fourth"
+
+# The kit's extra DRC rules take over an hour on a die of this size, and the release leaves them out of a
+# block over 10,000 cells; the main rules run in full. The slice's own sign-off runs the extra rules.
+[decks]
+extra_rules = false
