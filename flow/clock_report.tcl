@@ -63,11 +63,20 @@ foreach clock {clk_acc clk_core} {
     foreach pin $pins {
         set name [get_full_name $pin]
         set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} {
+            error "clock_report.tcl: no arrival at $name"
+        }
         dict set arrival $name $time
         dict set clock_of [get_name [get_cells -of_objects $pin]] $clock
         set lowest [expr {min($lowest, $time)}]
         set highest [expr {max($highest, $time)}]
         puts $report [format "%-8s %7.3f  %s" $clock $time $name]
+    }
+    # Fail a clock that reaches no pin, which would otherwise read as no skew at all
+    if {[llength $pins] == 0} {
+        incr failures
+        puts [format "clock_report: %-8s reaches no clock pin FAIL" $clock]
+        continue
     }
     set skew [expr {$highest - $lowest}]
     puts [format "clock_report: %-8s %4d clock pins, insertion delay %.3f to %.3f ns (limit %.1f) %s" \
@@ -124,6 +133,10 @@ puts $report "crossing worst [format %.3f $worst] $worst_pair"
 close $report
 puts [format "clock_report: crossing %d register pairs, skew %.3f ns (limit %.1f) %s" \
     $pairs $worst $skew_limit [verdict $worst $skew_limit]]
+if {$pairs == 0} {
+    incr failures
+    puts "clock_report: no register pair crosses between the clocks FAIL"
+}
 puts "clock_report: worst crossing pair $worst_pair"
 
 # Report the verdict

@@ -148,10 +148,12 @@ if {$mode eq "func"} {
         }
         set lowest 1e9
         set highest -1e9
+        set unclocked 0
         foreach pin $pins {
             set name [get_full_name $pin]
             set time [get_property $pin arrival_max_rise]
             if {$time eq ""} {
+                incr unclocked
                 continue
             }
             dict set arrival $name $time
@@ -164,6 +166,12 @@ if {$mode eq "func"} {
                 set highest $time
                 set last $name
             }
+        }
+        # Fail a clock that reaches no pin, or pins with no arrival, which would read as no skew
+        if {$highest < $lowest || $unclocked > 0} {
+            puts [format "flat_timing: %-8s %d clock pins, %d without an arrival %s" $clock [llength $pins] \
+                $unclocked [verdict 1]]
+            continue
         }
         set skew [expr {$highest - $lowest}]
         puts $report [format "insertion %-8s %5d clock pins %.3f (%s) to %.3f ns (%s)" $clock [llength $pins] \
