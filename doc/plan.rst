@@ -91,8 +91,8 @@ Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 Slice
 -----
 
-The plan's first estimate for the slice was about 950 × 2,000 µm. The trial
-outline, which the layout now uses, is 960 × 2,003.4 µm, with the core from
+The plan's first estimate for the slice was about 950 × 2,000 µm. The outline
+at RTL freeze is 960 × 2,003.4 µm, with the core from
 (4.8, 3.78) to (955.2, 1,999.62) µm. The height is 530 rows of 3.78 µm, and one
 row and ten sites are kept free along the edges for the pins. The width is
 set by the power grid (see Power grid below). The four macros
@@ -112,7 +112,7 @@ Macros are placed R0 or MX only and are never rotated by 90 degrees, and each
 has a 10 µm keep-out. The pair select, the history, the lag accumulators and
 the gate buffer sit in the east column and the bands.
 
-The main sizes follow from the macro and the trial outline.
+The main sizes follow from the macro and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +147,13 @@ figures.
 Utilization is the placed standard-cell area (scan flops, clock gates and
 buffers included, fill and decap excluded) over the core area less the
 macros. On the trial outline it measured 41.5% after placement
-(slice-place-1) and 48.2% with scan inserted (slice-scan-1). The 52% of the
-specification's limits is set on the outline at RTL freeze.
+(slice-place-1) and 48.2% with scan inserted (slice-scan-1). At RTL freeze the
+routed slice measures 51.5% (slice-route-7, ``make utilization-slice``). The
+freeze aims at 52%. Outlines of 524 to 529 rows gave 50.4% to 53.1%
+(slice-route-3 to slice-route-6), since the area after repair moves by up to
+3% between outlines, and the 526-row outline (51.3%) missed setup and
+recovery. The 528-row outline, the nearest to 52% of those tried, is kept,
+0.5 points short.
 
 The slice's ``beam_``, ``seq_``, ``cfg_`` and ``smp_phase`` pins are on its
 north edge, and its ``rd_`` pins on its south edge. The clock, reset and test
@@ -161,8 +166,8 @@ to 950 µm), so that no pin wire crosses a macro. The north edge carries about
 Top
 ---
 
-The plan's first estimate for the top was about 4,400 × 2,200 µm. The trial
-outline is 4,400 × 2,203.4 µm (2:1, 9.69 mm²). The four slices stand R0 in a
+The plan's first estimate for the top was about 4,400 × 2,200 µm. The outline
+at RTL freeze is 4,400 × 2,203.4 µm (2:1, 9.69 mm²). The four slices stand R0 in a
 row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, so each slice and one
 plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
 
@@ -171,8 +176,8 @@ plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
 * height: 2,003.4 µm of slice + a 100 µm strip north + a 100 µm strip south =
   2,203.4 µm.
 
-When the slice outline changes at RTL freeze, the top outline follows from
-the same widths. The layout reads the slice's size from its abstract.
+The layout reads the slice's size from its abstract, so the top outline
+follows the slice's from the same widths.
 
 .. list-table::
    :header-rows: 1

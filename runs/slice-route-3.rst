@@ -30,6 +30,6 @@ across the slice. Taking those buffers out and letting the fan-out repair build 
 chain, of 19 buffers, which lost 0.6 ns once routed. That rebuild was taken out again.
 
 slice-route-7 reproduces slice-route-2 exactly (the same 25,242 cells and 432,927 um2), since the
-flow runs the same on the same thread count. Of the outlines that met timing, its 51.5% is the
-nearest to 52%, so the slice stays 960 x 2,003.4 um at RTL freeze. The 0.5 point short of 52% stands
-on the pending list.
+flow runs the same on the same thread count. Its 51.5% is the nearest to 52% of the outlines tried,
+and it meets timing, so the slice stays 960 x 2,003.4 um at RTL freeze. The 0.5 point short of 52%
+stands on the pending list.
