@@ -80,10 +80,10 @@ reason = "held by the tester for a whole test, and at 0 in functional use"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low, and each slice chain is entered from a top segment that the layout stitches"
+reason = "scan flops and chains are inserted in the layout flow; the RTL declares the ports and ties scan_out low, and each slice chain is entered from a top segment that the layout stitches, so the slices' scan inputs are rewired and matter only with scan_en high"
 
 # Scan lockup latches
 [[allow]]
