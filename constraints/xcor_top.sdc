@@ -114,10 +114,11 @@ if {$mode ne "shift"} {
     set_input_delay {*}$sample_edge -min 0.0 [get_ports frm_ready]
 
     # Scan ports, unused in functional mode
-    # Nothing samples scan_out in functional mode, so it only has to settle within the core period.
+    # Nothing samples scan_out in functional mode, so it only has to settle within the core period, less
+    # a tenth kept outside.
     set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_in*]
     set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-    set_output_delay {*}$core_edge -max 0.0 [get_ports scan_out*]
+    set_output_delay {*}$core_edge -max [expr {0.1 * $core_period}] [get_ports scan_out*]
     set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
     if {$mode eq "layout"} {
         set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_en]

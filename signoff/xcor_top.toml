@@ -25,7 +25,8 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # Scan ports, unused in functional mode
-# Nothing samples scan_out in functional mode, so it only has to settle within the core period.
+# Nothing samples scan_out in functional mode, so it only has to settle within the core period, less a
+# tenth kept outside.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -34,7 +35,7 @@ input_pct = [0.0, 50.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_pct = [0.0, 0.0]
+output_pct = [0.0, 10.0]
 
 # Every clocked port in shift mode, against the tester's scan_clk
 # The tester changes its inputs from a tenth of the period on and samples outputs at 40% of it.

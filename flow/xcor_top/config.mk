@@ -100,6 +100,8 @@ export TOP_SDC = $(SDC_FILE)
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/reroute.tcl
+# The last slack, slew and capacitance misses are repaired on the routed wires before fill
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 
 # Plain fill only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

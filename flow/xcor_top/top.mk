@@ -142,8 +142,11 @@ $(TOP)/grt.def: $(TOP)/grt.sha
 
 grt-top: $(TOP)/grt.def
 
-# Top detailed route, antenna repair and fill
-$(TOP)/route.def: $(TOP)/grt.def
+# Top detailed route, antenna repair, repair on the routed wires and fill
+$(TOP)/route.sha: $(TOP)/grt.def FORCE
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_route.tcl tools/tools.mk,)
+
+$(TOP)/route.def: $(TOP)/route.sha
 	@echo "route-top: detailed routing"
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_top_def,5_route)
