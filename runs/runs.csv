@@ -36,3 +36,13 @@ top-route-6,xcor_top,routed,-1.621,-1184,0.122,,,,,flow report: second reset sta
 top-route-7,xcor_top,routed,-1.171,-19.7,0.151,,,,,flow report: reset stages moved to the median of their loads after global placement; recovery -1.171 and setup -0.919; the hook was taken out again
 slice-signoff-2,xcor_slice,sign-off,0.099,0.000,0.054,0,0,432927,25242,whole sign-off at commit 235f3c0 with --record: every check passes but gatesim (beams after alignment from a random start; bench judged power-up values from all ones); mutants 28/30 and 16/20; coverage 100%
 top-signoff-1,xcor_top,sign-off,-2.049,,,,,,,whole sign-off of top-route-6: layout checks pass; recovery -2.049 and broadcast setup -0.986; crossings equiv sdc lvs fail on configuration items mended after the run; gatesim as slice-signoff-2
+slice-route-3,xcor_slice,routed,-0.090,-0.373,,,0,427092,24762,526 rows at RTL freeze: utilization 51.3%; recovery -0.074 (own report); sign-off timing read recovery -0.117 and setup -0.078
+slice-route-4,xcor_slice,global route,0.102,0.000,,,,439502,26097,523 rows with the reset tree rebuilt before each repair: recovery +0.166 at global route; 53.5%; stopped before detailed routing
+slice-route-5,xcor_slice,routed,-0.243,-0.728,0.196,,0,425575,24771,529 rows with the reset tree rebuilt: utilization 50.4%; recovery -0.609 through a chain of 19 buffers that the fan-out repair built; rebuild taken out
+slice-route-6,xcor_slice,routed,0.071,0.000,0.155,,0,438453,26109,524 rows: utilization 53.1%; recovery +0.265 (own report)
+slice-route-7,xcor_slice,routed,0.164,0.000,0.132,0,0,432927,25242,528 rows kept at RTL freeze: slice-route-2 reproduced exactly; utilization 51.5%
+top-route-8,xcor_top,global route,-0.491,,-0.591,2041,,,,beam register copied for each slice and moved beside its pins; reset release multicycle; copies legalized into the west and east regions by the soft-blocked strip; strip overflows
+top-route-9,xcor_top,global route,-0.408,,0.101,2082,,,,east copy moved beside the east pins too; copies still legalized outside the strip
+top-route-10,xcor_top,routed,-0.127,-0.894,0.343,95,0,,30990,pockets above each slice's beam pins hold the copies; broadcast closed; sign-off timing read setup -0.200 (register read) recovery -0.128 (register unit) and one pin at 629 fF
+top-route-11,xcor_top,routed,-0.474,-2.052,0.248,,0,,,repair setup margin 0.2: register read -0.474 through a chain of inverters; margin taken out
+top-route-12,xcor_top,routed,-0.127,-0.894,0.343,95,0,,30990,top-route-10 built again from the committed files; same result; whole sign-off top-signoff-2
