@@ -254,10 +254,19 @@ ci:
 	@echo "ci: all checks passed"
 
 # Full sign-off of each level
-# Until the layouts reach GDS this judges what stands and fails on the rest.
+# Both levels are built to GDS first, the slice ahead of the top, which reads its views and its GDS.
+# Every check then runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = clock-slice scan-slice utilization-slice scan-top flat-timing four-state assertions
+
 signoff:
-	signoff run signoff/xcor_slice.toml --out $(SIGNOFF_OUT)/xcor_slice
-	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top
+	$(MAKE) final-slice
+	$(MAKE) slice-views
+	$(MAKE) final-top
+	@status=0; \
+	signoff run signoff/xcor_slice.toml --out $(SIGNOFF_OUT)/xcor_slice || status=1; \
+	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; done; \
+	exit $$status
 
 clean:
 	rm -rf $(SLICE) $(TOP) build/bench build/ci
