@@ -211,9 +211,7 @@ Runs
      - Two resets, each released one core cycle before a neighbor sample
        edge. The strobe of that edge rises 6.0 ns and then 10.3 ns after it,
        in the first core cycle after release, and must align the clocks. A
-       request that rises between edge 1 and release must be ignored. Not in
-       the sign-off list, because the current RTL fails it (see Open
-       failures).
+       request that rises between edge 1 and release must be ignored.
      - Resets, Where requests meet.
 
 The ten listed runs take about 5 s of simulation together (4.9 s, the sum of
@@ -337,6 +335,52 @@ the run expected it to be ignored. The synchronizer shows ``reg_req`` one
 core edge late, so the specification now leaves that one cycle free, and the
 run no longer raises a request there. All eleven runs pass (bench-run-2).
 
+Assertions
+==========
+
+The sign-off command builds the bench without assertions, so the RTL's
+concurrent assertions are run by the project's own check:
+
+.. code-block:: sh
+
+   make assertions          # every run, from a random and an all-ones start state
+   make assertion-cases     # a clock generator that breaks smp_after_release
+
+The check builds the RTL and the bench with assertions enabled and passes
+only when all 22 runs end with ``BENCH PASS`` and no assertion fires. It also
+makes each of the seven assertion sites fail in a copy of its file, to show
+that each one is compiled in and evaluated. Two of them prove the multicycle
+of the units' reset release into ``clk_smp``: ``smp_after_release`` (no
+``clk_smp`` edge within three core edges of the release) and
+``units_leave_reset_together``.
+
+Random start states
+===================
+
+The gate-level runs of the sign-off start from three random states and from
+all ones. From one random start the beams of the first seven sample sets
+after alignment came out saturated (slice-signoff-2, top-signoff-1). A unit
+reset that powered up low never fell in the simulator, and ``clk_smp`` and
+the active configuration's clock were stopped in reset, so those flops kept
+their power-up values. ``clk_smp`` now runs while the first reset stage
+holds, and the active set's clock gate is open in reset. All eleven runs then
+passed on the RTL from all ones, from zeros and from eleven random starts
+(143 runs), and the gate-level runs pass at the slice's sign-off
+(slice-signoff-3). The bench also no longer judges ``frm_valid`` before
+``rst_n`` has been low.
+
+Scan shift
+==========
+
+``make scan-slice`` shifts through both slice chains of the slice's netlist,
+and ``make scan-top`` through the eight top chains with the slices' netlists
+behind them, at 25 MHz with ``test_mode`` and ``scan_en`` high. Each chain
+gets its own pseudo-random sequence, and the check measures the chain's
+length from the delay at which ``scan_out`` repeats it. On top-route-13 all
+eight chains pass, with 2,196 or 2,197 flops (436 or 437 top flops, the beam
+register copies among them, and a slice chain of 1,760). ``make
+scan-top-case`` shows the check failing on a chain that skips one flop.
+
 Not covered
 ===========
 
@@ -345,4 +389,4 @@ close to a strobe, or a commit on the start edge of an integration. The
 specification leaves the order free in the last two. Beams formed while the
 clocks realign are not compared, because the specification leaves them open.
 Scan shift is checked by its own simulation, and the ``clk_acc`` period by
-assertions in the RTL.
+assertions in the RTL, which ``make assertions`` runs.

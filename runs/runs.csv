@@ -46,3 +46,4 @@ top-route-9,xcor_top,global route,-0.408,,0.101,2082,,,,east copy moved beside t
 top-route-10,xcor_top,routed,-0.127,-0.894,0.343,95,0,,30990,pockets above each slice's beam pins hold the copies; broadcast closed; sign-off timing read setup -0.200 (register read) recovery -0.128 (register unit) and one pin at 629 fF
 top-route-11,xcor_top,routed,-0.474,-2.052,0.248,,0,,,repair setup margin 0.2: register read -0.474 through a chain of inverters; margin taken out
 top-route-12,xcor_top,routed,-0.127,-0.894,0.343,95,0,,30990,top-route-10 built again from the committed files; same result; whole sign-off top-signoff-2
+top-route-13,xcor_top,routed,-0.207,-0.207,0.111,95,0,,,repair on the routed wires before fill (setup on failing paths only; slew and capacitance; hold); sign-off timing: recovery -0.048 (8 endpoints) and smp_sync -0.078; capacitance and clock slew pass; flat: smp_sync -0.152 clk_acc skew 0.711 shift output hold -0.019

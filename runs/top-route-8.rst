@@ -1,5 +1,5 @@
-top-route-8 to top-route-12: beam register copies and the reset release
-=======================================================================
+top-route-8 to top-route-13: beam register copies, the reset release and repair after routing
+==============================================================================================
 
 top-signoff-1 left two misses at the top: recovery -2.049 ns from the register unit's reset
 synchronizer into the active configuration, and setup -0.986 ns on the beam broadcast into
@@ -48,3 +48,35 @@ setup was -0.127 ns at 13 endpoints (beamformer sums, the pulse-sync capture) wi
 top-route-11 gave repair a setup margin of 0.2 ns. The register read then came out -0.474 ns through
 a chain of eight inverters, and the margin was taken out again. top-route-12 is top-route-10 built
 once more from the committed files, with the same result.
+
+Repair on the routed wires
+--------------------------
+
+top-route-13 adds a stage after detailed routing (``flow/xcor_top/post_route.tcl``): the routed
+top is extracted, the fan-out repair mends slew and capacitance, setup repair works on the failing
+paths only, sizing cells up and adding buffers, and hold is repaired. Only nets whose pins changed
+lose their wires, and the router draws them again (2 routing iterations to no violation). A first
+try let setup repair size every cell, and it sized 3,074 cells down and took out 1,934 buffers; the
+routed result was worse (-0.362 ns) and that freedom was taken away. The flow's report after fill:
+
+==============  ============  ============  ============
+Run             Setup WNS     Recovery      Hold WNS
+==============  ============  ============  ============
+top-route-12    -0.127 (13)   +0.136        +0.343
+top-route-13    -0.207 (1)    +0.229        +0.111
+==============  ============  ============  ============
+
+Sign-off's timing, electrical, clock and constraint checks on top-route-13 (``--only
+slack,electrical,clocks,sdc``) left two misses, and the capacitance and clock slew misses of
+top-route-12 were gone::
+
+    fail recovery/func/slow_1p08V_125C: -0.048 ns, u_register_reset to u_reg_file.staged_pair[8][4]; 8 of 2448 endpoints
+    fail setup/func/slow_1p08V_125C: -0.078 ns, smp_sync to u_clock_gen.sync_capture; 1 of 7590 endpoints
+
+The pulse-sync input's budget counts from the mean ``clk_smp`` arrival, and the slice copies of the
+beam register stand far from the ``clk_smp`` gate in the west, so they raise that mean. Flat timing
+(``make flat-timing``) on top-route-13 fails in three places: the same capture (-0.152 ns), the
+skew of ``clk_acc`` across the four slices (0.711 ns against 0.7 ns) and, in shift mode at the fast
+corner, output hold at ``beam_data[54]`` (-0.019 ns), now that the east copy of the beam register
+stands beside the east pins. ``make scan-top`` passes on all eight chains (2,196 and 2,197 flops).
+
