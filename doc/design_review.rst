@@ -199,14 +199,12 @@ State of the checks
 
 The bench runs above cover the RTL, and the sign-off repeats them on the
 synthesized and final netlists. The whole sign-off has run at both levels on
-the routed databases (slice-signoff-2, top-signoff-1). At the slice every
-check passes but the gate-level runs. At the top the layout checks pass, and
-timing misses reset recovery and the beam broadcast's setup. Where a row
-above names a top-level timing check as not yet run, that check has now run
-in top-signoff-1, and its open items are listed in the sign-off's pending list.
-The gate-level runs show beams that are wrong for the first sample sets after
-the aligning pulse from one random power-up state, which no row above covers
-yet.
+the routed databases at RTL freeze (slice-signoff-4, top-signoff-3). The
+gate-level runs from random power-up states, which failed in slice-signoff-2
+and top-signoff-1, pass since ``clk_smp`` and the active configuration's
+clock run in reset. Where a row above names a top-level timing check as not
+yet run, that check has now run, and its open items are listed in the
+sign-off's pending list.
 
 Figures rechecked without a fault
 =================================
@@ -225,12 +223,13 @@ Figures rechecked without a fault
 * Beam latency: three sample periods, at most 105.2 ns pin to pin against
   114 ns.
 * Slice area: about 47% utilization at the first outline, so the outline
-  shrinks to reach 52%. ``make check-floorplan-slice`` holds the placed slice
+  shrank toward 52%, and the frozen outline gives 51.5% (slice-route-7). ``make check-floorplan-slice`` holds the placed slice
   to the floorplan targets (utilization, keep-outs, macro orientation and
   column order), and the same check holds the top's channels to 40 µm
   (top-place-3, top-place-4).
 * Pin counts on the slice edges and tracks in the top's strips.
-* Beam broadcast: about 2 ns of wire against 4.6 ns.
+* Beam broadcast: the routed wire took 5.3 ns against 4.6 ns (top-signoff-1),
+  so each slice now has its own copy of the beam register beside its pins.
 * Insertion delay: about 4 ns estimated against 5.1 ns.
 * SRAM read: about 2.2 ns left after OCV, uncertainty, setup and skew,
   corrected from the 3 ns first estimated.

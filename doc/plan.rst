@@ -889,13 +889,16 @@ the ``clk_core`` flops to the 218 ``clk_acc`` flops through a lockup latch
 Status
 ======
 
-Both levels have been scan-stitched, given their clock trees, routed and
-streamed to GDS (slice-route-2, top-route-6). The slice passes every layout
-and timing check of the sign-off. The top still misses reset recovery at its
-register unit and the beam broadcast's setup into the nearest slice, as the
-sign-off's pending list records. RTL freeze is not yet declared, so the
-outlines are trial outlines: the slice's standard-cell utilization is 51.5%
-against the 52% that freeze sets. Figures that name a run were measured in it, and the others are
+RTL freeze is declared. Later RTL changes need a reason from a report, a
+review or a failing test. The slice is 960 × 2,003.4 µm and the top 4,400 ×
+2,203.4 µm. Both levels are scan-stitched, given their clock trees, routed,
+repaired after routing (the top) and streamed to GDS (slice-route-7,
+top-route-13). The slice passes every check of the sign-off (slice-signoff-4).
+The top misses reset recovery at its register unit by 0.05 ns and the
+pulse-sync capture by 0.08 ns, and flat timing adds the ``clk_acc`` skew
+across the slices and a shift-mode output hold, as the sign-off's pending list
+records. The slice's utilization is 51.5% against the 52% aimed at, on the
+nearest outline of those tried. Figures that name a run were measured in it, and the others are
 derivations from the kit's data and the specification's limits, or the
 plan's estimates. Figures that rest on the slice's abstract and timing views
 at the top are estimates.

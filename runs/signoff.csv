@@ -9,7 +9,7 @@ xcor_slice,excepted_endpoints,0
 xcor_slice,exceptions,5
 xcor_slice,hold_slack_ns,0.054336
 xcor_slice,period_ns,5.714
-xcor_slice,power_mw,38.5038
+xcor_slice,power_mw,38.5037
 xcor_slice,setup_slack_ns,0.09899
 xcor_slice,synth_cells,19492
 xcor_slice,timed_endpoints,18184
