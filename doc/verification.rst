@@ -367,7 +367,13 @@ holds, and the active set's clock gate is open in reset. All eleven runs then
 passed on the RTL from all ones, from zeros and from eleven random starts
 (143 runs), and the gate-level runs pass at the slice's sign-off
 (slice-signoff-3). The bench also no longer judges ``frm_valid`` before
-``rst_n`` has been low.
+``rst_n`` has been low. The slice's ``clk_acc`` flops (the banks'
+read and write flags and their registers) are still cleared by their reset
+level alone, since ``clk_acc`` does not run in reset. From a random start a
+simulation can therefore leave one bank write pending at the first ``clk_acc``
+edge after release. It writes a word that the first pulse of every
+integration overwrites, and no run has shown an error from it, but no run
+checks that write either.
 
 Scan shift
 ==========
