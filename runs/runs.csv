@@ -48,3 +48,6 @@ top-route-11,xcor_top,routed,-0.474,-2.052,0.248,,0,,,repair setup margin 0.2: r
 top-route-12,xcor_top,routed,-0.127,-0.894,0.343,95,0,,30990,top-route-10 built again from the committed files; same result; whole sign-off top-signoff-2
 top-route-13,xcor_top,routed,-0.207,-0.207,0.111,95,0,,,repair on the routed wires before fill (setup on failing paths only; slew and capacitance; hold); sign-off timing: recovery -0.048 (8 endpoints) and smp_sync -0.078; capacitance and clock slew pass; flat: smp_sync -0.152 clk_acc skew 0.711 shift output hold -0.019
 slice-signoff-4,xcor_slice,sign-off,0.099,0.000,0.054,0,0,432927,25242,whole sign-off of slice-route-7 with --record: SIGNOFF PASS; gate-level runs pass from random starts; mutants 28/30 and 16/20; coverage 100%
+top-signoff-2,xcor_top,sign-off,-0.200,,0.027,,,,,whole sign-off of top-route-12 stopped at DRC: register read -0.200 and recovery -0.128; one pin at 629 fF; one clock pin at 169 ps; configuration faults (inserted ports and scan_out budget) mended
+top-signoff-3,xcor_top,sign-off,-0.078,,0.075,,,,,whole sign-off of top-route-13 stopped after its LVS ran ahead of the slice's passing run
+top-signoff-4,xcor_top,sign-off,-0.078,,0.075,0,0,485332,30379,whole sign-off of top-route-13 with --record: open recovery -0.048 and smp_sync -0.078; mutants 25/30 under load and 26/30 when run again alone; everything else passes

@@ -8,47 +8,58 @@ sums leave east as 64-bit frames. It is built hierarchically: the correlator sli
 SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds the clock generator,
 beamformer, register port, sequencer and output framer.
 
-<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-2" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-6" width="560">
+<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-7" width="160">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-13" width="560">
 
-The routed slice (run slice-route-2) and the routed top with its four slices (run top-route-6), drawn
+The routed slice (run slice-route-7) and the routed top with its four slices (run top-route-13), drawn
 by `make pictures`.
 
-**Status: not signed off.** Both levels are routed to GDS from committed files. The routed slice
-passes every layout, timing, DRC, LVS, equivalence, crossing, coverage and mutant check of the sign-off
-(slice-signoff-2); its gate-level runs fail on a power-up state of the top's RTL around it. The routed
-top passes the layout checks but misses reset recovery (-2.05 ns) at its register unit and the beam
-broadcast's setup into the nearest slice (-0.99 ns) at the slow corner (top-signoff-1). RTL freeze is
-not yet declared. Every open item stands with its figure and cause in `signoff/pending`; the project's
-own checks that the sign-off does not make (flat timing, clock insertion and skew, scan shift, the
-four-state reset check, the floorplan targets) are in the table below.
+**RTL freeze is declared** at the RTL of commit 977ce45. Later RTL changes need a reason from a report,
+a review or a failing test. The outlines (die areas) at freeze:
+
+| Level | Outline | Core | Utilization |
+|---|---|---|---|
+| `xcor_slice` | 960 x 2,003.4 um | (4.8, 3.78) to (955.2, 1,999.62) um, 528 rows | 51.5% of the core less the memories (slice-route-7) |
+| `xcor_top` | 4,400 x 2,203.4 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
+
+**Status: not signed off.** Both levels are routed to GDS from committed files and have been through
+the whole sign-off (slice-signoff-4, top-signoff-4). The slice is signed off: every check passes (SIGNOFF PASS). The top passes the layout, DRC, LVS, equivalence, crossing, gate-level, coverage and level checks, and misses setup at the pulse-sync capture (-0.078 ns) and reset recovery at its register unit (-0.048 ns, 8 endpoints); its mutant bar over all modules missed in that run (25 of 30 against 26, with one analysis cut short by the machine's load) and passed when the check was run again alone on the same commit (26 of 30). Every open
+item stands with its figure and cause in `signoff/pending`; the project's own checks that the sign-off
+does not make (flat timing, clock insertion and skew, scan shift through every chain, the four-state
+reset check, the assertions, the floorplan targets) are in the table below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (see `runs/runs.csv` and the records beside it), at
-commit 235f3c0 (the RTL, constraints and layout scripts of both routed databases).
+commit 977ce45 (the RTL, constraints and layout scripts of both routed databases).
 
 | Target | Limit | Slice | Top | Runs |
 |---|---|---|---|---|
-| Clock | 175 MHz (5.714 ns), slow corner, 5% OCV | setup +0.099 ns | setup -0.986 ns, recovery -2.049 ns (open) | slice-signoff-2, top-signoff-1 |
-| Hold, both modes, slow and fast | at least 0 | +0.054 ns | met (the slack check fails only on setup and recovery) | slice-signoff-2, top-signoff-1 |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.06 to 1.45 ns | 2.39 to 3.00 ns across the hierarchy | slice-route-2, top-route-6 (flat timing) |
-| Skew within each clock | at most 0.7 ns | 0.10 ns (clk_core), 0.39 ns (clk_acc) | 0.52 ns (clk_core), 0.45 ns (clk_acc), 0.32 ns (clk_smp) | slice-route-2, top-route-6 (flat timing) |
-| Skew between related clocks at crossing flops | at most 0.7 ns | 0.39 ns (clk_core to clk_acc) | 0.24 ns across slice edges | slice-route-2, top-route-6 (flat timing) |
-| Static IR drop per rail | 1.5% per level | 0.124% | passes, fed over all top straps (the chip's TopMetal2 pitch is not fixed) | slice-signoff-2, top-signoff-1 |
-| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods after every reset and pulse sync | bench-run-2 |
-| Lags per pair | 6 to 8 | | 8 | bench-run-2 |
-| Lag product rate | at least 16 pairs x lags per set | | 128 per set (1.0) | bench-run-2 |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes from all four start phases | bench-run-2 (`+test=phase`, `+test=release`) |
-| Slice utilization at RTL freeze | 52% | 51.5% | | slice-route-2 |
-| Channels between slices | at most 40 um | | 40 um | top-route-6 |
-| Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 21,108 logic cells | slice-signoff-2, top-route-6 |
-| DRC and LVS | clean | pass | not finished: LVS waits for the slice's own pass, and the DRC run was stopped | slice-signoff-2, top-signoff-1 |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-2, top-signoff-1 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 28, 16 | passes | slice-signoff-2, top-signoff-1 |
+| Clock | 175 MHz (5.714 ns), slow corner, 5% OCV | setup +0.099 ns | setup -0.078 ns at one endpoint, recovery -0.048 ns (open) | slice-signoff-4, top-signoff-4 |
+| Hold, both modes, slow and fast | at least 0 | +0.054 ns | +0.075 ns | slice-signoff-4, top-signoff-4 |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.06 to 1.45 ns | 2.29 to 3.07 ns across the hierarchy | slice-route-7, top-route-13 (flat timing) |
+| Skew within each clock | at most 0.7 ns | 0.10 ns (clk_core), 0.39 ns (clk_acc) | 0.54 ns (clk_core), 0.711 ns (clk_acc, open), 0.56 ns (clk_smp) | slice-route-7, top-route-13 (flat timing) |
+| Skew between related clocks at crossing flops | at most 0.7 ns | 0.39 ns (clk_core to clk_acc) | 0.43 ns across slice edges | slice-route-7, top-route-13 (flat timing) |
+| Static IR drop per rail | 1.5% per level | 0.124% | 0.141%, fed over all top straps (the chip's TopMetal2 pitch is not fixed) | slice-signoff-4, top-signoff-4 |
+| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods after every reset and pulse sync | bench (sign-off) |
+| Lags per pair | 6 to 8 | | 8 | bench (sign-off) |
+| Lag product rate | at least 16 pairs x lags per set | | 128 per set (1.0) | bench (sign-off) |
+| Phase after reset and pulse sync | same phase, periods never shortened | | passes from all four start phases | bench (`+test=phase`, `+test=release`) |
+| Slice utilization at RTL freeze | 52% | 51.5% (open, see below) | | slice-route-3 to slice-route-7 |
+| Channels between slices | at most 40 um | | 40 um | top-route-13 |
+| Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 20,743 logic cells | slice-signoff-4, top-signoff-4 |
+| DRC and LVS | clean | pass | pass (main rules; the extra rules left out as at release) | slice-signoff-4, top-signoff-4 |
+| Gate-level runs from random starts | pass | pass | pass | slice-signoff-4, top-signoff-4 |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-4, top-signoff-4 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 26 of 30, 15 of 20 (25 of 30 in the loaded full run) | slice-signoff-4, top-signoff-4 |
 | No control output unknown after reset | | | passes (`make four-state`) | CI |
-| Timing across the hierarchy, both modes and corners | no negative slack | | fails on the same recovery and broadcast, and on shift-mode output hold at `frm_data[27]` (-0.044 ns) | top-route-6 (`make flat-timing`) |
+| Assertions, every run from two start states | none fires | | 22 of 22 runs pass (`make assertions`) | CI |
+| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,196 or 2,197 | `make scan-slice`, `make scan-top` on slice-route-7, top-route-13 |
+| Timing across the hierarchy, both modes and corners | no negative slack | | fails: smp_sync capture -0.152 ns (func, slow), shift-mode output hold at `beam_data[54]` -0.019 ns (fast) | top-route-13 (`make flat-timing`) |
 
+The slice's outline was kept at 528 rows. Outlines of 524 to 529 rows gave 50.4% to 53.1%, because the
+cell area after repair moves by up to 3% from one outline to the next, and the 528-row outline is the
+nearest to 52% of those tried (runs/slice-route-3.rst).
 
 ## Using the repository
 
@@ -61,9 +72,10 @@ The test command, which CI runs on every landing through `.ci/run`:
 
     make ci
 
-It runs the testbench with mutants, takes the slice through synthesis, scan insertion and placement
-with its equivalence, floorplan, scan-shift and four-state checks, runs the early sign-off of both
-levels, and shows each of the project's own checks failing on a damaged input.
+It runs the testbench with mutants and coverage, takes the slice through synthesis, scan insertion and
+placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
+assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
+on a damaged input.
 
 Other targets:
 
@@ -71,13 +83,18 @@ Other targets:
 |---|---|
 | `make final-slice`, `make final-top` | each level from RTL to routed database, DEF and GDS under `build/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints and pin order of both levels in `build/handoff/` |
-| `make signoff` | the whole sign-off of both levels |
+| `make signoff` | builds both levels to GDS, then runs the whole sign-off of both and the project's own checks |
 | `make flat-timing` | timing across the hierarchy in both modes at the slow and fast corners |
-| `make clock-slice`, `make scan-slice`, `make four-state` | the clock, scan-shift and reset checks that the sign-off does not make |
+| `make clock-slice`, `make scan-slice`, `make scan-top`, `make four-state`, `make assertions` | the clock, scan-shift, reset and assertion checks that the sign-off does not make |
+| `make utilization-slice` | the routed slice's standard-cell utilization |
 | `make pictures` | the layout pictures in `doc/img/` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs
 changes.
+
+The layout repeats exactly at a fixed thread count, which the synthesis stamp records. The runs in
+the table were made with `THREADS=8` (`make final-top THREADS=8`); another count gives another, equally
+valid layout with other figures.
 
 ## Documents
 
