@@ -199,7 +199,7 @@ State of the checks
 
 The bench runs above cover the RTL, and the sign-off repeats them on the
 synthesized and final netlists. The whole sign-off has run at both levels on
-the routed databases at RTL freeze (slice-signoff-4, top-signoff-3). The
+the routed databases at RTL freeze (slice-signoff-4, top-signoff-4). The
 gate-level runs from random power-up states, which failed in slice-signoff-2
 and top-signoff-1, pass since ``clk_smp`` and the active configuration's
 clock run in reset. Where a row above names a top-level timing check as not

@@ -7,8 +7,8 @@ chip's row between the down-converter on the west and the link block on the
 east. It contains four correlator slices (``xcor_slice``, 960 × 2,003.4 µm)
 in a row, with the beamformer, register port, sequencer, clock generator and
 output framer around them. It runs from one chip clock, ``clk_core`` at
-175 MHz, and makes its divided clocks itself. The outlines are the trial
-outlines and are set again at RTL freeze. What the ports and registers do is
+175 MHz, and makes its divided clocks itself. Both outlines are those of RTL
+freeze. What the ports and registers do is
 specified in the Foothill-XCOR interface specification, and the design behind
 them in the Foothill-XCOR specification.
 
@@ -80,8 +80,9 @@ The Foothill-XCOR specification, Power grid, derives the pitch.
 
 Static IR drop is limited to 3% of the supply per rail, and the levels share
 it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
-TopMetal1 straps comes on top of that. The routed slice measured 1.68 mV
-(0.14%) (slice-route-1). The top has not yet been analyzed.
+TopMetal1 straps comes on top of that. The routed slice measured 1.49 mV
+(0.124%) (slice-signoff-4) and the routed top 1.69 mV (0.141%)
+(top-signoff-4).
 
 The pitch of the chip's TopMetal2 grid is not yet fixed, and the top's
 analysis assumes none. Until it is fixed, the top's IR-drop check feeds each
@@ -113,23 +114,23 @@ flop and macro and 0.7 ns of skew.
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
      - 1.33 to 1.43 ns
      - 0.098 ns
-     - slice-route-2
+     - slice-route-7
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
      - 1.06 to 1.45 ns
      - 0.391 ns
-     - slice-route-2
+     - slice-route-7
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.49 to 3.00 ns
-     - 0.516 ns
-     - top-route-6, flat timing
+     - 2.43 to 2.97 ns
+     - 0.543 ns
+     - top-route-13, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.39 to 2.85 ns
-     - 0.453 ns
-     - top-route-6, flat timing
+     - 2.29 to 3.00 ns
+     - 0.711 ns (over the limit, open)
+     - top-route-13, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.51 to 2.83 ns
-     - 0.320 ns
-     - top-route-6, flat timing
+     - 2.51 to 3.07 ns
+     - 0.564 ns
+     - top-route-13, flat timing
 
 The design review estimated about 4 ns for the total.
 
