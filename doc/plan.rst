@@ -766,7 +766,10 @@ slice's capture by 0.99 ns (top-signoff-1), because the wire to the slices
 spans 3.7 mm and the capture comes one core cycle after the sample edge. The
 register is therefore copied once for each slice, and the layout places each
 copy just outside its slice's north edge beside the pins it drives, so the
-long wires run between ``clk_smp`` registers.
+long wires run between ``clk_smp`` registers. The north strip is a soft
+blockage, in which the detailed placer puts only buffers, so the floorplan
+leaves a pocket 50 µm deep over each slice's beam pins for its copy
+(top-route-10). The east copy stands beside the east pins.
 
 Every path between the top and a slice is a single-cycle path between
 ``clk_core`` and ``clk_smp`` at the closest edges. The slice registers every
