@@ -20,11 +20,12 @@ link_design -hier xcor_top
 
 # Read the parasitics of each level
 # Each copy of the slice gets the slice's own extraction under its instance name.
-if {$::env(TOP_SPEF) ne ""} {
-    read_spef $::env(TOP_SPEF)
-} else {
-    puts "flat_timing: no parasitics for the top, its wires are ideal"
+foreach spef [list $::env(TOP_SPEF) $::env(SLICE_SPEF)] {
+    if {![file exists $spef]} {
+        error "flat_timing: no parasitics in $spef"
+    }
 }
+read_spef $::env(TOP_SPEF)
 foreach slice $slices {
     read_spef -path $slice $::env(SLICE_SPEF)
 }

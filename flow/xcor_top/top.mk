@@ -1,11 +1,18 @@
 # Top layout and slice views
 
-.PHONY: slice-views floorplan-top place-top cts-top grt-top route-top final-top flat-timing flat-cases
+.PHONY: slice-views floorplan-top place-top cts-top grt-top route-top eco-top final-top flat-timing flat-cases
 
 # Corner libraries
 CELL_LIB_typ = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_LIB_slow = $(CELL_LIB_SLOW)
+
+# Cell timing as sign-off reads it
+# The flow's platform carries an older release of the cell Liberty than the kit's own folder, and
+# sign-off times the layout with the platform's, so the ECO and flat timing take those too.
+TIMING_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TIMING_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TIMING_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_typ = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_fast = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 SRAM_LIB_slow = $(SRAM_LIB_SLOW)
@@ -148,14 +155,52 @@ $(TOP)/route.sha: $(TOP)/grt.def FORCE
 
 $(TOP)/route.def: $(TOP)/route.sha
 	@echo "route-top: detailed routing"
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call save_top_def,5_route)
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	$(call save_top_def,5_2_route)
 	@grep -E 'Number of violations|antenna' $(TOP_LOGS)/5_2_route.log | tail -3
 
 route-top: $(TOP)/route.def
 
+# Top timing ECO on the routed database, then fill
+# Each step is a session with one corner and one mode loaded, on parasitics extracted as sign-off's
+# corners take them. The routed database is kept, so the ECO starts from it each time.
+ECO = $(TOP)/eco
+ECO_LIBS_slow = $(TIMING_LIB_slow) $(SLICE_VIEWS)/xcor_slice_slow.lib
+ECO_LIBS_fast = $(TIMING_LIB_fast) $(SLICE_VIEWS)/xcor_slice_fast.lib
+
+# $(1) step, $(2) mode, $(3) corner, $(4) database
+define eco_step
+	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(ECO) ECO_JUDGED_MODES="func shift" \
+		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(TOP_RESULTS)/5_2_route.odb \
+		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
+		|| (tail -20 $(ECO)/$(1)_$(2)_$(3).log; exit 1)
+	@grep -E '^eco: ' $(ECO)/$(1)_$(2)_$(3).log
+endef
+
+$(TOP)/eco.sha: $(TOP)/route.def FORCE
+	$(call stamp,$< $(TOP_FLOW)/eco.tcl flow/extract.tcl constraints/xcor_top.sdc $(SLICE_VIEW_FILES) $(ECO_LIBS_slow) \
+		$(ECO_LIBS_fast) tools/tools.mk,)
+
+$(TOP)/eco.def: $(TOP)/eco.sha
+	@echo "eco-top: timing ECO on the routed top"
+	@rm -rf $(ECO) && mkdir -p $(ECO)
+	$(call eco_step,find,func,slow,$(TOP_RESULTS)/5_2_route_routed.odb)
+	$(call eco_step,judge,func,fast,$(TOP_RESULTS)/5_2_route_routed.odb)
+	$(call eco_step,judge,shift,fast,$(TOP_RESULTS)/5_2_route_routed.odb)
+	$(call eco_step,repair,func,slow,$(TOP_RESULTS)/5_2_route_routed.odb)
+	$(call eco_step,report,func,fast,$(TOP_RESULTS)/5_2_route.odb)
+	$(call eco_step,report,shift,fast,$(TOP_RESULTS)/5_2_route.odb)
+	$(call eco_step,report,shift,slow,$(TOP_RESULTS)/5_2_route.odb)
+	@echo "eco-top: fill"
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_top_def,5_route)
+
+eco-top: $(TOP)/eco.def
+
 # Top final database, DEF and GDS with the slice merged, at the paths that sign-off reads
-$(TOP)/final.def: $(TOP)/route.def $(SLICE)/final.gds
+$(TOP)/final.def: $(TOP)/eco.def $(SLICE)/final.gds
 	@echo "final-top: final database and GDS"
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $@
@@ -170,18 +215,37 @@ final-top: $(TOP)/final.def
 # Flat timing of the top with the four slices, from each level's netlist and parasitics
 FLAT = $(TOP)/flat
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/spef
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
-FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+FLAT_SLICE_SPEF ?= $(SLICE)/spef
 FLAT_MUTATION ?=
+
+# Corner parasitics of each routed level
+# The kit's via resistance and the corners' capacitance, as sign-off extracts them. The routed databases
+# are taken as they stand, and no layout stage is started.
+# $(1) level folder, $(2) routed database
+define corner_spefs
+$(1)/spef.sha: FORCE
+	$$(call stamp,$(2) flow/extract.tcl flow/write_spef.tcl tools/tools.mk,)
+
+$(1)/spef/slow.spef: $(1)/spef.sha
+	DB_FILE=$(2) SPEF_DIR=$(1)/spef TECH_LEF=$(TECH_LEF) $(LAYOUT_TOOL) -exit flow/write_spef.tcl \
+		> $(1)/spef.log 2>&1 || (tail -5 $(1)/spef.log; exit 1)
+	@grep '^write_spef' $(1)/spef.log
+
+$(1)/spef/typ.spef $(1)/spef/fast.spef: $(1)/spef/slow.spef
+endef
+
+$(eval $(call corner_spefs,$(SLICE),$(SLICE_RESULTS)/6_final.odb))
+$(eval $(call corner_spefs,$(TOP),$(TOP_RESULTS)/6_final.odb))
 
 # Time one mode at one corner
 # $(1) mode, $(2) corner
 define flat_run
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
-		LIB_FILES="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" SDC_FILE=constraints/xcor_top.sdc \
-		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF="$(wildcard $(FLAT_TOP_SPEF))" \
-		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) MUTATION=$(FLAT_MUTATION) \
+		LIB_FILES="$(TIMING_LIB_$(2)) $(SRAM_LIB_$(2))" SDC_FILE=constraints/xcor_top.sdc \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)/$(2).spef \
+		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)/$(2).spef MUTATION=$(FLAT_MUTATION) \
 		LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 REPORT_FILE=$(FLAT)/$(1)_$(2).rpt \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 \
 		|| (touch $(FLAT)/failed; grep -E 'Error|ERROR' $(FLAT)/$(1)_$(2).log | head -3)
@@ -189,7 +253,7 @@ define flat_run
 
 endef
 
-flat-timing:
+flat-timing: $(foreach corner,slow fast,$(FLAT_TOP_SPEF)/$(corner).spef $(FLAT_SLICE_SPEF)/$(corner).spef)
 	@rm -rf $(FLAT)
 	@mkdir -p $(FLAT)
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))

@@ -1,0 +1,212 @@
+# Top timing ECO on the routed database
+
+# Each step runs in a session of its own with one corner loaded, because with two corners in one session
+# the clk_smp latency of one corner leaks into the other, and port budgets and hold checks on clk_smp
+# paths are then wrong by up to 0.1 ns.
+set step $::env(ECO_STEP)
+set work $::env(ECO_DIR)
+set setup_margin 0.06
+set hold_keep 0.1
+file mkdir $work
+
+source [file join [file dirname [info script]] .. extract.tcl]
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(DB_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Extract the routed wires at the corner
+proc extract_corner {work} {
+    write_corner_spefs $work $::env(ECO_CORNER)
+    read_spef $work/$::env(ECO_CORNER).spef
+}
+extract_corner $work
+
+# Read the constraints of one mode
+# The port budgets take their reference pin from the clock arrivals, so the parasitics come first.
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Names of the cells on a path
+proc path_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    return [lsort -unique $cells]
+}
+
+proc worst_slacks {label} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "eco: %s %s %s worst setup %.3f ns, worst hold %.3f ns" $label $::env(ECO_MODE) \
+        $::env(ECO_CORNER) $setup $hold]
+}
+
+if {$step eq "find"} {
+    # List the short endpoints and the hold buffers on their paths
+    set candidates {}
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
+    foreach path_end $ends {
+        set end [get_full_name [[$path_end path] pin]]
+        puts [format "eco: short endpoint %s %.3f ns" $end [expr {[$path_end slack] * 1e9}]]
+        foreach cell [path_cells $path_end] {
+            if {[string match hold* $cell]} {
+                lappend candidates $cell
+            }
+        }
+    }
+    set file [open $work/candidates.txt w]
+    puts $file [join [lsort -unique $candidates] "\n"]
+    close $file
+    puts "eco: [llength $ends] short endpoints, [llength [lsort -unique $candidates]] hold buffers on their paths"
+    worst_slacks before
+
+} elseif {$step eq "judge"} {
+    # Keep a hold buffer unless hold at its output outlasts its own delay and the others taken on that path
+    set file [open $work/candidates.txt]
+    set candidates [split [string trim [read $file]] "\n"]
+    close $file
+    set removable {}
+    set taken [dict create]
+    foreach cell $candidates {
+        if {$cell eq ""} {
+            continue
+        }
+        set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+        set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+        set slack [get_property $output slack_min]
+        set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        set ends [lsort -unique [lmap path_end [find_timing_paths -path_delay min -through $output \
+            -group_path_count 100 -endpoint_path_count 1] {get_full_name [[$path_end path] pin]}]]
+        set spent 0.0
+        foreach end $ends {
+            if {[dict exists $taken $end]} {
+                set spent [expr {max($spent, [dict get $taken $end])}]
+            }
+        }
+        set left [expr {$slack - $spent - $delay}]
+        if {$left >= $hold_keep} {
+            lappend removable $cell
+            foreach end $ends {
+                dict set taken $end [expr {$spent + $delay}]
+            }
+        }
+        puts [format "eco: %s hold %.3f ns, delay %.3f ns, %.3f ns left: %s" $cell $slack $delay $left \
+            [expr {$left >= $hold_keep ? "removable" : "kept"}]]
+    }
+    set file [open $work/removable_$::env(ECO_MODE).txt w]
+    puts $file [join $removable "\n"]
+    close $file
+    worst_slacks before
+
+} elseif {$step eq "repair"} {
+    # Take out the hold buffers that every mode can spare
+    set lists {}
+    foreach mode $::env(ECO_JUDGED_MODES) {
+        set file [open $work/removable_$mode.txt]
+        lappend lists [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    set removable {}
+    foreach cell [lindex $lists 0] {
+        set everywhere [expr {$cell ne ""}]
+        foreach other [lrange $lists 1 end] {
+            if {$cell ni $other} {
+                set everywhere 0
+            }
+        }
+        if {$everywhere} {
+            lappend removable $cell
+        }
+    }
+    worst_slacks before
+
+    # Record every net's pins
+    proc net_signatures {block} {
+        set signatures [dict create]
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set pins {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+            }
+            foreach bterm [$net getBTerms] {
+                lappend pins [$bterm getName]
+            }
+            dict set signatures [$net getName] [lsort $pins]
+        }
+        return $signatures
+    }
+    set block [ord::get_db_block]
+    set before [net_signatures $block]
+
+    global_route -start_incremental
+
+    # A buffer removal with an empty list would strip every buffer, the clock tree too
+    if {[llength $removable] > 0} {
+        puts "eco: removing [join $removable {, }]"
+        remove_buffers {*}$removable
+    } else {
+        puts "eco: no hold buffer to remove"
+    }
+
+    # Repair setup and recovery on the failing paths only
+    # Cells are sized up and buffers added, and no other cell changes, so that passing paths keep their
+    # routed wires.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
+        -skip_gate_cloning -skip_pin_swap -verbose
+    detailed_placement
+    check_placement -verbose
+
+    # Take the wires off every net whose pins changed
+    set after [net_signatures $block]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental
+
+    # Route the changed nets
+    detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+            -verbose 1
+    }
+    write_db $::env(ECO_DB_FILE)
+
+    # Time the result on fresh wires
+    extract_corner $work
+    worst_slacks after
+    report_checks -path_delay max -group_path_count 3 -format end
+
+} elseif {$step eq "report"} {
+    worst_slacks after
+    report_checks -path_delay max -group_path_count 3 -format end
+    report_checks -path_delay min -group_path_count 3 -format end
+} else {
+    error "eco.tcl: unknown step $step"
+}
