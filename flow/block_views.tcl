@@ -18,20 +18,25 @@ if {$block_name ne $level} {
     error "block_views: [file tail $database] holds $block_name, not $level"
 }
 
+# Read or estimate the parasitics
+# They come ahead of the constraints, because the port budgets take their reference pin from the clock
+# arrivals.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    if {![file exists $::env(SPEF_FILE)]} {
+        error "block_views: no parasitics in $::env(SPEF_FILE)"
+    }
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
+
 # Read the constraints
 # The views' SDC has no driving cell on the inputs, or the model would count it into every arc. Once the
 # tree is built, the port budgets follow the registers' mean clock arrival.
 regexp {^(\d)_} [file tail $database] -> stage
 set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Estimate or read the parasitics
-if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
-    read_spef $::env(SPEF_FILE)
-} else {
-    estimate_parasitics -placement
-}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -7,6 +7,7 @@ set step $::env(ECO_STEP)
 set work $::env(ECO_DIR)
 set setup_margin 0.06
 set hold_keep 0.1
+set hold_margin 0.08
 file mkdir $work
 
 source [file join [file dirname [info script]] .. extract.tcl]
@@ -45,6 +46,58 @@ proc worst_slacks {label} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
     puts [format "eco: %s %s %s worst setup %.3f ns, worst hold %.3f ns" $label $::env(ECO_MODE) \
         $::env(ECO_CORNER) $setup $hold]
+}
+
+# Record every net's pins
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Legalize, and route again every net whose pins changed
+proc route_changed {before work} {
+    detailed_placement
+    check_placement -verbose
+    set after [net_signatures]
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+            -verbose 1
+    }
+    write_db $::env(ECO_DB_FILE)
 }
 
 if {$step eq "find"} {
@@ -106,6 +159,52 @@ if {$step eq "find"} {
     close $file
     worst_slacks before
 
+} elseif {$step eq "clock"} {
+    # Balance the slices' clock pins
+    # clk_acc's skew across the four slices is the spread of their clk_core pins plus the skew inside one
+    # slice (0.39 ns). The tree builder balances the pins on estimated wires only, and the routed spread
+    # is up to 0.35 ns, so each early pin gets buffers until all four lie within 0.1 ns of the latest.
+    set slice_clocks [get_pins u_slice*/clk_core]
+    if {[llength $slice_clocks] != 4} {
+        error "eco.tcl: expected four slice clock pins, found [llength $slice_clocks]"
+    }
+    for {set round 1} {$round <= 8} {incr round} {
+        set arrivals [dict create]
+        foreach pin $slice_clocks {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set early [dict keys [dict filter $arrivals script {name arrival} {expr {$latest - $arrival > 0.1}}]]
+        puts "eco: slice clock arrivals [dict map {name arrival} $arrivals {format %.3f $arrival}]"
+        if {[llength $early] == 0} {
+            break
+        }
+        set before [net_signatures]
+        global_route -start_incremental
+        foreach name $early {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name slice_clock_delay \
+                -net_name slice_clock_delay
+        }
+        route_changed $before $work
+        extract_corner $work
+    }
+    if {$round == 1} {
+        write_db $::env(ECO_DB_FILE)
+    }
+    worst_slacks after
+
+} elseif {$step eq "hold"} {
+    # Repair hold at the fast corner with a margin
+    # Timing across the hierarchy counts the slices' flops into the mean clock arrival, which moves the
+    # port budgets by up to 0.05 ns against the top alone, so ports and flops keep that much in hand.
+    worst_slacks before
+    set before [net_signatures]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+    route_changed $before $work
+    extract_corner $work
+    worst_slacks after
+
 } elseif {$step eq "repair"} {
     # Take out the hold buffers that every mode can spare
     set lists {}
@@ -128,28 +227,7 @@ if {$step eq "find"} {
     }
     worst_slacks before
 
-    # Record every net's pins
-    proc net_signatures {block} {
-        set signatures [dict create]
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} {
-                continue
-            }
-            set pins {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-            }
-            foreach bterm [$net getBTerms] {
-                lappend pins [$bterm getName]
-            }
-            dict set signatures [$net getName] [lsort $pins]
-        }
-        return $signatures
-    }
-    set block [ord::get_db_block]
-    set before [net_signatures $block]
-
+    set before [net_signatures]
     global_route -start_incremental
 
     # A buffer removal with an empty list would strip every buffer, the clock tree too
@@ -165,38 +243,7 @@ if {$step eq "find"} {
     # routed wires.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
         -skip_gate_cloning -skip_pin_swap -verbose
-    detailed_placement
-    check_placement -verbose
-
-    # Take the wires off every net whose pins changed
-    set after [net_signatures $block]
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-    puts "eco: $rerouted nets to route again"
-    global_route -end_incremental
-
-    # Route the changed nets
-    detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-        -verbose 1
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-            -verbose 1
-    }
-    write_db $::env(ECO_DB_FILE)
+    route_changed $before $work
 
     # Time the result on fresh wires
     extract_corner $work

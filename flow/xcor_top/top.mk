@@ -20,22 +20,26 @@ SRAM_LIB_slow = $(SRAM_LIB_SLOW)
 # Slice views from its furthest stage
 # The stage is picked by its place in the flow, not by file dates, which a copy or a checkout can change.
 # The slice's own stages are redone whenever their inputs change, so the furthest one present is current.
-# A routed slice brings its extracted parasitics.
+# A routed slice brings its corner parasitics, and each corner's view is timed with the cell Liberty that
+# sign-off reads.
 SLICE_VIEWS = $(SLICE)/views
 SLICE_DB = $(lastword $(wildcard $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/4_cts.odb \
 	$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.odb))
-SLICE_SPEF = $(if $(filter %/6_final.odb,$(SLICE_DB)),$(wildcard $(SLICE_RESULTS)/6_final.spef))
+SLICE_ROUTED = $(filter %/6_final.odb,$(SLICE_DB))
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/xcor_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/xcor_slice_$(corner).lib)
 
-$(SLICE_VIEWS)/views.sha: FORCE
-	$(call stamp,$(SLICE_DB) $(SLICE_SPEF) constraints/xcor_slice.sdc flow/block_views.tcl tools/tools.mk,)
+$(SLICE_VIEWS)/views.sha: $(if $(SLICE_ROUTED),$(foreach corner,slow typ fast,$(SLICE)/spef/$(corner).spef)) FORCE
+	$(call stamp,$(SLICE_DB) $(if $(SLICE_ROUTED),$(foreach corner,slow typ fast,$(SLICE)/spef/$(corner).spef)) \
+		$(TIMING_LIB_slow) $(TIMING_LIB_typ) $(TIMING_LIB_fast) constraints/xcor_slice.sdc flow/block_views.tcl \
+		tools/tools.mk,)
 
 # Write each corner in a session of its own, and the abstract with the slow corner
 $(SLICE_VIEWS)/xcor_slice_%.lib: $(SLICE_VIEWS)/views.sha
 	@test -n "$(SLICE_DB)" || (echo "slice-views: the slice has no placed database yet"; exit 1)
 	@echo "slice-views: $* corner from $(notdir $(SLICE_DB))"
-	LEVEL=xcor_slice VIEW_CORNER=$* DB_FILE=$(SLICE_DB) SPEF_FILE="$(SLICE_SPEF)" VIEWS_DIR=$(SLICE_VIEWS) \
-		SDC_FILE=constraints/xcor_slice.sdc SDC_FOR_VIEWS=1 LIB_FILES="$(CELL_LIB_$*) $(SRAM_LIB_$*)" \
+	LEVEL=xcor_slice VIEW_CORNER=$* DB_FILE=$(SLICE_DB) SPEF_FILE="$(if $(SLICE_ROUTED),$(SLICE)/spef/$*.spef)" \
+		VIEWS_DIR=$(SLICE_VIEWS) SDC_FILE=constraints/xcor_slice.sdc SDC_FOR_VIEWS=1 \
+		LIB_FILES="$(TIMING_LIB_$*) $(SRAM_LIB_$*)" \
 		LEF_FILE=$(if $(filter slow,$*),$(SLICE_VIEWS)/xcor_slice.lef) \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/block_views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
 		|| (tail -20 $(SLICE_VIEWS)/$*.log; exit 1)
@@ -169,10 +173,10 @@ ECO = $(TOP)/eco
 ECO_LIBS_slow = $(TIMING_LIB_slow) $(SLICE_VIEWS)/xcor_slice_slow.lib
 ECO_LIBS_fast = $(TIMING_LIB_fast) $(SLICE_VIEWS)/xcor_slice_fast.lib
 
-# $(1) step, $(2) mode, $(3) corner, $(4) database
+# $(1) step, $(2) mode, $(3) corner, $(4) database, $(5) database written
 define eco_step
 	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(ECO) ECO_JUDGED_MODES="func shift" \
-		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(TOP_RESULTS)/5_2_route.odb \
+		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(5) \
 		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
 		|| (tail -20 $(ECO)/$(1)_$(2)_$(3).log; exit 1)
@@ -186,13 +190,17 @@ $(TOP)/eco.sha: $(TOP)/route.def FORCE
 $(TOP)/eco.def: $(TOP)/eco.sha
 	@echo "eco-top: timing ECO on the routed top"
 	@rm -rf $(ECO) && mkdir -p $(ECO)
-	$(call eco_step,find,func,slow,$(TOP_RESULTS)/5_2_route_routed.odb)
-	$(call eco_step,judge,func,fast,$(TOP_RESULTS)/5_2_route_routed.odb)
-	$(call eco_step,judge,shift,fast,$(TOP_RESULTS)/5_2_route_routed.odb)
-	$(call eco_step,repair,func,slow,$(TOP_RESULTS)/5_2_route_routed.odb)
+	$(call eco_step,clock,func,slow,$(TOP_RESULTS)/5_2_route_routed.odb,$(ECO)/clock.odb)
+	$(call eco_step,find,func,slow,$(ECO)/clock.odb)
+	$(call eco_step,judge,func,fast,$(ECO)/clock.odb)
+	$(call eco_step,judge,shift,fast,$(ECO)/clock.odb)
+	$(call eco_step,hold,func,fast,$(ECO)/clock.odb,$(ECO)/hold_func.odb)
+	$(call eco_step,hold,shift,fast,$(ECO)/hold_func.odb,$(ECO)/hold_shift.odb)
+	$(call eco_step,repair,func,slow,$(ECO)/hold_shift.odb,$(TOP_RESULTS)/5_2_route.odb)
+	$(call eco_step,report,func,slow,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,func,fast,$(TOP_RESULTS)/5_2_route.odb)
-	$(call eco_step,report,shift,fast,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,shift,slow,$(TOP_RESULTS)/5_2_route.odb)
+	$(call eco_step,report,shift,fast,$(TOP_RESULTS)/5_2_route.odb)
 	@echo "eco-top: fill"
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_top_def,5_route)
