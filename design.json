@@ -47,7 +47,8 @@
         "+test=registers",
         "+test=backpressure",
         "+test=cases",
-        "+test=release"
+        "+test=release",
+        "+test=realign"
       ]
   },
   "spec": null,

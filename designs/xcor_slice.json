@@ -47,7 +47,8 @@
         "+test=backpressure",
         "+test=cases",
         "+test=testmode",
-        "+test=release"
+        "+test=release",
+        "+test=realign"
       ]
   },
   "spec": null,

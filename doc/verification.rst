@@ -69,6 +69,11 @@ because the specification leaves them open:
 * the three sets before sample 0 of an integration that applies a commit,
   which may be formed with either set of weights.
 
+The ``realign`` run checks part of the first group. It holds the sample data
+steady across two realignments, so every set captured in that span is the
+same whichever edge took it. Each beam of the span, including those formed
+while the count was held, must then equal the model's beam of that set.
+
 Phase outputs
 -------------
 
@@ -213,10 +218,20 @@ Runs
        in the first core cycle after release, and must align the clocks. A
        request that rises between edge 1 and release must be ignored.
      - Resets, Where requests meet.
+   * - ``+test=realign``
+     - One window with ``INT_LENGTH`` 1, after which the neighbor moves by
+       three core cycles twice. The first strobe holds the count between
+       the first two drain steps of the last gate and the second holds it
+       after that gate's last drain step, each for three core cycles. The
+       sample data stays the same across both, and beam 6 has a different
+       product in each phase. Every frame and every beam of the steady span
+       must match the model.
+     - Pulse sync outcomes (mismatch in the drain wait), Beam stream. DR-2.
 
-The ten listed runs take about 5 s of simulation together (4.9 s, the sum of
-the runs' own wall times in bench-run-1), and each integration with its
-readout about 11,000 sample periods.
+The first ten listed runs take about 5 s of simulation together (4.9 s, the
+sum of the runs' own wall times in bench-run-1), and the ``realign`` run
+adds about 0.4 s. Each integration with its readout takes about 11,000 sample
+periods.
 
 Figures
 =======
@@ -256,12 +271,13 @@ Coverage and mutants are measured by the sign-off command at each level:
    signoff run signoff/xcor_slice.toml --only mutants
 
 The slice is measured where it stands, through the top's testbench, with
-the runs that its own design file lists. The figures below were measured on
-the RTL as it stood before the register read was pipelined over three
-cycles, and before the bench checked the exact acknowledge count. The two unused state codes of the
-register port and of the sequencer's window are excluded from the top's
-coverage, because no input sequence reaches them. The test-mode arm of the
-reset synchronizer is reached by the ``testmode`` run.
+the runs that its own design file lists. The slice's figures below were
+measured on the RTL as it stood before the register read was pipelined over
+three cycles, and before the bench checked the exact acknowledge count. The
+top's figures were measured with all twelve runs on the RTL at freeze. The two
+unused state codes of the register port and of the sequencer's window are
+excluded from the top's coverage, because no input sequence reaches them. The
+test-mode arm of the reset synchronizer is reached by the ``testmode`` run.
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +290,11 @@ reset synchronizer is reached by the ``testmode`` run.
      - Mutants, all
      - Mutants, control
    * - ``xcor_top``
-     - bench-cov-1, bench-mut-1
-     - 100% (697)
-     - 100% (295)
-     - 27 of 30
-     - 16 of 20
+     - bench-cov-2, bench-mut-2
+     - 100% (714)
+     - 100% (300)
+     - 28 of 30
+     - 17 of 20
    * - ``xcor_slice``
      - bench-cov-1, bench-mut-1
      - 100% (210)
@@ -287,36 +303,60 @@ reset synchronizer is reached by the ``testmode`` run.
      - 16 of 20
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic. The mutants that survive are listed below
-with the reason that no port check catches them.
+and 14 of 20 in control logic.
 
-Three groups of survivors remain. The first acts only while the clock
-count is held for an alignment:
+The ``realign`` run catches four mutants that act only while the count is
+held. An inverted bit of the gate buffer's held sums (drawn in slices 1 and
+3) also feeds the register's own hold path, so it toggles in every core cycle
+and reads right at each drain step as long as the number of core cycles since
+the copy stays the same. A hold of three core cycles between the copy and a
+drain step shows it. The drain's ``drain_valid`` loading off the drain step
+instead of on it shows only when a hold follows the last drain step of a gate,
+and a beam product register that loads in held cycles shows only in the beams
+formed across a hold.
 
-* ``xcor_beam_mac``: the product register loses a bit in a held cycle, or the
-  sum steps in a held cycle. Both change only beams of sets captured before
-  the aligned edge, which the specification leaves open.
+The top's draw leaves five survivors, and none of them changes a port in
+functional mode:
 
-The second is redundant by the timing of the slice's requests, which hold
-for a whole sample period while the banks and the drain sample them on
-fewer edges:
-
+* ``xcor_ingest``: ``sample_data`` without reset, and the ingest's second
+  reset stage stuck high, which leaves the whole ingest register without
+  reset. ``clk_smp`` runs at the core rate while the first reset stage holds,
+  so the register loads ``smp_data``, and ``smp_valid`` gated by the cleared
+  ``aligned``, at every core edge in reset. The set is therefore invalid from
+  the first core edge of a reset until the first alignment, and the
+  beamformer gives zero beams for an invalid set whatever its data.
+* ``xcor_reset_sync``: the sequencer's second reset stage without reset. Its
+  first stage clears at once, so the second follows at the first core edge
+  after ``rst_n`` falls, while every other unit is held in reset. No port is
+  driven by the sequencer, and its release edge is unchanged.
+* ``xcor_sequencer``: bit 0 of the next ``seq_gate`` inverted, except on a
+  restart or an abandoned integration. The bit then toggles in every sample
+  period and is right again on the 16th sample of every gate. The slice takes
+  the gate index only with ``seq_gate_end``, and the window end compares it
+  only on that sample.
 * ``xcor_acc_bank``: the write address loads when ``reading`` is low instead
-  of high, and one macro's write clock is inverted.
-* ``xcor_gate_buffer``: the drain registers load off the drain step, the
-  drain sums load when not draining (``drain_valid`` stays low), and
-  ``held_first`` loads outside a copy (it changes only between windows).
+  of high, which is at the read edge instead of the edge after it. A bank
+  never reads on two consecutive ``clk_acc`` edges, because the readout reads
+  on the edges that end phase 1 and the drain on those that end phase 3, and
+  a readout never overlaps a drain. The address holds across both edges, so
+  the same word is written.
+
+The slice's draw leaves six survivors. They are redundant by the timing of
+the slice's requests, which hold for a whole sample period while the banks
+and the drain sample them on fewer edges:
+
+* ``xcor_sram_2p``: one macro's clock inverted.
+* ``xcor_gate_buffer``: the drain sums load when not draining (``drain_valid``
+  stays low), and ``held_first`` loads outside a copy (it changes only between
+  windows).
 * ``xcor_lag_mac`` and ``xcor_lag_array``: ``ring_q`` and ``operand_valid``
   without reset, and the lag 0 ring loading on an invalid product. Each is
   written again before the first gate sum that reaches a bank.
 
-The third is not understood yet and needs a closer look at the mutated
-netlist:
-
-* ``xcor_gate_buffer``: one bit of the held sums inverted (two draws, in
-  slices 1 and 3). Every frame still matches the model in every run.
-* ``xcor_sequencer``: bit 0 of ``seq_gate`` inverted inside a gate. The
-  slice takes the gate index only at the gate's last set, which may hide it.
+The register port's ``access_write`` without reset is proved equivalent when
+the analysis finishes in time, because every access loads it before the
+write strobe and the read data use it. Under machine load the analysis can
+time out, and the figure then reads 27 of 30.
 
 Resolved failures
 =================
@@ -347,7 +387,7 @@ concurrent assertions are run by the project's own check:
    make assertion-cases     # a clock generator that breaks smp_after_release
 
 The check builds the RTL and the bench with assertions enabled and passes
-only when all 22 runs end with ``BENCH PASS`` and no assertion fires. It also
+only when all 24 runs end with ``BENCH PASS`` and no assertion fires. It also
 makes each of the seven assertion sites fail in a copy of its file, to show
 that each one is compiled in and evaluated. Two of them prove the multicycle
 of the units' reset release into ``clk_smp``: ``smp_after_release`` (no
@@ -393,6 +433,7 @@ Not covered
 The bench does not reach a saturated counter (65,535 strobes), a restart
 close to a strobe, or a commit on the start edge of an integration. The
 specification leaves the order free in the last two. Beams formed while the
-clocks realign are not compared, because the specification leaves them open.
+clocks realign are compared only in the ``realign`` run's steady span.
+Elsewhere the bench cannot tell which edge captured each set.
 Scan shift is checked by its own simulation, and the ``clk_acc`` period by
 assertions in the RTL, which ``make assertions`` runs.

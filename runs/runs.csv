@@ -51,3 +51,5 @@ slice-signoff-4,xcor_slice,sign-off,0.099,0.000,0.054,0,0,432927,25242,whole sig
 top-signoff-2,xcor_top,sign-off,-0.200,,0.027,,,,,whole sign-off of top-route-12 stopped at DRC: register read -0.200 and recovery -0.128; one pin at 629 fF; one clock pin at 169 ps; configuration faults (inserted ports and scan_out budget) mended
 top-signoff-3,xcor_top,sign-off,-0.078,,0.075,,,,,whole sign-off of top-route-13 stopped after its LVS ran ahead of the slice's passing run
 top-signoff-4,xcor_top,sign-off,-0.078,,0.075,0,0,485332,30379,whole sign-off of top-route-13 with --record: open recovery -0.048 and smp_sync -0.078; mutants 25/30 under load and 26/30 when run again alone; everything else passes
+bench-cov-2,xcor_top,coverage,,,,,,,,RTL at freeze with the realign run (12 runs); lines 100% (714 of 714) and branches 100% (300 of 300)
+bench-mut-2,xcor_top,mutants,,,,,,,,RTL at freeze with the realign run; 28 of 30 caught over all modules and 17 of 20 in control logic (3 and 3 proved equivalent); realign catches two held-sum bits and drain_valid of the gate buffer and the beam product register's load in held cycles

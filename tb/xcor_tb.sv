@@ -105,6 +105,9 @@ module xcor_tb;
     int last_pulse_edge;
     pulse_kind_t last_pulse_kind;
     bit sync_watch;
+    logic [127:0] steady_data;
+    int steady_from;
+    int steady_to;
 
     // Recorder
     logic [95:0] seen_beam_data;
@@ -115,6 +118,7 @@ module xcor_tb;
     int stream_check_from;
     int beam_low_until;
     longint beams_checked;
+    longint steady_beams_checked;
 
     // Phase outputs
     bit phase_tracking;
@@ -264,7 +268,9 @@ module xcor_tb;
         end
 
         // Launch this edge's sample set
-        if (data_mode == DATA_FULLSCALE) begin
+        if (n >= steady_from && n <= steady_to) begin
+            data = steady_data;
+        end else if (data_mode == DATA_FULLSCALE) begin
             data = {8{16'h8080}};
         end else begin
             data = {$urandom, $urandom, $urandom, $urandom};
@@ -436,6 +442,20 @@ module xcor_tb;
         if (n <= beam_low_until && seen_beam_valid) begin
             fail($sformatf("beam_valid high before the first alignment completed (edge %0d)", n));
         end
+
+        // Check the steady span, whatever edge captured each of its sets
+        // Every set launched from steady_from to steady_to is the same, so a set captured at a misaligned
+        // edge has a known value too. The first and last edges of the span are left as margin.
+        if (n >= steady_from + BEAM_DELAY_EDGES + 1 && n <= steady_to + BEAM_DELAY_EDGES - 1) begin
+            expected = beamform(steady_data, 1'b1, model.active);
+            if (!seen_beam_valid || seen_beam_data != expected) begin
+                fail($sformatf("steady beams at edge %0d: valid %0b%s, expected%s", n, seen_beam_valid,
+                               beam_text(seen_beam_data), beam_text(expected)));
+            end else begin
+                steady_beams_checked++;
+            end
+        end
+
         if (!stream_check_on || n < stream_check_from) begin
             return;
         end
@@ -1555,6 +1575,74 @@ module xcor_tb;
         reg_check(ADDR_GATE_START, "GATE_START");
     endtask
 
+    // Move the neighbor by three core cycles and realign with a strobe at edge target
+    // The stretch is requested before edge target - 1, so the period after that edge is the one lengthened.
+    task automatic realign_at(int target);
+        int edge_index;
+        wait_until_edge(target - 2);
+        shift_neighbor(3);
+        wait_until_edge(target - 1);
+        pulse(10.3, 2, PULSE_REALIGN, edge_index);
+        if (edge_index != target) begin
+            fail($sformatf("bench: realigning strobe at edge %0d, planned for edge %0d", edge_index, target));
+        end
+    endtask
+
+    task automatic test_realign();
+        xcor_config_t cfg;
+        int edge_index;
+        int last_sample;
+        logic signed [5:0] weight_i[4];
+        logic signed [5:0] weight_q[4];
+        logic signed [7:0] data_i[8];
+        logic signed [7:0] data_q[8];
+
+        start_run(0);
+        cfg = random_config(8, 8, 1);
+
+        // Give beam 6 a different product in each phase, so a product taken in a held cycle changes its sum
+        weight_i = '{6'sd9, 6'sd21, 6'sd31, -6'sd17};
+        weight_q = '{6'sd5, -6'sd3, 6'sd2, 6'sd11};
+        for (int k = 0; k < 4; k++) begin
+            cfg.weight[6][k] = {weight_i[k], weight_q[k]};
+        end
+        write_config(cfg);
+        commit();
+        ready_mode = READY_HIGH;
+        align(6.0);
+        pulse(10.3, 4, PULSE_START, edge_index);
+        last_sample = model.window_last;
+        note($sformatf("window of one pulse, last sample launched at edge %0d", last_sample));
+
+        // Hold the data steady from the window's end across both realignments
+        data_i = '{8'sd12, -8'sd40, 8'sd96, -8'sd70, 8'sd55, -8'sd23, 8'sd81, -8'sd99};
+        data_q = '{-8'sd60, 8'sd33, -8'sd8, 8'sd77, -8'sd91, 8'sd45, 8'sd20, -8'sd15};
+        for (int s = 0; s < 8; s++) begin
+            steady_data[16*s +: 16] = {data_i[s], data_q[s]};
+        end
+        steady_from = last_sample + 1;
+        steady_to = last_sample + 30;
+
+        // Realign with a hold between the first and second drain steps of the last gate
+        // The last gate is copied in phase 0 of the period that starts at edge last_sample + 6, and the count is
+        // then held for three core cycles in phase 2, so the held sums must keep their value through held cycles.
+        realign_at(last_sample + 5);
+        note("realigned between the first two drain steps of the last gate");
+
+        // Realign again with a hold after the last drain step
+        // The bank reads that step's entry on the clk_acc edge after the held cycles, so the request must hold.
+        realign_at(last_sample + 20);
+        note("realigned in the period of the last drain step");
+
+        begin_readout_count();
+        wait_readout(0);
+        check_counters();
+        note($sformatf("%0d beams of the steady span checked", steady_beams_checked));
+        if (steady_beams_checked < 20) begin
+            fail($sformatf("only %0d beams of the steady span checked", steady_beams_checked));
+        end
+    endtask
+
     // Main sequence
 
     initial begin
@@ -1584,6 +1672,8 @@ module xcor_tb;
         pulse_held = 0;
         sync_fall_countdown = 0;
         sync_watch = 0;
+        steady_from = -1;
+        steady_to = -2;
         stream_check_on = 0;
         beam_low_until = 32'h7fffffff;
         phase_tracking = 0;
@@ -1627,6 +1717,7 @@ module xcor_tb;
             "registers": test_registers();
             "backpressure": test_backpressure();
             "cases": test_cases();
+            "realign": test_realign();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
