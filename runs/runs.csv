@@ -53,3 +53,5 @@ top-signoff-3,xcor_top,sign-off,-0.078,,0.075,,,,,whole sign-off of top-route-13
 top-signoff-4,xcor_top,sign-off,-0.078,,0.075,0,0,485332,30379,whole sign-off of top-route-13 with --record: open recovery -0.048 and smp_sync -0.078; mutants 25/30 under load and 26/30 when run again alone; everything else passes
 bench-cov-2,xcor_top,coverage,,,,,,,,RTL at freeze with the realign run (12 runs); lines 100% (714 of 714) and branches 100% (300 of 300)
 bench-mut-2,xcor_top,mutants,,,,,,,,RTL at freeze with the realign run; 28 of 30 caught over all modules and 17 of 20 in control logic (3 and 3 proved equivalent); realign catches two held-sum bits and drain_valid of the gate buffer and the beam product register's load in held cycles
+slice-route-8,xcor_slice,routed,0.072,0.000,0.157,,0,441422,26411,525 rows at RTL freeze (flow report): utilization 53.2%; not kept
+slice-route-9,xcor_slice,routed,0.119,0.000,0.122,,0,437189,25687,527 rows at RTL freeze (flow report): utilization 52.3%; on corner parasitics with the sign-off Liberty setup +0.082 and fast hold +0.056; kept

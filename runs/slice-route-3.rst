@@ -1,4 +1,4 @@
-slice-route-3 to slice-route-7: the slice outline at RTL freeze
+slice-route-3 to slice-route-9: the slice outline at RTL freeze
 ================================================================
 
 RTL freeze sets the slice outline so that the routed standard cells (fill left out) take 52% of the
@@ -16,6 +16,8 @@ slice-route-4           523     rebuilt             53.5% (GR)   +0.102 (GR)  +0
 slice-route-5           529     rebuilt             50.4%        -0.243      -0.609
 slice-route-6           524     as repaired         53.1%        +0.071      +0.265
 slice-route-7           528     as repaired         51.5%        +0.164      +0.334
+slice-route-8           525     as repaired         53.2%        +0.072      +0.304
+slice-route-9           527     as repaired         52.3%        +0.119      +0.335
 ======================  ======  ==================  ===========  ==========  ============
 
 slice-route-4 was stopped after global routing (GR), to free the cores. The standard-cell area moves
@@ -30,6 +32,9 @@ across the slice. Taking those buffers out and letting the fan-out repair build 
 chain, of 19 buffers, which lost 0.6 ns once routed. That rebuild was taken out again.
 
 slice-route-7 reproduces slice-route-2 exactly (the same 25,242 cells and 432,927 um2), since the
-flow runs the same on the same thread count. Its 51.5% is the nearest to 52% of the outlines tried,
-and it meets timing, so the slice stays 960 x 2,003.4 um at RTL freeze. The 0.5 point short of 52%
-stands on the pending list.
+flow runs the same on the same thread count. Its 51.5% was first kept, 0.5 points short of 52%.
+slice-route-8 and slice-route-9 then completed the search from 523 to 529 rows. The 527-row outline
+gives 52.3% (437,189 um2 over 836,585 um2), the nearest to 52% of all seven, and meets timing. Timed
+on the corner parasitics that sign-off extracts, with the platform's cell Liberty, it reads setup
++0.082 ns and fast-corner hold +0.056 ns, against +0.070 ns and +0.058 ns for the 528-row slice
+timed the same way. The slice is therefore 960 x 1,999.62 um at RTL freeze.
