@@ -155,9 +155,13 @@ $(SLICE)/final.def: $(SLICE)/route.def
 
 final-slice: $(SLICE)/final.def
 
-# Standard-cell utilization of the routed slice, fill left out
+# Standard-cell utilization of the routed slice, fill left out, against the 52% of RTL freeze
+SLICE_UTIL_TARGET ?= 52
+SLICE_UTIL_TOLERANCE ?= 0.5
+
 utilization-slice: $(SLICE)/final.def
-	DB_FILE=$(SLICE_RESULTS)/6_final.odb $(LAYOUT_TOOL) -exit flow/utilization.tcl > $(SLICE)/utilization.log 2>&1 \
+	DB_FILE=$(SLICE_RESULTS)/6_final.odb UTIL_TARGET=$(SLICE_UTIL_TARGET) UTIL_TOLERANCE=$(SLICE_UTIL_TOLERANCE) \
+		$(LAYOUT_TOOL) -exit flow/utilization.tcl > $(SLICE)/utilization.log 2>&1 \
 		|| (tail -5 $(SLICE)/utilization.log; exit 1)
 	@grep -E '^(outline|cells|utilization)' $(SLICE)/utilization.log
 

@@ -38,3 +38,17 @@ puts [format "cells %d, standard-cell area %.0f um2" $cells $cell_area]
 puts [format "utilization %.1f%% of the core less the macros (%.0f um2), %.1f%% of the rows (%.0f um2)" \
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {$core_area - $macro_area}] \
     [expr {100.0 * $cell_area / $row_area}] $row_area]
+
+# Hold the utilization to its target
+# The target can be met to about half a point, one row's worth of core at this width.
+if {[info exists ::env(UTIL_TARGET)] && $::env(UTIL_TARGET) ne ""} {
+    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set miss [expr {abs($utilization - $::env(UTIL_TARGET))}]
+    if {$miss > $::env(UTIL_TOLERANCE)} {
+        puts [format "utilization: FAILED, %.1f%% is %.1f points from the target of %s%%" $utilization $miss \
+            $::env(UTIL_TARGET)]
+        exit 1
+    }
+    puts [format "utilization: PASSED, %.1f%% within %s points of the target of %s%%" $utilization \
+        $::env(UTIL_TOLERANCE) $::env(UTIL_TARGET)]
+}
