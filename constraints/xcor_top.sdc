@@ -154,6 +154,28 @@ set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_max_delay 20.0 -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
+# Register unit's reset into the register file
+# No write, address or data reaches the register file in the first three core cycles after the register
+# unit leaves reset, and no read data is taken in the first six (the register port's quiet_after_release
+# and read_after_release). The staged set therefore holds, and the read pipeline refills before it is
+# read, whichever of two edges releases a flop. The release has two core cycles to the register file's
+# clk_core flops, and its removal check stays at the launching edge.
+if {$mode ne "shift"} {
+    set register_release [get_cells -hierarchical *u_register_reset*stage2*]
+    set register_file_flops {}
+    foreach cell [all_registers -clock clk_core -cells] {
+        if {[string match {u_reg_file[./]*} [get_full_name $cell]]} {
+            lappend register_file_flops $cell
+        }
+    }
+    if {[llength $register_release] != 1 || [llength $register_file_flops] == 0} {
+        error "xcor_top.sdc: expected the register unit's reset synchronizer and the register file's clk_core flops"
+    }
+    # Two core cycles from the register unit's release into the register file, as checked above
+    set_multicycle_path -setup 2 -from $register_release -to $register_file_flops
+    set_multicycle_path -hold 1 -from $register_release -to $register_file_flops
+}
+
 # Units' resets into the sample clock
 # Each unit's reset leaves its own synchronizer on the same core edge. clk_smp runs in reset only while
 # the first synchronizer holds, and after release its first edge is the fourth core edge after the units

@@ -1,4 +1,4 @@
-# Top timing ECO on the routed database
+# Timing ECO on a routed database
 
 # Each step runs in a session of its own with one corner loaded, because with two corners in one session
 # the clk_smp latency of one corner leaks into the other, and port budgets and hold checks on clk_smp
@@ -10,7 +10,7 @@ set hold_keep 0.1
 set hold_margin 0.08
 file mkdir $work
 
-source [file join [file dirname [info script]] .. extract.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -238,11 +238,14 @@ if {$step eq "find"} {
         puts "eco: no hold buffer to remove"
     }
 
+    # Repair slew and capacitance on the corner's parasitics
+    repair_design -verbose
+
     # Repair setup and recovery on the failing paths only
     # Cells are sized up and buffers added, and no other cell changes, so that passing paths keep their
-    # routed wires.
+    # routed wires. The clock tree stays as built, because skew is held to its limit.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
-        -skip_gate_cloning -skip_pin_swap -verbose
+        -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
     route_changed $before $work
 
     # Time the result on fresh wires
