@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 
-.PHONY: all utilization-slice synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice clock-slice scan-slice \
+.PHONY: all utilization-slice synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice clock-slice scan-slice \
 	slice-cases synth-top place-top bench assertions assertion-cases early ci signoff clean FORCE
 all: place-slice synth-top
 
@@ -135,17 +135,53 @@ $(SLICE)/grt.def: $(SLICE)/grt.sha
 
 grt-slice: $(SLICE)/grt.def
 
-# Slice detailed route, antenna repair and fill
+# Slice detailed route and antenna repair
 $(SLICE)/route.def: $(SLICE)/grt.def
 	@echo "route-slice: detailed routing"
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call save_def,5_route)
+	$(SLICE_ORFS) do-5_2_route
+	cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_routed.odb
+	$(call save_def,5_2_route)
 	@grep -E 'Number of violations|antenna' $(SLICE_ORFS_LOGS)/5_2_route.log | tail -3
 
 route-slice: $(SLICE)/route.def
 
+# Slice ECO on the routed database, then fill
+# Slew, capacitance and setup are repaired on the corner parasitics that sign-off extracts, in a session
+# with the slow corner alone, and the result is timed at both corners in both modes.
+SLICE_ECO = $(SLICE)/eco
+SLICE_ECO_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
+SLICE_ECO_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# $(1) step, $(2) mode, $(3) corner, $(4) database, $(5) database written
+define slice_eco_step
+	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(SLICE_ECO) ECO_JUDGED_MODES="" \
+		LIB_FILES="$(SLICE_ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(5) \
+		SDC_FILE=constraints/xcor_slice.sdc TECH_LEF=$(TECH_LEF) \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/eco.tcl > $(SLICE_ECO)/$(1)_$(2)_$(3).log 2>&1 \
+		|| (tail -20 $(SLICE_ECO)/$(1)_$(2)_$(3).log; exit 1)
+	@grep -E '^eco: ' $(SLICE_ECO)/$(1)_$(2)_$(3).log
+endef
+
+$(SLICE)/eco.sha: $(SLICE)/route.def FORCE
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl constraints/xcor_slice.sdc $(SLICE_ECO_LIBS_slow) \
+		$(SLICE_ECO_LIBS_fast) tools/tools.mk,)
+
+$(SLICE)/eco.def: $(SLICE)/eco.sha
+	@echo "eco-slice: repair on the routed slice"
+	@rm -rf $(SLICE_ECO) && mkdir -p $(SLICE_ECO)
+	$(call slice_eco_step,repair,func,slow,$(SLICE_RESULTS)/5_2_route_routed.odb,$(SLICE_RESULTS)/5_2_route.odb)
+	$(call slice_eco_step,report,func,fast,$(SLICE_RESULTS)/5_2_route.odb)
+	$(call slice_eco_step,report,shift,slow,$(SLICE_RESULTS)/5_2_route.odb)
+	$(call slice_eco_step,report,shift,fast,$(SLICE_RESULTS)/5_2_route.odb)
+	@echo "eco-slice: fill"
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,5_route)
+
+eco-slice: $(SLICE)/eco.def
+
 # Slice final database, DEF and GDS at the paths that sign-off reads
-$(SLICE)/final.def: $(SLICE)/route.def
+$(SLICE)/final.def: $(SLICE)/eco.def
 	@echo "final-slice: final database and GDS"
 	$(SLICE_ORFS) do-finish do-gds
 	cp $(SLICE_RESULTS)/6_final.def $@

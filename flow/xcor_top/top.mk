@@ -178,13 +178,14 @@ define eco_step
 	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(ECO) ECO_JUDGED_MODES="func shift" \
 		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(5) \
 		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) \
-		$(LAYOUT_TOOL) -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
 		|| (tail -20 $(ECO)/$(1)_$(2)_$(3).log; exit 1)
 	@grep -E '^eco: ' $(ECO)/$(1)_$(2)_$(3).log
 endef
 
 $(TOP)/eco.sha: $(TOP)/route.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/eco.tcl flow/extract.tcl constraints/xcor_top.sdc $(SLICE_VIEW_FILES) $(ECO_LIBS_slow) \
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(TOP_FLOW)/top.mk constraints/xcor_top.sdc $(SLICE_VIEW_FILES) \
+		$(ECO_LIBS_slow) \
 		$(ECO_LIBS_fast) tools/tools.mk,)
 
 $(TOP)/eco.def: $(TOP)/eco.sha
@@ -194,9 +195,9 @@ $(TOP)/eco.def: $(TOP)/eco.sha
 	$(call eco_step,find,func,slow,$(ECO)/clock.odb)
 	$(call eco_step,judge,func,fast,$(ECO)/clock.odb)
 	$(call eco_step,judge,shift,fast,$(ECO)/clock.odb)
-	$(call eco_step,hold,func,fast,$(ECO)/clock.odb,$(ECO)/hold_func.odb)
-	$(call eco_step,hold,shift,fast,$(ECO)/hold_func.odb,$(ECO)/hold_shift.odb)
-	$(call eco_step,repair,func,slow,$(ECO)/hold_shift.odb,$(TOP_RESULTS)/5_2_route.odb)
+	$(call eco_step,repair,func,slow,$(ECO)/clock.odb,$(ECO)/repair.odb)
+	$(call eco_step,hold,func,fast,$(ECO)/repair.odb,$(ECO)/hold_func.odb)
+	$(call eco_step,hold,shift,fast,$(ECO)/hold_func.odb,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,func,slow,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,func,fast,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,shift,slow,$(TOP_RESULTS)/5_2_route.odb)
