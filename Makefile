@@ -253,22 +253,32 @@ ASSERTIONS_OUT ?= build/assertions
 assertions:
 	$(ASSERTIONS_SCRIPT) $(ASSERTIONS_OUT) "$(TOP_RTL) $(BENCH_FILES)" xcor_tb "$(BENCH_TESTS)" +period_ns=5.714
 
-# Assertions on a clock generator that passes a clk_smp edge right after the units leave reset
+# Assertions on damaged copies of the RTL
+# Each case patches a copy, runs one test, and must trip the assertion that it names.
 ASSERTION_CASE ?= build/cases/assertions
 
-assertion-cases:
-	@rm -rf $(ASSERTION_CASE) && mkdir -p $(ASSERTION_CASE)
-	cp -r rtl $(ASSERTION_CASE)/
-	cd $(ASSERTION_CASE) && patch -p1 -s < $(PROJECT_ROOT)/tests/cases/assertions/smp_edge_after_release.patch
-	@if $(ASSERTIONS_SCRIPT) --no-site-check $(ASSERTION_CASE)/run "$(addprefix $(ASSERTION_CASE)/,$(TOP_RTL)) $(BENCH_FILES)" \
-		xcor_tb release +period_ns=5.714 > $(ASSERTION_CASE)/run.log 2>&1; then \
-		echo "assertion-cases: the damaged clock generator passed"; exit 1; \
-	elif grep "u_clock_gen.smp_after_release fired" $(ASSERTION_CASE)/run.log; then \
-		echo "assertion-cases: the damaged clock generator trips smp_after_release, as it must"; \
+# $(1) patch, $(2) assertion, $(3) test
+define assertion_case
+	@rm -rf $(ASSERTION_CASE)/$(1) && mkdir -p $(ASSERTION_CASE)/$(1)
+	cp -r rtl $(ASSERTION_CASE)/$(1)/
+	cd $(ASSERTION_CASE)/$(1) && patch -p1 -s < $(PROJECT_ROOT)/tests/cases/assertions/$(1).patch
+	@if $(ASSERTIONS_SCRIPT) --no-site-check $(ASSERTION_CASE)/$(1)/run \
+		"$(addprefix $(ASSERTION_CASE)/$(1)/,$(TOP_RTL)) $(BENCH_FILES)" xcor_tb $(3) +period_ns=5.714 \
+		> $(ASSERTION_CASE)/$(1)/run.log 2>&1; then \
+		echo "assertion-cases: $(1) passed"; exit 1; \
+	elif grep "$(2) fired" $(ASSERTION_CASE)/$(1)/run.log; then \
+		echo "assertion-cases: $(1) trips $(2), as it must"; \
 	else \
-		tail -5 $(ASSERTION_CASE)/run.log; \
-		echo "assertion-cases: the damaged clock generator failed, but not on smp_after_release"; exit 1; \
+		tail -5 $(ASSERTION_CASE)/$(1)/run.log; \
+		echo "assertion-cases: $(1) failed, but not on $(2)"; exit 1; \
 	fi
+
+endef
+
+assertion-cases:
+	$(call assertion_case,smp_edge_after_release,u_clock_gen.smp_after_release,release)
+	$(call assertion_case,access_data_after_release,register_file_quiet,reset)
+	$(call assertion_case,read_at_release,register_read_late,reset)
 
 # Constraints and taps before routing
 early: $(SLICE)/place.def $(TOP)/synth/xcor_top.v

@@ -156,15 +156,20 @@ set_false_path -hold -to $register_outputs
 
 # Register unit's reset into the register file
 # No write, address or data reaches the register file in the first three core cycles after the register
-# unit leaves reset, and no read data is taken in the first six (the register port's quiet_after_release
-# and read_after_release). The staged set therefore holds, and the read pipeline refills before it is
+# unit leaves reset, and no read data is taken in the first six (the top's register_file_quiet and
+# register_read_late). The staged set therefore holds, and the read pipeline refills before it is
 # read, whichever of two edges releases a flop. The release has two core cycles to the register file's
 # clk_core flops, and its removal check stays at the launching edge.
 if {$mode ne "shift"} {
     set register_release [get_cells -hierarchical *u_register_reset*stage2*]
+    set sample_flops {}
+    foreach cell [all_registers -clock clk_smp -cells] {
+        dict set sample_flops [get_full_name $cell] 1
+    }
     set register_file_flops {}
     foreach cell [all_registers -clock clk_core -cells] {
-        if {[string match {u_reg_file[./]*} [get_full_name $cell]]} {
+        set name [get_full_name $cell]
+        if {[string match {u_reg_file[./]*} $name] && ![dict exists $sample_flops $name]} {
             lappend register_file_flops $cell
         }
     }

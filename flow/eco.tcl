@@ -243,9 +243,9 @@ if {$step eq "find"} {
 
     # Repair setup and recovery on the failing paths only
     # Cells are sized up and buffers added, and no other cell changes, so that passing paths keep their
-    # routed wires. The clock tree stays as built, because skew is held to its limit.
+    # routed wires.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
-        -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+        -skip_gate_cloning -skip_pin_swap -verbose
     route_changed $before $work
 
     # Time the result on fresh wires

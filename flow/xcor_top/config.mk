@@ -84,9 +84,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
-# Timing repair leaves the clock tree as built. Its last pass otherwise delays capture clocks for near
-# misses, and in top-route-15 it took the register file's clk_core flops 1.2 ns past the rest of clk_core.
-export SKIP_LAST_GASP = 1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 

@@ -28,6 +28,7 @@ module xcor_reg_port (
     logic        request;
     logic [2:0]  wait_count;
     logic        access_write;
+    logic        read_taken;
 
     // Synchronize the request
     xcor_sync2 u_req_sync (
@@ -103,25 +104,13 @@ module xcor_reg_port (
 
     assign write_strobe = (state == EXECUTE) & access_write;
 
-    // Check that nothing reaches the register file in the first core cycles after release
-    // The constraints give the register unit's reset release two core cycles into the register file's
-    // clk_core flops. Its staged set holds while no write arrives, and its read pipeline is refilled
-    // long before the read data is taken.
-    quiet_after_release : assert property (
-        @(posedge clk) disable iff (!rst_n)
-        !$past(rst_n, 3) |-> (!write_strobe && access_addr == 8'd0 && access_data == 16'd0)
-    );
-
-    read_after_release : assert property (
-        @(posedge clk) disable iff (!rst_n)
-        !$past(rst_n, 6) |-> !(state == ACK_DELAY && wait_count == 3'd1)
-    );
-
     // Register the read data
+    assign read_taken = (state == ACK_DELAY) & (wait_count == 3'd1) & ~access_write;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= 16'd0;
-        end else if (state == ACK_DELAY && wait_count == 3'd1 && !access_write) begin
+        end else if (read_taken) begin
             reg_rdata <= read_data;
         end
     end

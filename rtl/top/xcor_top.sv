@@ -315,6 +315,20 @@ module xcor_top #(
         {ingest_rst_n, beam_rst_n, register_rst_n, sequence_rst_n, east_rst_n, slice_rst_n} == {9{clock_rst_n}}
     );
 
+    // Check that nothing reaches the register file in the first core cycles after its release
+    // The constraints give the register unit's reset release two core cycles into the register file's
+    // clk_core flops. Its staged set holds while no write arrives, and its read pipeline is refilled long
+    // before the register port takes read data.
+    register_file_quiet : assert property (
+        @(posedge clk_root) disable iff (!rst_n_sync || test_mode)
+        (register_rst_n && !$past(register_rst_n, 3)) |-> (!write_strobe && access_addr == 8'd0 && access_data == 16'd0)
+    );
+
+    register_read_late : assert property (
+        @(posedge clk_root) disable iff (!rst_n_sync || test_mode)
+        (register_rst_n && !$past(register_rst_n, 6)) |-> !u_reg_port.read_taken
+    );
+
     // Synchronize the reset again beside each slice
     for (genvar s = 0; s < 4; s++) begin : gen_slice_reset
         xcor_reset_sync u_slice_reset (
