@@ -92,19 +92,19 @@ Slice
 -----
 
 The plan's first estimate for the slice was about 950 × 2,000 µm. The outline
-at RTL freeze is 960 × 2,003.4 µm, with the core from
-(4.8, 3.78) to (955.2, 1,999.62) µm. The height is 530 rows of 3.78 µm, and one
+at RTL freeze is 960 × 1,999.62 µm, with the core from
+(4.8, 3.78) to (955.2, 1,995.84) µm. The height is 529 rows of 3.78 µm, and one
 row and ten sites are kept free along the edges for the pins. The width is
 set by the power grid (see Power grid below). The four macros
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 × 385.37 µm) form a column along
 the west edge of the core. From north to south the column holds:
 
 #. the bank 0 I macro (R0, pins down),
-#. a logic band of 59 rows (223 µm) with bank 0's read-modify-write pipeline,
+#. a logic band of 58 rows (219.2 µm) with bank 0's read-modify-write pipeline,
 #. the bank 0 Q macro (MX, pins up),
 #. the bank 1 I macro (R0, pins down), two rows (7.56 µm) below the bank 0 Q
    macro,
-#. a second band of 59 rows with bank 1's pipeline,
+#. a second band of 58 rows with bank 1's pipeline,
 #. the bank 1 Q macro (MX, pins up).
 
 Each macro's pins face its band, so the read and write buses stay short.
@@ -126,16 +126,16 @@ The main sizes follow from the macro and the outline.
      - 1.0567 mm²
    * - Macro column height, 4 × 385.37 µm
      - 1,541.5 µm
-   * - Core height, 528 rows of 3.78 µm
-     - 1,995.84 µm
-   * - Two bands, (1,995.84 − 1,541.48 − 7.56) / 2, rounded down to rows
-     - 59 rows, 223.0 µm each
+   * - Core height, 527 rows of 3.78 µm
+     - 1,992.06 µm
+   * - Two bands, (1,992.06 − 1,541.48 − 7.56) / 2, rounded down to rows
+     - 58 rows, 219.2 µm each
    * - East column width, 955.2 − 4.8 − 685.49 µm
      - 264.9 µm
-   * - Slice core, 950.4 × 1,995.84 µm
-     - 1.897 mm²
+   * - Slice core, 950.4 × 1,992.06 µm
+     - 1.893 mm²
    * - Core less macros
-     - 0.840 mm²
+     - 0.837 mm²
 
 The planned size of the slice is about 18,500 cells. At the trial netlist the
 slice measured 18,256 logic cells at ``LAGS`` = 8 (3,519 registers) and 14,335
@@ -147,13 +147,13 @@ figures.
 Utilization is the placed standard-cell area (scan flops, clock gates and
 buffers included, fill and decap excluded) over the core area less the
 macros. On the trial outline it measured 41.5% after placement
-(slice-place-1) and 48.2% with scan inserted (slice-scan-1). At RTL freeze the
-routed slice measures 51.5% (slice-route-7, ``make utilization-slice``). The
-freeze aims at 52%. Outlines of 524 to 529 rows gave 50.4% to 53.1%
-(slice-route-3 to slice-route-6), since the area after repair moves by up to
-3% between outlines, and the 526-row outline (51.3%) missed setup and
-recovery. The 528-row outline, the nearest to 52% of those tried, is kept,
-0.5 points short.
+(slice-place-1) and 48.2% with scan inserted (slice-scan-1). The freeze aims
+at 52%. Outlines of 523 to 529 rows gave 50.4% to 53.5% (slice-route-3 to
+slice-route-9), since the area after repair moves by up to 3% between
+outlines. The 527-row outline gives 52.3% (slice-route-9, ``make
+utilization-slice``), the nearest to 52%, and meets timing, so it is the
+outline at RTL freeze. ``make utilization-slice`` holds the routed slice to
+52% within half a point, about one row's worth of core.
 
 The slice's ``beam_``, ``seq_``, ``cfg_`` and ``smp_phase`` pins are on its
 north edge, and its ``rd_`` pins on its south edge. The clock, reset and test
@@ -167,14 +167,14 @@ Top
 ---
 
 The plan's first estimate for the top was about 4,400 × 2,200 µm. The outline
-at RTL freeze is 4,400 × 2,203.4 µm (2:1, 9.69 mm²). The four slices stand R0 in a
+at RTL freeze is 4,400 × 2,199.62 µm (2:1, 9.68 mm²). The four slices stand R0 in a
 row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, so each slice and one
 plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
 
 * width: 320 µm west region + 4 × 960 µm + 3 × 40 µm + 120 µm east region =
   4,400 µm,
-* height: 2,003.4 µm of slice + a 100 µm strip north + a 100 µm strip south =
-  2,203.4 µm.
+* height: 1,999.62 µm of slice + a 100 µm strip north + a 100 µm strip south =
+  2,199.62 µm.
 
 The layout reads the slice's size from its abstract, so the top outline
 follows the slice's from the same widths.
