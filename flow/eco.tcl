@@ -246,6 +246,33 @@ if {$step eq "find"} {
     # routed wires.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
         -skip_gate_cloning -skip_pin_swap -verbose
+
+    # Delay the clock of port captures still short of the margin
+    # A port's budget counts from the mean clock arrival, and its capture flop gains nothing from sizing
+    # once the input buffer drives it directly. One buffer on the flop's clock pin moves its edge later,
+    # and the hold steps that follow keep its hold.
+    set delayed {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $setup_margin] {
+        # The path's pins run from its endpoint back to its start, through the launching clock if any
+        set pins [[$path_end path] pins]
+        set end [lindex $pins 0]
+        set start [get_full_name [lindex $pins end]]
+        set launched [lsearch -glob [lmap pin $pins {get_full_name $pin}] */CLK]
+        if {[llength [get_ports -quiet $start]] == 0 || $launched >= 0 \
+                || [llength [get_ports -quiet [get_full_name $end]]] > 0} {
+            continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+        if {[llength $clock_pin] == 1} {
+            lappend delayed [get_full_name $clock_pin]
+        }
+    }
+    foreach name [lsort -unique $delayed] {
+        puts "eco: delaying the clock of $name"
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] -buffer_name port_capture_delay \
+            -net_name port_capture_delay
+    }
     route_changed $before $work
 
     # Time the result on fresh wires
