@@ -2,9 +2,9 @@
 Foothill-XCOR integration notes
 ===============================
 
-Foothill-XCOR (``xcor_top``) is a hard block of 4,400 × 2,203.4 µm for the
+Foothill-XCOR (``xcor_top``) is a hard block of 4,400 × 2,199.62 µm for the
 chip's row between the down-converter on the west and the link block on the
-east. It contains four correlator slices (``xcor_slice``, 960 × 2,003.4 µm)
+east. It contains four correlator slices (``xcor_slice``, 960 × 1,999.62 µm)
 in a row, with the beamformer, register port, sequencer, clock generator and
 output framer around them. It runs from one chip clock, ``clk_core`` at
 175 MHz, and makes its divided clocks itself. Both outlines are those of RTL
@@ -112,27 +112,33 @@ flop and macro and 0.7 ns of skew.
      - Skew
      - Run
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
-     - 1.33 to 1.43 ns
-     - 0.098 ns
-     - slice-route-7
+     - 1.36 to 1.46 ns
+     - 0.095 ns
+     - slice-route-10
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
-     - 1.06 to 1.45 ns
-     - 0.391 ns
-     - slice-route-7
+     - 1.04 to 1.46 ns
+     - 0.417 ns
+     - slice-route-10
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.43 to 2.97 ns
-     - 0.543 ns
-     - top-route-13, flat timing
+     - 2.62 to 3.96 ns
+     - 1.335 ns (over the limit, open)
+     - top-route-18, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.29 to 3.00 ns
-     - 0.711 ns (over the limit, open)
-     - top-route-13, flat timing
+     - 2.79 to 3.27 ns
+     - 0.480 ns
+     - top-route-18, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.51 to 3.07 ns
-     - 0.564 ns
-     - top-route-13, flat timing
+     - 2.70 to 3.64 ns
+     - 0.943 ns (over the limit, open)
+     - top-route-18, flat timing
 
-The design review estimated about 4 ns for the total.
+The design review estimated about 4 ns for the total. The skew within
+``clk_core`` and ``clk_smp`` at the top exceeds the specification's 0.7 ns
+(open). The latest flops are the register file's in the east region, at the
+end of branches up to 14 buffers deep. Every path across the hierarchy meets
+setup and hold at both corners in both modes with these arrivals, and the
+slices' four clock pins are balanced to within 0.1 ns of each other, which
+keeps ``clk_acc`` inside the limit.
 
 Port budgets are counted from the mean clock arrival at the registers behind
 the ports, not from the clock pin. The block's insertion delay therefore
@@ -255,9 +261,10 @@ Scan
 In shift mode you hold ``test_mode``, ``scan_en`` and ``rst_n`` high and clock
 ``scan_clk`` at 25 MHz. The top has eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chain c runs through top segments and then through chain
-c%2 of slice c/2. In the slice both chains are stitched (1,672 flops each,
-slice-scan-1). The top's segments are not stitched yet, so the chain lengths
-at the top are not yet known.
+c%2 of slice c/2. Each slice chain holds 1,760 flops, and each top chain
+2,196 or 2,197 in all, 436 or 437 of them in the top (top-route-18, ``make
+scan-top``). Chains pass from one clock tree to another through lockup
+latches.
 
 Hand-off views
 ==============

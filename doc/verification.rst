@@ -384,15 +384,38 @@ concurrent assertions are run by the project's own check:
 .. code-block:: sh
 
    make assertions          # every run, from a random and an all-ones start state
-   make assertion-cases     # a clock generator that breaks smp_after_release
+   make assertion-cases     # damaged copies that must trip the release assertions
 
 The check builds the RTL and the bench with assertions enabled and passes
 only when all 24 runs end with ``BENCH PASS`` and no assertion fires. It also
-makes each of the seven assertion sites fail in a copy of its file, to show
-that each one is compiled in and evaluated. Two of them prove the multicycle
-of the units' reset release into ``clk_smp``: ``smp_after_release`` (no
-``clk_smp`` edge within three core edges of the release) and
-``units_leave_reset_together``.
+makes each of the nine assertion sites fail in a copy of its file, to show
+that each one is compiled in and evaluated. Four of them stand behind the
+constraints' multicycles on reset release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - What it states
+   * - ``smp_after_release``
+     - No ``clk_smp`` edge comes within three core edges of the units'
+       release.
+   * - ``units_leave_reset_together``
+     - Every unit and slice leaves reset on the same core edge.
+   * - ``register_file_quiet``
+     - No write, address or data reaches the register file in the first
+       three core cycles after the register unit leaves reset.
+   * - ``register_read_late``
+     - The register port takes no read data in the first six core cycles
+       after the register unit leaves reset.
+
+``make assertion-cases`` patches three copies of the RTL and runs one test
+on each: a clock generator that passes a ``clk_smp`` edge right after
+release trips ``smp_after_release``, a register port that leaves reset with
+access data 1 trips ``register_file_quiet``, and one that leaves reset about
+to take read data trips ``register_read_late``. All three trip their
+assertion, and all 24 runs pass on the RTL.
 
 Random start states
 ===================
@@ -422,10 +445,24 @@ Scan shift
 and ``make scan-top`` through the eight top chains with the slices' netlists
 behind them, at 25 MHz with ``test_mode`` and ``scan_en`` high. Each chain
 gets its own pseudo-random sequence, and the check measures the chain's
-length from the delay at which ``scan_out`` repeats it. On top-route-13 all
+length from the delay at which ``scan_out`` repeats it. On top-route-18 all
 eight chains pass, with 2,196 or 2,197 flops (436 or 437 top flops, the beam
 register copies among them, and a slice chain of 1,760). ``make
 scan-top-case`` shows the check failing on a chain that skips one flop.
+
+Utilization and timing across the hierarchy
+===========================================
+
+``make utilization-slice`` measures the routed slice's standard cells (fill
+left out) over the core less the memories, and fails more than half a point
+from 52%. It passes on slice-route-10 (52.3%) and failed on the 525-row trial
+slice-route-8 (53.2%, 1.2 points off).
+
+``make flat-timing`` times the top with the four slices' netlists in both
+modes at the slow and fast corners, on the corner parasitics of both levels
+(``flow/write_spef.tcl``), and fails on any negative slack, an insertion
+delay over 5.1 ns or a skew over 0.7 ns. A missing SPEF stops it. ``make
+flat-cases`` shows it failing on a slice whose clock arrives late.
 
 Not covered
 ===========

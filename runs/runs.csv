@@ -55,3 +55,11 @@ bench-cov-2,xcor_top,coverage,,,,,,,,RTL at freeze with the realign run (12 runs
 bench-mut-2,xcor_top,mutants,,,,,,,,RTL at freeze with the realign run; 28 of 30 caught over all modules and 17 of 20 in control logic (3 and 3 proved equivalent); realign catches two held-sum bits and drain_valid of the gate buffer and the beam product register's load in held cycles
 slice-route-8,xcor_slice,routed,0.072,0.000,0.157,,0,441422,26411,525 rows at RTL freeze (flow report): utilization 53.2%; not kept
 slice-route-9,xcor_slice,routed,0.119,0.000,0.122,,0,437189,25687,527 rows at RTL freeze (flow report): utilization 52.3%; on corner parasitics with the sign-off Liberty setup +0.082 and fast hold +0.056; kept
+top-route-14,xcor_top,routed,0.034,,0.176,,0,,,ECO on top-route-13 with corner parasitics one corner per session: two hold buffers off the pulse-sync capture and ten reset-chain cells sized; ECO timing -0.088 to +0.034
+top-signoff-5,xcor_top,sign-off,0.024,,,,,,,whole sign-off of top-route-14 stopped during DRC after 78 minutes: every finished check passed (slack 42 of 44 with the two pending rows to remove; mutants passed); DRC LVS levels not run; not counted
+slice-signoff-5,xcor_slice,sign-off,,,,,,,,sign-off of the 527-row slice stopped after electrical failed on one memory output at 64.81 fF (limit 64); not counted
+slice-route-10,xcor_slice,routed,0.082,0.000,0.056,,0,437196,25688,slice-route-9 rebuilt in place with the slice ECO: one buffer on the memory output net; ECO timing at slow and fast corners; utilization 52.3%
+top-route-15,xcor_top,routed,0.079,,0.059,,0,,,top rebuilt on slice-route-10 with corner views; ECO fan-out repair changed 1835 nets; flat timing clk_core skew 1.206 and clk_smp 0.720
+top-route-16,xcor_top,routed,0.079,,0.090,,0,,,ECO hold steps moved behind the repair; top-signoff-6 started on it and stopped when the constraints changed; not counted
+top-route-17,xcor_top,routed,-0.475,,,508,0,,,register unit release multicycle and timing repair kept off the clock tree: the routed tree spreads clk_core registers 2.5 to 3.75 ns and the read pipeline misses by 0.475; setting taken back
+top-route-18,xcor_top,routed,0.038,,0.083,574,0,,,release multicycle with repairs on the tree and the port capture clock delayed in the ECO; flat timing passes every path and clk_acc skew 0.480 but clk_core skew 1.335 and clk_smp 0.943
