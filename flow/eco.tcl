@@ -247,11 +247,17 @@ if {$step eq "find"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down -skip_buffer_removal \
         -skip_gate_cloning -skip_pin_swap -verbose
 
-    # Delay the clock of port captures still short of the margin
-    # A port's budget counts from the mean clock arrival, and its capture flop gains nothing from sizing
-    # once the input buffer drives it directly. One buffer on the flop's clock pin moves its edge later,
-    # and the hold steps that follow keep its hold.
-    set delayed {}
+    route_changed $before $work
+
+    # Time the result on fresh wires
+    extract_corner $work
+
+    # Delay the clock of captures from ports and slices still short of the margin
+    # Such a path starts at a port budget or at a slice's output and crosses no register of the top, so
+    # once sizing is spent only a later capture edge helps. One buffer on the flop's clock pin moves its
+    # edge later, and the hold steps that follow keep its hold. This is judged on the routed wires,
+    # because the repair's own estimates put some of these paths above the margin.
+    set delayed [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
             -slack_max $setup_margin] {
         # The path's pins run from its endpoint back to its start, through the launching clock if any
@@ -263,20 +269,23 @@ if {$step eq "find"} {
                 || [llength [get_ports -quiet [get_full_name $end]]] > 0} {
             continue
         }
-        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
-        if {[llength $clock_pin] == 1} {
-            lappend delayed [get_full_name $clock_pin]
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                dict set delayed [get_full_name $pin] $pin
+            }
         }
     }
-    foreach name [lsort -unique $delayed] {
-        puts "eco: delaying the clock of $name"
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] -buffer_name port_capture_delay \
-            -net_name port_capture_delay
+    if {[dict size $delayed] > 0} {
+        set before [net_signatures]
+        global_route -start_incremental
+        dict for {name pin} $delayed {
+            puts "eco: delaying the clock of $name"
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name port_capture_delay \
+                -net_name port_capture_delay
+        }
+        route_changed $before $work
+        extract_corner $work
     }
-    route_changed $before $work
-
-    # Time the result on fresh wires
-    extract_corner $work
     worst_slacks after
     report_checks -path_delay max -group_path_count 3 -format end
 

@@ -122,6 +122,21 @@ for {set c 0} {$c < 8} {incr c} {
     lappend segments $segment
 }
 
+# Start every chain beside the scan pins
+# A chain's first flop captures a clocked port in functional mode, and sign-off holds such flops to
+# within 0.5 ns of their mean clock arrival. Heads spread across the die differed by 0.85 ns
+# (top-route-18), so chains 1 to 7 start with one of the first clk_core flops of the westmost
+# segment, beside the scan pins, before their own segment.
+set west [lindex $segments 0]
+if {[llength [lsearch -all -index 1 [lrange $west 0 6] clk_core]] != 7} {
+    error "scan_stitch: the westmost segment does not start with seven clk_core flops"
+}
+set heads [lrange $west 0 6]
+set segments [lreplace $segments 0 0 [lrange $west 7 end]]
+for {set c 1} {$c < 8} {incr c} {
+    set segments [lreplace $segments $c $c [concat [list [lindex $heads [expr {$c - 1}]]] [lindex $segments $c]]]
+}
+
 # Make a net on a pin that has none
 proc ensure_net {iterm name} {
     set net [$iterm getNet]
