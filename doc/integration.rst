@@ -80,8 +80,8 @@ The Foothill-XCOR specification, Power grid, derives the pitch.
 
 Static IR drop is limited to 3% of the supply per rail, and the levels share
 it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
-TopMetal1 straps comes on top of that. The routed slice measured 1.49 mV
-(0.124%) (slice-signoff-4) and the routed top 1.69 mV (0.141%)
+TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
+(0.115%) (slice-signoff-6) and the routed top 1.69 mV (0.141%)
 (top-signoff-4).
 
 The pitch of the chip's TopMetal2 grid is not yet fixed, and the top's
@@ -120,25 +120,24 @@ flop and macro and 0.7 ns of skew.
      - 0.417 ns
      - slice-route-10
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.62 to 3.96 ns
-     - 1.335 ns (over the limit, open)
-     - top-route-18, flat timing
+     - 2.65 to 3.30 ns
+     - 0.650 ns
+     - top-route-19, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.79 to 3.27 ns
-     - 0.480 ns
-     - top-route-18, flat timing
+     - 2.79 to 3.30 ns
+     - 0.514 ns
+     - top-route-19, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.70 to 3.64 ns
-     - 0.943 ns (over the limit, open)
-     - top-route-18, flat timing
+     - 2.66 to 3.89 ns
+     - 1.228 ns (over the limit, open)
+     - top-route-19, flat timing
 
 The design review estimated about 4 ns for the total. The skew within
-``clk_core`` and ``clk_smp`` at the top exceeds the specification's 0.7 ns
-(open). The latest flops are the register file's in the east region, at the
-end of branches up to 14 buffers deep. Every path across the hierarchy meets
-setup and hold at both corners in both modes with these arrivals, and the
-slices' four clock pins are balanced to within 0.1 ns of each other, which
-keeps ``clk_acc`` inside the limit.
+``clk_smp`` exceeds the specification's 0.7 ns (open): the slice copies of
+the beam register, in the pockets of the north strip, are the latest. Every
+path across the hierarchy meets setup and hold at both corners in functional
+mode with these arrivals, and the slices' four clock pins are balanced to
+within 0.1 ns of each other, which keeps ``clk_acc`` inside the limit.
 
 Port budgets are counted from the mean clock arrival at the registers behind
 the ports, not from the clock pin. The block's insertion delay therefore

@@ -63,3 +63,5 @@ top-route-15,xcor_top,routed,0.079,,0.059,,0,,,top rebuilt on slice-route-10 wit
 top-route-16,xcor_top,routed,0.079,,0.090,,0,,,ECO hold steps moved behind the repair; top-signoff-6 started on it and stopped when the constraints changed; not counted
 top-route-17,xcor_top,routed,-0.475,,,508,0,,,register unit release multicycle and timing repair kept off the clock tree: the routed tree spreads clk_core registers 2.5 to 3.75 ns and the read pipeline misses by 0.475; setting taken back
 top-route-18,xcor_top,routed,0.038,,0.083,574,0,,,release multicycle with repairs on the tree and the port capture clock delayed in the ECO; flat timing passes every path and clk_acc skew 0.480 but clk_core skew 1.335 and clk_smp 0.943
+top-signoff-7,xcor_top,sign-off,,,,,,,,whole sign-off of top-route-18: slack electrical equiv bench gatesim lvs pass; clocks failed on port skew (scan chain 7 head 0.745 ns past the mean of the nine port registers); stopped before DRC finished when the layout changed; not counted
+top-route-19,xcor_top,routed,0.078,,0.081,,0,,,chains start beside the scan pins and the ECO delays capture clocks of port and slice paths on routed wires; flat timing passes clk_core skew 0.650 and clk_acc 0.514; clk_smp skew 1.228 and shift output hold -0.070 at beam_data[38] open

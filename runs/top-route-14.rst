@@ -1,4 +1,4 @@
-top-route-14 to top-route-18: the timing ECO, the slice's corner views and the 527-row outline
+top-route-14 to top-route-19: the timing ECO, the slice's corner views and the 527-row outline
 =============================================================================================
 
 top-signoff-4 left two misses at the top (recovery -0.048 ns into the register file, setup -0.078 ns
@@ -86,3 +86,31 @@ looked for a tree with less spread. The timer's spread of the clk_core registers
 (derates included) was 0.679 ns with the committed settings, the same with a skew bound of 0.2 ns
 in place of 0.35 ns, 0.914 ns with buffers of drive 4 and up only, and 0.864 ns with a buffer every
 100 um along the trunk. None was taken further, and the skew within clk_core and clk_smp stays open.
+
+top-signoff-7 ran the whole sign-off on top-route-18. Slack, electrical, equivalence, bench,
+gate-level runs, LVS and the rest passed, and one clock item failed::
+
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.74485 ns (at most 0.5), u_reg_file.staged_pair[4][0]$_DFFE_PP0P_/CLK at 3.31, mean 2.565; 1 of 9 port registers over
+
+The nine port registers of clk_core are the pulse-sync capture and the first flop of each scan chain,
+which captures its scan_in port in functional mode. The chains started in their own segments, west to
+east across the die, and chain 7's first flop stood in the east region. The run was stopped before
+its DRC finished, when the layout changed under it, and is not counted.
+
+top-route-19 starts chains 1 to 7 with one of the first clk_core flops of the westmost segment,
+beside the scan pins, and its ECO judges captures of paths from ports and slices on the routed wires
+(the framer's capture of slice 0's read data had stayed 0.03 ns short, above the margin by the
+repair's estimates). The ECO's timing after all steps:
+
+    eco: after func slow worst setup 0.078 ns, worst hold 0.126 ns
+    eco: after func fast worst setup 0.690 ns, worst hold 0.081 ns
+    eco: after shift slow worst setup 16.600 ns, worst hold 0.126 ns
+    eco: after shift fast worst setup 17.770 ns, worst hold 0.081 ns
+
+Flat timing on top-route-19 passes every path in functional mode at both corners, clk_core's skew
+(0.650 ns, 2.653 to 3.304 ns) and clk_acc's (0.514 ns). It fails on skew within clk_smp (1.228 ns,
+2.657 ns to 3.885 ns at a slice copy of the beam register in the north strip) and, in shift mode,
+on output hold at beam_data[38] (-0.059 ns slow, -0.070 ns fast): the slices' flops count in the
+tester clock's mean arrival across the hierarchy and move the port's reference by about 0.15 ns
+against the top alone, where the same output meets hold by 0.081 ns. ``make scan-top`` passes on
+all eight chains.
