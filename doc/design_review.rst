@@ -223,7 +223,9 @@ Figures rechecked without a fault
 * Beam latency: three sample periods, at most 105.2 ns pin to pin against
   114 ns.
 * Slice area: about 47% utilization at the first outline, so the outline
-  shrank toward 52%, and the frozen outline gives 51.5% (slice-route-7). ``make check-floorplan-slice`` holds the placed slice
+  shrank toward 52%, and the frozen 527-row outline gives 52.3%
+  (slice-route-10), which ``make utilization-slice`` holds to 52% within half a
+  point. ``make check-floorplan-slice`` holds the placed slice
   to the floorplan targets (utilization, keep-outs, macro orientation and
   column order), and the same check holds the top's channels to 40 µm
   (top-place-3, top-place-4).

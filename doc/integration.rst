@@ -291,8 +291,9 @@ every file in it is named after the level (``NAME`` below).
      - Timing model of the cell ``NAME``, one file per corner.
    * - ``NAME.v``
      - Final netlist, without fill and other physical-only cells.
-   * - ``NAME.spef``
-     - Parasitics extracted from the routed level.
+   * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
+       ``NAME_fast_1p32V_m40C.spef``
+     - Parasitics extracted from the routed level, one file per corner.
    * - ``NAME.sdc``
      - The level's constraints, copied unchanged.
    * - ``NAME.pins``
@@ -333,5 +334,9 @@ The top's view is timed through the slices. Its session reads the slice's
 view of the same corner, so the arcs at the top's pins include the paths into
 and out of the slices.
 
-The kit's extraction rules have a single corner, so each level has one SPEF.
-Use it with each of the three Liberty corners.
+The kit's extraction rules have a single corner. The three SPEF files carry
+that extraction with the cut layers at the tech LEF's resistance, and with
+the capacitance unit scaled to 1.12 at the slow corner and 0.88 at the fast
+corner, which are the maximum and minimum capacitance that sign-off applies.
+Each Liberty file was written from the SPEF of its own corner, with the cell
+Liberty of the layout flow's platform, which is the one that sign-off reads.
