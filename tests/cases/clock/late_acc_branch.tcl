@@ -1,14 +1,16 @@
 # Delay the clk_acc branch
 
-# Swap the first buffer behind the clk_acc gate for a delay cell, so that the whole gated branch is
-# clocked late against the clk_core flops it exchanges data with
+# Put two delay cells right behind the clk_acc gate, so that the whole gated branch is clocked about
+# 1.2 ns late against the clk_core flops it exchanges data with. The tree may start with a buffer or an
+# inverter there, so the cells are added rather than swapped in.
 set block [ord::get_db_block]
 set gate [$block findInst u_acc_gate.u_cell]
-foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-        puts "late_acc_branch: [$inst getName] is now a delay cell"
-        break
-    }
+if {$gate eq "NULL"} {
+    error "late_acc_branch: no clk_acc gate"
 }
+set gated [[$gate findITerm GCLK] getNet]
+foreach stage {1 2} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$gated getName]] \
+        -buffer_name late_acc_delay -net_name late_acc_delay
+}
+puts "late_acc_branch: two delay cells now drive the gated branch of [$gated getName]"
