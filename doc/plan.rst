@@ -277,9 +277,21 @@ releases the unit on a core edge at least four core cycles ahead of the next
 ``clk_smp`` edge, so the release has four core cycles to every ``clk_smp``
 flop (setup multicycle 4 on the launching clock, removal at the launching
 edge). The assertions ``smp_after_release`` and ``units_leave_reset_together``
-state this, and ``make assertions`` runs them with the testbench. The other
-multicycle is on the ``smp_sync`` port (see below), and a testbench assertion
-covers it.
+state this, and ``make assertions`` runs them with the testbench. Within
+``clk_core``, the register unit's release has two core cycles into the
+register file's ``clk_core`` flops (removal at the launching edge): no write,
+address or data reaches the register file in the first three core cycles
+after release, and no read data is taken in the first six, so its staged set
+holds and its read pipeline refills before it is read whichever of two edges
+releases a flop. The assertions ``register_file_quiet`` and
+``register_read_late`` state this. The other multicycle is on the
+``smp_sync`` port (see below), and a testbench assertion covers it.
+
+After routing, each level takes a timing ECO that times one corner and one
+mode per session on the corner parasitics that sign-off extracts. At the top
+it balances the four slices' clock pins to within 0.1 ns, because
+``clk_acc``'s skew across the slices adds the spread of those pins to the
+skew inside a slice (0.42 ns).
 
 The slice's copy of the phase
 -----------------------------
@@ -893,15 +905,17 @@ Status
 ======
 
 RTL freeze is declared. Later RTL changes need a reason from a report, a
-review or a failing test. The slice is 960 × 2,003.4 µm and the top 4,400 ×
-2,203.4 µm. Both levels are scan-stitched, given their clock trees, routed,
-repaired after routing (the top) and streamed to GDS (slice-route-7,
-top-route-13). The slice passes every check of the sign-off (slice-signoff-4).
-The top misses reset recovery at its register unit by 0.05 ns and the
-pulse-sync capture by 0.08 ns, and flat timing adds the ``clk_acc`` skew
-across the slices and a shift-mode output hold, as the sign-off's pending list
-records. The slice's utilization is 51.5% against the 52% aimed at, on the
-nearest outline of those tried. Figures that name a run were measured in it, and the others are
+review or a failing test. The slice is 960 × 1,999.62 µm (52.3% utilization)
+and the top 4,400 × 2,199.62 µm. Both levels are scan-stitched, given their
+clock trees, routed, taken through a timing ECO on sign-off's corner
+parasitics and streamed to GDS (slice-route-10, top-route-19). The slice
+passes every check of the sign-off (slice-signoff-6). On the top's final layout every check that finished passes (top-signoff-8,
+26 checks, timing among them), and its DRC, LVS and level checks did not
+finish in the session. Flat
+timing passes every functional path at both corners and keeps ``clk_core``
+and ``clk_acc`` within the skew limit, and it leaves two items open: skew
+within ``clk_smp`` (1.228 ns) and a shift-mode output hold at
+``beam_data[38]`` (-0.070 ns), as the sign-off's pending list records. Figures that name a run were measured in it, and the others are
 derivations from the kit's data and the specification's limits, or the
 plan's estimates. Figures that rest on the slice's abstract and timing views
 at the top are estimates.

@@ -65,3 +65,5 @@ top-route-17,xcor_top,routed,-0.475,,,508,0,,,register unit release multicycle a
 top-route-18,xcor_top,routed,0.038,,0.083,574,0,,,release multicycle with repairs on the tree and the port capture clock delayed in the ECO; flat timing passes every path and clk_acc skew 0.480 but clk_core skew 1.335 and clk_smp 0.943
 top-signoff-7,xcor_top,sign-off,,,,,,,,whole sign-off of top-route-18: slack electrical equiv bench gatesim lvs pass; clocks failed on port skew (scan chain 7 head 0.745 ns past the mean of the nine port registers); stopped before DRC finished when the layout changed; not counted
 top-route-19,xcor_top,routed,0.078,,0.081,,0,,,chains start beside the scan pins and the ECO delays capture clocks of port and slice paths on routed wires; flat timing passes clk_core skew 0.650 and clk_acc 0.514; clk_smp skew 1.228 and shift output hold -0.070 at beam_data[38] open
+top-signoff-8,xcor_top,sign-off,0.070,,0.077,,,,,whole sign-off of top-route-19 with --record: all 26 finished checks pass (slack electrical clocks equiv gatesim ir mutants 28/30 17/20); DRC stopped after 72 minutes; not a sign-off; no figures recorded
+top-drc-1,xcor_top,sign-off,,,,,,,,--only drc lvs levels on top-route-19: LVS 10 of 11 items pass; the slice's GDS rewritten by a re-run of its ECO stage has no sign-off of its own; DRC still running at the end of the session

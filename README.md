@@ -8,58 +8,77 @@ sums leave east as 64-bit frames. It is built hierarchically: the correlator sli
 SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds the clock generator,
 beamformer, register port, sequencer and output framer.
 
-<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-7" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-13" width="560">
+<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-10" width="160">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-19" width="560">
 
-The routed slice (run slice-route-7) and the routed top with its four slices (run top-route-13), drawn
+The routed slice (run slice-route-10) and the routed top with its four slices (run top-route-19), drawn
 by `make pictures`.
 
 **RTL freeze is declared** at the RTL of commit 977ce45. Later RTL changes need a reason from a report,
-a review or a failing test. The outlines (die areas) at freeze:
+a review or a failing test. One followed, for the top's recovery miss in top-signoff-4: two assertions
+(`register_file_quiet`, `register_read_late`) state the register unit's quiet start that the
+constraints now rely on, and they synthesize to nothing. The outlines (die areas) at freeze:
 
 | Level | Outline | Core | Utilization |
 |---|---|---|---|
-| `xcor_slice` | 960 x 2,003.4 um | (4.8, 3.78) to (955.2, 1,999.62) um, 528 rows | 51.5% of the core less the memories (slice-route-7) |
-| `xcor_top` | 4,400 x 2,203.4 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
+| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories (slice-route-10) |
+| `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
 
-**Status: not signed off.** Both levels are routed to GDS from committed files and have been through
-the whole sign-off (slice-signoff-4, top-signoff-4). The slice is signed off: every check passes (SIGNOFF PASS). The top passes the layout, DRC, LVS, equivalence, crossing, gate-level, coverage and level checks, and misses setup at the pulse-sync capture (-0.078 ns) and reset recovery at its register unit (-0.048 ns, 8 endpoints); its mutant bar over all modules missed in that run (25 of 30 against 26, with one analysis cut short by the machine's load) and passed when the check was run again alone on the same commit (26 of 30). Every open
-item stands with its figure and cause in `signoff/pending`; the project's own checks that the sign-off
-does not make (flat timing, clock insertion and skew, scan shift through every chain, the four-state
-reset check, the assertions, the floorplan targets) are in the table below.
+**Status: the slice is signed off; the top is not.** slice-signoff-6 passes every check of the slice
+(SIGNOFF PASS). On the top's final layout (top-route-19), top-signoff-8 passed all 26 checks that
+finished: timing (setup +0.070 ns, hold +0.077 ns, recovery met), electrical, clocks, equivalence,
+crossings, gate-level runs, coverage, mutants and IR among them. Its DRC, which runs the kit's main
+rules on two threads a deck, had not finished after 72 minutes and was stopped for the session's time.
+A second run of the DRC, LVS and level checks passed 10 of 11 LVS items. The eleventh failed because
+the slice's GDS was written again by a re-run of its ECO stage after slice-signoff-6, with the same
+layout (the DEF is identical but for its header), so that file has no sign-off of its own. That run's
+DRC was still going at the end of the session. The top's last complete DRC and LVS passes are those of
+top-route-13 (top-signoff-4).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (see `runs/runs.csv` and the records beside it), at
-commit 977ce45 (the RTL, constraints and layout scripts of both routed databases).
+commit 9336f0e (the RTL, constraints and layout scripts of both routed databases). Timing figures of the ECO and of flat timing use the corner parasitics that sign-off
+extracts (the tech LEF's via resistance, 12% more capacitance at the slow corner and 12% less at the fast
+one) and the platform's cell Liberty that sign-off reads.
 
 | Target | Limit | Slice | Top | Runs |
 |---|---|---|---|---|
-| Clock | 175 MHz (5.714 ns), slow corner, 5% OCV | setup +0.099 ns | setup -0.078 ns at one endpoint, recovery -0.048 ns (open) | slice-signoff-4, top-signoff-4 |
-| Hold, both modes, slow and fast | at least 0 | +0.054 ns | +0.075 ns | slice-signoff-4, top-signoff-4 |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.06 to 1.45 ns | 2.29 to 3.07 ns across the hierarchy | slice-route-7, top-route-13 (flat timing) |
-| Skew within each clock | at most 0.7 ns | 0.10 ns (clk_core), 0.39 ns (clk_acc) | 0.54 ns (clk_core), 0.711 ns (clk_acc, open), 0.56 ns (clk_smp) | slice-route-7, top-route-13 (flat timing) |
-| Skew between related clocks at crossing flops | at most 0.7 ns | 0.39 ns (clk_core to clk_acc) | 0.43 ns across slice edges | slice-route-7, top-route-13 (flat timing) |
-| Static IR drop per rail | 1.5% per level | 0.124% | 0.141%, fed over all top straps (the chip's TopMetal2 pitch is not fixed) | slice-signoff-4, top-signoff-4 |
+| Clock | 175 MHz (5.714 ns), slow corner, 5% OCV | setup +0.117 ns | setup +0.070 ns, recovery met | slice-signoff-6, top-signoff-8 |
+| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.077 ns | slice-signoff-6, top-signoff-8 |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.65 to 3.89 ns across the hierarchy | slice-route-10, top-route-19 (flat timing) |
+| Skew within each clock | at most 0.7 ns | 0.095 ns (clk_core), 0.417 ns (clk_acc) | 0.650 ns (clk_core), 0.514 ns (clk_acc), 1.228 ns (clk_smp, open) | slice-route-10, top-route-19 (flat timing) |
+| Skew between related clocks at crossing flops | at most 0.7 ns | 0.417 ns (clk_core to clk_acc) | 0.636 ns across slice edges | slice-route-10, top-route-19 (flat timing) |
+| Static IR drop per rail | 1.5% per level | 0.115% | 0.14% (1.64 mV on VDD), fed over all top straps (the chip's TopMetal2 pitch is not fixed) | slice-signoff-6, top-signoff-8 |
 | Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods after every reset and pulse sync | bench (sign-off) |
 | Lags per pair | 6 to 8 | | 8 | bench (sign-off) |
 | Lag product rate | at least 16 pairs x lags per set | | 128 per set (1.0) | bench (sign-off) |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes from all four start phases | bench (`+test=phase`, `+test=release`) |
-| Slice utilization at RTL freeze | 52% | 51.5% (open, see below) | | slice-route-3 to slice-route-7 |
-| Channels between slices | at most 40 um | | 40 um | top-route-13 |
-| Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 20,743 logic cells | slice-signoff-4, top-signoff-4 |
-| DRC and LVS | clean | pass | pass (main rules; the extra rules left out as at release) | slice-signoff-4, top-signoff-4 |
-| Gate-level runs from random starts | pass | pass | pass | slice-signoff-4, top-signoff-4 |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-4, top-signoff-4 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 26 of 30, 15 of 20 (25 of 30 in the loaded full run) | slice-signoff-4, top-signoff-4 |
+| Phase after reset and pulse sync | same phase, periods never shortened | | passes from all four start phases | bench (`+test=phase`, `+test=release`, `+test=realign`) |
+| Slice utilization at RTL freeze | 52% | 52.3% (`make utilization-slice`, within half a point) | | slice-route-3 to slice-route-10 |
+| Channels between slices | at most 40 um | | 40 um | top-route-19 |
+| Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | slice-signoff-6, top-route-19 (synthesis) |
+| DRC and LVS | clean | pass (main and extra rules) | not finished on top-route-19 (LVS 10 of 11 items, see Status); both passed on top-route-13 | slice-signoff-6, top-signoff-8, top-signoff-4 |
+| Gate-level runs from random starts | pass | pass (24 runs) | pass (24 runs) | slice-signoff-6, top-signoff-8 |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-6, top-signoff-8 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | slice-signoff-6, top-signoff-8 |
 | No control output unknown after reset | | | passes (`make four-state`) | CI |
-| Assertions, every run from two start states | none fires | | 22 of 22 runs pass (`make assertions`) | CI |
-| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,196 or 2,197 | `make scan-slice`, `make scan-top` on slice-route-7, top-route-13 |
-| Timing across the hierarchy, both modes and corners | no negative slack | | fails: smp_sync capture -0.152 ns (func, slow), shift-mode output hold at `beam_data[54]` -0.019 ns (fast) | top-route-13 (`make flat-timing`) |
+| Assertions, every run from two start states | none fires | | 24 of 24 runs pass, each of the 9 sites seen to fire when damaged (`make assertions`, `make assertion-cases`) | CI |
+| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | `make scan-slice`, `make scan-top` on slice-route-10, top-route-19 |
+| Timing across the hierarchy, both modes and corners | no negative slack | | functional mode passes at both corners; shift-mode output hold at `beam_data[38]` -0.070 ns (fast, open) | top-route-19 (`make flat-timing`) |
 
-The slice's outline was kept at 528 rows. Outlines of 524 to 529 rows gave 50.4% to 53.1%, because the
-cell area after repair moves by up to 3% from one outline to the next, and the 528-row outline is the
-nearest to 52% of those tried (runs/slice-route-3.rst).
+Open items, each with its figure and cause in `signoff/pending`: the skew within `clk_smp` across the hierarchy (1.228 ns
+against 0.7 ns, the slice copies of the beam register in the north strip latest) and a shift-mode
+output hold at `beam_data[38]` across the hierarchy (-0.070 ns), which the top alone meets by 0.081 ns.
+The top's DRC, LVS and level checks on its final layout did not finish in the session (see Status).
+
+The top's layout ends in a timing ECO (`make eco-top`, runs/top-route-14.rst). The flow's own
+repairs time the layout with two corners in one session, nominal capacitance and vias at a tenth of
+the kit's resistance, and they left the top 0.05 to 0.5 ns off sign-off's figures. The ECO times one
+corner and one mode per session on the corner parasitics, balances the four slices' clock pins, takes
+out hold buffers that both modes can spare, repairs slew, capacitance and setup, delays the clock of
+port and slice captures still short of the margin, repairs hold at the fast corner in both modes, and
+routes the changed nets again. The slice has the same stage for slew, capacitance and setup
+(`make eco-slice`).
 
 ## Using the repository
 
@@ -81,12 +100,12 @@ Other targets:
 
 | Target | What it builds or runs |
 |---|---|
-| `make final-slice`, `make final-top` | each level from RTL to routed database, DEF and GDS under `build/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints and pin order of both levels in `build/handoff/` |
+| `make final-slice`, `make final-top` | each level from RTL to routed database, DEF and GDS under `build/`, through the ECO stage (`make eco-slice`, `make eco-top`) |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, constraints and pin order of both levels in `build/handoff/` |
 | `make signoff` | builds both levels to GDS, then runs the whole sign-off of both and the project's own checks |
 | `make flat-timing` | timing across the hierarchy in both modes at the slow and fast corners |
 | `make clock-slice`, `make scan-slice`, `make scan-top`, `make four-state`, `make assertions` | the clock, scan-shift, reset and assertion checks that the sign-off does not make |
-| `make utilization-slice` | the routed slice's standard-cell utilization |
+| `make utilization-slice` | the routed slice's standard-cell utilization, held to 52% within half a point |
 | `make pictures` | the layout pictures in `doc/img/` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs
