@@ -67,3 +67,4 @@ top-signoff-7,xcor_top,sign-off,,,,,,,,whole sign-off of top-route-18: slack ele
 top-route-19,xcor_top,routed,0.078,,0.081,,0,,,chains start beside the scan pins and the ECO delays capture clocks of port and slice paths on routed wires; flat timing passes clk_core skew 0.650 and clk_acc 0.514; clk_smp skew 1.228 and shift output hold -0.070 at beam_data[38] open
 top-signoff-8,xcor_top,sign-off,0.070,,0.077,,,,,whole sign-off of top-route-19 with --record: all 26 finished checks pass (slack electrical clocks equiv gatesim ir mutants 28/30 17/20); DRC stopped after 72 minutes; not a sign-off; no figures recorded
 top-drc-1,xcor_top,sign-off,,,,,,,,--only drc lvs levels on top-route-19: LVS 10 of 11 items pass; the slice's GDS rewritten by a re-run of its ECO stage has no sign-off of its own; DRC still running at the end of the session
+slice-signoff-7,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,whole sign-off with --record on the slice GDS written again by the re-run ECO stage (same layout): SIGNOFF PASS with the figures of slice-signoff-6

@@ -1,5 +1,5 @@
-slice-signoff-5 and slice-signoff-6: the 527-row slice
-=======================================================
+slice-signoff-5 to slice-signoff-7: the 527-row slice
+=====================================================
 
 slice-signoff-5 took the 527-row slice (slice-route-9, rebuilt in place) through the whole sign-off
 of ``signoff/xcor_slice.toml``. It failed on one pin and was stopped::
@@ -37,3 +37,9 @@ Mutants                         28 of 30 over all modules, 16 of 20 control
 
 The bench ran twelve runs, the realign run among them. The gate-level runs (24) pass from random
 starts.
+
+A change to the ECO script, which both levels share, re-ran the slice's ECO stage at 06:18. It made
+the same two routing changes, and the slice's DEF is identical to the one slice-signoff-6 read apart
+from its header, but the GDS was written again, and the top's LVS then found no sign-off of that file.
+slice-signoff-7 ran the whole sign-off again on it with ``--record``, on fourteen threads, in 25
+minutes: SIGNOFF PASS, with every figure as in slice-signoff-6.

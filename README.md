@@ -24,15 +24,16 @@ constraints now rely on, and they synthesize to nothing. The outlines (die areas
 | `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories (slice-route-10) |
 | `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
 
-**Status: the slice is signed off; the top is not.** slice-signoff-6 passes every check of the slice
-(SIGNOFF PASS). On the top's final layout (top-route-19), top-signoff-8 passed all 26 checks that
+**Status: the slice is signed off; the top is not.** slice-signoff-6 passed every check of the slice
+(SIGNOFF PASS), and slice-signoff-7 passed them again, with the same figures, on the slice's GDS as it
+now stands. On the top's final layout (top-route-19), top-signoff-8 passed all 26 checks that
 finished: timing (setup +0.070 ns, hold +0.077 ns, recovery met), electrical, clocks, equivalence,
 crossings, gate-level runs, coverage, mutants and IR among them. Its DRC, which runs the kit's main
 rules on two threads a deck, had not finished after 72 minutes and was stopped for the session's time.
 A second run of the DRC, LVS and level checks passed 10 of 11 LVS items. The eleventh failed because
 the slice's GDS was written again by a re-run of its ECO stage after slice-signoff-6, with the same
-layout (the DEF is identical but for its header), so that file has no sign-off of its own. That run's
-DRC was still going at the end of the session. The top's last complete DRC and LVS passes are those of
+layout (the DEF is identical but for its header), so that file had no sign-off of its own until slice-signoff-7. That
+run's DRC was still going when it was stopped, and the top's LVS was not run again after slice-signoff-7. The top's last complete DRC and LVS passes are those of
 top-route-13 (top-signoff-4).
 
 ## Targets and results
@@ -57,7 +58,7 @@ one) and the platform's cell Liberty that sign-off reads.
 | Slice utilization at RTL freeze | 52% | 52.3% (`make utilization-slice`, within half a point) | | slice-route-3 to slice-route-10 |
 | Channels between slices | at most 40 um | | 40 um | top-route-19 |
 | Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | slice-signoff-6, top-route-19 (synthesis) |
-| DRC and LVS | clean | pass (main and extra rules) | not finished on top-route-19 (LVS 10 of 11 items, see Status); both passed on top-route-13 | slice-signoff-6, top-signoff-8, top-signoff-4 |
+| DRC and LVS | clean | pass (main and extra rules) | not finished on top-route-19 (LVS 10 of 11 items, see Status); both passed on top-route-13 | slice-signoff-7, top-signoff-8, top-signoff-4 |
 | Gate-level runs from random starts | pass | pass (24 runs) | pass (24 runs) | slice-signoff-6, top-signoff-8 |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-6, top-signoff-8 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | slice-signoff-6, top-signoff-8 |
