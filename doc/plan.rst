@@ -910,8 +910,8 @@ and the top 4,400 × 2,199.62 µm. Both levels are scan-stitched, given their
 clock trees, routed, taken through a timing ECO on sign-off's corner
 parasitics and streamed to GDS (slice-route-10, top-route-19). The slice
 passes every check of the sign-off (slice-signoff-6). On the top's final layout every check that finished passes (top-signoff-8,
-26 checks, timing among them), and its DRC, LVS and level checks did not
-finish in the session. Flat
+26 checks, timing among them), LVS and the level checks pass on it
+(top-lvs-1), and its DRC did not finish in the session. Flat
 timing passes every functional path at both corners and keeps ``clk_core``
 and ``clk_acc`` within the skew limit, and it leaves two items open: skew
 within ``clk_smp`` (1.228 ns) and a shift-mode output hold at

@@ -46,3 +46,11 @@ Every timing item passed in this run, setup and recovery among them, which top-s
 open, and so did the clock items, among them the port skew that failed top-signoff-7. The project's
 own flat timing on the same layout fails on skew within clk_smp (1.228 ns) and on a shift-mode output
 hold at beam_data[38] (-0.070 ns), as the pending list records (runs/top-route-14.rst).
+
+After slice-signoff-7 had signed off the slice's GDS again, top-lvs-1 ran the LVS and level checks
+alone on top-route-19::
+
+    PASS  lvs          10 of 10 items passed
+    PASS  levels       1 of 1 items passed
+
+The top's DRC on this layout is the one check that did not finish in the session.

@@ -32,8 +32,10 @@ crossings, gate-level runs, coverage, mutants and IR among them. Its DRC, which 
 rules on two threads a deck, had not finished after 72 minutes and was stopped for the session's time.
 A second run of the DRC, LVS and level checks passed 10 of 11 LVS items. The eleventh failed because
 the slice's GDS was written again by a re-run of its ECO stage after slice-signoff-6, with the same
-layout (the DEF is identical but for its header), so that file had no sign-off of its own until slice-signoff-7. That
-run's DRC was still going when it was stopped, and the top's LVS was not run again after slice-signoff-7. The top's last complete DRC and LVS passes are those of
+layout (the DEF is identical but for its header), so that file had no sign-off of its own until slice-signoff-7. After
+it, a run of the LVS and level checks alone (top-lvs-1) passed both on the top's final layout. The top's
+DRC on that layout did not finish in the session, which is what stands between the top and its
+sign-off. The top's last complete DRC and LVS passes are those of
 top-route-13 (top-signoff-4).
 
 ## Targets and results
@@ -58,7 +60,7 @@ one) and the platform's cell Liberty that sign-off reads.
 | Slice utilization at RTL freeze | 52% | 52.3% (`make utilization-slice`, within half a point) | | slice-route-3 to slice-route-10 |
 | Channels between slices | at most 40 um | | 40 um | top-route-19 |
 | Cells (planned, ceiling) | 18,500 and 37,000; top 21,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | slice-signoff-6, top-route-19 (synthesis) |
-| DRC and LVS | clean | pass (main and extra rules) | not finished on top-route-19 (LVS 10 of 11 items, see Status); both passed on top-route-13 | slice-signoff-7, top-signoff-8, top-signoff-4 |
+| DRC and LVS | clean | pass (main and extra rules) | LVS and levels pass on top-route-19 (top-lvs-1); DRC not finished on it (open), passed on top-route-13 | slice-signoff-7, top-lvs-1, top-signoff-4 |
 | Gate-level runs from random starts | pass | pass (24 runs) | pass (24 runs) | slice-signoff-6, top-signoff-8 |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-6, top-signoff-8 |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | slice-signoff-6, top-signoff-8 |
@@ -70,7 +72,7 @@ one) and the platform's cell Liberty that sign-off reads.
 Open items, each with its figure and cause in `signoff/pending`: the skew within `clk_smp` across the hierarchy (1.228 ns
 against 0.7 ns, the slice copies of the beam register in the north strip latest) and a shift-mode
 output hold at `beam_data[38]` across the hierarchy (-0.070 ns), which the top alone meets by 0.081 ns.
-The top's DRC, LVS and level checks on its final layout did not finish in the session (see Status).
+The top's DRC on its final layout did not finish in the session (see Status).
 
 The top's layout ends in a timing ECO (`make eco-top`, runs/top-route-14.rst). The flow's own
 repairs time the layout with two corners in one session, nominal capacitance and vias at a tenth of
