@@ -36,3 +36,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 960 x 1,999.62 um, 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1919640

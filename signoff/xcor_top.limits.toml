@@ -82,3 +82,8 @@ min = 1.0
 [[goal]]
 figure = "bench_beam_latency_periods"
 max = 5
+
+# outline at RTL freeze: 4,400 x 2,199.62 um, four slices in a row with 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 9678400
