@@ -300,22 +300,32 @@ ci:
 	$(MAKE) synth-top
 	$(MAKE) early SIGNOFF_OUT=build/ci
 	@echo "ci: own checks on damaged inputs"
-	$(MAKE) check-cases four-state-case assertion-cases slice-cases
+	$(MAKE) check-cases four-state-case assertion-cases slice-cases feed-points-case
 	@echo "ci: all checks passed"
 
 # Full sign-off of each level
-# Both levels are built to GDS first, the slice ahead of the top, which reads its views and its GDS.
-# Every check then runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = clock-slice scan-slice utilization-slice scan-top flat-timing four-state assertions
+# Both levels are built to GDS first, the slice ahead of the top, which reads its views and its GDS. The
+# slice's sign-off then runs beside the top's layout and the own checks, and the top's sign-off follows,
+# because its LVS needs the slice's passing run. The target fails at the end if any check failed.
+OWN_CHECKS = clock-slice scan-slice utilization-slice scan-top flat-timing four-state assertions feed-points
+SIGNOFF_JOBS ?= 8
 
 signoff:
+	@echo "signoff: start $$(date -u +%FT%TZ)"
 	$(MAKE) final-slice
 	$(MAKE) slice-views
-	$(MAKE) final-top
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/xcor_slice.toml --out $(SIGNOFF_OUT)/xcor_slice || status=1; \
-	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top || status=1; \
+	echo "signoff: xcor_slice sign-off and xcor_top layout side by side $$(date -u +%FT%TZ)"; \
+	signoff run signoff/xcor_slice.toml --out $(SIGNOFF_OUT)/xcor_slice -j $(SIGNOFF_JOBS) \
+		> $(SIGNOFF_OUT)/xcor_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) final-top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; done; \
+	wait $$slice || status=1; \
+	tail -1 $(SIGNOFF_OUT)/xcor_slice.log; \
+	echo "signoff: xcor_top sign-off $$(date -u +%FT%TZ)"; \
+	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top -j $(SIGNOFF_JOBS) || status=1; \
+	echo "signoff: end $$(date -u +%FT%TZ), status $$status"; \
 	exit $$status
 
 clean:

@@ -63,3 +63,26 @@ doc/img/xcor_slice.png: $(SLICE)/final.def flow/picture.tcl
 doc/img/xcor_top.png: $(TOP)/final.def flow/picture.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SLICE)/views/xcor_slice.lef" DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=8 \
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/picture_top.log 2>&1
+
+# Feed points of the top's IR-drop check
+# The top's sign-off feeds each supply where the chip's TopMetal2 straps (width, pitch, VDD and VSS
+# centres above the south edge, in um) cross the block's TopMetal1 straps. The committed table must be
+# the one that the routed top gives.
+FEED_GRID = 10 210 30 70
+
+.PHONY: feed-points feed-points-case
+
+feed-points: $(TOP)/final.def
+	python3 flow/feed_points.py $< $(TOP)/feeds.toml $(FEED_GRID)
+	@diff -q signoff/xcor_top.feeds.toml $(TOP)/feeds.toml > /dev/null \
+		|| (echo "feed-points: signoff/xcor_top.feeds.toml is not the routed top's; copy $(TOP)/feeds.toml there"; exit 1)
+	@echo "feed-points: PASSED"
+
+# A top whose ground has no TopMetal1 straps must fail
+feed-points-case:
+	@mkdir -p build/cases/feeds
+	@if python3 flow/feed_points.py tests/cases/feeds/no_ground.def build/cases/feeds/feeds.toml $(FEED_GRID); then \
+		echo "feed-points-case: a ground without straps passed"; exit 1; \
+	else \
+		echo "feed-points-case: a ground without straps fails, as it must"; \
+	fi

@@ -1,4 +1,4 @@
-include = "signoff/xcor_top.limits.toml"
+include = ["signoff/xcor_top.limits.toml", "signoff/xcor_top.feeds.toml"]
 design = "design.json"
 
 # The die is 9.7 mm2 and every tool's time-out is doubled
