@@ -53,8 +53,8 @@ proc add_slice_clocks {slices} {
 # Read the top's constraints
 # Their search for the clk_smp gate is hierarchical, and in the flat design it would also find the four
 # slices' clk_acc gates, so it is held to the top level while the file is read. The port budgets count
-# from the registers' mean clock arrival, measured once the file reads the sign-off helper, so clk_acc
-# is added right after that helper. Added later, it would take its registers from clk_core, and a budget
+# from the registers' mean clock arrival, measured once the file reads sign-off's clock-arrival script,
+# so clk_acc is added right after that script. Added later, it would take its registers from clk_core, and a budget
 # could refer to a pin that clk_core no longer reaches.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
@@ -104,31 +104,49 @@ proc verdict {failed} {
 }
 
 # Report the worst slack of each clock pair
+# Each path group gives its own worst path. Recovery and removal are reported under their own names
+# rather than as setup and hold.
+set pairs_file [open $::env(PAIRS_FILE) w]
+puts $pairs_file "mode,corner,check,launch,capture,slack_ns,startpoint,endpoint"
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach launch $clocks {
     foreach capture $clocks {
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $paths] == 0} {
-                continue
-            }
-
-            # Take the worst path of all groups, because recovery paths form a group of their own
-            set path [lindex $paths 0]
-            foreach other $paths {
-                if {[get_property $other slack] < [get_property $path slack]} {
-                    set path $other
+        set worst [dict create]
+        foreach {delay check} {max setup min hold} {
+            foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                set role [$path check_role]
+                set kind [expr {$role in {recovery removal} ? $role : $check}]
+                if {![dict exists $worst $kind]
+                        || [get_property $path slack] < [get_property [dict get $worst $kind] slack]} {
+                    dict set worst $kind $path
                 }
             }
+        }
+        if {[dict size $worst] == 0} {
+            puts $report [format "no paths %-8s -> %s" $launch $capture]
+            foreach kind {setup hold} {
+                puts $pairs_file [join [list $mode $corner $kind $launch $capture none {} {}] ","]
+            }
+            puts [format "flat_timing: no paths %-8s -> %s" $launch $capture]
+            continue
+        }
+        foreach kind {setup hold recovery removal} {
+            if {![dict exists $worst $kind]} {
+                continue
+            }
+            set path [dict get $worst $kind]
             set slack [get_property $path slack]
-            set line [format "%-5s %-8s -> %-8s %8.3f ns  %s -> %s" $check $launch $capture $slack \
-                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            set line [format "%-8s %-8s -> %-8s %8.3f ns  %s -> %s" $kind $launch $capture $slack $start $end]
             puts $report $line
+            puts $pairs_file [join [list $mode $corner $kind $launch $capture [format %.3f $slack] $start $end] ","]
             puts [format "flat_timing: %s %s" $line [verdict [expr {$slack < 0}]]]
         }
     }
 }
+close $pairs_file
 
 # Measure insertion delay at every clock pin
 # The arrival is the late one, counted from the clk_core port, so it is the whole insertion delay,
@@ -183,14 +201,15 @@ if {$mode eq "func"} {
             [verdict [expr {$skew > $skew_limit}]]]
     }
 
-    # Find the clock pin of an instance
-    proc clock_pin {inst} {
+    # Collect the clock pins of a register
+    proc clock_pins {inst} {
+        set pins {}
         foreach pin [get_pins -of_objects $inst] {
             if {[get_property $pin is_register_clock]} {
-                return [get_full_name $pin]
+                lappend pins [get_full_name $pin]
             }
         }
-        return ""
+        return $pins
     }
 
     # Pair the registers that exchange data across each slice's edge
@@ -209,14 +228,14 @@ if {$mode eq "func"} {
             foreach start [get_fanin -to $pin -startpoints_only -flat] {
                 set inst [get_cells -quiet -of_objects $start]
                 if {$inst ne "" && [dict exists $clock_of [get_full_name $inst]]} {
-                    lappend launchers [clock_pin $inst]
+                    lappend launchers [lindex [clock_pins $inst] 0]
                 }
             }
             set capturers {}
             foreach end [get_fanout -from $pin -endpoints_only -flat] {
                 set inst [get_cells -quiet -of_objects $end]
                 if {$inst ne "" && [dict exists $clock_of [get_full_name $inst]]} {
-                    lappend capturers [clock_pin $inst]
+                    lappend capturers [lindex [clock_pins $inst] 0]
                 }
             }
             foreach launch_pin [lsort -unique $launchers] {
@@ -234,10 +253,165 @@ if {$mode eq "func"} {
             }
         }
     }
-    puts $report [format "crossing %d register pairs, skew %.3f ns, %s" $pairs $worst $worst_pair]
+    puts $report [format "slice edges %d register pairs, skew %.3f ns, %s" $pairs $worst $worst_pair]
     puts [format "flat_timing: slice edges, %d register pairs, skew %.3f ns (limit %.1f) %s" $pairs $worst \
         $skew_limit [verdict [expr {$worst > $skew_limit || $pairs == 0}]]]
     puts "flat_timing: worst pair across a slice edge $worst_pair"
+
+    # Pair the registers that cross between clk_core, clk_acc and clk_smp
+    # Every crossing has a clk_acc or clk_smp register at one end, so only those registers are traced, back
+    # from their inputs and on from their outputs. The skew of a pair is the difference of the late clock
+    # arrivals at its two clock pins, as in the insertion delays above. A reset release counts like data.
+    # Scan data pins and the lockup latches between scan segments carry nothing in functional mode and are
+    # left out.
+    set lockups [dict create]
+    foreach latch [all_registers -level_sensitive -cells] {
+        set scan_only 1
+        foreach output [get_pins -of_objects $latch -filter "direction == output"] {
+            foreach end [get_fanout -from $output -endpoints_only -flat] {
+                if {[get_cells -quiet -of_objects $end] ne "" && [get_name $end] ne "SCD"} {
+                    set scan_only 0
+                }
+            }
+        }
+        if {$scan_only} {
+            dict set lockups [get_full_name $latch] 1
+        }
+    }
+    puts $report "crossings leave out [dict size $lockups] lockup latches"
+
+    # Note a pair if the register at the far end runs on another clock
+    # The capture pin decides whether the pair carries data or a reset release.
+    proc note_crossing {near far_pin capture_pin near_captures} {
+        set far [get_cells -quiet -of_objects $far_pin]
+        if {$far eq ""} {
+            return
+        }
+        set near_name [get_full_name $near]
+        set far_name [get_full_name $far]
+        if {$far_name eq $near_name || [dict exists $::lockups $far_name] || ![dict exists $::clock_of $far_name]} {
+            return
+        }
+        set near_clock [dict get $::clock_of $near_name]
+        set far_clock [dict get $::clock_of $far_name]
+        if {$near_clock eq $far_clock} {
+            return
+        }
+        set kind [expr {[get_name $capture_pin] eq "RESET_B" ? "reset" : "data"}]
+        if {$near_captures} {
+            set launch_pins [list [get_full_name $far_pin]]
+            set capture_pins [clock_pins $near]
+            set clocks "$far_clock $near_clock"
+        } else {
+            set launch_pins [clock_pins $near]
+            set capture_pins [clock_pins $far]
+            set clocks "$near_clock $far_clock"
+        }
+        foreach launch_pin $launch_pins {
+            foreach capture_pin $capture_pins {
+                dict set ::crossings $clocks "$launch_pin $capture_pin" $kind
+            }
+        }
+    }
+
+    # Trace each clk_acc and clk_smp register
+    set crossings [dict create]
+    foreach clock {clk_acc clk_smp} {
+        foreach inst [all_registers -cells -clock [get_clocks $clock]] {
+            set name [get_full_name $inst]
+            if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock
+                    || [dict exists $lockups $name]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+                if {[get_property $pin is_register_clock] || [get_name $pin] in {SCD SCE}} {
+                    continue
+                }
+                foreach start [get_fanin -to $pin -startpoints_only -flat] {
+                    if {[get_property $start is_register_clock]} {
+                        note_crossing $inst $start $pin 1
+                    }
+                }
+            }
+            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                foreach end [get_fanout -from $pin -endpoints_only -flat] {
+                    if {[get_name $end] ni {SCD SCE}} {
+                        note_crossing $inst $end $end 0
+                    }
+                }
+            }
+        }
+    }
+
+    # Report the worst pair of each clock pair, in each direction
+    # Every slice and the top cross both ways between the core clock and each divided clock, so a direction
+    # without a pair means the trace went wrong. clk_acc and clk_smp need not meet.
+    set crossing_file [open $::env(CROSSINGS_FILE) w]
+    puts $crossing_file "launch_clock,capture_clock,kind,skew_ns,launch_pin,launch_ns,capture_pin,capture_ns"
+    foreach clocks {{clk_core clk_acc} {clk_acc clk_core} {clk_core clk_smp} {clk_smp clk_core} {clk_acc clk_smp}
+            {clk_smp clk_acc}} {
+        lassign $clocks launch capture
+        set ranked {}
+        set unmeasured 0
+        set unit_pairs [dict create]
+        set unit_skew [dict create]
+        if {[dict exists $crossings $clocks]} {
+            dict for {pair kind} [dict get $crossings $clocks] {
+                lassign $pair launch_pin capture_pin
+                if {![dict exists $arrival $launch_pin] || ![dict exists $arrival $capture_pin]} {
+                    incr unmeasured
+                    continue
+                }
+                set launch_time [dict get $arrival $launch_pin]
+                set capture_time [dict get $arrival $capture_pin]
+                set skew [expr {abs($capture_time - $launch_time)}]
+                lappend ranked [list $skew $kind $launch_pin $launch_time $capture_pin $capture_time]
+                puts $crossing_file [join [list $launch $capture $kind [format %.3f $skew] $launch_pin \
+                    [format %.3f $launch_time] $capture_pin [format %.3f $capture_time]] ","]
+                regexp {^[^./]+} $launch_pin launch_unit
+                regexp {^[^./]+} $capture_pin capture_unit
+                set unit "$launch_unit -> $capture_unit ($kind)"
+                dict incr unit_pairs $unit
+                if {![dict exists $unit_skew $unit] || $skew > [dict get $unit_skew $unit]} {
+                    dict set unit_skew $unit $skew
+                }
+            }
+        }
+        set ranked [lsort -real -decreasing -index 0 $ranked]
+        set pairs [llength $ranked]
+
+        # Fail a direction with pairs whose clock pins have no arrival, or a core direction with no pair at all
+        if {$unmeasured > 0 || ($pairs == 0 && "clk_core" in $clocks)} {
+            puts [format "flat_timing: crossing %-8s -> %-8s %d register pairs, %d without an arrival %s" \
+                $launch $capture $pairs $unmeasured [verdict 1]]
+            continue
+        }
+        if {$pairs == 0} {
+            puts [format "flat_timing: crossing %-8s -> %-8s no register pairs" $launch $capture]
+            continue
+        }
+
+        # Summarize by unit, and list the worst pairs
+        dict for {unit count} $unit_pairs {
+            puts $report [format "crossing %-8s -> %-8s %-48s %5d pairs, skew up to %.3f ns" $launch $capture \
+                $unit $count [dict get $unit_skew $unit]]
+        }
+        foreach entry [lrange $ranked 0 9] {
+            puts $report [format "crossing %-8s -> %-8s skew %.3f ns (%s)  %s at %.3f -> %s at %.3f" $launch \
+                $capture {*}$entry]
+        }
+        lassign [lindex $ranked 0] skew kind launch_pin launch_time capture_pin capture_time
+        set data [lsearch -inline -index 1 $ranked data]
+        puts [format "flat_timing: crossing %-8s -> %-8s %5d register pairs, skew %.3f ns (limit %.1f) %s" \
+            $launch $capture $pairs $skew $skew_limit [verdict [expr {$skew > $skew_limit}]]]
+        puts [format "flat_timing: worst crossing %s -> %s (%s) %s at %.3f ns -> %s at %.3f ns" $launch $capture \
+            $kind $launch_pin $launch_time $capture_pin $capture_time]
+        if {$kind ne "data" && $data ne ""} {
+            puts [format "flat_timing: worst data crossing %s -> %s skew %.3f ns, %s at %.3f ns -> %s at %.3f ns" \
+                $launch $capture [lindex $data 0] {*}[lrange $data 2 end]]
+        }
+    }
+    close $crossing_file
 }
 
 # Report the worst paths

@@ -228,6 +228,8 @@ FLAT_TOP_SPEF ?= $(TOP)/spef
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF ?= $(SLICE)/spef
 FLAT_MUTATION ?=
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
 
 # Corner parasitics of each routed level
 # The kit's via resistance and the corners' capacitance, as sign-off extracts them. The routed databases
@@ -256,24 +258,47 @@ define flat_run
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)/$(2).spef \
 		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)/$(2).spef MUTATION=$(FLAT_MUTATION) \
 		LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 REPORT_FILE=$(FLAT)/$(1)_$(2).rpt \
+		PAIRS_FILE=$(FLAT)/$(1)_$(2)_pairs.csv CROSSINGS_FILE=$(FLAT)/$(1)_$(2)_crossings.csv \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 \
 		|| (touch $(FLAT)/failed; grep -E 'Error|ERROR' $(FLAT)/$(1)_$(2).log | head -3)
 	@grep '^flat_timing' $(FLAT)/$(1)_$(2).log
 
 endef
 
-flat-timing: $(foreach corner,slow fast,$(FLAT_TOP_SPEF)/$(corner).spef $(FLAT_SLICE_SPEF)/$(corner).spef)
+# Lay out the clock pairs of every run side by side, one row per mode, check and pair
+FLAT_TABLE = NR > 1 { row = $$1 FS $$3 FS $$4 FS $$5; if (!(row in rank)) { rank[row] = ++rows; name[rows] = row } \
+	if (!($$2 in column)) { column[$$2] = ++columns; corner[columns] = $$2 } slack[row, $$2] = $$6 } \
+	END { printf "%-6s %-9s %-9s %-9s", "mode", "check", "launch", "capture"; \
+	for (j = 1; j <= columns; j++) printf " %9s", corner[j] " ns"; printf "\n"; \
+	for (i = 1; i <= rows; i++) { split(name[i], key, FS); printf "%-6s %-9s %-9s %-9s", key[1], key[2], key[3], key[4]; \
+	for (j = 1; j <= columns; j++) printf " %9s", ((name[i], corner[j]) in slack) ? slack[name[i], corner[j]] : "-"; \
+	printf "\n" } }
+
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF)/$(corner).spef $(FLAT_SLICE_SPEF)/$(corner).spef)
 	@rm -rf $(FLAT)
 	@mkdir -p $(FLAT)
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner))))
+	@awk 'NR == 1 || FNR > 1' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)_pairs.csv)) \
+		> $(FLAT)/clock_pairs.csv || touch $(FLAT)/failed
+	@awk -F, '$(FLAT_TABLE)' $(FLAT)/clock_pairs.csv > $(FLAT)/clock_pairs.txt
+	@echo "flat-timing: worst slack of each clock pair, $(FLAT)/clock_pairs.txt"
+	@cat $(FLAT)/clock_pairs.txt
 	@test ! -e $(FLAT)/failed || (echo "flat-timing: FAILED"; exit 1)
 	@echo "flat-timing: PASSED"
 
-# Show the flat timing failing on a slice whose clock arrives late
+# Show the flat timing failing on a late clock into a slice and at one crossing flop
+# Each case times the functional mode at the slow corner, and the damaged pin must be the one named.
 flat-cases:
 	@echo "flat-cases: a late clock into u_slice3 must fail"
-	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case FLAT_MUTATION=tests/cases/flat/late_slice_clock.tcl
+	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_MUTATION=tests/cases/flat/late_slice_clock.tcl
 	@grep -q 'slice edges.*FAIL' $(TOP)/flat_case/func_slow.log || (echo "flat-cases: failed for another reason"; exit 1)
+	@echo "flat-cases: a late clock at one read-data flop of u_slice2 must fail its crossing"
+	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case_crossing FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_MUTATION=tests/cases/flat/late_crossing_clock.tcl
+	@grep -q '^flat_timing: crossing clk_acc  -> clk_core .*FAIL$$' $(TOP)/flat_case_crossing/func_slow.log \
+		&& grep -q '^flat_timing: worst crossing clk_acc -> clk_core .* -> u_slice2/rd_data\[53\]' \
+		$(TOP)/flat_case_crossing/func_slow.log || (echo "flat-cases: failed for another reason"; exit 1)
 	@echo "flat-cases: PASSED"
 
 .PHONY: scan-top scan-top-case
