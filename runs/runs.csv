@@ -69,3 +69,4 @@ top-signoff-8,xcor_top,sign-off,0.070,,0.077,,,,,whole sign-off of top-route-19 
 top-drc-1,xcor_top,sign-off,,,,,,,,--only drc lvs levels on top-route-19: LVS 10 of 11 items pass; the slice's GDS rewritten by a re-run of its ECO stage has no sign-off of its own; DRC still running at the end of the session
 slice-signoff-7,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,whole sign-off with --record on the slice GDS written again by the re-run ECO stage (same layout): SIGNOFF PASS with the figures of slice-signoff-6
 top-lvs-1,xcor_top,sign-off,,,,,,,,--only lvs levels on top-route-19 after slice-signoff-7: LVS 10 of 10 and levels pass; not a sign-off
+top-drc-2,xcor_top,sign-off,,,,,0,,,--only drc on top-route-19 after slice-signoff-7: PASS in 1306 s (main rules; the slices read as black boxes because their GDS has a passing run); the earlier unfinished runs had flattened the four slices into the check
