@@ -20,7 +20,8 @@ slice's GDS counts as clean when a passing run of the slice read that same file.
 top-drc-1 the slice's GDS had been written again by a re-run of its ECO stage, so no run vouched for
 it. The four slices were then flattened into the top's check, 1.9 mm2 of dense logic each, and the
 check ran far beyond an hour. With slice-signoff-7 in place the slices are black boxes, and the
-top's own cells, wires and fill are checked.
+top's own cells, wires and fill are checked. The front-end log shows it: 418,227 poly shapes in
+this run, against 3,673,679 in the run that top-drc-1 left unfinished.
 
 The kit's main deck ran as three jobs on the flattened top (the slices removed):
 
