@@ -1,61 +1,91 @@
 # Hand-off views of both levels
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-cases pin-table
 
 HANDOFF = build/handoff
 HANDOFF_LEVELS = xcor_slice xcor_top
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift
 
+# Final results of each level
+# The hand-off takes them as they stand and starts no layout stage. They are named by their absolute
+# paths, which no rule of the layout flow matches, so a missing one stops the hand-off instead of
+# starting a build.
 level_results = $(PROJECT_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 corner_key = $(firstword $(subst _, ,$(1)))
-level_files = $(foreach suffix,.gds .lef .v .sdc .pins $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef),$(HANDOFF)/$(1)/$(1)$(suffix))
+level_spef = $(PROJECT_ROOT)/build/$(1)/spef/$(call corner_key,$(2)).spef
+level_inputs = $(PROJECT_ROOT)/build/$(1)/final.def $(PROJECT_ROOT)/build/$(1)/final.gds \
+	$(call level_results,$(1))/6_final.odb $(call level_results,$(1))/6_final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call level_spef,$(1),$(corner)))
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call level_inputs,$(level)))
+
+$(HANDOFF_INPUTS):
+	@echo "handoff: $@ is missing; build the level with make final-slice, final-top and flat-timing first"
+	@exit 1
+
+level_files = $(foreach suffix,.gds .lef .v .sdc $(HANDOFF_MODES:%=_%.sdc) .pins \
+	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef),$(HANDOFF)/$(1)/$(1)$(suffix))
 
 # Write one corner's Liberty, and with the slow corner the abstract
 # $(1) level, $(2) corner, $(3) Liberty of the blocks and memories inside the level
 define write_views
 	@echo "handoff: $(1) $(2) timing view"
 	LEVEL=$(1) VIEW_CORNER=$(2) DB_FILE=$(call level_results,$(1))/6_final.odb \
-		SPEF_FILE=build/$(1)/spef/$(call corner_key,$(2)).spef VIEWS_DIR=$(HANDOFF)/$(1) \
+		SPEF_FILE=$(call level_spef,$(1),$(2)) VIEWS_DIR=$(HANDOFF)/$(1) \
 		SDC_FILE=constraints/$(1).sdc SDC_FOR_VIEWS=1 LIB_FILES="$(TIMING_LIB_$(call corner_key,$(2))) $(3)" \
 		LEF_FILE=$(if $(filter slow,$(call corner_key,$(2))),$(HANDOFF)/$(1)/$(1).lef) \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/block_views.tcl > $(HANDOFF)/$(1)/$(2).log 2>&1 \
 		|| (tail -20 $(HANDOFF)/$(1)/$(2).log; exit 1)
 endef
 
-# Slice views
-$(HANDOFF)/xcor_slice/xcor_slice_%.lib: $(SLICE)/final.def $(SLICE)/spef/slow.spef constraints/xcor_slice.sdc \
+# Timing views of each corner
+# The top's session reads the slice's view of the same corner, so its arcs run into and out of the slices.
+# $(1) corner
+define corner_rules
+$(HANDOFF)/xcor_slice/xcor_slice_$(1).lib: $(call level_results,xcor_slice)/6_final.odb \
+		$(call level_spef,xcor_slice,$(1)) constraints/xcor_slice.sdc flow/block_views.tcl
+	@mkdir -p $$(@D)
+	$$(call write_views,xcor_slice,$(1),$(SRAM_LIB_$(call corner_key,$(1))))
+
+$(HANDOFF)/xcor_top/xcor_top_$(1).lib: $(call level_results,xcor_top)/6_final.odb \
+		$(call level_spef,xcor_top,$(1)) $(HANDOFF)/xcor_slice/xcor_slice_$(1).lib constraints/xcor_top.sdc \
 		flow/block_views.tcl
-	@mkdir -p $(@D)
-	$(call write_views,xcor_slice,$*,$(SRAM_LIB_$(call corner_key,$*)))
+	@mkdir -p $$(@D)
+	$$(call write_views,xcor_top,$(1),$(HANDOFF)/xcor_slice/xcor_slice_$(1).lib)
 
-# Top views, timed through the slices' views of the same corner
-$(HANDOFF)/xcor_top/xcor_top_%.lib: $(TOP)/final.def $(TOP)/spef/slow.spef $(HANDOFF)/xcor_slice/xcor_slice_%.lib \
-		constraints/xcor_top.sdc flow/block_views.tcl
-	@mkdir -p $(@D)
-	$(call write_views,xcor_top,$*,$(HANDOFF)/xcor_slice/xcor_slice_$*.lib)
+$(HANDOFF)/xcor_slice/xcor_slice_$(1).spef: $(call level_spef,xcor_slice,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-# Abstract, written in the slow corner's session
-$(HANDOFF)/%.lef: $(HANDOFF)/%_slow_1p08V_125C.lib ;
+$(HANDOFF)/xcor_top/xcor_top_$(1).spef: $(call level_spef,xcor_top,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
-# Copies of the final results, and the pin order from the final DEF
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
+
+# Copies of the final results, the constraints of each mode, and the pin order
+# The constraints take their mode from SIGNOFF_MODE, so each mode's file sets it and reads the level's
+# own file from beside it.
 define level_rules
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.def
+$(HANDOFF)/$(1)/$(1).gds: $(PROJECT_ROOT)/build/$(1)/final.gds
 	@mkdir -p $$(@D)
-	cp build/$(1)/final.gds $$@
+	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.def
+$(HANDOFF)/$(1)/$(1).v: $(call level_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
-	cp $(call level_results,$(1))/6_final.v $$@
-
-$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/spef/slow.spef
-	@mkdir -p $$(@D)
-	cp build/$(1)/spef/$$(call corner_key,$$*).spef $$@
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).sdc: constraints/$(1).sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).pins: build/$(1)/final.def flow/pin_order.py
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).sdc
+	@printf '%s\n' "# $(1) constraints, $$* mode" "set ::SIGNOFF_MODE $$*" \
+		"source [file join [file dirname [info script]] $(1).sdc]" "unset ::SIGNOFF_MODE" > $$@
+	@echo "handoff: $$@"
+
+$(HANDOFF)/$(1)/$(1).pins: $(PROJECT_ROOT)/build/$(1)/final.def flow/pin_order.py
 	@mkdir -p $$(@D)
 	python3 flow/pin_order.py $(1) $$< $$@
 endef
@@ -64,3 +94,61 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_rules,$(level))))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF)"
+
+# Pin table of the integration notes, from the pin order of both levels
+pin-table: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins)
+	@python3 flow/pin_order.py --table $^
+
+# Views against each level
+# The abstract is held to the routed DEF, and each corner's Liberty to the port paths of the level's
+# sign-off, which must have timed the same DEF. The slice's views must also be the ones that the top's
+# layout and sign-off read.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_GROSS ?= 0.25
+HANDOFF_CELL_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(TIMING_LIB_$(call corner_key,$(corner))))
+HANDOFF_SAME_xcor_slice = $(HANDOFF)/xcor_slice/xcor_slice.lef=$(SLICE_VIEWS)/xcor_slice.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xcor_slice/xcor_slice_$(corner).lib=$(SLICE_VIEWS)/xcor_slice_$(call corner_key,$(corner)).lib)
+
+# $(1) level
+define compare_views
+	python3 flow/compare_views.py $(1) --def build/$(1)/final.def --lef $(HANDOFF)/$(1)/$(1).lef \
+		--liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		--cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/$(1) --gross $(HANDOFF_GROSS) \
+		$(if $(HANDOFF_SAME_$(1)),--same $(HANDOFF_SAME_$(1))) --report $(HANDOFF)/$(1)/compare.rpt \
+		|| touch $(HANDOFF)/check_failed
+
+endef
+
+handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
+	@rm -f $(HANDOFF)/check_failed
+	$(foreach level,$(HANDOFF_LEVELS),$(call compare_views,$(level)))
+	@test ! -e $(HANDOFF)/check_failed || (echo "handoff-check: FAILED"; exit 1)
+	@echo "handoff-check: PASSED"
+
+# Show the comparison failing on a damaged abstract and on a Liberty of the wrong corner
+# The undamaged abstract goes the same way first, so each case fails on its damage alone.
+VIEW_CASES = build/cases/views
+
+# $(1) case, $(2) the message it must give, $(3) arguments
+define view_case
+	@echo "handoff-cases: $(1) must fail"
+	@! python3 flow/compare_views.py xcor_slice --def build/xcor_slice/final.def $(3) \
+		--report $(VIEW_CASES)/$(1).rpt > $(VIEW_CASES)/$(1).log 2>&1 || (echo "handoff-cases: $(1) passed"; exit 1)
+	@grep -h 'FAIL' $(VIEW_CASES)/$(1).log | head -3
+	@grep -q '$(2)' $(VIEW_CASES)/$(1).log || (echo "handoff-cases: $(1) failed for another reason"; exit 1)
+
+endef
+
+handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib
+	@rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)
+	@echo "handoff-cases: the undamaged abstract must pass"
+	@python3 flow/compare_views.py xcor_slice --def build/xcor_slice/final.def --lef $< \
+		--report $(VIEW_CASES)/clean.rpt > $(VIEW_CASES)/clean.log 2>&1 || (tail -5 $(VIEW_CASES)/clean.log; exit 1)
+	python3 tests/cases/views/move_pin.py $< $(VIEW_CASES)/move_pin.lef
+	python3 tests/cases/views/drop_strap.py $< $(VIEW_CASES)/drop_strap.lef
+	$(call view_case,move_pin,pin seq_gate\[3\] at,--lef $(VIEW_CASES)/move_pin.lef)
+	$(call view_case,drop_strap,VDD strap x = 471 to 475 um is routed but not in the abstract,--lef $(VIEW_CASES)/drop_strap.lef)
+	$(call view_case,fast_as_slow,slow_1p08V_125C input setup,--lef $< \
+		--liberty slow_1p08V_125C=$(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib \
+		--cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/xcor_slice --gross $(HANDOFF_GROSS))
+	@echo "handoff-cases: PASSED"

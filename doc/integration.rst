@@ -5,103 +5,490 @@ Foothill-XCOR integration notes
 Foothill-XCOR (``xcor_top``) is a hard block of 4,400 × 2,199.62 µm for the
 chip's row between the down-converter on the west and the link block on the
 east. It contains four correlator slices (``xcor_slice``, 960 × 1,999.62 µm)
-in a row, with the beamformer, register port, sequencer, clock generator and
-output framer around them. It runs from one chip clock, ``clk_core`` at
-175 MHz, and makes its divided clocks itself. Both outlines are those of RTL
-freeze. What the ports and registers do is
-specified in the Foothill-XCOR interface specification, and the design behind
-them in the Foothill-XCOR specification.
+in a row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, with the
+beamformer, register port, sequencer, clock generator and output framer
+around them. It runs from one chip clock, ``clk_core`` at 175 MHz, and makes
+its divided clocks itself. Both outlines are those of RTL freeze. What the
+ports and registers do is specified in the Foothill-XCOR interface
+specification, and the design behind them in the Foothill-XCOR
+specification.
 
-What the block needs from the chip
-==================================
+The block is not signed off yet, because the DRC of its final layout did not
+finish. The figures below name the runs that made them.
+
+Hand-off views
+==============
+
+``make handoff THREADS=4`` writes the views that you need to place the block
+in the chip, one folder for each level, ``build/handoff/xcor_slice/`` and
+``build/handoff/xcor_top/``. Every file is named after its level (``NAME``
+below). The hand-off takes each level's final database, GDS and corner
+parasitics as they stand and starts no layout stage, so build the levels
+first (``make final-slice``, ``make final-top`` and ``make flat-timing``,
+which writes the corner parasitics). A missing result stops it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - Layout. The top's contains the four slices and their memories.
+   * - ``NAME.lef``
+     - Abstract: the outline, the pins, and obstructions over every layer in
+       use up to Metal5. TopMetal1 is left open but for the supply straps,
+       which are the ``VDD`` and ``VSS`` pins.
+   * - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``,
+       ``NAME_fast_1p32V_m40C.lib``
+     - Timing model of the cell ``NAME``, one file per corner.
+   * - ``NAME.v``
+     - Final netlist, without fill and other physical-only cells.
+   * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
+       ``NAME_fast_1p32V_m40C.spef``
+     - Parasitics extracted from the routed level, one file per corner.
+   * - ``NAME.sdc``
+     - The level's constraints, copied unchanged.
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The constraints of functional and shift mode. Each sets
+       ``SIGNOFF_MODE`` and reads ``NAME.sdc`` from the same folder, so keep
+       the three files together and read the one of your mode.
+   * - ``NAME.pins``
+     - Every pin of the level: each signal pin, one a line, sorted by edge
+       and along it (port, direction, edge, layer, and the pin's center in
+       µm from the die's lower left corner), then each ``VDD`` and ``VSS``
+       strap (layer and corners).
+   * - ``compare.rpt``
+     - The views held against the level, written by ``make handoff-check``.
+
+The constraints read ``/opt/signoff/sdc.tcl``, a file of the sign-off
+command that finds the registers' mean clock arrival, from which the port
+budgets count, so your timing session needs that file.
+
+The three Liberty files are these corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Liberty
+     - Standard cells
+     - Memories (in the slice)
+   * - ``NAME_slow_1p08V_125C.lib``
+     - slow, 1.08 V, 125 °C
+     - slow, 1.08 V, 125 °C
+   * - ``NAME_typ_1p20V_25C.lib``
+     - typical, 1.20 V, 25 °C
+     - typical, 1.20 V, 25 °C
+   * - ``NAME_fast_1p32V_m40C.lib``
+     - fast, 1.32 V, −40 °C
+     - fast, 1.32 V, −55 °C, the kit's only fast view of the memory
+
+Each Liberty file is written in a session that has its corner alone loaded,
+from the SPEF of that corner and with the cell Liberty that sign-off reads,
+so the fast view carries the fast corner's clock-to-output and your hold
+checks see the block as it is. The constraints are read without their
+driving cell, so every arc starts at the pin and your own driver is added by
+your timing. The views time the functional clocks with ``scan_en`` free,
+which times the scan paths at the core period. Shift mode at 25 MHz is not in
+the views, and ``NAME_shift.sdc`` gives it for your own runs. The register
+port's 20 ns bounds and its hold exceptions cannot be held by a timing model,
+so take them from ``xcor_top_func.sdc`` as well. The top's view is timed
+through the slices: its session reads the slice's view of the same corner.
+
+The kit's extraction rules have a single corner. The three SPEF files carry
+that extraction with the cut layers at the tech LEF's resistance, and with
+the capacitance scaled to 1.12 at the slow corner and 0.88 at the fast
+corner, which are the maximum and minimum capacitance that sign-off applies.
+
+``make handoff-check`` holds the views to each level. The abstract must
+match the routed DEF in outline, in the side, layer, shape and direction of
+every signal pin, and in every supply strap. Each Liberty file is compared
+with the port paths of the level's sign-off at its corner, which must have
+timed the same DEF: the setup and hold constraint of each input, the late
+and early clock-to-output of each output, and the latest insertion delay. A
+difference over 0.25 ns fails. The slice's views must also equal the ones
+that the top's layout and sign-off read. ``make handoff-cases`` shows the
+check failing on a moved pin, a missing strap and a Liberty of the wrong
+corner. In handoff-1 every view passed, the slice's within 0.055 ns of
+slice-signoff-7 and the top's within 0.16 ns of top-signoff-8, the model
+being the more pessimistic where they differ most (the top's
+clock-to-output). The top's sign-off passed every timing item on the
+slice's views, and on the tightest path through a slice pin it agrees
+within 0.015 ns with flat timing, which reads the slice's netlist instead.
+
+Pin order
+=========
+
+Every signal pin sits on the edge that faces the block it connects to. The
+pin script fixes each port's side, region and grouping, and the placer picks
+the positions within them:
+
+* West, from 10 µm above the south edge to 10 µm below the north edge:
+  ``smp_data``, ``smp_valid`` and ``smp_sync``, with ``smp_data`` as one
+  group in bit order.
+* East, above the middle of the slice row (y = 1,099.81 µm): the beam stream,
+  with ``beam_data`` as one group in bit order. Below it: the frame port,
+  with ``frm_data`` as one group in bit order.
+* North, within 5 µm of the middle (x = 2,200 µm): ``clk_core``.
+* North, above the west region (x = 10 to 310 µm): the register port, reset,
+  test and scan pins, in any order.
+
+In the slice every pin lies over the east column (x = 700.3 to 950 µm):
+broadcast, sequencer, configuration, clock, reset and test pins on the north
+edge, with ``beam_data`` as one group in bit order, and the readout port on
+the south edge, with ``rd_data`` as one group in bit order.
+
+The table below is written by ``make pin-table`` from the ``.pins`` files of
+``make handoff`` (top-route-19 and slice-route-10). It groups each bus, and
+``NAME.pins`` holds every pin one by one. Pins on the north and south edges
+are on Metal2, and pins on the west and east edges on Metal3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 19 6 22 25 8
+
+   * - Level
+     - Edge
+     - Port
+     - Bits
+     - Span along the edge (µm)
+     - Order from the west or south end
+     - Layer
+   * - ``xcor_slice``
+     - north
+     - ``seq_first``
+     - 1
+     - x = 700.32
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``seq_gate[5:0]``
+     - 6
+     - x = 701.28 to 706.08
+     - bit 1 first, bit 3 last, in any order
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``scan_out[1:0]``
+     - 2
+     - x = 707.04 to 824.16
+     - bit 0 first, bit 1 last, among other pins
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``scan_en``
+     - 1
+     - x = 708.00
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``rst_n``
+     - 1
+     - x = 708.96
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``clk_core``
+     - 1
+     - x = 711.84
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``seq_gate_end``
+     - 1
+     - x = 720.48
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``scan_in[1:0]``
+     - 2
+     - x = 744.48 to 764.64
+     - bit 0 first, bit 1 last, among other pins
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``cfg_pair_a[11:0]``
+     - 12
+     - x = 761.76 to 945.12
+     - bit 9 first, bit 3 last, among other pins
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``cfg_pair_b[11:0]``
+     - 12
+     - x = 838.56 to 948.00
+     - bit 9 first, bit 7 last, among other pins
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``beam_data[95:0]``
+     - 96
+     - x = 842.40 to 933.60
+     - bit 95 first, bit 0 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``smp_phase[1:0]``
+     - 2
+     - x = 942.24 to 943.20
+     - bit 0 first, bit 1 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``seq_sample``
+     - 1
+     - x = 948.96
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - north
+     - ``test_mode``
+     - 1
+     - x = 949.92
+     -
+     - Metal2
+   * - ``xcor_slice``
+     - south
+     - ``rd_data[63:0]``
+     - 64
+     - x = 700.32 to 760.80
+     - bit 63 first, bit 0 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - south
+     - ``rd_gate[5:0]``
+     - 6
+     - x = 761.76 to 766.56
+     - bit 0 first, bit 5 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - south
+     - ``rd_lag[2:0]``
+     - 3
+     - x = 767.52 to 769.44
+     - bit 0 first, bit 2 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - south
+     - ``rd_pair[1:0]``
+     - 2
+     - x = 770.40 to 771.36
+     - bit 0 first, bit 1 last, in bit order
+     - Metal2
+   * - ``xcor_slice``
+     - south
+     - ``rd_valid``
+     - 1
+     - x = 772.32
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_addr[7:0]``
+     - 8
+     - x = 10.08 to 34.08
+     - bit 2 first, bit 1 last, among other pins
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_req``
+     - 1
+     - x = 13.92
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_wdata[15:0]``
+     - 16
+     - x = 14.88 to 44.64
+     - bit 0 first, bit 15 last, among other pins
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_ack``
+     - 1
+     - x = 23.52
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_write``
+     - 1
+     - x = 31.20
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``scan_in[7:0]``
+     - 8
+     - x = 32.16 to 40.80
+     - bit 0 first, bit 2 last, among other pins
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``reg_rdata[15:0]``
+     - 16
+     - x = 39.84 to 117.60
+     - bit 5 first, bit 7 last, among other pins
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``scan_en``
+     - 1
+     - x = 139.68
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``rst_n``
+     - 1
+     - x = 300.00
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``scan_out[7:0]``
+     - 8
+     - x = 300.96 to 307.68
+     - bit 0 first, bit 7 last, in bit order
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``test_mode``
+     - 1
+     - x = 308.64
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``scan_clk``
+     - 1
+     - x = 309.60
+     -
+     - Metal2
+   * - ``xcor_top``
+     - north
+     - ``clk_core``
+     - 1
+     - x = 2,201.76
+     -
+     - Metal2
+   * - ``xcor_top``
+     - east
+     - ``frm_phase``
+     - 1
+     - y = 37.38
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_valid``
+     - 1
+     - y = 433.02
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_data[63:0]``
+     - 64
+     - y = 433.86 to 486.78
+     - bit 63 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_ready``
+     - 1
+     - y = 549.78
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_start``
+     - 1
+     - y = 597.66
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_end``
+     - 1
+     - y = 601.02
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_data[95:0]``
+     - 96
+     - y = 1,099.98 to 1,179.78
+     - bit 95 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_valid``
+     - 1
+     - y = 1,246.98
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_phase``
+     - 1
+     - y = 1,340.22
+     -
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_valid``
+     - 1
+     - y = 1,068.06
+     -
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_data[127:0]``
+     - 128
+     - y = 1,305.78 to 1,412.46
+     - bit 127 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_sync``
+     - 1
+     - y = 2,148.30
+     -
+     - Metal3
+
+What the chip must give
+=======================
+
+Place and route
+---------------
 
 * A place in the row with the west edge facing the down-converter and the
   east edge facing the recorder and the link block. The block is not meant
   to be rotated or mirrored.
-* ``clk_core`` at the middle of the north edge. The block's clock tree is
-  built from there to reach both ends of the row with similar delay.
-* TopMetal2 over the whole block. The block routes signals on Metal2 to
-  Metal5 and uses Metal5 and TopMetal1 for its grid. It leaves TopMetal2 to
-  the chip.
-* A TopMetal2 supply grid that crosses the block's TopMetal1 straps, with
-  no more than 1.5% static drop down to those straps (see Power).
-* Neighbors whose clock latency matches the block's within the ``smp_sync``
-  window (see The smp_sync window), and whose port timing keeps to the
-  budgets in the interface specification, Ports of xcor_top.
+* Signal routes to the pins in the table above. The block routes signals on
+  Metal2 to Metal5 and uses Metal5 and TopMetal1 for its grid, and it leaves
+  TopMetal2 to the chip.
+* A TopMetal2 supply grid over the whole block (see TopMetal2 grid and feed
+  points).
+* ``test_mode`` and ``scan_en`` held low in functional operation.
 
-Pins
-====
+Clock latency
+-------------
 
-Every signal pin sits on the edge that faces the block it connects to. The
-pin script fixes the side and the grouping. Within a region the placer picks
-each pin's position, so take exact positions from the abstract or the DEF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Edge and span
-     - Ports
-     - Order
-   * - West, full height less 10 µm at each corner
-     - ``smp_data[127:0]``, ``smp_valid``, ``smp_sync``
-     - ``smp_data`` as one group in bit order. In top-place-4 it spans
-       y = 1,392 to 1,499 µm with bit 127 southmost.
-   * - East, north half (above y = 1,101.7 µm, the middle of the slice row)
-     - ``beam_data[95:0]``, ``beam_valid``, ``beam_phase``
-     - ``beam_data`` as one group in bit order, bit 95 southmost
-       (y = 2,055 to 2,135 µm in top-place-4).
-   * - East, south half
-     - ``frm_data[63:0]``, ``frm_valid``, ``frm_start``, ``frm_end``,
-       ``frm_ready``, ``frm_phase``
-     - ``frm_data`` as one group in bit order, bit 63 southmost
-       (y = 372 to 425 µm in top-place-4).
-   * - North, within 5 µm of the middle (x = 2,200 µm)
-     - ``clk_core``
-     -
-   * - North, above the west region (x = 10 to 310 µm)
-     - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``,
-       ``reg_ack``, ``reg_rdata[15:0]``, ``rst_n``, ``scan_clk``,
-       ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Free within the span.
-
-Pins on the north edge are on Metal2, and pins on the west and east edges on
-Metal3.
-
-Power
-=====
-
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, which run
-the full height of the die. They are 4 µm wide on a 100 µm pitch, with VSS
-from 41 to 45 µm and VDD from 91 to 95 µm past each multiple of 100 µm from
-the die's west edge, 44 straps of each net. The slices' own TopMetal1 straps
-lie under them, because the slices stand 1,000 µm apart, ten strap pitches.
-The Foothill-XCOR specification, Power grid, derives the pitch.
-
-Static IR drop is limited to 3% of the supply per rail, and the levels share
-it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
-TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
-(0.115%) (slice-signoff-6) and the routed top 1.69 mV (0.141%)
-(top-signoff-4).
-
-The pitch of the chip's TopMetal2 grid is not yet fixed, and the top's
-analysis assumes none. Until it is fixed, the top's IR-drop check feeds each
-net along the whole length of its TopMetal1 straps, which is the best case.
-Once the chip fixes the pitch, the crossings of its TopMetal2 straps with the
-block's TopMetal1 straps become the feed points of the top's sign-off, and
-the check must be run again.
-
-Clocks
-======
-
-``clk_core`` is the only functional clock at the pin. ``clk_smp`` (divide by
-four) is made by a clock gate in the top, and ``clk_acc`` (divide by two) by a
-clock gate in each slice, all from the same root, so the block needs no
-second clock from the chip. In test mode a clock mux selects ``scan_clk``
-(25 MHz) and every clock gate passes every edge.
-
-The specification's limits allow at most 5.1 ns of insertion delay to every
-flop and macro and 0.7 ns of skew.
+``clk_core`` is the only functional clock at the pin, at the middle of the
+north edge. ``clk_smp`` (divide by four) is made by a clock gate in the top,
+and ``clk_acc`` (divide by two) by a clock gate in each slice, all from the
+same root. In test mode a clock mux selects ``scan_clk`` (25 MHz) and every
+clock gate passes every edge. The specification's limits allow at most
+5.1 ns of insertion delay to every flop and macro and 0.7 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -132,51 +519,92 @@ flop and macro and 0.7 ns of skew.
      - 1.228 ns (over the limit, open)
      - top-route-19, flat timing
 
-The design review estimated about 4 ns for the total. The skew within
-``clk_smp`` exceeds the specification's 0.7 ns (open): the slice copies of
-the beam register, in the pockets of the north strip, are the latest. Every
-path across the hierarchy meets setup and hold at both corners in functional
-mode with these arrivals, and the slices' four clock pins are balanced to
-within 0.1 ns of each other, which keeps ``clk_acc`` inside the limit.
+The skew within ``clk_smp`` exceeds the specification's 0.7 ns (open): the
+slice copies of the beam register, in the pockets of the north strip, are
+the latest. Every path across the hierarchy meets setup and hold at both
+corners in functional mode with these arrivals.
 
-Port budgets are counted from the mean clock arrival at the registers behind
-the ports, not from the clock pin. The block's insertion delay therefore
-stands for the latency of the neighbors' registers, and the chip's clock
-tree must deliver ``clk_core`` to the neighbors' port registers with about
-the same latency as the block's own tree. The tightest tolerance is that of
-``smp_sync``.
+The port budgets count from the mean clock arrival at the registers behind
+the ports, not from the clock pin. They therefore assume that the
+neighbors' port registers see ``clk_core`` with the same latency as the
+block's own. The chip's clock tree must deliver ``clk_core`` to the
+down-converter's, the recorder's and the link block's port registers this
+long after it reaches the block's ``clk_core`` pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the block's port registers (top-signoff-8)
+     - slow
+     - typical
+     - fast
+   * - ``clk_smp`` registers (west and east ports)
+     - 2.704 ns
+     - 1.732 ns
+     - 1.186 ns
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports)
+     - 2.650 ns
+     - 1.709 ns
+     - 1.175 ns
+
+A difference in latency moves every port budget by the same amount. The
+tightest tolerance is that of ``smp_sync``.
 
 The smp_sync window
-===================
+-------------------
 
 The down-converter launches ``smp_sync`` from a ``clk_core`` flop one core
 cycle after its sample edge E0, so the strobe changes 6.0 to 10.3 ns after
 E0. One ``clk_core`` flop beside the west pin (``sync_capture`` in the clock
 generator) captures it at E2, the second core edge. The constraints give the
 port a setup multicycle of 2 and keep the hold check at E1. Before the
-capture flop's own setup and hold times, the margins are:
-
-* hold at E1: 6.0 − 5.714 − 0.05 = 0.236 ns,
-* setup at E2: 11.428 − 10.3 − 0.17 = 0.958 ns.
+capture flop's own setup and hold times, the budget leaves 6.0 − 5.714 − 0.05
+= 0.236 ns for hold at E1 and 11.428 − 10.3 − 0.17 = 0.958 ns for setup at
+E2.
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
-clock arrival at the block's capture flop. The window tolerates
+mean arrival at the block's ``clk_smp`` port registers (the table above). A
+later neighbor clock spends setup slack, and an earlier one spends hold
+slack, so Δ must lie within the slack of the port path:
 
-  −(0.236 ns − t_hold) ≤ Δ ≤ 0.958 ns − t_setup,
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-where t_hold and t_setup are the capture flop's hold and setup times at the
-corner in question. A neighbor clock that arrives earlier than that makes
-the strobe change before E1 has passed, and one that arrives later makes it
-miss E2. Either way the capture moves by one core cycle, and the block
-aligns ``clk_smp`` one core cycle off the neighbors' sample edges. Where the
-capture flips between two edges from pulse to pulse, ``MISMATCH_COUNT`` counts
-the flips and each of those pulses is lost. Keep the
-difference in clock latency between the down-converter's ``smp_sync`` flop
-and the block's ``clk_core`` pin plus its insertion delay inside this window
-at the slow and fast corners.
+   * - ``smp_sync`` to ``sync_capture``
+     - slow
+     - typical
+     - fast
+   * - Setup slack: Δ may be this much later (top-signoff-8)
+     - +0.202 ns
+     - +0.518 ns
+     - +0.695 ns
+   * - Hold slack: Δ may be this much earlier (top-signoff-8)
+     - +0.318 ns
+     - +0.230 ns
+     - +0.208 ns
+
+Flat timing on top-route-19 gives +0.194 ns of setup and +0.292 ns of hold
+slack at the slow corner. Keep Δ between −0.20 ns and +0.19 ns at every
+corner. A neighbor clock that arrives earlier makes the strobe change before
+E1 has passed, and one that arrives later makes it miss E2. Either way the
+capture moves by one core cycle, and the block aligns ``clk_smp`` one core
+cycle off the neighbors' sample edges. Where the capture flips between two
+edges from pulse to pulse, ``MISMATCH_COUNT`` counts the flips and each of
+those pulses is lost.
+
+TopMetal2 grid and feed points
+------------------------------
+
+The chip's supply grid is horizontal TopMetal2 straps that cross the block's
+vertical TopMetal1 straps, and the crossings are the block's feed points.
+This section is completed from the IR analysis of the top on that grid: the
+straps' pitch, width and offset, the feed points they give, and the static
+drop with them.
 
 East ports and their phase
-==========================
+--------------------------
 
 The beam stream and the frame port run on ``clk_smp``, one edge in four of
 ``clk_core``. Each carries that clock's phase: ``beam_phase`` and
@@ -186,47 +614,27 @@ edge. Once the block is aligned, the ``clk_smp`` edges are the
 down-converter's sample edges. A receiver that runs on ``clk_core`` captures
 the east ports on its own sample edges, and the phase output tells it that
 those edges are the block's: it holds the opposite value at every correct
-capture. Both phase outputs are low in reset, and the first ``clk_smp`` edge
-(eight core edges after ``rst_n`` rises) sets them high. Until the first
-``smp_sync`` has aligned the block, its ``clk_smp`` edges need not be the
-neighbors' sample edges, and ``beam_valid`` stays low.
+capture. Until the first ``smp_sync`` has aligned the block, its ``clk_smp``
+edges need not be the neighbors' sample edges, and ``beam_valid`` stays low.
 
 Register port
-=============
+-------------
 
 The register port is asynchronous. Each input must reach its first flop
 within 20 ns, and ``reg_ack`` and ``reg_rdata`` reach their pins within 20 ns
 of their flops. Hold is not checked on either side. Counted from the core
-edge at which the first synchronizer stage sees ``reg_req`` high:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Event
-     - Core cycles
-     - Time
-   * - Address, direction and data sampled
-     - 4
-     - 22.9 ns
-   * - ``reg_rdata`` registered
-     - 6
-     - 34.3 ns
-   * - ``reg_ack`` rises
-     - 10
-     - 57.1 ns
-   * - ``reg_ack`` falls, counted from the edge that sees ``reg_req`` low
-     - 2
-     - 11.4 ns
-
-Adding up to 20 ns of input delay, one core cycle for the first stage to see
-the level and 20 ns of output delay, you see ``reg_ack`` rise at most 102.9 ns
-after you raise ``reg_req`` and fall at most 57.1 ns after you lower it. You
-must hold the address, direction and data until you see ``reg_ack`` high, and
-you can read ``reg_rdata`` as soon as you see it.
+edge at which the first synchronizer stage sees ``reg_req`` high, the
+address, direction and data are sampled after 4 core cycles (22.9 ns),
+``reg_rdata`` is registered after 7 and ``reg_ack`` rises after 11 (62.9 ns).
+``reg_ack`` falls 2 core cycles after the first stage sees ``reg_req`` low.
+With up to 20 ns of input delay, one core cycle for the first stage to see
+the level and 20 ns of output delay, you see ``reg_ack`` rise at most
+108.6 ns after you raise ``reg_req`` and fall at most 57.1 ns after you
+lower it. You must hold the address, direction and data until you see
+``reg_ack`` high, and you can read ``reg_rdata`` as soon as you see it.
 
 Readout and the receive-off time
-================================
+--------------------------------
 
 After the last window of an integration the block reads out every
 accumulator at one 64-bit word per sample period. The sequencer is idle
@@ -254,89 +662,275 @@ at least the last column. Each sample period that the link block holds
 integrated and is counted in ``DROP_COUNT``, so you can read that counter to
 see whether the receive-off time was long enough.
 
-Scan
-====
+Reset and test mode
+-------------------
 
-In shift mode you hold ``test_mode``, ``scan_en`` and ``rst_n`` high and clock
-``scan_clk`` at 25 MHz. The top has eight chains, ``scan_in[7:0]`` to
-``scan_out[7:0]``. Chain c runs through top segments and then through chain
-c%2 of slice c/2. Each slice chain holds 1,760 flops, and each top chain
-2,196 or 2,197 in all, 436 or 437 of them in the top (top-route-18, ``make
-scan-top``). Chains pass from one clock tree to another through lockup
-latches.
+``rst_n`` asserts asynchronously and is released through a two-flop
+synchronizer on ``clk_core`` and a second stage beside each unit and slice,
+so ``clk_core`` must run when ``rst_n`` rises. Every flop leaves reset at the
+fourth core edge after ``rst_n`` rises. The first ``clk_acc`` edge follows two
+core edges later and the first ``clk_smp`` edge four, eight core edges after
+``rst_n`` rises. While ``rst_n`` is low, ``beam_valid``, ``frm_valid`` and
+``reg_ack`` are low, ``beam_data`` is zero, ``beam_phase`` and ``frm_phase``
+are low, and no port accepts a transfer. After release the block is idle and
+unaligned, its registers hold their reset values, and the accumulator
+memories keep their contents, which the next integration overwrites. The
+first ``smp_sync`` after release aligns the clocks, and the first set that
+``beam_valid`` marks is the one captured at the aligned edge.
 
-Hand-off views
-==============
+With ``test_mode`` high the clock mux selects ``scan_clk``, every clock gate
+passes every edge, and both reset stages are bypassed, so ``rst_n`` acts
+directly on every flop. Shift with ``test_mode``, ``scan_en`` and ``rst_n``
+held high. In functional operation ``test_mode`` and ``scan_en`` must stay
+low for the whole time: the constraints time the functional mode with both
+at 0, and the sign-off takes ``test_mode`` as static.
 
-``make handoff`` writes the views that you need to place the block in the
-chip. It builds them from the final databases of both levels, and runs the
-layout flow first if either level is out of date. Each level has a folder of
-its own, ``build/handoff/xcor_slice/`` and ``build/handoff/xcor_top/``, and
-every file in it is named after the level (``NAME`` below).
+Scan chains
+-----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - File
-     - Contents
-   * - ``NAME.gds``
-     - Layout. The top's contains the four slices and their memories.
-   * - ``NAME.lef``
-     - Abstract: the outline, the pins, and obstructions over every layer in
-       use up to Metal5. TopMetal1 is left open but for the supply straps,
-       which are the ``VDD`` and ``VSS`` pins.
-   * - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``,
-       ``NAME_fast_1p32V_m40C.lib``
-     - Timing model of the cell ``NAME``, one file per corner.
-   * - ``NAME.v``
-     - Final netlist, without fill and other physical-only cells.
-   * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
-       ``NAME_fast_1p32V_m40C.spef``
-     - Parasitics extracted from the routed level, one file per corner.
-   * - ``NAME.sdc``
-     - The level's constraints, copied unchanged.
-   * - ``NAME.pins``
-     - Signal pins, one a line, sorted by edge and along it: port,
-       direction, edge, layer, and the pin's center (x and y in µm from
-       the die's lower left corner).
-
-The three Liberty files are these corners:
+The top has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, all on
+the north edge above the west region and clocked by ``scan_clk`` at 25 MHz
+(40 ns). The tester changes its inputs from a tenth of the period on and
+samples the outputs at 40% of it, as the shift-mode constraints state.
+Chain c runs through a top segment and then through chain c%2 of slice
+c/2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
-   * - Liberty
-     - Standard cells
-     - Memories (in the slice)
-   * - ``NAME_slow_1p08V_125C.lib``
-     - slow, 1.08 V, 125 °C
-     - slow, 1.08 V, 125 °C
-   * - ``NAME_typ_1p20V_25C.lib``
-     - typical, 1.20 V, 25 °C
-     - typical, 1.20 V, 25 °C
-   * - ``NAME_fast_1p32V_m40C.lib``
-     - fast, 1.32 V, −40 °C
-     - fast, 1.32 V, −55 °C, the kit's only fast view of the memory
+   * - Chains
+     - Top segment
+     - Slice chain
+     - Length
+   * - 0
+     - 429 flops
+     - ``u_slice0`` chain 0, 1,760 flops
+     - 2,189
+   * - 1 to 7
+     - 437 or 438 flops
+     - ``u_slice(c/2)`` chain c%2, 1,760 flops
+     - 2,197 or 2,198
 
-Each Liberty file is written in a session that has its corner alone loaded,
-so the fast view carries the fast corner's clock-to-output and your hold
-checks see the block as it is. The constraints are read without their
-driving cell, so every arc starts at the pin and your own driver is added by
-your timing. The views time the functional clocks with ``scan_en`` free,
-which times the scan paths at the core period. Shift mode at 25 MHz is not in
-the views, and ``NAME.sdc`` gives it for your own runs. The register port's
-20 ns bounds to its outputs are exceptions that a timing model cannot hold, so
-take them from ``xcor_top.sdc`` as well.
+The lengths are those that ``make scan-top`` measured by shifting through
+every chain of top-route-19. A lockup latch (``sg13g2_dllrq_1``, on the
+launching flop's clock) sits wherever a chain passes from one clock tree to
+another: in each top chain where its segment passes from ``clk_core`` to
+``clk_smp`` and where it enters its slice (16 in all), and in each slice
+where chain 0 passes from ``clk_core`` to ``clk_acc``. No chain ends on a
+synchronizer's first stage. The slice's own chains (``scan_in[1:0]`` to
+``scan_out[1:0]``) are reached only through the top.
 
-The top's view is timed through the slices. Its session reads the slice's
-view of the same corner, so the arcs at the top's pins include the paths into
-and out of the slices.
+Power
+=====
 
-The kit's extraction rules have a single corner. The three SPEF files carry
-that extraction with the cut layers at the tech LEF's resistance, and with
-the capacitance unit scaled to 1.12 at the slow corner and 0.88 at the fast
-corner, which are the maximum and minimum capacitance that sign-off applies.
-Each Liberty file was written from the SPEF of its own corner, with the cell
-Liberty of the layout flow's platform, which is the one that sign-off reads.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, which run
+the full height of the die. They are 4 µm wide on a 100 µm pitch, with VSS
+from 41 to 45 µm and VDD from 91 to 95 µm past each multiple of 100 µm from
+the die's west edge, 44 straps of each net. The slices' own TopMetal1 straps
+lie under them, because the slices stand 1,000 µm apart, ten strap pitches.
+The Foothill-XCOR specification, Power grid, derives the pitch.
+
+Static IR drop is limited to 3% of the supply per rail, and the levels share
+it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
+TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
+(0.115%) in slice-signoff-7, and the routed top 1.64 mV (0.14%) on ``VDD`` in
+top-signoff-8, fed along the whole length of every strap. Both drops are
+static. The top's counts no current of the slices, whose timing views carry
+no power, so it is an estimate.
+
+The sustained workload is the bench's ``workload`` run (266.2 µs of
+simulated time at the core period of 5.714 ns), and the sign-off takes the
+power from the activity of that run, in functional mode at the typical
+corner (1.20 V, 25 °C). The activity comes from a run without cell delays,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part, run
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+   * - One slice, slice-signoff-7 (activity of ``u_slice0``)
+     - 38.32 mW
+     - 30.45 mW
+     - 7.86 mW
+     - 0.008 mW
+   * - Top without its slices, top-signoff-8
+     - 43.46 mW
+     - 26.74 mW
+     - 16.71 mW
+     - 0.007 mW
+   * - Block, the top and four times the slice
+     - 196.7 mW
+     -
+     -
+     -
+
+The slice's clock network takes 8.67 mW of its 38.32 mW. top-signoff-8 ended
+before it wrote its report, so its figure is the sum of the sign-off's power
+of every instance in that run, in which the four slices count zero. The
+block's total is an estimate: it takes the slice's figure four times, from
+the activity of one slice. The last figure that the sign-off recorded for the
+top, 197 mW, comes from top-signoff-4 on top-route-13.
+
+Clock pairs
+===========
+
+This section gives the worst setup and hold slack of each pair of clocks
+across the hierarchy, from flat timing.
+
+Exceptions
+==========
+
+Every exception of both levels is listed here, from the constraints
+(``constraints/xcor_slice.sdc``, ``constraints/xcor_top.sdc``) and from the
+sign-off configurations (``signoff/xcor_slice.toml``,
+``signoff/xcor_top.toml``), with its reason and what backs it. The
+assertions are in the RTL and run with ``make assertions``, and ``make
+assertion-cases`` shows each of the three release assertions firing on a
+damaged copy. No false path or clock group is set among ``clk_core``,
+``clk_acc`` and ``clk_smp``. Neither configuration has a ``[[retimed]]`` or
+a ``macro_pin`` entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Exception
+     - What it covers
+     - Reason
+     - Backed by
+   * - Case analysis, functional mode, both levels: ``test_mode`` 0,
+       ``scan_en`` 0
+     - The clock mux on ``clk_core``, the reset synchronizer in use, scan
+       muxes and clock-gate test enables off
+     - Both pins are held low in functional operation (see Reset and test
+       mode).
+     - The sign-off's equivalence, compared with ``scan_en`` at 0, and every
+       bench run, which holds both low outside the ``testmode`` run.
+   * - Case analysis, shift mode, both levels: ``test_mode`` 1, ``scan_en``
+       1, ``rst_n`` 1
+     - ``scan_clk`` on every flop, every gate open, scan data selected
+     - The tester holds the three pins high while it shifts.
+     - ``make scan-slice`` and ``make scan-top``, which shift through every
+       chain with the three pins high.
+   * - Case analysis, layout only, top: ``test_mode`` 0
+     - The clock mux during synthesis and layout
+     - Two clocks on the mux output stop the tree builder.
+     - Not a sign-off mode. Sign-off and flat timing read the functional and
+       shift modes.
+   * - ``set_multicycle_path -setup 2 -from smp_sync``, top, functional
+     - ``smp_sync`` (input delay on ``clk_smp``) into the ``clk_core`` flop
+       ``sync_capture``, captured at E2 with hold at E1
+     - The down-converter launches the strobe one core cycle after its
+       sample edge, so it settles before the second core edge and the
+       capture edge never moves (design review DR-1).
+     - The bench's check at the port that every change of ``smp_sync``
+       falls inside the capture window, bench runs with the strobe at 6.0
+       and 10.3 ns, and both checks of the path in sign-off and flat timing
+       (see The smp_sync window).
+   * - ``set_max_delay 20 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       top
+     - The register port's inputs to their first flops
+     - The request passes a two-flop synchronizer, and the address,
+       direction and data are held by the handshake until four core cycles
+       after the first stage sees the request.
+     - The crossing entries below, the sign-off's check of the 20 ns bound,
+       and the bench's check on every access that ``reg_ack`` rises exactly
+       at C0 + 11 with the value the register map holds.
+   * - ``set_max_delay 20 -ignore_clock_latency`` and ``set_false_path
+       -hold`` to ``reg_ack``, ``reg_rdata``, top
+     - The register port's outputs from their last flops
+     - The controller samples them asynchronously. Read data holds until
+       the request falls, and the acknowledge rises four core cycles after
+       it (DR-7).
+     - The bench's check on every read that ``reg_rdata`` did not change in
+       the four core cycles before ``reg_ack`` rose and holds until
+       ``reg_ack`` falls.
+   * - ``set_multicycle_path -setup 2`` and ``-hold 1`` from
+       ``u_register_reset`` stage 2 to the register file's ``clk_core``
+       flops, top, functional (within ``clk_core``)
+     - The register unit's reset release into the register file
+     - No write, address or data reaches the register file in the first
+       three core cycles after release, and no read data is taken in the
+       first six, so the staged set holds and the read pipeline refills
+       whichever of two edges releases a flop.
+     - The assertions ``register_file_quiet`` and ``register_read_late``
+       (``xcor_top``), and their assertion cases.
+   * - ``set_multicycle_path -setup -start 4`` and ``-hold -start 3`` from
+       the six unit reset synchronizers to ``clk_smp``, top, functional
+     - Each unit's reset release into every ``clk_smp`` flop and the active
+       set's clock gate
+     - The units leave reset on the same core edge, and the first
+       ``clk_smp`` edge after release comes four core edges later.
+     - The assertions ``smp_after_release`` (``xcor_clock_gen``) and
+       ``units_leave_reset_together`` (``xcor_top``), the assertion case of
+       the first, and the ``testmode`` run's check of the first ``clk_smp``
+       edge.
+   * - ``set_max_delay 20 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from ``rst_n``, top, functional
+     - ``rst_n`` into the reset synchronizer
+     - The reset asserts asynchronously and reaches only the synchronizer,
+       which retimes its release.
+     - The reset crossing entry below and the bench's ``reset`` and
+       ``release`` runs.
+   * - ``[[crossing]]`` synchronizer: ``reg_req``, top
+     - The request into ``clk_core``
+     - The controller's request is asynchronous and passes a two-flop
+       synchronizer.
+     - The sign-off's crossing check of the synchronizer's structure.
+   * - ``[[crossing]]`` qualified: ``reg_addr``, ``reg_write``,
+       ``reg_wdata``, top
+     - The held address, direction and data
+     - They are held by the four-phase handshake and sampled four core
+       cycles after the synchronized request.
+     - The bench's register-port checks (above).
+   * - ``[[crossing]]`` reset: ``rst_n``, top, functional
+     - The asynchronous reset
+     - It asserts asynchronously and is released through the reset
+       synchronizer on ``clk_core``.
+     - The sign-off's crossing check, and the bench's reset runs.
+   * - ``[[crossing]]`` static: ``test_mode``, both levels
+     - The test-mode pin
+     - The tester holds it for a whole test, and it is 0 in functional use.
+     - Listed with its reason, which the sign-off does not verify. The
+       ``testmode`` run covers the change between test and functional mode.
+   * - ``[[inserted]]`` ``scan_in*``, ``scan_out*``, held ``scan_en`` 0,
+       both levels, and ``u_slice*/scan_in*`` 0 at the top
+     - The scan ports, which the RTL declares and ties low
+     - Scan flops and chains are inserted in the layout flow, and each slice
+       chain is entered from a top segment that the layout stitches.
+     - The sign-off's equivalence with those pins held, and ``make
+       scan-slice`` and ``make scan-top``.
+   * - ``[[allow]]`` latches ``scan_lockup_*``, both levels
+     - The lockup latches of the scan chains, 1 in the slice and 16 at the
+       top
+     - A chain passes from one clock tree to another at each of them.
+     - ``make scan-slice`` and ``make scan-top``, which shift through them.
+   * - ``[[coverage.exclude]]`` ``default: begin`` in ``xcor_reg_port``, top
+     - The register port's unused state codes
+     - The port's state has six of eight codes, and no input sequence from
+       reset reaches the other two.
+     - The reason alone. The gate-level runs from random start states pass.
+   * - ``[[coverage.exclude]]`` ``default: begin`` in ``xcor_sequencer``, top
+     - The window state's unused code
+     - The window state has three of four codes, and no input sequence from
+       reset reaches the fourth.
+     - As above.
+   * - ``[decks] extra_rules = false``, top
+     - The kit's extra DRC rules
+     - They take over an hour on a die of this size, and the release leaves
+       them out of a block over 10,000 cells. The main rules run in full.
+     - The slice's own sign-off runs the extra rules (slice-signoff-7).
+
+The sign-off asks for a proof or an assertion behind each multicycle
+(``xcor_top.sdc``, lines 102, 180, 181, 202 and 204, in top-signoff-8), and
+the table gives it for each. The one inside a single clock is the register
+unit's release, backed by two assertions. The ``smp_sync`` multicycle rests
+on the down-converter's launch timing, which the bench checks at the port
+and which your timing must keep (see The smp_sync window).

@@ -70,3 +70,4 @@ top-drc-1,xcor_top,sign-off,,,,,,,,--only drc lvs levels on top-route-19: LVS 10
 slice-signoff-7,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,whole sign-off with --record on the slice GDS written again by the re-run ECO stage (same layout): SIGNOFF PASS with the figures of slice-signoff-6
 top-lvs-1,xcor_top,sign-off,,,,,,,,--only lvs levels on top-route-19 after slice-signoff-7: LVS 10 of 10 and levels pass; not a sign-off
 top-drc-2,xcor_top,sign-off,,,,,0,,,--only drc on top-route-19 after slice-signoff-7: PASS in 1306 s (main rules; the slices read as black boxes because their GDS has a passing run); the earlier unfinished runs had flattened the four slices into the check
+handoff-1,xcor_top,hand-off,,,,,,,,views of slice-route-10 and top-route-19 by make handoff THREADS=4; make handoff-check: abstracts match the routed DEFs in pins and straps; Liberty port timing within 0.055 ns of slice-signoff-7 and 0.162 ns of top-signoff-8 at all three corners; slice views equal those the top read; make handoff-cases fails as it must
