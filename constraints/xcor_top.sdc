@@ -82,10 +82,60 @@ set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
 
+# Reference register of a port budget
+# Sign-off takes the mean clock arrival over the top's own registers. Across the hierarchy the slices'
+# registers count as well and move that mean later, so where the timing ECO gives their number and
+# their clock latency behind the slice's clock pin (::slice_clock_latency), the budget refers to the top
+# register nearest the mean of both.
+proc budget_edge {clock} {
+    if {![info exists ::slice_clock_latency] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [at_mean_arrival $clock]
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] != 1} {
+        error "xcor_top.sdc: the flat budget reference needs one corner, found [dict size $found]"
+    }
+    lassign $found corner pins
+    set total [tcl::mathop::+ {*}[dict values $pins]]
+    set count [dict size $pins]
+
+    # Add each slice's registers at its clock pin's arrival and the latency behind it
+    set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    # The tester's clock reaches every register of a slice, and clk_core those of its own name
+    set groups {}
+    dict for {name group} $::slice_clock_latency {
+        if {[get_name [lindex [get_clocks $clock] 0]] in [list scan_clk $name]} {
+            lappend groups $group
+        }
+    }
+    foreach pin [get_pins u_slice*/clk_core] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+            continue
+        }
+        foreach group $groups {
+            set registers [dict get $group registers]
+            set total [expr {$total + $registers * (($early + $late) / 2 - $rise + [dict get $group latency])}]
+            incr count $registers
+        }
+    }
+    set mean [expr {$total / $count}]
+
+    # Pick the top register nearest that mean
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts [format "xcor_top.sdc: %s budgets refer to %s, %.3f ns from the mean of %d registers across the hierarchy" \
+        [get_name [lindex [get_clocks $clock] 0]] [lindex $nearest 1] [lindex $nearest 0] $count]
+    dict set ::budget_edges [get_name [lindex [get_clocks $clock] 0]] [list -clock $clock -reference_pin [lindex $nearest 2]]
+    return [list -clock $clock -reference_pin [lindex $nearest 2]]
+}
+
 if {$mode ne "shift"} {
     # Budget the west and east ports against clk_smp
-    set sample_edge [at_mean_arrival clk_smp]
-    set core_edge [at_mean_arrival clk_core]
+    set sample_edge [budget_edge clk_smp]
+    set core_edge [budget_edge clk_core]
 
     # West sample bus
     set samples [get_ports {smp_data* smp_valid}]
@@ -126,7 +176,7 @@ if {$mode ne "shift"} {
     }
 } else {
     # Budget every clocked port against the tester's scan_clk
-    set tester [at_mean_arrival scan_clk]
+    set tester [budget_edge scan_clk]
     set tester_budget [expr {0.4 * $scan_period}]
     set tested_inputs [get_ports {smp_data* smp_valid smp_sync frm_ready scan_in*}]
     set tested_outputs [get_ports {beam_data* beam_valid beam_phase frm_data* frm_valid frm_start frm_end frm_phase scan_out*}]

@@ -44,6 +44,30 @@ if {$::clock_tree_built} {
 # Write the timing model
 # The model would otherwise include the clock's source latency in every arc.
 set_clock_latency -source 0 [all_clocks]
+
+# Write the registers' number and mean clock latency of each clock
+# The level above counts them into the mean clock arrival that its port budgets refer to.
+if {$::clock_tree_built} {
+    set counted {}
+    foreach clock [all_clocks] {
+        set found [::clock_arrival::sinks $clock]
+        if {[dict size $found] == 0} {
+            continue
+        }
+        set pins [lindex $found 1]
+        set latency [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+        lappend counted [get_name $clock] [list registers [dict size $pins] latency [format %.6f $latency]]
+        puts [format "block_views: %s %d registers, mean clock latency %.3f ns" [get_name $clock] [dict size $pins] $latency]
+    }
+    if {[llength $counted] == 0} {
+        error "block_views: no clock reaches a register"
+    }
+    set file [open $views/${level}_$corner.clock w]
+    puts $file "# Registers of each clock and their mean clock latency in ns, written by flow/block_views.tcl"
+    puts $file "set ::slice_clock_latency {$counted}"
+    close $file
+}
+
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 puts "block_views: wrote $views/${level}_$corner.lib"
 

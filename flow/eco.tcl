@@ -29,6 +29,9 @@ extract_corner $work
 # The port budgets take their reference pin from the clock arrivals, so the parasitics come first.
 set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 set ::clock_tree_built 1
+if {[info exists ::env(SLICE_CLOCK_FILE)] && $::env(SLICE_CLOCK_FILE) ne ""} {
+    source $::env(SLICE_CLOCK_FILE)
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -66,6 +69,11 @@ proc net_signatures {} {
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
+}
+
+# Median of a list of coordinates, the upper one of an even count
+proc median {values} {
+    return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
 }
 
 # Legalize, and route again every net whose pins changed
@@ -160,6 +168,111 @@ if {$step eq "find"} {
     worst_slacks before
 
 } elseif {$step eq "clock"} {
+    # Straighten the sample clock's tree
+    # The tree builder leaves branches of clk_smp that run back and forth along the north strip (one
+    # branch to the beam register copies crossed it four times), and on routed wires those sinks came up
+    # to 1 ns after the strip's ends. Each tree cell that drives only other tree cells goes to the median
+    # of its driver and its loads, from the leaves up, in two passes. The cells that drive registers or
+    # the clock gate stay.
+    set block [ord::get_db_block]
+    set source [get_full_name [lindex [get_property [get_clocks clk_smp] sources] 0]]
+    set root [[$block findITerm $source] getNet]
+    set tree {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend tree $inst
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set before [net_signatures]
+    global_route -start_incremental
+    set moved 0
+    foreach pass {1 2} {
+        foreach inst [lreverse $tree] {
+            set loads {}
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set inner 1
+            foreach load $loads {
+                if {[lsearch -exact $tree $load] < 0} {
+                    set inner 0
+                }
+            }
+            if {!$inner} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            foreach cell $loads {
+                set box [$cell getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set x [median $xs]
+            set y [median $ys]
+            set box [$inst getBBox]
+            set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+            if {abs($dx) + abs($dy) > 20 * [$block getDefUnits]} {
+                lassign [$inst getLocation] left bottom
+                $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+                incr moved
+            }
+        }
+    }
+    puts "eco: clk_smp tree of [llength $tree] cells, $moved moved to the median of their driver and loads"
+    route_changed $before $work
+    extract_corner $work
+
+    # Bring the early clk_smp registers within 0.55 ns of the latest
+    # The strip's two ends still lead the beam register copies. A buffer goes in front of the registers
+    # of each leaf net that reaches one of them too early, round by round.
+    for {set round 1} {$round <= 6} {incr round} {
+        set arrivals [dict create]
+        set pins [dict create]
+        foreach pin [all_registers -clock clk_smp -clock_pins] {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+            dict set pins [get_full_name $pin] $pin
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set early_nets [dict create]
+        dict for {name arrival} $arrivals {
+            if {$latest - $arrival > 0.55} {
+                set net [[$block findITerm $name] getNet]
+                dict lappend early_nets [$net getName] [dict get $pins $name]
+            }
+        }
+        puts [format "eco: clk_smp registers %.3f to %.3f ns, %d leaf nets early" \
+            [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [dict size $early_nets]]
+        if {[dict size $early_nets] == 0} {
+            break
+        }
+        set before [net_signatures]
+        global_route -start_incremental
+        dict for {name loads} $early_nets {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name smp_balance -net_name smp_balance
+        }
+        route_changed $before $work
+        extract_corner $work
+    }
+
     # Balance the slices' clock pins
     # clk_acc's skew across the four slices is the spread of their clk_core pins plus the skew inside one
     # slice (0.39 ns). The tree builder balances the pins on estimated wires only, and the routed spread
@@ -194,9 +307,29 @@ if {$step eq "find"} {
     worst_slacks after
 
 } elseif {$step eq "hold"} {
+    # Take no common-path credit for hold at the outputs
+    # An output's budget refers to the register nearest the mean clock arrival. Across the hierarchy that
+    # register is picked among the slices' too, so its common clock path with the launching flop, and the
+    # credit that hold takes from it, is not the one that the top sees.
+    set tightened 0
+    foreach port [all_outputs] {
+        set ends [find_timing_paths -path_delay min -to $port]
+        if {[llength $ends] == 0} {
+            continue
+        }
+        set path_end [lindex $ends 0]
+        set credit [sta::time_sta_ui [expr {abs([$path_end check_crpr])}]]
+        set clock [get_name [$path_end target_clk]]
+        if {![$path_end is_output_delay] || $credit == 0 || ![dict exists $::budget_edges $clock]} {
+            continue
+        }
+        set_output_delay {*}[dict get $::budget_edges $clock] -min [expr {-[sta::time_sta_ui [$path_end margin]] - $credit}] \
+            -add_delay $port
+        incr tightened
+    }
+    puts "eco: $tightened outputs held without common-path credit"
+
     # Repair hold at the fast corner with a margin
-    # Timing across the hierarchy counts the slices' flops into the mean clock arrival, which moves the
-    # port budgets by up to 0.05 ns against the top alone, so ports and flops keep that much in hand.
     worst_slacks before
     set before [net_signatures]
     global_route -start_incremental

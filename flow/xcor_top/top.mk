@@ -177,7 +177,7 @@ ECO_LIBS_fast = $(TIMING_LIB_fast) $(SLICE_VIEWS)/xcor_slice_fast.lib
 define eco_step
 	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(ECO) ECO_JUDGED_MODES="func shift" \
 		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(5) \
-		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) \
+		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) SLICE_CLOCK_FILE=$(SLICE_VIEWS)/xcor_slice_$(3).clock \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
 		|| (tail -20 $(ECO)/$(1)_$(2)_$(3).log; exit 1)
 	@grep -E '^eco: ' $(ECO)/$(1)_$(2)_$(3).log
@@ -185,6 +185,7 @@ endef
 
 $(TOP)/eco.sha: $(TOP)/route.def FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(TOP_FLOW)/top.mk constraints/xcor_top.sdc $(SLICE_VIEW_FILES) \
+		$(SLICE_VIEWS)/xcor_slice_slow.clock $(SLICE_VIEWS)/xcor_slice_fast.clock \
 		$(ECO_LIBS_slow) \
 		$(ECO_LIBS_fast) tools/tools.mk,)
 
