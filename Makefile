@@ -306,7 +306,8 @@ ci:
 # Full sign-off of each level
 # Both levels are built to GDS first, the slice ahead of the top, which reads its views and its GDS. The
 # slice's sign-off then runs beside the top's layout and the own checks, and the top's sign-off follows,
-# because its LVS needs the slice's passing run. The target fails at the end if any check failed.
+# because its LVS needs the slice's passing run. The hand-off views are written last and held to both
+# runs. The target fails at the end if any check failed.
 OWN_CHECKS = clock-slice scan-slice utilization-slice scan-top flat-timing four-state assertions feed-points
 SIGNOFF_JOBS ?= 8
 
@@ -325,6 +326,7 @@ signoff:
 	tail -1 $(SIGNOFF_OUT)/xcor_slice.log; \
 	echo "signoff: xcor_top sign-off $$(date -u +%FT%TZ)"; \
 	signoff run signoff/xcor_top.toml --out $(SIGNOFF_OUT)/xcor_top -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) handoff handoff-check || { echo "signoff: handoff-check FAILED"; status=1; }; \
 	echo "signoff: end $$(date -u +%FT%TZ), status $$status"; \
 	exit $$status
 
