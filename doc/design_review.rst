@@ -194,6 +194,76 @@ RTL, since the specification already stated the intended outcome.
        behind.
      - ``+test=restart``, ``+test=phase``, ``+test=commit``.
 
+Found in closure
+================
+
+Seven items stood between the routed design at RTL freeze and its sign-off. Each was traced to its
+cause in the layout, the flow or the constraints. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The top's DRC on its final layout ran over 72 minutes and never
+       finished.
+     - high
+     - The slice's GDS had been written again after its sign-off, so the
+       top's DRC flattened all four slices into its check. With the slice
+       signed off on the same file, they are black boxes and the DRC takes
+       22 minutes. ``make signoff`` signs off the slice first.
+     - top-drc-2, top-signoff-9.
+   * - C-2
+     - Skew within ``clk_smp`` across the hierarchy was 1.228 ns against
+       0.7 ns. The beam register copies sat behind buf_1 stages and a branch
+       that crossed the north strip four times.
+     - high
+     - The tree takes buf_4 and larger only. The timing ECO moves each inner
+       ``clk_smp`` tree cell to the median of its driver and loads, and
+       buffers the leaf nets that lead the latest register by over 0.55 ns.
+     - top-route-20, ``make flat-timing``.
+   * - C-3
+     - Output hold at ``beam_data[38]`` in shift mode was -0.070 ns across the
+       hierarchy and +0.081 ns in the top alone.
+     - medium
+     - The slices' registers move the mean clock arrival that the budgets
+       refer to. The ECO counts them from the slice views' register count
+       and latency, and repairs output hold without common-path credit.
+     - top-route-20, ``make flat-timing``.
+   * - C-4
+     - Skew between related clocks was measured only across the slice edges.
+       Measured at every crossing flop, clk_core to clk_smp was 0.859 ns.
+     - medium
+     - Flat timing measures every crossing flop per clock pair, the top's own
+       crossings included. The ``clk_smp`` tree fix of C-2 closes it.
+     - ``make flat-timing``, ``make flat-cases``.
+   * - C-5
+     - The flow's placement, tree and routing repairs time with nominal
+       capacitance, a tenth of the kit's via resistance and the kit folder's
+       Liberty, and the ECO corrects 0.05 to 0.5 ns afterwards.
+     - medium
+     - Not yet closed (see the README).
+     - flow-rc-1.
+   * - C-6
+     - The top's IR drop was measured with every TopMetal1 strap fed along
+       its whole length, the best case.
+     - medium
+     - The chip's TopMetal2 straps (10 µm, 210 µm pitch) feed the top at
+       484 crossings a net, which ``make feed-points`` keeps in step with
+       the routed DEF.
+     - top-ir-1, top-signoff-9.
+   * - C-7
+     - The time of a whole ``make signoff`` was not known.
+     - low
+     - The slice's sign-off runs beside the top's layout, and the top's DRC
+       reads the slices as black boxes.
+     - signoff-time-1.
+
 State of the checks
 ===================
 

@@ -736,8 +736,8 @@ it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
 TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
 (0.115%) in slice-signoff-7, and the routed top 1.64 mV (0.14%) on ``VDD`` in
 top-signoff-8, fed along the whole length of every strap. Both drops are
-static. The top's counts no current of the slices, whose timing views carry
-no power, so it is an estimate.
+static. The top's analysis draws the slices' current at their own power from
+the slice's sign-off (38.32 mW each), 197 mW in all.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of
 simulated time at the core period of 5.714 ns), and the sign-off takes the
