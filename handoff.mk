@@ -64,10 +64,13 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
 
-# Copies of the final results, the constraints of each mode, and the pin order
+# The abstract, written in the slow corner's session, copies of the final results, the constraints of each
+# mode, and the pin order
 # The constraints take their mode from SIGNOFF_MODE, so each mode's file sets it and reads the level's
 # own file from beside it.
 define level_rules
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_slow_1p08V_125C.lib ;
+
 $(HANDOFF)/$(1)/$(1).gds: $(PROJECT_ROOT)/build/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@

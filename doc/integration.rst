@@ -780,8 +780,66 @@ top, 197 mW, comes from top-signoff-4 on top-route-13.
 Clock pairs
 ===========
 
-This section gives the worst setup and hold slack of each pair of clocks
-across the hierarchy, from flat timing.
+The worst slack of each pair of clocks across the hierarchy, from flat timing
+(``make flat-timing``) of the signed-off layouts (top-route-21 with its four
+slices of slice-route-11, corner parasitics of both levels). ``clk_acc`` and
+``clk_smp`` share no path. The table's source is the flat run's
+``clock_pairs.txt``.
+
+.. list-table:: Worst slack per clock pair, ns
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Launch to capture
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``clk_core`` to ``clk_core``
+     - 0.082
+     - 2.164
+     - 0.380
+     - 0.119
+   * - ``clk_core`` to ``clk_acc``
+     - 1.064
+     - 2.210
+     - 0.480
+     - 0.164
+   * - ``clk_acc`` to ``clk_core``
+     - 0.308
+     - 3.196
+     - 0.636
+     - 0.231
+   * - ``clk_acc`` to ``clk_acc``
+     - 2.649
+     - 7.837
+     - 0.186
+     - 0.056
+   * - ``clk_core`` to ``clk_smp``
+     - 0.148
+     - 1.507
+     - 0.539
+     - 0.209
+   * - ``clk_smp`` to ``clk_core``
+     - 0.198
+     - 0.703
+     - 0.126
+     - 0.151
+   * - ``clk_smp`` to ``clk_smp``
+     - 0.182
+     - 1.496
+     - 0.355
+     - 0.093
+   * - ``scan_clk`` to ``scan_clk`` (shift)
+     - 16.642
+     - 17.785
+     - 0.164
+     - 0.056
+
+Recovery and removal between clocks are met by at least 0.155 ns. The skew
+between related clocks at their crossing flops is at most 0.438 ns (limit
+0.7 ns), and within each clock 0.588 ns (``clk_smp``), 0.525 ns
+(``clk_core``) and 0.507 ns (``clk_acc``), all at the slow corner.
 
 Exceptions
 ==========
