@@ -597,11 +597,41 @@ those pulses is lost.
 TopMetal2 grid and feed points
 ------------------------------
 
-The chip's supply grid is horizontal TopMetal2 straps that cross the block's
-vertical TopMetal1 straps, and the crossings are the block's feed points.
-This section is completed from the IR analysis of the top on that grid: the
-straps' pitch, width and offset, the feed points they give, and the static
-drop with them.
+The chip must run TopMetal2 straps east to west over the block, across its
+TopMetal1 straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Direction
+     - East to west, along the chip's row and across the block's upright
+       TopMetal1 straps
+   * - Width
+     - 10 µm for each strap
+   * - Pitch
+     - 210 µm for each net, VDD and VSS in pairs
+   * - Offsets
+     - VDD centred 30 µm and VSS 70 µm above the block's south edge, so
+       11 straps of each net, the last at 2,130 µm (VDD) and 2,170 µm (VSS)
+   * - Feed points
+     - Every crossing with a TopMetal1 strap of the same net: 484 for each
+       net, listed in ``signoff/xcor_top.feeds.toml``
+
+The first and last pair fall on the top's south band and north strip, so
+both nets reach the top's own cells there directly, and the pairs between
+them cross the slices' straps, which the top's straps cover. Each crossing
+needs a TopVia2 array over the full 4 µm by 10 µm overlap.
+
+With these feed points and the sustained workload's 198 mW (the slices at
+their own 38.32 mW), the top's static drop is 2.86 mV (0.238%) on VDD and
+2.04 mV (0.170%) on VSS in top-signoff-9, against 1.5% for the top. The
+worst points lie at the west edge, beyond the first VDD strap. With every
+strap fed along its whole length the drop was 0.14%, so the grid above
+adds about a tenth of a percent. ``make feed-points`` writes the points from
+the routed DEF and fails when the committed table differs.
 
 East ports and their phase
 --------------------------
@@ -734,9 +764,9 @@ The Foothill-XCOR specification, Power grid, derives the pitch.
 Static IR drop is limited to 3% of the supply per rail, and the levels share
 it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
 TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
-(0.115%) in slice-signoff-7, and the routed top 1.64 mV (0.14%) on ``VDD`` in
-top-signoff-8, fed along the whole length of every strap. Both drops are
-static. The top's analysis draws the slices' current at their own power from
+(0.115%) in slice-signoff-8 on its own supply pins, and the routed top
+2.86 mV (0.238%) on ``VDD`` in top-signoff-9, fed at the TopMetal2 crossings
+above. Both drops are static. The top's analysis draws the slices' current at their own power from
 the slice's sign-off (38.32 mW each), 197 mW in all.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of

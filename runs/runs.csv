@@ -73,3 +73,7 @@ top-drc-2,xcor_top,sign-off,,,,,0,,,--only drc on top-route-19 after slice-signo
 handoff-1,xcor_top,hand-off,,,,,,,,views of slice-route-10 and top-route-19 by make handoff THREADS=4; make handoff-check: abstracts match the routed DEFs in pins and straps; Liberty port timing within 0.055 ns of slice-signoff-7 and 0.162 ns of top-signoff-8 at all three corners; slice views equal those the top read; make handoff-cases fails as it must
 top-route-20,xcor_top,routed,0.108,,0.093,,0,,,six top builds on slice-route-10 in a scratch folder: tree of buf_4 and larger; clk_smp tree straightened and early leaves buffered in the ECO; budgets referred to the flat mean and output hold repaired without common-path credit; flat timing passes (clk_smp skew 0.588 clk_core 0.525 crossings 0.438 shift output hold +0.056)
 flow-rc-1,both,routed,-0.065,,0.081,,0,,,flow stages on sign-off wire figures (tech LEF vias and corner capacitance per corner) in a scratch folder: flow reports equal the ECO timing but the slice reaches 54.0% utilization and the top misses setup by 0.065 ns; not landed
+slice-route-11,xcor_slice,routed,0.117,,0.052,,0,437196,25688,make signoff from a clean checkout of 13e21b0: the DEF equals slice-route-10's
+top-route-21,xcor_top,routed,0.128,,0.091,,0,504596,31647,make signoff from a clean checkout of 13e21b0: the DEF equals top-route-20's last build; flat timing passes
+slice-signoff-8,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,in make signoff from a clean checkout of 13e21b0 (signoff-time-1): SIGNOFF PASS
+top-signoff-9,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,in make signoff from a clean checkout of 13e21b0 (signoff-time-1): every layout check passes (DRC LVS IR 0.238%); record fails on the stale top-signoff-4 figures in runs/signoff.csv; not a sign-off
