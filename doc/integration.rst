@@ -13,8 +13,12 @@ ports and registers do is specified in the Foothill-XCOR interface
 specification, and the design behind them in the Foothill-XCOR
 specification.
 
-The block is not signed off yet, because the DRC of its final layout did not
-finish. The figures below name the runs that made them.
+The final layouts are slice-route-11 and top-route-21, built by ``make
+signoff`` from a clean checkout. The slice is signed off (slice-signoff-8).
+The top passed every check of its layout in top-signoff-9, DRC and LVS
+included, but is not signed off yet, because that run's figures differ from
+the recorded ones, which are still those of an earlier layout. The figures
+below name the runs that made them.
 
 Hand-off views
 ==============
@@ -110,12 +114,12 @@ and early clock-to-output of each output, and the latest insertion delay. A
 difference over 0.25 ns fails. The slice's views must also equal the ones
 that the top's layout and sign-off read. ``make handoff-cases`` shows the
 check failing on a moved pin, a missing strap and a Liberty of the wrong
-corner. In handoff-1 every view passed, the slice's within 0.055 ns of
-slice-signoff-7 and the top's within 0.16 ns of top-signoff-8, the model
-being the more pessimistic where they differ most (the top's
-clock-to-output). The top's sign-off passed every timing item on the
-slice's views, and on the tightest path through a slice pin it agrees
-within 0.015 ns with flat timing, which reads the slice's netlist instead.
+corner. In handoff-2 every view of the final layouts passed, the slice's
+within 0.055 ns of slice-signoff-8 and the top's within 0.13 ns of
+top-signoff-9, the model being the more pessimistic where they differ most
+(the top's clock-to-output). The top's sign-off passed every timing item on
+the slice's views, and on the tightest path through a slice pin it agrees
+within 0.02 ns with flat timing, which reads the slice's netlist instead.
 
 Pin order
 =========
@@ -140,7 +144,7 @@ edge, with ``beam_data`` as one group in bit order, and the readout port on
 the south edge, with ``rd_data`` as one group in bit order.
 
 The table below is written by ``make pin-table`` from the ``.pins`` files of
-``make handoff`` (top-route-19 and slice-route-10). It groups each bus, and
+``make handoff`` (top-route-21 and slice-route-11). It groups each bus, and
 ``NAME.pins`` holds every pin one by one. Pins on the north and south edges
 are on Metal2, and pins on the west and east edges on Metal3.
 
@@ -501,28 +505,26 @@ clock gate passes every edge. The specification's limits allow at most
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
      - 1.36 to 1.46 ns
      - 0.095 ns
-     - slice-route-10
+     - slice-route-11
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
      - 1.04 to 1.46 ns
      - 0.417 ns
-     - slice-route-10
+     - slice-route-11
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.65 to 3.30 ns
-     - 0.650 ns
-     - top-route-19, flat timing
+     - 2.69 to 3.21 ns
+     - 0.525 ns
+     - top-route-21, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.79 to 3.30 ns
-     - 0.514 ns
-     - top-route-19, flat timing
+     - 2.55 to 3.05 ns
+     - 0.507 ns
+     - top-route-21, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.66 to 3.89 ns
-     - 1.228 ns (over the limit, open)
-     - top-route-19, flat timing
+     - 2.77 to 3.35 ns
+     - 0.588 ns
+     - top-route-21, flat timing
 
-The skew within ``clk_smp`` exceeds the specification's 0.7 ns (open): the
-slice copies of the beam register, in the pockets of the north strip, are
-the latest. Every path across the hierarchy meets setup and hold at both
-corners in functional mode with these arrivals.
+Every clock is within the specification's limits, and every path across the
+hierarchy meets setup and hold at both corners in both modes.
 
 The port budgets count from the mean clock arrival at the registers behind
 the ports, not from the clock pin. They therefore assume that the
@@ -535,18 +537,18 @@ long after it reaches the block's ``clk_core`` pin:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the block's port registers (top-signoff-8)
+   * - Mean arrival at the block's port registers (top-signoff-9)
      - slow
      - typical
      - fast
    * - ``clk_smp`` registers (west and east ports)
-     - 2.704 ns
-     - 1.732 ns
-     - 1.186 ns
+     - 2.794 ns
+     - 1.832 ns
+     - 1.274 ns
    * - ``clk_core`` registers (``smp_sync`` capture, scan ports)
-     - 2.650 ns
-     - 1.709 ns
-     - 1.175 ns
+     - 2.985 ns
+     - 1.985 ns
+     - 1.398 ns
 
 A difference in latency moves every port budget by the same amount. The
 tightest tolerance is that of ``smp_sync``.
@@ -576,17 +578,17 @@ slack, so Δ must lie within the slack of the port path:
      - slow
      - typical
      - fast
-   * - Setup slack: Δ may be this much later (top-signoff-8)
-     - +0.202 ns
-     - +0.518 ns
-     - +0.695 ns
-   * - Hold slack: Δ may be this much earlier (top-signoff-8)
-     - +0.318 ns
-     - +0.230 ns
-     - +0.208 ns
+   * - Setup slack: Δ may be this much later (top-signoff-9)
+     - +0.388 ns
+     - +0.579 ns
+     - +0.708 ns
+   * - Hold slack: Δ may be this much earlier (top-signoff-9)
+     - +0.140 ns
+     - +0.183 ns
+     - +0.196 ns
 
-Flat timing on top-route-19 gives +0.194 ns of setup and +0.292 ns of hold
-slack at the slow corner. Keep Δ between −0.20 ns and +0.19 ns at every
+Flat timing on top-route-21 gives +0.378 ns of setup and +0.126 ns of hold
+slack at the slow corner. Keep Δ between −0.12 ns and +0.37 ns at every
 corner. A neighbor clock that arrives earlier makes the strobe change before
 E1 has passed, and one that arrives later makes it miss E2. Either way the
 capture moves by one core cycle, and the block aligns ``clk_smp`` one core
@@ -743,7 +745,7 @@ c/2.
      - 2,197 or 2,198
 
 The lengths are those that ``make scan-top`` measured by shifting through
-every chain of top-route-19. A lockup latch (``sg13g2_dllrq_1``, on the
+every chain of top-route-21. A lockup latch (``sg13g2_dllrq_1``, on the
 launching flop's clock) sits wherever a chain passes from one clock tree to
 another: in each top chain where its segment passes from ``clk_core`` to
 ``clk_smp`` and where it enters its slice (16 in all), and in each slice
@@ -767,7 +769,7 @@ TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
 (0.115%) in slice-signoff-8 on its own supply pins, and the routed top
 2.86 mV (0.238%) on ``VDD`` in top-signoff-9, fed at the TopMetal2 crossings
 above. Both drops are static. The top's analysis draws the slices' current at their own power from
-the slice's sign-off (38.32 mW each), 197 mW in all.
+the slice's sign-off (38.32 mW each), 198 mW in all.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of
 simulated time at the core period of 5.714 ns), and the sign-off takes the
@@ -784,28 +786,28 @@ so glitch power is left out.
      - Internal
      - Switching
      - Leakage
-   * - One slice, slice-signoff-7 (activity of ``u_slice0``)
+   * - One slice, slice-signoff-8 (activity of ``u_slice0``)
      - 38.32 mW
      - 30.45 mW
      - 7.86 mW
      - 0.008 mW
-   * - Top without its slices, top-signoff-8
-     - 43.46 mW
-     - 26.74 mW
-     - 16.71 mW
+   * - Top without its slices, top-signoff-9
+     - 44.72 mW
+     - 27.50 mW
+     - 17.21 mW
      - 0.007 mW
-   * - Block, the top and four times the slice
-     - 196.7 mW
+   * - Block, top-signoff-9
+     - 198.0 mW
      -
      -
      -
 
-The slice's clock network takes 8.67 mW of its 38.32 mW. top-signoff-8 ended
-before it wrote its report, so its figure is the sum of the sign-off's power
-of every instance in that run, in which the four slices count zero. The
-block's total is an estimate: it takes the slice's figure four times, from
-the activity of one slice. The last figure that the sign-off recorded for the
-top, 197 mW, comes from top-signoff-4 on top-route-13.
+The slice's clock network takes 8.67 mW of its 38.32 mW, and the top's
+7.44 mW of its 44.72 mW. The top's sign-off counts each slice with the power
+of the slice's own run, 153.27 mW for the four, and the top-only figure is
+the sum of the power of the top's instances in that run, in which the slices
+count zero. The block's total is therefore an estimate that takes the
+activity of one slice for all four.
 
 Clock pairs
 ===========
@@ -911,6 +913,17 @@ a ``macro_pin`` entry.
      - Two clocks on the mux output stop the tree builder.
      - Not a sign-off mode. Sign-off and flat timing read the functional and
        shift modes.
+   * - Reference register of the port budgets, timing ECO only, top
+       (``budget_edge``)
+     - Every port budget on ``clk_smp``, ``clk_core`` and ``scan_clk``
+     - The slices' registers move the mean clock arrival later across the
+       hierarchy. The ECO reads each slice's register count and clock
+       latency from the slice's views and refers the budgets to the top
+       register nearest the mean of both levels, as flat timing does.
+     - Not counted as an exception by sign-off (16 in top-signoff-9).
+       Sign-off and the hand-off views read no slice counts, so they refer
+       the budgets to the mean of the top's own registers. Flat timing of
+       top-route-21 passes in both modes.
    * - ``set_multicycle_path -setup 2 -from smp_sync``, top, functional
      - ``smp_sync`` (input delay on ``clk_smp``) into the ``clk_core`` flop
        ``sync_capture``, captured at E2 with hold at E1
@@ -1014,10 +1027,10 @@ a ``macro_pin`` entry.
      - The kit's extra DRC rules
      - They take over an hour on a die of this size, and the release leaves
        them out of a block over 10,000 cells. The main rules run in full.
-     - The slice's own sign-off runs the extra rules (slice-signoff-7).
+     - The slice's own sign-off runs the extra rules (slice-signoff-8).
 
 The sign-off asks for a proof or an assertion behind each multicycle
-(``xcor_top.sdc``, lines 102, 180, 181, 202 and 204, in top-signoff-8), and
+(``xcor_top.sdc``, lines 152, 230, 231, 252 and 254, in top-signoff-9), and
 the table gives it for each. The one inside a single clock is the register
 unit's release, backed by two assertions. The ``smp_sync`` multicycle rests
 on the down-converter's launch timing, which the bench checks at the port

@@ -445,8 +445,8 @@ Scan shift
 and ``make scan-top`` through the eight top chains with the slices' netlists
 behind them, at 25 MHz with ``test_mode`` and ``scan_en`` high. Each chain
 gets its own pseudo-random sequence, and the check measures the chain's
-length from the delay at which ``scan_out`` repeats it. On top-route-18 all
-eight chains pass, with 2,196 or 2,197 flops (436 or 437 top flops, the beam
+length from the delay at which ``scan_out`` repeats it. On top-route-21 all
+eight chains pass, with 2,189 to 2,198 flops (429 to 438 top flops, the beam
 register copies among them, and a slice chain of 1,760). ``make
 scan-top-case`` shows the check failing on a chain that skips one flop.
 
@@ -461,8 +461,28 @@ slice-route-8 (53.2%, 1.2 points off).
 ``make flat-timing`` times the top with the four slices' netlists in both
 modes at the slow and fast corners, on the corner parasitics of both levels
 (``flow/write_spef.tcl``), and fails on any negative slack, an insertion
-delay over 5.1 ns or a skew over 0.7 ns. A missing SPEF stops it. ``make
-flat-cases`` shows it failing on a slice whose clock arrives late.
+delay over 5.1 ns or a skew over 0.7 ns. Skew is measured within each clock,
+between the registers on either side of a slice edge, and between the
+launching and capturing registers of every crossing between two functional
+clocks. A missing SPEF stops it. ``make flat-cases`` shows it failing in two
+ways. A slice whose clock arrives 1 ns late fails the slice-edge skew, and a
+clock wire 1 ns late into one read-data flop of ``u_slice2``
+(``tests/cases/flat/late_crossing_clock.tcl``) fails the ``clk_acc`` to
+``clk_core`` crossing skew, named at that flop.
+
+Feed points and hand-off views
+==============================
+
+``make feed-points`` writes the TopMetal2 feed points from the routed top's
+DEF and fails when ``signoff/xcor_top.feeds.toml`` differs from them. ``make
+feed-points-case`` shows it failing on a top whose ground has no TopMetal1
+straps (``tests/cases/feeds/no_ground.def``).
+
+``make handoff-check`` holds the hand-off views to their levels, as the
+Foothill-XCOR integration notes describe under Hand-off views. ``make
+handoff-cases`` first passes the undamaged slice abstract, then shows the
+check failing on a pin moved by 2 µm, a missing ``VDD`` strap and the fast
+Liberty given as the slow one.
 
 Not covered
 ===========

@@ -77,3 +77,6 @@ slice-route-11,xcor_slice,routed,0.117,,0.052,,0,437196,25688,make signoff from 
 top-route-21,xcor_top,routed,0.128,,0.091,,0,504596,31647,make signoff from a clean checkout of 13e21b0: the DEF equals top-route-20's last build; flat timing passes
 slice-signoff-8,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,in make signoff from a clean checkout of 13e21b0 (signoff-time-1): SIGNOFF PASS
 top-signoff-9,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,in make signoff from a clean checkout of 13e21b0 (signoff-time-1): every layout check passes (DRC LVS IR 0.238%); record fails on the stale top-signoff-4 figures in runs/signoff.csv; not a sign-off
+slice-release-1,xcor_slice,release,0.117,0.000,0.052,0,0,437196,25688,signoff run --release on slice-route-11 in the clean checkout of 13e21b0: SIGNOFF PASS (30 checks; lock compared; the release leaves the extra DRC rules out at this size)
+top-ir-1,xcor_top,sign-off,,,,,,,,--only ir on top-route-19 fed at the chip TopMetal2 straps (10 um wide 210 um pitch; 484 points a net): 0.144% (1.733 mV) against 0.14% with every strap fed along its length
+handoff-2,xcor_top,hand-off,,,,,,,,views of slice-route-11 and top-route-21 by make handoff handoff-check in the clean clone of signoff-time-1; abstracts match the routed DEFs in pins and straps; Liberty port timing within 0.055 ns of slice-signoff-8 and 0.130 ns of top-signoff-9 at all three corners; slice views equal those the top read; pin order unchanged from top-route-19
