@@ -1,5 +1,5 @@
 flow-rc-1: the flow's stages on sign-off's wire figures, first attempt
-=====================================================================
+======================================================================
 
 The flow's placement, clock-tree and routing repairs estimate wires with the platform's RC script
 (vias at a tenth of the tech LEF's resistance, nominal capacitance), and sign-off extracts with the

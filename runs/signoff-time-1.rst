@@ -1,5 +1,5 @@
 signoff-time-1: make signoff from a clean checkout
-=================================================
+==================================================
 
 ``make signoff THREADS=8`` ran in a fresh clone of commit 13e21b0 with an empty build folder, on this
 machine (15 cores, 47 GB), beside other layout runs and CI for part of the time. It rebuilt both levels

@@ -1,5 +1,5 @@
 top-route-20: clock skew and shift-mode output hold across the hierarchy
-=======================================================================
+========================================================================
 
 Flat timing of top-route-19 failed two of the specification's targets: skew within clk_smp (1.228 ns
 against 0.7 ns) and output hold at ``beam_data[38]`` in shift mode (-0.070 ns fast, -0.059 ns slow).
