@@ -17,18 +17,18 @@ xcor_slice,wire_length_um,1.59757e+06
 xcor_top,bench_beam_latency_periods,3
 xcor_top,bench_lag_products_per_set,128
 xcor_top,bench_lags,8
-xcor_top,cell_area_um2,485332
-xcor_top,core_area_um2,9.62481e+06
-xcor_top,die_area_um2,9.69496e+06
-xcor_top,excepted_endpoints,3663
-xcor_top,exceptions,14
-xcor_top,hold_slack_ns,0.07517
+xcor_top,cell_area_um2,504596
+xcor_top,core_area_um2,9.60822e+06
+xcor_top,die_area_um2,9.67833e+06
+xcor_top,excepted_endpoints,4935
+xcor_top,exceptions,16
+xcor_top,hold_slack_ns,0.091457
 xcor_top,lag_product_rate,1
 xcor_top,max_delays_ns,20
-xcor_top,multicycles,9
+xcor_top,multicycles,10
 xcor_top,period_ns,5.714
-xcor_top,power_mw,197.196
-xcor_top,setup_slack_ns,-0.077566
-xcor_top,synth_cells,21480
-xcor_top,timed_endpoints,17995
-xcor_top,wire_length_um,3.29612e+06
+xcor_top,power_mw,197.989
+xcor_top,setup_slack_ns,0.1277
+xcor_top,synth_cells,21570
+xcor_top,timed_endpoints,18003
+xcor_top,wire_length_um,3.44495e+06
