@@ -247,12 +247,16 @@ cause in the layout, the flow or the constraints. None needed an RTL change.
        capacitance, a tenth of the kit's via resistance and the kit folder's
        Liberty, and the ECO corrects 0.05 to 0.5 ns afterwards.
      - medium
-     - Two attempts, neither landed. Sign-off's figures in every stage made
-       the reports agree but deepened the trees and broke the slice's
-       utilization. Estimates fitted to the extraction agreed within
+     - Open after three attempts, none landed. Sign-off's figures in every
+       stage made the reports agree but deepened the trees and broke the
+       slice's utilization. Estimates fitted to the extraction agreed within
        0.021 ns and emptied the slice's ECO, but not every build of the
-       series passed.
-     - flow-rc-1, flow-rc-2.
+       series passed. The fitted figures from global route on only, with
+       placement and tree unchanged, agreed at the worst endpoints, but the
+       slice's reset recovery closed in one build of three, and that one
+       reached 52.9% utilization. The flow keeps the platform's figures and
+       the ECO on the corner extraction.
+     - flow-rc-1, flow-rc-2, flow-rc-3; ``signoff/pending``.
    * - C-6
      - The top's IR drop was measured with every TopMetal1 strap fed along
        its whole length, the best case.
