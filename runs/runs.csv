@@ -83,3 +83,6 @@ handoff-2,xcor_top,hand-off,,,,,,,,views of slice-route-11 and top-route-21 by m
 flow-rc-2,both,routed,0.087,,0.061,,0,,,estimates fitted per layer to the slow extraction (vias at 0.72 of the LEF) in a scratch folder: flow report within 0.021 ns (slice) and 0.010 ns (top) of the ECO timing; slice ECO empty; one slice and top pair passes every own check but other builds of the series failed; not landed
 top-signoff-10,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,whole sign-off of top-route-21 with --record in the clean checkout of 13e21b0: SIGNOFF PASS (30 checks); figures recorded in runs/signoff.csv
 flow-rc-3,both,routed,0.063,,0.054,,0,,,fitted wire figures from global route on only (placement and tree unchanged) in a scratch folder from 26a5d06: build B (reset-tree repair chains removed) passes flat timing with the slice 0.063/0.054 and top 0.150/0.082 but the slice reaches 52.9% utilization; builds A and C stall on the slice reset recovery (-0.368 and -0.545 after the ECO); third attempt; not landed
+slice-signoff-9,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,in make signoff from a clean checkout of 26a5d06 (signoff-time-2): SIGNOFF PASS (30 checks); record equals slice-signoff-8
+top-signoff-11,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,in make signoff from a clean checkout of 26a5d06 (signoff-time-2): SIGNOFF PASS (31 checks; DRC with the slices as black boxes; IR 0.238% at the TopMetal2 feed points); record equals top-signoff-10; every own check passes
+handoff-3,xcor_top,hand-off,,,,,,,,views of slice-route-11 and top-route-21 written and checked by make signoff in the clean checkout of 26a5d06: abstracts match the routed DEFs; Liberty port timing within 0.055 ns of slice-signoff-9 and 0.130 ns of top-signoff-11 at all three corners; slice views equal those the top read
