@@ -14,11 +14,14 @@ specification, and the design behind them in the Foothill-XCOR
 specification.
 
 The final layouts are slice-route-11 and top-route-21, built by ``make
-signoff`` from a clean checkout. The slice is signed off (slice-signoff-8).
-The top passed every check of its layout in top-signoff-9, DRC and LVS
-included, but is not signed off yet, because that run's figures differ from
-the recorded ones, which are still those of an earlier layout. The figures
-below name the runs that made them.
+signoff`` from a clean checkout. Both levels are signed off: ``make signoff``
+from a clean checkout of commit 26a5d06 (signoff-time-2) built the same
+layouts again and passed the whole sign-off of the slice (slice-signoff-9)
+and of the top (top-signoff-11), with every project check. The runs named
+below (slice-signoff-8, top-signoff-9, top-signoff-10) judged the same
+layouts with the same figures.
+Release 1.0 is declared at that commit: ``signoff run --release`` passed on
+both levels (slice-release-2, top-release-1).
 
 Hand-off views
 ==============

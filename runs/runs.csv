@@ -86,3 +86,5 @@ flow-rc-3,both,routed,0.063,,0.054,,0,,,fitted wire figures from global route on
 slice-signoff-9,xcor_slice,sign-off,0.117,0.000,0.052,0,0,437196,25688,in make signoff from a clean checkout of 26a5d06 (signoff-time-2): SIGNOFF PASS (30 checks); record equals slice-signoff-8
 top-signoff-11,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,in make signoff from a clean checkout of 26a5d06 (signoff-time-2): SIGNOFF PASS (31 checks; DRC with the slices as black boxes; IR 0.238% at the TopMetal2 feed points); record equals top-signoff-10; every own check passes
 handoff-3,xcor_top,hand-off,,,,,,,,views of slice-route-11 and top-route-21 written and checked by make signoff in the clean checkout of 26a5d06: abstracts match the routed DEFs; Liberty port timing within 0.055 ns of slice-signoff-9 and 0.130 ns of top-signoff-11 at all three corners; slice views equal those the top read
+slice-release-2,xcor_slice,release,0.117,0.000,0.052,0,0,437196,25688,signoff run --release on slice-route-11 in the clean checkout of 26a5d06 after signoff-time-2: SIGNOFF PASS (30 checks; release bars; extra DRC rules left out at this size and run in slice-signoff-9)
+top-release-1,xcor_top,release,0.128,,0.091,,0,504596,31647,signoff run --release on top-route-21 in the clean checkout of 26a5d06 after signoff-time-2: SIGNOFF PASS (31 checks; release bars; main DRC rules with the slices as black boxes)
