@@ -217,7 +217,7 @@ cause in the layout, the flow or the constraints. None needed an RTL change.
        top's DRC flattened all four slices into its check. With the slice
        signed off on the same file, they are black boxes and the DRC takes
        22 minutes. ``make signoff`` signs off the slice first.
-     - top-drc-2, top-signoff-9.
+     - top-drc-2, top-signoff-9, top-signoff-11.
    * - C-2
      - Skew within ``clk_smp`` across the hierarchy was 1.228 ns against
        0.7 ns. The beam register copies sat behind buf_1 stages and a branch
@@ -269,8 +269,8 @@ cause in the layout, the flow or the constraints. None needed an RTL change.
      - The time of a whole ``make signoff`` was not known.
      - low
      - The slice's sign-off runs beside the top's layout, and the top's DRC
-       reads the slices as black boxes.
-     - signoff-time-1.
+       reads the slices as black boxes. The whole run now takes 67 minutes.
+     - signoff-time-1, signoff-time-2.
 
 State of the checks
 ===================
@@ -281,8 +281,9 @@ the routed databases at RTL freeze (slice-signoff-4, top-signoff-4). The
 gate-level runs from random power-up states, which failed in slice-signoff-2
 and top-signoff-1, pass since ``clk_smp`` and the active configuration's
 clock run in reset. Where a row above names a top-level timing check as not
-yet run, that check has now run, and its open items are listed in the
-sign-off's pending list.
+yet run, that check has now run. Both levels pass the whole sign-off from a
+clean checkout (signoff-time-2) and the release bars (release-1); the
+pending list holds only the project's own row for C-5.
 
 Figures rechecked without a fault
 =================================
