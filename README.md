@@ -132,7 +132,7 @@ It runs the testbench with mutants and coverage, takes the slice through synthes
 placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
 assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
 on a damaged input. It took 989 s (16.5 minutes) on four threads in a fresh clone of 2a502d5 with an empty home and
-build folder, on an otherwise idle machine, against the aim of 20 minutes; with two release runs
+build folder, on an otherwise idle machine, against the aim of 20 minutes; a clone of 3ae0ac5 with two release runs
 beside it, 1,286 s.
 
 Other targets:
