@@ -23,36 +23,50 @@ $(HANDOFF_INPUTS):
 	@echo "handoff: $@ is missing; build the level with make final-slice, final-top and flat-timing first"
 	@exit 1
 
-level_files = $(foreach suffix,.gds .lef .v .sdc $(HANDOFF_MODES:%=_%.sdc) .pins \
-	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef),$(HANDOFF)/$(1)/$(1)$(suffix))
+# Timing views of both modes
+# The functional view keeps the plain name, and the shift view is named after its mode.
+view_infix = $(if $(filter shift,$(1)),shift_)
+level_libs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(call view_infix,$(mode))%.lib))
 
-# Write one corner's Liberty, and with the slow corner the abstract
-# $(1) level, $(2) corner, $(3) Liberty of the blocks and memories inside the level
+level_files = $(foreach suffix,.gds .lef .v .sdc $(HANDOFF_MODES:%=_%.sdc) .pins \
+	$(level_libs) $(HANDOFF_CORNERS:%=_%.spef),$(HANDOFF)/$(1)/$(1)$(suffix))
+
+# Write one corner's Liberty of one mode, and with the functional slow corner the abstract
+# $(1) level, $(2) corner, $(3) Liberty of the blocks and memories inside the level, $(4) mode
 define write_views
-	@echo "handoff: $(1) $(2) timing view"
-	LEVEL=$(1) VIEW_CORNER=$(2) DB_FILE=$(call level_results,$(1))/6_final.odb \
+	@echo "handoff: $(1) $(2) $(4) timing view"
+	$(if $(call view_infix,$(4)),SIGNOFF_MODE=$(4)) LEVEL=$(1) VIEW_CORNER=$(2) \
+		DB_FILE=$(call level_results,$(1))/6_final.odb \
 		SPEF_FILE=$(call level_spef,$(1),$(2)) VIEWS_DIR=$(HANDOFF)/$(1) \
 		SDC_FILE=constraints/$(1).sdc SDC_FOR_VIEWS=1 LIB_FILES="$(TIMING_LIB_$(call corner_key,$(2))) $(3)" \
-		LEF_FILE=$(if $(filter slow,$(call corner_key,$(2))),$(HANDOFF)/$(1)/$(1).lef) \
-		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/block_views.tcl > $(HANDOFF)/$(1)/$(2).log 2>&1 \
-		|| (tail -20 $(HANDOFF)/$(1)/$(2).log; exit 1)
+		LEF_FILE=$(if $(call view_infix,$(4)),,$(if $(filter slow,$(call corner_key,$(2))),$(HANDOFF)/$(1)/$(1).lef)) \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/block_views.tcl \
+		> $(HANDOFF)/$(1)/$(call view_infix,$(4))$(2).log 2>&1 \
+		|| (tail -20 $(HANDOFF)/$(1)/$(call view_infix,$(4))$(2).log; exit 1)
 endef
 
-# Timing views of each corner
-# The top's session reads the slice's view of the same corner, so its arcs run into and out of the slices.
-# $(1) corner
-define corner_rules
-$(HANDOFF)/xcor_slice/xcor_slice_$(1).lib: $(call level_results,xcor_slice)/6_final.odb \
+# Timing views of each corner and mode
+# The top's session reads the slice's view of the same corner and mode, so its arcs run into and out of
+# the slices.
+# $(1) corner, $(2) mode
+define view_rules
+$(HANDOFF)/xcor_slice/xcor_slice_$(call view_infix,$(2))$(1).lib: $(call level_results,xcor_slice)/6_final.odb \
 		$(call level_spef,xcor_slice,$(1)) constraints/xcor_slice.sdc flow/block_views.tcl
 	@mkdir -p $$(@D)
-	$$(call write_views,xcor_slice,$(1),$(SRAM_LIB_$(call corner_key,$(1))))
+	$$(call write_views,xcor_slice,$(1),$(SRAM_LIB_$(call corner_key,$(1))),$(2))
 
-$(HANDOFF)/xcor_top/xcor_top_$(1).lib: $(call level_results,xcor_top)/6_final.odb \
-		$(call level_spef,xcor_top,$(1)) $(HANDOFF)/xcor_slice/xcor_slice_$(1).lib constraints/xcor_top.sdc \
-		flow/block_views.tcl
+$(HANDOFF)/xcor_top/xcor_top_$(call view_infix,$(2))$(1).lib: $(call level_results,xcor_top)/6_final.odb \
+		$(call level_spef,xcor_top,$(1)) $(HANDOFF)/xcor_slice/xcor_slice_$(call view_infix,$(2))$(1).lib \
+		constraints/xcor_top.sdc flow/block_views.tcl
 	@mkdir -p $$(@D)
-	$$(call write_views,xcor_top,$(1),$(HANDOFF)/xcor_slice/xcor_slice_$(1).lib)
+	$$(call write_views,xcor_top,$(1),$(HANDOFF)/xcor_slice/xcor_slice_$(call view_infix,$(2))$(1).lib,$(2))
+endef
 
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call view_rules,$(corner),$(mode)))))
+
+# Parasitics of each corner
+# $(1) corner
+define corner_rules
 $(HANDOFF)/xcor_slice/xcor_slice_$(1).spef: $(call level_spef,xcor_slice,$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -103,9 +117,9 @@ pin-table: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins)
 	@python3 flow/pin_order.py --table $^
 
 # Views against each level
-# The abstract is held to the routed DEF, and each corner's Liberty to the port paths of the level's
-# sign-off, which must have timed the same DEF. The slice's views must also be the ones that the top's
-# layout and sign-off read.
+# The abstract is held to the routed DEF, and each Liberty to the port paths of the level's sign-off in
+# the same corner and mode, which must have timed the same DEF. The slice's functional views must also be
+# the ones that the top's layout and sign-off read.
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_GROSS ?= 0.25
 HANDOFF_CELL_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(TIMING_LIB_$(call corner_key,$(corner))))
@@ -115,7 +129,8 @@ HANDOFF_SAME_xcor_slice = $(HANDOFF)/xcor_slice/xcor_slice.lef=$(SLICE_VIEWS)/xc
 # $(1) level
 define compare_views
 	python3 flow/compare_views.py $(1) --def build/$(1)/final.def --lef $(HANDOFF)/$(1)/$(1).lef \
-		--liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+		--liberty $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+			$(mode)/$(corner)=$(HANDOFF)/$(1)/$(1)_$(call view_infix,$(mode))$(corner).lib)) \
 		--cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/$(1) --gross $(HANDOFF_GROSS) \
 		$(if $(HANDOFF_SAME_$(1)),--same $(HANDOFF_SAME_$(1))) --report $(HANDOFF)/$(1)/compare.rpt \
 		|| touch $(HANDOFF)/check_failed
@@ -128,8 +143,9 @@ handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@test ! -e $(HANDOFF)/check_failed || (echo "handoff-check: FAILED"; exit 1)
 	@echo "handoff-check: PASSED"
 
-# Show the comparison failing on a damaged abstract and on a Liberty of the wrong corner
-# The undamaged abstract goes the same way first, so each case fails on its damage alone.
+# Show the comparison failing on a damaged abstract, on a Liberty of the wrong corner and on a shift view
+# with one slow arc
+# The undamaged abstract and shift view go the same way first, so each case fails on its damage alone.
 VIEW_CASES = build/cases/views
 
 # $(1) case, $(2) the message it must give, $(3) arguments
@@ -142,16 +158,22 @@ define view_case
 
 endef
 
-handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib
+SHIFT_CASE_VIEW = $(HANDOFF)/xcor_slice/xcor_slice_shift_slow_1p08V_125C.lib
+VIEW_CASE_TIMING = --cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/xcor_slice --gross $(HANDOFF_GROSS)
+
+handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib $(SHIFT_CASE_VIEW)
 	@rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)
-	@echo "handoff-cases: the undamaged abstract must pass"
+	@echo "handoff-cases: the undamaged abstract and shift view must pass"
 	@python3 flow/compare_views.py xcor_slice --def build/xcor_slice/final.def --lef $< \
+		--liberty shift/slow_1p08V_125C=$(SHIFT_CASE_VIEW) $(VIEW_CASE_TIMING) \
 		--report $(VIEW_CASES)/clean.rpt > $(VIEW_CASES)/clean.log 2>&1 || (tail -5 $(VIEW_CASES)/clean.log; exit 1)
 	python3 tests/cases/views/move_pin.py $< $(VIEW_CASES)/move_pin.lef
 	python3 tests/cases/views/drop_strap.py $< $(VIEW_CASES)/drop_strap.lef
+	python3 tests/cases/views/slow_arc.py $(SHIFT_CASE_VIEW) $(VIEW_CASES)/slow_arc.lib
 	$(call view_case,move_pin,pin seq_gate\[3\] at,--lef $(VIEW_CASES)/move_pin.lef)
 	$(call view_case,drop_strap,VDD strap x = 471 to 475 um is routed but not in the abstract,--lef $(VIEW_CASES)/drop_strap.lef)
 	$(call view_case,fast_as_slow,slow_1p08V_125C input setup,--lef $< \
-		--liberty slow_1p08V_125C=$(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib \
-		--cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/xcor_slice --gross $(HANDOFF_GROSS))
+		--liberty slow_1p08V_125C=$(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib $(VIEW_CASE_TIMING))
+	$(call view_case,slow_arc,shift slow_1p08V_125C clock to output. late: scan_out\[1\],--lef $< \
+		--liberty shift/slow_1p08V_125C=$(VIEW_CASES)/slow_arc.lib $(VIEW_CASE_TIMING))
 	@echo "handoff-cases: PASSED"

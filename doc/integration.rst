@@ -48,7 +48,14 @@ which writes the corner parasitics). A missing result stops it.
        which are the ``VDD`` and ``VSS`` pins.
    * - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``,
        ``NAME_fast_1p32V_m40C.lib``
-     - Timing model of the cell ``NAME``, one file per corner.
+     - Timing model of the cell ``NAME`` in functional operation, one file
+       per corner.
+   * - ``NAME_shift_slow_1p08V_125C.lib``,
+       ``NAME_shift_typ_1p20V_25C.lib``,
+       ``NAME_shift_fast_1p32V_m40C.lib``
+     - Timing model of the cell ``NAME`` in shift mode, one file per corner.
+       Its clock pin is ``scan_clk`` at the top and ``clk_core`` in the
+       slice.
    * - ``NAME.v``
      - Final netlist, without fill and other physical-only cells.
    * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
@@ -72,7 +79,7 @@ The constraints read ``/opt/signoff/sdc.tcl``, a file of the sign-off
 command that finds the registers' mean clock arrival, from which the port
 budgets count, so your timing session needs that file.
 
-The three Liberty files are these corners:
+The Liberty files of each mode are these corners:
 
 .. list-table::
    :header-rows: 1
@@ -81,27 +88,49 @@ The three Liberty files are these corners:
    * - Liberty
      - Standard cells
      - Memories (in the slice)
-   * - ``NAME_slow_1p08V_125C.lib``
+   * - ``NAME_slow_1p08V_125C.lib``, ``NAME_shift_slow_1p08V_125C.lib``
      - slow, 1.08 V, 125 °C
      - slow, 1.08 V, 125 °C
-   * - ``NAME_typ_1p20V_25C.lib``
+   * - ``NAME_typ_1p20V_25C.lib``, ``NAME_shift_typ_1p20V_25C.lib``
      - typical, 1.20 V, 25 °C
      - typical, 1.20 V, 25 °C
-   * - ``NAME_fast_1p32V_m40C.lib``
+   * - ``NAME_fast_1p32V_m40C.lib``, ``NAME_shift_fast_1p32V_m40C.lib``
      - fast, 1.32 V, −40 °C
      - fast, 1.32 V, −55 °C, the kit's only fast view of the memory
 
-Each Liberty file is written in a session that has its corner alone loaded,
-from the SPEF of that corner and with the cell Liberty that sign-off reads,
-so the fast view carries the fast corner's clock-to-output and your hold
-checks see the block as it is. The constraints are read without their
-driving cell, so every arc starts at the pin and your own driver is added by
-your timing. The views time the functional clocks with ``scan_en`` free,
-which times the scan paths at the core period. Shift mode at 25 MHz is not in
-the views, and ``NAME_shift.sdc`` gives it for your own runs. The register
-port's 20 ns bounds and its hold exceptions cannot be held by a timing model,
-so take them from ``xcor_top_func.sdc`` as well. The top's view is timed
-through the slices: its session reads the slice's view of the same corner.
+Each Liberty file is written in a session that has its corner and mode
+alone loaded, from the SPEF of that corner and with the cell Liberty that
+sign-off reads, so the fast view carries the fast corner's clock-to-output
+and your hold checks see the block as it is. The constraints are read
+without their driving cell, so every arc starts at the pin and your own
+driver is added by your timing. The top's views are timed through the
+slices: each session reads the slice's view of the same corner and mode.
+
+The functional views time the functional clocks with ``scan_en`` free, which
+times the scan paths at the core period. The register port's 20 ns bounds
+and its hold exceptions cannot be held by a timing model, so take them from
+``xcor_top_func.sdc`` as well.
+
+The shift views are written from the constraints of shift mode, the mode
+that ``NAME_shift.sdc`` sets. ``scan_clk`` runs at 40 ns, ``test_mode``,
+``scan_en`` and ``rst_n`` are held high, and every clocked port is budgeted
+against ``scan_clk``. Use them to time the scan chains through the block:
+``scan_in`` and every other clocked input have setup and hold arcs, and
+``scan_out`` and every other clocked output have clock-to-output arcs. Note
+that ``scan_en``, ``test_mode`` and ``rst_n`` have no arcs in the shift
+views, because the tester holds them high while it shifts. The functional
+views time ``scan_en`` against ``clk_core`` at the core period, and no view
+times it against ``scan_clk``.
+
+In shift mode the top's clock mux selects ``scan_clk`` and drives each
+slice's ``clk_core`` pin with it. The slice's shift view therefore keeps
+``clk_core`` as its clock pin, with every arc related to it, because the
+cell's pins must match its abstract and the top's netlist. The slice's
+constraints name the clock on that pin ``scan_clk``. If you time the top
+from the slice's views, read the slice's shift view with
+``xcor_top_shift.sdc``, so that ``scan_clk`` reaches the slices through the
+mux as it did when the top's shift view was written. The top's shift view
+has its arcs on ``scan_clk``, and its ``clk_core`` pin has none.
 
 The kit's extraction rules have a single corner. The three SPEF files carry
 that extraction with the cut layers at the tech LEF's resistance, and with
@@ -111,18 +140,70 @@ corner, which are the maximum and minimum capacitance that sign-off applies.
 ``make handoff-check`` holds the views to each level. The abstract must
 match the routed DEF in outline, in the side, layer, shape and direction of
 every signal pin, and in every supply strap. Each Liberty file is compared
-with the port paths of the level's sign-off at its corner, which must have
-timed the same DEF: the setup and hold constraint of each input, the late
-and early clock-to-output of each output, and the latest insertion delay. A
-difference over 0.25 ns fails. The slice's views must also equal the ones
-that the top's layout and sign-off read. ``make handoff-cases`` shows the
-check failing on a moved pin, a missing strap and a Liberty of the wrong
-corner. In handoff-2 every view of the final layouts passed, the slice's
-within 0.055 ns of slice-signoff-8 and the top's within 0.13 ns of
-top-signoff-9, the model being the more pessimistic where they differ most
-(the top's clock-to-output). The top's sign-off passed every timing item on
-the slice's views, and on the tightest path through a slice pin it agrees
-within 0.02 ns with flat timing, which reads the slice's netlist instead.
+with the port paths of the level's sign-off in the same corner and mode,
+which must have timed the same DEF: the setup and hold constraint of each
+input, the late and early clock-to-output of each output, and the latest
+insertion delay. A difference over 0.25 ns fails. The slice's functional
+views must also equal the ones that the top's layout and sign-off read.
+``make handoff-cases`` shows the check failing on a moved pin, a missing
+strap, a Liberty of the wrong corner and a shift view whose ``scan_out[1]``
+arc is 0.4 ns late. In handoff-2 every functional view of the final layouts
+passed, the slice's within 0.055 ns of slice-signoff-8 and the top's within
+0.13 ns of top-signoff-9, the model being the more pessimistic where they
+differ most (the top's clock-to-output). The top's sign-off passed every
+timing item on the slice's views, and on the tightest path through a slice
+pin it agrees within 0.02 ns with flat timing, which reads the slice's
+netlist instead.
+
+The shift views of the same layouts were held to the shift mode of
+slice-signoff-9 and top-signoff-11, and every one passed. The functional
+views written with them equal those of handoff-3. The largest difference of
+each shift view is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Corner
+     - Liberty less sign-off
+     - Where
+   * - ``xcor_slice``
+     - slow_1p08V_125C
+     - +0.055 ns
+     - ``scan_out[1]``, late clock-to-output
+   * - ``xcor_slice``
+     - typ_1p20V_25C
+     - +0.049 ns
+     - ``rd_pair[1]``, input setup
+   * - ``xcor_slice``
+     - fast_1p32V_m40C
+     - +0.025 ns
+     - ``rd_gate[2]``, input setup
+   * - ``xcor_top``
+     - slow_1p08V_125C
+     - +0.222 ns
+     - ``beam_data[55]``, late clock-to-output
+   * - ``xcor_top``
+     - typ_1p20V_25C
+     - +0.140 ns
+     - ``beam_data[55]``, late clock-to-output
+   * - ``xcor_top``
+     - fast_1p32V_m40C
+     - +0.092 ns
+     - ``beam_data[55]``, late clock-to-output
+
+The top's shift view reads the outputs of its own registers later than
+sign-off, as the functional view does, but by more. Sign-off refers each
+output budget to a register whose clock path shares the trunk with the
+launching register, and it credits the shared part as reconvergence
+pessimism (0.35 ns on ``beam_data[55]`` at the slow corner in shift mode),
+which a timing model cannot carry. In shift mode that trunk also holds the
+``scan_clk`` route to the clock mux, so the slow view is only 0.03 ns inside
+the 0.25 ns limit. The top's ``scan_out`` pins are driven from the slices,
+and their late arcs lie within 0.12 ns of sign-off on either side
+(``scan_out[6]`` is 0.116 ns early at the slow corner), against 18.4 ns of
+slack at the tester's 40% budget.
 
 Pin order
 =========

@@ -7,7 +7,13 @@ set corner $::env(VIEW_CORNER)
 set database $::env(DB_FILE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
-puts "block_views: $level $corner corner from [file tail $database]"
+
+# Name the view after its mode
+# The constraints read SIGNOFF_MODE themselves. Without it they give the functional clocks with scan_en
+# free, and that view keeps the plain name that the top's layout reads.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
+set view [expr {$mode eq "" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+puts "block_views: $view from [file tail $database]"
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -62,14 +68,14 @@ if {$::clock_tree_built} {
     if {[llength $counted] == 0} {
         error "block_views: no clock reaches a register"
     }
-    set file [open $views/${level}_$corner.clock w]
+    set file [open $views/$view.clock w]
     puts $file "# Registers of each clock and their mean clock latency in ns, written by flow/block_views.tcl"
     puts $file "set ::slice_clock_latency {$counted}"
     close $file
 }
 
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-puts "block_views: wrote $views/${level}_$corner.lib"
+write_timing_model -library_name $view $views/$view.lib
+puts "block_views: wrote $views/$view.lib"
 
 # Write the abstract once
 # Supply pins are the level's TopMetal1 straps. Every layer in use is blocked whole, so the level above

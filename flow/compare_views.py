@@ -393,7 +393,7 @@ def model_arcs(library, level, drivers, loads):
 def read_facts(path):
     facts = {"clocks": {}, "reference": {}, "setup_uncertainty": {}, "hold_uncertainty": {}, "input_delay": {},
              "output_delay": {}, "multicycle": {}, "sinks": {}, "slack": {}, "derate": {"early": 1.0, "late": 1.0},
-             "drivers": {}, "loads": {}, "masters": {}, "sources": {}}
+             "drivers": {}, "loads": {}, "masters": {}, "sources": {}, "macro_pins": set()}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -405,6 +405,8 @@ def read_facts(path):
                 facts["sources"][fields[1]] = fields[4]
             elif kind == "reference":
                 facts["reference"][fields[1]] = float(fields[3])
+            elif kind == "macro_pin":
+                facts["macro_pins"].add(fields[1])
             elif kind == "sink":
                 facts["sinks"].setdefault(fields[2].rsplit("/", 1)[0], (fields[1], float(fields[3])))
             elif kind == "slack":
@@ -448,8 +450,12 @@ def sign_off_figures(facts, drivers):
         setup = min(period[launch], period[capture]) + (cycles - 1) * period[capture]
         return setup, (cycles - 1) * period[capture]
 
+    # A path from a block's pin takes the level's clock where the mode has only one, as shift mode does
+    only_clock = next(iter(period)) if len(period) == 1 else None
+
     def clock_of(pin):
-        return facts["sinks"].get(pin.rsplit("/", 1)[0], (None, None))[0]
+        clock = facts["sinks"].get(pin.rsplit("/", 1)[0], (None, None))[0]
+        return only_clock if clock is None and pin in facts["macro_pins"] else clock
 
     # Refer every figure to the pins, leaving out the drivers' delays, which the sign-off counts and the model
     # does not, and taking the reference register's clock arrival with the derate of each check
@@ -492,50 +498,56 @@ def sign_off_figures(facts, drivers):
     return figures
 
 
+def view_label(mode, corner):
+    return corner if mode == "func" else f"{mode} {corner}"
+
+
 def bus_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare_timing(level, corner, library, model, signoff, gross, findings, rows, uncompared):
-    say(f"{level} {corner}: Liberty {library.name} against the sign-off's port paths")
+def compare_timing(level, mode, corner, library, model, signoff, gross, findings, rows, uncompared):
+    label = view_label(mode, corner)
+    say(f"{level} {label}: Liberty {library.name} against the sign-off's port paths")
     names = {"setup": "input setup", "hold": "input hold", "late": "clock to output, late", "early": "clock to output, early"}
     for kind, title in names.items():
         compared = sorted(set(model[kind]) & set(signoff[kind]))
         for port in sorted(set(signoff[kind]) - set(model[kind])):
-            findings.fault(f"{corner} {title}: {port} has a sign-off path and no arc in the Liberty")
+            findings.fault(f"{label} {title}: {port} has a sign-off path and no arc in the Liberty")
         if not compared:
             if model[kind]:
-                findings.fault(f"{corner} {title}: none of {len(model[kind])} arcs meets a sign-off path")
+                findings.fault(f"{label} {title}: none of {len(model[kind])} arcs meets a sign-off path")
             continue
         left = sorted(set(model[kind]) - set(signoff[kind]))
         differences = {port: model[kind][port] - signoff[kind][port] for port in compared}
         worst = max(compared, key=lambda port: abs(differences[port]))
         buses = sorted({bus_of(port) for port in compared})
-        rows.append((corner, title, f"{len(compared)}/{len(model[kind])}", min(differences.values()),
+        rows.append((mode, corner, title, f"{len(compared)}/{len(model[kind])}", min(differences.values()),
                      max(differences.values()), worst, model[kind][worst], signoff[kind][worst]))
         if left:
-            uncompared.setdefault(title, set()).update(left)
-        say(f"{level} {corner}: {title} on {len(compared)} of {len(model[kind])} ports ({', '.join(buses)}), "
+            uncompared.setdefault((mode, title), set()).update(left)
+        say(f"{level} {label}: {title} on {len(compared)} of {len(model[kind])} ports ({', '.join(buses)}), "
             f"Liberty less sign-off {min(differences.values()):+.3f} to {max(differences.values()):+.3f} ns")
         for port in compared:
             if abs(differences[port]) > gross:
-                findings.fault(f"{corner} {title}: {port} {model[kind][port]:.3f} ns in the Liberty, "
+                findings.fault(f"{label} {title}: {port} {model[kind][port]:.3f} ns in the Liberty, "
                                f"{signoff[kind][port]:.3f} ns from the sign-off")
 
 
-def compare_insertion(level, corner, model, facts, drivers, gross, findings, rows):
+def compare_insertion(level, mode, corner, model, facts, drivers, gross, findings, rows):
+    label = view_label(mode, corner)
     for (pin, side), value in sorted(model["insertion"].items()):
         arrivals = [arrival for clock, arrival in facts["sinks"].values() if facts["root"].get(clock) == pin]
         if not arrivals:
             continue
         measured = (max(arrivals) if side == "max" else min(arrivals)) - (drivers[pin]["late"] + drivers[pin]["early"]) / 2
-        rows.append((corner, f"{pin} insertion, {side}", f"{len(arrivals)}", value - measured, value - measured,
+        rows.append((mode, corner, f"{pin} insertion, {side}", f"{len(arrivals)}", value - measured, value - measured,
                      pin, value, measured))
-        say(f"{level} {corner}: {pin} {side} insertion {value:.3f} ns in the Liberty, {measured:.3f} ns at the "
+        say(f"{level} {label}: {pin} {side} insertion {value:.3f} ns in the Liberty, {measured:.3f} ns at the "
             f"sign-off's {len(arrivals)} registers")
         # The sign-off's sinks leave out the memories, whose clock pins give the slice its shortest insertion
         if side == "max" and abs(value - measured) > gross:
-            findings.fault(f"{corner} {pin} {side} insertion {value:.3f} ns in the Liberty, {measured:.3f} ns signed off")
+            findings.fault(f"{label} {pin} {side} insertion {value:.3f} ns in the Liberty, {measured:.3f} ns signed off")
 
 
 def same_view(pair, findings):
@@ -562,18 +574,18 @@ def write_report(path, level, rows, findings, slews, uncompared):
                        "the pin: " + ", ".join(f"{corner} {min(values.values()) * 1000:.0f} to "
                                                f"{max(values.values()) * 1000:.0f} ps" for corner, values in slews.items())
                        + ".\n\n")
-            file.write(f"{'corner':<16} {'figure':<26} {'ports':>9} {'Liberty - sign-off ns':>22}  "
+            file.write(f"{'mode':<6} {'corner':<16} {'figure':<26} {'ports':>9} {'Liberty - sign-off ns':>22}  "
                        f"largest at (Liberty, sign-off ns)\n")
-            for corner, title, count, low, high, port, model_value, signed in rows:
-                file.write(f"{corner:<16} {title:<26} {count:>9} {low:>+10.3f} {high:>+10.3f}  "
+            for mode, corner, title, count, low, high, port, model_value, signed in rows:
+                file.write(f"{mode:<6} {corner:<16} {title:<26} {count:>9} {low:>+10.3f} {high:>+10.3f}  "
                            f"{port} ({model_value:.3f}, {signed:.3f})\n")
             file.write("\nThe minimum insertion is shown and not judged, because the sign-off lists no clock pin of a "
                        "memory or a block.\n")
-            for title, ports in sorted(uncompared.items()):
+            for (mode, title), ports in sorted(uncompared.items()):
                 buses = {}
                 for port in ports:
                     buses[bus_of(port)] = buses.get(bus_of(port), 0) + 1
-                file.write(f"Not compared, {title} (no clocked path of their own in the sign-off): "
+                file.write(f"Not compared, {mode} mode, {title} (no clocked path of their own in the sign-off): "
                            + ", ".join(f"{bus} ({count})" if count > 1 else bus for bus, count in sorted(buses.items()))
                            + "\n")
             file.write("\n")
@@ -587,7 +599,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="*", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--liberty", nargs="*", default=[], metavar="[MODE/]CORNER=FILE",
+                        help="a timing view and the sign-off mode it is held to, func unless given")
     parser.add_argument("--cell-liberty", nargs="*", default=[], metavar="CORNER=FILE")
     parser.add_argument("--signoff", help="the level's sign-off folder")
     parser.add_argument("--same", nargs="*", default=[], metavar="VIEW=FILE",
@@ -626,13 +639,14 @@ def main():
         # Compare each corner's timing model
         cell_libraries = dict(entry.split("=", 1) for entry in args.cell_liberty)
         for entry in args.liberty:
-            corner, path = entry.split("=", 1)
-            facts_file = signoff / "timing" / "func" / corner / "sta.tsv"
+            view, path = entry.split("=", 1)
+            mode, corner = view.split("/", 1) if "/" in view else ("func", view)
+            facts_file = signoff / "timing" / mode / corner / "sta.tsv"
             if not facts_file.exists():
-                findings.fault(f"{corner}: no sign-off timing in {facts_file}")
+                findings.fault(f"{view_label(mode, corner)}: no sign-off timing in {facts_file}")
                 continue
             if corner not in cell_libraries:
-                findings.fault(f"{corner}: no cell Liberty for the port drivers")
+                findings.fault(f"{view_label(mode, corner)}: no cell Liberty for the port drivers")
                 continue
             facts = read_facts(facts_file)
             library = Library(path)
@@ -644,8 +658,8 @@ def main():
                        for port, cell in facts["drivers"].items() if port in capacitances}
             model = model_arcs(library, args.level, drivers, facts["loads"])
             slews[corner] = {port: figures["slew"] for port, figures in drivers.items()}
-            compare_insertion(args.level, corner, model, facts, drivers, args.gross, findings, rows)
-            compare_timing(args.level, corner, library, model, sign_off_figures(facts, drivers), args.gross,
+            compare_insertion(args.level, mode, corner, model, facts, drivers, args.gross, findings, rows)
+            compare_timing(args.level, mode, corner, library, model, sign_off_figures(facts, drivers), args.gross,
                            findings, rows, uncompared)
 
     write_report(args.report, args.level, rows, findings, slews, uncompared)
