@@ -15,12 +15,14 @@ if {$mode ni {func shift layout}} {
 
 set core_period 5.714
 set scan_period 40.0
+set for_views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
 
 # Share of the core period left to the top for each port path, measured at the slice pin
 set top_share 0.6
 
 # Find the clk_acc gate
-set acc_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# The registers' own clock gates use the same cell, so the divider is found by its instance name.
+set acc_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_acc_gate*"]
 if {[llength $acc_gate] != 1} {
     error "xcor_slice.sdc: expected one sg13g2_slgcp_1 for clk_acc, found [llength $acc_gate]"
 }
@@ -54,9 +56,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    # Shift mode: the gate passes every edge, the scan muxes select scan data, and the tester holds reset released
+    # Shift mode: the gates pass every edge, the scan muxes select scan data, and the tester holds reset released
+    # A timing view leaves scan_en free, so that its arcs time the enable against the shift clock.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    if {!$for_views} {
+        set_case_analysis 1 [get_ports scan_en]
+    }
     set_case_analysis 1 [get_ports rst_n]
 }
 
@@ -65,7 +70,7 @@ set_load 0.02 [all_outputs]
 
 # Drive inputs
 # Timing views are written without a driving cell, because the model would count it into every arc.
-if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+if {!$for_views} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
@@ -108,4 +113,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 if {$mode eq "layout"} {
     set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
     set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift" && $for_views} {
+    set_input_delay {*}$outside -max $budget [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 }

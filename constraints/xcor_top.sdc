@@ -15,6 +15,7 @@ if {$mode ni {func shift layout}} {
 
 set core_period 5.714
 set scan_period 40.0
+set for_views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
 
 # Find the clk_smp gate
 # The top has two clock gates (clk_smp and the active configuration's), and a flat session also sees the
@@ -57,8 +58,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     # Shift mode: the mux selects scan_clk, every gate passes every edge, the scan muxes select scan data
     # and the tester holds reset released
+    # A timing view leaves scan_en free, so that its arcs time the enable against scan_clk.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    if {!$for_views} {
+        set_case_analysis 1 [get_ports scan_en]
+    }
     set_case_analysis 1 [get_ports rst_n]
 } else {
     # Hold the clock mux on clk_core during layout, because two clocks on its output stop the tree builder
@@ -70,7 +74,7 @@ set_load 0.01 [all_outputs]
 
 # Drive inputs
 # Timing views are written without a driving cell, because the model would count it into every arc.
-if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+if {!$for_views} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
@@ -179,6 +183,9 @@ if {$mode ne "shift"} {
     set tester [budget_edge scan_clk]
     set tester_budget [expr {0.4 * $scan_period}]
     set tested_inputs [get_ports {smp_data* smp_valid smp_sync frm_ready scan_in*}]
+    if {$for_views} {
+        set tested_inputs [concat $tested_inputs [get_ports scan_en]]
+    }
     set tested_outputs [get_ports {beam_data* beam_valid beam_phase frm_data* frm_valid frm_start frm_end frm_phase scan_out*}]
     # Take the tester's inputs as changing from a tenth of the period on
     # The scan flops' data pins keep their hold checks in shift mode, where the tester holds the functional

@@ -112,15 +112,19 @@ and its hold exceptions cannot be held by a timing model, so take them from
 ``xcor_top_func.sdc`` as well.
 
 The shift views are written from the constraints of shift mode, the mode
-that ``NAME_shift.sdc`` sets. ``scan_clk`` runs at 40 ns, ``test_mode``,
-``scan_en`` and ``rst_n`` are held high, and every clocked port is budgeted
-against ``scan_clk``. Use them to time the scan chains through the block:
+that ``NAME_shift.sdc`` sets. ``scan_clk`` runs at 40 ns, ``test_mode`` and
+``rst_n`` are held high, and every clocked port is budgeted against
+``scan_clk``. Use them to time the scan chains through the block:
 ``scan_in`` and every other clocked input have setup and hold arcs, and
-``scan_out`` and every other clocked output have clock-to-output arcs. Note
-that ``scan_en``, ``test_mode`` and ``rst_n`` have no arcs in the shift
-views, because the tester holds them high while it shifts. The functional
-views time ``scan_en`` against ``clk_core`` at the core period, and no view
-times it against ``scan_clk``.
+``scan_out`` and every other clocked output have clock-to-output arcs.
+``scan_en`` is left free while the views are written, so it has setup and
+hold arcs against ``scan_clk`` (against ``clk_core`` in the slice's view)
+for the switch between shift and capture, and the functional inputs' arcs
+cover capture at the scan clock. Sign-off holds ``scan_en`` high in shift
+mode, so these arcs have no sign-off figure to be held to, and
+``make handoff-check`` lists them as not compared. ``test_mode`` and
+``rst_n`` have no arcs, because the tester sets them before the first shift
+and holds them until the last capture has been unloaded.
 
 In shift mode the top's clock mux selects ``scan_clk`` and drives each
 slice's ``clk_core`` pin with it. The slice's shift view therefore keeps
