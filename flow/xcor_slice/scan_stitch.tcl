@@ -21,6 +21,8 @@ proc net_driver {net} {
 
 # Name the clock tree behind a clock pin
 # Buffers and inverters are followed back to the clk_core port or to the clock gate that makes clk_acc.
+# A register group's clock gate passes every edge in test mode, so its branch belongs to the tree that
+# feeds the gate.
 proc clock_tree {net} {
     while {1} {
         lassign [net_driver $net] kind driver
@@ -33,7 +35,11 @@ proc clock_tree {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_slgcp* $master]} {
-            return clk_acc
+            if {[string match u_acc_gate* [$inst getName]]} {
+                return clk_acc
+            }
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
             return unknown

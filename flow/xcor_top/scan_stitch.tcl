@@ -21,7 +21,8 @@ proc net_driver {net} {
 
 # Name the clock tree behind a clock pin
 # Buffers and inverters are followed back to the root mux, which gives clk_core, or to the clock gate
-# that makes clk_smp.
+# that makes clk_smp. Any other clock gate passes every edge in test mode, so its branch belongs to the
+# tree that feeds the gate.
 proc clock_tree {net} {
     while {1} {
         lassign [net_driver $net] kind driver
@@ -31,7 +32,11 @@ proc clock_tree {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_slgcp* $master]} {
-            return clk_smp
+            if {[string match u_clock_gen*u_smp_gate* [$inst getName]]} {
+                return clk_smp
+            }
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         if {[string match sg13g2_mux2* $master]} {
             return clk_core
