@@ -5,6 +5,7 @@ module xcor_beam_history #(
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
+    input  logic                       test_enable,
     input  logic                       load,
     input  logic [95:0]                beam,
     input  logic [11:0]                pair_a,
@@ -26,6 +27,7 @@ module xcor_beam_history #(
     logic [3:0][11:0] selected_a;
     logic [3:0][11:0] selected_b;
     logic             gate_open;
+    logic             clk_history;
 
     assign beams = beam;
 
@@ -37,12 +39,20 @@ module xcor_beam_history #(
         end
     end
 
+    // Gate the history
+    xcor_clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .clk_gated   (clk_history)
+    );
+
     // Shift in one sample set per period
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_history or negedge rst_n) begin
         if (!rst_n) begin
             history_a <= '0;
             history_b <= '0;
-        end else if (load) begin
+        end else begin
             for (int pair = 0; pair < 4; pair++) begin
                 history_a[pair] <= selected_a[pair];
                 history_b[pair][0] <= selected_b[pair];
@@ -54,7 +64,7 @@ module xcor_beam_history #(
     end
 
     // Mark the first sample of each gate
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_history or negedge rst_n) begin
         if (!rst_n) begin
             gate_open <= 1'b0;
             history_sample <= 1'b0;
@@ -62,7 +72,7 @@ module xcor_beam_history #(
             history_restart <= 1'b0;
             history_gate <= '0;
             history_first <= 1'b0;
-        end else if (load) begin
+        end else begin
             gate_open <= sample && !gate_end;
             history_sample <= sample;
             history_gate_end <= gate_end;

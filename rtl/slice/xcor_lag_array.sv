@@ -5,6 +5,7 @@ module xcor_lag_array #(
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
+    input  logic                       test_enable,
     input  logic [1:0]                 phase,
     input  logic                       phase_step,
     input  logic [3:0][11:0]           history_a,
@@ -23,6 +24,7 @@ module xcor_lag_array #(
 
     logic [1:0]            pair;
     logic                  issue;
+    logic                  clk_operand;
     logic [11:0]           operand_a;
     logic [LAGS-1:0][11:0] operand_b;
     logic                  operand_valid;
@@ -40,14 +42,28 @@ module xcor_lag_array #(
     // Issue once per phase so that an alignment hold adds nothing twice
     assign issue = phase_step && history_sample;
 
+    // Gate the operands
+    xcor_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (test_enable),
+        .clk_gated   (clk_operand)
+    );
+
     // Select operands
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_operand or negedge rst_n) begin
         if (!rst_n) begin
             operand_a <= '0;
             operand_b <= '0;
-        end else if (issue) begin
+            operand_pair <= '0;
+            operand_restart <= 1'b0;
+            operand_gate_end <= 1'b0;
+        end else begin
             operand_a <= history_a[pair];
             operand_b <= history_b[pair];
+            operand_pair <= pair;
+            operand_restart <= history_restart;
+            operand_gate_end <= history_gate_end;
         end
     end
 
@@ -55,9 +71,6 @@ module xcor_lag_array #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
-            operand_pair <= '0;
-            operand_restart <= 1'b0;
-            operand_gate_end <= 1'b0;
             product_valid <= 1'b0;
             product_pair <= '0;
             product_restart <= 1'b0;
@@ -65,11 +78,6 @@ module xcor_lag_array #(
         end else begin
             operand_valid <= issue;
             product_valid <= operand_valid;
-            if (issue) begin
-                operand_pair <= pair;
-                operand_restart <= history_restart;
-                operand_gate_end <= history_gate_end;
-            end
             if (operand_valid) begin
                 product_pair <= operand_pair;
                 product_restart <= operand_restart;
@@ -83,6 +91,7 @@ module xcor_lag_array #(
         xcor_lag_mac u_mac (
             .clk             (clk),
             .rst_n           (rst_n),
+            .test_enable     (test_enable),
             .operand_a       (operand_a),
             .operand_b       (operand_b[lag]),
             .operand_valid   (operand_valid),

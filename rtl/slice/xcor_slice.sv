@@ -69,6 +69,7 @@ module xcor_slice #(
     logic [1:0][31:0] word_q;
     logic             answer_valid;
     logic             answer_bank;
+    logic             clk_answer;
 
     // Leave scan to the flow
     assign scan_out = 2'b00;
@@ -141,6 +142,7 @@ module xcor_slice #(
     ) u_history (
         .clk              (clk_core),
         .rst_n            (rst_n),
+        .test_enable      (test_mode),
         .load             (phase == 2'd1),
         .beam             (beam_reg),
         .pair_a           (pair_a_reg),
@@ -164,6 +166,7 @@ module xcor_slice #(
     ) u_lags (
         .clk              (clk_core),
         .rst_n            (rst_n),
+        .test_enable      (test_mode),
         .phase            (phase),
         .phase_step       (phase_step),
         .history_a        (history_a),
@@ -186,6 +189,7 @@ module xcor_slice #(
     ) u_buffer (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .test_enable   (test_mode),
         .copy          (copy),
         .gate_sum_i    (gate_sum_i),
         .gate_sum_q    (gate_sum_q),
@@ -230,15 +234,23 @@ module xcor_slice #(
         );
     end
 
+    // Gate the answer
+    xcor_clock_gate u_answer_gate (
+        .clk         (clk_core),
+        .enable      (phase == 2'd1),
+        .test_enable (test_mode),
+        .clk_gated   (clk_answer)
+    );
+
     // Answer the readout
     // A read issued in phase 1 of period k lands in the bank's word register at the end of phase 3,
     // and is taken here at the end of phase 1 of period k+1, two core cycles after it settled.
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge clk_answer or negedge rst_n) begin
         if (!rst_n) begin
             answer_valid <= 1'b0;
             answer_bank <= 1'b0;
             rd_data <= '0;
-        end else if (phase == 2'd1) begin
+        end else begin
             answer_valid <= read_valid_reg;
             answer_bank <= read_lag_reg[2];
             if (answer_valid) begin
