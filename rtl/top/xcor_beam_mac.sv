@@ -3,7 +3,6 @@
 module xcor_beam_mac (
     input  logic               clk,
     input  logic [1:0]         phase,
-    input  logic               phase_step,
     input  logic signed [7:0]  operand_i,
     input  logic signed [7:0]  operand_q,
     input  logic [47:0]        weights,
@@ -25,22 +24,18 @@ module xcor_beam_mac (
     // Select the weight of this phase
     // The weight register is loaded with the operand so that both reach the multipliers together. The
     // data path has no reset, which keeps the reset tree short: a sum made before the first valid set is
-    // dropped by the valid flag.
+    // dropped by the valid flag. The clock is gated off while the phase count holds.
     always_ff @(posedge clk) begin
-        if (phase_step) begin
-            weight_i <= weights[12*phase+6 +: 6];
-            weight_q <= weights[12*phase +: 6];
-        end
+        weight_i <= weights[12*phase+6 +: 6];
+        weight_q <= weights[12*phase +: 6];
     end
 
     // Register the real products
     always_ff @(posedge clk) begin
-        if (phase_step) begin
-            product_ii <= operand_i * weight_i;
-            product_qq <= operand_q * weight_q;
-            product_iq <= operand_i * weight_q;
-            product_qi <= operand_q * weight_i;
-        end
+        product_ii <= operand_i * weight_i;
+        product_qq <= operand_q * weight_q;
+        product_iq <= operand_i * weight_q;
+        product_qi <= operand_q * weight_i;
     end
 
     // Accumulate four subarrays
@@ -51,10 +46,8 @@ module xcor_beam_mac (
     assign base_q = (phase == 2'd2) ? 17'sd0 : sum_q;
 
     always_ff @(posedge clk) begin
-        if (phase_step) begin
-            sum_i <= base_i + term_i;
-            sum_q <= base_q + term_q;
-        end
+        sum_i <= base_i + term_i;
+        sum_q <= base_q + term_q;
     end
 
 endmodule

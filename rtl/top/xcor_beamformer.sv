@@ -4,6 +4,7 @@ module xcor_beamformer (
     input  logic         clk_root,
     input  logic         clk_smp,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic [1:0]   phase,
     input  logic         phase_step,
     input  logic [127:0] sample_data,
@@ -18,6 +19,9 @@ module xcor_beamformer (
 
     logic [15:0]        operand [2];
     logic               operand_valid;
+    logic               clk_operand;
+    logic               result_load;
+    logic               clk_result;
     logic signed [16:0] sum_i [8];
     logic signed [16:0] sum_q [8];
     logic [5:0]         level_i [8];
@@ -31,11 +35,16 @@ module xcor_beamformer (
     // Load the subarray operands
     // Beams of one half share a subarray in each phase, so one operand register serves four beams. The
     // data path has no reset, which keeps the reset tree short, and the valid flags clear what it holds.
-    always_ff @(posedge clk_root) begin
-        if (phase_step) begin
-            operand[0] <= sample_data[16*phase +: 16];
-            operand[1] <= sample_data[64+16*phase +: 16];
-        end
+    xcor_clock_gate u_operand_gate (
+        .clk         (clk_root),
+        .enable      (phase_step),
+        .test_enable (test_mode),
+        .clk_gated   (clk_operand)
+    );
+
+    always_ff @(posedge clk_operand) begin
+        operand[0] <= sample_data[16*phase +: 16];
+        operand[1] <= sample_data[64+16*phase +: 16];
     end
 
     // Keep the valid flag of the set in flight
@@ -48,11 +57,22 @@ module xcor_beamformer (
     end
 
     // Form the beams
+    // The step enable is low only while alignment holds the phase count. The gate replaces the hold
+    // multiplexers in front of the products and sums, which sit at the end of the multiplier paths.
     for (genvar m = 0; m < 8; m++) begin : gen_beam
+        logic clk_beam;
+
+        // Beam gate
+        xcor_clock_gate u_mac_gate (
+            .clk         (clk_root),
+            .enable      (phase_step),
+            .test_enable (test_mode),
+            .clk_gated   (clk_beam)
+        );
+
         xcor_beam_mac u_mac (
-            .clk        (clk_root),
+            .clk        (clk_beam),
             .phase      (phase),
-            .phase_step (phase_step),
             .operand_i  (operand[m%2][15:8]),
             .operand_q  (operand[m%2][7:0]),
             .weights    (weights[48*m +: 48]),
@@ -85,18 +105,26 @@ module xcor_beamformer (
 
     // Register the requantized beams
     // The sums are complete in phase 2, and an invalid set gives zero beams.
-    always_ff @(posedge clk_root) begin
-        if (phase_step && phase == 2'd2) begin
-            for (int m = 0; m < 8; m++) begin
-                result_data[12*m +: 12] <= operand_valid ? {level_i[m], level_q[m]} : 12'd0;
-            end
+    assign result_load = phase_step & (phase == 2'd2);
+
+    // Result gate
+    xcor_clock_gate u_result_gate (
+        .clk         (clk_root),
+        .enable      (result_load),
+        .test_enable (test_mode),
+        .clk_gated   (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+        for (int m = 0; m < 8; m++) begin
+            result_data[12*m +: 12] <= operand_valid ? {level_i[m], level_q[m]} : 12'd0;
         end
     end
 
     always_ff @(posedge clk_root or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-        end else if (phase_step && phase == 2'd2) begin
+        end else if (result_load) begin
             result_valid <= operand_valid;
         end
     end

@@ -28,6 +28,7 @@ module xcor_clock_gen (
     logic       sync_capture;
     logic       sync_delayed;
     logic       sync_rise;
+    logic       clk_mismatch;
     logic       rise_matches;
     logic       mismatch;
     logic       smp_enable;
@@ -119,10 +120,20 @@ module xcor_clock_gen (
     end
 
     // Count mismatches
-    always_ff @(posedge clk_root or negedge rst_n) begin
+    // The gate opens on a mismatch alone, so the saturation test stays at the flops and out of the
+    // enable path. It also opens while reset holds, so the count is cleared by clock edges as well as
+    // by the reset level.
+    xcor_clock_gate u_mismatch_gate (
+        .clk         (clk_root),
+        .enable      (mismatch | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_mismatch)
+    );
+
+    always_ff @(posedge clk_mismatch or negedge rst_n) begin
         if (!rst_n) begin
             mismatch_count <= 16'd0;
-        end else if (mismatch && mismatch_count != 16'hffff) begin
+        end else if (mismatch_count != 16'hffff) begin
             mismatch_count <= mismatch_count + 16'd1;
         end
     end

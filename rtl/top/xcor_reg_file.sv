@@ -75,6 +75,8 @@ module xcor_reg_file #(
     logic        active_load;
     logic        active_enable;
     logic        clk_active;
+    logic        clk_pair;
+    logic        clk_scalar;
 
     // Decode writes
     assign weight_write = write_strobe & (access_addr[7:5] == 3'b010);
@@ -83,33 +85,72 @@ module xcor_reg_file #(
     assign control_write = write_strobe & (access_addr == ADDR_CONTROL);
     assign staging_write = weight_write | pair_write | scalar_write;
 
-    // Write the staging registers
-    always_ff @(posedge clk_root or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 32; index++) begin
-                staged_weight[index] <= 12'd0;
+    // Write the staged weights
+    // Each group of eight words has its own gate beside it, opened by a write to the group, and the word
+    // within the group is still chosen by its address. Like the active set's, every staging gate also
+    // opens while reset holds, so its flops are cleared by clock edges as well as by the reset level.
+    for (genvar group = 0; group < 4; group++) begin : gen_weight_group
+        logic        weight_group_enable;
+        logic        clk_weight;
+        logic [11:0] weight [8];
+
+        assign weight_group_enable = (weight_write & (access_addr[4:3] == 2'(group))) | ~rst_n;
+
+        // Weight group gate
+        xcor_clock_gate u_weight_gate (
+            .clk         (clk_root),
+            .enable      (weight_group_enable),
+            .test_enable (test_mode),
+            .clk_gated   (clk_weight)
+        );
+
+        always_ff @(posedge clk_weight or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int index = 0; index < 8; index++) begin
+                    weight[index] <= 12'd0;
+                end
+            end else begin
+                weight[access_addr[2:0]] <= access_data[11:0];
             end
-        end else if (weight_write) begin
-            staged_weight[access_addr[4:0]] <= access_data[11:0];
+        end
+
+        for (genvar index = 0; index < 8; index++) begin : gen_word
+            assign staged_weight[8*group + index] = weight[index];
         end
     end
 
-    always_ff @(posedge clk_root or negedge rst_n) begin
+    // Write the staged pair map
+    xcor_clock_gate u_pair_gate (
+        .clk         (clk_root),
+        .enable      (pair_write | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_pair)
+    );
+
+    always_ff @(posedge clk_pair or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 16; index++) begin
                 staged_pair[index] <= {3'(index % 8), 3'(index % 8)};
             end
-        end else if (pair_write) begin
+        end else begin
             staged_pair[access_addr[3:0]] <= {access_data[6:4], access_data[2:0]};
         end
     end
 
-    always_ff @(posedge clk_root or negedge rst_n) begin
+    // Write the staged scalars
+    xcor_clock_gate u_scalar_gate (
+        .clk         (clk_root),
+        .enable      (scalar_write | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_scalar)
+    );
+
+    always_ff @(posedge clk_scalar or negedge rst_n) begin
         if (!rst_n) begin
             staged_int_length <= 16'd1;
             staged_gate_start <= 16'(LAGS);
             staged_shift <= 4'd0;
-        end else if (scalar_write) begin
+        end else begin
             if (access_addr == ADDR_INT_LENGTH) begin
                 staged_int_length <= access_data;
             end

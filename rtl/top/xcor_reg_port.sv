@@ -3,6 +3,7 @@
 module xcor_reg_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [7:0]  reg_addr,
@@ -28,7 +29,10 @@ module xcor_reg_port (
     logic        request;
     logic [2:0]  wait_count;
     logic        access_write;
+    logic        access_load;
     logic        read_taken;
+    logic        clk_access;
+    logic        clk_read;
 
     // Synchronize the request
     xcor_sync2 u_req_sync (
@@ -90,12 +94,24 @@ module xcor_reg_port (
     end
 
     // Sample the held inputs
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign access_load = (state == SETTLE) & (wait_count == 3'd1);
+
+    // Access gate
+    // Every gate here also opens while reset holds, so its flops are cleared by clock edges as well as
+    // by the reset level, like those on the free-running clock.
+    xcor_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_load | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_access)
+    );
+
+    always_ff @(posedge clk_access or negedge rst_n) begin
         if (!rst_n) begin
             access_write <= 1'b0;
             access_addr <= 8'd0;
             access_data <= 16'd0;
-        end else if (state == SETTLE && wait_count == 3'd1) begin
+        end else begin
             access_write <= reg_write;
             access_addr <= reg_addr;
             access_data <= reg_wdata;
@@ -107,10 +123,18 @@ module xcor_reg_port (
     // Register the read data
     assign read_taken = (state == ACK_DELAY) & (wait_count == 3'd1) & ~access_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Read data gate
+    xcor_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_taken | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_read)
+    );
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= 16'd0;
-        end else if (read_taken) begin
+        end else begin
             reg_rdata <= read_data;
         end
     end

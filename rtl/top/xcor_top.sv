@@ -133,6 +133,7 @@ module xcor_top #(
         .clk_root     (clk_root),
         .clk_smp      (clk_smp),
         .rst_n        (beam_rst_n),
+        .test_mode    (test_mode),
         .phase        (phase),
         .phase_step   (phase_step),
         .sample_data  (sample_data),
@@ -149,6 +150,7 @@ module xcor_top #(
     xcor_reg_port u_reg_port (
         .clk          (clk_root),
         .rst_n        (register_rst_n),
+        .test_mode    (test_mode),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
