@@ -18,8 +18,8 @@ set scan_period 40.0
 set for_views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
 
 # Find the clk_smp gate
-# The top has two clock gates (clk_smp and the active configuration's), and a flat session also sees the
-# slices' clk_acc gates, so the gate is picked by its instance path.
+# The register groups' clock gates use the same cell, and a flat session also sees the slices' gates, so
+# the gate is picked by its instance path.
 set smp_gate {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     set path [get_full_name $gate]
@@ -147,8 +147,12 @@ if {$mode ne "shift"} {
     set_input_delay {*}$sample_edge -min 0.0 $samples
 
     # West pulse sync
-    set_input_delay {*}$sample_edge -max 10.3 [get_ports smp_sync]
-    set_input_delay {*}$sample_edge -min 6.0 [get_ports smp_sync]
+    # The window is widened by 0.2 ns at both ends, so that the neighbor's clock may arrive 0.2 ns early or
+    # late at every corner. Hold repair then centres the capture in its data path, and the clock keeps its
+    # skew budget.
+    set sync_tolerance 0.2
+    set_input_delay {*}$sample_edge -max [expr {10.3 + $sync_tolerance}] [get_ports smp_sync]
+    set_input_delay {*}$sample_edge -min [expr {6.0 - $sync_tolerance}] [get_ports smp_sync]
 
     # Capture pulse sync at the second core edge after the neighbor's sample edge. The down-converter
     # launches it one core cycle after that edge, so it settles before the second edge, and the hold check

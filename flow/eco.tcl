@@ -402,6 +402,13 @@ if {$step eq "find"} {
                 || [llength [get_ports -quiet [get_full_name $end]]] > 0} {
             continue
         }
+
+        # Leave the pulse-sync capture to its data path
+        # Its window is centred by the hold repair against the constraints' tolerance, and a later clock
+        # would spend clk_core's skew budget instead.
+        if {$start eq "smp_sync"} {
+            continue
+        }
         foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
             if {[string match */CLK [get_full_name $pin]]} {
                 dict set delayed [get_full_name $pin] $pin

@@ -31,15 +31,15 @@ foreach slice $slices {
 }
 
 # Add each slice's clk_acc
-# The slice's clock gate passes every second core edge in functional mode. In shift mode it passes
+# The slice's clk_acc gate passes every second core edge in functional mode. In shift mode it passes
 # every edge, and scan_clk runs through it. This runs while the top's constraints are read, with the
 # full cell search renamed.
 proc add_slice_clocks {slices} {
     set acc_pins {}
     foreach slice $slices {
-        set gate [flat_get_cells -filter "ref_name == sg13g2_slgcp_1" $slice/*]
+        set gate [flat_get_cells -filter "ref_name == sg13g2_slgcp_1" $slice/u_acc_gate*]
         if {[llength $gate] != 1} {
-            error "flat_timing: expected one clock gate in $slice, found [llength $gate]"
+            error "flat_timing: expected one clk_acc gate in $slice, found [llength $gate]"
         }
         lappend acc_pins [get_pins -of_objects $gate -filter "direction == output"]
     }
