@@ -1,39 +1,21 @@
 # Slice pins
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Find the east column
-# Pins stand only where no macro lies beneath, so that their wires reach the cells without crossing one.
-set die [$block getDieArea]
-set die_right [expr {[$die xMax] / double($dbu)}]
-set column_left 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set column_left [expr {max($column_left, [[$inst getBBox] xMax] / double($dbu))}]
+# Hold every pin where release 1.0 placed it
+# Chip integration holds release 1.0's abstract, so later releases keep its pins exactly. Release 1.0
+# placed the broadcast, sequencer, configuration, clock and test pins north and the readout port south,
+# all over the east column where no macro lies beneath, with the beam and read data buses in bit order.
+source [file join [file dirname [info script]] pin_places.tcl]
+
+# Check that every signal port has its place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ne "FIRM"} {
+        lappend unplaced [$bterm getName]
     }
 }
-set span [format "%.2f-%.2f" [expr {$column_left + 10.0}] [expr {$die_right - 10.0}]]
-puts "pins: north and south pins between x = $span um"
-
-# Name ports by pattern
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
-        }
-    }
-    return $names
+if {[llength $unplaced] > 0} {
+    error "pins.tcl: [llength $unplaced] ports have no place of release 1.0: [lrange $unplaced 0 9]"
 }
-
-# Place broadcast, sequencer, configuration, clock and test pins north
-set north [port_names {clk_core rst_n test_mode scan_en scan_in* scan_out* smp_phase* seq_* cfg_*}]
-set beams [port_names {beam_data*}]
-set_io_pin_constraint -region top:$span -pin_names [concat $north $beams]
-set_io_pin_constraint -pin_names $beams -group -order
-
-# Place the readout port south
-set south [port_names {rd_*}]
-set_io_pin_constraint -region bottom:$span -pin_names $south
-set_io_pin_constraint -pin_names [port_names {rd_data*}] -group -order
+puts "pins: [llength [$block getBTerms]] ports, signal pins at the places of release 1.0"

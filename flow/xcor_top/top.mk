@@ -77,7 +77,7 @@ floorplan-top: $(TOP)/floorplan.def
 
 # Top placement: global placement, port buffers, repair_design, detailed placement
 $(TOP)/place.sha: $(TOP)/floorplan.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_skip_io.tcl \
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_places.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_skip_io.tcl \
 		$(TOP_FLOW)/beam_copies.tcl flow/utilization.tcl \
 		flow/report_timing.tcl tools/tools.mk,)
 
@@ -300,6 +300,11 @@ flat-cases:
 	@grep -q '^flat_timing: crossing clk_acc  -> clk_core .*FAIL$$' $(TOP)/flat_case_crossing/func_slow.log \
 		&& grep -q '^flat_timing: worst crossing clk_acc -> clk_core .* -> u_slice2/rd_data\[53\]' \
 		$(TOP)/flat_case_crossing/func_slow.log || (echo "flat-cases: failed for another reason"; exit 1)
+	@echo "flat-cases: a late enable at the register file's read-path gate must fail the gates' setup"
+	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case_gate FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_MUTATION=tests/cases/flat/late_gate_enable.tcl
+	@grep -q '^flat_timing: setup    clock gate enables, .*u_lookup_gate.*FAIL$$' $(TOP)/flat_case_gate/func_slow.log \
+		|| (echo "flat-cases: failed for another reason"; exit 1)
 	@echo "flat-cases: PASSED"
 
 .PHONY: scan-top scan-top-case
