@@ -10,6 +10,7 @@ module xcor_reg_file #(
     input  logic         write_strobe,
     input  logic [7:0]   access_addr,
     input  logic [15:0]  access_data,
+    input  logic         access_active,
     output logic [15:0]  read_data,
     input  logic         sample_edge,
     input  logic         integration_start,
@@ -76,6 +77,7 @@ module xcor_reg_file #(
     logic        active_enable;
     logic        clk_active;
     logic        clk_pair;
+    logic        clk_lookup;
     logic        clk_scalar;
 
     // Decode writes
@@ -221,12 +223,22 @@ module xcor_reg_file #(
         end
     end
 
+    // Gate the read path
+    // The register port samples read_data only while an access is in progress, so the read path is
+    // clocked from the synchronized request on. Like the staging gates, it also opens while reset holds.
+    xcor_clock_gate u_lookup_gate (
+        .clk         (clk_root),
+        .enable      (access_active | ~rst_n),
+        .test_enable (test_mode),
+        .clk_gated   (clk_lookup)
+    );
+
     // Copy the read address beside each group
     // The staged registers spread over the whole west region, and one cycle from the sampled address
     // through a 32-way mux missed clk_core by over a nanosecond. The address is copied once for each
     // group of eight words, the group's word is registered, and only then is the group chosen, so the
     // register port samples read_data three cycles after the address settles.
-    always_ff @(posedge clk_root or negedge rst_n) begin
+    always_ff @(posedge clk_lookup or negedge rst_n) begin
         if (!rst_n) begin
             for (int group = 0; group < 4; group++) begin
                 weight_addr[group] <= 3'd0;
@@ -257,7 +269,7 @@ module xcor_reg_file #(
     end
 
     // Register each group's word
-    always_ff @(posedge clk_root or negedge rst_n) begin
+    always_ff @(posedge clk_lookup or negedge rst_n) begin
         if (!rst_n) begin
             for (int group = 0; group < 4; group++) begin
                 weight_value[group] <= 12'd0;

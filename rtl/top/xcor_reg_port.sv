@@ -13,6 +13,7 @@ module xcor_reg_port (
     output logic        write_strobe,
     output logic [7:0]  access_addr,
     output logic [15:0] access_data,
+    output logic        access_active,
     input  logic [15:0] read_data
 );
 
@@ -92,6 +93,9 @@ module xcor_reg_port (
             endcase
         end
     end
+
+    // Mark the access in progress
+    assign access_active = request;
 
     // Sample the held inputs
     assign access_load = (state == SETTLE) & (wait_count == 3'd1);

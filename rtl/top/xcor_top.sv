@@ -56,6 +56,7 @@ module xcor_top #(
     logic         write_strobe;
     logic [7:0]   access_addr;
     logic [15:0]  access_data;
+    logic         access_active;
     logic [15:0]  read_data;
     logic         commit_pending;
     logic         restart_pending;
@@ -148,19 +149,20 @@ module xcor_top #(
 
     // Register port
     xcor_reg_port u_reg_port (
-        .clk          (clk_root),
-        .rst_n        (register_rst_n),
-        .test_mode    (test_mode),
-        .reg_req      (reg_req),
-        .reg_write    (reg_write),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
-        .reg_ack      (reg_ack),
-        .reg_rdata    (reg_rdata),
-        .write_strobe (write_strobe),
-        .access_addr  (access_addr),
-        .access_data  (access_data),
-        .read_data    (read_data)
+        .clk           (clk_root),
+        .rst_n         (register_rst_n),
+        .test_mode     (test_mode),
+        .reg_req       (reg_req),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .write_strobe  (write_strobe),
+        .access_addr   (access_addr),
+        .access_data   (access_data),
+        .access_active (access_active),
+        .read_data     (read_data)
     );
 
     xcor_reg_file #(
@@ -173,6 +175,7 @@ module xcor_top #(
         .write_strobe      (write_strobe),
         .access_addr       (access_addr),
         .access_data       (access_data),
+        .access_active     (access_active),
         .read_data         (read_data),
         .sample_edge       (sample_edge),
         .integration_start (integration_start),
