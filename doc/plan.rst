@@ -293,6 +293,78 @@ it balances the four slices' clock pins to within 0.1 ns, because
 ``clk_acc``'s skew across the slices adds the spread of those pins to the
 skew inside a slice (0.42 ns).
 
+Register clock gates
+--------------------
+
+Registers that share a load enable and load on few edges sit behind a clock
+gate of their own (``xcor_clock_gate``, one ``sg13g2_slgcp_1``), one gate per
+group and per module copy, so that each gate is placed with its registers. The
+gate's enable is the group's load condition, which comes from a flop or a
+gate or two of logic on flops, and its test enable is ``test_mode``, so every
+gate passes every edge in test mode and the scan chains are as they would be
+without it. Registers behind a gate load on every edge of the gated clock,
+with no feedback multiplexer. A group that loads on nearly every edge, or
+that has only a few flops, stays on its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Level and unit
+     - Group
+     - Flops
+     - Enable
+   * - Slice, beam history
+     - history and its tags
+     - 443
+     - phase 1 (``load``)
+   * - Slice, lag array
+     - operands and their tags
+     - 112
+     - ``issue``
+   * - Slice, each lag MAC
+     - products; ring of gate sums
+     - 48; 128
+     - ``operand_valid``; ``product_valid``
+   * - Slice, gate buffer
+     - held sums; bank requests
+     - 1,031; 77
+     - ``copy``; ``drain_step``
+   * - Slice
+     - readout answer
+     - 66
+     - phase 1
+   * - Top, beamformer
+     - operands; each beam's multiply-accumulator; requantized beams
+     - 32; 102; 96
+     - ``phase_step``; ``phase_step``; ``phase_step`` in phase 2
+   * - Top, register file
+     - staged weights in four groups; pair map; scalars; read path
+     - 96 each; 96; 36; 110
+     - a write to the group; an access in progress (the synchronized
+       request)
+   * - Top, register port
+     - access registers; read data
+     - 25; 16
+     - the access cycle; ``read_taken``
+   * - Top, clock generator
+     - mismatch count
+     - 16
+     - a phase mismatch
+
+The beamformer's multiply-accumulators load on almost every edge, so their
+gates save little clock power. They remove the feedback multiplexers at the
+end of the multiplier paths instead. In the top, a gate whose registers have a
+reset also opens while reset is asserted. The ``clk_smp`` registers (framer,
+sequencer) stay ungated: they load at a quarter of the core rate, and a second
+gate level behind the ``clk_smp`` divider made ``clk_smp`` later than
+``clk_core`` at the pulse-sync capture.
+
+The tree builder balances the branches behind the gates against the rest of
+each clock. The gate's enable must meet the gate's own clock, which arrives
+earlier than the registers' clock by the branch below the gate, and is timed
+as a clock-gating check in both modes at both corners.
+
 The slice's copy of the phase
 -----------------------------
 
@@ -742,6 +814,12 @@ neighbors' launching flop and the capture flop. The neighbors' clock may
 arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
 up to 0.958 ns later, less its setup time. The Foothill-XCOR integration
 notes, The smp_sync window, carry these figures for the chip team.
+
+The constraints widen the window by 0.2 ns at both ends, so that timing holds
+the capture to a neighbor clock 0.2 ns early or late at every corner. The
+capture flop's clock is never moved to make room. Where the hold side would
+fall short, hold repair adds delay in the data path from the pin to
+``sync_capture``, and setup keeps what is left.
 
 Counting from the mean arrival also protects the capture edge. With a budget
 counted from the clock pin, the tree's latency would show up as a hold

@@ -148,6 +148,39 @@ foreach launch $clocks {
 }
 close $pairs_file
 
+# Report the clock gates' enables
+# A gate's enable is checked against the gate's own clock, which arrives before the registers' clock by
+# the branch below the gate, so its setup and hold are reported apart from the register paths.
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]] {
+    if {[get_property $pin lib_pin_name] eq "GATE"} {
+        lappend gate_pins $pin
+    }
+}
+if {[llength $gate_pins] == 0} {
+    puts [format "flat_timing: no clock gate enables found %s" [verdict 1]]
+} else {
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths -to $gate_pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            puts [format "flat_timing: %-8s clock gate enables, %d pins, no timed path %s" $check \
+                [llength $gate_pins] [verdict 1]]
+            continue
+        }
+        set worst [lindex $paths 0]
+        foreach path $paths {
+            if {[get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        set slack [get_property $worst slack]
+        set end [get_full_name [get_property $worst endpoint]]
+        puts $report [format "%-8s clock gate enables %8.3f ns  %s" $check $slack $end]
+        puts [format "flat_timing: %-8s clock gate enables, %d pins, %8.3f ns  %s %s" $check [llength $gate_pins] \
+            $slack $end [verdict [expr {$slack < 0}]]]
+    }
+}
+
 # Measure insertion delay at every clock pin
 # The arrival is the late one, counted from the clk_core port, so it is the whole insertion delay,
 # clock gates and the slices' own trees included. A master clock is also traced through an open gate,
