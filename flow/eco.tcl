@@ -241,9 +241,11 @@ if {$step eq "find"} {
     route_changed $before $work
     extract_corner $work
 
-    # Bring the early clk_smp registers within 0.55 ns of the latest
+    # Bring the early clk_smp registers within 0.62 ns of the latest
     # The strip's two ends still lead the beam register copies. A buffer goes in front of the registers
-    # of each leaf net that reaches one of them too early, round by round.
+    # of each leaf net that reaches one of them too early, round by round. Each buffer also moves the
+    # mean that the port budgets refer to, and with it the pulse-sync window, so the bound stays near
+    # the 0.7 ns limit.
     for {set round 1} {$round <= 6} {incr round} {
         set arrivals [dict create]
         set pins [dict create]
@@ -254,7 +256,7 @@ if {$step eq "find"} {
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         set early_nets [dict create]
         dict for {name arrival} $arrivals {
-            if {$latest - $arrival > 0.55} {
+            if {$latest - $arrival > 0.62} {
                 set net [[$block findITerm $name] getNet]
                 dict lappend early_nets [$net getName] [dict get $pins $name]
             }
@@ -428,6 +430,56 @@ if {$step eq "find"} {
     }
     worst_slacks after
     report_checks -path_delay max -group_path_count 3 -format end
+
+} elseif {$step eq "centre"} {
+    # Centre the pulse-sync window in its data path
+    # The constraints keep 0.2 ns for the neighbor's clock at each end of the window, and the capture
+    # clock is never moved. Where hold is shorter than setup, one cell goes between the pin and the
+    # capture flop, the one of the candidates that leaves the two slacks nearest each other with both
+    # met. The fast corner's hold only gains from it, because every candidate is slower at the slow corner.
+    set capture [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]
+    if {[llength $capture] != 1 || ![string match *sync_capture*/D [get_full_name $capture]]} {
+        error "eco.tcl: smp_sync does not reach the capture flop alone"
+    }
+    proc sync_slacks {capture} {
+        set setup [get_property [lindex [find_timing_paths -from [get_ports smp_sync] -to $capture -path_delay max] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -from [get_ports smp_sync] -to $capture -path_delay min] 0] slack]
+        return [list $setup $hold]
+    }
+    lassign [sync_slacks $capture] setup hold
+    puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance" $setup $hold]
+    if {$hold < $setup - 0.04} {
+        unset_dont_touch [get_nets smp_sync]
+        set before [net_signatures]
+        global_route -start_incremental
+        set best {}
+        set best_gap 1e9
+        foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+            insert_buffer -buffer_cell $cell -load_pins $capture -buffer_name sync_delay -net_name sync_delay
+            set added [get_cells -of_objects [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]]
+            if {[llength $added] != 1 || [get_property $added ref_name] ne $cell} {
+                error "eco.tcl: the trial $cell did not land between smp_sync and its capture flop"
+            }
+            lassign [sync_slacks $capture] trial_setup trial_hold
+            puts [format "eco: with %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
+            if {$trial_setup >= 0 && $trial_hold >= 0 && abs($trial_setup - $trial_hold) < $best_gap} {
+                set best $cell
+                set best_gap [expr {abs($trial_setup - $trial_hold)}]
+            }
+            remove_buffers [get_full_name $added]
+        }
+        if {$best eq ""} {
+            puts "eco: no candidate meets both ends of the smp_sync window"
+        } else {
+            insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
+            puts "eco: $best between smp_sync and its capture flop"
+        }
+        route_changed $before $work
+        extract_corner $work
+        lassign [sync_slacks $capture] setup hold
+        puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance, routed" $setup $hold]
+    }
+    write_db $::env(ECO_DB_FILE)
 
 } elseif {$step eq "report"} {
     worst_slacks after

@@ -94,7 +94,8 @@ export TNS_END_PERCENT = 100
 # follows the constraints sourced again after the tree is built. The tree takes no cell below buf_4,
 # because three buf_1 stages on one clk_smp branch made slews of 0.49 ns and 0.4 ns a stage. With the
 # register groups' clock gates, a bound of 0.35 ns left the gated branches 0.3 ns early and clk_core's skew
-# across the hierarchy at 0.77 ns, and 0.2 ns brings it to 0.50 ns.
+# across the hierarchy at 0.77 ns, and 0.2 ns brings it to 0.50 ns. A tree of buf_4 and buf_8 alone took
+# no less power on the workload, and its 0.4 ns of extra insertion delay narrowed the pulse-sync window.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
