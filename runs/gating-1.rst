@@ -43,19 +43,19 @@ them; gating it saved 1.1 mW of registers and leaf tree (build E). The top's tot
 Results
 -------
 
-=====  ==========================================================  ========  ========  ========  ==========  ======
-Build  Change                                                      clk_core  Slice     smp_sync  smp_sync    Top
-                                                                   skew      edges     setup     hold        power
-=====  ==========================================================  ========  ========  ========  ==========  ======
-A      gated RTL of both levels, clk_smp groups gated               0.767     0.740     -0.179    +0.141      n/a
-B      A with early leaves of both clocks buffered in the ECO       n/a       n/a       -1.45     n/a         n/a
-C      A without the clk_smp gates                                  0.580     0.711     -0.217    +0.244      n/a
-D      C with the tree's skew bound at 0.2 ns                       0.496     0.343     +0.027    +0.115      36.19
-E      D with the read-path gate and the pins of release 1.0        0.582     0.410     -0.094    +0.171      36.62
-F      E without the input buffer, buf_4 and buf_8 only in the tree 0.804     0.415     -0.026    +0.077      36.12
-G      F with buf_16 in the tree again                              0.646     0.482     +0.206    -0.086      36.81
-H      G with the ECO's centring step (buf_2 between pin and flop)  0.646     0.482     +0.098    +0.011      n/a
-=====  ==========================================================  ========  ========  ========  ==========  ======
+=====  ==============================================================  ========  ========  ========  ==========  ======
+Build  Change                                                          clk_core  Slice     smp_sync  smp_sync    Top
+                                                                       skew      edges     setup     hold        power
+=====  ==============================================================  ========  ========  ========  ==========  ======
+A      gated RTL of both levels, clk_smp groups gated                  0.767     0.740     -0.179    +0.141      n/a
+B      A with early leaves of both clocks buffered in the ECO          n/a       n/a       -1.45     n/a         n/a
+C      A without the clk_smp gates                                     0.580     0.711     -0.217    +0.244      n/a
+D      C with the tree's skew bound at 0.2 ns                          0.496     0.343     +0.027    +0.115      36.19
+E      D with the read-path gate and the pins of release 1.0           0.582     0.410     -0.094    +0.171      36.62
+F      E without the input buffer, buf_4 and buf_8 only in the tree    0.804     0.415     -0.026    +0.077      36.12
+G      F with buf_16 in the tree again                                 0.646     0.482     +0.206    -0.086      36.81
+H      G with the ECO's centring step (buf_2 between pin and flop)     0.646     0.482     +0.098    +0.011      n/a
+=====  ==============================================================  ========  ========  ========  ==========  ======
 
 Skews are in ns (limit 0.7), the ``smp_sync`` slacks in ns beyond the 0.2 ns tolerance, and the
 top's power in mW without its slices. B's figure is the ECO's own worst setup. H passes flat timing in
