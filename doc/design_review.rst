@@ -272,6 +272,62 @@ cause in the layout, the flow or the constraints. None needed an RTL change.
        reads the slices as black boxes. The whole run now takes 67 minutes.
      - signoff-time-1, signoff-time-2.
 
+Review of release 1.0
+=====================
+
+Release 1.1 adds register clock gates for power, and the review of release 1.0
+gave two findings for it. Both are fixed in release 1.1. The rows below also
+list what the gated design's layout showed on its way to sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - The Liberty views are functional only, so the chip cannot time its
+       scan chains through the block (``scan_in``, ``scan_out``,
+       ``scan_en`` and ``test_mode`` against ``scan_clk``) from the views.
+     - medium
+     - ``make handoff`` writes a shift-mode view of each level at all three
+       corners, each in a session of its own, with ``scan_en`` left free so
+       that it has arcs against the shift clock. ``make handoff-check``
+       holds every shift view to its level's shift-mode sign-off figures.
+       ``test_mode`` and ``rst_n`` are static during test and have no arcs.
+     - handoff-4 in signoff-time-3, ``make handoff-cases``.
+   * - R10
+     - The integration notes let the neighbor's clock be 0.37 ns late but
+       only 0.12 ns early at ``smp_sync`` (slow corner), because the capture
+       path's hold slack (+0.126 ns flat) lay far below its setup slack.
+     - medium
+     - The constraints widen the window by 0.2 ns at each end, so sign-off
+       and flat timing hold the neighbor's clock to 0.2 ns early or late at
+       every corner. The capture clock is never moved: the pin drives the
+       flop without an input buffer, and the ECO's last step puts the one
+       cell between them that centres the window.
+     - gating-1, top-signoff-12, ``make flat-timing``.
+   * - R-1
+     - With the register groups gated, the tree's branches behind the gates
+       came 0.3 ns early, and skew across the hierarchy reached 0.767 ns
+       within ``clk_core`` and 0.740 ns at the slice edges.
+     - high
+     - The top's tree is bounded at 0.2 ns of skew, and the ``clk_smp``
+       groups, whose second gate level made ``clk_smp`` late, stay ungated.
+     - gating-1, ``make flat-timing``, ``make clock-slice``.
+   * - R-2
+     - The pin placer follows the placement, so the gated RTL moved 133 of
+       the slice's 215 signal pins away from the abstract that chip
+       integration holds.
+     - high
+     - Both levels place every signal pin where release 1.0 had it.
+       ``flow/compare_abstracts.py`` holds the abstracts and pin order of
+       the two releases to each other.
+     - abstracts-1.
+
 State of the checks
 ===================
 
