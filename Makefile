@@ -123,7 +123,7 @@ cts-slice: $(SLICE)/cts.def
 
 # Slice global route, with timing repaired on its parasitics and antennas repaired
 $(SLICE)/grt.sha: $(SLICE)/cts.def FORCE
-	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/reroute.tcl \
+	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl $(SLICE_FLOW)/reroute.tcl flow/port_buffers.tcl \
 		flow/report_timing.tcl tools/tools.mk,)
 
 $(SLICE)/grt.def: $(SLICE)/grt.sha

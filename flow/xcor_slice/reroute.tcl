@@ -11,6 +11,10 @@ global_route -congestion_iterations 30 -verbose
 # after repair brings the overflow back.
 estimate_parasitics -global_routing
 repair_timing_helper
+
+# Buffer the inputs that repair left bare
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+buffer_bare_inputs
 detailed_placement
 global_route -congestion_iterations 30 -verbose
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -88,6 +88,10 @@ foreach slice [$block getInsts] {
 }
 puts "reroute: $inputs diodes fixed beside slice inputs ($loose left loose), $loads beside gates that the slices drive"
 
+# Buffer the inputs that repair left bare
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+buffer_bare_inputs
+
 # Legalize the cells around the diodes and connect their supplies
 # The diodes go in after the flow's repairs at global route, whose buffers would otherwise push them
 # away from the pins.

@@ -140,7 +140,7 @@ cts-top: $(TOP)/cts.def
 
 # Top global route, with antenna diodes at the slices and timing repaired on its parasitics
 $(TOP)/grt.sha: $(TOP)/cts.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/reroute.tcl flow/report_timing.tcl \
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/reroute.tcl flow/port_buffers.tcl flow/report_timing.tcl \
 		tools/tools.mk,)
 
 $(TOP)/grt.def: $(TOP)/grt.sha
