@@ -276,7 +276,7 @@ Review of release 1.0
 =====================
 
 Release 1.1 adds register clock gates for power, and the review of release 1.0
-gave two findings for it. Both are fixed in release 1.1. The rows below also
+gave two findings for it. R9 is fixed in release 1.1, and R10 in part. The rows below also
 list what the gated design's layout showed on its way to sign-off.
 
 .. list-table::
@@ -304,11 +304,15 @@ list what the gated design's layout showed on its way to sign-off.
        only 0.12 ns early at ``smp_sync`` (slow corner), because the capture
        path's hold slack (+0.126 ns flat) lay far below its setup slack.
      - medium
-     - The constraints widen the window by 0.2 ns at each end, so sign-off
-       and flat timing hold the neighbor's clock to 0.2 ns early or late at
-       every corner. The capture clock is never moved: the pin drives the
-       flop without an input buffer, and the ECO's last step puts the one
-       cell between them that centres the window.
+     - Partly fixed. The constraints widen the window by 0.2 ns at the late
+       end and 0.1 ns at the early end at every corner, and sign-off and
+       flat timing hold both. The capture clock is never moved: the ECO's
+       last step puts the one cell between pin and flop that centres the
+       window at the slow corner, where both ends now keep at least 0.2 ns.
+       At the fast corner the early end keeps less than 0.2 ns, because any
+       cell that adds enough there takes more than the slow corner's setup
+       end has. It stays open in ``signoff/pending`` as the project's row
+       ``smp_sync_early_fast``.
      - gating-1, top-signoff-12, ``make flat-timing``.
    * - R-1
      - With the register groups gated, the tree's branches behind the gates

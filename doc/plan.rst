@@ -815,11 +815,15 @@ arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
 up to 0.958 ns later, less its setup time. The Foothill-XCOR integration
 notes, The smp_sync window, carry these figures for the chip team.
 
-The constraints widen the window by 0.2 ns at both ends, so that timing holds
-the capture to a neighbor clock 0.2 ns early or late at every corner. The
-capture flop's clock is never moved to make room. Where the hold side would
-fall short, hold repair adds delay in the data path from the pin to
-``sync_capture``, and setup keeps what is left.
+The constraints widen the window for the neighbor's clock, by 0.2 ns at the
+late end and 0.1 ns at the early end, and timing holds the capture to both at
+every corner. The capture flop's clock is never moved to make room. The pin
+drives the flop through one cell, which the layout chooses so that the setup
+and hold slack left at the slow corner are nearest each other. A cell slow
+enough to keep 0.2 ns at the early end at the fast corner too would take more
+than the slow corner's setup end has, because a cell's delay falls by more
+than half from the slow to the fast corner. The integration notes give the
+figures that the layout reaches at each corner.
 
 Counting from the mean arrival also protects the capture edge. With a budget
 counted from the clock pin, the tree's latency would show up as a hold

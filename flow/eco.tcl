@@ -434,9 +434,10 @@ if {$step eq "find"} {
 } elseif {$step eq "centre"} {
     # Centre the pulse-sync window in its data path
     # The constraints keep 0.2 ns for the neighbor's clock at each end of the window, and the capture
-    # clock is never moved. Where hold is shorter than setup, one cell goes between the pin and the
-    # capture flop, the one of the candidates that leaves the two slacks nearest each other with both
-    # met. The fast corner's hold only gains from it, because every candidate is slower at the slow corner.
+    # clock is never moved. The pin reaches the capture flop through one cell, the one of the candidates
+    # that leaves the two slacks nearest each other with both met, or else the one whose shorter slack is
+    # the longest. The fast corner's hold only gains from it, since every candidate is slower at the slow
+    # corner.
     set capture [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]
     if {[llength $capture] != 1 || ![string match *sync_capture*/D [get_full_name $capture]]} {
         error "eco.tcl: smp_sync does not reach the capture flop alone"
@@ -447,38 +448,37 @@ if {$step eq "find"} {
         return [list $setup $hold]
     }
     lassign [sync_slacks $capture] setup hold
-    puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance" $setup $hold]
-    if {$hold < $setup - 0.04} {
-        unset_dont_touch [get_nets smp_sync]
-        set before [net_signatures]
-        global_route -start_incremental
-        set best {}
-        set best_gap 1e9
-        foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-            insert_buffer -buffer_cell $cell -load_pins $capture -buffer_name sync_delay -net_name sync_delay
-            set added [get_cells -of_objects [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]]
-            if {[llength $added] != 1 || [get_property $added ref_name] ne $cell} {
-                error "eco.tcl: the trial $cell did not land between smp_sync and its capture flop"
-            }
-            lassign [sync_slacks $capture] trial_setup trial_hold
-            puts [format "eco: with %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
-            if {$trial_setup >= 0 && $trial_hold >= 0 && abs($trial_setup - $trial_hold) < $best_gap} {
-                set best $cell
-                set best_gap [expr {abs($trial_setup - $trial_hold)}]
-            }
-            remove_buffers [get_full_name $added]
+    puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance, pin to flop" $setup $hold]
+    unset_dont_touch [get_nets smp_sync]
+    set before [net_signatures]
+    global_route -start_incremental
+    set best {}
+    set best_score -1e9
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        insert_buffer -buffer_cell $cell -load_pins $capture -buffer_name sync_delay -net_name sync_delay
+        set added [get_cells -of_objects [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]]
+        if {[llength $added] != 1 || [get_property $added ref_name] ne $cell} {
+            error "eco.tcl: the trial $cell did not land between smp_sync and its capture flop"
         }
-        if {$best eq ""} {
-            puts "eco: no candidate meets both ends of the smp_sync window"
+        lassign [sync_slacks $capture] trial_setup trial_hold
+        puts [format "eco: with %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
+        if {$trial_setup >= 0 && $trial_hold >= 0} {
+            set score [expr {10.0 - abs($trial_setup - $trial_hold)}]
         } else {
-            insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
-            puts "eco: $best between smp_sync and its capture flop"
+            set score [expr {min($trial_setup, $trial_hold)}]
         }
-        route_changed $before $work
-        extract_corner $work
-        lassign [sync_slacks $capture] setup hold
-        puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance, routed" $setup $hold]
+        if {$score > $best_score} {
+            set best $cell
+            set best_score $score
+        }
+        remove_buffers [get_full_name $added]
     }
+    insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
+    puts "eco: $best between smp_sync and its capture flop"
+    route_changed $before $work
+    extract_corner $work
+    lassign [sync_slacks $capture] setup hold
+    puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance, routed" $setup $hold]
     write_db $::env(ECO_DB_FILE)
 
 } elseif {$step eq "report"} {

@@ -10,6 +10,12 @@ proc buffer_bare_inputs {} {
             lappend clock_ports [get_full_name $source]
         }
     }
+    set untouchable {}
+    foreach db_net [[ord::get_db_block] getNets] {
+        if {[$db_net isDoNotTouch]} {
+            lappend untouchable [string map {\\ {}} [$db_net getName]]
+        }
+    }
     set buffered 0
     foreach port [all_inputs] {
         set name [get_full_name $port]
@@ -18,6 +24,11 @@ proc buffer_bare_inputs {} {
         }
         set net [get_nets -quiet -of_objects $port]
         if {$net eq ""} {
+            continue
+        }
+
+        # Leave a net that a later step buffers, such as the pulse sync's
+        if {[string map {\\ {}} [get_full_name $net]] in $untouchable} {
             continue
         }
         set bare 0
