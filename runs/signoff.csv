@@ -2,33 +2,33 @@ name,figure,value
 xcor_slice,bench_beam_latency_periods,3
 xcor_slice,bench_lag_products_per_set,128
 xcor_slice,bench_lags,8
-xcor_slice,cell_area_um2,437196
+xcor_slice,cell_area_um2,377471
 xcor_slice,core_area_um2,1.89325e+06
 xcor_slice,die_area_um2,1.91964e+06
 xcor_slice,excepted_endpoints,0
 xcor_slice,exceptions,5
-xcor_slice,hold_slack_ns,0.051647
+xcor_slice,hold_slack_ns,0.057157
 xcor_slice,period_ns,5.714
-xcor_slice,power_mw,38.3179
-xcor_slice,setup_slack_ns,0.116713
-xcor_slice,synth_cells,19492
-xcor_slice,timed_endpoints,18184
-xcor_slice,wire_length_um,1.59757e+06
+xcor_slice,power_mw,14.6375
+xcor_slice,setup_slack_ns,0.136313
+xcor_slice,synth_cells,13500
+xcor_slice,timed_endpoints,18226
+xcor_slice,wire_length_um,1.29851e+06
 xcor_top,bench_beam_latency_periods,3
 xcor_top,bench_lag_products_per_set,128
 xcor_top,bench_lags,8
-xcor_top,cell_area_um2,504596
+xcor_top,cell_area_um2,472067
 xcor_top,core_area_um2,9.60822e+06
 xcor_top,die_area_um2,9.67833e+06
-xcor_top,excepted_endpoints,4935
+xcor_top,excepted_endpoints,4919
 xcor_top,exceptions,16
-xcor_top,hold_slack_ns,0.091457
+xcor_top,hold_slack_ns,0.059995
 xcor_top,lag_product_rate,1
 xcor_top,max_delays_ns,20
 xcor_top,multicycles,10
 xcor_top,period_ns,5.714
-xcor_top,power_mw,197.989
-xcor_top,setup_slack_ns,0.1277
-xcor_top,synth_cells,21570
-xcor_top,timed_endpoints,18003
-xcor_top,wire_length_um,3.44495e+06
+xcor_top,power_mw,96.0261
+xcor_top,setup_slack_ns,0.109851
+xcor_top,synth_cells,19248
+xcor_top,timed_endpoints,18035
+xcor_top,wire_length_um,3.18745e+06
