@@ -177,3 +177,25 @@ handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_s
 	$(call view_case,slow_arc,shift slow_1p08V_125C clock to output. late: scan_out\[1\],--lef $< \
 		--liberty shift/slow_1p08V_125C=$(VIEW_CASES)/slow_arc.lib $(VIEW_CASE_TIMING))
 	@echo "handoff-cases: PASSED"
+
+# Abstracts against an earlier release's hand-off
+# OLD_HANDOFF names the earlier release's hand-off folder, written by make handoff at its own commit.
+# The outline, every pin's shapes and the pin order tables must be the same.
+.PHONY: abstract-compare abstract-compare-case
+
+abstract-compare: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).pins)
+	@test -n "$(OLD_HANDOFF)" || (echo "abstract-compare: set OLD_HANDOFF to the earlier release's hand-off folder"; exit 1)
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+		python3 flow/compare_abstracts.py $(OLD_HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef \
+			--old-pins $(OLD_HANDOFF)/$$level/$$level.pins --new-pins $(HANDOFF)/$$level/$$level.pins || status=1; \
+	done; exit $$status
+
+# Show the comparison failing on a pin moved by 2 um
+abstract-compare-case: $(HANDOFF)/xcor_slice/xcor_slice.lef
+	@mkdir -p $(VIEW_CASES)
+	python3 tests/cases/views/move_pin.py $< $(VIEW_CASES)/moved_for_compare.lef
+	@if python3 flow/compare_abstracts.py $< $(VIEW_CASES)/moved_for_compare.lef; then \
+		echo "abstract-compare-case: the moved pin passed"; exit 1; \
+	else \
+		echo "abstract-compare-case: the moved pin fails the comparison, as it must"; \
+	fi
