@@ -64,6 +64,18 @@ hold beyond the tolerance, and the 110 clock-gate enables of the hierarchy keep 
 setup and +0.517 ns of hold. The slice's power on
 the same measure was 14.48 mW (A) and 14.59 mW (D's slice).
 
+Where the gates stand
+---------------------
+
+The placer puts each gate among the registers it clocks. ``flow/gate_places.py`` follows each gate's
+tree to its clock pins on build H: the median distance from a gate to the centroid of its registers is
+24 um in the slice (21 gates) and 47 um at the top (20 gates). The farthest are the register file's
+read-path gate (1,585 um) and pair-map gate (664 um), whose registers lie spread over the whole top
+with the staged set they read, and one lag ring gate in the slice (177 um), whose 128 registers lie
+within 676 um of their centroid. The tree below each gate is built by the tree builder, which balances
+it against the rest of the clock. On release 1.0's slice, which has no register gate, the script stops
+with an error, as it must.
+
 What went unchecked
 -------------------
 
