@@ -276,7 +276,7 @@ Review of release 1.0
 =====================
 
 Release 1.1 adds register clock gates for power, and the review of release 1.0
-gave two findings for it. R9 is fixed in release 1.1, and R10 in part. The rows below also
+gave two findings for it. R9 is fixed in the 1.1 candidate, and R10 in part. The rows below also
 list what the gated design's layout showed on its way to sign-off.
 
 .. list-table::
@@ -309,9 +309,9 @@ list what the gated design's layout showed on its way to sign-off.
        flat timing hold both. The capture clock is never moved: the ECO's
        last step puts the one cell between pin and flop that centres the
        window at the slow corner, where both ends now keep at least 0.2 ns.
-       At the fast corner the early end keeps less than 0.2 ns, because any
-       cell that adds enough there takes more than the slow corner's setup
-       end has. It stays open in ``signoff/pending`` as the project's row
+       At the typical and fast corners the early end keeps 0.188 and
+       0.147 ns, because any cell that adds enough there takes more than
+       the slow corner's setup end has. It stays open in ``signoff/pending`` as the project's row
        ``smp_sync_early_fast``.
      - gating-1, top-signoff-12, ``make flat-timing``.
    * - R-1
@@ -331,6 +331,15 @@ list what the gated design's layout showed on its way to sign-off.
        ``flow/compare_abstracts.py`` holds the abstracts and pin order of
        the two releases to each other.
      - abstracts-1.
+   * - R-3
+     - The hand-off check of the 1.1 candidate finds the slice's view of
+       ``rd_data[9]`` 0.655 ns early at the slow corner, where a buf_1
+       output buffer drives 0.169 pF of wire with a 1.06 ns slew, and two
+       of the top's shift-mode ``scan_out`` early arcs up to 0.375 ns early.
+     - high
+     - Open. A larger output buffer on the slice, then both levels built
+       and signed off again. Release 1.1 is not declared until then.
+     - handoff-4 in signoff-time-3; ``signoff/pending``.
 
 State of the checks
 ===================
@@ -342,8 +351,12 @@ gate-level runs from random power-up states, which failed in slice-signoff-2
 and top-signoff-1, pass since ``clk_smp`` and the active configuration's
 clock run in reset. Where a row above names a top-level timing check as not
 yet run, that check has now run. Both levels pass the whole sign-off from a
-clean checkout (signoff-time-2) and the release bars (release-1); the
-pending list holds only the project's own row for C-5.
+clean checkout (signoff-time-2) and the release bars (release-1). The 1.1
+candidate passes both sign-offs from a clean checkout (signoff-time-3), but
+not its hand-off check (R-3). The pending list holds only the project's own
+rows: C-5, R-3, the early end of R10 at the typical and fast corners, and the
+top's own power target of release 1.1, which three attempts missed
+(gating-1).
 
 Figures rechecked without a fault
 =================================

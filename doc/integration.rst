@@ -13,15 +13,66 @@ ports and registers do is specified in the Foothill-XCOR interface
 specification, and the design behind them in the Foothill-XCOR
 specification.
 
-The final layouts are slice-route-11 and top-route-21, built by ``make
-signoff`` from a clean checkout. Both levels are signed off: ``make signoff``
-from a clean checkout of commit 26a5d06 (signoff-time-2) built the same
-layouts again and passed the whole sign-off of the slice (slice-signoff-9)
-and of the top (top-signoff-11), with every project check. The runs named
-below (slice-signoff-8, top-signoff-9, top-signoff-10) judged the same
-layouts with the same figures.
-Release 1.0 is declared at that commit: ``signoff run --release`` passed on
-both levels (slice-release-2, top-release-1).
+The block has one release and one candidate for the next. Keep release 1.0's views until
+release 1.1 is declared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Release
+     - Commit
+     - Layouts
+     - Sign-off
+   * - 1.0
+     - 26a5d06
+     - slice-route-11, top-route-21
+     - ``make signoff`` from a clean checkout (signoff-time-2):
+       slice-signoff-9 and top-signoff-11 pass with every project check.
+       ``signoff run --release`` passed on both levels (slice-release-2,
+       top-release-1, release-1).
+   * - 1.1 (candidate)
+     - e3d0f35
+     - slice-route-12, top-route-22
+     - ``make signoff`` from a clean checkout (signoff-time-3):
+       slice-signoff-10 and top-signoff-12 give SIGNOFF PASS. The
+       hand-off check (handoff-4) fails on 11 Liberty arcs, so release
+       1.1 is not declared.
+
+Release 1.1 keeps the outline, the pins and the pin order of release 1.0, so
+a chip floorplan made for 1.0 takes it unchanged. abstracts-1 compares the
+abstracts and pin order tables of the two releases and finds the same
+outline, the same 215 signal pins of the slice and 361 of the top, and the
+same pin order tables. Release 1.1 differs from 1.0 in three ways:
+
+* Register groups that load on few edges have clock gates of their own,
+  which lower the workload power (see Clock latency and Power).
+* The constraints widen the ``smp_sync`` capture window by 0.2 ns at its
+  late end and 0.1 ns at its early end at every corner, and the layout
+  centres the capture in the window. Design review R10 asked for 0.2 ns at
+  each end at every corner (see The smp_sync window).
+* The hand-off adds Liberty views of shift mode at all three corners, as
+  design review R9 asked (see Hand-off views).
+
+signoff-time-3 signs off both levels of the 1.1 candidate. It built both layouts
+from a clean checkout of e3d0f35, and the whole sign-off of the slice
+(slice-signoff-10) and of the top (top-signoff-12) gave SIGNOFF PASS. Flat
+timing, the slice's clock report, scan shift at both levels, the four-state
+check, the assertion runs and the feed points passed in the same run. The
+run ended with a failure, because ``make handoff-check`` found 11 arcs of the
+Liberty views more than 0.25 ns from sign-off (see Hand-off views). The
+slice's utilization check, which ``make signoff`` runs as a listed miss, read
+45.1% against the 52% of RTL freeze. ``signoff run --release`` ran on both
+levels afterwards (release-2).
+
+Three items stay open in the project's pending list with their figures: the
+hand-off check (see Hand-off views), the top's own power target (see Power),
+and the early end of the ``smp_sync`` window, which keeps less than 0.2 ns at
+the typical and fast corners (see The smp_sync window).
+
+Figures of release 1.0 in this document come from slice-signoff-8,
+top-signoff-9 and top-signoff-10, which judged the same layouts as
+signoff-time-2 with the same figures.
 
 Hand-off views
 ==============
@@ -151,70 +202,135 @@ insertion delay. A difference over 0.25 ns fails. The slice's functional
 views must also equal the ones that the top's layout and sign-off read.
 ``make handoff-cases`` shows the check failing on a moved pin, a missing
 strap, a Liberty of the wrong corner and a shift view whose ``scan_out[1]``
-arc is 0.4 ns late. In handoff-2 every functional view of the final layouts
-passed, the slice's within 0.055 ns of slice-signoff-8 and the top's within
-0.13 ns of top-signoff-9, the model being the more pessimistic where they
-differ most (the top's clock-to-output). The top's sign-off passed every
-timing item on the slice's views, and on the tightest path through a slice
-pin it agrees within 0.02 ns with flat timing, which reads the slice's
-netlist instead.
+arc is 0.4 ns late.
 
-The shift views of the same layouts were held to the shift mode of
-slice-signoff-9 and top-signoff-11, and every one passed. The functional
-views written with them equal those of handoff-3. The largest difference of
-each shift view is:
+The hand-off of release 1.1 is handoff-4, which ``make signoff`` wrote and
+checked in signoff-time-3 against slice-signoff-10 and top-signoff-12. The
+abstracts match the routed DEFs in outline, in all 215 signal pins of the
+slice and 361 of the top, and in every supply strap. The slice's functional
+views equal the ones that the top's layout and top-signoff-12 read. The check
+failed on the Liberty views, because 11 arcs differ from sign-off by more
+than 0.25 ns. The largest difference of each view is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 14 13 11 14 34 14
 
    * - Level
+     - Mode
      - Corner
      - Liberty less sign-off
      - Where
+     - Result
    * - ``xcor_slice``
-     - slow_1p08V_125C
-     - +0.055 ns
-     - ``scan_out[1]``, late clock-to-output
+     - functional
+     - slow
+     - −0.655 ns
+     - ``rd_data[9]``, late clock-to-output
+     - fails
    * - ``xcor_slice``
-     - typ_1p20V_25C
-     - +0.049 ns
-     - ``rd_pair[1]``, input setup
+     - functional
+     - typical
+     - −0.378 ns
+     - ``rd_data[9]``, late clock-to-output
+     - fails
    * - ``xcor_slice``
-     - fast_1p32V_m40C
-     - +0.025 ns
-     - ``rd_gate[2]``, input setup
+     - functional
+     - fast
+     - −0.214 ns
+     - ``rd_data[9]``, late clock-to-output
+     - passes
+   * - ``xcor_slice``
+     - shift
+     - slow
+     - −0.655 ns
+     - ``rd_data[9]``, late clock-to-output
+     - fails
+   * - ``xcor_slice``
+     - shift
+     - typical
+     - −0.378 ns
+     - ``rd_data[9]``, late clock-to-output
+     - fails
+   * - ``xcor_slice``
+     - shift
+     - fast
+     - −0.214 ns
+     - ``rd_data[9]``, late clock-to-output
+     - passes
    * - ``xcor_top``
-     - slow_1p08V_125C
-     - +0.222 ns
-     - ``beam_data[55]``, late clock-to-output
+     - functional
+     - slow
+     - −0.129 ns
+     - ``beam_data[59]``, early clock-to-output
+     - passes
    * - ``xcor_top``
-     - typ_1p20V_25C
-     - +0.140 ns
-     - ``beam_data[55]``, late clock-to-output
+     - functional
+     - typical
+     - −0.080 ns
+     - ``beam_data[59]``, early clock-to-output
+     - passes
    * - ``xcor_top``
-     - fast_1p32V_m40C
-     - +0.092 ns
-     - ``beam_data[55]``, late clock-to-output
+     - functional
+     - fast
+     - −0.053 ns
+     - ``frm_data[44]``, early clock-to-output
+     - passes
+   * - ``xcor_top``
+     - shift
+     - slow
+     - −0.375 ns
+     - ``scan_out[4]``, early clock-to-output
+     - fails
+   * - ``xcor_top``
+     - shift
+     - typical
+     - −0.261 ns
+     - ``scan_out[4]``, early clock-to-output
+     - fails
+   * - ``xcor_top``
+     - shift
+     - fast
+     - −0.199 ns
+     - ``scan_out[4]``, early clock-to-output
+     - passes
 
-The top's shift view reads the outputs of its own registers later than
-sign-off, as the functional view does, but by more. Sign-off refers each
-output budget to a register whose clock path shares the trunk with the
-launching register, and it credits the shared part as reconvergence
-pessimism (0.35 ns on ``beam_data[55]`` at the slow corner in shift mode),
-which a timing model cannot carry. In shift mode that trunk also holds the
-``scan_clk`` route to the clock mux, so the slow view is only 0.03 ns inside
-the 0.25 ns limit. The top's ``scan_out`` pins are driven from the slices,
-and their late arcs lie within 0.12 ns of sign-off on either side
-(``scan_out[6]`` is 0.116 ns early at the slow corner), against 18.4 ns of
-slack at the tester's 40% budget.
+The failures are in two places:
+
+* The slice's ``rd_data[9]`` reaches its pin 2.167 ns after the clock in
+  the views at the slow corner and 2.822 ns in slice-signoff-10, and its
+  early arc differs by −0.601 ns. At the typical corner the late and early
+  arcs differ by −0.378 and −0.338 ns. The functional and shift views fail
+  alike, eight findings in all. The model is the optimistic side here, so
+  the top's sign-off, which reads these views, sees that path early. Flat
+  timing reads the slice's netlist instead, and on it every ``clk_core`` to
+  ``clk_smp`` path from the slices to the framer keeps at least +0.234 ns of
+  setup at the slow corner (see Clock pairs).
+* The top's shift views give the early clock-to-output of ``scan_out[4]``
+  and ``scan_out[5]``, which the chains of ``u_slice2`` drive, 0.375 and
+  0.323 ns earlier than top-signoff-12 at the slow corner, and that of
+  ``scan_out[4]`` 0.261 ns earlier at the typical corner. An early arc that
+  comes earlier is the pessimistic side for your hold check.
+
+You time the chip from the top's views. Every functional arc of the top lies
+within 0.13 ns of top-signoff-12, and the top's shift views are pessimistic
+where they fail. The slice's views are needed only where you time the top
+from them, as the top's sign-off does. Because the check failed, ``make
+signoff`` in signoff-time-3 ended with a failure although both sign-offs
+passed.
+
+In release 1.0 every functional view passed, the slice's within 0.055 ns of
+slice-signoff-8 and the top's within 0.13 ns of top-signoff-9 (handoff-2).
+The shift views written from release 1.0's layouts passed as well, within
+0.055 ns in the slice and 0.222 ns at the top, each at the slow corner.
 
 Pin order
 =========
 
-Every signal pin sits on the edge that faces the block it connects to. The
-pin script fixes each port's side, region and grouping, and the placer picks
-the positions within them:
+Every signal pin sits on the edge that faces the block it connects to. For
+release 1.0 the pin script fixed each port's side, region and grouping, and
+the placer picked the positions within them. Release 1.1 places every signal
+pin of both levels where release 1.0 has it. The regions are:
 
 * West, from 10 µm above the south edge to 10 µm below the north edge:
   ``smp_data``, ``smp_valid`` and ``smp_sync``, with ``smp_data`` as one
@@ -234,7 +350,10 @@ the south edge, with ``rd_data`` as one group in bit order.
 The table below is written by ``make pin-table`` from the ``.pins`` files of
 ``make handoff`` (top-route-21 and slice-route-11). It groups each bus, and
 ``NAME.pins`` holds every pin one by one. Pins on the north and south edges
-are on Metal2, and pins on the west and east edges on Metal3.
+are on Metal2, and pins on the west and east edges on Metal3. The table
+holds for release 1.1 unchanged, because the routed DEFs of top-route-22
+and slice-route-12 place every pin where top-route-21 and slice-route-11 do,
+and abstracts-1 finds every row of both levels' pin order tables the same.
 
 .. list-table::
    :header-rows: 1
@@ -582,6 +701,15 @@ same root. In test mode a clock mux selects ``scan_clk`` (25 MHz) and every
 clock gate passes every edge. The specification's limits allow at most
 5.1 ns of insertion delay to every flop and macro and 0.7 ns of skew.
 
+In release 1.1 the register groups that load on few edges sit behind clock
+gates of their own, one ``sg13g2_slgcp_1`` for each group (Foothill-XCOR
+specification, Register clock gates). The gates sit inside the ``clk_core``
+trees of both levels, and the tree builder balances the branches below them
+against the rest of the clock, so the figures below include every gated
+register. Each gate's test enable is ``test_mode``, so every gate passes
+every edge in test mode, and the scan chains shift through the gated
+registers as they would without the gates.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
@@ -591,55 +719,113 @@ clock gate passes every edge. The specification's limits allow at most
      - Skew
      - Run
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
-     - 1.36 to 1.46 ns
-     - 0.095 ns
-     - slice-route-11
+     - 1.495 to 1.686 ns
+     - 0.191 ns
+     - slice-route-12
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
-     - 1.04 to 1.46 ns
-     - 0.417 ns
-     - slice-route-11
+     - 1.243 to 1.596 ns
+     - 0.353 ns
+     - slice-route-12
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.69 to 3.21 ns
-     - 0.525 ns
-     - top-route-21, flat timing
+     - 3.114 to 3.627 ns
+     - 0.512 ns
+     - top-route-22, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.55 to 3.05 ns
-     - 0.507 ns
-     - top-route-21, flat timing
+     - 2.856 to 3.341 ns
+     - 0.485 ns
+     - top-route-22, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.77 to 3.35 ns
-     - 0.588 ns
-     - top-route-21, flat timing
+     - 2.973 to 3.617 ns
+     - 0.643 ns
+     - top-route-22, flat timing
+
+Between related clocks the skew is measured at the flops where data crosses
+from one clock to the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Crossing, slow corner
+     - Register pairs
+     - Skew
+     - Run
+   * - Slice, ``clk_core`` to and from ``clk_acc``
+     - 6,338
+     - 0.379 ns
+     - slice-route-12
+   * - ``clk_core`` to ``clk_acc``
+     - 2,440
+     - 0.399 ns
+     - top-route-22, flat timing
+   * - ``clk_acc`` to ``clk_core``
+     - 512
+     - 0.073 ns
+     - top-route-22, flat timing
+   * - ``clk_core`` to ``clk_smp``
+     - 3,158
+     - 0.495 ns
+     - top-route-22, flat timing
+   * - ``clk_smp`` to ``clk_core``
+     - 1,543
+     - 0.482 ns
+     - top-route-22, flat timing
+   * - Across the slice pins, every clock
+     - 828
+     - 0.482 ns
+     - top-route-22, flat timing
 
 Every clock is within the specification's limits, and every path across the
-hierarchy meets setup and hold at both corners in both modes.
+hierarchy meets setup and hold at both corners in both modes (see Clock
+pairs). The slice's figures come from its clock report (``make
+clock-slice``) and the top's from flat timing (``make flat-timing``), both at
+the slow corner. The gated branches leave the trees less even than in
+release 1.0, whose largest skew across the hierarchy was 0.588 ns
+(``clk_smp``, top-route-21) against 0.643 ns now.
 
 The port budgets count from the mean clock arrival at the registers behind
 the ports, not from the clock pin. They therefore assume that the
 neighbors' port registers see ``clk_core`` with the same latency as the
 block's own. The chip's clock tree must deliver ``clk_core`` to the
 down-converter's, the recorder's and the link block's port registers this
-long after it reaches the block's ``clk_core`` pin:
+long after it reaches the block's ``clk_core`` pin. Sign-off measures these
+means:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 18 14 14 14
 
-   * - Mean arrival at the block's port registers (top-signoff-9)
+   * - Mean arrival at the block's port registers
+     - Run
      - slow
      - typical
      - fast
    * - ``clk_smp`` registers (west and east ports)
+     - top-signoff-12
+     - 2.946 ns
+     - 1.867 ns
+     - 1.260 ns
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports)
+     - top-signoff-12
+     - 3.035 ns
+     - 1.971 ns
+     - 1.360 ns
+   * - ``clk_smp`` registers, release 1.0
+     - top-signoff-9
      - 2.794 ns
      - 1.832 ns
      - 1.274 ns
-   * - ``clk_core`` registers (``smp_sync`` capture, scan ports)
+   * - ``clk_core`` registers, release 1.0
+     - top-signoff-9
      - 2.985 ns
      - 1.985 ns
      - 1.398 ns
 
-A difference in latency moves every port budget by the same amount. The
-tightest tolerance is that of ``smp_sync``.
+In release 1.1 the ``clk_smp`` registers across the hierarchy see the clock
+2.973 to 3.617 ns after the pin at the slow corner (top-route-22, flat
+timing), against 2.77 to 3.35 ns in release 1.0 (top-route-21). A difference
+in latency moves every port budget by the same amount. The tightest
+tolerance is that of ``smp_sync``.
 
 The smp_sync window
 -------------------
@@ -648,41 +834,91 @@ The down-converter launches ``smp_sync`` from a ``clk_core`` flop one core
 cycle after its sample edge E0, so the strobe changes 6.0 to 10.3 ns after
 E0. One ``clk_core`` flop beside the west pin (``sync_capture`` in the clock
 generator) captures it at E2, the second core edge. The constraints give the
-port a setup multicycle of 2 and keep the hold check at E1. Before the
-capture flop's own setup and hold times, the budget leaves 6.0 − 5.714 − 0.05
-= 0.236 ns for hold at E1 and 11.428 − 10.3 − 0.17 = 0.958 ns for setup at
-E2.
+port a setup multicycle of 2 and keep the hold check at E1. In release 1.1
+they also widen the strobe's range by 0.2 ns at the late end and 0.1 ns at
+the early end, to an input delay of 10.5 ns (``-max``) and 5.9 ns
+(``-min``), so that sign-off and flat timing hold the capture to a neighbor
+clock 0.2 ns late or 0.1 ns early at every corner. Before the capture flop's
+own setup and hold times, the budget leaves 5.9 − 5.714 − 0.05 = 0.136 ns for
+hold at E1 and 11.428 − 10.5 − 0.17 = 0.758 ns for setup at E2.
+
+The window is centred in the data path at the slow corner. The capture
+flop's clock is not delayed, so it stays within the skew of ``clk_core``. The
+pin drives the flop through one cell, without an input buffer, and the
+flow's hold repair leaves that net alone. The timing ECO's last step chooses
+the cell that leaves the slow corner's setup and hold slack nearest each
+other (``sg13g2_buf_1`` in top-route-22). A cell slow enough to keep 0.2 ns at
+the early end at the fast corner too would take more than the slow corner's
+setup end has, because a cell's delay falls by more than half from the slow
+to the fast corner.
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
 mean arrival at the block's ``clk_smp`` port registers (the table above). A
 later neighbor clock spends setup slack, and an earlier one spends hold
-slack, so Δ must lie within the slack of the port path:
+slack. The slack below is what the port path keeps beyond the widened
+window, so Δ may be 0.2 ns plus the setup slack late and 0.1 ns plus the
+hold slack early. Flat timing times the slow and fast corners across the
+hierarchy. The top's sign-off (top-signoff-12) times all three corners on the
+slice's views and counts the budgets from the mean arrival at the top's own
+registers, so its figures differ a little from flat timing's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 24 12 12 12
 
    * - ``smp_sync`` to ``sync_capture``
+     - Run
      - slow
      - typical
      - fast
-   * - Setup slack: Δ may be this much later (top-signoff-9)
-     - +0.388 ns
-     - +0.579 ns
-     - +0.708 ns
-   * - Hold slack: Δ may be this much earlier (top-signoff-9)
-     - +0.140 ns
-     - +0.183 ns
-     - +0.196 ns
+   * - Setup slack beyond the window
+     - flat timing of top-route-22
+     - +0.069 ns
+     -
+     - +0.544 ns
+   * - Hold slack beyond the window
+     - flat timing of top-route-22
+     - +0.112 ns
+     -
+     - +0.047 ns
+   * - Setup slack beyond the window
+     - top-signoff-12
+     - +0.110 ns
+     - +0.397 ns
+     - +0.558 ns
+   * - Hold slack beyond the window
+     - top-signoff-12
+     - +0.146 ns
+     - +0.088 ns
+     - +0.060 ns
+   * - Δ may be this much later
+     - flat timing (typical from top-signoff-12)
+     - +0.269 ns
+     - +0.597 ns
+     - +0.744 ns
+   * - Δ may be this much earlier
+     - flat timing (typical from top-signoff-12)
+     - −0.212 ns
+     - −0.188 ns
+     - −0.147 ns
 
-Flat timing on top-route-21 gives +0.378 ns of setup and +0.126 ns of hold
-slack at the slow corner. Keep Δ between −0.12 ns and +0.37 ns at every
-corner. A neighbor clock that arrives earlier makes the strobe change before
-E1 has passed, and one that arrives later makes it miss E2. Either way the
-capture moves by one core cycle, and the block aligns ``clk_smp`` one core
-cycle off the neighbors' sample edges. Where the capture flips between two
-edges from pulse to pulse, ``MISMATCH_COUNT`` counts the flips and each of
-those pulses is lost.
+Keep Δ between −0.1 ns and +0.2 ns at every corner, the range that the
+constraints hold. The layout leaves a little more than that, at least
+0.147 ns early and 0.269 ns late at every corner. In release 1.0 the window
+allowed −0.12 ns to +0.37 ns (top-route-21, slow corner).
+
+Design review R10 asked for 0.2 ns at each end at every corner. Release 1.1
+keeps 0.2 ns at the late end at every corner and at both ends at the slow
+corner. The early end keeps 0.147 ns at the fast corner (flat timing) and
+0.188 ns at the typical corner (top-signoff-12), and the fast corner's
+shortfall stays open in the project's pending list with its figure.
+
+A neighbor clock that arrives earlier than this makes the strobe change
+before E1 has passed, and one that arrives later makes it miss E2. Either way
+the capture moves by one core cycle, and the block aligns ``clk_smp`` one
+core cycle off the neighbors' sample edges. Where the capture flips between
+two edges from pulse to pulse, ``MISMATCH_COUNT`` counts the flips and each
+of those pulses is lost.
 
 TopMetal2 grid and feed points
 ------------------------------
@@ -715,13 +951,16 @@ both nets reach the top's own cells there directly, and the pairs between
 them cross the slices' straps, which the top's straps cover. Each crossing
 needs a TopVia2 array over the full 4 µm by 10 µm overlap.
 
-With these feed points and the sustained workload's 198 mW (the slices at
-their own 38.32 mW), the top's static drop is 2.86 mV (0.238%) on VDD and
-2.04 mV (0.170%) on VSS in top-signoff-9, against 1.5% for the top. The
-worst points lie at the west edge, beyond the first VDD strap. With every
-strap fed along its whole length the drop was 0.14%, so the grid above
-adds about a tenth of a percent. ``make feed-points`` writes the points from
-the routed DEF and fails when the committed table differs.
+With these feed points and the sustained workload's 96.03 mW (the slices at
+their own 14.64 mW), the top's static drop in release 1.1 is 1.98 mV
+(0.165%) on VDD and 1.62 mV (0.135%) on VSS in top-signoff-12, against 1.5%
+for the top. The worst points lie at the west edge. In release 1.0, at
+198 mW, the drop was 2.86 mV (0.238%) on VDD and 2.04 mV (0.170%) on VSS in
+top-signoff-9. With every strap fed along its whole length an earlier layout
+of the top dropped 0.14% (top-ir-1), so the grid above adds about a tenth of
+a percent. ``make feed-points`` writes the points from the routed DEF and
+fails when the committed table differs. On top-route-22 it found the
+committed 484 points of each net (signoff-time-3).
 
 East ports and their phase
 --------------------------
@@ -833,11 +1072,16 @@ c/2.
      - 2,197 or 2,198
 
 The lengths are those that ``make scan-top`` measured by shifting through
-every chain of top-route-21. A lockup latch (``sg13g2_dllrq_1``, on the
-launching flop's clock) sits wherever a chain passes from one clock tree to
-another: in each top chain where its segment passes from ``clk_core`` to
-``clk_smp`` and where it enters its slice (16 in all), and in each slice
-where chain 0 passes from ``clk_core`` to ``clk_acc``. No chain ends on a
+every chain of top-route-22, and ``make scan-slice`` through the two chains
+of slice-route-12, both in signoff-time-3. They are the same as in release
+1.0 (top-route-21).
+
+A lockup latch (``sg13g2_dllrq_1``, on the launching flop's clock) sits
+wherever a chain passes from one clock tree to another: in each top chain
+where its segment passes from ``clk_core`` to ``clk_smp`` and where it
+enters its slice (16 in all), and in each slice where chain 0 passes from
+``clk_core`` to ``clk_acc``. The register groups' clock gates add none,
+because their branches belong to the ``clk_core`` tree. No chain ends on a
 synchronizer's first stage. The slice's own chains (``scan_in[1:0]`` to
 ``scan_out[1:0]``) are reached only through the top.
 
@@ -853,11 +1097,37 @@ The Foothill-XCOR specification, Power grid, derives the pitch.
 
 Static IR drop is limited to 3% of the supply per rail, and the levels share
 it: 1.5% in the slice and 1.5% at the top. The chip's own drop to the
-TopMetal1 straps comes on top of that. The routed slice measured 1.38 mV
-(0.115%) in slice-signoff-8 on its own supply pins, and the routed top
-2.86 mV (0.238%) on ``VDD`` in top-signoff-9, fed at the TopMetal2 crossings
-above. Both drops are static. The top's analysis draws the slices' current at their own power from
-the slice's sign-off (38.32 mW each), 198 mW in all.
+TopMetal1 straps comes on top of that. Both levels' drops are static.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level, run
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - Slice, 1.1, slice-signoff-10
+     - 1.04 mV (0.087%)
+     - 0.79 mV (0.066%)
+     - 1.5%
+   * - Top, 1.1, top-signoff-12
+     - 1.98 mV (0.165%)
+     - 1.62 mV (0.135%)
+     - 1.5%
+   * - Slice, 1.0, slice-signoff-8
+     - 1.38 mV (0.115%)
+     -
+     - 1.5%
+   * - Top, 1.0, top-signoff-9
+     - 2.86 mV (0.238%)
+     - 2.04 mV (0.170%)
+     - 1.5%
+
+The slice is measured on its own supply pins and the top at the TopMetal2
+feed points above. The top's analysis draws the slices' current at their
+power from the slice's own sign-off, 14.64 mW each in release 1.1 and
+38.32 mW in release 1.0.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of
 simulated time at the core period of 5.714 ns), and the sign-off takes the
@@ -865,46 +1135,111 @@ power from the activity of that run, in functional mode at the typical
 corner (1.20 V, 25 °C). The activity comes from a run without cell delays,
 so glitch power is left out.
 
-.. list-table::
+.. list-table:: Workload power, mW
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 13 13 13 12 13
 
    * - Part, run
      - Total
      - Internal
      - Switching
      - Leakage
-   * - One slice, slice-signoff-8 (activity of ``u_slice0``)
-     - 38.32 mW
-     - 30.45 mW
-     - 7.86 mW
-     - 0.008 mW
-   * - Top without its slices, top-signoff-9
-     - 44.72 mW
-     - 27.50 mW
-     - 17.21 mW
-     - 0.007 mW
-   * - Block, top-signoff-9
-     - 198.0 mW
+     - Clock network
+   * - One slice, 1.1, slice-signoff-10 (activity of ``u_slice0``)
+     - 14.64
+     - 10.76
+     - 3.87
+     - 0.007
+     - 3.19
+   * - One slice, 1.0, slice-signoff-8
+     - 38.32
+     - 30.45
+     - 7.86
+     - 0.008
+     - 8.67
+   * - Top without its slices, 1.1, top-signoff-12
+     - 37.48
+     - 20.72
+     - 16.75
+     - 0.007
+     - 6.10
+   * - Top without its slices, 1.0, top-signoff-9
+     - 44.72
+     - 27.50
+     - 17.21
+     - 0.007
+     - 7.44
+   * - Block, 1.1, top-signoff-12
+     - 96.03
+     -
+     -
+     -
+     -
+   * - Block, 1.0, top-signoff-9
+     - 198.0
+     -
      -
      -
      -
 
-The slice's clock network takes 8.67 mW of its 38.32 mW, and the top's
-7.44 mW of its 44.72 mW. The top's sign-off counts each slice with the power
-of the slice's own run, 153.27 mW for the four, and the top-only figure is
-the sum of the power of the top's instances in that run, in which the slices
-count zero. The block's total is therefore an estimate that takes the
-activity of one slice for all four.
+The top's sign-off counts each slice with the power of the slice's own run,
+58.55 mW for the four in release 1.1 (4 × 14.64 mW) and 153.27 mW in release
+1.0. The top-only figure is the sum of the power of the top's instances, in
+which the slices count zero, so in release 1.1 it is 96.03 − 58.55 =
+37.48 mW. The block's total is therefore an estimate that takes the activity
+of one slice for all four. In release 1.0 the four slices differed by at most
+0.17 mW on this workload, and ``u_slice0`` drew the most (power-1).
+
+The clock network is the clock tree with its clock gates. In release 1.1 it
+takes 3.19 mW of the slice's 14.64 mW (22%) and 6.10 mW of the top's own
+37.48 mW (16%). In release 1.0 it took 8.67 mW of the slice's 38.32 mW (23%)
+and 7.44 mW of the top's 44.72 mW (17%).
+
+Release 1.1 has these power targets on the workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 24 14 16
+
+   * - Part
+     - Target of 1.1
+     - Release 1.1
+     - Release 1.0
+     - Result
+   * - One slice
+     - at most 28.7 mW
+     - 14.64 mW (slice-signoff-10)
+     - 38.32 mW
+     - met
+   * - Top without its slices
+     - at most 35.8 mW
+     - 37.48 mW (top-signoff-12)
+     - 44.72 mW
+     - missed by 1.68 mW
+   * - Block
+     - at most 151 mW
+     - 96.03 mW (top-signoff-12)
+     - 198.0 mW
+     - met
+
+The slice and the block meet their targets with wide margins. The top's own
+power misses its target, although it is 16% below release 1.0's. On
+gating-1's trial layouts (builds D to G) it lay between 36.12 and 36.81 mW,
+and it moves by up to 0.7 mW from one layout to the next, mostly in the clock
+tree and the repair buffers. What remains is mostly the beamformer's eight
+multiply-accumulators and their operands, which load on every core edge. The
+miss stays open in the project's pending list with its figure.
 
 Clock pairs
 ===========
 
 The worst slack of each pair of clocks across the hierarchy, from flat timing
-(``make flat-timing``) of the signed-off layouts (top-route-21 with its four
-slices of slice-route-11, corner parasitics of both levels). ``clk_acc`` and
+(``make flat-timing``) of release 1.1's layouts (top-route-22 with its four
+slices of slice-route-12, corner parasitics of both levels). ``clk_acc`` and
 ``clk_smp`` share no path. The table's source is the flat run's
-``clock_pairs.txt``.
+``clock_pairs.txt``. The ``clk_smp`` to ``clk_core`` row is the ``smp_sync``
+capture, whose slack counts beyond its widened window (see The smp_sync
+window).
 
 .. list-table:: Worst slack per clock pair, ns
    :header-rows: 1
@@ -916,50 +1251,51 @@ slices of slice-route-11, corner parasitics of both levels). ``clk_acc`` and
      - Hold, slow
      - Hold, fast
    * - ``clk_core`` to ``clk_core``
-     - 0.082
-     - 2.164
-     - 0.380
-     - 0.119
+     - 0.183
+     - 1.670
+     - 0.299
+     - 0.090
    * - ``clk_core`` to ``clk_acc``
-     - 1.064
-     - 2.210
-     - 0.480
-     - 0.164
+     - 0.873
+     - 2.066
+     - 0.463
+     - 0.136
    * - ``clk_acc`` to ``clk_core``
-     - 0.308
-     - 3.196
-     - 0.636
-     - 0.231
+     - 1.135
+     - 3.805
+     - 0.648
+     - 0.243
    * - ``clk_acc`` to ``clk_acc``
-     - 2.649
-     - 7.837
-     - 0.186
-     - 0.056
+     - 2.452
+     - 7.662
+     - 0.211
+     - 0.060
    * - ``clk_core`` to ``clk_smp``
-     - 0.148
-     - 1.507
-     - 0.539
-     - 0.209
+     - 0.234
+     - 1.549
+     - 0.618
+     - 0.261
    * - ``clk_smp`` to ``clk_core``
-     - 0.198
-     - 0.703
-     - 0.126
-     - 0.151
+     - 0.069
+     - 0.544
+     - 0.112
+     - 0.047
    * - ``clk_smp`` to ``clk_smp``
-     - 0.182
-     - 1.496
-     - 0.355
-     - 0.093
+     - 0.490
+     - 1.507
+     - 0.326
+     - 0.092
    * - ``scan_clk`` to ``scan_clk`` (shift)
-     - 16.642
-     - 17.785
-     - 0.164
-     - 0.056
+     - 16.571
+     - 17.737
+     - 0.211
+     - 0.060
 
-Recovery and removal between clocks are met by at least 0.155 ns. The skew
-between related clocks at their crossing flops is at most 0.438 ns (limit
-0.7 ns), and within each clock 0.588 ns (``clk_smp``), 0.525 ns
-(``clk_core``) and 0.507 ns (``clk_acc``), all at the slow corner.
+Recovery and removal are met by at least 0.219 ns (removal within
+``clk_core`` at the fast corner). The skew between related clocks at their
+crossing flops is at most 0.495 ns (``clk_core`` to ``clk_smp``, limit
+0.7 ns), and within each clock 0.643 ns (``clk_smp``), 0.512 ns
+(``clk_core``) and 0.485 ns (``clk_acc``), all at the slow corner.
 
 Exceptions
 ==========
@@ -973,6 +1309,17 @@ assertion-cases`` shows each of the three release assertions firing on a
 damaged copy. No false path or clock group is set among ``clk_core``,
 ``clk_acc`` and ``clk_smp``. Neither configuration has a ``[[retimed]]`` or
 a ``macro_pin`` entry.
+
+Release 1.1 adds no timing exception. The ``smp_sync`` window is tightened,
+by 0.2 ns at the late end and 0.1 ns at the early end, rather than excepted
+(see The smp_sync window). The enables of the register groups' clock gates
+are timed against their gates' clock as clock-gating checks, in both modes
+at both corners, and flat timing reports the worst of them on its ``clock
+gate enables`` lines. In top-route-22 the 110 enable pins of the hierarchy
+keep at least +0.242 ns of setup (``u_reg_file``'s scalar gate, slow corner)
+and +0.493 ns of hold (fast corner). The shift views leave ``scan_en`` free
+only in the sessions that write them (design review R9), and sign-off still
+holds it in shift mode as the table states.
 
 .. list-table::
    :header-rows: 1
@@ -1008,10 +1355,11 @@ a ``macro_pin`` entry.
        hierarchy. The ECO reads each slice's register count and clock
        latency from the slice's views and refers the budgets to the top
        register nearest the mean of both levels, as flat timing does.
-     - Not counted as an exception by sign-off (16 in top-signoff-9).
+     - Not counted as an exception by sign-off (16 in top-signoff-9 and in
+       top-signoff-12).
        Sign-off and the hand-off views read no slice counts, so they refer
        the budgets to the mean of the top's own registers. Flat timing of
-       top-route-21 passes in both modes.
+       top-route-22 passes in both modes.
    * - ``set_multicycle_path -setup 2 -from smp_sync``, top, functional
      - ``smp_sync`` (input delay on ``clk_smp``) into the ``clk_core`` flop
        ``sync_capture``, captured at E2 with hold at E1
@@ -1021,7 +1369,8 @@ a ``macro_pin`` entry.
      - The bench's check at the port that every change of ``smp_sync``
        falls inside the capture window, bench runs with the strobe at 6.0
        and 10.3 ns, and both checks of the path in sign-off and flat timing
-       (see The smp_sync window).
+       with the window widened by 0.2 ns at the late end and 0.1 ns at the
+       early end (see The smp_sync window).
    * - ``set_max_delay 20 -ignore_clock_latency`` and ``set_false_path
        -hold`` from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        top
@@ -1115,11 +1464,14 @@ a ``macro_pin`` entry.
      - The kit's extra DRC rules
      - They take over an hour on a die of this size, and the release leaves
        them out of a block over 10,000 cells. The main rules run in full.
-     - The slice's own sign-off runs the extra rules (slice-signoff-8).
+     - The slice's own sign-off runs the extra rules (slice-signoff-10
+       in release 1.1, slice-signoff-9 in release 1.0).
 
 The sign-off asks for a proof or an assertion behind each multicycle
-(``xcor_top.sdc``, lines 152, 230, 231, 252 and 254, in top-signoff-9), and
-the table gives it for each. The one inside a single clock is the register
-unit's release, backed by two assertions. The ``smp_sync`` multicycle rests
-on the down-converter's launch timing, which the bench checks at the port
-and which your timing must keep (see The smp_sync window).
+(``xcor_top.sdc`` of release 1.0, lines 152, 230, 231, 252 and 254, in
+top-signoff-9), and the table gives it for each. In release 1.1 the same
+multicycles stand at lines 162, 243, 244, 265 and 267 (top-signoff-12). The
+one inside a single clock is the register unit's release, backed by two
+assertions. The ``smp_sync`` multicycle rests on the down-converter's launch
+timing, which the bench checks at the port and which your timing must keep
+(see The smp_sync window).

@@ -358,6 +358,65 @@ the analysis finishes in time, because every access loads it before the
 write strobe and the read data use it. Under machine load the analysis can
 time out, and the figure then reads 27 of 30.
 
+Release 1.1
+-----------
+
+Release 1.1 puts register groups behind clock gates and drops their feedback
+multiplexers, so the mutants are drawn from new logic. The bench is the one
+of release 1.0, unchanged. Both levels pass the bars again in signoff-time-3
+(slice-signoff-10, top-signoff-12), on the 1.1 candidate at e3d0f35:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 21 21
+
+   * - Level
+     - Run
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``xcor_top``
+     - top-signoff-12
+     - 100% (708)
+     - 99.6% (273 of 274)
+     - 26 of 30
+     - 16 of 20
+   * - ``xcor_slice``
+     - slice-signoff-10
+     - 100% (209)
+     - 100% (61)
+     - 26 of 30
+     - 14 of 20
+
+The top's one uncovered branch is the mismatch count held at its maximum in
+the clock generator, which now stands alone behind the count's clock gate.
+The bench never counts 65,535 mismatches, and the bar is met without a new
+exclusion. The slice's control mutants stand on the
+bar of 14 of 20. Its survivors are
+these, and none of them changes a port in functional mode:
+
+* Registers without their reset (``history_b``, ``history_sample``,
+  ``ring_i``, ``operand_valid``, ``product_valid``). Every bench run starts
+  from the reset values, and each register is written again before the first
+  gate sum that reaches a bank.
+* ``xcor_lag_array``: ``history_gate_end`` stuck at 1 in the load condition
+  of ``copy_gate`` and ``copy_first``. They then load at every pair 3 issue,
+  but the last load before a copy is always the one at the gate's end, so the
+  copy takes the right values.
+* ``xcor_lag_array``: ``phase_step`` stuck at 1 in ``issue``. It differs only
+  while alignment holds the phase count, and no sample is in a gate then,
+  because an aligning pulse is never integrated.
+* ``xcor_gate_buffer``: the drain sums loading when not draining, and
+  ``xcor_sram_2p``: one macro's clock inverted, as in release 1.0.
+
+The top's draw adds one survivor to those of release 1.0: the register
+port's ``access_load`` stuck at 1, which reloads the access registers from
+the pins at every core edge. The interface specification holds the
+register pins for the whole handshake, and the registers are used only in
+the execute cycle and when the read data are taken, so they hold the same
+values then.
+
 Resolved failures
 =================
 

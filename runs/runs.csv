@@ -88,3 +88,13 @@ top-signoff-11,xcor_top,sign-off,0.128,,0.091,,0,504596,31647,in make signoff fr
 handoff-3,xcor_top,hand-off,,,,,,,,views of slice-route-11 and top-route-21 written and checked by make signoff in the clean checkout of 26a5d06: abstracts match the routed DEFs; Liberty port timing within 0.055 ns of slice-signoff-9 and 0.130 ns of top-signoff-11 at all three corners; slice views equal those the top read
 slice-release-2,xcor_slice,release,0.117,0.000,0.052,0,0,437196,25688,signoff run --release on slice-route-11 in the clean checkout of 26a5d06 after signoff-time-2: SIGNOFF PASS (30 checks; release bars; extra DRC rules left out at this size and run in slice-signoff-9)
 top-release-1,xcor_top,release,0.128,,0.091,,0,504596,31647,signoff run --release on top-route-21 in the clean checkout of 26a5d06 after signoff-time-2: SIGNOFF PASS (31 checks; release bars; main DRC rules with the slices as black boxes)
+power-1,xcor_top,power,,,,,,,,release 1.0's workload power by group and unit from signoff-time-2 (26a5d06): slice 38.32 mW (registers 25.8; tree 8.7); top's own 44.72 mW (registers 20.9; tree 7.4); load rates by monitor; four slice copies within 0.17 mW of the slice's own figure
+gating-1,xcor_top,trial layouts,0.069,,0.112,,,,,eight trial builds of the clock-gated RTL judged by flat timing and the power check: skew bound 0.2 ns; clk_smp gates taken out; pins of release 1.0; smp_sync centred in its data path; build H passes flat timing; top's own power 36.12 to 36.81 mW
+slice-route-12,xcor_slice,routed,0.136,,0.057,,0,377471,19065,make signoff from a clean checkout of e3d0f35 (signoff-time-3): 22 register clock gates; utilization 45.1%; pins of release 1.0
+top-route-22,xcor_top,routed,0.110,,0.060,,0,472067,28278,make signoff from a clean checkout of e3d0f35 (signoff-time-3): 20 register clock gates; flat timing passes in both modes and corners; smp_sync +0.069 setup and +0.112 hold beyond the widened window at the slow corner
+slice-signoff-10,xcor_slice,sign-off,0.136,0.000,0.057,0,0,377471,19065,in make signoff from a clean checkout of e3d0f35 (signoff-time-3): SIGNOFF PASS (30 checks); 14.64 mW; record 17 of 17
+top-signoff-12,xcor_top,sign-off,0.110,,0.060,,0,472067,28278,in make signoff from a clean checkout of e3d0f35 (signoff-time-3): SIGNOFF PASS (31 checks); 96.03 mW with the slices and 37.48 mW own; IR 0.165%; record 20 of 20
+handoff-4,xcor_top,hand-off,,,,,,,,views of slice-route-12 and top-route-22 written and checked by make signoff in the clean checkout of e3d0f35: abstracts match the routed DEFs; FAILED on 11 Liberty arcs over 0.25 ns (slice rd_data[9] clock to output 0.655 ns early at slow; top shift scan_out[4] and [5] early arcs up to 0.375 ns early)
+signoff-time-3,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of e3d0f35: 58.0 min; both sign-offs pass; every own check passes but the hand-off check; status 1
+abstracts-1,xcor_top,hand-off,,,,,,,,1.1's abstracts and pin order tables against 1.0's (handoff-3): outline; 217 and 363 pins; 272 and 777 shapes; 236 and 451 rows; none different
+power-2,xcor_top,power,,,,,,,,release 1.1 candidate's workload power by group: slice 14.64 mW (registers 8.4; tree 3.1); top's own 37.48 mW (registers 16.5; tree 6.0); block 96.03 mW

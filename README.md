@@ -8,92 +8,130 @@ sums leave east as 64-bit frames. It is built hierarchically: the correlator sli
 SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds the clock generator,
 beamformer, register port, sequencer and output framer.
 
-<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-11" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-21" width="560">
+<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-12" width="160">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-22" width="560">
 
-The routed slice (run slice-route-11) and the routed top with its four slices (run top-route-21), drawn
-by `make pictures`.
+The routed slice (run slice-route-12) and the routed top with its four slices (run top-route-22) of
+the 1.1 candidate, drawn by `make pictures`.
 
-**RTL freeze is declared** at the RTL of commit 977ce45. Later RTL changes need a reason from a report,
-a review or a failing test. One followed, for the top's recovery miss in top-signoff-4: two assertions
-(`register_file_quiet`, `register_read_late`) state the register unit's quiet start that the
-constraints now rely on, and they synthesize to nothing. The outlines (die areas) at freeze, which the
-specification's limits now hold as goals:
+## Releases
+
+| Release | Commit | Layouts | What it is |
+|---|---|---|---|
+| 1.0 | 26a5d06 | slice-route-11, top-route-21 | the design at RTL freeze (commit 977ce45), signed off by signoff-time-2 and release-1 |
+| 1.1 candidate | e3d0f35 | slice-route-12, top-route-22 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10) and shift-mode timing views (R9); signed off at both levels, not released (see Status) |
+
+Each builds from its own commit with `make signoff THREADS=8`. Commits after e3d0f35 add records,
+documents, a script that measures where the clock gates stand and the `abstract-compare` targets,
+none of which a build step runs. The outlines are those of RTL freeze, which the specification's
+limits hold as goals:
 
 | Level | Outline | Core | Utilization |
 |---|---|---|---|
-| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories (slice-route-11) |
+| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.1% in 1.1 (slice-route-12), with the same outline and fewer cells |
 | `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
+
+Release 1.1 changes the RTL for power, each change named in its commit with its reason from the power
+record power-1: the slice gates its history, operands, products, rings, held sums, drain and readout
+registers, and the top its register file (staged set and read path), register port, requantized beams,
+beamformer operands and multiply-accumulators, and mismatch count. The Foothill-XCOR specification,
+Register clock gates, lists every group.
 
 ## Status
 
-**Both levels are signed off.** `make signoff THREADS=8` from a clean checkout of commit 26a5d06
-(run signoff-time-2, 67 minutes) built both levels from RTL (slice-route-11, top-route-21), gave
-`SIGNOFF PASS` for `xcor_slice` (slice-signoff-9, 30 checks) and for `xcor_top` (top-signoff-11, 31
-checks), and passed every check of the project's own: flat timing across the hierarchy in both modes at
-the slow and fast corners, clock insertion and skew, scan shift through every chain, the four-state
-reset check, the assertion runs, the IR feed points and the slice's utilization. It also wrote the
-hand-off views and held them to the routed layouts and the sign-off figures (handoff-3).
+**Both levels of the 1.1 candidate are signed off.** `make signoff THREADS=8` from a clean checkout of
+commit e3d0f35 (run signoff-time-3, 58 minutes) built both levels from RTL (slice-route-12,
+top-route-22) and gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-10, 30 checks) and for
+`xcor_top` (top-signoff-12, 31 checks). Every check of the project's own but the hand-off check passed
+in the same run: flat timing across the hierarchy in both modes at the slow and fast corners with the
+clock gates' enables, clock insertion and skew, scan shift through every chain, the four-state reset
+check, the assertion runs and the IR feed points. The slice's utilization is reported beside its target of RTL freeze, a
+listed miss. Its abstracts equal release 1.0's in outline, pins and pin order (abstracts-1).
+`signoff run --release` ran on both levels (release-2, see `runs/release-2.rst`).
 
-**Release 1.0 is declared at commit 26a5d06**, whose clean build gives the figures below. `signoff run
---release` passed on both levels' signed-off layouts (slice-release-2, top-release-1, runs/release-1.rst),
-with the pending list empty. The views that the chip takes are written by `make handoff` (see
-`doc/integration.rst`). Later commits add records, documents, a report script that no build step runs, and the
-project's own row for the one open item below, which concerns the flow's own timing, not the
-released layouts.
+**Release 1.1 is not declared.** The run ended with status 1, because the hand-off check failed
+(handoff-4): the slice's timing view reads the clock-to-output of `rd_data[9]` 0.655 ns earlier than
+sign-off at the slow corner, and the top's shift views read two `scan_out` early arcs up to 0.375 ns
+before it. Review finding R10 is met at the slow corner but not at the early end of the typical and
+fast corners, and the top's own power misses its target. These stand under Open items.
+
+**Release 1.0 is the release, at commit 26a5d06** (signoff-time-2, release-1), and chip integration
+keeps its views.
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit 26a5d06 (signoff-time-2),
-which built slice-route-11 and top-route-21 and signed them off as slice-signoff-9 and top-signoff-11,
-and from the project's own checks in the same run. Timing figures of flat timing use the corner
-parasitics that sign-off extracts and the platform's cell Liberty that sign-off reads.
+Figures of 1.1 (the candidate at e3d0f35) come from signoff-time-3 (slice-signoff-10, top-signoff-12 and the own checks of the
+same run), those of 1.0 from signoff-time-2 (slice-signoff-9, top-signoff-11). Power is sign-off's, on
+the workload's activity at the typical corner in functional mode; power-2 splits 1.1's by group.
 
-| Target | Limit | Slice | Top | Runs |
-|---|---|---|---|---|
-| Clock | 175 MHz (5.714 ns), slow corner, 5% OCV | setup +0.117 ns | setup +0.128 ns, recovery met | slice-signoff-9, top-signoff-11 |
-| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | slice-signoff-9, top-signoff-11 |
-| Timing across the hierarchy, both modes and corners | no negative slack | | every path meets timing; worst setup +0.082 ns, worst hold +0.056 ns (shift-mode outputs, fast) | top-route-21 (`make flat-timing`) |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns across the hierarchy | `make clock-slice`, top-route-21 (flat timing) |
-| Skew within each clock | at most 0.7 ns | 0.095 ns (clk_core), 0.417 ns (clk_acc) | 0.525 ns (clk_core), 0.507 ns (clk_acc), 0.588 ns (clk_smp) | `make clock-slice`, top-route-21 (flat timing) |
-| Skew between related clocks at crossing flops | at most 0.7 ns | 0.417 ns (clk_core to clk_acc) | 0.438 ns (worst pair, clk_smp to clk_core), every crossing flop of both levels | `make clock-slice`, top-route-21 (flat timing) |
-| Static IR drop per rail | 1.5% per level | 0.115% on its own pins | 0.238% on VDD, fed at the chip's TopMetal2 straps (484 points a net), slices at their own power | slice-signoff-9, top-signoff-11 |
-| Power of the sustained workload | | 38.32 mW | 198 mW, four slices included (typical corner) | slice-signoff-9, top-signoff-11 |
-| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods after every reset and pulse sync | bench (sign-off) |
-| Lags per pair | 6 to 8 | | 8 | bench (sign-off) |
-| Lag product rate | at least 16 pairs x lags per set | | 128 per set (1.0) | bench (sign-off) |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes from all four start phases | bench (`+test=phase`, `+test=release`, `+test=realign`) |
-| Slice utilization at RTL freeze | 52% | 52.3% (`make utilization-slice`, within half a point) | | slice-route-11 |
-| Die area (outline at freeze) | slice 1,919,640 um2, top 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | slice-signoff-9, top-signoff-11 (goals) |
-| Channels between slices | at most 40 um | | 40 um | top-route-21 |
-| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 (21,000 after trial synthesis) and 30,000 | 18,358 logic cells | 20,840 logic cells | slice-signoff-9, top-signoff-11 |
-| DRC and LVS | clean | pass (main and extra rules) | pass (main rules; the slices as signed-off black boxes) | slice-signoff-9, top-signoff-11 |
-| Gate-level runs from random starts | pass | 24 runs | 24 runs | slice-signoff-9, top-signoff-11 |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | slice-signoff-9, top-signoff-11 |
-| Mutants (all, control) | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | slice-signoff-9, top-signoff-11 |
-| No control output unknown after reset | | | passes (`make four-state`) | CI, `make signoff` |
-| Assertions, every run from two start states | none fires | | 24 of 24 runs pass, each of the 9 sites seen to fire when damaged | CI, `make signoff` |
-| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | `make scan-slice`, `make scan-top` in `make signoff` |
+| Target | Limit | 1.0 slice | 1.0 top | 1.1 slice | 1.1 top |
+|---|---|---|---|---|---|
+| Setup, slow corner, 5% OCV | at least 0 | +0.117 ns | +0.128 ns | +0.136 ns | +0.110 ns |
+| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | +0.057 ns | +0.060 ns |
+| Timing across the hierarchy, both modes and corners | no negative slack | | worst setup +0.082 ns, hold +0.056 ns | | worst setup +0.069 ns, hold +0.047 ns (both at `smp_sync`) |
+| Clock-gate enables across the hierarchy | no negative slack | | | | 110 enables, setup +0.242 ns, hold +0.493 ns or more |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns | 1.24 to 1.69 ns | 2.86 to 3.63 ns |
+| Skew within each clock | at most 0.7 ns | 0.095, 0.417 ns | 0.525, 0.507, 0.588 ns | 0.191 ns (clk_core), 0.353 ns (clk_acc) | 0.512 ns (clk_core), 0.485 ns (clk_acc), 0.643 ns (clk_smp) |
+| Skew at crossing flops between related clocks | at most 0.7 ns | 0.417 ns | 0.438 ns | 0.379 ns | 0.495 ns |
+| `smp_sync` window for the neighbor's clock (R10) | 0.2 ns early and late at every corner | | 0.126 ns early, 0.378 ns late (slow) | | early 0.212, 0.188 and 0.147 ns, late 0.269, 0.597 and 0.744 ns (slow, typical, fast): open at the early end of typical and fast |
+| Static IR drop per rail | 1.5% per level | 0.115% | 0.238% | 0.087% | 0.165% on VDD at the same 484 feed points a net |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW (1.1) | 38.32 mW | 44.72 mW own, 198.0 mW block | 14.64 mW (met) | 37.48 mW own (missed), 96.0 mW block (met) |
+| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | | 3 periods |
+| Lags per pair, lag product rate | 6 to 8; at least 16 pairs x lags per set | | 8; 128 per set | | 8; 128 per set |
+| Phase after reset and pulse sync | same phase, periods never shortened | | passes | | passes |
+| Die area (outline at freeze) | 1,919,640 and 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 |
+| Pins and pin order | those of 1.0 | | | the same (abstracts-1) | the same (abstracts-1) |
+| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | `rd_data[9]` 0.655 ns optimistic (fails) | two `scan_out` shift arcs up to 0.375 ns pessimistic (fails) |
+| Slice utilization | 52% at RTL freeze | 52.3% | | 45.1% (listed miss) | |
+| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,639 logic cells |
+| DRC and LVS | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) |
+| Gate-level runs from random starts | pass | 24 runs | 24 runs | 24 runs | 24 runs |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 99.6% |
+| Mutants (all, control) | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 |
+| No control output unknown after reset | | | passes | | passes (`make four-state`) |
+| Assertions, every run from two start states | none fires | | 24 of 24 | | 24 of 24, each of the 9 sites seen to fire when damaged |
+| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 |
 
-Sign-off's checks are named in `runs/signoff-time-2.rst`, with excerpts of both reports. The records
-in `runs/` explain how each target was closed: `top-drc-2` (the top's DRC), `top-route-20` (clock skew
-and shift-mode output hold across the hierarchy), `flow-rc-1` to `flow-rc-3` (the flow's wire figures, open), and
-`doc/integration.rst` gives the TopMetal2 grid whose feed points the top's IR check uses (run top-ir-1
-in `runs/runs.csv` first tried them).
+Sign-off's checks are named in `runs/signoff-time-3.rst` and `runs/signoff-time-2.rst`, with excerpts
+of the reports. The records in `runs/` explain how each target was closed: `power-1` (where 1.0's power
+went, and the load rates that chose the gates), `gating-1` (the trial layouts of 1.1: the gated trees,
+the pins and the pulse-sync window), `power-2` (1.1's power by group), `abstracts-1` (1.1's abstracts
+against 1.0's), and for 1.0 `top-drc-2`, `top-route-20` and `flow-rc-1` to `flow-rc-3`.
 
 ## Open items
 
-One item is open, in `signoff/pending` as a project row (`flow_wire_figures`) with its figures:
+Five items are open. The first four stand in `signoff/pending` as project rows with their figures.
 
-- **The flow's own timing is not sign-off's.** The flow's placement, tree and routing repairs time
-  with the platform's wire figures (vias at a tenth of the tech LEF's resistance, nominal
-  capacitance). On the same routed layouts its report at global route reads the slice 0.208 ns
-  better and the top 0.524 ns worse than the slow corner's extraction, and 2 and 1 of their worst
-  10 endpoints agree (flow-rc-3, baseline column). The ECO stage times on the corner extraction and
-  closes both levels, so sign-off is not affected, but the ECO is more than a small clean-up at the
-  top. Three attempts at giving the flow sign-off's figures missed (flow-rc-1, flow-rc-2,
-  flow-rc-3): they brought the worst endpoints into agreement, but each broke the slice's
-  utilization target or the closure of its reset recovery in some builds, and none landed.
+- **The hand-off views of the 1.1 candidate fail their check** (`handoff_views`). The slice's
+  clock-to-output arcs of `rd_data[9]` read 0.655 ns earlier than sign-off at the slow corner: its
+  output buffer (buf_1) drives 0.169 pF of wire with a 1.06 ns slew, which the timing model does not
+  carry, so the view is optimistic on that pin. The top's shift views read the early clock-to-output
+  of `scan_out[4]` and `scan_out[5]` up to 0.375 ns before sign-off, on the pessimistic side. Flat
+  timing of the netlists passes on the same layouts. The fix is a larger output buffer on the slice,
+  and then both levels built and signed off again, which did not fit in this round.
+- **The top's own power misses its target.** 37.48 mW against 35.8 mW (`top_own_power`). Three
+  attempts (gating-1 D, E, F) gated every register group that loads on few edges, the register
+  file's read path, and tried a tree of smaller buffers; the trial layouts gave 36.1 to 36.8 mW, and
+  the signed-off layout 37.48 mW (16% below 1.0). What remains is the beamformer's
+  multiply-accumulators, which load on every core edge (about 21 mW with their logic and repair
+  buffers), the beam register copies on `clk_smp`, and the tree's trunk. The
+  slice (14.64 mW, 62% below 1.0) and the block (96.0 mW, 52% below) meet theirs.
+- **The pulse-sync window's early end at the typical and fast corners** (`smp_sync_early_fast`,
+  review finding R10). The window keeps at least 0.2 ns at its late end at every corner and at its
+  early end at the slow corner (0.212 ns), but 0.188 ns (typical) and 0.147 ns (fast) at the early
+  end. The capture clock is not moved, and a data-path cell slow enough at the fast corner takes more
+  than the slow corner's setup end has, so the constraints hold 0.1 ns at the early end.
+- **The flow's own timing is not sign-off's** (`flow_wire_figures`, from release 1.0). The ECO on the
+  corner extraction closes both levels, and three attempts at giving the flow sign-off's wire figures
+  missed (flow-rc-1 to flow-rc-3).
+- **The slice's utilization is below its target of RTL freeze.** Release 1.1 keeps the frozen outline,
+  and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take 45.1% of
+  the core less the memories against 52.3% in 1.0. No cells were added to reach 52%. `make
+  utilization-slice` reports the figure, and `make signoff` lists it as a miss.
+
+The tree's own power was reviewed (gating-1 F): a tree of buf_4 and buf_8 alone saved no power, since
+the wires' switching stays, and it raised the insertion delay by 0.4 ns and the skew to 0.80 ns.
+Downsizing tree cells in the ECO stage was not tried in this release.
 
 Limits of what was checked, as the runs state them:
 
@@ -105,17 +143,19 @@ Limits of what was checked, as the runs state them:
   (`make flat-timing`), not from sign-off.
 - IR drop is static, with ideal supplies at the feed points; no dynamic drop was analysed. Power
   comes from the bench's zero-delay activity, so glitch power is left out.
-- The RTL-to-netlist comparison leaves 3 of 11,889 compare points in the slice and 88 of 11,279 at
-  the top resting on 20,000 random cycles instead of a proof, and it compares with `scan_en` at 0;
-  the scan chains are checked by shifting through them (`make scan-slice`, `make scan-top`).
+- The RTL-to-netlist comparison compares with `scan_en` at 0. In signoff-time-3 it proved every
+  register of the slice and left 132 of 11,279 compare points at the top on 20,000 random cycles
+  instead of a proof. The scan chains are checked by shifting through them (`make scan-slice`,
+  `make scan-top`).
 - Clock-domain crossings are checked for structure only; Gray coding, pulse widths and the data's
-  stability rest on the bench. Shift mode at 25 MHz is not in the Liberty views; the hand-off's
-  shift-mode constraints give it for the chip's own runs.
+  stability rest on the bench. The shift-mode timing views carry `scan_en` arcs that sign-off's shift
+  mode, which holds `scan_en` high, has no figure for, so `make handoff-check` lists them as not
+  compared.
 - `clk_acc` does not run in reset, so the slice's `clk_acc` flops are cleared by the reset level
-  alone, not by clock edges as the `clk_smp` flops also are (Foothill-XCOR interface specification, Resets). The
-  gate-level runs from random start states pass with that.
-- Mutants that survive (two of 30 and four of 20 in the slice, two of 30 and three of 20 at the top)
-  are argued redundant in `doc/verification.rst`, not proved.
+  alone (Foothill-XCOR interface specification, Resets). The gate-level runs from random start
+  states pass with that.
+- Mutants that survive are argued redundant in `doc/verification.rst`, not proved. The slice's
+  control mutants stand at 14 of 20, on the bar of 70%.
 
 ## Using the repository
 
@@ -131,23 +171,24 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the testbench with mutants and coverage, takes the slice through synthesis, scan insertion and
 placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
 assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
-on a damaged input. It took 989 s (16.5 minutes) on four threads in a fresh clone of 2a502d5 with an empty home and
-build folder, on an otherwise idle machine, against the aim of 20 minutes; a clone of 3ae0ac5 with two release runs
-beside it, 1,286 s.
+on a damaged input. It took 1,040 s (17.3 minutes) on four threads in a fresh clone of 5f54368 with an
+empty home and build folder, with a sign-off and two layouts running beside it, against the aim of 20
+minutes.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make final-slice`, `make final-top` | each level from RTL to routed database, DEF and GDS under `build/`, through the ECO stage (`make eco-slice`, `make eco-top`) |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, constraints and pin order of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, functional and shift-mode Liberty and SPEF per corner, netlist, constraints and pin order of both levels in `build/handoff/` |
 | `make signoff` | builds both levels to GDS, runs the slice's sign-off beside the top's layout and the project's own checks, then the top's sign-off, and writes and checks the hand-off views |
 | `make flat-timing` | timing across the hierarchy in both modes at the slow and fast corners, with skew within each clock and at every crossing flop, and the worst slack of each clock pair (`build/xcor_top/flat/clock_pairs.txt`) |
 | `make feed-points` | the top's IR feed points at the chip's TopMetal2 straps, held to the committed `signoff/xcor_top.feeds.toml` |
-| `make handoff-check` | each level's abstract against its routed DEF and its Liberty against its sign-off's port timing |
+| `make handoff-check` | each level's abstract against its routed DEF and each mode's Liberty against its sign-off's port timing in that mode |
 | `make flat-cases`, `make handoff-cases`, `make feed-points-case`, `make assertion-cases` | each own check failing on a damaged input, as it must |
 | `make clock-slice`, `make scan-slice`, `make scan-top`, `make four-state`, `make assertions` | the clock, scan-shift, reset and assertion checks that the sign-off does not make |
-| `make utilization-slice` | the routed slice's standard-cell utilization, held to 52% within half a point |
+| `make utilization-slice` | the routed slice's standard-cell utilization, held to the 52% of RTL freeze within half a point (a listed miss in 1.1) |
+| `make power-groups`, `make load-rates`, `make power-slices` | power by group, clock and unit from a sign-off run, the register groups' load rates on the workload, and each slice copy's power on the top's workload |
 | `make pictures` | the layout pictures in `doc/img/` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its inputs
@@ -165,4 +206,6 @@ valid layout with other figures.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the testbench, its runs, coverage and mutants.
 - `runs/`: one table of all runs and a record of each run that decided something.
+- `signoff/`: the sign-off configurations, with the specification's limits, and `runs/signoff.csv`, the
+  main figures that sign-off's `record` check holds each run to (written with `--record`).
 - `signoff/pending`: every open sign-off item with its figure and cause.
