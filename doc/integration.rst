@@ -62,8 +62,8 @@ check, the assertion runs and the feed points passed in the same run. The
 run ended with a failure, because ``make handoff-check`` found 11 arcs of the
 Liberty views more than 0.25 ns from sign-off (see Hand-off views). The
 slice's utilization check, which ``make signoff`` runs as a listed miss, read
-45.1% against the 52% of RTL freeze. ``signoff run --release`` ran on both
-levels afterwards (release-2).
+45.1% against the 52% of RTL freeze. ``signoff run --release`` then passed
+on both levels (slice-release-3, top-release-2).
 
 Three items stay open in the project's pending list with their figures: the
 hand-off check (see Hand-off views), the top's own power target (see Power),

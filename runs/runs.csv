@@ -98,3 +98,5 @@ handoff-4,xcor_top,hand-off,,,,,,,,views of slice-route-12 and top-route-22 writ
 signoff-time-3,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of e3d0f35: 58.0 min; both sign-offs pass; every own check passes but the hand-off check; status 1
 abstracts-1,xcor_top,hand-off,,,,,,,,1.1's abstracts and pin order tables against 1.0's (handoff-3): outline; 217 and 363 pins; 272 and 777 shapes; 236 and 451 rows; none different
 power-2,xcor_top,power,,,,,,,,release 1.1 candidate's workload power by group: slice 14.64 mW (registers 8.4; tree 3.1); top's own 37.48 mW (registers 16.5; tree 6.0); block 96.03 mW
+slice-release-3,xcor_slice,release,0.136,0.000,0.057,0,0,377471,19065,signoff run --release on slice-route-12 in the clean checkout of e3d0f35 after signoff-time-3: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
+top-release-2,xcor_top,release,0.110,,0.060,,0,472067,28278,signoff run --release on top-route-22 in the clean checkout of e3d0f35 after signoff-time-3: SIGNOFF PASS (31 checks; release bars; record 20 of 20)

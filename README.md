@@ -47,7 +47,8 @@ in the same run: flat timing across the hierarchy in both modes at the slow and 
 clock gates' enables, clock insertion and skew, scan shift through every chain, the four-state reset
 check, the assertion runs and the IR feed points. The slice's utilization is reported beside its target of RTL freeze, a
 listed miss. Its abstracts equal release 1.0's in outline, pins and pin order (abstracts-1).
-`signoff run --release` ran on both levels (release-2, see `runs/release-2.rst`).
+`signoff run --release` then passed on both levels (slice-release-3, top-release-2,
+`runs/release-2.rst`).
 
 **Release 1.1 is not declared.** The run ended with status 1, because the hand-off check failed
 (handoff-4): the slice's timing view reads the clock-to-output of `rd_data[9]` 0.655 ns earlier than
@@ -171,8 +172,8 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the testbench with mutants and coverage, takes the slice through synthesis, scan insertion and
 placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
 assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
-on a damaged input. It took 1,040 s (17.3 minutes) on four threads in a fresh clone of 5f54368 with an
-empty home and build folder, with a sign-off and two layouts running beside it, against the aim of 20
+on a damaged input. It took 1,059 s (17.7 minutes) on four threads in a fresh clone of d99dd17 with an
+empty home and build folder, with the two release runs of release-2 beside it, against the aim of 20
 minutes.
 
 Other targets:
