@@ -458,7 +458,8 @@ def sign_off_figures(facts, drivers):
         return only_clock if clock is None and pin in facts["macro_pins"] else clock
 
     # Refer every figure to the pins, leaving out the drivers' delays, which the sign-off counts and the model
-    # does not, and taking the reference register's clock arrival with the derate of each check
+    # does not. An input's budget starts at the reference register's clock arrival with the derate of the
+    # data path, and the capture clock takes the other side.
     for (side, check), kind in ((("max", "setup"), "setup"), (("min", "hold"), "hold")):
         for slack, endpoint, start in facts["slack"].get((side, check), []):
             delays = facts["input_delay"].get(start)
@@ -477,6 +478,9 @@ def sign_off_figures(facts, drivers):
                     - facts["hold_uncertainty"].get(capture, 0.0) - slack - late * root["late"]
             figures[kind][start] = max(value, figures[kind].get(start, -math.inf))
 
+    # An output's budget ends at the reference register's clock arrival, which the timer takes on the same
+    # side as the data path: the late arrival for setup and the early one for hold. The data arrival is then
+    # the required time plus or less the slack.
     for (side, check), kind in ((("max", "output setup"), "late"), (("min", "output hold"), "early")):
         for slack, port, start in facts["slack"].get((side, check), []):
             delays = facts["output_delay"].get(port)
@@ -488,11 +492,11 @@ def sign_off_figures(facts, drivers):
             setup_relation, hold_relation = relation(launch, clock)
             reference = facts["reference"][clock]
             if kind == "late":
-                value = setup_relation + early * reference - delay - facts["setup_uncertainty"].get(clock, 0.0) \
+                value = setup_relation + late * reference - delay - facts["setup_uncertainty"].get(clock, 0.0) \
                     - slack - late * root["late"]
                 figures[kind][port] = max(value, figures[kind].get(port, -math.inf))
             else:
-                value = hold_relation + late * reference - delay + facts["hold_uncertainty"].get(clock, 0.0) \
+                value = hold_relation + early * reference - delay + facts["hold_uncertainty"].get(clock, 0.0) \
                     + slack - early * root["early"]
                 figures[kind][port] = min(value, figures[kind].get(port, math.inf))
     return figures
@@ -573,7 +577,8 @@ def write_report(path, level, rows, findings, slews, uncompared):
             file.write("Each figure is referred to the block's pins. The input slew is that of the sign-off's driver into\n"
                        "the pin: " + ", ".join(f"{corner} {min(values.values()) * 1000:.0f} to "
                                                f"{max(values.values()) * 1000:.0f} ps" for corner, values in slews.items())
-                       + ".\n\n")
+                       + ".\nThe clock-to-output arcs are taken with the sign-off's derate of their side, as the level above\n"
+                       "reads them.\n\n")
             file.write(f"{'mode':<6} {'corner':<16} {'figure':<26} {'ports':>9} {'Liberty - sign-off ns':>22}  "
                        f"largest at (Liberty, sign-off ns)\n")
             for mode, corner, title, count, low, high, port, model_value, signed in rows:
@@ -657,6 +662,11 @@ def main():
             drivers = {port: driver(cells, cell, capacitances[port])
                        for port, cell in facts["drivers"].items() if port in capacitances}
             model = model_arcs(library, args.level, drivers, facts["loads"])
+
+            # The model's arcs are nominal, and the level above derates them as it does any cell's: the late
+            # clock-to-output by the late derate and the early one by the early derate. They are compared so.
+            for side in ("early", "late"):
+                model[side] = {port: value * facts["derate"][side] for port, value in model[side].items()}
             slews[corner] = {port: figures["slew"] for port, figures in drivers.items()}
             compare_insertion(args.level, mode, corner, model, facts, drivers, args.gross, findings, rows)
             compare_timing(args.level, mode, corner, library, model, sign_off_figures(facts, drivers), args.gross,
