@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-.PHONY: handoff handoff-check handoff-cases pin-table
+.PHONY: handoff handoff-check handoff-cases pin-table output-drive
 
 HANDOFF = build/handoff
 HANDOFF_LEVELS = xcor_slice xcor_top
@@ -137,8 +137,32 @@ define compare_views
 
 endef
 
+# Output drive of each level
+# Every output must leave through a buffer that drives its pin alone and stands within
+# OUTPUT_DRIVE_LIMIT_UM of it, where the port's own wire adds a few femtofarads and the timing view,
+# which leaves that wire out, loses a few picoseconds. The report lists the worst ten outputs by slew at
+# the pin on the slow corner's parasitics, and counts the rest.
+OUTPUT_DRIVE_LIMIT_UM ?= 40
+OUTPUT_DRIVE_LIBS_xcor_slice = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+OUTPUT_DRIVE_LIBS_xcor_top = $(CELL_LIB_SLOW) $(HANDOFF)/xcor_slice/xcor_slice_slow_1p08V_125C.lib
+
+# $(1) level, $(2) database, $(3) report
+define output_drive
+	@mkdir -p $(dir $(3))
+	LIB_FILES="$(OUTPUT_DRIVE_LIBS_$(1))" DB_FILE=$(2) SDC_FILE=constraints/$(1).sdc \
+		SPEF_FILE=$(call level_spef,$(1),slow_1p08V_125C) REPORT_FILE=$(3) OUTPUT_DRIVE_LIMIT_UM=$(OUTPUT_DRIVE_LIMIT_UM) \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/output_drive.tcl > $(basename $(3)).log 2>&1 \
+		|| (grep -h 'output_drive: ' $(basename $(3)).log | tail -4; exit 1)
+	@grep -h 'output_drive: ' $(basename $(3)).log | tail -1
+endef
+
+output-drive: $(HANDOFF)/xcor_slice/xcor_slice_slow_1p08V_125C.lib
+	$(foreach level,$(HANDOFF_LEVELS),$(call output_drive,$(level),$(call level_results,$(level))/6_final.odb,$(HANDOFF)/$(level)/output_drive.rpt)
+	)
+
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@rm -f $(HANDOFF)/check_failed
+	$(MAKE) --no-print-directory output-drive || touch $(HANDOFF)/check_failed
 	$(foreach level,$(HANDOFF_LEVELS),$(call compare_views,$(level)))
 	@test ! -e $(HANDOFF)/check_failed || (echo "handoff-check: FAILED"; exit 1)
 	@echo "handoff-check: PASSED"
@@ -176,7 +200,17 @@ handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_s
 		--liberty slow_1p08V_125C=$(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib $(VIEW_CASE_TIMING))
 	$(call view_case,slow_arc,shift slow_1p08V_125C clock to output. late: scan_out\[1\],--lef $< \
 		--liberty shift/slow_1p08V_125C=$(VIEW_CASES)/slow_arc.lib $(VIEW_CASE_TIMING))
+	@echo "handoff-cases: an output buffer moved 300 um from its pin must fail"
+	DB_FILE=$(call level_results,xcor_slice)/6_final.odb MOVED_DB_FILE=$(VIEW_CASES)/moved_output.odb \
+		$(LAYOUT_TOOL) -exit tests/cases/views/move_output_buffer.tcl > $(VIEW_CASES)/move_output_buffer.log 2>&1
+	@! $(MAKE) --no-print-directory output-drive-case 2>/dev/null || (echo "handoff-cases: the moved buffer passed"; exit 1)
+	@grep -q 'rd_data.9.: sg13g2_buf_[0-9]* [^ ]* stands' $(VIEW_CASES)/moved_output.log \
+		|| (echo "handoff-cases: the moved buffer failed for another reason"; exit 1)
+	@grep -h 'FAIL' $(VIEW_CASES)/moved_output.log | head -2
 	@echo "handoff-cases: PASSED"
+
+output-drive-case:
+	$(call output_drive,xcor_slice,$(VIEW_CASES)/moved_output.odb,$(VIEW_CASES)/moved_output.rpt)
 
 # Abstracts against an earlier release's hand-off
 # OLD_HANDOFF names the earlier release's hand-off folder, written by make handoff at its own commit.

@@ -61,6 +61,8 @@ export IO_PLACER_H = Metal3
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Each output is driven from a buffer beside its pin, ahead of the repair that follows placement
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/check_placed.tcl
 
 # Repair

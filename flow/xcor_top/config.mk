@@ -78,8 +78,9 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-# Global placement moves the beam copies again, so they are put back beside the slices' pins after it
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/beam_copies.tcl
+# After global placement the beam copies are put back beside the slices' pins, and each output is driven
+# from a buffer beside its own pin
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair

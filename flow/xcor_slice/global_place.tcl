@@ -1,0 +1,5 @@
+# Slice global placement hook
+
+# Drive each output from its pin, ahead of the repair that follows placement
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+buffer_outputs_at_pins
