@@ -475,6 +475,45 @@ if {$step eq "find"} {
     }
     insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
     puts "eco: $best between smp_sync and its capture flop"
+
+    # Delay the capture clock where the data path alone leaves setup short
+    # When the tree has come out with the capture flop earlier than the clk_smp registers that its budget
+    # refers to, even the fastest data path misses setup while hold keeps more than the whole shortfall.
+    # One cell on the capture flop's clock pin then moves the window back, chosen as above. It only goes
+    # in where it raises the shorter slack.
+    lassign [sync_slacks $capture] setup hold
+    if {$setup < 0 && $hold > -$setup} {
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $capture] -filter "name == CLK"]
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin -buffer_name sync_clock_delay \
+            -net_name sync_clock_delay
+        set clock_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+        if {[string first sync_clock_delay [get_full_name $clock_cell]] != 0} {
+            error "eco.tcl: the clock delay did not land on the capture flop's clock pin"
+        }
+        set clock_best {}
+        set clock_score [expr {min($setup, $hold)}]
+        foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+            replace_cell $clock_cell [get_lib_cells */$cell]
+            lassign [sync_slacks $capture] trial_setup trial_hold
+            puts [format "eco: capture clock through %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
+            if {$trial_setup >= 0 && $trial_hold >= 0} {
+                set score [expr {10.0 - abs($trial_setup - $trial_hold)}]
+            } else {
+                set score [expr {min($trial_setup, $trial_hold)}]
+            }
+            if {$score > $clock_score} {
+                set clock_best $cell
+                set clock_score $score
+            }
+        }
+        if {$clock_best eq ""} {
+            remove_buffers [get_full_name $clock_cell]
+            puts "eco: no cell on the capture clock raises the shorter slack"
+        } else {
+            replace_cell $clock_cell [get_lib_cells */$clock_best]
+            puts "eco: $clock_best on the capture flop's clock pin"
+        }
+    }
     route_changed $before $work
     extract_corner $work
     lassign [sync_slacks $capture] setup hold
