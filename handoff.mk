@@ -154,11 +154,11 @@ define output_drive
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/output_drive.tcl > $(basename $(3)).log 2>&1 \
 		|| (grep -h 'output_drive: ' $(basename $(3)).log | tail -4; exit 1)
 	@grep -h 'output_drive: ' $(basename $(3)).log | tail -1
+
 endef
 
 output-drive: $(HANDOFF)/xcor_slice/xcor_slice_slow_1p08V_125C.lib
-	$(foreach level,$(HANDOFF_LEVELS),$(call output_drive,$(level),$(call level_results,$(level))/6_final.odb,$(HANDOFF)/$(level)/output_drive.rpt)
-	)
+	$(foreach level,$(HANDOFF_LEVELS),$(call output_drive,$(level),$(call level_results,$(level))/6_final.odb,$(HANDOFF)/$(level)/output_drive.rpt))
 
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@rm -f $(HANDOFF)/check_failed
