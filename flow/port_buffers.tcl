@@ -165,3 +165,29 @@ proc buffer_outputs_at_pins {} {
     }
     puts "port_buffers: [llength $buffered] outputs driven from their pins ([join [lmap {cell count} $sizes {set _ "$count $cell"}] {, }]), $skipped tied"
 }
+
+# Hold the output buffers where the first legalization put them
+# Each later stage legalizes its new tree and repair cells among the placed ones, and at the top the
+# outputs' corner by the register file filled up so that the scan_out buffers drifted from 22 um to
+# 100 um from their pins over three stages. Once legal, the buffers stay.
+proc hold_output_buffers {} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach port [all_outputs] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        set driver [output_port_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    puts "port_buffers: $held output buffers held in place"
+}
