@@ -168,8 +168,8 @@ proc buffer_outputs_at_pins {} {
 
 # Hold the output buffers where the first legalization put them
 # Each later stage legalizes its new tree and repair cells among the placed ones, and at the top the
-# outputs' corner by the register file filled up so that the scan_out buffers drifted from 22 um to
-# 100 um from their pins over three stages. Once legal, the buffers stay.
+# eight scan_out buffers, whose pins stand within 7 um of each other, drifted from 22 um to 100 um from
+# their pins over three stages. Once legal, the buffers stay.
 proc hold_output_buffers {} {
     set block [ord::get_db_block]
     set held 0
