@@ -393,6 +393,12 @@ if {$step eq "find"} {
     # edge later, and the hold steps that follow keep its hold. This is judged on the routed wires,
     # because the repair's own estimates put some of these paths above the margin.
     set delayed [dict create]
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
             -slack_max $setup_margin] {
         # The path's pins run from its endpoint back to its start, through the launching clock if any
@@ -409,6 +415,14 @@ if {$step eq "find"} {
         # Its window is centred by the hold repair against the constraints' tolerance, and a later clock
         # would spend clk_core's skew budget instead.
         if {$start eq "smp_sync"} {
+            continue
+        }
+
+        # Leave paths that a clock launches through a slice
+        # Their trace starts at the clock's port, since the slice's clock pin is no register's. A later
+        # capture clock there made the framer's capture flop the latest clk_smp register, 0.737 ns after
+        # the earliest; such a path is repaired in its data path, where a hold cell may go.
+        if {$start in $clock_sources} {
             continue
         }
         foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {

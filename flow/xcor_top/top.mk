@@ -178,9 +178,9 @@ define eco_step
 	ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) ECO_DIR=$(ECO) ECO_JUDGED_MODES="func shift" \
 		LIB_FILES="$(ECO_LIBS_$(3))" DB_FILE=$(4) ECO_DB_FILE=$(5) \
 		SDC_FILE=constraints/xcor_top.sdc TECH_LEF=$(TECH_LEF) SLICE_CLOCK_FILE=$(SLICE_VIEWS)/xcor_slice_$(3).clock \
-		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/$(1)_$(2)_$(3).log 2>&1 \
-		|| (tail -20 $(ECO)/$(1)_$(2)_$(3).log; exit 1)
-	@grep -E '^eco: ' $(ECO)/$(1)_$(2)_$(3).log
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/$(1)_$(2)_$(3)$(6).log 2>&1 \
+		|| (tail -20 $(ECO)/$(1)_$(2)_$(3)$(6).log; exit 1)
+	@grep -E '^eco: ' $(ECO)/$(1)_$(2)_$(3)$(6).log
 endef
 
 $(TOP)/eco.sha: $(TOP)/route.def FORCE
@@ -199,7 +199,14 @@ $(TOP)/eco.def: $(TOP)/eco.sha
 	$(call eco_step,repair,func,slow,$(ECO)/clock.odb,$(ECO)/repair.odb)
 	$(call eco_step,hold,func,fast,$(ECO)/repair.odb,$(ECO)/hold_func.odb)
 	$(call eco_step,hold,shift,fast,$(ECO)/hold_func.odb,$(ECO)/hold_shift.odb)
-	$(call eco_step,centre,func,slow,$(ECO)/hold_shift.odb,$(TOP_RESULTS)/5_2_route.odb)
+	@echo "eco-top: a second round on what the first round's repair and hold cells left short"
+	$(call eco_step,find,func,slow,$(ECO)/hold_shift.odb,,_2)
+	$(call eco_step,judge,func,fast,$(ECO)/hold_shift.odb,,_2)
+	$(call eco_step,judge,shift,fast,$(ECO)/hold_shift.odb,,_2)
+	$(call eco_step,repair,func,slow,$(ECO)/hold_shift.odb,$(ECO)/repair_2.odb,_2)
+	$(call eco_step,hold,func,fast,$(ECO)/repair_2.odb,$(ECO)/hold_func_2.odb,_2)
+	$(call eco_step,hold,shift,fast,$(ECO)/hold_func_2.odb,$(ECO)/hold_shift_2.odb,_2)
+	$(call eco_step,centre,func,slow,$(ECO)/hold_shift_2.odb,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,func,slow,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,func,fast,$(TOP_RESULTS)/5_2_route.odb)
 	$(call eco_step,report,shift,slow,$(TOP_RESULTS)/5_2_route.odb)
