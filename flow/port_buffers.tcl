@@ -73,7 +73,59 @@ proc output_port_driver {net} {
     return ""
 }
 
-proc buffer_outputs_at_pins {} {
+# Rows beside the pins
+# With held set, each buffer is put on a legal site of the nearest row that has room beside its pin, and
+# held there (FIRM), so that legalization moves the cells around it and not the buffer. Where many pins
+# stand close together, the buffers take the rows one after another instead of crowding one spot: left
+# to legalization, the top's eight scan_out buffers, whose pins stand within 7 um of each other, ended 41
+# to 53 um from them, and held so they end within 13 um. The slice's outputs are spread along its edge
+# and end 11 to 30 um from their pins without it.
+proc output_sites {block inst pin_x pin_y taken} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set best {}
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        set distance_y [expr {abs($row_y + [$master getHeight] / 2 - $pin_y)}]
+        if {$distance_y >= $best_distance} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {$pin_x - $width / 2}]
+        set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        # Step outward from the pin until the site is free of other held buffers
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set try [expr {$x + $step * $width}]
+            set try [expr {[$box xMin] + (($try - [$box xMin]) / $site) * $site}]
+            if {$try < [$box xMin] || $try + $width > [$box xMax]} {
+                continue
+            }
+            set free 1
+            foreach used [dict get $taken $row_y] {
+                lassign $used left right
+                if {$try < $right && $try + $width > $left} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set distance [expr {$distance_y + abs($try + $width / 2 - $pin_x)}]
+            if {$distance < $best_distance} {
+                set best [list $try $row_y $row]
+                set best_distance $distance
+            }
+            break
+        }
+    }
+    return $best
+}
+
+proc buffer_outputs_at_pins {{held ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -131,7 +183,7 @@ proc buffer_outputs_at_pins {} {
         set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        lappend buffered [list $name $inst $net]
+        lappend buffered [list $name $inst $net $pin_x $pin_y]
     }
     global_connect
 
@@ -163,6 +215,29 @@ proc buffer_outputs_at_pins {} {
         $inst setDoNotTouch 1
         $net setDoNotTouch 1
     }
+    # Hold each buffer on a free site of the rows beside its pin
+    if {$held eq "held"} {
+        set taken [dict create]
+        foreach row [$block getRows] {
+            dict set taken [[$row getBBox] yMin] {}
+        }
+        foreach entry $buffered {
+            lassign $entry name inst net pin_x pin_y
+            set site [output_sites $block $inst $pin_x $pin_y $taken]
+            if {$site eq ""} {
+                error "port_buffers: no free site beside the pin of $name"
+            }
+            lassign $site x y row
+            # The row's orientation may mirror the cell about its origin, so its box is put on the site
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            set box [$inst getBBox]
+            $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+            $inst setPlacementStatus FIRM
+            dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+        }
+    }
+
     puts "port_buffers: [llength $buffered] outputs driven from their pins ([join [lmap {cell count} $sizes {set _ "$count $cell"}] {, }]), $skipped tied"
 }
 

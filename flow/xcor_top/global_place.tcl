@@ -7,4 +7,4 @@ source [file join [file dirname [info script]] beam_copies.tcl]
 source [file join [file dirname [info script]] .. clock_gates.tcl]
 gather_gated_registers
 source [file join [file dirname [info script]] .. port_buffers.tcl]
-buffer_outputs_at_pins
+buffer_outputs_at_pins held
