@@ -163,9 +163,18 @@ proc buffer_outputs_at_pins {{held ""}} {
         if {[string match sg13g2_buf_* [$driver_master getName]] && $loads == 1} {
             set inst [$driver getInst]
         } else {
+            # The pin's net takes the port's name, and a net that had it is renamed: a netlist that kept
+            # the port's name on the inner net would read as that net driving the port, in a loop
+            # through the new buffer.
             set index [llength $buffered]
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "output_drive_$index"]
-            set pin_net [odb::dbNet_create $block "output_drive_net_$index"]
+            if {[$net getName] eq [$bterm getName]} {
+                $net rename "output_drive_in_$index"
+            }
+            if {[$block findNet [$bterm getName]] ne "NULL"} {
+                error "port_buffers: a net named [$bterm getName] is not the port's"
+            }
+            set pin_net [odb::dbNet_create $block [$bterm getName]]
             $pin_net setSigType SIGNAL
             $bterm disconnect
             $bterm connect $pin_net
