@@ -38,6 +38,14 @@ release 1.1 is declared:
        slice-signoff-10 and top-signoff-12 give SIGNOFF PASS. The
        hand-off check (handoff-4) fails on 11 Liberty arcs, so release
        1.1 is not declared.
+   * - 1.1 (in progress)
+     - 8b3d3db
+     - slice-route-13, top-route-23
+     - Every output driven from a buffer beside its pin. The slice
+       passes ``make signoff`` from a clean checkout of d877f66
+       (signoff-time-4: slice-signoff-12) and ``signoff run --release``
+       (slice-release-4). The top fails sign-off's antenna check on one
+       net (top-signoff-14), so release 1.1 is not declared.
 
 Release 1.1 keeps the outline, the pins and the pin order of release 1.0, so
 a chip floorplan made for 1.0 takes it unchanged. abstracts-1 compares the
@@ -53,6 +61,9 @@ same pin order tables. Release 1.1 differs from 1.0 in three ways:
   each end at every corner (see The smp_sync window).
 * The hand-off adds Liberty views of shift mode at all three corners, as
   design review R9 asked (see Hand-off views).
+* Every output leaves through a buffer beside its pin, so that the views
+  carry the whole port path, as design review R11 asked (see Output drive).
+  This is in main at 8b3d3db, not in the candidate.
 
 signoff-time-3 signs off both levels of the 1.1 candidate. It built both layouts
 from a clean checkout of e3d0f35, and the whole sign-off of the slice
@@ -65,10 +76,13 @@ slice's utilization check, which ``make signoff`` runs as a listed miss, read
 45.1% against the 52% of RTL freeze. ``signoff run --release`` then passed
 on both levels (slice-release-3, top-release-2).
 
-Three items stay open in the project's pending list with their figures: the
-hand-off check (see Hand-off views), the top's own power target (see Power),
-and the early end of the ``smp_sync`` window, which keeps less than 0.2 ns at
-the typical and fast corners (see The smp_sync window).
+The items open in the project's pending list, with their figures, are the
+top's antenna check on one net, the hand-off check until a clean run passes
+it (see Hand-off views), the top's own power target (see Power), and the
+early end of the ``smp_sync`` window until a release meets it: on the
+candidate it kept less than 0.2 ns at the typical and fast corners, and on
+the layouts that main builds at 8b3d3db it keeps at least 0.214 ns at every
+corner (see The smp_sync window).
 
 Figures of release 1.0 in this document come from slice-signoff-8,
 top-signoff-9 and top-signoff-10, which judged the same layouts as
@@ -204,125 +218,146 @@ views must also equal the ones that the top's layout and sign-off read.
 strap, a Liberty of the wrong corner and a shift view whose ``scan_out[1]``
 arc is 0.4 ns late.
 
-The hand-off of release 1.1 is handoff-4, which ``make signoff`` wrote and
-checked in signoff-time-3 against slice-signoff-10 and top-signoff-12. The
-abstracts match the routed DEFs in outline, in all 215 signal pins of the
-slice and 361 of the top, and in every supply strap. The slice's functional
-views equal the ones that the top's layout and top-signoff-12 read. The check
-failed on the Liberty views, because 11 arcs differ from sign-off by more
-than 0.25 ns. The largest difference of each view is:
+The check holds each clock-to-output arc as the level above reads it: the
+view's arcs are nominal, and your timing derates them as it derates any
+cell, so the late arc is taken with sign-off's late derate (1.05) and the
+early arc with its early derate (0.95). Sign-off's own figure is recovered
+from its slack with the reference register's clock arrival on the data
+path's side, as the timer takes it. Up to the 1.1 candidate the check took
+that arrival on the other side and compared the nominal arcs, which read
+every early output figure up to 0.375 ns late and every late one as much
+early; views-1 gives the corrected figures of the candidate.
+
+Output drive
+------------
+
+Every output of both levels leaves through a buffer that drives its pin
+alone and stands in the rows beside it, and the net from the last register
+to that buffer is buffered and sized like any other net. The buffer is the
+smallest of the kit's buffers whose slow-corner slew into the constraints'
+port load stays at 0.12 ns: sg13g2_buf_2 on the slice (0.02 pF) and
+sg13g2_buf_1 on the top (0.01 pF). Give an output more load than that and
+your own buffer belongs beside the pin. Because the port's own net is only
+the few micrometres from that buffer to the pin, the view's arcs carry the
+whole path: a timing view counts the driving cell into your load and leaves
+the port net's wire out, and the candidate's views were 0.706 ns early on
+the slice's ``rd_data[9]``, whose buf_1 stood 742 um from its pin
+(views-1).
+
+At the top, whose eight ``scan_out`` pins stand within 7 um of each other,
+each buffer is held on a free site of the nearest row beside its pin.
+``make output-drive`` lists each output's driver, its distance to the pin
+and the slew at the pin on the slow corner's parasitics, and fails where an
+output is not driven so or stands more than 40 um from its pin. On the
+layouts that main builds at 8b3d3db (slice-route-13, top-route-23):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 13 11 14 34 14
+   :widths: 14 26 30 30
+
+   * - Level
+     - Drivers
+     - Distance to the pin
+     - Slew at the pin, slow corner
+   * - ``xcor_slice``
+     - 66 sg13g2_buf_2
+     - 11 to 30 um
+     - at most 0.116 ns
+   * - ``xcor_top``
+     - 191 sg13g2_buf_1
+     - at most 15.2 um
+     - at most 0.103 ns
+
+Accuracy of the views
+---------------------
+
+Release 1.1 is not declared, and no clean ``make signoff`` has written its
+views yet. On the trial layouts, the slice of slice-route-13 signed off by
+slice-signoff-11 and the top of trial T19 (outputs-1) timed by sign-off's
+timing checks (top-signoff-13), every view agrees with sign-off within
+0.07 ns, and every clock-to-output arc within 0.039 ns (handoff-5). The
+largest difference of each view is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 11 14 34
 
    * - Level
      - Mode
      - Corner
      - Liberty less sign-off
      - Where
-     - Result
    * - ``xcor_slice``
      - functional
      - slow
-     - −0.655 ns
-     - ``rd_data[9]``, late clock-to-output
-     - fails
+     - +0.040 ns
+     - input setup
    * - ``xcor_slice``
      - functional
      - typical
-     - −0.378 ns
-     - ``rd_data[9]``, late clock-to-output
-     - fails
+     - +0.039 ns
+     - input setup
    * - ``xcor_slice``
      - functional
      - fast
-     - −0.214 ns
-     - ``rd_data[9]``, late clock-to-output
-     - passes
+     - +0.021 ns
+     - input setup
    * - ``xcor_slice``
      - shift
      - slow
-     - −0.655 ns
-     - ``rd_data[9]``, late clock-to-output
-     - fails
+     - +0.040 ns
+     - input setup
    * - ``xcor_slice``
      - shift
      - typical
-     - −0.378 ns
-     - ``rd_data[9]``, late clock-to-output
-     - fails
+     - +0.039 ns
+     - input setup
    * - ``xcor_slice``
      - shift
      - fast
-     - −0.214 ns
-     - ``rd_data[9]``, late clock-to-output
-     - passes
+     - +0.021 ns
+     - input setup
    * - ``xcor_top``
      - functional
      - slow
-     - −0.129 ns
-     - ``beam_data[59]``, early clock-to-output
-     - passes
+     - +0.068 ns
+     - input setup
    * - ``xcor_top``
      - functional
      - typical
-     - −0.080 ns
-     - ``beam_data[59]``, early clock-to-output
-     - passes
+     - +0.044 ns
+     - input setup
    * - ``xcor_top``
      - functional
      - fast
-     - −0.053 ns
-     - ``frm_data[44]``, early clock-to-output
-     - passes
+     - +0.027 ns
+     - input setup
    * - ``xcor_top``
      - shift
      - slow
-     - −0.375 ns
-     - ``scan_out[4]``, early clock-to-output
-     - fails
+     - +0.039 ns
+     - late clock-to-output
    * - ``xcor_top``
      - shift
      - typical
-     - −0.261 ns
-     - ``scan_out[4]``, early clock-to-output
-     - fails
+     - +0.019 ns
+     - late clock-to-output
    * - ``xcor_top``
      - shift
      - fast
-     - −0.199 ns
-     - ``scan_out[4]``, early clock-to-output
-     - passes
+     - −0.018 ns
+     - late clock-to-output
 
-The failures are in two places:
-
-* The slice's ``rd_data[9]`` reaches its pin 2.167 ns after the clock in
-  the views at the slow corner and 2.822 ns in slice-signoff-10, and its
-  early arc differs by −0.601 ns. At the typical corner the late and early
-  arcs differ by −0.378 and −0.338 ns. The functional and shift views fail
-  alike, eight findings in all. The model is the optimistic side here, so
-  the top's sign-off, which reads these views, sees that path early. Flat
-  timing reads the slice's netlist instead, and on it every ``clk_core`` to
-  ``clk_smp`` path from the slices to the framer keeps at least +0.234 ns of
-  setup at the slow corner (see Clock pairs).
-* The top's shift views give the early clock-to-output of ``scan_out[4]``
-  and ``scan_out[5]``, which the chains of ``u_slice2`` drive, 0.375 and
-  0.323 ns earlier than top-signoff-12 at the slow corner, and that of
-  ``scan_out[4]`` 0.261 ns earlier at the typical corner. An early arc that
-  comes earlier is the pessimistic side for your hold check.
-
-You time the chip from the top's views. Every functional arc of the top lies
-within 0.13 ns of top-signoff-12, and the top's shift views are pessimistic
-where they fail. The slice's views are needed only where you time the top
-from them, as the top's sign-off does. Because the check failed, ``make
-signoff`` in signoff-time-3 ended with a failure although both sign-offs
-passed.
+Top-route-23 has T19's cells and wires, with four nets renamed, and its antenna check
+still fails on one net (see the README's open items), so these views are
+not for integration: chip integration keeps release 1.0's views until
+release 1.1 is declared.
 
 In release 1.0 every functional view passed, the slice's within 0.055 ns of
-slice-signoff-8 and the top's within 0.13 ns of top-signoff-9 (handoff-2).
-The shift views written from release 1.0's layouts passed as well, within
-0.055 ns in the slice and 0.222 ns at the top, each at the slow corner.
+slice-signoff-8 and the top's within 0.13 ns of top-signoff-9 (handoff-2),
+as read by the check of that time. The 1.1 candidate's views (handoff-4)
+failed on the slice's ``rd_data[9]`` and the top's ``scan_out[4]``
+(views-1).
 
 Pin order
 =========
@@ -842,12 +877,14 @@ clock 0.2 ns late or 0.1 ns early at every corner. Before the capture flop's
 own setup and hold times, the budget leaves 5.9 − 5.714 − 0.05 = 0.136 ns for
 hold at E1 and 11.428 − 10.5 − 0.17 = 0.758 ns for setup at E2.
 
-The window is centred in the data path at the slow corner. The capture
-flop's clock is not delayed, so it stays within the skew of ``clk_core``. The
-pin drives the flop through one cell, without an input buffer, and the
-flow's hold repair leaves that net alone. The timing ECO's last step chooses
-the cell that leaves the slow corner's setup and hold slack nearest each
-other (``sg13g2_buf_1`` in top-route-22). A cell slow enough to keep 0.2 ns at
+The window is centred in the data path at the slow corner. The pin drives
+the flop through one cell, without an input buffer, and the flow's hold
+repair leaves that net alone. The timing ECO's last step chooses the cell
+that leaves the slow corner's setup and hold slack nearest each other
+(``sg13g2_buf_1`` in top-route-22 and top-route-23). Where even the fastest
+cell leaves setup short and hold has more than the shortfall, the step also
+puts one cell on the capture flop's clock pin, chosen the same way; the
+flop stays within the skew of ``clk_core``. A cell slow enough to keep 0.2 ns at
 the early end at the fast corner too would take more than the slow corner's
 setup end has, because a cell's delay falls by more than half from the slow
 to the fast corner.
@@ -901,17 +938,42 @@ registers, so its figures differ a little from flat timing's.
      - −0.212 ns
      - −0.188 ns
      - −0.147 ns
+   * - Setup slack beyond the window
+     - flat timing of top-route-23
+     - +0.133 ns
+     -
+     - +0.465 ns
+   * - Hold slack beyond the window
+     - flat timing of top-route-23
+     - +0.114 ns
+     -
+     - +0.151 ns
+   * - Setup slack beyond the window
+     - top-signoff-13 (the same layout)
+     - +0.142 ns
+     - +0.339 ns
+     - +0.465 ns
+   * - Hold slack beyond the window
+     - top-signoff-13 (the same layout)
+     - +0.143 ns
+     - +0.161 ns
+     - +0.166 ns
 
 Keep Δ between −0.1 ns and +0.2 ns at every corner, the range that the
 constraints hold. The layout leaves a little more than that, at least
 0.147 ns early and 0.269 ns late at every corner. In release 1.0 the window
 allowed −0.12 ns to +0.37 ns (top-route-21, slow corner).
 
-Design review R10 asked for 0.2 ns at each end at every corner. Release 1.1
-keeps 0.2 ns at the late end at every corner and at both ends at the slow
-corner. The early end keeps 0.147 ns at the fast corner (flat timing) and
-0.188 ns at the typical corner (top-signoff-12), and the fast corner's
-shortfall stays open in the project's pending list with its figure.
+Design review R10 asked for 0.2 ns at each end at every corner. The 1.1
+candidate (top-route-22, the first rows) kept 0.2 ns at the late end at
+every corner and at both ends at the slow corner, but only 0.147 ns at the
+early end at the fast corner (flat timing) and 0.188 ns at the typical
+corner (top-signoff-12). The layout that main builds at 8b3d3db
+(top-route-23, the last rows) keeps at least 0.214 ns at the early end and
+0.333 ns at the late end at every corner: its ECO puts a
+``sg13g2_dlygate4sd1_1`` on the capture flop's clock pin, because the data
+path's fastest cell left setup short there. The item stays in the
+project's pending list until a release carries it.
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way

@@ -817,13 +817,16 @@ notes, The smp_sync window, carry these figures for the chip team.
 
 The constraints widen the window for the neighbor's clock, by 0.2 ns at the
 late end and 0.1 ns at the early end, and timing holds the capture to both at
-every corner. The capture flop's clock is never moved to make room. The pin
-drives the flop through one cell, which the layout chooses so that the setup
-and hold slack left at the slow corner are nearest each other. A cell slow
-enough to keep 0.2 ns at the early end at the fast corner too would take more
-than the slow corner's setup end has, because a cell's delay falls by more
-than half from the slow to the fast corner. The integration notes give the
-figures that the layout reaches at each corner.
+every corner. The pin drives the flop through one cell, which the layout
+chooses so that the setup and hold slack left at the slow corner are nearest
+each other. A cell slow enough to keep 0.2 ns at the early end at the fast
+corner too would take more than the slow corner's setup end has, because a
+cell's delay falls by more than half from the slow to the fast corner. Where
+the tree leaves the capture flop so early that even the fastest cell misses
+setup while hold keeps more than the shortfall, the layout also puts one
+cell on the flop's clock pin, chosen the same way, and the flop stays within
+the skew of ``clk_core``. The integration notes give the figures that the
+layout reaches at each corner.
 
 Counting from the mean arrival also protects the capture edge. With a budget
 counted from the clock pin, the tree's latency would show up as a hold

@@ -100,3 +100,15 @@ abstracts-1,xcor_top,hand-off,,,,,,,,1.1's abstracts and pin order tables agains
 power-2,xcor_top,power,,,,,,,,release 1.1 candidate's workload power by group: slice 14.64 mW (registers 8.4; tree 3.1); top's own 37.48 mW (registers 16.5; tree 6.0); block 96.03 mW
 slice-release-3,xcor_slice,release,0.136,0.000,0.057,0,0,377471,19065,signoff run --release on slice-route-12 in the clean checkout of e3d0f35 after signoff-time-3: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
 top-release-2,xcor_top,release,0.110,,0.060,,0,472067,28278,signoff run --release on top-route-22 in the clean checkout of e3d0f35 after signoff-time-3: SIGNOFF PASS (31 checks; release bars; record 20 of 20)
+views-1,xcor_top,hand-off,,,,,,,,why handoff-4 failed: all 11 arcs end in an output driver 742 to 1366 um from its pin whose wire the timing model leaves out (R11); the check read sign-off's output arrivals with the wrong derate and now reads them as the timer does
+outputs-1,xcor_top,trial layouts,,,,,,,,18 trial builds with every output driven from its pin: slice signed off again; top held first by clk_core skew from the read path's stray pair copies (R-4) then by a hold cell on a slice read path; T18 passes flat timing and the output drive check
+slice-route-13,xcor_slice,routed,0.310,,0.076,,0,382477,18757,make final-slice with the flow of ff1335b: 66 outputs driven by sg13g2_buf_2 11 to 30 um from their pins; the same layout is built at d877f66
+slice-signoff-11,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,signoff run --record on slice-route-13 (figures committed at 23295e9): SIGNOFF PASS (29 checks); 14.73 mW; views within 0.04 ns of it
+top-route-23,xcor_top,routed,0.142,,0.088,,0,477160,28869,make final-top at 8b3d3db (trial T20): 191 outputs held within 15.2 um of their pins; the read path's pair copies brought to their group; the ECO's second round; flat timing passes in both modes and corners
+top-signoff-13,xcor_top,sign-off,0.142,,0.088,,0,477160,28869,signoff run --record --only (12 checks) on trial T18 (figures committed at d877f66): all pass; 95.06 mW with the slices; the structure and equivalence checks were not in it
+abstracts-2,xcor_top,hand-off,,,,,,,,abstracts and pin order of slice-route-13 and top-route-23 against release 1.0's (handoff-3): outline; 217 and 363 pins; 272 and 777 shapes; 236 and 451 rows; none different
+handoff-5,xcor_top,hand-off,,,,,,,,views of slice-route-13 and trial T19 written by make handoff and held to slice-signoff-11 and top-signoff-13: abstracts match; every view within 0.07 ns of sign-off and every clock-to-output arc within 0.039 ns; every output within 15.2 um of its pin; PASSED
+signoff-time-4,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of d877f66: slice signed off and every own check passed; the top's sign-off failed structure and equiv on scan_out[6] and [7] and was stopped; mended in 8b3d3db
+slice-signoff-12,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of d877f66 (signoff-time-4): SIGNOFF PASS (30 checks); 14.73 mW; IR 0.097%; record 17 of 17
+slice-release-4,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of d877f66 beside signoff-time-4: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
+top-signoff-14,xcor_top,sign-off,,,,,,,,signoff run --record on top-route-23 at 8b3d3db stopped after 14 minutes: 22 checks passed (structure and equiv among them); antenna failed on one net (u_slice2/smp_phase[0] Metal3 ratio 694 against 200); rtl mutants ir drc lvs not run

@@ -8,27 +8,27 @@ sums leave east as 64-bit frames. It is built hierarchically: the correlator sli
 SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds the clock generator,
 beamformer, register port, sequencer and output framer.
 
-<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-12" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-22" width="560">
+<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-13" width="160">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-23" width="560">
 
-The routed slice (run slice-route-12) and the routed top with its four slices (run top-route-22) of
-the 1.1 candidate, drawn by `make pictures`.
+The routed slice (run slice-route-13) and the routed top with its four slices (run top-route-23) that
+main builds at 8b3d3db, drawn by `make pictures`; release 1.1 is not declared.
 
 ## Releases
 
 | Release | Commit | Layouts | What it is |
 |---|---|---|---|
 | 1.0 | 26a5d06 | slice-route-11, top-route-21 | the design at RTL freeze (commit 977ce45), signed off by signoff-time-2 and release-1 |
-| 1.1 candidate | e3d0f35 | slice-route-12, top-route-22 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10) and shift-mode timing views (R9); signed off at both levels, not released (see Status) |
+| 1.1 candidate | e3d0f35 | slice-route-12, top-route-22 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10) and shift-mode timing views (R9); signed off at both levels, but its hand-off check failed (views-1); not released |
+| 1.1 in progress | 8b3d3db | slice-route-13, top-route-23 | the candidate with every output driven from a buffer beside its pin (R11) and the top's flow mended for it (outputs-1); the slice signed off and passes the release bars, the top passes every sign-off check run on it but the antenna check on one net; not released (see Status) |
 
-Each builds from its own commit with `make signoff THREADS=8`. Commits after e3d0f35 add records,
-documents, a script that measures where the clock gates stand and the `abstract-compare` targets,
-none of which a build step runs. The outlines are those of RTL freeze, which the specification's
+Each builds from its own commit with `make signoff THREADS=8`. Commits after 8b3d3db add records and
+documents, which no build step reads. The outlines are those of RTL freeze, which the specification's
 limits hold as goals:
 
 | Level | Outline | Core | Utilization |
 |---|---|---|---|
-| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.1% in 1.1 (slice-route-12), with the same outline and fewer cells |
+| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.1% in the 1.1 candidate (slice-route-12) and 45.7% at 8b3d3db (slice-route-13), with the same outline and fewer cells |
 | `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
 
 Release 1.1 changes the RTL for power, each change named in its commit with its reason from the power
@@ -39,25 +39,48 @@ Register clock gates, lists every group.
 
 ## Status
 
-**Both levels of the 1.1 candidate are signed off.** `make signoff THREADS=8` from a clean checkout of
-commit e3d0f35 (run signoff-time-3, 58 minutes) built both levels from RTL (slice-route-12,
-top-route-22) and gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-10, 30 checks) and for
-`xcor_top` (top-signoff-12, 31 checks). Every check of the project's own but the hand-off check passed
-in the same run: flat timing across the hierarchy in both modes at the slow and fast corners with the
-clock gates' enables, clock insertion and skew, scan shift through every chain, the four-state reset
-check, the assertion runs and the IR feed points. The slice's utilization is reported beside its target of RTL freeze, a
-listed miss. Its abstracts equal release 1.0's in outline, pins and pin order (abstracts-1).
-`signoff run --release` then passed on both levels (slice-release-3, top-release-2,
-`runs/release-2.rst`).
-
-**Release 1.1 is not declared.** The run ended with status 1, because the hand-off check failed
-(handoff-4): the slice's timing view reads the clock-to-output of `rd_data[9]` 0.655 ns earlier than
-sign-off at the slow corner, and the top's shift views read two `scan_out` early arcs up to 0.375 ns
-before it. Review finding R10 is met at the slow corner but not at the early end of the typical and
-fast corners, and the top's own power misses its target. These stand under Open items.
-
 **Release 1.0 is the release, at commit 26a5d06** (signoff-time-2, release-1), and chip integration
-keeps its views.
+keeps its views. **Release 1.1 is not declared**: the top at 8b3d3db fails sign-off's antenna check on
+one net, and no clean `make signoff` has passed on main since the candidate.
+
+**The 1.1 candidate** (e3d0f35) passed both sign-offs from a clean checkout (signoff-time-3:
+slice-signoff-10, 30 checks; top-signoff-12, 31 checks) and the release bars (release-2), but its
+hand-off check failed on 11 arcs (handoff-4). `runs/views-1.rst` gives each one: every failing arc ends
+in an output driver far from its pin (742 um on the slice, 1,034 and 1,366 um on the top), whose wire a
+timing view leaves out (review finding R11). The check also read sign-off's output arrivals with the
+wrong derate; it now reads them as the timer does (commit 40b0575), which leaves every other output of
+the candidate within 0.06 ns of sign-off.
+
+**Main at 8b3d3db** drives every output of both levels from a buffer beside its pin, and
+`make output-drive` checks it. The top's new layouts needed four more changes to close, each in a
+commit of its own with its reason (`runs/outputs-1.rst`, trials T1 to T20): the ECO's pulse-sync step
+may put one cell on the capture flop's clock; a gated group's stray registers are brought to the group
+(the read path's pair copies had made `clk_core`'s skew 1.396 ns); the ECO leaves slice-launched paths
+to their data path and runs a second round; and the top's output buffers are held on free sites
+beside their pins. Where it stands:
+
+- The slice (slice-route-13) passes its whole sign-off and the release bars from a clean checkout of
+  d877f66 (signoff-time-4: slice-signoff-12, 30 checks, record 17 of 17; slice-release-4), with setup
+  +0.310 ns, hold +0.076 ns and 14.73 mW. Its 66 outputs are driven by buf_2 11 to 30 um from their
+  pins, and its views agree with sign-off within 0.04 ns.
+- The top (top-route-23) passes flat timing across the hierarchy in both modes at both corners
+  (`clk_core` skew 0.439 ns, `clk_smp` 0.662 ns; worst setup +0.113 ns and hold +0.079 ns), the output
+  drive check (all 191 outputs within 15.2 um of their pins) and the hand-off check on trial T19, whose
+  layout has the same cells and wires as top-route-23, the nets of `scan_out[6]` and `[7]` named otherwise. In signoff-time-4 (d877f66) its sign-off
+  failed the structure and equivalence checks on `scan_out[6]` and `[7]`, whose new pin nets did not
+  carry the ports' names; 8b3d3db mends that. A whole sign-off run on top-route-23 (top-signoff-14,
+  stopped after 14 minutes) then passed every check that it reached, 22 of them, the equivalence,
+  structure, slack, power and gate-level checks included, but one: the antenna check finds the Metal3
+  wire into `u_slice2/smp_phase[0]` at a ratio of 694 against 200, because the router joined that
+  input's diode above Metal3. The RTL comparison, mutants, IR drop, DRC, LVS, levels, goals and record
+  checks did not run on it.
+- The pulse-sync window now keeps at least 0.2 ns at both ends at every corner (review finding R10):
+  0.214 to 0.266 ns at the early end and 0.333 to 0.665 ns at the late end, on flat timing and
+  sign-off of top-route-23's layout.
+
+Trying the router's antenna check with the slice inputs' gates at their pins (so that the ECO would
+repair the net) found 12 nets that its repair could not mend, and was taken out. What is left for
+release 1.1 is that net, then a clean `make signoff` and `signoff run --release` of the top.
 
 ## Targets and results
 
@@ -82,7 +105,7 @@ the workload's activity at the typical corner in functional mode; power-2 splits
 | Phase after reset and pulse sync | same phase, periods never shortened | | passes | | passes |
 | Die area (outline at freeze) | 1,919,640 and 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 |
 | Pins and pin order | those of 1.0 | | | the same (abstracts-1) | the same (abstracts-1) |
-| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | `rd_data[9]` 0.655 ns optimistic (fails) | two `scan_out` shift arcs up to 0.375 ns pessimistic (fails) |
+| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | `rd_data[9]` 0.655 ns optimistic (fails); 0.706 ns as the corrected check reads it (views-1) | two `scan_out` shift arcs up to 0.375 ns pessimistic (fails); one `scan_out[4]` arc 0.291 ns optimistic as the corrected check reads it (views-1) |
 | Slice utilization | 52% at RTL freeze | 52.3% | | 45.1% (listed miss) | |
 | Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,639 logic cells |
 | DRC and LVS | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) |
@@ -97,38 +120,44 @@ Sign-off's checks are named in `runs/signoff-time-3.rst` and `runs/signoff-time-
 of the reports. The records in `runs/` explain how each target was closed: `power-1` (where 1.0's power
 went, and the load rates that chose the gates), `gating-1` (the trial layouts of 1.1: the gated trees,
 the pins and the pulse-sync window), `power-2` (1.1's power by group), `abstracts-1` (1.1's abstracts
-against 1.0's), and for 1.0 `top-drc-2`, `top-route-20` and `flow-rc-1` to `flow-rc-3`.
+against 1.0's), `views-1` (why the candidate's views failed their check), `outputs-1` (the trial
+layouts with every output driven from its pin), and for 1.0 `top-drc-2`, `top-route-20` and
+`flow-rc-1` to `flow-rc-3`.
 
 ## Open items
 
-Five items are open. The first four stand in `signoff/pending` as project rows with their figures.
+Seven items are open. The first five stand in `signoff/pending` with their figures.
 
-- **The hand-off views of the 1.1 candidate fail their check** (`handoff_views`). The slice's
-  clock-to-output arcs of `rd_data[9]` read 0.655 ns earlier than sign-off at the slow corner: its
-  output buffer (buf_1) drives 0.169 pF of wire with a 1.06 ns slew, which the timing model does not
-  carry, so the view is optimistic on that pin. The top's shift views read the early clock-to-output
-  of `scan_out[4]` and `scan_out[5]` up to 0.375 ns before sign-off, on the pessimistic side. Flat
-  timing of the netlists passes on the same layouts. The fix is a larger output buffer on the slice,
-  and then both levels built and signed off again, which did not fit in this round.
-- **The top's own power misses its target.** 37.48 mW against 35.8 mW (`top_own_power`). Three
-  attempts (gating-1 D, E, F) gated every register group that loads on few edges, the register
-  file's read path, and tried a tree of smaller buffers; the trial layouts gave 36.1 to 36.8 mW, and
-  the signed-off layout 37.48 mW (16% below 1.0). What remains is the beamformer's
-  multiply-accumulators, which load on every core edge (about 21 mW with their logic and repair
-  buffers), the beam register copies on `clk_smp`, and the tree's trunk. The
-  slice (14.64 mW, 62% below 1.0) and the block (96.0 mW, 52% below) meet theirs.
-- **The pulse-sync window's early end at the typical and fast corners** (`smp_sync_early_fast`,
-  review finding R10). The window keeps at least 0.2 ns at its late end at every corner and at its
-  early end at the slow corner (0.212 ns), but 0.188 ns (typical) and 0.147 ns (fast) at the early
-  end. The capture clock is not moved, and a data-path cell slow enough at the fast corner takes more
-  than the slow corner's setup end has, so the constraints hold 0.1 ns at the early end.
+- **The top's antenna check fails on one net** (`xcor_top:antenna`, review finding R-5). The Metal3
+  wire into `u_slice2/smp_phase[0]` reaches a ratio of 694 against 200 (top-signoff-14), because the
+  router joined the diode beside that slice input above Metal3. The router's own check reads the
+  slice's input gates on Metal5, as the slice's abstract gives them, and passes it.
+- **The hand-off check has not passed in a clean run since 1.0** (`handoff_views`, review finding R-3).
+  On the candidate it failed where output drivers stood far from their pins (views-1). With every
+  output driven from its pin, it passes on the trial layout T19 (handoff-5): every view within
+  0.13 ns of sign-off, every output within 15.2 um of its pin. It stays open until a clean
+  `make signoff` passes it.
+- **The top's own power misses its target.** 36.14 mW against 35.8 mW on trial T18, whose cells and wires top-route-23 repeats (95.06 mW for
+  the block less four times the slice's 14.73 mW; `top_own_power`), 19% below release 1.0's 44.72 mW;
+  the candidate read 37.48 mW. Three attempts (gating-1 D, E, F) gated every register group that loads
+  on few edges, the register file's read path, and tried a tree of smaller buffers. What remains is
+  the beamformer's multiply-accumulators, which load on every core edge (about 21 mW with their logic
+  and repair buffers), the beam register copies on `clk_smp`, and the tree's trunk. The slice and the
+  block meet theirs.
+- **Review finding R10 is met on main's layout but not yet in a release** (`smp_sync_early_fast`). On
+  top-route-23 the pulse-sync window keeps at least 0.214 ns at its early end and 0.333 ns at its late
+  end at every corner; on the candidate the early end kept 0.188 ns (typical) and 0.147 ns (fast).
 - **The flow's own timing is not sign-off's** (`flow_wire_figures`, from release 1.0). The ECO on the
   corner extraction closes both levels, and three attempts at giving the flow sign-off's wire figures
   missed (flow-rc-1 to flow-rc-3).
-- **The slice's utilization is below its target of RTL freeze.** Release 1.1 keeps the frozen outline,
-  and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take 45.1% of
-  the core less the memories against 52.3% in 1.0. No cells were added to reach 52%. `make
-  utilization-slice` reports the figure, and `make signoff` lists it as a miss.
+- **The bench never starts from unknown register values** (review finding R12). Five slice mutants
+  that remove a register's reset survive (`history_b`, `history_sample`, `ring_i`, `operand_valid`,
+  `product_valid`). The bench is locked for release 1.1; a run from unknown register values comes
+  after it.
+- **The slice's utilization is below its target of RTL freeze.** The 1.1 RTL keeps the frozen outline,
+  and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take 45.7% of
+  the core less the memories (slice-route-13) against 52.3% in 1.0. No cells were added to reach 52%.
+  `make utilization-slice` reports the figure, and `make signoff` lists it as a miss.
 
 The tree's own power was reviewed (gating-1 F): a tree of buf_4 and buf_8 alone saved no power, since
 the wires' switching stays, and it raised the insertion delay by 0.4 ns and the skew to 0.80 ns.
@@ -185,7 +214,8 @@ Other targets:
 | `make signoff` | builds both levels to GDS, runs the slice's sign-off beside the top's layout and the project's own checks, then the top's sign-off, and writes and checks the hand-off views |
 | `make flat-timing` | timing across the hierarchy in both modes at the slow and fast corners, with skew within each clock and at every crossing flop, and the worst slack of each clock pair (`build/xcor_top/flat/clock_pairs.txt`) |
 | `make feed-points` | the top's IR feed points at the chip's TopMetal2 straps, held to the committed `signoff/xcor_top.feeds.toml` |
-| `make handoff-check` | each level's abstract against its routed DEF and each mode's Liberty against its sign-off's port timing in that mode |
+| `make handoff-check` | each level's output drive (`make output-drive`), its abstract against its routed DEF and each mode's Liberty against its sign-off's port timing in that mode |
+| `make output-drive` | each output's driving cell, its distance to the pin and the slew at the pin on the slow corner's parasitics, failing where an output is not driven by a buffer beside its pin |
 | `make flat-cases`, `make handoff-cases`, `make feed-points-case`, `make assertion-cases` | each own check failing on a damaged input, as it must |
 | `make clock-slice`, `make scan-slice`, `make scan-top`, `make four-state`, `make assertions` | the clock, scan-shift, reset and assertion checks that the sign-off does not make |
 | `make utilization-slice` | the routed slice's standard-cell utilization, held to the 52% of RTL freeze within half a point (a listed miss in 1.1) |
