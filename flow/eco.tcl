@@ -445,6 +445,73 @@ if {$step eq "find"} {
     worst_slacks after
     report_checks -path_delay max -group_path_count 3 -format end
 
+} elseif {$step eq "antenna"} {
+    # Cut long top wires at the slice inputs that the antenna rule would fail
+    # The slice's abstract gives each input's gate area on Metal5, the layer by which the slice reaches the
+    # gate inside, so the router's check and repair count no gate on the top's wires to a slice pin, and
+    # sign-off, which counts the gate at the pin, read a ratio of 694 against 200 on the Metal3 wire into
+    # u_slice2/smp_phase[0], whose diode the router had joined above Metal3. In this session alone each
+    # block input also gets its gate area at the pin (the largest that its abstract gives), the router's
+    # check lists the slice pins that then fail, and each of them gets a buffer of its own beside it, so
+    # that the long wire ends at a cell's gate, which the router's own repair sees. The buffers come ahead
+    # of the second round, which repairs the timing around them. The gate areas at the pins stay in the
+    # database, so that the later steps' antenna checks see them too.
+    set block [ord::get_db_block]
+    set added {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![$master isBlock]} {
+                continue
+            }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getIoType] ne "INPUT" || ![$mterm hasDefaultAntennaModel]} {
+                    continue
+                }
+                set model [$mterm getDefaultAntennaModel]
+                set area 0.0
+                foreach entry [$model getGateArea] {
+                    set area [expr {max($area, [lindex $entry 0])}]
+                }
+                if {$area > 0} {
+                    $model addGateAreaEntry $area
+                    lappend added $mterm
+                }
+            }
+        }
+    }
+    check_antennas -report_file $work/antenna_at_pins.rpt
+    set file [open $work/antenna_at_pins.rpt]
+    set text [read $file]
+    close $file
+    set pins {}
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)\s+\(xcor_slice\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*Pin:} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    puts "eco: [llength $pins] slice inputs whose top wire breaks the antenna rule with the gate at the pin"
+    if {[llength $pins] == 0} {
+        write_db $::env(ECO_DB_FILE)
+    } else {
+        set before [net_signatures]
+        global_route -start_incremental
+        foreach name $pins {
+            set sta_pin [get_pins $name]
+            set iterm [$block findITerm $name]
+            set box [$iterm getBBox]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $sta_pin -buffer_name slice_input_repeater \
+                -net_name slice_input_repeater -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]]
+            puts "eco: a buffer beside $name"
+        }
+        route_changed $before $work
+    }
+
 } elseif {$step eq "centre"} {
     # Centre the pulse-sync window in its data path
     # The constraints keep 0.2 ns for the neighbor's clock at each end of the window, and the capture
