@@ -6,8 +6,8 @@ the timing views carry the whole port path (views-1). These layouts were built o
 THREADS=8 from the working tree on top of commit 40b0575, one after another, each from the stage that
 its change touched. T1 and T2 are the flow of commits ff1335b and 1c60b3e; T8 and T13 are that flow
 built again, and give the same layout as T2 to the byte. T15 adds commit 0d11513, T16 commit 6d89f27,
-T17 commit ac696ba, T18 commit 6c5da08 and T20 commit 8b3d3db; T20 is the layout that release 1.1
-builds (top-route-23). The other trials were taken out again, and are recorded here with their
+T17 commit ac696ba, T18 commit 6c5da08, T20 commit 8b3d3db (top-route-23) and T23 commit b056a36
+(top-route-24), the layout that the committed flow builds; T21 and T22 are in the last section. The other trials were taken out again, and are recorded here with their
 results.
 
 The slice
@@ -113,6 +113,11 @@ T19    T18 built again in the working tree (commit       The same layout as T18 
                                                          driving the port in a loop
 T20    The pin's net takes the port's name (commit       Structure and equivalence pass; timing as T18
        8b3d3db)                                          (the same ECO and flat timing figures)
+T23    An ECO step gives the block inputs their gate     16 buffers beside slice inputs, among them
+       area at the pin as well, and puts a buffer        ``u_slice2/smp_phase[0]``; sign-off's antenna,
+       beside each slice pin that the router's check     structure and equivalence checks pass; flat
+       then fails, ahead of the second round (commit     timing passes with the same pulse-sync window
+       b056a36)                                          and worst slacks as T18 (top-route-24)
 =====  ================================================  ==================================================
 
 What held the top
@@ -159,20 +164,21 @@ output buffer of the top now takes a legal site of the nearest row with room bes
 buffers placed before it, and is held there (T18): all 191 end within 15.2 um. The slice's 66 outputs are
 spread along its south edge and end 11 to 30 um from their pins without this.
 
-What holds the top now
-----------------------
+The antenna check
+-----------------
 
 A whole sign-off of top-route-23 (top-signoff-14, stopped after 14 minutes) passed the 22 checks that it
-reached and failed the antenna check on one net: the Metal3 wire into ``u_slice2/smp_phase[0]`` reaches
+reached and failed the antenna check on one net: the Metal3 wire into ``u_slice2/smp_phase[0]`` reached
 a ratio of 694 against 200. The net carries ``smp_phase[0]`` to ``u_slice2`` and ``u_slice3``, with a
 diode fixed beside each slice pin, and the router joined the diode at ``u_slice2`` above Metal3. The
 same net fails on T19's layout, so the cause is older than T20's renamed nets. The router's own check
-passes it, because the slice's abstract gives each input's gate area on Metal5, the layer by which the
+passed it, because the slice's abstract gives each input's gate area on Metal5, the layer by which the
 slice reaches the gate inside.
 
 T21 and T22 gave the router's check the slice inputs' gates at their pins, in the ECO's sessions (a
 block input with no model got the kit's smallest buffer input, 0.1807 um2, in T21, which the abstract's
-Metal5 model then hid; T22 added the gate at the pin beside the abstract's). The check then found 12 nets
-into slices, which its repair could not mend ("12 lead into blocks: diodes and repeaters need rows near
-the wire"), so both were taken out. A repeater beside that slice pin, or a diode that the router joins
-below Metal3, is left for the next round (review finding R-5).
+Metal5 model then hid; T22 added the gate at the pin beside the abstract's). The check then found 12
+nets into slices that its repair could not mend ("12 lead into blocks: diodes and repeaters need rows
+near the wire"), so both were taken out. T23 keeps the gate at the pin for the check, and puts a buffer
+of its own beside each slice pin that the check fails, 16 of them, ahead of the ECO's second round. The
+long wire then ends at a standard cell's gate, and sign-off's antenna check passes.
