@@ -304,18 +304,16 @@ list what the gated design's layout showed on its way to sign-off.
        only 0.12 ns early at ``smp_sync`` (slow corner), because the capture
        path's hold slack (+0.126 ns flat) lay far below its setup slack.
      - medium
-     - Met on the layout that main builds at 8b3d3db, not yet in a release.
-       The constraints widen the window by 0.2 ns at the late end and
-       0.1 ns at the early end at every corner, and sign-off and flat
-       timing hold both. The ECO's last step puts the one cell between pin
-       and flop that centres the window at the slow corner, and where even
-       that leaves setup short, one cell on the capture flop's clock pin.
-       On the 1.1 candidate the early end kept only 0.188 and 0.147 ns at
-       the typical and fast corners; on top-route-23 the window keeps at
-       least 0.214 ns at its early end and 0.333 ns at its late end at
-       every corner. The project's row ``smp_sync_early_fast`` stays until
-       a release carries it.
-     - gating-1, top-signoff-12, top-signoff-13, ``make flat-timing``.
+     - Fixed in release 1.1. The constraints widen the window by 0.2 ns at
+       the late end and 0.1 ns at the early end at every corner, and
+       sign-off and flat timing hold both. The ECO's last step puts the one
+       cell between pin and flop that centres the window at the slow
+       corner, and where even that leaves setup short, one cell on the
+       capture flop's clock pin. On the 1.1 candidate the early end kept
+       only 0.188 and 0.147 ns at the typical and fast corners; release 1.1
+       keeps at least 0.214 ns at its early end and 0.333 ns at its late
+       end at every corner.
+     - gating-1, top-signoff-12, signoff-time-5, ``make flat-timing``.
    * - R-1
      - With the register groups gated, the tree's branches behind the gates
        came 0.3 ns early, and skew across the hierarchy reached 0.767 ns
@@ -339,22 +337,21 @@ list what the gated design's layout showed on its way to sign-off.
        output buffer drives 0.169 pF of wire with a 1.06 ns slew, and two
        of the top's shift-mode ``scan_out`` early arcs up to 0.375 ns early.
      - high
-     - Open. The cause is R11 (views-1), and part of the reported
-       differences came from the check itself, which read sign-off's
-       output arrivals with the wrong derate; the check is corrected. With
-       every output driven from its pin, the hand-off check passes on the
-       trial layout T19 (handoff-5): every view within 0.07 ns of
-       sign-off, every output within 15.2 um of its pin. It has not yet
-       passed in a clean ``make signoff``, so release 1.1 is not declared.
-     - handoff-4 in signoff-time-3; views-1; outputs-1; handoff-5;
-       ``signoff/pending``.
+     - Closed in release 1.1. The cause is R11 (views-1), and part of the
+       reported differences came from the check itself, which read
+       sign-off's output arrivals with the wrong derate; the check is
+       corrected. With every output driven from its pin, the hand-off
+       check passes in the clean ``make signoff`` of release 1.1
+       (handoff-6): every view within 0.068 ns of sign-off, every output
+       within 15.2 um of its pin.
+     - handoff-4 in signoff-time-3; views-1; handoff-6 in signoff-time-5.
 
 Review of the 1.1 candidate
 ===========================
 
 The review of the 1.1 candidate (commit e3d0f35) gave two further findings. R11 is the cause of R-3,
 and R12 is left open for the release after 1.1, because the bench is locked for 1.1. The trial layouts
-of the fix showed two more: R-4, which is fixed, and R-5, which is open.
+of the fix showed two more, R-4 and R-5, both fixed.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +379,7 @@ of the fix showed two more: R-4, which is fixed, and R-5, which is open.
        held on free sites of the rows beside their pins, because its eight
        ``scan_out`` pins stand within 7 um of each other. The slice's 66
        outputs end 11 to 30 um from their pins, the top's 191 within
-       15.2 um (outputs-1, T18).
+       15.2 um (outputs-1, T18; signoff-time-5). Closed in release 1.1.
      - views-1; outputs-1; ``make output-drive``; ``make handoff-cases``
        (an output buffer moved 300 um from its pin fails).
    * - R12
@@ -413,17 +410,18 @@ of the fix showed two more: R-4, which is fixed, and R-5, which is open.
        the hold cells that such a path no longer needs.
      - outputs-1 (T16 to T18); ``make flat-timing``.
    * - R-5
-     - The top's antenna check fails on one net: the Metal3 wire into
-       ``u_slice2/smp_phase[0]`` reaches a ratio of 694 against 200,
+     - The top's antenna check failed on one net: the Metal3 wire into
+       ``u_slice2/smp_phase[0]`` reached a ratio of 694 against 200,
        because the router joined the diode beside that slice input above
        Metal3. The slice's abstract gives its input gates on Metal5, so
-       the router's own check passes the net.
+       the router's own check passed the net.
      - high
-     - Open. Giving the router's check the slice inputs' gates at their
-       pins found 12 nets that its repair could not mend (outputs-1), and
-       was taken out. A repeater or a diode joined below Metal3 beside
-       that pin is left for the next round.
-     - top-signoff-14; ``signoff/pending`` (``xcor_top:antenna``).
+     - Fixed. An ECO step gives the block inputs their gate area at the
+       pin as well, lists the slice pins that the router's check then
+       fails, and puts a buffer beside each (16), ahead of the ECO's
+       second round. Giving the check the gates at the pins alone had
+       found 12 nets that the router's repair could not mend.
+     - outputs-1 (T21 to T23); signoff-time-5.
 
 State of the checks
 ===================
@@ -437,14 +435,12 @@ clock run in reset. Where a row above names a top-level timing check as not
 yet run, that check has now run. Both levels pass the whole sign-off from a
 clean checkout (signoff-time-2) and the release bars (release-1). The 1.1
 candidate passes both sign-offs from a clean checkout (signoff-time-3), but
-not its hand-off check (R-3). With every output driven from its pin (R11),
-the slice passes its whole sign-off and the release bars again from a clean
-checkout (signoff-time-4, slice-release-4), and the top passes flat timing,
-the output drive check and the hand-off check on its trial layouts, but its
-sign-off fails the antenna check on one net (R-5). The pending list holds
-only the project's own rows and that antenna item: C-5, R-3, R-5, R10 until
-a release carries it, and the top's own power target of release 1.1, which
-three attempts missed (gating-1).
+not its hand-off check (R-3). Release 1.1, with every output driven from its
+pin (R11), passes both sign-offs, every project check (the hand-off check
+included) and the release bars from a clean checkout of 3acbd08
+(signoff-time-5, release-3). The pending list holds only the project's own
+rows: C-5 and the top's own power target of release 1.1, which three
+attempts missed (gating-1).
 
 Figures rechecked without a fault
 =================================

@@ -36,19 +36,19 @@ release 1.1 is declared:
      - slice-route-12, top-route-22
      - ``make signoff`` from a clean checkout (signoff-time-3):
        slice-signoff-10 and top-signoff-12 give SIGNOFF PASS. The
-       hand-off check (handoff-4) fails on 11 Liberty arcs, so release
-       1.1 is not declared.
-   * - 1.1 (in progress)
-     - 8b3d3db
-     - slice-route-13, top-route-23
-     - Every output driven from a buffer beside its pin. The slice
-       passes ``make signoff`` from a clean checkout of d877f66
-       (signoff-time-4: slice-signoff-12) and ``signoff run --release``
-       (slice-release-4). The top fails sign-off's antenna check on one
-       net (top-signoff-14), so release 1.1 is not declared.
+       hand-off check (handoff-4) fails on 11 Liberty arcs; release 1.1
+       replaces it.
+   * - 1.1
+     - 3acbd08
+     - slice-route-13, top-route-24
+     - ``make signoff`` from a clean checkout (signoff-time-5):
+       slice-signoff-13 and top-signoff-16 give SIGNOFF PASS, and every
+       project check passes, the hand-off check (handoff-6) included.
+       ``signoff run --release`` passed on both levels (slice-release-5,
+       top-release-3, release-3).
 
 Release 1.1 keeps the outline, the pins and the pin order of release 1.0, so
-a chip floorplan made for 1.0 takes it unchanged. abstracts-1 compares the
+a chip floorplan made for 1.0 takes it unchanged. abstracts-3 compares the
 abstracts and pin order tables of the two releases and finds the same
 outline, the same 215 signal pins of the slice and 361 of the top, and the
 same pin order tables. Release 1.1 differs from 1.0 in three ways:
@@ -63,26 +63,20 @@ same pin order tables. Release 1.1 differs from 1.0 in three ways:
   design review R9 asked (see Hand-off views).
 * Every output leaves through a buffer beside its pin, so that the views
   carry the whole port path, as design review R11 asked (see Output drive).
-  This is in main at 8b3d3db, not in the candidate.
 
-signoff-time-3 signs off both levels of the 1.1 candidate. It built both layouts
-from a clean checkout of e3d0f35, and the whole sign-off of the slice
-(slice-signoff-10) and of the top (top-signoff-12) gave SIGNOFF PASS. Flat
-timing, the slice's clock report, scan shift at both levels, the four-state
-check, the assertion runs and the feed points passed in the same run. The
-run ended with a failure, because ``make handoff-check`` found 11 arcs of the
-Liberty views more than 0.25 ns from sign-off (see Hand-off views). The
-slice's utilization check, which ``make signoff`` runs as a listed miss, read
-45.1% against the 52% of RTL freeze. ``signoff run --release`` then passed
-on both levels (slice-release-3, top-release-2).
+signoff-time-5 signs off release 1.1. It built both layouts from a clean
+checkout of 3acbd08, and the whole sign-off of the slice (slice-signoff-13)
+and of the top (top-signoff-16) gave SIGNOFF PASS. Flat timing, the slice's
+clock report, scan shift at both levels, the four-state check, the assertion
+runs, the feed points and the hand-off check passed in the same run, which
+ended with status 0. The slice's utilization check, which ``make signoff``
+runs as a listed miss, read 45.7% against the 52% of RTL freeze.
+``signoff run --release`` then passed on both levels (slice-release-5,
+top-release-3). The 1.1 candidate (e3d0f35) passed both sign-offs in
+signoff-time-3 but failed its hand-off check; release 1.1 replaces it.
 
 The items open in the project's pending list, with their figures, are the
-top's antenna check on one net, the hand-off check until a clean run passes
-it (see Hand-off views), the top's own power target (see Power), and the
-early end of the ``smp_sync`` window until a release meets it: on the
-candidate it kept less than 0.2 ns at the typical and fast corners, and on
-the layouts that main builds at 8b3d3db it keeps at least 0.214 ns at every
-corner (see The smp_sync window).
+top's own power target (see Power) and the flow's own wire figures.
 
 Figures of release 1.0 in this document come from slice-signoff-8,
 top-signoff-9 and top-signoff-10, which judged the same layouts as
@@ -248,8 +242,8 @@ At the top, whose eight ``scan_out`` pins stand within 7 um of each other,
 each buffer is held on a free site of the nearest row beside its pin.
 ``make output-drive`` lists each output's driver, its distance to the pin
 and the slew at the pin on the slow corner's parasitics, and fails where an
-output is not driven so or stands more than 40 um from its pin. On the
-layouts that main builds at 8b3d3db (slice-route-13, top-route-23):
+output is not driven so or stands more than 40 um from its pin. In release
+1.1 (handoff-6):
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +265,13 @@ layouts that main builds at 8b3d3db (slice-route-13, top-route-23):
 Accuracy of the views
 ---------------------
 
-Release 1.1 is not declared, and no clean ``make signoff`` has written its
-views yet. On the trial layouts, the slice of slice-route-13 signed off by
-slice-signoff-11 and the top of trial T19 (outputs-1) timed by sign-off's
-timing checks (top-signoff-13), every view agrees with sign-off within
-0.07 ns, and every clock-to-output arc within 0.039 ns (handoff-5). The
-largest difference of each view is:
+The hand-off of release 1.1 is handoff-6, which ``make signoff`` wrote and
+checked in signoff-time-5 against slice-signoff-13 and top-signoff-16. The
+abstracts match the routed DEFs in outline, in all 215 signal pins of the
+slice and 361 of the top, and in every supply strap; the slice's functional
+views equal the ones that the top's layout and top-signoff-16 read. Every
+view agrees with sign-off within 0.068 ns, and every clock-to-output arc
+within 0.039 ns. The largest difference of each view is:
 
 .. list-table::
    :header-rows: 1
@@ -291,73 +286,68 @@ largest difference of each view is:
      - functional
      - slow
      - +0.040 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_slice``
      - functional
      - typical
      - +0.039 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_slice``
      - functional
      - fast
      - +0.021 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_slice``
      - shift
      - slow
      - +0.040 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_slice``
      - shift
      - typical
      - +0.039 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_slice``
      - shift
      - fast
      - +0.021 ns
-     - input setup
+     - ``rd_pair[0]``, input setup
    * - ``xcor_top``
      - functional
      - slow
      - +0.068 ns
-     - input setup
+     - ``frm_ready``, input setup
    * - ``xcor_top``
      - functional
      - typical
      - +0.044 ns
-     - input setup
+     - ``frm_ready``, input setup
    * - ``xcor_top``
      - functional
      - fast
      - +0.027 ns
-     - input setup
+     - ``smp_data[80]``, input setup
    * - ``xcor_top``
      - shift
      - slow
      - +0.039 ns
-     - late clock-to-output
+     - ``frm_end``, late clock-to-output
    * - ``xcor_top``
      - shift
      - typical
      - +0.019 ns
-     - late clock-to-output
+     - ``frm_end``, late clock-to-output
    * - ``xcor_top``
      - shift
      - fast
      - −0.018 ns
-     - late clock-to-output
-
-Top-route-23 has T19's cells and wires, with four nets renamed, and its antenna check
-still fails on one net (see the README's open items), so these views are
-not for integration: chip integration keeps release 1.0's views until
-release 1.1 is declared.
+     - ``scan_out[6]``, late clock-to-output
 
 In release 1.0 every functional view passed, the slice's within 0.055 ns of
 slice-signoff-8 and the top's within 0.13 ns of top-signoff-9 (handoff-2),
 as read by the check of that time. The 1.1 candidate's views (handoff-4)
-failed on the slice's ``rd_data[9]`` and the top's ``scan_out[4]``
-(views-1).
+failed on the slice's ``rd_data[9]`` and the top's ``scan_out[4]``, whose
+drivers stood 742 and 1,366 um from their pins (views-1).
 
 Pin order
 =========
@@ -881,7 +871,7 @@ The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
 that leaves the slow corner's setup and hold slack nearest each other
-(``sg13g2_buf_1`` in top-route-22 and top-route-23). Where even the fastest
+(``sg13g2_buf_1`` in top-route-22 and top-route-24). Where even the fastest
 cell leaves setup short and hold has more than the shortfall, the step also
 puts one cell on the capture flop's clock pin, chosen the same way; the
 flop stays within the skew of ``clk_core``. A cell slow enough to keep 0.2 ns at
@@ -939,41 +929,41 @@ registers, so its figures differ a little from flat timing's.
      - −0.188 ns
      - −0.147 ns
    * - Setup slack beyond the window
-     - flat timing of top-route-23
+     - flat timing of top-route-24
      - +0.133 ns
      -
      - +0.465 ns
    * - Hold slack beyond the window
-     - flat timing of top-route-23
+     - flat timing of top-route-24
      - +0.114 ns
      -
      - +0.151 ns
    * - Setup slack beyond the window
-     - top-signoff-13 (the same layout)
+     - top-signoff-16
      - +0.142 ns
      - +0.339 ns
      - +0.465 ns
    * - Hold slack beyond the window
-     - top-signoff-13 (the same layout)
+     - top-signoff-16
      - +0.143 ns
      - +0.161 ns
      - +0.166 ns
 
 Keep Δ between −0.1 ns and +0.2 ns at every corner, the range that the
-constraints hold. The layout leaves a little more than that, at least
-0.147 ns early and 0.269 ns late at every corner. In release 1.0 the window
-allowed −0.12 ns to +0.37 ns (top-route-21, slow corner).
+constraints hold. Release 1.1 leaves more than that, at least 0.214 ns
+early and 0.333 ns late at every corner (the 1.1 candidate left 0.147 and
+0.269 ns). In release 1.0 the window allowed −0.12 ns to +0.37 ns
+(top-route-21, slow corner).
 
 Design review R10 asked for 0.2 ns at each end at every corner. The 1.1
 candidate (top-route-22, the first rows) kept 0.2 ns at the late end at
 every corner and at both ends at the slow corner, but only 0.147 ns at the
 early end at the fast corner (flat timing) and 0.188 ns at the typical
-corner (top-signoff-12). The layout that main builds at 8b3d3db
-(top-route-23, the last rows) keeps at least 0.214 ns at the early end and
-0.333 ns at the late end at every corner: its ECO puts a
-``sg13g2_dlygate4sd1_1`` on the capture flop's clock pin, because the data
-path's fastest cell left setup short there. The item stays in the
-project's pending list until a release carries it.
+corner (top-signoff-12). Release 1.1 (top-route-24, the last rows) keeps
+at least 0.214 ns at the early end and 0.333 ns at the late end at every
+corner: its ECO puts a ``sg13g2_dlygate4sd1_1`` on the capture flop's clock
+pin, because the data path's fastest cell left setup short there. R10 is
+met.
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way

@@ -112,3 +112,12 @@ signoff-time-4,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean chec
 slice-signoff-12,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of d877f66 (signoff-time-4): SIGNOFF PASS (30 checks); 14.73 mW; IR 0.097%; record 17 of 17
 slice-release-4,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of d877f66 beside signoff-time-4: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
 top-signoff-14,xcor_top,sign-off,,,,,,,,signoff run --record on top-route-23 at 8b3d3db stopped after 14 minutes: 22 checks passed (structure and equiv among them); antenna failed on one net (u_slice2/smp_phase[0] Metal3 ratio 694 against 200); rtl mutants ir drc lvs not run
+top-route-24,xcor_top,routed,0.142,,0.088,,0,477349,28893,make final-top at b056a36 (trial T23): 16 buffers beside slice inputs whose top wire the antenna rule would fail with the gate at the pin; otherwise top-route-23; the layout of release 1.1
+top-signoff-15,xcor_top,sign-off,0.142,,0.088,,0,477349,28893,signoff run --record --only (12 checks) on top-route-24 in the working tree: levels failed because the slice's GDS had been written again after its own run; its figures were not kept
+signoff-time-5,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of 3acbd08: 55.4 min; both sign-offs pass; every own check passes with the hand-off check; status 0
+slice-signoff-13,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of 3acbd08 (signoff-time-5): SIGNOFF PASS (30 checks); 14.73 mW; IR 0.097%; record 17 of 17
+top-signoff-16,xcor_top,sign-off,0.142,,0.088,,0,477349,28893,in make signoff from a clean checkout of 3acbd08 (signoff-time-5): SIGNOFF PASS (31 checks); 95.07 mW with the slices and 36.14 mW own; IR 0.197%; record 20 of 20
+handoff-6,xcor_top,hand-off,,,,,,,,views of slice-route-13 and top-route-24 written and checked by make signoff in the clean checkout of 3acbd08: abstracts match; every view within 0.068 ns of sign-off; every clock-to-output arc within 0.039 ns; outputs within 15.2 um of their pins; PASSED
+abstracts-3,xcor_top,hand-off,,,,,,,,release 1.1's abstracts and pin order tables (handoff-6) against 1.0's (handoff-3): outline; 217 and 363 pins; 272 and 777 shapes; 236 and 451 rows; none different
+slice-release-5,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of 3acbd08 beside signoff-time-5: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
+top-release-3,xcor_top,release,0.142,,0.088,,0,477349,28893,signoff run --release on top-route-24 in the clean checkout of 3acbd08 beside signoff-time-5: SIGNOFF PASS (31 checks; release bars; record 20 of 20)

@@ -9,26 +9,26 @@ SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds
 beamformer, register port, sequencer and output framer.
 
 <img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-13" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-23" width="560">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-24" width="560">
 
-The routed slice (run slice-route-13) and the routed top with its four slices (run top-route-23) that
-main builds at 8b3d3db, drawn by `make pictures`; release 1.1 is not declared.
+The routed slice (run slice-route-13) and the routed top with its four slices (run top-route-24) of
+release 1.1, drawn by `make pictures`.
 
 ## Releases
 
 | Release | Commit | Layouts | What it is |
 |---|---|---|---|
 | 1.0 | 26a5d06 | slice-route-11, top-route-21 | the design at RTL freeze (commit 977ce45), signed off by signoff-time-2 and release-1 |
-| 1.1 candidate | e3d0f35 | slice-route-12, top-route-22 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10) and shift-mode timing views (R9); signed off at both levels, but its hand-off check failed (views-1); not released |
-| 1.1 in progress | 8b3d3db | slice-route-13, top-route-23 | the candidate with every output driven from a buffer beside its pin (R11) and the top's flow mended for it (outputs-1); the slice signed off and passes the release bars, the top passes every sign-off check run on it but the antenna check on one net; not released (see Status) |
+| 1.1 | 3acbd08 | slice-route-13, top-route-24 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10), shift-mode timing views (R9) and every output driven from a buffer beside its pin (R11); signed off by signoff-time-5 and release-3 |
 
-Each builds from its own commit with `make signoff THREADS=8`. Commits after 8b3d3db add records and
-documents, which no build step reads. The outlines are those of RTL freeze, which the specification's
-limits hold as goals:
+Each builds from its own commit with `make signoff THREADS=8`. Commits after 3acbd08 add records and
+documents, which no build step reads. The 1.1 candidate of the previous round (e3d0f35, slice-route-12
+and top-route-22) passed both sign-offs but failed its hand-off check (views-1); release 1.1 replaces
+it. The outlines are those of RTL freeze, which the specification's limits hold as goals:
 
 | Level | Outline | Core | Utilization |
 |---|---|---|---|
-| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.1% in the 1.1 candidate (slice-route-12) and 45.7% at 8b3d3db (slice-route-13), with the same outline and fewer cells |
+| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.7% in 1.1 (slice-route-13), with the same outline and fewer cells |
 | `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
 
 Release 1.1 changes the RTL for power, each change named in its commit with its reason from the power
@@ -39,114 +39,96 @@ Register clock gates, lists every group.
 
 ## Status
 
-**Release 1.0 is the release, at commit 26a5d06** (signoff-time-2, release-1), and chip integration
-keeps its views. **Release 1.1 is not declared**: the top at 8b3d3db fails sign-off's antenna check on
-one net, and no clean `make signoff` has passed on main since the candidate.
+**Release 1.1 is declared at commit 3acbd08.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
+checkout of 3acbd08 (run signoff-time-5, 55 minutes) built both levels from RTL (slice-route-13,
+top-route-24), gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-13, 30 checks) and for `xcor_top`
+(top-signoff-16, 31 checks), both record checks within 2% of `runs/signoff.csv` (17 of 17 and 20 of
+20), and ended with status 0: every check of the project's own passed in the same run, the hand-off
+check included (handoff-6). `signoff run --release` then passed on both levels in the same checkout
+(slice-release-5, top-release-3, `runs/release-3.rst`). The abstracts equal release 1.0's in outline,
+pins and pin order (abstracts-3). Release 1.0 (26a5d06) stays beside it in the tables below.
 
-**The 1.1 candidate** (e3d0f35) passed both sign-offs from a clean checkout (signoff-time-3:
-slice-signoff-10, 30 checks; top-signoff-12, 31 checks) and the release bars (release-2), but its
-hand-off check failed on 11 arcs (handoff-4). `runs/views-1.rst` gives each one: every failing arc ends
-in an output driver far from its pin (742 um on the slice, 1,034 and 1,366 um on the top), whose wire a
-timing view leaves out (review finding R11). The check also read sign-off's output arrivals with the
-wrong derate; it now reads them as the timer does (commit 40b0575), which leaves every other output of
-the candidate within 0.06 ns of sign-off.
+What the round changed, each in a commit of its own with its reason:
 
-**Main at 8b3d3db** drives every output of both levels from a buffer beside its pin, and
-`make output-drive` checks it. The top's new layouts needed four more changes to close, each in a
-commit of its own with its reason (`runs/outputs-1.rst`, trials T1 to T20): the ECO's pulse-sync step
-may put one cell on the capture flop's clock; a gated group's stray registers are brought to the group
-(the read path's pair copies had made `clk_core`'s skew 1.396 ns); the ECO leaves slice-launched paths
-to their data path and runs a second round; and the top's output buffers are held on free sites
-beside their pins. Where it stands:
+- **Every output is driven from a buffer beside its pin** (review finding R11): the smallest buffer
+  whose slow-corner slew into the constraints' port load stays at 0.12 ns (buf_2 on the slice, buf_1
+  on the top), and at the top held on a free site of the nearest row. `make output-drive` checks it:
+  the slice's 66 outputs stand 11 to 30 um from their pins, the top's 191 within 15.2 um.
+- **The hand-off check reads sign-off's output arrivals as the timer does** (commit 40b0575). Up to the
+  candidate it took the reference arrival with the wrong derate. `runs/views-1.rst` traces the
+  candidate's 11 failing arcs to output drivers 742 to 1,366 um from their pins. In release 1.1 every
+  view agrees with sign-off within 0.068 ns, and every clock-to-output arc within 0.039 ns.
+- **The top's flow closes with the new drive** (`runs/outputs-1.rst`, 23 trial layouts): the ECO's
+  pulse-sync step may put one cell on the capture flop's clock; a gated group's stray registers are
+  brought to their group before the tree (the read path's pair copies had made `clk_core`'s skew
+  1.396 ns); the ECO leaves slice-launched paths to their data path and runs a second round; a new
+  output net takes its port's name; and an ECO step puts a buffer beside each slice input whose top
+  wire the antenna rule would fail with the gate counted at the pin (16 of them).
 
-- The slice (slice-route-13) passes its whole sign-off and the release bars from a clean checkout of
-  d877f66 (signoff-time-4: slice-signoff-12, 30 checks, record 17 of 17; slice-release-4), with setup
-  +0.310 ns, hold +0.076 ns and 14.73 mW. Its 66 outputs are driven by buf_2 11 to 30 um from their
-  pins, and its views agree with sign-off within 0.04 ns.
-- The top (top-route-23) passes flat timing across the hierarchy in both modes at both corners
-  (`clk_core` skew 0.439 ns, `clk_smp` 0.662 ns; worst setup +0.113 ns and hold +0.079 ns), the output
-  drive check (all 191 outputs within 15.2 um of their pins) and the hand-off check on trial T19, whose
-  layout has the same cells and wires as top-route-23, the nets of `scan_out[6]` and `[7]` named otherwise. In signoff-time-4 (d877f66) its sign-off
-  failed the structure and equivalence checks on `scan_out[6]` and `[7]`, whose new pin nets did not
-  carry the ports' names; 8b3d3db mends that. A whole sign-off run on top-route-23 (top-signoff-14,
-  stopped after 14 minutes) then passed every check that it reached, 22 of them, the equivalence,
-  structure, slack, power and gate-level checks included, but one: the antenna check finds the Metal3
-  wire into `u_slice2/smp_phase[0]` at a ratio of 694 against 200, because the router joined that
-  input's diode above Metal3. The RTL comparison, mutants, IR drop, DRC, LVS, levels, goals and record
-  checks did not run on it.
-- The pulse-sync window now keeps at least 0.2 ns at both ends at every corner (review finding R10):
-  0.214 to 0.266 ns at the early end and 0.333 to 0.665 ns at the late end, on flat timing and
-  sign-off of top-route-23's layout.
-
-Trying the router's antenna check with the slice inputs' gates at their pins (so that the ECO would
-repair the net) found 12 nets that its repair could not mend, and was taken out. What is left for
-release 1.1 is that net, then a clean `make signoff` and `signoff run --release` of the top.
+The slice's utilization is reported beside its target of RTL freeze, a listed miss, and the top's own
+power misses its target by 0.34 mW; both stand under Open items.
 
 ## Targets and results
 
-Figures of 1.1 (the candidate at e3d0f35) come from signoff-time-3 (slice-signoff-10, top-signoff-12 and the own checks of the
-same run), those of 1.0 from signoff-time-2 (slice-signoff-9, top-signoff-11). Power is sign-off's, on
-the workload's activity at the typical corner in functional mode; power-2 splits 1.1's by group.
+Figures of 1.1 come from signoff-time-5 (slice-signoff-13, top-signoff-16 and the own checks of the
+same run, at 3acbd08), those of 1.0 from signoff-time-2 (slice-signoff-9, top-signoff-11). Power is
+sign-off's, on the workload's activity at the typical corner in functional mode. The 1.1 candidate's
+figures (e3d0f35) stand in `runs/signoff-time-3.rst`.
 
 | Target | Limit | 1.0 slice | 1.0 top | 1.1 slice | 1.1 top |
 |---|---|---|---|---|---|
-| Setup, slow corner, 5% OCV | at least 0 | +0.117 ns | +0.128 ns | +0.136 ns | +0.110 ns |
-| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | +0.057 ns | +0.060 ns |
-| Timing across the hierarchy, both modes and corners | no negative slack | | worst setup +0.082 ns, hold +0.056 ns | | worst setup +0.069 ns, hold +0.047 ns (both at `smp_sync`) |
-| Clock-gate enables across the hierarchy | no negative slack | | | | 110 enables, setup +0.242 ns, hold +0.493 ns or more |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns | 1.24 to 1.69 ns | 2.86 to 3.63 ns |
-| Skew within each clock | at most 0.7 ns | 0.095, 0.417 ns | 0.525, 0.507, 0.588 ns | 0.191 ns (clk_core), 0.353 ns (clk_acc) | 0.512 ns (clk_core), 0.485 ns (clk_acc), 0.643 ns (clk_smp) |
-| Skew at crossing flops between related clocks | at most 0.7 ns | 0.417 ns | 0.438 ns | 0.379 ns | 0.495 ns |
-| `smp_sync` window for the neighbor's clock (R10) | 0.2 ns early and late at every corner | | 0.126 ns early, 0.378 ns late (slow) | | early 0.212, 0.188 and 0.147 ns, late 0.269, 0.597 and 0.744 ns (slow, typical, fast): open at the early end of typical and fast |
-| Static IR drop per rail | 1.5% per level | 0.115% | 0.238% | 0.087% | 0.165% on VDD at the same 484 feed points a net |
-| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW (1.1) | 38.32 mW | 44.72 mW own, 198.0 mW block | 14.64 mW (met) | 37.48 mW own (missed), 96.0 mW block (met) |
+| Setup, slow corner, 5% OCV | at least 0 | +0.117 ns | +0.128 ns | +0.310 ns | +0.142 ns |
+| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | +0.076 ns | +0.088 ns |
+| Timing across the hierarchy, both modes and corners | no negative slack | | worst setup +0.082 ns, hold +0.056 ns | | worst setup +0.113 ns, hold +0.079 ns |
+| Clock-gate enables across the hierarchy | no negative slack | | | | 110 enables, setup +0.894 ns, hold +0.425 ns or more |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns | 1.20 to 1.67 ns | 2.39 to 3.19 ns |
+| Skew within each clock | at most 0.7 ns | 0.095, 0.417 ns | 0.525, 0.507, 0.588 ns | 0.180 ns (clk_core), 0.388 ns (clk_acc) | 0.439 ns (clk_core), 0.534 ns (clk_acc), 0.662 ns (clk_smp) |
+| Skew at crossing flops between related clocks | at most 0.7 ns | 0.417 ns | 0.438 ns | 0.468 ns | 0.534 ns |
+| `smp_sync` window for the neighbor's clock (R10) | 0.2 ns early and late at every corner | | 0.126 ns early, 0.378 ns late (slow) | | early 0.214, 0.261 and 0.251 ns, late 0.333, 0.539 and 0.665 ns (slow, typical, fast): met |
+| Static IR drop per rail | 1.5% per level | 0.115% | 0.238% | 0.097% | 0.197% at the same 484 feed points a net |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW (1.1) | 38.32 mW | 44.72 mW own, 198.0 mW block | 14.73 mW (met) | 36.14 mW own (missed), 95.07 mW block (met) |
 | Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | | 3 periods |
 | Lags per pair, lag product rate | 6 to 8; at least 16 pairs x lags per set | | 8; 128 per set | | 8; 128 per set |
 | Phase after reset and pulse sync | same phase, periods never shortened | | passes | | passes |
 | Die area (outline at freeze) | 1,919,640 and 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 |
-| Pins and pin order | those of 1.0 | | | the same (abstracts-1) | the same (abstracts-1) |
-| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | `rd_data[9]` 0.655 ns optimistic (fails); 0.706 ns as the corrected check reads it (views-1) | two `scan_out` shift arcs up to 0.375 ns pessimistic (fails); one `scan_out[4]` arc 0.291 ns optimistic as the corrected check reads it (views-1) |
-| Slice utilization | 52% at RTL freeze | 52.3% | | 45.1% (listed miss) | |
-| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,639 logic cells |
+| Pins and pin order | those of 1.0 | | | the same (abstracts-3) | the same (abstracts-3) |
+| Output drive | a buffer beside each output's pin | | | 66 buf_2, 11 to 30 um from the pins | 191 buf_1, within 15.2 um |
+| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | within 0.040 ns (handoff-6) | within 0.068 ns (handoff-6) |
+| Slice utilization | 52% at RTL freeze | 52.3% | | 45.7% (listed miss) | |
+| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,453 logic cells |
 | DRC and LVS | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) |
+| Antenna | no violation | pass | pass | pass | pass |
 | Gate-level runs from random starts | pass | 24 runs | 24 runs | 24 runs | 24 runs |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 99.6% |
 | Mutants (all, control) | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 |
 | No control output unknown after reset | | | passes | | passes (`make four-state`) |
-| Assertions, every run from two start states | none fires | | 24 of 24 | | 24 of 24, each of the 9 sites seen to fire when damaged |
+| Assertions, every run from two start states | none fires | | 24 of 24 | | 24 of 24 |
 | Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 |
 
-Sign-off's checks are named in `runs/signoff-time-3.rst` and `runs/signoff-time-2.rst`, with excerpts
+The `smp_sync` window is 0.1 ns (early) or 0.2 ns (late) plus the slack that the capture keeps beyond
+the constraints' widened window: flat timing at the slow and fast corners, top-signoff-16 at the
+typical corner. The top's own power is the block's less four times the slice's.
+
+Sign-off's checks are named in `runs/signoff-time-5.rst` and `runs/signoff-time-2.rst`, with excerpts
 of the reports. The records in `runs/` explain how each target was closed: `power-1` (where 1.0's power
 went, and the load rates that chose the gates), `gating-1` (the trial layouts of 1.1: the gated trees,
 the pins and the pulse-sync window), `power-2` (1.1's power by group), `abstracts-1` (1.1's abstracts
 against 1.0's), `views-1` (why the candidate's views failed their check), `outputs-1` (the trial
-layouts with every output driven from its pin), and for 1.0 `top-drc-2`, `top-route-20` and
-`flow-rc-1` to `flow-rc-3`.
+layouts with every output driven from its pin), `signoff-time-4` (the clean run that stopped at the
+top's structure check), `signoff-time-5` and `release-3` (release 1.1's sign-off and release bars), and
+for 1.0 `top-drc-2`, `top-route-20` and `flow-rc-1` to `flow-rc-3`.
 
 ## Open items
 
-Seven items are open. The first five stand in `signoff/pending` with their figures.
+Four items are open. The first two stand in `signoff/pending` as project rows with their figures.
 
-- **The top's antenna check fails on one net** (`xcor_top:antenna`, review finding R-5). The Metal3
-  wire into `u_slice2/smp_phase[0]` reaches a ratio of 694 against 200 (top-signoff-14), because the
-  router joined the diode beside that slice input above Metal3. The router's own check reads the
-  slice's input gates on Metal5, as the slice's abstract gives them, and passes it.
-- **The hand-off check has not passed in a clean run since 1.0** (`handoff_views`, review finding R-3).
-  On the candidate it failed where output drivers stood far from their pins (views-1). With every
-  output driven from its pin, it passes on the trial layout T19 (handoff-5): every view within
-  0.13 ns of sign-off, every output within 15.2 um of its pin. It stays open until a clean
-  `make signoff` passes it.
-- **The top's own power misses its target.** 36.14 mW against 35.8 mW on trial T18, whose cells and wires top-route-23 repeats (95.06 mW for
-  the block less four times the slice's 14.73 mW; `top_own_power`), 19% below release 1.0's 44.72 mW;
+- **The top's own power misses its target.** 36.14 mW against 35.8 mW (`top_own_power`; 95.07 mW for
+  the block less four times the slice's 14.73 mW, top-signoff-16), 19% below release 1.0's 44.72 mW;
   the candidate read 37.48 mW. Three attempts (gating-1 D, E, F) gated every register group that loads
   on few edges, the register file's read path, and tried a tree of smaller buffers. What remains is
   the beamformer's multiply-accumulators, which load on every core edge (about 21 mW with their logic
   and repair buffers), the beam register copies on `clk_smp`, and the tree's trunk. The slice and the
   block meet theirs.
-- **Review finding R10 is met on main's layout but not yet in a release** (`smp_sync_early_fast`). On
-  top-route-23 the pulse-sync window keeps at least 0.214 ns at its early end and 0.333 ns at its late
-  end at every corner; on the candidate the early end kept 0.188 ns (typical) and 0.147 ns (fast).
 - **The flow's own timing is not sign-off's** (`flow_wire_figures`, from release 1.0). The ECO on the
   corner extraction closes both levels, and three attempts at giving the flow sign-off's wire figures
   missed (flow-rc-1 to flow-rc-3).
@@ -154,7 +136,7 @@ Seven items are open. The first five stand in `signoff/pending` with their figur
   that remove a register's reset survive (`history_b`, `history_sample`, `ring_i`, `operand_valid`,
   `product_valid`). The bench is locked for release 1.1; a run from unknown register values comes
   after it.
-- **The slice's utilization is below its target of RTL freeze.** The 1.1 RTL keeps the frozen outline,
+- **The slice's utilization is below its target of RTL freeze.** Release 1.1 keeps the frozen outline,
   and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take 45.7% of
   the core less the memories (slice-route-13) against 52.3% in 1.0. No cells were added to reach 52%.
   `make utilization-slice` reports the figure, and `make signoff` lists it as a miss.
@@ -173,9 +155,9 @@ Limits of what was checked, as the runs state them:
   (`make flat-timing`), not from sign-off.
 - IR drop is static, with ideal supplies at the feed points; no dynamic drop was analysed. Power
   comes from the bench's zero-delay activity, so glitch power is left out.
-- The RTL-to-netlist comparison compares with `scan_en` at 0. In signoff-time-3 it proved every
-  register of the slice and left 132 of 11,279 compare points at the top on 20,000 random cycles
-  instead of a proof. The scan chains are checked by shifting through them (`make scan-slice`,
+- The RTL-to-netlist comparison compares with `scan_en` at 0 (and the slices' `scan_in` at 0 at the
+  top). In signoff-time-5 it proved every register of the slice and left 129 of 11,279 compare points
+  at the top (beamformer products) on 20,000 random cycles instead of a proof. The scan chains are checked by shifting through them (`make scan-slice`,
   `make scan-top`).
 - Clock-domain crossings are checked for structure only; Gray coding, pulse widths and the data's
   stability rest on the bench. The shift-mode timing views carry `scan_en` arcs that sign-off's shift
@@ -186,6 +168,9 @@ Limits of what was checked, as the runs state them:
   states pass with that.
 - Mutants that survive are argued redundant in `doc/verification.rst`, not proved. The slice's
   control mutants stand at 14 of 20, on the bar of 70%.
+- The slice inputs' gate areas that the top's ECO gives the router's antenna check are the largest
+  that the slice's abstract gives for each pin, counted at the pin; sign-off's own check passed the
+  result, but the 16 buffers that it added rest on the router's reading, not on sign-off's.
 
 ## Using the repository
 
@@ -201,9 +186,9 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the testbench with mutants and coverage, takes the slice through synthesis, scan insertion and
 placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
 assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
-on a damaged input. It took 1,059 s (17.7 minutes) on four threads in a fresh clone of d99dd17 with an
-empty home and build folder, with the two release runs of release-2 beside it, against the aim of 20
-minutes.
+on a damaged input. It took 1,029 s (17.2 minutes) on four threads in a fresh clone of 3acbd08 with an
+empty home and build folder, with the top's sign-off and release runs of signoff-time-5 and release-3
+beside it, against the aim of 20 minutes.
 
 Other targets:
 
