@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-.PHONY: handoff handoff-check handoff-cases pin-table output-drive
+.PHONY: handoff handoff-check handoff-cases pin-table output-drive constraint-compare
 
 HANDOFF = build/handoff
 HANDOFF_LEVELS = xcor_slice xcor_top
@@ -28,7 +28,7 @@ $(HANDOFF_INPUTS):
 view_infix = $(if $(filter shift,$(1)),shift_)
 level_libs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(call view_infix,$(mode))%.lib))
 
-level_files = $(foreach suffix,.gds .lef .v .sdc $(HANDOFF_MODES:%=_%.sdc) .pins \
+level_files = $(foreach suffix,.gds .lef .v $(HANDOFF_MODES:%=_%.sdc) .pins \
 	$(level_libs) $(HANDOFF_CORNERS:%=_%.spef),$(HANDOFF)/$(1)/$(1)$(suffix))
 
 # Write one corner's Liberty of one mode, and with the functional slow corner the abstract
@@ -78,10 +78,7 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
 
-# The abstract, written in the slow corner's session, copies of the final results, the constraints of each
-# mode, and the pin order
-# The constraints take their mode from SIGNOFF_MODE, so each mode's file sets it and reads the level's
-# own file from beside it.
+# The abstract, written in the slow corner's session, and copies of the final results
 define level_rules
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_slow_1p08V_125C.lib ;
 
@@ -93,21 +90,39 @@ $(HANDOFF)/$(1)/$(1).v: $(call level_results,$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).sdc: constraints/$(1).sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).sdc
-	@printf '%s\n' "# $(1) constraints, $$* mode" "set ::SIGNOFF_MODE $$*" \
-		"source [file join [file dirname [info script]] $(1).sdc]" "unset ::SIGNOFF_MODE" > $$@
-	@echo "handoff: $$@"
-
 $(HANDOFF)/$(1)/$(1).pins: $(PROJECT_ROOT)/build/$(1)/final.def flow/pin_order.py
 	@mkdir -p $$(@D)
 	python3 flow/pin_order.py $(1) $$< $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Plain constraints of each mode
+# Each file is written from a session that times its mode on the routed layout at the slow and fast
+# corners together, with every query, budget and mode choice of the level's constraints resolved.
+PLAIN_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+plain_slice_view = $(if $(filter xcor_top,$(1)),$(HANDOFF)/xcor_slice/xcor_slice_$(call view_infix,$(2))$(3).lib)
+
+# Name each corner's Liberty and parasitics for a session of both corners
+# $(1) level, $(2) mode, $(3) parasitics of a corner, as a function of level and corner
+corner_files = CORNERS="$(foreach corner,$(PLAIN_CORNERS),$(call corner_key,$(corner)))" \
+	$(foreach corner,$(PLAIN_CORNERS),LIB_FILES_$(call corner_key,$(corner))="$(TIMING_LIB_$(call corner_key,$(corner))) \
+		$(SRAM_LIB_$(call corner_key,$(corner))) $(call plain_slice_view,$(1),$(2),$(corner))" \
+		SPEF_FILE_$(call corner_key,$(corner))=$(call $(3),$(1),$(corner)))
+
+# $(1) level, $(2) mode
+define plain_rules
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call level_results,$(1))/6_final.odb constraints/$(1).sdc flow/plain_sdc.tcl \
+		$(foreach corner,$(PLAIN_CORNERS),$(call level_spef,$(1),$(corner)) $(call plain_slice_view,$(1),$(2),$(corner)))
+	@mkdir -p $$(@D)
+	LEVEL=$(1) SIGNOFF_MODE=$(2) $(call corner_files,$(1),$(2),level_spef) \
+		DB_FILE=$(call level_results,$(1))/6_final.odb SDC_FILE=constraints/$(1).sdc OUT_FILE=$$@ \
+		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/plain_sdc.tcl > $(HANDOFF)/$(1)/$(2)_sdc.log 2>&1 \
+		|| (tail -5 $(HANDOFF)/$(1)/$(2)_sdc.log; rm -f $$@; exit 1)
+	@grep -h '^plain_sdc: wrote' $(HANDOFF)/$(1)/$(2)_sdc.log
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_rules,$(level),$(mode)))))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF)"
@@ -160,9 +175,49 @@ endef
 output-drive: $(HANDOFF)/xcor_slice/xcor_slice_slow_1p08V_125C.lib
 	$(foreach level,$(HANDOFF_LEVELS),$(call output_drive,$(level),$(call level_results,$(level))/6_final.odb,$(HANDOFF)/$(level)/output_drive.rpt))
 
+# Plain constraints against the source constraints
+# Each level and mode is timed three times, in fresh sessions of both corners with only the hand-off
+# netlist, Liberty and parasitics: under the source constraints and under the plain file in the layout
+# tool's timer, whose worst slacks of every clock pair and port group must agree at each corner, and under
+# the plain file in OpenSTA, which must read it without a warning.
+CONSTRAINT_CHECK = $(HANDOFF)/constraints
+CONSTRAINT_TOLERANCE ?= 0.005
+PLAIN_TIMER = sta -no_init
+handoff_spef = $(HANDOFF)/$(1)/$(1)_$(2).spef
+
+# $(1) level, $(2) mode, $(3) constraints, $(4) report, $(5) timer, $(6) mode of the source
+define constraint_slacks
+	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v $(call corner_files,$(1),$(2),handoff_spef) \
+		SDC_FILE=$(3) SIGNOFF_MODE=$(6) REPORT_FILE=$(4) $(5) -exit flow/constraint_slacks.tcl > $(basename $(4)).log 2>&1 \
+		|| (tail -5 $(basename $(4)).log; touch $(dir $(4))failed)
+endef
+
+# $(1) level, $(2) mode, $(3) plain constraints
+define compare_constraints
+	@echo "constraint-compare: $(1) $(2)"
+	$(call constraint_slacks,$(1),$(2),constraints/$(1).sdc,$(CONSTRAINT_CHECK)/$(1)_$(2)_source.txt,$(LAYOUT_TOOL) -threads $(THREADS),$(2))
+	$(call constraint_slacks,$(1),$(2),$(3),$(CONSTRAINT_CHECK)/$(1)_$(2)_plain.txt,$(LAYOUT_TOOL) -threads $(THREADS),)
+	$(call constraint_slacks,$(1),$(2),$(3),$(CONSTRAINT_CHECK)/$(1)_$(2)_opensta.txt,$(PLAIN_TIMER),)
+	@! grep -E '^(Warning|Error).*$(notdir $(3))' $(CONSTRAINT_CHECK)/$(1)_$(2)_opensta.log \
+		|| (echo "constraint-compare: OpenSTA warns on $(notdir $(3))"; touch $(CONSTRAINT_CHECK)/failed)
+	@python3 flow/compare_constraints.py "$(1) $(2)" $(CONSTRAINT_CHECK)/$(1)_$(2)_source.txt \
+		$(CONSTRAINT_CHECK)/$(1)_$(2)_plain.txt --tolerance $(CONSTRAINT_TOLERANCE) \
+		| tee -a $(CONSTRAINT_CHECK)/compare.rpt | tail -4; test $${PIPESTATUS[0]} -eq 0 || touch $(CONSTRAINT_CHECK)/failed
+
+endef
+
+constraint-compare: SHELL = /bin/bash
+constraint-compare: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
+	@rm -rf $(CONSTRAINT_CHECK) && mkdir -p $(CONSTRAINT_CHECK)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+		$(call compare_constraints,$(level),$(mode),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)))
+	@test ! -e $(CONSTRAINT_CHECK)/failed || (echo "constraint-compare: FAILED"; exit 1)
+	@echo "constraint-compare: PASSED"
+
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level)))
 	@rm -f $(HANDOFF)/check_failed
 	$(MAKE) --no-print-directory output-drive || touch $(HANDOFF)/check_failed
+	$(MAKE) --no-print-directory constraint-compare || touch $(HANDOFF)/check_failed
 	$(foreach level,$(HANDOFF_LEVELS),$(call compare_views,$(level)))
 	@test ! -e $(HANDOFF)/check_failed || (echo "handoff-check: FAILED"; exit 1)
 	@echo "handoff-check: PASSED"
@@ -185,7 +240,8 @@ endef
 SHIFT_CASE_VIEW = $(HANDOFF)/xcor_slice/xcor_slice_shift_slow_1p08V_125C.lib
 VIEW_CASE_TIMING = --cell-liberty $(HANDOFF_CELL_LIBS) --signoff $(HANDOFF_SIGNOFF)/xcor_slice --gross $(HANDOFF_GROSS)
 
-handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib $(SHIFT_CASE_VIEW)
+handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_slice_fast_1p32V_m40C.lib $(SHIFT_CASE_VIEW) \
+		$(HANDOFF)/xcor_top/xcor_top_func.sdc
 	@rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)
 	@echo "handoff-cases: the undamaged abstract and shift view must pass"
 	@python3 flow/compare_views.py xcor_slice --def build/xcor_slice/final.def --lef $< \
@@ -207,6 +263,17 @@ handoff-cases: $(HANDOFF)/xcor_slice/xcor_slice.lef $(HANDOFF)/xcor_slice/xcor_s
 	@grep -q 'rd_data.9.: sg13g2_buf_[0-9]* [^ ]* stands' $(VIEW_CASES)/moved_output.log \
 		|| (echo "handoff-cases: the moved buffer failed for another reason"; exit 1)
 	@grep -h 'FAIL' $(VIEW_CASES)/moved_output.log | head -2
+	@echo "handoff-cases: a plain file without the pulse-sync multicycle path must fail"
+	python3 tests/cases/views/drop_exception.py $(HANDOFF)/xcor_top/xcor_top_func.sdc $(VIEW_CASES)/xcor_top_func.sdc
+	@mkdir -p $(VIEW_CASES)/constraints
+	$(call constraint_slacks,xcor_top,func,constraints/xcor_top.sdc,$(VIEW_CASES)/constraints/source.txt,$(LAYOUT_TOOL) -threads $(THREADS),func)
+	$(call constraint_slacks,xcor_top,func,$(VIEW_CASES)/xcor_top_func.sdc,$(VIEW_CASES)/constraints/plain.txt,$(LAYOUT_TOOL) -threads $(THREADS),)
+	@test ! -e $(VIEW_CASES)/constraints/failed || (echo "handoff-cases: the damaged constraints could not be timed"; exit 1)
+	@! python3 flow/compare_constraints.py "xcor_top func" $(VIEW_CASES)/constraints/source.txt $(VIEW_CASES)/constraints/plain.txt \
+		> $(VIEW_CASES)/constraints/compare.log || (echo "handoff-cases: the dropped exception passed"; exit 1)
+	@grep -q 'input smp_sync setup differs' $(VIEW_CASES)/constraints/compare.log \
+		|| (echo "handoff-cases: the dropped exception failed for another reason"; exit 1)
+	@grep -h 'FAIL' $(VIEW_CASES)/constraints/compare.log | head -3
 	@echo "handoff-cases: PASSED"
 
 output-drive-case:

@@ -120,12 +120,9 @@ which writes the corner parasitics). A missing result stops it.
    * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
        ``NAME_fast_1p32V_m40C.spef``
      - Parasitics extracted from the routed level, one file per corner.
-   * - ``NAME.sdc``
-     - The level's constraints, copied unchanged.
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - The constraints of functional and shift mode. Each sets
-       ``SIGNOFF_MODE`` and reads ``NAME.sdc`` from the same folder, so keep
-       the three files together and read the one of your mode.
+     - Plain SDC constraints of functional and shift mode, one file per
+       mode for every corner.
    * - ``NAME.pins``
      - Every pin of the level: each signal pin, one a line, sorted by edge
        and along it (port, direction, edge, layer, and the pin's center in
@@ -134,9 +131,67 @@ which writes the corner parasitics). A missing result stops it.
    * - ``compare.rpt``
      - The views held against the level, written by ``make handoff-check``.
 
-The constraints read ``/opt/signoff/sdc.tcl``, a file of the sign-off
-command that finds the registers' mean clock arrival, from which the port
-budgets count, so your timing session needs that file.
+Read ``NAME_func.sdc`` to time the level in functional operation and
+``NAME_shift.sdc`` to time scan shift, with the netlist and the SPEF of each
+corner. Each file is plain SDC: clocks and generated clocks with their
+uncertainty, the derates, case analysis, loads and driving cells, port
+delays, and every exception with its reason in a comment above it. It has no
+variable, loop, procedure or ``source`` line, and every object is named in
+full, so any SDC reader and constraint promotion can take it.
+
+The files are written by ``make handoff`` from the level's own constraints,
+read in a session that times the mode on the routed layout at the slow and
+fast corners together. The port budgets of the source constraints count from
+the mean clock arrival at the registers, and each file names the register
+clock pin that is nearest that mean at both corners as its
+``-reference_pin``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - File
+     - Clock
+     - Reference register
+   * - ``xcor_slice_func.sdc``
+     - ``clk_core``
+     - ``u_lags.g_lag[3].u_mac.ring_q[12]``
+   * - ``xcor_slice_shift.sdc``
+     - ``scan_clk``
+     - ``u_lags.g_lag[3].u_mac.ring_i[62]``
+   * - ``xcor_top_func.sdc``
+     - ``clk_smp``
+     - ``u_ingest.sample_valid``
+   * - ``xcor_top_func.sdc``
+     - ``clk_core``
+     - ``u_beamformer.gen_beam[1].u_mac.weight_i[0]``
+   * - ``xcor_top_shift.sdc``
+     - ``scan_clk``
+     - ``u_clock_gen.mismatch_count[7]``
+
+At the top, the mean is taken over the top's own registers, because the
+slices' registers are inside their timing models. Sign-off times the top
+flat and counts the slices' registers as well, which moves the ``clk_core``
+mean 0.060 ns later at the slow corner and 0.012 ns at the fast corner. Only
+the ``scan_in`` and ``scan_out`` budgets of functional mode and the
+tester's budgets of shift mode count from ``clk_core`` or ``scan_clk``, and
+every ``clk_smp`` port of the sample and beam interfaces is unaffected.
+
+``make handoff-check`` reads each plain file in fresh sessions that have
+only the hand-off netlist, Liberty and SPEF, at the slow and fast corners
+together. The worst setup and hold slack of every clock pair and of every
+port group must agree with those of the source constraints in the same kind
+of session within 0.005 ns, and OpenSTA must read the file without a warning.
+``make handoff-cases`` shows the comparison failing on a functional file of
+the top without the ``smp_sync`` multicycle path.
+
+In a session of one corner, as sign-off times, the source constraints pick
+the register nearest that corner's own mean. The plain files keep the
+register of both corners, so their budgets there differ from the source
+constraints' by that register's distance from each corner's mean
+(handoff-7 gives the figures). Time each corner in a session of its own for
+sign-off figures: with several corners in one session, a generated clock's
+latency mixes the corners.
 
 The Liberty files of each mode are these corners:
 
@@ -170,8 +225,8 @@ times the scan paths at the core period. The register port's 20 ns bounds
 and its hold exceptions cannot be held by a timing model, so take them from
 ``xcor_top_func.sdc`` as well.
 
-The shift views are written from the constraints of shift mode, the mode
-that ``NAME_shift.sdc`` sets. ``scan_clk`` runs at 40 ns, ``test_mode`` and
+The shift views are written from the constraints of shift mode, those of
+``NAME_shift.sdc``. ``scan_clk`` runs at 40 ns, ``test_mode`` and
 ``rst_n`` are held high, and every clocked port is budgeted against
 ``scan_clk``. Use them to time the scan chains through the block:
 ``scan_in`` and every other clocked input have setup and hold arcs, and
