@@ -15,7 +15,7 @@ level_results = $(PROJECT_ROOT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 corner_key = $(firstword $(subst _, ,$(1)))
 level_spef = $(PROJECT_ROOT)/build/$(1)/spef/$(call corner_key,$(2)).spef
 level_inputs = $(PROJECT_ROOT)/build/$(1)/final.def $(PROJECT_ROOT)/build/$(1)/final.gds \
-	$(call level_results,$(1))/6_final.odb $(call level_results,$(1))/6_final.v \
+	$(call level_results,$(1))/6_final.odb \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call level_spef,$(1),$(corner)))
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call level_inputs,$(level)))
 
@@ -86,9 +86,10 @@ $(HANDOFF)/$(1)/$(1).gds: $(PROJECT_ROOT)/build/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(call level_results,$(1))/6_final.v
+$(HANDOFF)/$(1)/$(1).v: $(call level_results,$(1))/6_final.odb flow/handoff_netlist.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	DB_FILE=$$< NETLIST_FILE=$$@ $(LAYOUT_TOOL) -exit flow/handoff_netlist.tcl > $(HANDOFF)/$(1)/netlist.log 2>&1 \
+		|| (tail -5 $(HANDOFF)/$(1)/netlist.log; rm -f $$@; exit 1)
 
 $(HANDOFF)/$(1)/$(1).pins: $(PROJECT_ROOT)/build/$(1)/final.def flow/pin_order.py
 	@mkdir -p $$(@D)
@@ -179,7 +180,7 @@ output-drive: $(HANDOFF)/xcor_slice/xcor_slice_slow_1p08V_125C.lib
 # Each level and mode is timed three times, in fresh sessions of both corners with only the hand-off
 # netlist, Liberty and parasitics: under the source constraints and under the plain file in the layout
 # tool's timer, whose worst slacks of every clock pair and port group must agree at each corner, and under
-# the plain file in OpenSTA, which must read it without a warning.
+# the plain file in OpenSTA, which must read it, the netlist and the parasitics without a warning.
 CONSTRAINT_CHECK = $(HANDOFF)/constraints
 CONSTRAINT_TOLERANCE ?= 0.005
 PLAIN_TIMER = sta -no_init
@@ -198,8 +199,8 @@ define compare_constraints
 	$(call constraint_slacks,$(1),$(2),constraints/$(1).sdc,$(CONSTRAINT_CHECK)/$(1)_$(2)_source.txt,$(LAYOUT_TOOL) -threads $(THREADS),$(2))
 	$(call constraint_slacks,$(1),$(2),$(3),$(CONSTRAINT_CHECK)/$(1)_$(2)_plain.txt,$(LAYOUT_TOOL) -threads $(THREADS),)
 	$(call constraint_slacks,$(1),$(2),$(3),$(CONSTRAINT_CHECK)/$(1)_$(2)_opensta.txt,$(PLAIN_TIMER),)
-	@! grep -E '^(Warning|Error).*$(notdir $(3))' $(CONSTRAINT_CHECK)/$(1)_$(2)_opensta.log \
-		|| (echo "constraint-compare: OpenSTA warns on $(notdir $(3))"; touch $(CONSTRAINT_CHECK)/failed)
+	@! grep -E '^(Warning|Error)' $(CONSTRAINT_CHECK)/$(1)_$(2)_opensta.log \
+		|| (echo "constraint-compare: OpenSTA warns on the hand-off files of $(1) $(2)"; touch $(CONSTRAINT_CHECK)/failed)
 	@python3 flow/compare_constraints.py "$(1) $(2)" $(CONSTRAINT_CHECK)/$(1)_$(2)_source.txt \
 		$(CONSTRAINT_CHECK)/$(1)_$(2)_plain.txt --tolerance $(CONSTRAINT_TOLERANCE) \
 		| tee -a $(CONSTRAINT_CHECK)/compare.rpt | tail -4; test $${PIPESTATUS[0]} -eq 0 || touch $(CONSTRAINT_CHECK)/failed

@@ -116,7 +116,8 @@ which writes the corner parasitics). A missing result stops it.
        Its clock pin is ``scan_clk`` at the top and ``clk_core`` in the
        slice.
    * - ``NAME.v``
-     - Final netlist, without fill and other physical-only cells.
+     - Final netlist, with the antenna diodes, whose pins the SPEF names,
+       and without fill cells.
    * - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
        ``NAME_fast_1p32V_m40C.spef``
      - Parasitics extracted from the routed level, one file per corner.
@@ -181,7 +182,8 @@ every ``clk_smp`` port of the sample and beam interfaces is unaffected.
 only the hand-off netlist, Liberty and SPEF, at the slow and fast corners
 together. The worst setup and hold slack of every clock pair and of every
 port group must agree with those of the source constraints in the same kind
-of session within 0.005 ns, and OpenSTA must read the file without a warning.
+of session within 0.005 ns, and OpenSTA must read the file, the netlist and the
+SPEF without a warning.
 ``make handoff-cases`` shows the comparison failing on a functional file of
 the top without the ``smp_sync`` multicycle path.
 
