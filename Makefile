@@ -248,7 +248,7 @@ bench:
 
 # Testbench with the RTL's assertions on
 BENCH_FILES = $(call json_list,design.json,["bench"]["files"])
-BENCH_TESTS = $(patsubst +test=%,%,$(call json_list,design.json,["bench"]["plusargs"]))
+BENCH_TESTS = $(patsubst +test=%,%,$(filter +test=%,$(call json_list,design.json,["bench"]["plusargs"])))
 ASSERTIONS_OUT ?= build/assertions
 
 assertions:

@@ -38,16 +38,16 @@
     "inc": [],
     "plusargs": [
         "+test=workload",
-        "+test=reset",
+        "+test=reset +verilator+rand+reset+2 +verilator+seed+2",
         "+test=testmode",
-        "+test=restart",
+        "+test=restart +verilator+rand+reset+2 +verilator+seed+3",
         "+test=phase",
         "+test=fullscale",
         "+test=commit",
-        "+test=registers",
+        "+test=registers +verilator+rand+reset+1",
         "+test=backpressure",
-        "+test=cases",
-        "+test=release",
+        "+test=cases +verilator+rand+reset+2 +verilator+seed+4",
+        "+test=release +verilator+rand+reset+2 +verilator+seed+5",
         "+test=realign"
       ]
   },

@@ -38,17 +38,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
         "+test=workload",
-        "+test=reset",
-        "+test=restart",
+        "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+        "+test=restart +verilator+rand+reset+1",
         "+test=phase",
         "+test=fullscale",
         "+test=commit",
         "+test=registers",
-        "+test=backpressure",
-        "+test=cases",
+        "+test=backpressure +verilator+rand+reset+2 +verilator+seed+8",
+        "+test=cases +verilator+rand+reset+2 +verilator+seed+7",
         "+test=testmode",
         "+test=release",
-        "+test=realign"
+        "+test=realign +verilator+rand+reset+2 +verilator+seed+9"
       ]
   },
   "spec": null,

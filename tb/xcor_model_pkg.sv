@@ -216,6 +216,9 @@ package xcor_model_pkg;
             gate_count = GATES;
             gate_samples = GATE_SAMPLES;
             stream_skip_until = -1;
+            readout_pulses = 0;
+            sets_integrated = 0;
+            gate_sum_overflows = 0;
             reset();
         endfunction
 

@@ -78,7 +78,7 @@ module xcor_tb;
     real period_ns;
     real half_period_ns;
     real watchdog_ns;
-    bit scan_clock_on;
+    bit scan_clock_on = 0;
     int seed;
     int errors;
     xcor_model model;
@@ -117,8 +117,8 @@ module xcor_tb;
     bit stream_check_on;
     int stream_check_from;
     int beam_low_until;
-    longint beams_checked;
-    longint steady_beams_checked;
+    longint beams_checked = 0;
+    longint steady_beams_checked = 0;
 
     // Phase outputs
     bit phase_tracking;
@@ -129,7 +129,7 @@ module xcor_tb;
     longint last_toggle_cycle;
     longint release_cycle;
     longint first_toggle_after_reset;
-    longint sample_edges_checked;
+    longint sample_edges_checked = 0;
 
     // Link block
     ready_mode_t ready_mode;
@@ -154,18 +154,18 @@ module xcor_tb;
     int header_checked_for;
     bit schedule_shifted;
     int readout_bubbles;
-    longint lag_words_verified;
-    longint lag_products_verified;
+    longint lag_words_verified = 0;
+    longint lag_products_verified = 0;
     bit restart_cut_armed;
     bit cut_after_frame;
     bit stray_valid_seen;
     // Outputs are defined only once rst_n has been low
-    bit reset_applied;
+    bit reset_applied = 0;
     logic [63:0] first_lag_word[PAIRS];
 
     // Register port
-    realtime rdata_change_time;
-    int reg_accesses;
+    realtime rdata_change_time = 0.0;
+    int reg_accesses = 0;
 
     function automatic void fail(string message);
         errors++;
@@ -1575,12 +1575,12 @@ module xcor_tb;
         reg_check(ADDR_GATE_START, "GATE_START");
     endtask
 
-    // Move the neighbor by three core cycles and realign with a strobe at edge target
+    // Move the neighbor by some core cycles and realign with a strobe at edge target
     // The stretch is requested before edge target - 1, so the period after that edge is the one lengthened.
-    task automatic realign_at(int target);
+    task automatic realign_at(int target, int cycles = 3);
         int edge_index;
         wait_until_edge(target - 2);
-        shift_neighbor(3);
+        shift_neighbor(cycles);
         wait_until_edge(target - 1);
         pulse(10.3, 2, PULSE_REALIGN, edge_index);
         if (edge_index != target) begin
@@ -1641,6 +1641,19 @@ module xcor_tb;
         if (steady_beams_checked < 20) begin
             fail($sformatf("only %0d beams of the steady span checked", steady_beams_checked));
         end
+
+        // Realign by one core cycle while the last sample of the window is still issuing
+        // A strobe four periods after that sample is taken in the drain wait, and it holds phase 0 for one core
+        // cycle while the sample's pairs 2 and 3 are still to be added, so a pair issued twice shows in gate 63.
+        wait_edges(20);
+        pulse(6.0, 4, PULSE_START, edge_index);
+        last_sample = model.window_last;
+        note($sformatf("second window, last sample launched at edge %0d", last_sample));
+        realign_at(last_sample + 4, 1);
+        note("realigned by one core cycle while the last sample issues");
+        begin_readout_count();
+        wait_readout(1);
+        check_counters();
     endtask
 
     // Main sequence
