@@ -30,6 +30,14 @@ the random data and timing (default 1), and ``+period_ns`` sets the core
 clock period (default 5.714 ns). A watchdog ends a run after 2 ms of
 simulated time.
 
+Some entries of the bench list also set Verilator's start state. With
+``+verilator+rand+reset+2`` every register and memory of the simulation
+starts from a random value, and ``+verilator+seed+N`` picks the values.
+``+verilator+rand+reset+1`` starts them all at ones. The list entry's seed
+is given after the one that the sign-off command adds, so it is the one that
+counts. The bench asserts ``rst_n`` 0.1 ns after time zero and judges no
+output before that, and it sets every variable of its own before use.
+
 To run the bench by hand, compile the RTL, the two bench files and the kit's
 SRAM model with ``-DFUNCTIONAL`` (``RM_IHPSG13_2P_1024x32_c2_bm_bist.v`` and
 ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``) using
@@ -225,13 +233,15 @@ Runs
        after that gate's last drain step, each for three core cycles. The
        sample data stays the same across both, and beam 6 has a different
        product in each phase. Every frame and every beam of the steady span
-       must match the model.
+       must match the model. A second window follows, and a strobe four
+       sample periods after its last sample moves the neighbor by one core
+       cycle. That holds phase 0 for one core cycle while the last sample
+       of gate 63 is still being added.
      - Pulse sync outcomes (mismatch in the drain wait), Beam stream. DR-2.
 
-The first ten listed runs take about 5 s of simulation together (4.9 s, the
-sum of the runs' own wall times in bench-run-1), and the ``realign`` run
-adds about 0.4 s. Each integration with its readout takes about 11,000 sample
-periods.
+All twelve runs take about 9.5 s together at each level (the sum of the
+runs' own wall times in bench-run-3), of which the ``realign`` run takes
+1.2 s. Each integration with its readout takes about 11,000 sample periods.
 
 Figures
 =======
@@ -417,6 +427,130 @@ register pins for the whole handshake, and the registers are used only in
 the execute cycle and when the read data are taken, so they hold the same
 values then.
 
+Release 1.2
+-----------
+
+Release 1.2 starts part of the bench from unknown register values (R12). The
+RTL and the draw are those of release 1.1. Five entries of each level's list
+add a start state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Random start (``+verilator+rand+reset+2``)
+     - All ones (``+verilator+rand+reset+1``)
+   * - ``xcor_top``
+     - ``reset`` (seed 2), ``restart`` (seed 3), ``cases`` (seed 4),
+       ``release`` (seed 5)
+     - ``registers``
+   * - ``xcor_slice``
+     - ``reset`` (seed 6), ``cases`` (seed 7), ``backpressure`` (seed 8),
+       ``realign`` (seed 9)
+     - ``restart``
+
+The other runs start from zeros. Note that the mutant check has always run
+every entry a second time from all ones, so the survivors of release 1.1
+had already been tried from that state.
+
+A copy of the bench built with the sign-off command's options showed which
+values a start state reaches. Every register of the RTL starts random, except
+those that Verilator (5.046) holds in the temporary of their module's output
+port. Those start at zero whatever the plusargs: ``history_b`` of the beam
+history, the banks' ``word_i`` and ``word_q``, and the beamformer's sums
+(``sum_i`` and ``sum_q``). Each SRAM model starts with one random word, the
+same at every address, and a different word in each macro. The bench cannot
+reach inside the design to change either. The mutant check simulates a
+netlist of the design, in which those registers start from the same random
+values or ones as every other. The reset run fills the memories with real
+sums through the ports before its integration over the stale accumulators.
+
+All 24 runs pass (bench-run-3). Every run also passes from ten further
+random starts (seeds 2 to 11) and from all ones on the sign-off command's own
+build of bench-run-3, 132 runs in bench-start-1. The random starts found no
+fault in the design or the bench. Coverage is that of release 1.1 at both
+levels (bench-cov-3).
+
+The mutant figures before and after release 1.2's bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Level
+     - Runs
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - ``xcor_top``
+     - bench-mut-3, bench-mut-4
+     - 26 of 30
+     - 16 of 20
+     - 26 of 30
+     - 16 of 20
+   * - ``xcor_slice``
+     - bench-mut-3, bench-mut-4
+     - 26 of 30
+     - 14 of 20
+     - 26 of 30
+     - 15 of 20
+
+The second window of the ``realign`` run catches ``phase_step`` stuck at 1 in
+``issue`` (``xcor_lag_array``). A strobe four sample periods after the last
+sample of the window is taken in the drain wait, and it holds phase 0 for one
+core cycle while that sample's pairs 2 and 3 are still to be added. The
+mutant issues pair 2 again in the held cycle, and every pair of gate 63 then
+reads wrong. The strobe is taken after the window has ended, so only the
+clocks are realigned, while the last sample is still in the history. The
+holds of the first window come after that sample has left the history.
+
+No sequence at the ports shows the other survivors. The sequences tried are
+the random and all-ones starts above, resets in mid-window, mid-drain and
+mid-readout with a request held through them (``reset``), releases at each
+of the four phases (``phase``) and one core cycle before a sample edge
+(``release``), and alignment holds of one, two and three core cycles in
+phases 0 and 2, in a window, in the drain and in the readout (``phase``,
+``cases``, ``realign``). The reasons are these:
+
+* ``operand_valid`` and ``product_valid`` without reset (slice). Both are
+  clocked by the free-running core clock and load ``issue`` and
+  ``operand_valid``, which reset holds low, so they are low from the first
+  core edge in reset. The slice's reset passes the synchronizer and lasts at
+  least four core edges, whatever the width of the ``rst_n`` pulse.
+* ``history_b``, ``history_sample`` and ``ring_i`` without reset (slice, and
+  ``history_b`` at the top). Their clock gates stay closed in reset, so they
+  keep any value through it. ``history_b`` is shifted out before the first
+  product issues, because the window's lead lasts at least ``LAGS`` + 2
+  sample periods. A stale ``history_sample`` issues pairs only until the
+  history next loads, from a history that reset cleared, and adds zero to a
+  ring that reset cleared. ``ring_i`` is loaded afresh by the first sample of
+  every gate, before any sum leaves it.
+* ``history_gate_end`` stuck at 1 in the load of ``copy_gate`` and
+  ``copy_first`` (slice). The held registers take them three core cycles
+  after the gate's last pair 3 issue, and the next pair 3 issue comes at
+  least four core cycles later, because a hold only lengthens phase 0 or 2.
+* ``draining`` stuck at 1 in the load of the drain sums (slice) and of
+  ``drain_first`` (top). The drain registers then also load at the drain
+  steps outside a drain, while ``drain_valid`` stays low, so no bank reads.
+  In every period, holds included, a bank takes the address and addend of a
+  drain read at the ``clk_acc`` edge that ends phase 1, before the next
+  drain step at the end of phase 2.
+* ``access_load`` stuck at 1 (top). The access registers then follow the
+  pins at every core edge. You must hold ``reg_addr``, ``reg_write`` and
+  ``reg_wdata`` from the rise of ``reg_req`` until you see ``reg_ack`` high
+  (C0 + 11), and the registers are used only up to C0 + 7. The bench changes
+  all three to random values right after every acknowledge.
+* The ingest's ``sample_data`` without reset and its second reset stage
+  stuck high, the sequencer's second reset stage without reset, bit 0 of
+  ``seq_gate``, and the bank write address loading at the read edge (top).
+  The reasons of release 1.0 above hold from a random start too. The
+  sequencer's second stage is low from the first core edge after ``rst_n``
+  falls, because the first synchronizer holds its input low until two core
+  edges after ``rst_n`` rises.
+* One macro's clock inverted (slice, all modules), as in release 1.0.
+
 Resolved failures
 =================
 
@@ -495,7 +629,9 @@ level alone, since ``clk_acc`` does not run in reset. From a random start a
 simulation can therefore leave one bank write pending at the first ``clk_acc``
 edge after release. It writes a word that the first pulse of every
 integration overwrites, and no run has shown an error from it, but no run
-checks that write either.
+checks that write either. Since release 1.2, five runs of each level also
+start the RTL from random values or all ones (Release 1.2, under Coverage and
+mutants).
 
 Scan shift
 ==========
@@ -551,5 +687,12 @@ close to a strobe, or a commit on the start edge of an integration. The
 specification leaves the order free in the last two. Beams formed while the
 clocks realign are compared only in the ``realign`` run's steady span.
 Elsewhere the bench cannot tell which edge captured each set.
+No run launches a mismatch strobe one to three sample periods after the last
+sample of an integration's last window. The specification has that window
+still running when the sequencer takes a strobe launched one or two periods
+after that sample, so the integration is abandoned, and it takes one
+launched three periods after on the edge at which the window ends. The model
+takes all three as a realignment in the drain wait, and it must follow the
+specification there before a run may use these spacings.
 Scan shift is checked by its own simulation, and the ``clk_acc`` period by
 assertions in the RTL, which ``make assertions`` runs.

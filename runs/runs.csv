@@ -121,3 +121,12 @@ handoff-6,xcor_top,hand-off,,,,,,,,views of slice-route-13 and top-route-24 writ
 abstracts-3,xcor_top,hand-off,,,,,,,,release 1.1's abstracts and pin order tables (handoff-6) against 1.0's (handoff-3): outline; 217 and 363 pins; 272 and 777 shapes; 236 and 451 rows; none different
 slice-release-5,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of 3acbd08 beside signoff-time-5: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
 top-release-3,xcor_top,release,0.142,,0.088,,0,477349,28893,signoff run --release on top-route-24 in the clean checkout of 3acbd08 beside signoff-time-5: SIGNOFF PASS (31 checks; release bars; record 20 of 20)
+bench-mut-3,xcor_top,mutants,,,,,,,,release 1.1 RTL and bench at a8152d0 before the random starts; 26 of 30 caught over all modules and 16 of 20 in control logic (3 and 2 proved equivalent); the survivors of release 1.1
+bench-mut-3,xcor_slice,mutants,,,,,,,,release 1.1 RTL and bench at a8152d0 before the random starts; 26 of 30 caught over all modules and 14 of 20 in control logic (3 proved equivalent; 1 and 1 set aside); the survivors of release 1.1
+bench-run-3,xcor_top,bench,,,,,,,,twelve runs; reset restart cases and release from random starts (seeds 2 to 5) and registers from all ones; the realign run has a second window with a one-cycle hold four periods after its last sample; all pass in 9.4 s of run time
+bench-run-3,xcor_slice,bench,,,,,,,,twelve runs; reset cases backpressure and realign from random starts (seeds 6 to 9) and restart from all ones; all pass in 9.5 s of run time
+bench-start-1,xcor_top,bench,,,,,,,,every run of bench-run-3 on its own build from random starts with seeds 2 to 11 and from all ones; 132 of 132 pass
+bench-mut-4,xcor_top,mutants,,,,,,,,bench of bench-run-3; 26 of 30 caught over all modules and 16 of 20 in control logic (3 and 2 proved equivalent); same draw and survivors as bench-mut-3
+bench-mut-4,xcor_slice,mutants,,,,,,,,bench of bench-run-3; 26 of 30 caught over all modules and 15 of 20 in control logic; the realign run's second window catches phase_step stuck at 1 in issue
+bench-cov-3,xcor_top,coverage,,,,,,,,bench of bench-run-3; lines 100% (708 of 708) and branches 99.6% (273 of 274); the mismatch count held at its maximum is not reached
+bench-cov-3,xcor_slice,coverage,,,,,,,,bench of bench-run-3 through the top's testbench; lines 100% (209 of 209) and branches 100% (61 of 61)
