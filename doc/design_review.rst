@@ -388,10 +388,21 @@ of the fix showed two more, R-4 and R-5, both fixed.
        ``history_sample``, ``ring_i``, ``operand_valid`` and
        ``product_valid``. The last two are valid flags.
      - medium
-     - Open. The bench is locked for release 1.1; a run from unknown or
-       random register values is added once the bench may change again,
-       after 1.1.
-     - The mutant reports of slice-signoff-10.
+     - Closed in release 1.2. Five runs of each level start the RTL from
+       random values or all ones, and every run passes (bench-run-3), as
+       does each run from ten more random starts and from all ones
+       (bench-start-1). The five lost resets still survive from those
+       starts, because each register is written again, or cleared by the
+       free-running clock, before any sum reaches a bank. Every surviving
+       control mutant of both levels has the port sequences tried and its
+       reason in Verification (Release 1.2), and the ``realign`` run's
+       second window now catches ``phase_step`` stuck at 1 (slice control
+       mutants 15 of 20, bench-mut-4). In the sign-off command's RTL build
+       Verilator starts ``history_b``, the banks' word registers and the
+       beamformer's sums at zero whatever the start state; the mutant
+       check's netlist starts them like every other register.
+     - The mutant reports of slice-signoff-10; bench-run-3;
+       bench-start-1; bench-mut-3 and bench-mut-4.
    * - R-4
      - A register group whose registers sit beside every slice has a gated
        tree across the die. With every output driven from its pin, the
@@ -422,6 +433,42 @@ of the fix showed two more, R-4 and R-5, both fixed.
        second round. Giving the check the gates at the pins alone had
        found 12 nets that the router's repair could not mend.
      - outputs-1 (T21 to T23); signoff-time-5.
+
+Review of release 1.1
+=====================
+
+The review of release 1.1 (read at a8152d0) found the hand-off constraints
+tied to the sign-off command, R13 below, and kept R12 open for the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The hand-off constraints cannot be read without the sign-off
+       command. ``xcor_top_func.sdc`` set the mode in a Tcl variable and
+       read ``xcor_top.sdc``, which sources the sign-off command's own
+       ``sdc.tcl``, finds the ``clk_smp`` gate with a loop over cells and
+       picks its budget reference register in a proc that calls one
+       timer's internal commands. In a timer session on a machine without
+       the sign-off command it stops at its ``source`` line.
+     - high
+     - ``make handoff`` writes ``NAME_func.sdc`` and ``NAME_shift.sdc`` of
+       both levels as plain SDC, from a session that times the mode on the
+       routed layout at the slow and fast corners: every command that the
+       constraints' top level runs, with objects, budgets and mode choices
+       resolved, and each exception's reason above it. The source copy and
+       the wrappers are gone. The hand-off netlist keeps the antenna
+       diodes, whose pins the SPEF names.
+     - constraints-1; ``make handoff-check`` (every clock pair and port
+       group within 0.005 ns of the source constraints, OpenSTA reads
+       every file without a warning); ``make handoff-cases`` (a file
+       without the ``smp_sync`` multicycle path fails).
 
 State of the checks
 ===================

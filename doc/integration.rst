@@ -191,7 +191,7 @@ In a session of one corner, as sign-off times, the source constraints pick
 the register nearest that corner's own mean. The plain files keep the
 register of both corners, so their budgets there differ from the source
 constraints' by that register's distance from each corner's mean
-(handoff-7 gives the figures). Time each corner in a session of its own for
+(constraints-1 gives the figures). Time each corner in a session of its own for
 sign-off figures: with several corners in one session, a generated clock's
 latency mixes the corners.
 
