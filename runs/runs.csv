@@ -130,3 +130,8 @@ bench-mut-4,xcor_top,mutants,,,,,,,,bench of bench-run-3; 26 of 30 caught over a
 bench-mut-4,xcor_slice,mutants,,,,,,,,bench of bench-run-3; 26 of 30 caught over all modules and 15 of 20 in control logic; the realign run's second window catches phase_step stuck at 1 in issue
 bench-cov-3,xcor_top,coverage,,,,,,,,bench of bench-run-3; lines 100% (708 of 708) and branches 99.6% (273 of 274); the mismatch count held at its maximum is not reached
 bench-cov-3,xcor_slice,coverage,,,,,,,,bench of bench-run-3 through the top's testbench; lines 100% (209 of 209) and branches 100% (61 of 61)
+constraints-1,xcor_top,hand-off,,,,,,,,plain constraints of both levels and modes on slice-route-13 and top-route-24: resolved at the slow corner they read up to 0.093 ns off at the fast corner; written and compared in sessions of both corners they agree to 0.0000 ns; one-corner sessions differ by 0.004 to 0.044 ns; OpenSTA reads them without a warning once the netlist keeps the antenna diodes
+signoff-time-6,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of d9de928 (plain constraints; 1.1 bench): 62.4 min; both sign-offs pass; every own check passes; layouts equal to 1.1's (same DEF; same GDS content); status 0
+slice-signoff-14,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of d9de928 (signoff-time-6): SIGNOFF PASS (30 checks); 14.73 mW; figures those of slice-signoff-13
+top-signoff-17,xcor_top,sign-off,0.142,,0.088,,0,477349,28893,in make signoff from a clean checkout of d9de928 (signoff-time-6): SIGNOFF PASS (31 checks); 95.07 mW; figures those of top-signoff-16
+handoff-7,xcor_top,hand-off,,,,,,,,views and plain constraints of the rebuilt slice-route-13 and top-route-24 in signoff-time-6: the twelve Liberty views the same files as handoff-6; every plain file within 0.0000 ns of the source constraints; PASSED
