@@ -397,7 +397,8 @@ of the fix showed two more, R-4 and R-5, both fixed.
        control mutant of both levels has the port sequences tried and its
        reason in Verification (Release 1.2), and the ``realign`` run's
        second window now catches ``phase_step`` stuck at 1 (slice control
-       mutants 15 of 20, bench-mut-4). In the sign-off command's RTL build
+       mutants 15 of 20, bench-mut-4 and slice-signoff-15). In the
+       sign-off command's RTL build
        Verilator starts ``history_b``, the banks' word registers and the
        beamformer's sums at zero whatever the start state; the mutant
        check's netlist starts them like every other register.
@@ -465,9 +466,11 @@ tied to the sign-off command, R13 below, and kept R12 open for the bench.
        resolved, and each exception's reason above it. The source copy and
        the wrappers are gone. The hand-off netlist keeps the antenna
        diodes, whose pins the SPEF names.
-     - constraints-1; ``make handoff-check`` (every clock pair and port
-       group within 0.005 ns of the source constraints, OpenSTA reads
-       every file without a warning); ``make handoff-cases`` (a file
+       Closed in release 1.2: every file agrees with its source to
+       0.0000 ns in handoff-8 (signoff-time-7).
+     - constraints-1; handoff-8; ``make handoff-check`` (every clock pair
+       and port group within 0.005 ns of the source constraints, OpenSTA
+       reads every file without a warning); ``make handoff-cases`` (a file
        without the ``smp_sync`` multicycle path fails).
 
 State of the checks
@@ -485,9 +488,12 @@ candidate passes both sign-offs from a clean checkout (signoff-time-3), but
 not its hand-off check (R-3). Release 1.1, with every output driven from its
 pin (R11), passes both sign-offs, every project check (the hand-off check
 included) and the release bars from a clean checkout of 3acbd08
-(signoff-time-5, release-3). The pending list holds only the project's own
-rows: C-5 and the top's own power target of release 1.1, which three
-attempts missed (gating-1).
+(signoff-time-5, release-3). Release 1.2, with plain hand-off constraints
+(R13) and a bench that starts from random register values (R12), rebuilds
+1.1's layouts exactly and passes both sign-offs, every project check and the
+release bars from a clean checkout of 0978022 (signoff-time-7, release-4).
+The pending list holds only the project's own rows: C-5 and the top's own
+power target of release 1.1, which three attempts missed (gating-1).
 
 Figures rechecked without a fault
 =================================

@@ -13,8 +13,8 @@ ports and registers do is specified in the Foothill-XCOR interface
 specification, and the design behind them in the Foothill-XCOR
 specification.
 
-The block has one release and one candidate for the next. Keep release 1.0's views until
-release 1.1 is declared:
+The block has three releases. Use release 1.2, whose layouts, timing views
+and abstracts are those of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +31,6 @@ release 1.1 is declared:
        slice-signoff-9 and top-signoff-11 pass with every project check.
        ``signoff run --release`` passed on both levels (slice-release-2,
        top-release-1, release-1).
-   * - 1.1 (candidate)
-     - e3d0f35
-     - slice-route-12, top-route-22
-     - ``make signoff`` from a clean checkout (signoff-time-3):
-       slice-signoff-10 and top-signoff-12 give SIGNOFF PASS. The
-       hand-off check (handoff-4) fails on 11 Liberty arcs; release 1.1
-       replaces it.
    * - 1.1
      - 3acbd08
      - slice-route-13, top-route-24
@@ -46,6 +39,22 @@ release 1.1 is declared:
        project check passes, the hand-off check (handoff-6) included.
        ``signoff run --release`` passed on both levels (slice-release-5,
        top-release-3, release-3).
+   * - 1.2
+     - 0978022
+     - slice-route-13, top-route-24, rebuilt the same
+     - ``make signoff`` from a clean checkout (signoff-time-7):
+       slice-signoff-15 and top-signoff-18 give SIGNOFF PASS, and every
+       project check passes, the hand-off check with its constraint
+       comparison (handoff-8) included. ``signoff run --release`` passed
+       on both levels (slice-release-6, top-release-4, release-4).
+
+Release 1.2 changes no RTL, source constraint or layout script, and both
+layouts come out as those of 1.1: the same DEF, the same GDS content, the
+same Liberty views and the same abstracts (abstracts-4). It hands off
+plain constraints in place of the wrappers of 1.1, which needed the
+sign-off command (see Hand-off views), and a netlist that keeps the antenna
+diodes, whose pins the SPEF names. Its testbench starts part of its runs
+from random register values.
 
 Release 1.1 keeps the outline, the pins and the pin order of release 1.0, so
 a chip floorplan made for 1.0 takes it unchanged. abstracts-3 compares the
@@ -72,8 +81,7 @@ runs, the feed points and the hand-off check passed in the same run, which
 ended with status 0. The slice's utilization check, which ``make signoff``
 runs as a listed miss, read 45.7% against the 52% of RTL freeze.
 ``signoff run --release`` then passed on both levels (slice-release-5,
-top-release-3). The 1.1 candidate (e3d0f35) passed both sign-offs in
-signoff-time-3 but failed its hand-off check; release 1.1 replaces it.
+top-release-3).
 
 The items open in the project's pending list, with their figures, are the
 top's own power target (see Power) and the flow's own wire figures.

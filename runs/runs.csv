@@ -135,3 +135,10 @@ signoff-time-6,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean chec
 slice-signoff-14,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of d9de928 (signoff-time-6): SIGNOFF PASS (30 checks); 14.73 mW; figures those of slice-signoff-13
 top-signoff-17,xcor_top,sign-off,0.142,,0.088,,0,477349,28893,in make signoff from a clean checkout of d9de928 (signoff-time-6): SIGNOFF PASS (31 checks); 95.07 mW; figures those of top-signoff-16
 handoff-7,xcor_top,hand-off,,,,,,,,views and plain constraints of the rebuilt slice-route-13 and top-route-24 in signoff-time-6: the twelve Liberty views the same files as handoff-6; every plain file within 0.0000 ns of the source constraints; PASSED
+signoff-time-7,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of 0978022 (release 1.2): 70.1 min beside CI and release-4; both sign-offs pass; every own check passes with the constraint comparison; layouts equal to 1.1's; status 0
+slice-signoff-15,xcor_slice,sign-off,0.310,0.000,0.076,0,0,382477,18757,in make signoff from a clean checkout of 0978022 (signoff-time-7): SIGNOFF PASS (30 checks); 14.73 mW; IR 0.097%; mutants 26 of 30 and 15 of 20; record 17 of 17
+top-signoff-18,xcor_top,sign-off,0.142,,0.088,,0,477349,28893,in make signoff from a clean checkout of 0978022 (signoff-time-7): SIGNOFF PASS (31 checks); 95.07 mW with the slices and 36.14 mW own; IR 0.197%; mutants 26 of 30 and 16 of 20; record 20 of 20
+handoff-8,xcor_top,hand-off,,,,,,,,views and plain constraints of the rebuilt slice-route-13 and top-route-24 in signoff-time-7: every view within 0.068 ns of sign-off; every plain file within 0.0000 ns of the source constraints; OpenSTA reads every hand-off file without a warning; PASSED
+abstracts-4,xcor_top,hand-off,,,,,,,,release 1.2's abstracts and pin order tables (handoff-8) against 1.1's (handoff-6): the same files; make abstract-compare passes
+slice-release-6,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of 0978022 beside signoff-time-7: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
+top-release-4,xcor_top,release,0.142,,0.088,,0,477349,28893,signoff run --release on top-route-24 in the clean checkout of 0978022 beside signoff-time-7: SIGNOFF PASS (31 checks; release bars; record 20 of 20)

@@ -20,15 +20,16 @@ release 1.1, drawn by `make pictures`.
 |---|---|---|---|
 | 1.0 | 26a5d06 | slice-route-11, top-route-21 | the design at RTL freeze (commit 977ce45), signed off by signoff-time-2 and release-1 |
 | 1.1 | 3acbd08 | slice-route-13, top-route-24 | 1.0's function, outline, pins and pin order, with register clock gates for power, the pulse-sync window widened (review finding R10), shift-mode timing views (R9) and every output driven from a buffer beside its pin (R11); signed off by signoff-time-5 and release-3 |
+| 1.2 | 0978022 | slice-route-13, top-route-24 (rebuilt, the same) | 1.1's design and layouts, with plain SDC in the hand-off (R13), the antenna diodes in the hand-off netlist, and a bench that starts from random register values (R12); signed off by signoff-time-7 and release-4 |
 
-Each builds from its own commit with `make signoff THREADS=8`. Commits after 3acbd08 add records and
+Each builds from its own commit with `make signoff THREADS=8`. Commits after 0978022 add records and
 documents, which no build step reads. The 1.1 candidate of the previous round (e3d0f35, slice-route-12
 and top-route-22) passed both sign-offs but failed its hand-off check (views-1); release 1.1 replaces
 it. The outlines are those of RTL freeze, which the specification's limits hold as goals:
 
 | Level | Outline | Core | Utilization |
 |---|---|---|---|
-| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.7% in 1.1 (slice-route-13), with the same outline and fewer cells |
+| `xcor_slice` | 960 x 1,999.62 um | (4.8, 3.78) to (955.2, 1,995.84) um, 527 rows | 52.3% of the core less the memories in 1.0 (slice-route-11); 45.7% in 1.1 and 1.2 (slice-route-13), with the same outline and fewer cells |
 | `xcor_top` | 4,400 x 2,199.62 um | slices at x = 320 + 1,000 k um, y = 100 um | channels between slices 40 um |
 
 Release 1.1 changes the RTL for power, each change named in its commit with its reason from the power
@@ -39,107 +40,112 @@ Register clock gates, lists every group.
 
 ## Status
 
-**Release 1.1 is declared at commit 3acbd08.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
-checkout of 3acbd08 (run signoff-time-5, 55 minutes) built both levels from RTL (slice-route-13,
-top-route-24), gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-13, 30 checks) and for `xcor_top`
-(top-signoff-16, 31 checks), both record checks within 2% of `runs/signoff.csv` (17 of 17 and 20 of
-20), and ended with status 0: every check of the project's own passed in the same run, the hand-off
-check included (handoff-6). `signoff run --release` then passed on both levels in the same checkout
-(slice-release-5, top-release-3, `runs/release-3.rst`). The abstracts equal release 1.0's in outline,
-pins and pin order (abstracts-3). Release 1.0 (26a5d06) stays beside it in the tables below.
+**Release 1.2 is declared at commit 0978022.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
+checkout of 0978022 (run signoff-time-7) rebuilt both levels from RTL, gave `SIGNOFF PASS` for
+`xcor_slice` (slice-signoff-15, 30 checks) and for `xcor_top` (top-signoff-18, 31 checks), and ended
+with status 0: every check of the project's own passed in the same run, the hand-off check with its new
+constraint comparison included (handoff-8). `signoff run --release` then passed on both levels
+(slice-release-6, top-release-4, `runs/release-4.rst`). Releases 1.1 (3acbd08) and 1.0 (26a5d06) stay
+beside it in the tables below.
 
-What the round changed, each in a commit of its own with its reason:
+Release 1.2 changes no RTL, source constraint or layout script. Both layouts came out equal to 1.1's at
+`THREADS=8`: the same final DEF at each level, the same cells and shapes in each GDS (only the header's
+date differs), the same twelve Liberty views, and the same abstracts and pin order (abstracts-4). Its
+sign-off figures are therefore those of 1.1. What the round changed, each in a commit of its own:
 
-- **Every output is driven from a buffer beside its pin** (review finding R11): the smallest buffer
-  whose slow-corner slew into the constraints' port load stays at 0.12 ns (buf_2 on the slice, buf_1
-  on the top), and at the top held on a free site of the nearest row. `make output-drive` checks it:
-  the slice's 66 outputs stand 11 to 30 um from their pins, the top's 191 within 15.2 um.
-- **The hand-off check reads sign-off's output arrivals as the timer does** (commit 40b0575). Up to the
-  candidate it took the reference arrival with the wrong derate. `runs/views-1.rst` traces the
-  candidate's 11 failing arcs to output drivers 742 to 1,366 um from their pins. In release 1.1 every
-  view agrees with sign-off within 0.068 ns, and every clock-to-output arc within 0.039 ns.
-- **The top's flow closes with the new drive** (`runs/outputs-1.rst`, 23 trial layouts): the ECO's
-  pulse-sync step may put one cell on the capture flop's clock; a gated group's stray registers are
-  brought to their group before the tree (the read path's pair copies had made `clk_core`'s skew
-  1.396 ns); the ECO leaves slice-launched paths to their data path and runs a second round; a new
-  output net takes its port's name; and an ECO step puts a buffer beside each slice input whose top
-  wire the antenna rule would fail with the gate counted at the pin (16 of them).
+- **The hand-off constraints are plain SDC** (review finding R13). `make handoff` writes
+  `NAME_func.sdc` and `NAME_shift.sdc` of both levels from a session that times the mode on the routed
+  layout at the slow and fast corners: clocks, generated clocks, uncertainty and derates, case
+  analysis, port delays with their reference register named, loads and driving cells, and every
+  exception with its reason above it, with no `source` line, proc, variable or loop. `make
+  handoff-check` times each file against the source constraints in fresh sessions of netlist, Liberty
+  and SPEF: every clock pair and port group agrees to 0.0000 ns (within 0.005 ns required), and
+  OpenSTA reads every file without a warning (`runs/constraints-1.rst`). The files no longer need the
+  sign-off command.
+- **The hand-off netlist keeps the antenna diodes**, whose pins the SPEF names. Without them a timing
+  session of the top reported 1,051 missing pins.
+- **Five bench runs of each level start from random register values or all ones** (R12). All 24 runs
+  pass, as do 132 runs from ten more seeds and all ones (bench-start-1). A second window in the
+  `realign` run catches `phase_step` stuck at 1 (the slice's control mutants 14 to 15 of 20), and every
+  other surviving control mutant of both levels has the port sequences tried and its reason in
+  `doc/verification.rst`.
 
 The slice's utilization is reported beside its target of RTL freeze, a listed miss, and the top's own
 power misses its target by 0.34 mW; both stand under Open items.
 
 ## Targets and results
 
-Figures of 1.1 come from signoff-time-5 (slice-signoff-13, top-signoff-16 and the own checks of the
-same run, at 3acbd08), those of 1.0 from signoff-time-2 (slice-signoff-9, top-signoff-11). Power is
-sign-off's, on the workload's activity at the typical corner in functional mode. The 1.1 candidate's
-figures (e3d0f35) stand in `runs/signoff-time-3.rst`.
+Figures of 1.2 come from signoff-time-7 (slice-signoff-15, top-signoff-18 and the own checks of the
+same run, at 0978022), those of 1.1 from signoff-time-5 (slice-signoff-13, top-signoff-16 and the own
+checks of that run, at 3acbd08), those of 1.0 from signoff-time-2 (slice-signoff-9, top-signoff-11).
+Power is sign-off's, on the workload's activity at the typical corner in functional mode. Release 1.2
+rebuilt 1.1's layouts exactly, so its layout figures repeat 1.1's.
 
-| Target | Limit | 1.0 slice | 1.0 top | 1.1 slice | 1.1 top |
-|---|---|---|---|---|---|
-| Setup, slow corner, 5% OCV | at least 0 | +0.117 ns | +0.128 ns | +0.310 ns | +0.142 ns |
-| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | +0.076 ns | +0.088 ns |
-| Timing across the hierarchy, both modes and corners | no negative slack | | worst setup +0.082 ns, hold +0.056 ns | | worst setup +0.113 ns, hold +0.079 ns |
-| Clock-gate enables across the hierarchy | no negative slack | | | | 110 enables, setup +0.894 ns, hold +0.425 ns or more |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns | 1.20 to 1.67 ns | 2.39 to 3.19 ns |
-| Skew within each clock | at most 0.7 ns | 0.095, 0.417 ns | 0.525, 0.507, 0.588 ns | 0.180 ns (clk_core), 0.388 ns (clk_acc) | 0.439 ns (clk_core), 0.534 ns (clk_acc), 0.662 ns (clk_smp) |
-| Skew at crossing flops between related clocks | at most 0.7 ns | 0.417 ns | 0.438 ns | 0.468 ns | 0.534 ns |
-| `smp_sync` window for the neighbor's clock (R10) | 0.2 ns early and late at every corner | | 0.126 ns early, 0.378 ns late (slow) | | early 0.214, 0.261 and 0.251 ns, late 0.333, 0.539 and 0.665 ns (slow, typical, fast): met |
-| Static IR drop per rail | 1.5% per level | 0.115% | 0.238% | 0.097% | 0.197% at the same 484 feed points a net |
-| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW (1.1) | 38.32 mW | 44.72 mW own, 198.0 mW block | 14.73 mW (met) | 36.14 mW own (missed), 95.07 mW block (met) |
-| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | | 3 periods |
-| Lags per pair, lag product rate | 6 to 8; at least 16 pairs x lags per set | | 8; 128 per set | | 8; 128 per set |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes | | passes |
-| Die area (outline at freeze) | 1,919,640 and 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 |
-| Pins and pin order | those of 1.0 | | | the same (abstracts-3) | the same (abstracts-3) |
-| Output drive | a buffer beside each output's pin | | | 66 buf_2, 11 to 30 um from the pins | 191 buf_1, within 15.2 um |
-| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | within 0.040 ns (handoff-6) | within 0.068 ns (handoff-6) |
-| Slice utilization | 52% at RTL freeze | 52.3% | | 45.7% (listed miss) | |
-| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,453 logic cells |
-| DRC and LVS | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) |
-| Antenna | no violation | pass | pass | pass | pass |
-| Gate-level runs from random starts | pass | 24 runs | 24 runs | 24 runs | 24 runs |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 99.6% |
-| Mutants (all, control) | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 |
-| No control output unknown after reset | | | passes | | passes (`make four-state`) |
-| Assertions, every run from two start states | none fires | | 24 of 24 | | 24 of 24 |
-| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 |
+| Target | Limit | 1.0 slice | 1.0 top | 1.1 slice | 1.1 top | 1.2 slice | 1.2 top |
+|---|---|---|---|---|---|---|---|
+| Setup, slow corner, 5% OCV | at least 0 | +0.117 ns | +0.128 ns | +0.310 ns | +0.142 ns | +0.310 ns | +0.142 ns |
+| Hold, both modes, slow and fast | at least 0 | +0.052 ns | +0.091 ns | +0.076 ns | +0.088 ns | +0.076 ns | +0.088 ns |
+| Timing across the hierarchy, both modes and corners | no negative slack |  | worst setup +0.082 ns, hold +0.056 ns |  | worst setup +0.113 ns, hold +0.079 ns |  | worst setup +0.113 ns, hold +0.079 ns |
+| Clock-gate enables across the hierarchy | no negative slack |  |  |  | 110 enables, setup +0.894 ns, hold +0.425 ns or more |  | 110 enables, setup +0.894 ns, hold +0.425 ns or more |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.04 to 1.46 ns | 2.55 to 3.35 ns | 1.20 to 1.67 ns | 2.39 to 3.19 ns | 1.20 to 1.67 ns | 2.39 to 3.19 ns |
+| Skew within each clock | at most 0.7 ns | 0.095, 0.417 ns | 0.525, 0.507, 0.588 ns | 0.180 ns (clk_core), 0.388 ns (clk_acc) | 0.439 ns (clk_core), 0.534 ns (clk_acc), 0.662 ns (clk_smp) | 0.180 ns (clk_core), 0.388 ns (clk_acc) | 0.439 ns (clk_core), 0.534 ns (clk_acc), 0.662 ns (clk_smp) |
+| Skew at crossing flops between related clocks | at most 0.7 ns | 0.417 ns | 0.438 ns | 0.468 ns | 0.534 ns | 0.468 ns | 0.534 ns |
+| `smp_sync` window for the neighbor's clock (R10) | 0.2 ns early and late at every corner |  | 0.126 ns early, 0.378 ns late (slow) |  | early 0.214, 0.261 and 0.251 ns, late 0.333, 0.539 and 0.665 ns (slow, typical, fast): met |  | early 0.214, 0.261 and 0.251 ns, late 0.333, 0.539 and 0.665 ns (slow, typical, fast): met |
+| Static IR drop per rail | 1.5% per level | 0.115% | 0.238% | 0.097% | 0.197% at the same 484 feed points a net | 0.097% | 0.197% at the same 484 feed points a net |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW (1.1) | 38.32 mW | 44.72 mW own, 198.0 mW block | 14.73 mW (met) | 36.14 mW own (missed), 95.07 mW block (met) | 14.73 mW (met) | 36.14 mW own (missed), 95.07 mW block (met) |
+| Beam latency, pin to pin | at most 5 periods, fixed |  | 3 periods |  | 3 periods |  | 3 periods |
+| Lags per pair, lag product rate | 6 to 8; at least 16 pairs x lags per set |  | 8; 128 per set |  | 8; 128 per set |  | 8; 128 per set |
+| Phase after reset and pulse sync | same phase, periods never shortened |  | passes |  | passes |  | passes |
+| Die area (outline at freeze) | 1,919,640 and 9,678,400 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 | 1,919,635 um2 | 9,678,328 um2 |
+| Pins and pin order | those of 1.0 |  |  | the same (abstracts-3) | the same (abstracts-3) | the same (abstracts-4) | the same (abstracts-4) |
+| Output drive | a buffer beside each output's pin |  |  | 66 buf_2, 11 to 30 um from the pins | 191 buf_1, within 15.2 um | 66 buf_2, 11 to 30 um from the pins | 191 buf_1, within 15.2 um |
+| Hand-off views against sign-off | within 0.25 ns | within 0.055 ns | within 0.130 ns | within 0.040 ns (handoff-6) | within 0.068 ns (handoff-6) | within 0.040 ns (handoff-8) | within 0.068 ns (handoff-8) |
+| Hand-off constraints against the source constraints, every clock pair and port group | within 0.005 ns | | | | | 0.0000 ns, func and shift (handoff-8) | 0.0000 ns, func and shift (handoff-8) |
+| Bench runs from random starts or all ones | | | | | | 4 random, 1 all ones, all pass | 4 random, 1 all ones, all pass |
+| Slice utilization | 52% at RTL freeze | 52.3% |  | 45.7% (listed miss) |  | 45.7% (listed miss) |  |
+| Cells (planned, ceiling) | 18,500 and 37,000; top 15,000 and 30,000 | 18,358 logic cells | 20,840 logic cells | 13,081 logic cells | 18,453 logic cells | 13,081 logic cells | 18,453 logic cells |
+| DRC and LVS | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) | pass (main and extra rules) | pass (main rules, slices as black boxes) |
+| Antenna | no violation | pass | pass | pass | pass | pass | pass |
+| Gate-level runs from random starts | pass | 24 runs | 24 runs | 24 runs | 24 runs | 24 runs | 24 runs |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 99.6% | 100%, 100% | 100%, 99.6% |
+| Mutants (all, control) | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 |
+| No control output unknown after reset |  |  | passes |  | passes (`make four-state`) |  | passes (`make four-state`) |
+| Assertions, every run from two start states | none fires |  | 24 of 24 |  | 24 of 24 |  | 24 of 24 |
+| Scan shift through every chain at 25 MHz | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 |
 
 The `smp_sync` window is 0.1 ns (early) or 0.2 ns (late) plus the slack that the capture keeps beyond
-the constraints' widened window: flat timing at the slow and fast corners, top-signoff-16 at the
-typical corner. The top's own power is the block's less four times the slice's.
+the constraints' widened window: flat timing at the slow and fast corners, top-signoff-16 and
+top-signoff-18 at the typical corner. The top's own power is the block's less four times the slice's.
 
-Sign-off's checks are named in `runs/signoff-time-5.rst` and `runs/signoff-time-2.rst`, with excerpts
-of the reports. The records in `runs/` explain how each target was closed: `power-1` (where 1.0's power
+Sign-off's checks are named in `runs/signoff-time-7.rst`, `runs/signoff-time-5.rst` and
+`runs/signoff-time-2.rst`, with excerpts of the reports. The records in `runs/` explain how each target was closed: `power-1` (where 1.0's power
 went, and the load rates that chose the gates), `gating-1` (the trial layouts of 1.1: the gated trees,
 the pins and the pulse-sync window), `power-2` (1.1's power by group), `abstracts-1` (1.1's abstracts
 against 1.0's), `views-1` (why the candidate's views failed their check), `outputs-1` (the trial
 layouts with every output driven from its pin), `signoff-time-4` (the clean run that stopped at the
-top's structure check), `signoff-time-5` and `release-3` (release 1.1's sign-off and release bars), and
-for 1.0 `top-drc-2`, `top-route-20` and `flow-rc-1` to `flow-rc-3`.
+top's structure check), `signoff-time-5` and `release-3` (release 1.1's sign-off and release bars),
+`constraints-1` (the plain hand-off constraints and their comparison), `signoff-time-6` (the same
+layouts rebuilt with them, before the new bench), `signoff-time-7` and `release-4` (release 1.2's
+sign-off and release bars), and for 1.0 `top-drc-2`, `top-route-20` and `flow-rc-1` to `flow-rc-3`.
 
 ## Open items
 
-Four items are open. The first two stand in `signoff/pending` as project rows with their figures.
+Three items are open. The first two stand in `signoff/pending` as project rows with their figures.
 
 - **The top's own power misses its target.** 36.14 mW against 35.8 mW (`top_own_power`; 95.07 mW for
-  the block less four times the slice's 14.73 mW, top-signoff-16), 19% below release 1.0's 44.72 mW;
-  the candidate read 37.48 mW. Three attempts (gating-1 D, E, F) gated every register group that loads
-  on few edges, the register file's read path, and tried a tree of smaller buffers. What remains is
-  the beamformer's multiply-accumulators, which load on every core edge (about 21 mW with their logic
-  and repair buffers), the beam register copies on `clk_smp`, and the tree's trunk. The slice and the
-  block meet theirs.
+  the block less four times the slice's 14.73 mW, top-signoff-16 and top-signoff-18), 19% below
+  release 1.0's 44.72 mW. Three attempts (gating-1 D, E, F) gated every register group that loads on
+  few edges, the register file's read path, and tried a tree of smaller buffers. What remains is the
+  beamformer's multiply-accumulators, which load on every core edge (about 21 mW with their logic and
+  repair buffers), the beam register copies on `clk_smp`, and the tree's trunk. The slice and the block
+  meet theirs.
 - **The flow's own timing is not sign-off's** (`flow_wire_figures`, from release 1.0). The ECO on the
   corner extraction closes both levels, and three attempts at giving the flow sign-off's wire figures
   missed (flow-rc-1 to flow-rc-3).
-- **The bench never starts from unknown register values** (review finding R12). Five slice mutants
-  that remove a register's reset survive (`history_b`, `history_sample`, `ring_i`, `operand_valid`,
-  `product_valid`). The bench is locked for release 1.1; a run from unknown register values comes
-  after it.
-- **The slice's utilization is below its target of RTL freeze.** Release 1.1 keeps the frozen outline,
-  and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take 45.7% of
-  the core less the memories (slice-route-13) against 52.3% in 1.0. No cells were added to reach 52%.
-  `make utilization-slice` reports the figure, and `make signoff` lists it as a miss.
+- **The slice's utilization is below its target of RTL freeze.** Releases 1.1 and 1.2 keep the frozen
+  outline, and the clock gates removed about 2,400 feedback multiplexers, so its standard cells take
+  45.7% of the core less the memories (slice-route-13) against 52.3% in 1.0. No cells were added to
+  reach 52%. `make utilization-slice` reports the figure, and `make signoff` lists it as a miss.
 
 The tree's own power was reviewed (gating-1 F): a tree of buf_4 and buf_8 alone saved no power, since
 the wires' switching stays, and it raised the insertion delay by 0.4 ns and the skew to 0.80 ns.
@@ -166,8 +172,19 @@ Limits of what was checked, as the runs state them:
 - `clk_acc` does not run in reset, so the slice's `clk_acc` flops are cleared by the reset level
   alone (Foothill-XCOR interface specification, Resets). The gate-level runs from random start
   states pass with that.
-- Mutants that survive are argued redundant in `doc/verification.rst`, not proved. The slice's
-  control mutants stand at 14 of 20, on the bar of 70%.
+- Mutants that survive are argued redundant in `doc/verification.rst`, with the port sequences
+  tried, not proved. The slice's control mutants stand at 15 of 20, one above the bar of 70%.
+- In the sign-off command's RTL build, Verilator starts four register groups at zero whatever the
+  start state (`history_b`, the banks' word registers and the beamformer's sums), so the bench's
+  random starts reach them only in the mutant check's netlist. The bench's model takes a mismatch
+  strobe one to three periods after an integration's last sample as a realignment, where the
+  specification abandons the integration; no run uses those spacings.
+- The plain hand-off constraints name one budget reference register for both corners. In a timing
+  session of one corner the source constraints pick the register nearest that corner's own mean, and
+  the two differ there by 0.004 to 0.044 ns (`runs/constraints-1.rst`). The comparison that `make
+  handoff-check` makes uses sessions of both corners. At the top the budgets count the top's own
+  registers, whose `clk_core` mean lies 0.060 ns (slow) and 0.012 ns (fast) before sign-off's flat
+  mean; only the scan ports and shift mode count from that clock.
 - The slice inputs' gate areas that the top's ECO gives the router's antenna check are the largest
   that the slice's abstract gives for each pin, counted at the pin; sign-off's own check passed the
   result, but the 16 buffers that it added rest on the router's reading, not on sign-off's.
@@ -186,24 +203,24 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the testbench with mutants and coverage, takes the slice through synthesis, scan insertion and
 placement with its equivalence, floorplan, scan-shift and four-state checks, runs the bench with every
 assertion on, runs the early sign-off of both levels, and shows each of the project's own checks failing
-on a damaged input. It took 1,029 s (17.2 minutes) on four threads in a fresh clone of 3acbd08 with an
-empty home and build folder, with the top's sign-off and release runs of signoff-time-5 and release-3
-beside it, against the aim of 20 minutes.
+on a damaged input. It took 1,073 s (17.9 minutes) on four threads in a fresh clone of 0978022 with an
+empty home and build folder, with the layouts and the slice's sign-off of signoff-time-7 beside it,
+against the aim of 20 minutes.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make final-slice`, `make final-top` | each level from RTL to routed database, DEF and GDS under `build/`, through the ECO stage (`make eco-slice`, `make eco-top`) |
-| `make handoff` | GDS, LEF, functional and shift-mode Liberty and SPEF per corner, netlist, constraints and pin order of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, functional and shift-mode Liberty and SPEF per corner, netlist, plain SDC of each mode and pin order of both levels in `build/handoff/` |
 | `make signoff` | builds both levels to GDS, runs the slice's sign-off beside the top's layout and the project's own checks, then the top's sign-off, and writes and checks the hand-off views |
 | `make flat-timing` | timing across the hierarchy in both modes at the slow and fast corners, with skew within each clock and at every crossing flop, and the worst slack of each clock pair (`build/xcor_top/flat/clock_pairs.txt`) |
 | `make feed-points` | the top's IR feed points at the chip's TopMetal2 straps, held to the committed `signoff/xcor_top.feeds.toml` |
-| `make handoff-check` | each level's output drive (`make output-drive`), its abstract against its routed DEF and each mode's Liberty against its sign-off's port timing in that mode |
+| `make handoff-check` | each level's output drive (`make output-drive`), each mode's plain SDC against the source constraints (`make constraint-compare`), its abstract against its routed DEF and each mode's Liberty against its sign-off's port timing in that mode |
 | `make output-drive` | each output's driving cell, its distance to the pin and the slew at the pin on the slow corner's parasitics, failing where an output is not driven by a buffer beside its pin |
 | `make flat-cases`, `make handoff-cases`, `make feed-points-case`, `make assertion-cases` | each own check failing on a damaged input, as it must |
 | `make clock-slice`, `make scan-slice`, `make scan-top`, `make four-state`, `make assertions` | the clock, scan-shift, reset and assertion checks that the sign-off does not make |
-| `make utilization-slice` | the routed slice's standard-cell utilization, held to the 52% of RTL freeze within half a point (a listed miss in 1.1) |
+| `make utilization-slice` | the routed slice's standard-cell utilization, held to the 52% of RTL freeze within half a point (a listed miss in 1.1 and 1.2) |
 | `make power-groups`, `make load-rates`, `make power-slices` | power by group, clock and unit from a sign-off run, the register groups' load rates on the workload, and each slice copy's power on the top's workload |
 | `make pictures` | the layout pictures in `doc/img/` |
 
