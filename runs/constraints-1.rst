@@ -19,6 +19,27 @@ themselves (the ``set_propagated_clock`` of the mean-arrival helper) are left ou
 propagated once at the end. The top's functional file holds 39 commands, its shift file 20, the slice's
 26 and 22.
 
+An excerpt of the top's functional file from the release run (handoff-8)::
+
+    # Clocks
+    create_clock -name clk_core -period 5.714 [get_ports {clk_core}]
+    set_clock_uncertainty -setup 0.17 [get_clocks {clk_core}]
+    set_clock_uncertainty -hold 0.05 [get_clocks {clk_core}]
+
+    # Define clk_smp at the output of the top's clock gate, which passes one core edge in four
+    # (enabled in phase 3). It is timed against clk_core at the closest edges, with no exception.
+    create_generated_clock -name clk_smp -source [get_ports {clk_core}] -master_clock clk_core -edges {1 2 9} [get_pins {u_clock_gen.u_smp_gate.u_cell/GCLK}]
+    ...
+    # West pulse sync
+    set_input_delay -clock clk_smp -reference_pin [get_pins {u_ingest.sample_valid$_DFF_PP0_/CLK}] -max 10.5 [get_ports {smp_sync}]
+    set_input_delay -clock clk_smp -reference_pin [get_pins {u_ingest.sample_valid$_DFF_PP0_/CLK}] -min 5.9 [get_ports {smp_sync}]
+    ...
+    # Reset
+    # rst_n asserts asynchronously and reaches only the reset synchronizer in functional mode. Bound its
+    # delay to the synchronizer, and check no hold, because its release is retimed there.
+    set_max_delay 20 -ignore_clock_latency -from [get_ports {rst_n}]
+    set_false_path -hold -from [get_ports {rst_n}]
+
 The timer's own ``write_sdc`` was tried first. It gave one delay command per port bit, joined the
 register port's and ``rst_n``'s bounds into one command, whose two reasons then had no place, and wrote
 its own name into the file.
