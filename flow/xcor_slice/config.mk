@@ -27,11 +27,16 @@ export CORNERS = slow fast
 
 # Floorplan
 # 960 um wide, so that the slice and one 40 um channel span ten 100 um strap pitches of the top.
-# 527 rows of 3.78 um, with one row and ten sites kept free along the edges for the pins. The routed
-# standard cells take 52.3% of the core less the memories. Of the outlines tried at RTL freeze (523 to
-# 529 rows, 50.4% to 53.5%), this one comes nearest 52%, and it meets timing.
-export DIE_AREA = 0 0 960 1999.62
-export CORE_AREA = 4.8 3.78 955.2 1995.84
+# SLICE_ROWS rows of 3.78 um, with one row and ten sites kept free along the edges for the pins, so the
+# outline is SLICE_ROWS + 2 rows high. Releases 1.0 to 1.2 had 527 rows (960 x 1,999.62 um), chosen at RTL
+# freeze for 52.3% utilization; release 1.1's clock gates then took that to 45.7%. The derivative outline
+# has the row count whose routed standard cells come nearest 52% of the core less the memories, and which
+# meets timing (doc/plan.rst, Derivative outline).
+SLICE_ROWS = 499
+SLICE_ROW_HEIGHT = 3.78
+SLICE_HEIGHT := $(shell echo "($(SLICE_ROWS) + 2) * $(SLICE_ROW_HEIGHT)" | bc)
+export DIE_AREA = 0 0 960 $(SLICE_HEIGHT)
+export CORE_AREA = 4.8 $(SLICE_ROW_HEIGHT) 955.2 $(shell echo "($(SLICE_ROWS) + 1) * $(SLICE_ROW_HEIGHT)" | bc)
 export MAKE_TRACKS = $(SLICE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(SLICE_FLOW)/route_layers.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
