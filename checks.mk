@@ -12,8 +12,9 @@ equiv-slice: $(SLICE)/place.v
 	$(EQUIV_SCRIPT) xcor_slice $(SLICE)/equiv $< "$(SLICE_RTL)" "$(SLICE_LIBS_SLOW)"
 
 # Floorplan targets of the placed slice
-# The 52% utilization target joins at RTL freeze; until then the range only bounds the trial outline.
-SLICE_UTIL_RANGE ?= 35 60
+# The placed slice reads 48.8% on the derivative outline (slice-trial-1), about three points below the
+# routed figure, which make utilization-slice holds to 52%. The range catches a wrong outline early.
+SLICE_UTIL_RANGE ?= 48.3 49.3
 
 check-floorplan-slice: $(SLICE)/place.def
 	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$< LEVEL=xcor_slice CONFIG_MK=$(SLICE_FLOW)/config.mk \
@@ -86,3 +87,11 @@ feed-points-case:
 	else \
 		echo "feed-points-case: a ground without straps fails, as it must"; \
 	fi
+
+# Congestion map of the slice's global route
+# Usage per gcell from the router's guides against the tracks left by the layer adjustments, drawn and
+# summed for the bands, the east column and the macro column.
+.PHONY: congestion-slice
+
+congestion-slice: $(SLICE)/grt.def
+	python3 flow/congestion_map.py $< $(SLICE_RESULTS)/route.guide $(SLICE)/congestion.png
