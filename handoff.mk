@@ -281,22 +281,32 @@ output-drive-case:
 	$(call output_drive,xcor_slice,$(VIEW_CASES)/moved_output.odb,$(VIEW_CASES)/moved_output.rpt)
 
 # Abstracts against an earlier release's hand-off
-# OLD_HANDOFF names the earlier release's hand-off folder, written by make handoff at its own commit.
-# The outline, every pin's shapes and the pin order tables must be the same.
+# OLD_HANDOFF names the earlier release's hand-off folder, written by make handoff at its own commit. Each
+# abstract must have the planned outline, which follows the slice's row count, and keep every pin's name,
+# edge, order and size, its place along the north and south edges, and its distance from the edge. West
+# and east pins keep their order along the shorter edges. The pin order tables are held to the same.
+PLANNED_SLICE_ROWS := $(shell awk '$$1 == "SLICE_ROWS" {print $$3}' flow/xcor_slice/config.mk)
+PLANNED_SLICE_HEIGHT := $(shell echo "($(PLANNED_SLICE_ROWS) + 2) * 3.78" | bc)
+PLANNED_OUTLINE_xcor_slice = 960 $(PLANNED_SLICE_HEIGHT)
+PLANNED_OUTLINE_xcor_top = 4400 $(shell echo "$(PLANNED_SLICE_HEIGHT) + 200" | bc)
+
 .PHONY: abstract-compare abstract-compare-case
 
 abstract-compare: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).pins)
 	@test -n "$(OLD_HANDOFF)" || (echo "abstract-compare: set OLD_HANDOFF to the earlier release's hand-off folder"; exit 1)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
+		outline="$(PLANNED_OUTLINE_xcor_slice)"; [ $$level = xcor_top ] && outline="$(PLANNED_OUTLINE_xcor_top)"; \
 		python3 flow/compare_abstracts.py $(OLD_HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef \
-			--old-pins $(OLD_HANDOFF)/$$level/$$level.pins --new-pins $(HANDOFF)/$$level/$$level.pins || status=1; \
+			--old-pins $(OLD_HANDOFF)/$$level/$$level.pins --new-pins $(HANDOFF)/$$level/$$level.pins \
+			--outline $$outline || status=1; \
 	done; exit $$status
 
-# Show the comparison failing on a pin moved by 2 um
+# Show the comparison failing on a pin moved by 2 um along the north edge
 abstract-compare-case: $(HANDOFF)/xcor_slice/xcor_slice.lef
 	@mkdir -p $(VIEW_CASES)
 	python3 tests/cases/views/move_pin.py $< $(VIEW_CASES)/moved_for_compare.lef
-	@if python3 flow/compare_abstracts.py $< $(VIEW_CASES)/moved_for_compare.lef; then \
+	@if python3 flow/compare_abstracts.py $< $(VIEW_CASES)/moved_for_compare.lef \
+		--outline $(PLANNED_OUTLINE_xcor_slice); then \
 		echo "abstract-compare-case: the moved pin passed"; exit 1; \
 	else \
 		echo "abstract-compare-case: the moved pin fails the comparison, as it must"; \
