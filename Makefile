@@ -192,7 +192,7 @@ $(SLICE)/final.def: $(SLICE)/eco.def
 
 final-slice: $(SLICE)/final.def
 
-# Standard-cell utilization of the routed slice, fill left out, against the 52% of RTL freeze
+# Standard-cell utilization of the routed slice, fill left out, against the specification's 52%
 SLICE_UTIL_TARGET ?= 52
 SLICE_UTIL_TOLERANCE ?= 0.5
 
@@ -309,13 +309,8 @@ ci:
 # slice's sign-off then runs beside the top's layout and the own checks, and the top's sign-off follows,
 # because its LVS needs the slice's passing run. The hand-off views are written last and held to both
 # runs. The target fails at the end if any check failed.
-OWN_CHECKS = clock-slice scan-slice scan-top flat-timing four-state assertions feed-points
+OWN_CHECKS = clock-slice utilization-slice scan-slice scan-top flat-timing four-state assertions feed-points
 SIGNOFF_JOBS ?= 8
-
-# Checks that run and are reported, and whose miss is listed in the README with its reason
-# The slice's utilization target was applied when its outline was frozen. Release 1.1 keeps that outline
-# and has fewer cells, so the check reports the lower figure and does not fail the sign-off.
-LISTED_MISSES = utilization-slice
 
 signoff:
 	@echo "signoff: start $$(date -u +%FT%TZ)"
@@ -328,7 +323,6 @@ signoff:
 		> $(SIGNOFF_OUT)/xcor_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) final-top || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; done; \
-	for check in $(LISTED_MISSES); do $(MAKE) $$check || echo "signoff: $$check missed, a listed miss"; done; \
 	wait $$slice || status=1; \
 	tail -1 $(SIGNOFF_OUT)/xcor_slice.log; \
 	echo "signoff: xcor_top sign-off $$(date -u +%FT%TZ)"; \
