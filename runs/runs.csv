@@ -142,3 +142,7 @@ handoff-8,xcor_top,hand-off,,,,,,,,views and plain constraints of the rebuilt sl
 abstracts-4,xcor_top,hand-off,,,,,,,,release 1.2's abstracts and pin order tables (handoff-8) against 1.1's (handoff-6): the same files; make abstract-compare passes
 slice-release-6,xcor_slice,release,0.310,0.000,0.076,0,0,382477,18757,signoff run --release on slice-route-13 in the clean checkout of 0978022 beside signoff-time-7: SIGNOFF PASS (30 checks; release bars; record 17 of 17)
 top-release-4,xcor_top,release,0.142,,0.088,,0,477349,28893,signoff run --release on top-route-24 in the clean checkout of 0978022 beside signoff-time-7: SIGNOFF PASS (31 checks; release bars; record 20 of 20)
+slice-trial-1-498,xcor_slice,global route,0.090,0.000,0.195,1,,386505,19228,498 rows (960 x 1890.00 um) at THREADS=4 from d01dba9: utilization 48.8% placed and 52.8% at global route; detailed-routed clean at 52.8%; outside 52% +-0.5
+slice-trial-1-499,xcor_slice,global route,0.087,0.000,0.204,0,,382053,19096,499 rows (960 x 1893.78 um) at THREADS=4 from d01dba9: utilization 48.8% placed and 51.9% at global route; no overflow; chosen
+slice-trial-1-500,xcor_slice,global route,-0.320,-75.349,0.193,1,,379571,18869,500 rows (960 x 1897.56 um) at THREADS=4 from d01dba9: utilization 48.4% placed and 51.3% at global route; 927 reset-recovery ends failing; not routed
+slice-route-14,xcor_slice,routed,0.323,0.000,0.191,0,0,382069,19099,499 rows at THREADS=8 from d01dba9 (the same figures as slice-trial-1-499 at every stage to global route): ECO func slow +0.323 hold +0.191; fast hold +0.055; utilization 51.9% (make utilization-slice PASSED)
