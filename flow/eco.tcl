@@ -241,6 +241,83 @@ if {$step eq "find"} {
     route_changed $before $work
     extract_corner $work
 
+    # Speed up the late branches
+    # Registers placed away from the rest of their group, such as the register file's pair and active
+    # copies along the north strip, hang on long tree branches and came up to 0.6 ns after the median of
+    # the top's registers, and the next step would then delay all of clk_smp toward them. Each tree buffer
+    # of which at least half the registers are more than 0.3 ns after the median grows one size, round
+    # by round, on the present parasitics, and the changed cells are routed once at the end.
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set before [net_signatures]
+    global_route -start_incremental
+    set grown 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set arrivals [dict create]
+        foreach pin [all_registers -clock {clk_core clk_smp} -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF"} {
+                dict set arrivals [get_full_name $pin] $arrival
+            }
+        }
+        set sorted [lsort -real [dict values $arrivals]]
+        set middle [lindex $sorted [expr {[llength $sorted] / 2}]]
+        set late_counts [dict create]
+        set late 0
+        dict for {name arrival} $arrivals {
+            if {$arrival <= $middle + 0.3} {
+                continue
+            }
+            incr late
+            set net [[$block findITerm $name] getNet]
+            while {[set driver [$net getFirstOutput]] ne "NULL" \
+                    && [lsearch -exact $sizes [[[$driver getInst] getMaster] getName]] >= 0} {
+                dict incr late_counts [[$driver getInst] getName]
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        set round_grown 0
+        dict for {name count} $late_counts {
+            set inst [$block findInst $name]
+            set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$size == [llength $sizes] - 1} {
+                continue
+            }
+            set sinks 0
+            set nets [list [[$inst findITerm X] getNet]]
+            while {[llength $nets] > 0} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {[lsearch -exact $sizes [[$load getMaster] getName]] >= 0} {
+                        lappend nets [[$load findITerm X] getNet]
+                    } else {
+                        incr sinks
+                    }
+                }
+            }
+            if {$sinks > 0 && 2 * $count >= $sinks} {
+                replace_cell [get_cells $name] [get_lib_cells */[lindex $sizes [expr {$size + 1}]]]
+                incr round_grown
+            }
+        }
+        puts [format "eco: registers' clock median %.3f ns, latest %.3f ns, %d more than 0.3 ns late, %d tree cells grown" \
+            $middle [lindex $sorted end] $late $round_grown]
+        incr grown $round_grown
+        if {$round_grown == 0} {
+            break
+        }
+    }
+    if {$grown > 0} {
+        route_changed $before $work
+        extract_corner $work
+    } else {
+        global_route -end_incremental
+    }
+
     # Bring the early clk_smp registers within 0.62 ns of the latest
     # The strip's two ends still lead the beam register copies. A buffer goes in front of the registers
     # of each leaf net that reaches one of them too early, round by round. Each buffer also moves the
@@ -275,10 +352,51 @@ if {$step eq "find"} {
         extract_corner $work
     }
 
+    # Bring the early clk_core registers within 0.65 ns of the top's latest
+    # The flat skew of clk_core spans the top's registers on both clocks and the slices'. With the pair
+    # group's copies along the north strip last, the read port's and the multiply-accumulators' leaves
+    # stood 0.70 ns before them. A buffer goes in front of the flops of each top leaf net that is too early.
+    set bound 0.65
+    for {set round 1} {$round <= 4} {incr round} {
+        set latest -1e9
+        foreach pin [all_registers -clock {clk_core clk_smp} -clock_pins] {
+            if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        set early_nets [dict create]
+        set earliest 1e9
+        foreach pin [all_registers -clock clk_core -clock_pins] {
+            if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            set earliest [expr {min($earliest, $arrival)}]
+            if {$latest - $arrival > $bound} {
+                set net [[$block findITerm [get_full_name $pin]] getNet]
+                dict lappend early_nets [$net getName] $pin
+            }
+        }
+        puts [format "eco: top flops on clk_core from %.3f ns, latest on either clock %.3f ns, %d leaf nets early" \
+            $earliest $latest [dict size $early_nets]]
+        if {[dict size $early_nets] == 0} {
+            break
+        }
+        set before [net_signatures]
+        global_route -start_incremental
+        dict for {name loads} $early_nets {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name core_balance -net_name core_balance
+        }
+        route_changed $before $work
+        extract_corner $work
+    }
+
     # Balance the slices' clock pins
     # clk_acc's skew across the four slices is the spread of their clk_core pins plus the skew inside one
     # slice (0.39 ns). The tree builder balances the pins on estimated wires only, and the routed spread
     # is up to 0.35 ns, so each early pin gets buffers until all four lie within 0.1 ns of the latest.
+    # A pin also gets one while the slice's registers, taken at the mean latency of its clock view, would
+    # stand more than 0.65 ns before the top's latest flop, which the flat skew of clk_core counts too.
     set slice_clocks [get_pins u_slice*/clk_core]
     if {[llength $slice_clocks] != 4} {
         error "eco.tcl: expected four slice clock pins, found [llength $slice_clocks]"
@@ -289,8 +407,16 @@ if {$step eq "find"} {
             dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
         }
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-        set early [dict keys [dict filter $arrivals script {name arrival} {expr {$latest - $arrival > 0.1}}]]
-        puts "eco: slice clock arrivals [dict map {name arrival} $arrivals {format %.3f $arrival}]"
+        set top_latest -1e9
+        foreach pin [all_registers -clock {clk_core clk_smp} -clock_pins] {
+            if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set top_latest [expr {max($top_latest, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        set floor [expr {$top_latest - 0.65 - [dict get $::slice_clock_latency clk_core latency]}]
+        set early [dict keys [dict filter $arrivals script {name arrival} \
+            {expr {$latest - $arrival > 0.1 || $arrival < $floor}}]]
+        puts "eco: slice clock arrivals [dict map {name arrival} $arrivals {format %.3f $arrival}], floor [format %.3f $floor]"
         if {[llength $early] == 0} {
             break
         }
