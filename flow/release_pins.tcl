@@ -125,6 +125,6 @@ proc place_release_pins {places_file} {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
             -force_to_die_boundary
     }
-    puts [format "release_pins: %d pins of release 1.0 on the %.2f x %.2f um outline (release 1.0: %.2f x %.2f um)" \
-        [llength $places] $die_right $die_top $old_right $old_top]
+    puts [format "release_pins: %d pins of release 1.0 on the %.2f x %.2f um outline, north edge %.2f um in release 1.0" \
+        [llength $places] $die_right $die_top $old_top]
 }
