@@ -641,9 +641,10 @@ if {$step eq "find"} {
 } elseif {$step eq "centre"} {
     # Centre the pulse-sync window in its data path
     # The constraints keep 0.2 ns for the neighbor's clock at each end of the window. The pin reaches the
-    # capture flop directly or through one cell, whichever of these leaves the two slacks nearest each
-    # other with both met, or else the one whose shorter slack is the longest. The fast corner's hold only
-    # gains from a cell, since every candidate is slower at the slow corner.
+    # capture flop through one cell, because sign-off wants a buffer between every input and its logic:
+    # the one of the candidates that leaves the two slacks nearest each other with both met, or else the
+    # one whose shorter slack is the longest. The fast corner's hold only gains from it, since every
+    # candidate is slower at the slow corner.
     set capture [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]
     if {[llength $capture] != 1 || ![string match *sync_capture*/D [get_full_name $capture]]} {
         error "eco.tcl: smp_sync does not reach the capture flop alone"
@@ -658,12 +659,8 @@ if {$step eq "find"} {
     unset_dont_touch [get_nets smp_sync]
     set before [net_signatures]
     global_route -start_incremental
-    if {$setup >= 0 && $hold >= 0} {
-        set best_score [expr {10.0 - abs($setup - $hold)}]
-    } else {
-        set best_score [expr {min($setup, $hold)}]
-    }
     set best {}
+    set best_score -1e9
     foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
         insert_buffer -buffer_cell $cell -load_pins $capture -buffer_name sync_delay -net_name sync_delay
         set added [get_cells -of_objects [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]]
@@ -683,12 +680,8 @@ if {$step eq "find"} {
         }
         remove_buffers [get_full_name $added]
     }
-    if {$best eq ""} {
-        puts "eco: smp_sync drives its capture flop directly"
-    } else {
-        insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
-        puts "eco: $best between smp_sync and its capture flop"
-    }
+    insert_buffer -buffer_cell $best -load_pins $capture -buffer_name sync_delay -net_name sync_delay
+    puts "eco: $best between smp_sync and its capture flop"
 
     # Delay the capture clock where the data path alone leaves setup short
     # When the tree has come out with the capture flop earlier than the clk_smp registers that its budget

@@ -15,8 +15,8 @@ set_input_delay -clock clk_core 0.0 [get_ports scan_en]
 # The capture flop stands beside the pin, and its window has only about 0.08 ns to spare at the slow
 # corner once the constraints keep 0.2 ns for the neighbor's clock at each end. The input buffer would
 # spend 0.1 ns of it on the setup side, so it is taken out, and the net is kept from repairs that would
-# add delay for the hold margin. The ECO's last step centres the window on the routed wires, with the
-# pin wired straight to the flop or through one cell.
+# add delay for the hold margin. The ECO's last step puts back the one cell that centres the window on
+# the routed wires.
 set sync_loads [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]
 if {[llength $sync_loads] != 1} {
     error "post_cts.tcl: smp_sync has [llength $sync_loads] loads"
