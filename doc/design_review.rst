@@ -473,6 +473,57 @@ tied to the sign-off command, R13 below, and kept R12 open for the bench.
        reads every file without a warning); ``make handoff-cases`` (a file
        without the ``smp_sync`` multicycle path fails).
 
+Review of the derivative outline
+================================
+
+Release 1.3 shrinks the slice in height to return to 52% utilization, and
+the top with it. The plan was reviewed before the layouts were built, with
+three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-8
+     - The specification's limits give each level's die area as the
+       outline of RTL freeze, 1,919,640 and 9,678,400 µm². A derivative
+       outline could be taken to break them.
+     - low
+     - None needed. Both figures are maxima, so the smaller outlines pass
+       them: 1,818,029 µm² for the slice and 9,212,632 µm² for the top.
+       The limits' comments still name the outlines of RTL freeze, which
+       is what they record.
+     - sign-off's size check at both levels
+   * - DR-9
+     - Rows chosen after global placement would read utilization before the
+       clock tree and the repairs add their cells. The placed slice reads
+       48.8% at 499 rows and the routed one 51.9%, so a choice at placement
+       would take about six rows too few.
+     - medium
+     - The rows were chosen on the routed slice: 498 rows routed at 52.8%
+       and 499 rows at 51.9%. ``make utilization-slice`` is again one of
+       the checks of ``make signoff`` and fails a routed slice more than
+       half a point from 52%. CI holds the placed slice to 48.3% to 49.3%.
+     - slice-trial-1; ``make utilization-slice``; ``make
+       check-floorplan-slice``
+   * - DR-10
+     - The top would keep 106 µm of empty height if its outline stayed at
+       2,199.62 µm over the shorter slices.
+     - low
+     - The top's outline follows the slice's abstract, as before: the
+       slice's height plus the two 100 µm strips, 4,400 × 2,093.78 µm. Its
+       aspect ratio of 2.10:1 is still about the 2:1 of the plan. The west
+       and east pins are spread over the shorter edges in their order, and
+       the grid, the straps over the slices and the IR feed points follow
+       by query.
+     - top-route-25; ``make abstract-compare`` against release 1.2;
+       ``make feed-points``
+
 State of the checks
 ===================
 

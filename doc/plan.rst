@@ -220,6 +220,57 @@ specification's limits keep a ceiling of 30,000 cells for the top. The flow's
 first synthesis run (top-synth-1) counted 21,811 cells, 20,814 of them logic
 cells without buffers and ties.
 
+Derivative outline
+------------------
+
+Release 1.1's register clock gates removed about 2,400 hold multiplexers, and
+the routed slice's standard cells fell from 437,196 to 382,477 µm². On the
+527-row outline that is 45.7% of the core less the macros. Release 1.3 keeps
+the RTL, the constraints, the pins and the pin order, and takes rows out of
+the two logic bands to return to 52%. The slice stays 960 µm wide, so that it
+and one 40 µm channel still span ten strap pitches of the top, and the macro
+column (1,541.48 µm and the 7.56 µm between the middle pair) stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - One row of the core, 950.4 × 3.78 µm
+     - 3,593 µm², about 0.5 points of utilization
+   * - Rows for 52% at 1.2's 382,477 µm², (382,477 / 0.52 + 1,056,669) / 3,593
+     - 499 rows
+   * - Core height, 499 rows
+     - 1,886.22 µm
+   * - Two bands, (1,886.22 − 1,541.48 − 7.56) / 2, rounded down to rows
+     - 44 rows, 166.32 µm each
+   * - Slice outline, 501 rows high
+     - 960 × 1,893.78 µm
+   * - Core less macros, 950.4 × 1,886.22 µm − 1.0567 mm²
+     - 0.736 mm²
+   * - Top outline, 1,893.78 + 2 × 100 µm high
+     - 4,400 × 2,093.78 µm (2.10:1, 9.21 mm²)
+
+The macros stand at y = 3.78 (bank 1 Q), 555.47 (bank 1 I), 948.40 (bank 0 Q)
+and 1,500.09 µm (bank 0 I), each band losing 14 of its 58 rows, a quarter of
+its area. The cells that the tree and the repairs add move between outlines,
+so the row count was chosen on the routed slice. Of 498, 499 and 500 rows
+(slice-trial-1), 499 rows is the only one within half a point of 52% after
+routing (51.9%, against 52.8% for 498 rows), and it has no overflow and
+meets timing. Placement reads it about three points lower (48.8%), before
+the tree and the repairs.
+
+Every pin keeps its edge and order. The slice's south pins stay where they
+are, and its north pins keep their x positions on the new north edge. The
+top's north pins keep their x positions too. Its west and east pins are
+spread over the shorter edges in proportion, on the Metal3 tracks, at least
+0.84 µm apart: the ``smp_`` pins from y = 1,016.82 to 2,044.98 µm, and the
+``frm_`` and ``beam_`` pins from 35.70 to 1,275.54 µm, the beam stream still
+above the middle of the slice row. The layout derives the top's outline, the
+slices' places, the grid over them and the IR feed points from the slice's
+abstract, so only the row count is set by hand.
+
 Clocks
 ======
 
