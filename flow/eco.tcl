@@ -640,11 +640,22 @@ if {$step eq "find"} {
 
 } elseif {$step eq "centre"} {
     # Centre the pulse-sync window in its data path
-    # The constraints keep 0.2 ns for the neighbor's clock at each end of the window. The pin reaches the
-    # capture flop through one cell, because sign-off wants a buffer between every input and its logic:
-    # the one of the candidates that leaves the two slacks nearest each other with both met, or else the
-    # one whose shorter slack is the longest. The fast corner's hold only gains from it, since every
-    # candidate is slower at the slow corner.
+    # The constraints widen the window for the neighbor's clock by 0.2 ns at its late end and 0.1 ns at
+    # its early end, so the neighbor's clock may be late by 0.2 ns plus the setup slack and early by
+    # 0.1 ns plus the hold slack. The pin reaches the capture flop through one cell, because sign-off
+    # wants a buffer between every input and its logic: the one of the candidates that leaves the shorter
+    # of those two ends the longest with both slacks met, or else the one whose shorter slack is the
+    # longest. Balancing the two slacks instead left the early end at 0.172 ns on the derivative top,
+    # under the 0.2 ns that design review R10 asks for. The fast corner's hold only gains from the cell,
+    # since every candidate is slower at the slow corner.
+    set ::window_late 0.2
+    set ::window_early 0.1
+    proc window_score {setup hold} {
+        if {$setup >= 0 && $hold >= 0} {
+            return [expr {min($setup + $::window_late, $hold + $::window_early)}]
+        }
+        return [expr {min($setup, $hold) - 10.0}]
+    }
     set capture [get_pins -of_objects [get_nets smp_sync] -filter "direction == input"]
     if {[llength $capture] != 1 || ![string match *sync_capture*/D [get_full_name $capture]]} {
         error "eco.tcl: smp_sync does not reach the capture flop alone"
@@ -669,11 +680,7 @@ if {$step eq "find"} {
         }
         lassign [sync_slacks $capture] trial_setup trial_hold
         puts [format "eco: with %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
-        if {$trial_setup >= 0 && $trial_hold >= 0} {
-            set score [expr {10.0 - abs($trial_setup - $trial_hold)}]
-        } else {
-            set score [expr {min($trial_setup, $trial_hold)}]
-        }
+        set score [window_score $trial_setup $trial_hold]
         if {$score > $best_score} {
             set best $cell
             set best_score $score
@@ -687,7 +694,7 @@ if {$step eq "find"} {
     # When the tree has come out with the capture flop earlier than the clk_smp registers that its budget
     # refers to, even the fastest data path misses setup while hold keeps more than the whole shortfall.
     # One cell on the capture flop's clock pin then moves the window back, chosen as above. It only goes
-    # in where it raises the shorter slack.
+    # in where it lengthens the shorter end.
     lassign [sync_slacks $capture] setup hold
     if {$setup < 0 && $hold > -$setup} {
         set clock_pin [get_pins -of_objects [get_cells -of_objects $capture] -filter "name == CLK"]
@@ -698,16 +705,12 @@ if {$step eq "find"} {
             error "eco.tcl: the clock delay did not land on the capture flop's clock pin"
         }
         set clock_best {}
-        set clock_score [expr {min($setup, $hold)}]
+        set clock_score [window_score $setup $hold]
         foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
             replace_cell $clock_cell [get_lib_cells */$cell]
             lassign [sync_slacks $capture] trial_setup trial_hold
             puts [format "eco: capture clock through %s, setup %.3f ns, hold %.3f ns" $cell $trial_setup $trial_hold]
-            if {$trial_setup >= 0 && $trial_hold >= 0} {
-                set score [expr {10.0 - abs($trial_setup - $trial_hold)}]
-            } else {
-                set score [expr {min($trial_setup, $trial_hold)}]
-            }
+            set score [window_score $trial_setup $trial_hold]
             if {$score > $clock_score} {
                 set clock_best $cell
                 set clock_score $score
@@ -715,7 +718,7 @@ if {$step eq "find"} {
         }
         if {$clock_best eq ""} {
             remove_buffers [get_full_name $clock_cell]
-            puts "eco: no cell on the capture clock raises the shorter slack"
+            puts "eco: no cell on the capture clock lengthens the shorter end"
         } else {
             replace_cell $clock_cell [get_lib_cells */$clock_best]
             puts "eco: $clock_best on the capture flop's clock pin"
@@ -725,6 +728,8 @@ if {$step eq "find"} {
     extract_corner $work
     lassign [sync_slacks $capture] setup hold
     puts [format "eco: smp_sync window, setup %.3f ns, hold %.3f ns beyond the tolerance, routed" $setup $hold]
+    puts [format "eco: smp_sync window ends, late %.3f ns, early %.3f ns, slow corner" \
+        [expr {$setup + $::window_late}] [expr {$hold + $::window_early}]]
     write_db $::env(ECO_DB_FILE)
 
 } elseif {$step eq "report"} {
