@@ -146,3 +146,8 @@ slice-trial-1-498,xcor_slice,global route,0.090,0.000,0.195,1,,386505,19228,498 
 slice-trial-1-499,xcor_slice,global route,0.087,0.000,0.204,0,,382053,19096,499 rows (960 x 1893.78 um) at THREADS=4 from d01dba9: utilization 48.8% placed and 51.9% at global route; no overflow; chosen
 slice-trial-1-500,xcor_slice,global route,-0.320,-75.349,0.193,1,,379571,18869,500 rows (960 x 1897.56 um) at THREADS=4 from d01dba9: utilization 48.4% placed and 51.3% at global route; 927 reset-recovery ends failing; not routed
 slice-route-14,xcor_slice,routed,0.323,0.000,0.191,0,0,382069,19099,499 rows at THREADS=8 from d01dba9 (the same figures as slice-trial-1-499 at every stage to global route): ECO func slow +0.323 hold +0.191; fast hold +0.055; utilization 51.9% (make utilization-slice PASSED)
+top-route-25,xcor_top,routed,0.150,,0.072,,0,471520,,4400 x 2093.78 um with four slice-route-14 slices at THREADS=8 from 7b607fa (the same figures in signoff-time-8): ECO func slow +0.150 hold +0.072; fast hold +0.083; flat timing passes; smp_sync early end 0.172 ns slow and 0.194 ns fast; under review R10's 0.2 ns
+slice-signoff-16,xcor_slice,sign-off,0.342,,0.049,,0,382069,,in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (wire length 1.3347e6 against 1.2's recorded 1.2918e6); 14.64 mW
+top-signoff-19,xcor_top,sign-off,0.172,,0.083,,0,471520,,in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 4943) and levels (the slice's record); 94.93 mW with the slices and 36.37 mW own
+signoff-time-8,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of 7b607fa: 29.8 min; every own check passes (utilization-slice 51.9% in its range); both sign-offs fail only the record of 1.2's figures; handoff-check passes; status 1; smp_sync early end under review R10 (top-route-25)
+top-route-26,xcor_top,routed,0.050,,0.181,,0,,,top-route-25 with the smp_sync centre step of the next commit rerun on it in the clean checkout: buf_2 on the capture clock; window ends 0.250 ns late and 0.281 ns early (slow); flat timing passes in both modes at both corners; not signed off
