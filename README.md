@@ -73,6 +73,39 @@ sign-off figures are therefore those of 1.1. What the round changed, each in a c
 The slice's utilization is reported beside its target of RTL freeze, a listed miss, and the top's own
 power misses its target by 0.34 mW; both stand under Open items.
 
+### Release 1.3, a derivative on shorter outlines (not yet declared)
+
+Release 1.3 keeps 1.2's RTL, source constraints, function, pins and pin order, and shortens both
+outlines to bring the slice back to the specification's 52% utilization. The derivation is in
+`doc/plan.rst` (Derivative outline) and its review in `doc/design_review.rst` (DR-8 to DR-10).
+
+| Level | 1.2 outline | 1.3 outline | Slice utilization |
+|---|---|---|---|
+| `xcor_slice` | 960 x 1,999.62 um, 527 rows | 960 x 1,893.78 um, 499 rows | 51.9% (slice-route-14), against 45.7% |
+| `xcor_top` | 4,400 x 2,199.62 um | 4,400 x 2,093.78 um | |
+
+What has been run on the 1.3 candidate:
+
+- **Trial outlines** (`runs/slice-trial-1.rst`): 498, 499 and 500 rows judged at placement and global
+  route; 499 rows chosen, routed at 51.9% (slice-route-14), within half a point of 52%.
+- **Clean build of 7b607fa** (signoff-time-8): `make signoff THREADS=8` rebuilt slice-route-14 and
+  top-route-25 with the figures of the trial builds in 29.8 minutes. Every own check passed, among
+  them `make utilization-slice` (51.9%, back among the own checks), flat timing in both modes at both
+  corners, the feed points (440 a net) and the hand-off check. Both sign-offs (slice-signoff-16,
+  top-signoff-19) failed only their `record` check, which still holds release 1.2's figures (die and
+  core area, wire length), and the top's `levels` check through the slice's. The run ended with status 1.
+- **The `smp_sync` early end** on top-route-25 was 0.172 ns at the slow corner and 0.194 ns at the
+  fast corner, under review R10's 0.2 ns, although flat timing passed on the constraints' 0.1 ns. The
+  ECO's centre step now keeps the longest shorter end (`runs/top-route-25.rst`); on the same routed top
+  (top-route-26) the ends are 0.250 ns late and 0.281 ns early at the slow corner, and flat timing
+  passes. top-route-26 is not yet signed off.
+- The top's own power on the 1.3 candidate is 36.37 mW (94.93 mW for the block less four times the
+  slice's 14.64 mW, top-signoff-19), against 35.8 mW: still a miss.
+
+Open for 1.3: sign-off of top-route-26 with its figures recorded, a clean `make signoff` with status
+0, `signoff run --release` on both levels, the abstract comparison against 1.2's, the pictures and
+pin tables of the new outlines.
+
 ## Targets and results
 
 Figures of 1.2 come from signoff-time-7 (slice-signoff-15, top-signoff-18 and the own checks of the
