@@ -8,11 +8,13 @@ sums leave east as 64-bit frames. It is built hierarchically: the correlator sli
 SRAMs) is hardened once and placed four times in the top `xcor_top`, which holds the clock generator,
 beamformer, register port, sequencer and output framer.
 
-<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-13" width="160">
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-24" width="560">
+<img src="doc/img/xcor_slice.png" alt="Routed xcor_slice, run slice-route-14" width="160">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top, run top-route-26" width="560">
 
-The routed slice (run slice-route-13) and the routed top with its four slices (run top-route-24) of
-release 1.1, drawn by `make pictures`.
+The routed slice (run slice-route-14, 960 x 1,893.78 um) and the routed top with its four slices (run
+top-route-26, 4,400 x 2,093.78 um) of the release 1.3 candidate, drawn by `make pictures` in the
+clean checkout of signoff-time-8. Release 1.2's layouts are those of 1.1 (slice-route-13,
+top-route-24) on the taller outlines.
 
 ## Releases
 
