@@ -152,3 +152,5 @@ top-signoff-19,xcor_top,sign-off,0.172,,0.083,,0,471520,,in make signoff from a 
 signoff-time-8,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of 7b607fa: 29.8 min; every own check passes (utilization-slice 51.9% in its range); both sign-offs fail only the record of 1.2's figures; handoff-check passes; status 1; smp_sync early end under review R10 (top-route-25)
 top-route-26,xcor_top,routed,0.050,,0.181,,0,,,top-route-25 with the smp_sync centre step of e8ddfa1 rerun on it in the clean checkout: buf_2 on the capture clock; window ends 0.250 ns late and 0.281 ns early (slow); flat timing passes in both modes at both corners; not signed off
 abstracts-5,xcor_top,hand-off,,,,,,,,the 1.3 candidate's abstracts and pin order tables (slice-route-14, top-route-26) against release 1.2's rebuilt at 0978022: planned outlines 960 x 1893.78 and 4400 x 2093.78 um; every pin in the same edge, order and place along the edge; PASSED; fails on one moved pin
+slice-signoff-17,xcor_slice,sign-off,0.342,,0.049,,0,382069,,signoff run --record on slice-route-14 in the clean checkout of signoff-time-8: SIGNOFF PASS (28 checks); the slice rows of runs/signoff.csv written by it; 14.64 mW
+top-signoff-20,xcor_top,sign-off,0.073,,0.083,,0,471510,,signoff run --record on top-route-26 beside slice-signoff-17: SIGNOFF FAIL on lvs and levels, not yet read (the slice's run was still writing its folder when the top started); its figures were not committed

@@ -104,7 +104,11 @@ What has been run on the 1.3 candidate:
 - The top's own power on the 1.3 candidate is 36.37 mW (94.93 mW for the block less four times the
   slice's 14.64 mW, top-signoff-19), against 35.8 mW: still a miss.
 
-Open for 1.3: sign-off of top-route-26 with its figures recorded, a clean `make signoff` with status
+- slice-signoff-17 (`signoff run --record` on slice-route-14) gave SIGNOFF PASS and wrote the slice's
+  rows of `runs/signoff.csv`. top-signoff-20 on top-route-26, started beside it, failed `lvs` and
+  `levels`; its reports were not read before the session ended, and its figures are not committed.
+
+Open for 1.3: the cause of top-signoff-20's LVS failure, sign-off of top-route-26 with its figures recorded, a clean `make signoff` with status
 0, `signoff run --release` on both levels, the abstract comparison against 1.2's, the pictures and
 pin tables of the new outlines.
 
