@@ -154,3 +154,7 @@ top-route-26,xcor_top,routed,0.050,,0.181,,0,,,top-route-25 with the smp_sync ce
 abstracts-5,xcor_top,hand-off,,,,,,,,the 1.3 candidate's abstracts and pin order tables (slice-route-14, top-route-26) against release 1.2's rebuilt at 0978022: planned outlines 960 x 1893.78 and 4400 x 2093.78 um; every pin in the same edge, order and place along the edge; PASSED; fails on one moved pin
 slice-signoff-17,xcor_slice,sign-off,0.342,,0.049,,0,382069,,signoff run --record on slice-route-14 in the clean checkout of signoff-time-8: SIGNOFF PASS (28 checks); the slice rows of runs/signoff.csv written by it; 14.64 mW
 top-signoff-20,xcor_top,sign-off,0.073,,0.083,,0,471510,,signoff run --record on top-route-26 beside slice-signoff-17: SIGNOFF FAIL on lvs and levels, not yet read (the slice's run was still writing its folder when the top started); its figures were not committed
+signoff-time-9,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=8 from a clean checkout of 6d990b3: 33.8 min; rebuilt slice-route-14 and top-route-26 (smp_sync ends 0.250 ns late and 0.281 ns early at the slow corner); every own check passes (utilization-slice 51.9%); slice SIGNOFF PASS; the top fails only record (1.2's top rows); handoff-check passes; status 1
+slice-signoff-18,xcor_slice,sign-off,0.342,,0.049,,0,382069,,in make signoff from a clean checkout of 6d990b3 (signoff-time-9): SIGNOFF PASS (29 checks; record 17 of 17); 14.64 mW; IR drop 0.102% VDD and 0.053% VSS
+top-signoff-21,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a clean checkout of 6d990b3 (signoff-time-9): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 1.2's 4943); lvs passes (10 of 10), so top-signoff-20's LVS failure came from the slice's run rewriting its folder beside it
+top-signoff-22,xcor_top,sign-off,0.073,,0.083,,0,471512,,signoff run --record on top-route-26 alone in the clean checkout of signoff-time-9 after its run: SIGNOFF PASS (29 checks); the top rows of runs/signoff.csv written by it; 94.93 mW with the slices and 36.37 mW own
