@@ -147,14 +147,21 @@ slice-trial-1-499,xcor_slice,global route,0.087,0.000,0.204,0,,382053,19096,499 
 slice-trial-1-500,xcor_slice,global route,-0.320,-75.349,0.193,1,,379571,18869,500 rows (960 x 1897.56 um) at THREADS=4 from d01dba9: utilization 48.4% placed and 51.3% at global route; 927 reset-recovery ends failing; not routed
 slice-route-14,xcor_slice,routed,0.323,0.000,0.191,0,0,382069,19099,499 rows at THREADS=8 from d01dba9 (the same figures as slice-trial-1-499 at every stage to global route): ECO func slow +0.323 hold +0.191; fast hold +0.055; utilization 51.9% (make utilization-slice PASSED)
 top-route-25,xcor_top,routed,0.150,,0.072,,0,471520,,4400 x 2093.78 um with four slice-route-14 slices at THREADS=8 from 7b607fa (the same figures in signoff-time-8): ECO func slow +0.150 hold +0.072; fast hold +0.083; flat timing passes; smp_sync early end 0.172 ns slow and 0.194 ns fast; under review R10's 0.2 ns
-slice-signoff-16,xcor_slice,sign-off,0.342,,0.049,,0,382069,,in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (wire length 1.3347e6 against 1.2's recorded 1.2918e6); 14.64 mW
-top-signoff-19,xcor_top,sign-off,0.172,,0.083,,0,471520,,in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 4943) and levels (the slice's record); 94.93 mW with the slices and 36.37 mW own
-signoff-time-8,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 from a clean checkout of 7b607fa: 29.8 min; every own check passes (utilization-slice 51.9% in its range); both sign-offs fail only the record of 1.2's figures; handoff-check passes; status 1; smp_sync early end under review R10 (top-route-25)
+slice-signoff-16,xcor_slice,sign-off,0.342,,0.049,,0,382069,,"in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (wire length 1.3347e6 against 1.2's recorded 1.2918e6); 14.64 mW; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+top-signoff-19,xcor_top,sign-off,0.172,,0.083,,0,471520,,"in make signoff from a clean checkout of 7b607fa (signoff-time-8): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 4943) and levels (the slice's record); 94.93 mW with the slices and 36.37 mW own; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+signoff-time-8,xcor_top,sign-off,,,,,,,,"make signoff THREADS=8 from a clean checkout of 7b607fa: 29.8 min; every own check passes (utilization-slice 51.9% in its range); both sign-offs fail only the record of 1.2's figures; handoff-check passes; status 1; smp_sync early end under review R10 (top-route-25); in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
 top-route-26,xcor_top,routed,0.050,,0.181,,0,,,top-route-25 with the smp_sync centre step of e8ddfa1 rerun on it in the clean checkout: buf_2 on the capture clock; window ends 0.250 ns late and 0.281 ns early (slow); flat timing passes in both modes at both corners; not signed off
-abstracts-5,xcor_top,hand-off,,,,,,,,the 1.3 candidate's abstracts and pin order tables (slice-route-14, top-route-26) against release 1.2's rebuilt at 0978022: planned outlines 960 x 1893.78 and 4400 x 2093.78 um; every pin in the same edge, order and place along the edge; PASSED; fails on one moved pin
-slice-signoff-17,xcor_slice,sign-off,0.342,,0.049,,0,382069,,signoff run --record on slice-route-14 in the clean checkout of signoff-time-8: SIGNOFF PASS (28 checks); the slice rows of runs/signoff.csv written by it; 14.64 mW
-top-signoff-20,xcor_top,sign-off,0.073,,0.083,,0,471510,,signoff run --record on top-route-26 beside slice-signoff-17: SIGNOFF FAIL on lvs and levels, not yet read (the slice's run was still writing its folder when the top started); its figures were not committed
-signoff-time-9,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=8 from a clean checkout of 6d990b3: 33.8 min; rebuilt slice-route-14 and top-route-26 (smp_sync ends 0.250 ns late and 0.281 ns early at the slow corner); every own check passes (utilization-slice 51.9%); slice SIGNOFF PASS; the top fails only record (1.2's top rows); handoff-check passes; status 1
-slice-signoff-18,xcor_slice,sign-off,0.342,,0.049,,0,382069,,in make signoff from a clean checkout of 6d990b3 (signoff-time-9): SIGNOFF PASS (29 checks; record 17 of 17); 14.64 mW; IR drop 0.102% VDD and 0.053% VSS
-top-signoff-21,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a clean checkout of 6d990b3 (signoff-time-9): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 1.2's 4943); lvs passes (10 of 10), so top-signoff-20's LVS failure came from the slice's run rewriting its folder beside it
-top-signoff-22,xcor_top,sign-off,0.073,,0.083,,0,471512,,signoff run --record on top-route-26 alone in the clean checkout of signoff-time-9 after its run: SIGNOFF PASS (29 checks); the top rows of runs/signoff.csv written by it; 94.93 mW with the slices and 36.37 mW own
+abstracts-5,xcor_top,hand-off,,,,,,,,"the 1.3 candidate's abstracts and pin order tables (slice-route-14, top-route-26) against release 1.2's rebuilt at 0978022: planned outlines 960 x 1893.78 and 4400 x 2093.78 um; every pin in the same edge, order and place along the edge; PASSED; fails on one moved pin"
+slice-signoff-17,xcor_slice,sign-off,0.342,,0.049,,0,382069,,"signoff run --record on slice-route-14 in the clean checkout of signoff-time-8: SIGNOFF PASS (28 checks); the slice rows of runs/signoff.csv written by it; 14.64 mW; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+top-signoff-20,xcor_top,sign-off,0.073,,0.083,,0,471510,,"signoff run --record on top-route-26 beside slice-signoff-17: SIGNOFF FAIL on lvs and levels, not yet read (the slice's run was still writing its folder when the top started); its figures were not committed; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+signoff-time-9,xcor_top,sign-off,,,,,,,,"make signoff THREADS=8 SIGNOFF_JOBS=8 from a clean checkout of 6d990b3: 33.8 min; rebuilt slice-route-14 and top-route-26 (smp_sync ends 0.250 ns late and 0.281 ns early at the slow corner); every own check passes (utilization-slice 51.9%); slice SIGNOFF PASS; the top fails only record (1.2's top rows); handoff-check passes; status 1; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+slice-signoff-18,xcor_slice,sign-off,0.342,,0.049,,0,382069,,"in make signoff from a clean checkout of 6d990b3 (signoff-time-9): SIGNOFF PASS (29 checks; record 17 of 17); 14.64 mW; IR drop 0.102% VDD and 0.053% VSS; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+top-signoff-21,xcor_top,sign-off,0.073,,0.083,,0,471512,,"in make signoff from a clean checkout of 6d990b3 (signoff-time-9): every check passes but record (die and core area; wire length; excepted endpoints 4951 against 1.2's 4943); lvs passes (10 of 10), which points to the slice's run rewriting its folder beside top-signoff-20 as that run's LVS failure; top-signoff-20's reports were not read; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+top-signoff-22,xcor_top,sign-off,0.073,,0.083,,0,471512,,"signoff run --record on top-route-26 alone in the clean checkout of signoff-time-9 after its run: SIGNOFF PASS (29 checks); the top rows of runs/signoff.csv written by it; 94.93 mW with the slices and 36.37 mW own; in a clone outside the project folder, where sign-off found no lock to compare (lock n/a)"
+handoff-9,xcor_top,hand-off,,,,,,,,views and plain constraints of slice-route-14 and top-route-26 written and checked by make signoff in the clean checkout of 6d990b3 (signoff-time-9): abstracts match the routed DEFs; every judged view figure within 0.120 ns (slice seq_gate[2] input setup) and 0.111 ns (top frm_ready) of sign-off; every plain file within 0.0000 ns of the source constraints; outputs within 27.5 and 14.3 um of their pins; PASSED
+signoff-time-10,xcor_top,sign-off,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=8 from a clean checkout of 1782b53: 28.6 min; rebuilt slice-route-14 and top-route-26 (the same DEFs as signoff-time-9); both levels SIGNOFF PASS with the lock compared; every own check passes (utilization-slice 51.9%); handoff-check passes; status 0; a first start in a clone outside the project folder was stopped at 21:40 because sign-off found no lock there
+slice-signoff-19,xcor_slice,sign-off,0.342,,0.049,,0,382069,,in make signoff from a clean checkout of 1782b53 (signoff-time-10): SIGNOFF PASS (30 checks; lock 3 of 3; record 17 of 17); 14.64 mW; IR drop 0.102%
+top-signoff-23,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a clean checkout of 1782b53 (signoff-time-10): SIGNOFF PASS (31 checks; lock 3 of 3; record 20 of 20); 94.93 mW with the slices and 36.37 mW own; IR drop 0.195%; 132 of 11279 RTL compare points on random cycles
+handoff-10,xcor_top,hand-off,,,,,,,,"views and plain constraints of slice-route-14 and top-route-26 written and checked in signoff-time-10: the same compare reports, pin order tables and Liberty views as handoff-9; every judged view figure within 0.120 ns of sign-off; every plain file within 0.0000 ns of the source constraints; PASSED"
+slice-release-7,xcor_slice,release,0.342,0.000,0.049,0,0,382069,,signoff run --release on slice-route-14 in the clean checkout of 1782b53 beside signoff-time-10: SIGNOFF PASS (30 checks; release bars; lock and record 17 of 17)
+top-release-5,xcor_top,release,0.073,,0.083,,0,471512,,signoff run --release on top-route-26 in the clean checkout of 1782b53 after signoff-time-10: SIGNOFF PASS (31 checks; release bars; lock and record 20 of 20)
