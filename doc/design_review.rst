@@ -521,8 +521,8 @@ three findings.
        and east pins are spread over the shorter edges in their order, and
        the grid, the straps over the slices and the IR feed points follow
        by query.
-     - top-route-25; ``make abstract-compare`` against release 1.2;
-       ``make feed-points``
+     - top-route-25 and top-route-26; ``make abstract-compare`` against
+       release 1.2 (abstracts-5); ``make feed-points``; signoff-time-10
 
 State of the checks
 ===================
@@ -543,8 +543,12 @@ included) and the release bars from a clean checkout of 3acbd08
 (R13) and a bench that starts from random register values (R12), rebuilds
 1.1's layouts exactly and passes both sign-offs, every project check and the
 release bars from a clean checkout of 0978022 (signoff-time-7, release-4).
-The pending list holds only the project's own rows: C-5 and the top's own
-power target of release 1.1, which three attempts missed (gating-1).
+Release 1.3, the same design on the derivative outlines (DR-8 to DR-10),
+passes both sign-offs, every project check with ``make utilization-slice``
+among them, and the release bars from a clean checkout of 1782b53
+(signoff-time-10, release-5). The pending list holds only the project's own
+rows: C-5 and the top's own power target of release 1.1, which three
+attempts missed (gating-1) and release 1.3 misses by 0.57 mW.
 
 Figures rechecked without a fault
 =================================

@@ -2,19 +2,22 @@
 Foothill-XCOR integration notes
 ===============================
 
-Foothill-XCOR (``xcor_top``) is a hard block of 4,400 × 2,199.62 µm for the
+Foothill-XCOR (``xcor_top``) is a hard block of 4,400 × 2,093.78 µm for the
 chip's row between the down-converter on the west and the link block on the
-east. It contains four correlator slices (``xcor_slice``, 960 × 1,999.62 µm)
-in a row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, with the
-beamformer, register port, sequencer, clock generator and output framer
-around them. It runs from one chip clock, ``clk_core`` at 175 MHz, and makes
-its divided clocks itself. Both outlines are those of RTL freeze. What the
-ports and registers do is specified in the Foothill-XCOR interface
-specification, and the design behind them in the Foothill-XCOR
-specification.
+east. It contains four correlator slices (``xcor_slice``, 960 ×
+1,893.78 µm) in a row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm,
+with the beamformer, register port, sequencer, clock generator and output
+framer around them. It runs from one chip clock, ``clk_core`` at 175 MHz,
+and makes its divided clocks itself. These are the outlines of release 1.3;
+releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
+2,199.62 µm and 960 × 1,999.62 µm. What the ports and registers do is
+specified in the Foothill-XCOR interface specification, and the design
+behind them in the Foothill-XCOR specification.
 
-The block has three releases. Use release 1.2, whose layouts, timing views
-and abstracts are those of release 1.1:
+The block has four releases. Use release 1.3 for a new chip floorplan. Use
+release 1.2, whose layouts, timing views and abstracts are those of release
+1.1, for a floorplan that holds the outline of RTL freeze; it stays
+buildable at its own commit with ``make signoff THREADS=8``.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,45 @@ and abstracts are those of release 1.1:
        project check passes, the hand-off check with its constraint
        comparison (handoff-8) included. ``signoff run --release`` passed
        on both levels (slice-release-6, top-release-4, release-4).
+   * - 1.3
+     - 1782b53
+     - slice-route-14, top-route-26, on the shorter outlines
+     - ``make signoff`` from a clean checkout (signoff-time-10):
+       slice-signoff-19 and top-signoff-23 give SIGNOFF PASS, and every
+       project check passes, the slice's utilization (51.9%) and the
+       hand-off check (handoff-10) included. ``signoff run --release``
+       passed on both levels (slice-release-7, top-release-5, release-5).
+
+Release 1.3 is a derivative of 1.2 with the same RTL, source constraints,
+function, pins and pin order, on outlines 106 µm shorter at both levels
+(Foothill-XCOR specification, Derivative outline). The slice keeps its width
+of 960 µm and its macro column, and each logic band loses 28 rows, so that
+its standard cells take 51.9% of the core less the memories (slice-route-14)
+against the specification's 52%; release 1.2 read 45.7% on the taller
+outline. The top is the slice's height plus its two 100 µm strips, with the
+same width, channels and west and east regions. What changes for the chip:
+
+* The outlines, above. The die areas stay under the specification's
+  maxima.
+* Every slice pin keeps its name, edge, order and x position; the north
+  pins follow the new north edge. Every top pin keeps its edge and order;
+  the north pins keep their x positions, and the west and east pins are
+  spread along the shorter edges (see Pin order). abstracts-5 compares the
+  abstracts and pin order tables with release 1.2's.
+* The TopMetal2 grid has 10 straps of each net over the block, not 11, and
+  440 feed points of each net, not 484 (see TopMetal2 grid and feed
+  points).
+* The timing views, parasitics and constraints are those of the new
+  layouts; the constraints themselves are unchanged.
+
+signoff-time-10 signs off release 1.3. It built both layouts from a clean
+checkout of 1782b53, and the whole sign-off of the slice (slice-signoff-19)
+and of the top (top-signoff-23) gave SIGNOFF PASS. Flat timing, the slice's
+clock report and utilization, scan shift at both levels, the four-state
+check, the assertion runs, the feed points and the hand-off check
+(handoff-10) passed in the same run, which ended with status 0.
+``signoff run --release`` then passed on both levels (slice-release-7,
+top-release-5, release-5).
 
 Release 1.2 changes no RTL, source constraint or layout script, and both
 layouts come out as those of 1.1: the same DEF, the same GDS content, the
@@ -60,7 +102,7 @@ Release 1.1 keeps the outline, the pins and the pin order of release 1.0, so
 a chip floorplan made for 1.0 takes it unchanged. abstracts-3 compares the
 abstracts and pin order tables of the two releases and finds the same
 outline, the same 215 signal pins of the slice and 361 of the top, and the
-same pin order tables. Release 1.1 differs from 1.0 in three ways:
+same pin order tables. Release 1.1 differs from 1.0 in four ways:
 
 * Register groups that load on few edges have clock gates of their own,
   which lower the workload power (see Clock latency and Power).
@@ -84,7 +126,8 @@ runs as a listed miss, read 45.7% against the 52% of RTL freeze.
 top-release-3).
 
 The items open in the project's pending list, with their figures, are the
-top's own power target (see Power) and the flow's own wire figures.
+top's own power target (see Power; 36.37 mW in release 1.3 and 36.14 mW in
+1.1 and 1.2, against 35.8 mW) and the flow's own wire figures.
 
 Figures of release 1.0 in this document come from slice-signoff-8,
 top-signoff-9 and top-signoff-10, which judged the same layouts as
@@ -308,27 +351,126 @@ each buffer is held on a free site of the nearest row beside its pin.
 ``make output-drive`` lists each output's driver, its distance to the pin
 and the slew at the pin on the slow corner's parasitics, and fails where an
 output is not driven so or stands more than 40 um from its pin. In release
-1.1 (handoff-6):
+1.3 (signoff-time-10) and release 1.1 (handoff-6):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 30 30
+   :widths: 14 14 20 24 28
 
    * - Level
+     - Release
      - Drivers
      - Distance to the pin
      - Slew at the pin, slow corner
    * - ``xcor_slice``
+     - 1.3
+     - 66 sg13g2_buf_2
+     - at most 27.5 um
+     - at most 0.120 ns
+   * - ``xcor_top``
+     - 1.3
+     - 191 sg13g2_buf_1
+     - at most 14.3 um
+     - at most 0.110 ns
+   * - ``xcor_slice``
+     - 1.1
      - 66 sg13g2_buf_2
      - 11 to 30 um
      - at most 0.116 ns
    * - ``xcor_top``
+     - 1.1
      - 191 sg13g2_buf_1
      - at most 15.2 um
      - at most 0.103 ns
 
 Accuracy of the views
 ---------------------
+
+The hand-off of release 1.3 is handoff-10, which ``make signoff`` wrote and
+checked in signoff-time-10 against slice-signoff-19 and top-signoff-23. The
+abstracts match the routed DEFs in outline, in all 215 signal pins of the
+slice and 361 of the top, and in every supply strap; the slice's functional
+views equal the ones that the top's layout and sign-off read. Every judged
+figure of every view agrees with sign-off within 0.120 ns, against the
+specification's 0.25 ns, and every plain constraint file agrees with the
+source constraints to 0.0000 ns. The check shows the slice's shortest clock
+insertion (0.275 ns shorter in the view at the slow corner, the memories'
+clock pins, which sign-off's sinks leave out) and does not judge it. The
+largest judged difference of each view is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 11 14 34
+
+   * - Level
+     - Mode
+     - Corner
+     - Liberty less sign-off
+     - Where
+   * - ``xcor_slice``
+     - functional
+     - slow
+     - +0.120 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_slice``
+     - functional
+     - typical
+     - +0.072 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_slice``
+     - functional
+     - fast
+     - +0.039 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_slice``
+     - shift
+     - slow
+     - +0.120 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_slice``
+     - shift
+     - typical
+     - +0.072 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_slice``
+     - shift
+     - fast
+     - +0.040 ns
+     - ``seq_gate[2]``, input setup
+   * - ``xcor_top``
+     - functional
+     - slow
+     - +0.111 ns
+     - ``frm_ready``, input setup
+   * - ``xcor_top``
+     - functional
+     - typical
+     - +0.065 ns
+     - ``frm_ready``, input setup
+   * - ``xcor_top``
+     - functional
+     - fast
+     - +0.039 ns
+     - ``frm_ready``, input setup
+   * - ``xcor_top``
+     - shift
+     - slow
+     - +0.064 ns
+     - ``frm_ready``, input setup
+   * - ``xcor_top``
+     - shift
+     - typical
+     - +0.037 ns
+     - ``frm_ready``, input setup
+   * - ``xcor_top``
+     - shift
+     - fast
+     - +0.023 ns
+     - ``frm_ready``, input setup
+
+In release 1.3 the largest differences are input setup budgets, on the
+slice's ``seq_gate[2]`` and the top's ``frm_ready``; their cause was not
+analysed.
 
 The hand-off of release 1.1 is handoff-6, which ``make signoff`` wrote and
 checked in signoff-time-5 against slice-signoff-13 and top-signoff-16. The
@@ -419,15 +561,19 @@ Pin order
 
 Every signal pin sits on the edge that faces the block it connects to. For
 release 1.0 the pin script fixed each port's side, region and grouping, and
-the placer picked the positions within them. Release 1.1 places every signal
-pin of both levels where release 1.0 has it. The regions are:
+the placer picked the positions within them. Releases 1.1 and 1.2 place
+every signal pin of both levels where release 1.0 has it. Release 1.3 keeps
+every pin's edge and order, and every slice pin's x position; the top's
+west and east pins are spread along the shorter edges by the same script.
+The regions are:
 
 * West, from 10 µm above the south edge to 10 µm below the north edge:
   ``smp_data``, ``smp_valid`` and ``smp_sync``, with ``smp_data`` as one
   group in bit order.
-* East, above the middle of the slice row (y = 1,099.81 µm): the beam stream,
-  with ``beam_data`` as one group in bit order. Below it: the frame port,
-  with ``frm_data`` as one group in bit order.
+* East, above the middle of the slice row (y = 1,046.89 µm in release 1.3,
+  1,099.81 µm before): the beam stream, with ``beam_data`` as one group in
+  bit order. Below it: the frame port, with ``frm_data`` as one group in
+  bit order.
 * North, within 5 µm of the middle (x = 2,200 µm): ``clk_core``.
 * North, above the west region (x = 10 to 310 µm): the register port, reset,
   test and scan pins, in any order.
@@ -438,12 +584,12 @@ edge, with ``beam_data`` as one group in bit order, and the readout port on
 the south edge, with ``rd_data`` as one group in bit order.
 
 The table below is written by ``make pin-table`` from the ``.pins`` files of
-``make handoff`` (top-route-21 and slice-route-11). It groups each bus, and
-``NAME.pins`` holds every pin one by one. Pins on the north and south edges
-are on Metal2, and pins on the west and east edges on Metal3. The table
-holds for release 1.1 unchanged, because the routed DEFs of top-route-22
-and slice-route-12 place every pin where top-route-21 and slice-route-11 do,
-and abstracts-1 finds every row of both levels' pin order tables the same.
+``make handoff`` for release 1.3 (slice-route-14 and top-route-26, in the
+clean checkout of signoff-time-10). It groups each bus, and ``NAME.pins``
+holds every pin one by one. Pins on the north and south edges are on Metal2,
+and pins on the west and east edges on Metal3. The north pins of the slice
+lie on its north edge at y = 1,893.78 µm and those of the top at
+y = 2,093.78 µm.
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +830,107 @@ and abstracts-1 finds every row of both levels' pin order tables the same.
      - east
      - ``frm_phase``
      - 1
+     - y = 35.70
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_valid``
+     - 1
+     - y = 412.02
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_data[63:0]``
+     - 64
+     - y = 412.86 to 465.78
+     - bit 63 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_ready``
+     - 1
+     - y = 523.32
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_start``
+     - 1
+     - y = 569.10
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``frm_end``
+     - 1
+     - y = 572.04
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_data[95:0]``
+     - 96
+     - y = 1,047.06 to 1,126.86
+     - bit 95 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_valid``
+     - 1
+     - y = 1,186.92
+     -
+     - Metal3
+   * - ``xcor_top``
+     - east
+     - ``beam_phase``
+     - 1
+     - y = 1,275.54
+     -
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_valid``
+     - 1
+     - y = 1,016.82
+     -
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_data[127:0]``
+     - 128
+     - y = 1,242.78 to 1,349.46
+     - bit 127 first, bit 0 last, in bit order
+     - Metal3
+   * - ``xcor_top``
+     - west
+     - ``smp_sync``
+     - 1
+     - y = 2,044.98
+     -
+     - Metal3
+
+Releases 1.0 to 1.2 have every pin as above but for the top's west and
+east pins, which lie as follows on the taller outline (``make pin-table`` on
+top-route-21; the routed DEFs of top-route-22 to top-route-24 place every pin
+there, abstracts-1, abstracts-3 and abstracts-4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 19 6 22 25 8
+
+   * - Level
+     - Edge
+     - Port
+     - Bits
+     - Span along the edge (µm)
+     - Order from the west or south end
+     - Layer
+   * - ``xcor_top``
+     - east
+     - ``frm_phase``
+     - 1
      - y = 37.38
      -
      - Metal3
@@ -809,25 +1056,25 @@ registers as they would without the gates.
      - Skew
      - Run
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
-     - 1.495 to 1.686 ns
-     - 0.191 ns
-     - slice-route-12
+     - 1.486 to 1.697 ns
+     - 0.211 ns
+     - slice-route-14
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
-     - 1.243 to 1.596 ns
-     - 0.353 ns
-     - slice-route-12
+     - 1.229 to 1.619 ns
+     - 0.390 ns
+     - slice-route-14
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 3.114 to 3.627 ns
-     - 0.512 ns
-     - top-route-22, flat timing
+     - 2.725 to 3.389 ns
+     - 0.664 ns
+     - top-route-26, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.856 to 3.341 ns
-     - 0.485 ns
-     - top-route-22, flat timing
+     - 2.597 to 3.088 ns
+     - 0.491 ns
+     - top-route-26, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.973 to 3.617 ns
-     - 0.643 ns
-     - top-route-22, flat timing
+     - 2.728 to 3.374 ns
+     - 0.646 ns
+     - top-route-26, flat timing
 
 Between related clocks the skew is measured at the flops where data crosses
 from one clock to the other:
@@ -842,36 +1089,41 @@ from one clock to the other:
      - Run
    * - Slice, ``clk_core`` to and from ``clk_acc``
      - 6,338
-     - 0.379 ns
-     - slice-route-12
+     - 0.386 ns
+     - slice-route-14
    * - ``clk_core`` to ``clk_acc``
      - 2,440
-     - 0.399 ns
-     - top-route-22, flat timing
+     - 0.381 ns
+     - top-route-26, flat timing
    * - ``clk_acc`` to ``clk_core``
      - 512
-     - 0.073 ns
-     - top-route-22, flat timing
+     - 0.063 ns
+     - top-route-26, flat timing
    * - ``clk_core`` to ``clk_smp``
-     - 3,158
-     - 0.495 ns
-     - top-route-22, flat timing
+     - 3,146
+     - 0.623 ns (0.388 ns between data registers; the largest is a reset
+       synchronizer's pair)
+     - top-route-26, flat timing
    * - ``clk_smp`` to ``clk_core``
      - 1,543
-     - 0.482 ns
-     - top-route-22, flat timing
+     - 0.419 ns
+     - top-route-26, flat timing
    * - Across the slice pins, every clock
      - 828
-     - 0.482 ns
-     - top-route-22, flat timing
+     - 0.419 ns
+     - top-route-26, flat timing
 
 Every clock is within the specification's limits, and every path across the
 hierarchy meets setup and hold at both corners in both modes (see Clock
 pairs). The slice's figures come from its clock report (``make
 clock-slice``) and the top's from flat timing (``make flat-timing``), both at
-the slow corner. The gated branches leave the trees less even than in
-release 1.0, whose largest skew across the hierarchy was 0.588 ns
-(``clk_smp``, top-route-21) against 0.643 ns now.
+the slow corner, in the clean checkout of signoff-time-10 (release 1.3). The
+margins to 0.7 ns are thin at the top: 0.036 ns on ``clk_core`` and
+0.054 ns on ``clk_smp``. At the fast corner the top's insertion delay is
+1.135 to 1.662 ns and its largest skew 0.476 ns (``clk_smp``). Release 1.2
+has the figures of release 1.1 (the README's targets table); its largest
+skew across the hierarchy was 0.662 ns (``clk_smp``, top-route-24), and
+release 1.0's 0.588 ns (``clk_smp``, top-route-21).
 
 The port budgets count from the mean clock arrival at the registers behind
 the ports, not from the clock pin. They therefore assume that the
@@ -890,12 +1142,22 @@ means:
      - slow
      - typical
      - fast
-   * - ``clk_smp`` registers (west and east ports)
+   * - ``clk_smp`` registers (west and east ports), release 1.3
+     - top-signoff-22
+     - 2.714 ns
+     - 1.766 ns
+     - 1.223 ns
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports), release 1.3
+     - top-signoff-22
+     - 2.657 ns
+     - 1.726 ns
+     - 1.198 ns
+   * - ``clk_smp`` registers (west and east ports), release 1.1
      - top-signoff-12
      - 2.946 ns
      - 1.867 ns
      - 1.260 ns
-   * - ``clk_core`` registers (``smp_sync`` capture, scan ports)
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports), release 1.1
      - top-signoff-12
      - 3.035 ns
      - 1.971 ns
@@ -911,9 +1173,10 @@ means:
      - 1.985 ns
      - 1.398 ns
 
-In release 1.1 the ``clk_smp`` registers across the hierarchy see the clock
-2.973 to 3.617 ns after the pin at the slow corner (top-route-22, flat
-timing), against 2.77 to 3.35 ns in release 1.0 (top-route-21). A difference
+In release 1.3 the ``clk_smp`` registers across the hierarchy see the clock
+2.728 to 3.374 ns after the pin at the slow corner (top-route-26, flat
+timing), against 2.973 to 3.617 ns in the 1.1 candidate (top-route-22) and 2.77 to
+3.35 ns in release 1.0 (top-route-21). A difference
 in latency moves every port budget by the same amount. The tightest
 tolerance is that of ``smp_sync``.
 
@@ -936,7 +1199,7 @@ The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
 that leaves the slow corner's setup and hold slack nearest each other
-(``sg13g2_buf_1`` in top-route-22 and top-route-24). Where even the fastest
+(``sg13g2_buf_1`` in top-route-22, top-route-24 and top-route-26). Where even the fastest
 cell leaves setup short and hold has more than the shortfall, the step also
 puts one cell on the capture flop's clock pin, chosen the same way; the
 flop stays within the skew of ``clk_core``. A cell slow enough to keep 0.2 ns at
@@ -950,8 +1213,8 @@ later neighbor clock spends setup slack, and an earlier one spends hold
 slack. The slack below is what the port path keeps beyond the widened
 window, so Δ may be 0.2 ns plus the setup slack late and 0.1 ns plus the
 hold slack early. Flat timing times the slow and fast corners across the
-hierarchy. The top's sign-off (top-signoff-12) times all three corners on the
-slice's views and counts the budgets from the mean arrival at the top's own
+hierarchy. The top's sign-off (top-signoff-22 for release 1.3) times all
+three corners on the slice's views and counts the budgets from the mean arrival at the top's own
 registers, so its figures differ a little from flat timing's.
 
 .. list-table::
@@ -963,6 +1226,36 @@ registers, so its figures differ a little from flat timing's.
      - slow
      - typical
      - fast
+   * - Setup slack beyond the window, release 1.3
+     - flat timing of top-route-26
+     - +0.050 ns
+     -
+     - +0.470 ns
+   * - Hold slack beyond the window, release 1.3
+     - flat timing of top-route-26
+     - +0.181 ns
+     -
+     - +0.137 ns
+   * - Setup slack beyond the window, release 1.3
+     - top-signoff-22
+     - +0.073 ns
+     - +0.318 ns
+     - +0.478 ns
+   * - Hold slack beyond the window, release 1.3
+     - top-signoff-22
+     - +0.192 ns
+     - +0.168 ns
+     - +0.142 ns
+   * - Δ may be this much later, release 1.3
+     - flat timing (typical from top-signoff-22)
+     - +0.250 ns
+     - +0.518 ns
+     - +0.670 ns
+   * - Δ may be this much earlier, release 1.3
+     - flat timing (typical from top-signoff-22)
+     - −0.281 ns
+     - −0.268 ns
+     - −0.237 ns
    * - Setup slack beyond the window
      - flat timing of top-route-22
      - +0.069 ns
@@ -1015,7 +1308,10 @@ registers, so its figures differ a little from flat timing's.
      - +0.166 ns
 
 Keep Δ between −0.1 ns and +0.2 ns at every corner, the range that the
-constraints hold. Release 1.1 leaves more than that, at least 0.214 ns
+constraints hold. Release 1.3 leaves more than that, at least 0.237 ns
+early and 0.250 ns late at every corner (the rows marked 1.3; the rows after
+them are the 1.1 candidate's and release 1.1's, which release 1.2 repeats).
+Release 1.1 leaves at least 0.214 ns
 early and 0.333 ns late at every corner (the 1.1 candidate left 0.147 and
 0.269 ns). In release 1.0 the window allowed −0.12 ns to +0.37 ns
 (top-route-21, slow corner).
@@ -1028,7 +1324,13 @@ corner (top-signoff-12). Release 1.1 (top-route-24, the last rows) keeps
 at least 0.214 ns at the early end and 0.333 ns at the late end at every
 corner: its ECO puts a ``sg13g2_dlygate4sd1_1`` on the capture flop's clock
 pin, because the data path's fastest cell left setup short there. R10 is
-met.
+met. On release 1.3's shorter top the first ECO kept only 0.172 ns at the
+early end at the slow corner and 0.194 ns at the fast corner (top-route-25),
+because its centring step balanced the setup and hold slacks, while the
+constraints widen the window by 0.2 ns late and only 0.1 ns early. The step
+now keeps the candidate whose shorter end is the longest. With that step corrected, top-route-26 puts ``sg13g2_buf_2`` on
+the capture flop's clock pin and keeps at least 0.237 ns early and
+0.250 ns late at every corner. R10 is met in release 1.3.
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way
@@ -1058,18 +1360,23 @@ TopMetal1 straps:
      - 210 µm for each net, VDD and VSS in pairs
    * - Offsets
      - VDD centred 30 µm and VSS 70 µm above the block's south edge, so
-       11 straps of each net, the last at 2,130 µm (VDD) and 2,170 µm (VSS)
+       10 straps of each net in release 1.3, the last at 1,920 µm (VDD) and
+       1,960 µm (VSS); 11 in releases 1.0 to 1.2, the last at 2,130 µm and
+       2,170 µm
    * - Feed points
-     - Every crossing with a TopMetal1 strap of the same net: 484 for each
-       net, listed in ``signoff/xcor_top.feeds.toml``
+     - Every crossing with a TopMetal1 strap of the same net: 440 for each
+       net in release 1.3 (484 before), listed in
+       ``signoff/xcor_top.feeds.toml``
 
 The first and last pair fall on the top's south band and north strip, so
 both nets reach the top's own cells there directly, and the pairs between
 them cross the slices' straps, which the top's straps cover. Each crossing
 needs a TopVia2 array over the full 4 µm by 10 µm overlap.
 
-With these feed points and the sustained workload's 96.03 mW (the slices at
-their own 14.64 mW), the top's static drop in release 1.1 is 1.98 mV
+With release 1.3's 440 feed points a net and the sustained workload's
+94.93 mW (the slices at their own 14.64 mW), the top's static drop is
+2.34 mV (0.195%) on VDD and 1.41 mV (0.118%) on VSS in top-signoff-22.
+With release 1.1's 484 points and 96.03 mW, the top's static drop was 1.98 mV
 (0.165%) on VDD and 1.62 mV (0.135%) on VSS in top-signoff-12, against 1.5%
 for the top. The worst points lie at the west edge. In release 1.0, at
 198 mW, the drop was 2.86 mV (0.238%) on VDD and 2.04 mV (0.170%) on VSS in
@@ -1077,7 +1384,8 @@ top-signoff-9. With every strap fed along its whole length an earlier layout
 of the top dropped 0.14% (top-ir-1), so the grid above adds about a tenth of
 a percent. ``make feed-points`` writes the points from the routed DEF and
 fails when the committed table differs. On top-route-22 it found the
-committed 484 points of each net (signoff-time-3).
+committed 484 points of each net (signoff-time-3), and on release 1.3's
+top-route-26 the committed 440 (signoff-time-10).
 
 East ports and their phase
 --------------------------
@@ -1191,7 +1499,9 @@ c/2.
 The lengths are those that ``make scan-top`` measured by shifting through
 every chain of top-route-22, and ``make scan-slice`` through the two chains
 of slice-route-12, both in signoff-time-3. They are the same as in release
-1.0 (top-route-21).
+1.0 (top-route-21), and in release 1.3 (top-route-26 and slice-route-14, in
+signoff-time-10), whose stitching follows the cells' places on the new
+outlines.
 
 A lockup latch (``sg13g2_dllrq_1``, on the launching flop's clock) sits
 wherever a chain passes from one clock tree to another: in each top chain
@@ -1224,6 +1534,14 @@ TopMetal1 straps comes on top of that. Both levels' drops are static.
      - ``VDD``
      - ``VSS``
      - Limit
+   * - Slice, 1.3, slice-signoff-19
+     - 1.22 mV (0.102%)
+     - 0.64 mV (0.053%)
+     - 1.5%
+   * - Top, 1.3, top-signoff-22
+     - 2.34 mV (0.195%)
+     - 1.41 mV (0.118%)
+     - 1.5%
    * - Slice, 1.1, slice-signoff-10
      - 1.04 mV (0.087%)
      - 0.79 mV (0.066%)
@@ -1243,8 +1561,8 @@ TopMetal1 straps comes on top of that. Both levels' drops are static.
 
 The slice is measured on its own supply pins and the top at the TopMetal2
 feed points above. The top's analysis draws the slices' current at their
-power from the slice's own sign-off, 14.64 mW each in release 1.1 and
-38.32 mW in release 1.0.
+power from the slice's own sign-off, 14.64 mW each in releases 1.1 and
+1.3 and 38.32 mW in release 1.0.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of
 simulated time at the core period of 5.714 ns), and the sign-off takes the
@@ -1262,6 +1580,24 @@ so glitch power is left out.
      - Switching
      - Leakage
      - Clock network
+   * - One slice, 1.3, slice-signoff-19 (activity of ``u_slice0``)
+     - 14.64
+     - 10.69
+     - 3.94
+     - 0.008
+     - 3.14
+   * - Top without its slices, 1.3, top-signoff-22
+     - 36.37
+     - 20.36
+     - 16.01
+     - 0.007
+     - 5.86
+   * - Block, 1.3, top-signoff-22
+     - 94.93
+     -
+     -
+     -
+     -
    * - One slice, 1.1, slice-signoff-10 (activity of ``u_slice0``)
      - 14.64
      - 10.76
@@ -1300,47 +1636,54 @@ so glitch power is left out.
      -
 
 The top's sign-off counts each slice with the power of the slice's own run,
-58.55 mW for the four in release 1.1 (4 × 14.64 mW) and 153.27 mW in release
-1.0. The top-only figure is the sum of the power of the top's instances, in
-which the slices count zero, so in release 1.1 it is 96.03 − 58.55 =
+58.55 mW for the four in releases 1.1 and 1.3 (4 × 14.64 mW) and 153.27 mW
+in release 1.0. The top-only figure is the sum of the power of the top's instances, in
+which the slices count zero, so in release 1.3 it is 94.93 − 58.55 =
+36.37 mW, and in the 1.1 candidate's top-signoff-12 96.03 − 58.55 =
 37.48 mW. The block's total is therefore an estimate that takes the activity
 of one slice for all four. In release 1.0 the four slices differed by at most
 0.17 mW on this workload, and ``u_slice0`` drew the most (power-1).
 
-The clock network is the clock tree with its clock gates. In release 1.1 it
+The clock network is the clock tree with its clock gates. In release 1.3 it
+takes 3.14 mW of the slice's 14.64 mW (21%) and 5.86 mW of the top's own
+36.37 mW (16%). In the 1.1 candidate it
 takes 3.19 mW of the slice's 14.64 mW (22%) and 6.10 mW of the top's own
 37.48 mW (16%). In release 1.0 it took 8.67 mW of the slice's 38.32 mW (23%)
 and 7.44 mW of the top's 44.72 mW (17%).
 
-Release 1.1 has these power targets on the workload:
+Releases 1.1 to 1.3 have these power targets on the workload:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 24 14 16
+   :widths: 20 14 18 18 12 18
 
    * - Part
      - Target of 1.1
-     - Release 1.1
+     - Release 1.3
+     - Releases 1.1 and 1.2
      - Release 1.0
      - Result
    * - One slice
      - at most 28.7 mW
-     - 14.64 mW (slice-signoff-10)
+     - 14.64 mW (slice-signoff-19)
+     - 14.73 mW (slice-signoff-13)
      - 38.32 mW
      - met
    * - Top without its slices
      - at most 35.8 mW
-     - 37.48 mW (top-signoff-12)
+     - 36.37 mW (top-signoff-22)
+     - 36.14 mW (top-signoff-16)
      - 44.72 mW
-     - missed by 1.68 mW
+     - missed by 0.57 mW in 1.3 and 0.34 mW in 1.1 and 1.2
    * - Block
      - at most 151 mW
-     - 96.03 mW (top-signoff-12)
+     - 94.93 mW (top-signoff-22)
+     - 95.07 mW (top-signoff-16)
      - 198.0 mW
      - met
 
 The slice and the block meet their targets with wide margins. The top's own
-power misses its target, although it is 16% below release 1.0's. On
+power misses its target, although it is 19% below release 1.0's. On
 gating-1's trial layouts (builds D to G) it lay between 36.12 and 36.81 mW,
 and it moves by up to 0.7 mW from one layout to the next, mostly in the clock
 tree and the repair buffers. What remains is mostly the beamformer's eight
@@ -1351,14 +1694,16 @@ Clock pairs
 ===========
 
 The worst slack of each pair of clocks across the hierarchy, from flat timing
-(``make flat-timing``) of release 1.1's layouts (top-route-22 with its four
-slices of slice-route-12, corner parasitics of both levels). ``clk_acc`` and
-``clk_smp`` share no path. The table's source is the flat run's
-``clock_pairs.txt``. The ``clk_smp`` to ``clk_core`` row is the ``smp_sync``
-capture, whose slack counts beyond its widened window (see The smp_sync
-window).
+(``make flat-timing``) of release 1.3's layouts (top-route-26 with its four
+slices of slice-route-14, corner parasitics of both levels, in the clean
+checkout of signoff-time-10). ``clk_acc`` and ``clk_smp`` share no path. The
+table's source is the flat run's ``clock_pairs.txt``, which the flow writes.
+The ``clk_smp`` to ``clk_core`` setup and slow-corner hold figures are the
+``smp_sync`` capture, whose slack counts beyond its widened window (see The
+smp_sync window); its fast-corner hold there is 0.137 ns, and the 0.119 ns
+below is a beam weight register.
 
-.. list-table:: Worst slack per clock pair, ns
+.. list-table:: Worst slack per clock pair, functional mode, ns
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -1368,51 +1713,53 @@ window).
      - Hold, slow
      - Hold, fast
    * - ``clk_core`` to ``clk_core``
-     - 0.183
-     - 1.670
-     - 0.299
-     - 0.090
-   * - ``clk_core`` to ``clk_acc``
-     - 0.873
-     - 2.066
-     - 0.463
-     - 0.136
-   * - ``clk_acc`` to ``clk_core``
-     - 1.135
-     - 3.805
-     - 0.648
-     - 0.243
-   * - ``clk_acc`` to ``clk_acc``
-     - 2.452
-     - 7.662
-     - 0.211
-     - 0.060
-   * - ``clk_core`` to ``clk_smp``
-     - 0.234
-     - 1.549
-     - 0.618
-     - 0.261
-   * - ``clk_smp`` to ``clk_core``
-     - 0.069
-     - 0.544
-     - 0.112
-     - 0.047
-   * - ``clk_smp`` to ``clk_smp``
-     - 0.490
-     - 1.507
+     - 0.178
+     - 2.002
      - 0.326
-     - 0.092
-   * - ``scan_clk`` to ``scan_clk`` (shift)
-     - 16.571
-     - 17.737
-     - 0.211
-     - 0.060
+     - 0.094
+   * - ``clk_core`` to ``clk_acc``
+     - 0.359
+     - 2.084
+     - 0.494
+     - 0.126
+   * - ``clk_acc`` to ``clk_core``
+     - 0.762
+     - 3.382
+     - 0.660
+     - 0.245
+   * - ``clk_acc`` to ``clk_acc``
+     - 2.643
+     - 7.651
+     - 0.191
+     - 0.055
+   * - ``clk_core`` to ``clk_smp``
+     - 0.494
+     - 1.619
+     - 0.242
+     - 0.093
+   * - ``clk_smp`` to ``clk_core``
+     - 0.050
+     - 0.470
+     - 0.181
+     - 0.119
+   * - ``clk_smp`` to ``clk_smp``
+     - 0.346
+     - 1.229
+     - 0.344
+     - 0.083
 
-Recovery and removal are met by at least 0.219 ns (removal within
-``clk_core`` at the fast corner). The skew between related clocks at their
-crossing flops is at most 0.495 ns (``clk_core`` to ``clk_smp``, limit
-0.7 ns), and within each clock 0.643 ns (``clk_smp``), 0.512 ns
-(``clk_core``) and 0.485 ns (``clk_acc``), all at the slow corner.
+In shift mode ``scan_clk`` to ``scan_clk`` keeps 16.615 ns (slow) and
+17.798 ns (fast) of setup and 0.191 ns and 0.055 ns of hold.
+
+Recovery and removal are met by at least 0.150 ns (removal from
+``clk_core`` into ``clk_smp`` at the fast corner). The skew between related
+clocks at their crossing flops is at most 0.623 ns (``clk_core`` to
+``clk_smp``, a reset synchronizer's pair; 0.388 ns between data registers;
+limit 0.7 ns), and within each clock 0.664 ns (``clk_core``), 0.646 ns
+(``clk_smp``) and 0.491 ns (``clk_acc``), all at the slow corner. Release
+1.1's layouts (top-route-22, the candidate) kept at least 0.060 ns of hold
+and 0.069 ns of setup across the hierarchy, with a crossing skew of at most
+0.495 ns and 0.643 ns within ``clk_smp``.
 
 Exceptions
 ==========
@@ -1434,7 +1781,9 @@ are timed against their gates' clock as clock-gating checks, in both modes
 at both corners, and flat timing reports the worst of them on its ``clock
 gate enables`` lines. In top-route-22 the 110 enable pins of the hierarchy
 keep at least +0.242 ns of setup (``u_reg_file``'s scalar gate, slow corner)
-and +0.493 ns of hold (fast corner). The shift views leave ``scan_en`` free
+and +0.493 ns of hold (fast corner); in release 1.3's top-route-26 they keep
++0.178 ns of setup (the ``clk_smp`` gate of the clock generator, slow
+corner) and +0.440 ns of hold (a slice's operand gate, fast corner). The shift views leave ``scan_en`` free
 only in the sessions that write them (design review R9), and sign-off still
 holds it in shift mode as the table states.
 
