@@ -492,6 +492,61 @@ at least five sample periods after that sample, which makes the shortest
 pulse repetition interval G + 1,028 sample periods. A window that continues
 after a restart or a mismatch also counts as running.
 
+A strobe that finds a mismatch is taken by the sequencer at E8, one sample
+edge later than an aligned strobe. The mismatch is detected in the cycle
+from E2 to E3 and reaches the sequencer from E3 on, and the held count puts
+the block's next sample edge after E3 on E8 in every alignment case of the
+specification (Pulse sync capture and alignment). The sequencer judges a
+strobe by its state in the sample period before the edge that takes it. A
+window therefore still counts as running at the edge at which it ends, for a
+mismatch as for an overlap. Counted from the sample edge L on which you
+launch the window's last sample, the sequencer passes that sample in the
+period from L + 4 to L + 5, and the window ends at L + 5, where the drain
+wait of a last window starts.
+
+The table gives the outcome of a mismatched strobe whose E0 is L + k, for L of
+an integration's last window. Here k counts the neighbor's sample periods,
+including the one that it lengthened. The block keeps its own sample edges
+until the realignment, so E8 is its sample edge L + k + 2.
+
+.. list-table:: Mismatch after the last sample of an integration
+   :header-rows: 1
+   :widths: 10 20 24 46
+
+   * - E0
+     - Taken at
+     - Sequencer before that edge
+     - Outcome
+   * - L + 1
+     - L + 3
+     - last window running
+     - Abandoned.
+   * - L + 2
+     - L + 4
+     - last window running
+     - Abandoned.
+   * - L + 3
+     - L + 5, where the window ends
+     - last window running
+     - Abandoned. The mismatch wins over the window's end.
+   * - L + 4
+     - L + 6
+     - drain wait
+     - Kept. Only the clocks are realigned.
+   * - L + 5
+     - L + 7
+     - drain wait
+     - Kept. Only the clocks are realigned.
+
+Each of these strobes increments ``MISMATCH_COUNT`` by one and leaves
+``DROP_COUNT`` and ``OVERLAP_COUNT`` as they are. An abandoned integration
+sends no frame. ``STATUS`` bit 2 falls at the edge that takes the mismatch,
+and BSN keeps its value, so the next strobe that finds the sequencer idle
+starts the integration again with the same BSN. Its first window writes every
+accumulator, so its frames hold only its own windows. A kept integration
+sends its 1,024 frames with its BSN, and BSN increments after the readout,
+as for an integration without a mismatch.
+
 A rise during an alignment is checked like any other. While the count is
 held it already leads to the aligned edge, so a strobe on the same sample
 grid matches and follows the aligned rows. A strobe off that grid realigns to
