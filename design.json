@@ -47,7 +47,7 @@
         "+test=registers +verilator+rand+reset+1",
         "+test=backpressure",
         "+test=cases +verilator+rand+reset+2 +verilator+seed+4",
-        "+test=release +verilator+rand+reset+2 +verilator+seed+5",
+        "+test=late +verilator+rand+reset+2 +verilator+seed+5",
         "+test=realign"
       ]
   },

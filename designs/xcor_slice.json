@@ -47,7 +47,7 @@
         "+test=backpressure +verilator+rand+reset+2 +verilator+seed+8",
         "+test=cases +verilator+rand+reset+2 +verilator+seed+7",
         "+test=testmode",
-        "+test=release",
+        "+test=late",
         "+test=realign +verilator+rand+reset+2 +verilator+seed+9"
       ]
   },

@@ -9,6 +9,10 @@ package xcor_model_pkg;
     localparam int MAX_LAGS = 8;
     localparam int DRAIN_PERIODS = 32;
 
+    // Sample edges from the last sample's launch to the window's end, and from a mismatched strobe's E0 to E8
+    localparam int WINDOW_END_EDGES = 5;
+    localparam int MISMATCH_TAKEN_EDGES = 2;
+
     localparam logic [15:0] ID_VALUE = 16'h5843;
 
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -54,6 +58,7 @@ package xcor_model_pkg;
     typedef enum int {
         PULSE_ALIGN,
         PULSE_REALIGN,
+        PULSE_ABANDON,
         PULSE_START,
         PULSE_NEXT,
         PULSE_OVERLAP,
@@ -156,6 +161,7 @@ package xcor_model_pkg;
         case (kind)
             PULSE_ALIGN: return "align";
             PULSE_REALIGN: return "realign";
+            PULSE_ABANDON: return "abandon";
             PULSE_START: return "start";
             PULSE_NEXT: return "next";
             PULSE_OVERLAP: return "overlap";
@@ -334,6 +340,14 @@ package xcor_model_pkg;
             end
         endfunction
 
+        // Abandon keeps BSN, and the frames of the integration are never sent
+        function void abandon();
+            state = SEQ_IDLE;
+            pulse_count = 0;
+            window_active = 0;
+            frame_words.delete();
+        endfunction
+
         // Restart keeps registers and alignment
         function void restart();
             state = SEQ_IDLE;
@@ -370,10 +384,17 @@ package xcor_model_pkg;
                 if (mismatch_count < 16'hffff) begin
                     mismatch_count++;
                 end
+
+                // Judge the mismatch by the sequencer's state before E8
+                // The last window ends on the fifth sample edge after its last sample, so a mismatch taken on that
+                // edge still finds it running and abandons the integration.
                 if (state == SEQ_INTEGRATING) begin
-                    state = SEQ_IDLE;
-                    pulse_count = 0;
-                    window_active = 0;
+                    abandon();
+                    return PULSE_ABANDON;
+                end
+                if (state == SEQ_DRAINING && n + MISMATCH_TAKEN_EDGES <= last_window_last + WINDOW_END_EDGES) begin
+                    abandon();
+                    return PULSE_ABANDON;
                 end
                 return PULSE_REALIGN;
             end

@@ -302,7 +302,7 @@ module xcor_tb;
         last_pulse_kind = kind;
 
         // Alignment makes clk_smp rise on E8, so the first aligned capture is edge n+2
-        if (kind == PULSE_ALIGN || kind == PULSE_REALIGN) begin
+        if (kind == PULSE_ALIGN || kind == PULSE_REALIGN || kind == PULSE_ABANDON) begin
             phase_match = 1;
             stream_check_on = 1;
             stream_check_from = n + 1 + BEAM_DELAY_EDGES;
@@ -313,7 +313,7 @@ module xcor_tb;
         if (kind == PULSE_ALIGN) begin
             beam_low_until = n + 2;
         end
-        if (kind == PULSE_REALIGN) begin
+        if (kind == PULSE_REALIGN || kind == PULSE_ABANDON) begin
             schedule_shifted = 1;
         end
         if (kind == PULSE_START) begin
@@ -1273,7 +1273,7 @@ module xcor_tb;
                 shift_neighbor(shifts[i]);
                 wait_edges(6);
                 delay_ns = (i % 2 == 0) ? 10.3 : 6.0;
-                pulse(delay_ns, 1 + i, PULSE_REALIGN, edge_index);
+                pulse(delay_ns, 1 + i, (i == 0) ? PULSE_ABANDON : PULSE_REALIGN, edge_index);
                 wait_edges(24);
                 reg_check(ADDR_MISMATCH_COUNT, "MISMATCH_COUNT");
             end
@@ -1577,12 +1577,12 @@ module xcor_tb;
 
     // Move the neighbor by some core cycles and realign with a strobe at edge target
     // The stretch is requested before edge target - 1, so the period after that edge is the one lengthened.
-    task automatic realign_at(int target, int cycles = 3);
+    task automatic realign_at(int target, int cycles = 3, pulse_kind_t expected = PULSE_REALIGN, real delay_ns = 10.3);
         int edge_index;
         wait_until_edge(target - 2);
         shift_neighbor(cycles);
         wait_until_edge(target - 1);
-        pulse(10.3, 2, PULSE_REALIGN, edge_index);
+        pulse(delay_ns, 2, expected, edge_index);
         if (edge_index != target) begin
             fail($sformatf("bench: realigning strobe at edge %0d, planned for edge %0d", edge_index, target));
         end
@@ -1656,6 +1656,55 @@ module xcor_tb;
         check_counters();
     endtask
 
+    // Mismatch strobes one to five periods after the last sample of an integration
+    // Spacings of one to three abandon the integration, the third on the edge at which its last window ends, and
+    // the next start runs it again with the same BSN. Spacings of four and five realign in the drain wait.
+    task automatic test_late();
+        xcor_config_t cfg;
+        int edge_index;
+        int last_sample;
+        int spacings[7];
+        int moves[7];
+        real delay_ns;
+        pulse_kind_t planned;
+
+        start_run(1);
+        cfg = random_config(8, 9, 2);
+        write_config(cfg);
+        commit();
+        ready_mode = READY_HIGH;
+        align(10.3);
+
+        spacings = '{1, 2, 3, 3, 3, 4, 5};
+        moves = '{2, 3, 1, 2, 3, 3, 2};
+        foreach (spacings[i]) begin
+            planned = (spacings[i] <= 3) ? PULSE_ABANDON : PULSE_REALIGN;
+            delay_ns = (i % 2 == 0) ? 6.0 : 10.3;
+            pulse(delay_ns, 4, PULSE_START, edge_index);
+            pulse_after_window(edge_index, 16.3 - delay_ns, PULSE_NEXT, edge_index);
+            last_sample = model.window_last;
+            note($sformatf("BSN %0d, last sample at edge %0d, mismatch %0d periods later, neighbor moved %0d cycles",
+                           model.bsn, last_sample, spacings[i], moves[i]));
+            begin_readout_count();
+            realign_at(last_sample + spacings[i], moves[i], planned, delay_ns);
+            wait_edges(12);
+            check_counters();
+
+            // Check that an abandoned integration sends nothing where its first header would be due
+            if (planned == PULSE_ABANDON) begin
+                wait_until_edge(last_sample + 60);
+                check_counters();
+            end else begin
+                wait_readout(readouts_done);
+                wait_edges(20);
+                check_counters();
+            end
+        end
+        if (readouts_done != 2) begin
+            fail($sformatf("%0d readouts, expected 2", readouts_done));
+        end
+    endtask
+
     // Main sequence
 
     initial begin
@@ -1720,8 +1769,12 @@ module xcor_tb;
 
         case (test_name)
             "workload": test_workload();
-            "reset": test_reset();
+            "reset": begin
+                test_reset();
+                test_release();
+            end
             "release": test_release();
+            "late": test_late();
             "testmode": test_testmode();
             "restart": test_restart();
             "phase": test_phase();
