@@ -161,7 +161,11 @@ Runs
        integration over the stale accumulators. Reset released in the core
        cycle in which a strobe rises, with a request that rises before edge
        1. Both are high at release and must be ignored, and the next strobe
-       aligns.
+       aligns. Then two resets, each released one core cycle before a
+       neighbor sample edge. The strobe of that edge rises 6.0 ns and then
+       10.3 ns after it, in the first core cycle after release, and must
+       align the clocks. A request that rises between edge 1 and release
+       must be ignored.
      - Resets, Where requests meet. DR-2.
    * - ``+test=testmode``
      - ``test_mode`` high with ``scan_en`` low and ``scan_clk`` at 40 ns.
@@ -180,9 +184,10 @@ Runs
    * - ``+test=phase``
      - From each of the four release phases of reset: an aligning strobe, an
        integration start, three realignments after the neighbor moves by one,
-       two and three core cycles, and a new start. Strobes alternate between
-       6.0 and 10.3 ns. The first ``clk_smp`` edge must come eight core edges
-       after ``rst_n`` rises in all four cases.
+       two and three core cycles, and a new start. The first realignment
+       abandons the integration that the start began. Strobes alternate
+       between 6.0 and 10.3 ns. The first ``clk_smp`` edge must come eight
+       core edges after ``rst_n`` rises in all four cases.
      - Pulse sync outcomes (mismatch). DR-1, DR-2, C1.
    * - ``+test=fullscale``
      - Every subarray at −128 − 128j and weights that saturate at ``SHIFT``
@@ -220,12 +225,17 @@ Runs
        during the readout (``DROP_COUNT``). A mismatch in mid-readout with
        ``frm_ready`` held low across the realignment.
      - Gates and integrations, Pulse sync outcomes. C5, C6.
-   * - ``+test=release``
-     - Two resets, each released one core cycle before a neighbor sample
-       edge. The strobe of that edge rises 6.0 ns and then 10.3 ns after it,
-       in the first core cycle after release, and must align the clocks. A
-       request that rises between edge 1 and release must be ignored.
-     - Resets, Where requests meet.
+   * - ``+test=late``
+     - Seven integrations of two windows with ``INT_LENGTH`` 2. After the
+       last sample of each, the neighbor moves by one to three core cycles
+       and a strobe follows 1, 2, 3, 3, 3, 4 and 5 sample periods after that
+       sample. The three strobes at three periods follow moves of one, two
+       and three core cycles. The first five must abandon the integration,
+       with no frame where its first header would be due, and the next
+       start runs it again with the same BSN. The last two must keep it, and
+       every frame of both readouts (BSN 0 and then 1) must match the model.
+       ``STATUS``, BSN and the three counters are read after each strobe.
+     - Pulse sync outcomes (mismatch after the last sample).
    * - ``+test=realign``
      - One window with ``INT_LENGTH`` 1, after which the neighbor moves by
        three core cycles twice. The first strobe holds the count between
@@ -239,9 +249,10 @@ Runs
        of gate 63 is still being added.
      - Pulse sync outcomes (mismatch in the drain wait), Beam stream. DR-2.
 
-All twelve runs take about 9.5 s together at each level (the sum of the
-runs' own wall times in bench-run-3), of which the ``realign`` run takes
-1.2 s. Each integration with its readout takes about 11,000 sample periods.
+All twelve runs take 7.6 s of simulation together at the top and 6.3 s at
+the slice (bench-run-4, by the sign-off command's count, with other jobs on
+the machine), of which the ``late`` run takes 1.1 to 1.8 s. Each integration
+with its readout takes about 11,000 sample periods.
 
 Figures
 =======
@@ -551,6 +562,53 @@ phases 0 and 2, in a window, in the drain and in the readout (``phase``,
   edges after ``rst_n`` rises.
 * One macro's clock inverted (slice, all modules), as in release 1.0.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the ``late`` run (Pulse sync outcomes, mismatch after the
+last sample) and keeps the RTL of release 1.3. The sign-off command takes
+twelve entries in a bench list, so the ``release`` sequence now runs inside
+the ``reset`` run, after the reset sequence, and ``late`` takes the release
+run's entry and start state: random with seed 5 at the top, zeros at the
+slice. Each level still has five entries that start from random values or
+all ones. The ``release`` sequence also runs alone as ``+test=release``,
+which ``make assertion-cases`` uses.
+
+The ``late`` run was seen to fail on two damaged copies outside the
+repository, a sequencer that lets a window's end win over a mismatch on the
+same edge (bench-late-3) and a model that keeps the integration at three
+periods (bench-late-4). Both fail at the first strobe three periods after a
+last sample, on ``STATUS`` and, for the sequencer, on a frame that no
+integration owns (run record bench-late-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``xcor_top``
+     - bench-cov-4, bench-mut-5
+     - 100% (708)
+     - 99.6% (273 of 274)
+     - 26 of 30
+     - 16 of 20
+   * - ``xcor_slice``
+     - bench-cov-4, bench-mut-5
+     - 100% (209)
+     - 100% (61)
+     - 26 of 30
+     - 15 of 20
+
+These are the figures of release 1.3 (bench-cov-3, bench-mut-4), with the
+same survivors, which the reasons above cover. ``make
+assertions`` passes all 24 runs of the new list (assertions-1), and ``make
+assertion-cases`` still trips its three assertions (assertion-cases-1).
+
 Resolved failures
 =================
 
@@ -687,12 +745,7 @@ close to a strobe, or a commit on the start edge of an integration. The
 specification leaves the order free in the last two. Beams formed while the
 clocks realign are compared only in the ``realign`` run's steady span.
 Elsewhere the bench cannot tell which edge captured each set.
-No run launches a mismatch strobe one to three sample periods after the last
-sample of an integration's last window. The specification has that window
-still running when the sequencer takes a strobe launched one or two periods
-after that sample, so the integration is abandoned, and it takes one
-launched three periods after on the edge at which the window ends. The model
-takes all three as a realignment in the drain wait, and it must follow the
-specification there before a run may use these spacings.
+After a realignment the bench does not check the edge of the first header,
+which the ``late`` run's two kept integrations show at L + 42 in its log.
 Scan shift is checked by its own simulation, and the ``clk_acc`` period by
 assertions in the RTL, which ``make assertions`` runs.

@@ -165,3 +165,15 @@ top-signoff-23,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a 
 handoff-10,xcor_top,hand-off,,,,,,,,"views and plain constraints of slice-route-14 and top-route-26 written and checked in signoff-time-10: the same compare reports, pin order tables and Liberty views as handoff-9; every judged view figure within 0.120 ns of sign-off; every plain file within 0.0000 ns of the source constraints; PASSED"
 slice-release-7,xcor_slice,release,0.342,0.000,0.049,0,0,382069,,signoff run --release on slice-route-14 in the clean checkout of 1782b53 beside signoff-time-10: SIGNOFF PASS (30 checks; release bars; lock and record 17 of 17)
 top-release-5,xcor_top,release,0.073,,0.083,,0,471512,,signoff run --release on top-route-26 in the clean checkout of 1782b53 after signoff-time-10: SIGNOFF PASS (31 checks; release bars; lock and record 20 of 20)
+bench-late-1,xcor_top,bench,,,,,,,,"first late run with the model's new mismatch rule: all twelve runs pass; its readout count restarted after the first header, so two log lines miscounted the readout (no check affected); fixed before commit"
+bench-late-2,xcor_top,bench,,,,,,,,"late run at 8fee87c: twelve runs pass; mismatches 1 2 3 3 3 periods after the last sample abandon the integration with BSN kept and no frame, 4 and 5 keep it (BSN 0 and 1 read out, 2048 frames match); RTL agrees with the specification at every spacing"
+bench-late-3,xcor_top,bench,,,,,,,,"damaged copy outside the repository: the sequencer lets the window's end win over a mismatch on the same edge; late fails at the first spacing of 3 (STATUS 0006 against 0002, frm_valid with no frame due); the other eleven runs pass"
+bench-late-4,xcor_top,bench,,,,,,,,"damaged copy outside the repository: the model keeps the integration at a spacing of 3; late fails (planned abandon taken as realign, STATUS 0002 against 0006)"
+bench-run-4,xcor_top,bench,,,,,,,,twelve runs of the release 1.4 list (release sequence inside reset; late with seed 5 from a random start); all pass in 7.6 s of simulation
+bench-run-4,xcor_slice,bench,,,,,,,,twelve runs of the release 1.4 list through the top's testbench (late from zeros); all pass in 6.3 s of simulation
+bench-cov-4,xcor_top,coverage,,,,,,,,"bench of bench-run-4; lines 100% (708 of 708) and branches 99.6% (273 of 274), as in release 1.3; the mismatch count held at its maximum is not reached"
+bench-cov-4,xcor_slice,coverage,,,,,,,,"bench of bench-run-4 through the top's testbench; lines 100% (209 of 209) and branches 100% (61 of 61), as in release 1.3"
+bench-mut-5,xcor_top,mutants,,,,,,,,bench of bench-run-4; 26 of 30 caught over all modules and 16 of 20 in control logic (3 and 2 proved equivalent); the survivors of bench-mut-4
+bench-mut-5,xcor_slice,mutants,,,,,,,,bench of bench-run-4; 26 of 30 caught over all modules and 15 of 20 in control logic (3 proved equivalent; 1 and 1 set aside); the survivors of bench-mut-4
+assertions-1,xcor_top,bench,,,,,,,,"make assertions on the release 1.4 list: 24 of 24 runs pass with every assertion on, from a random and an all-ones start"
+assertion-cases-1,xcor_top,bench,,,,,,,,make assertion-cases with the release 1.4 bench: each of the three damaged copies trips its assertion (the release test still runs alone)
