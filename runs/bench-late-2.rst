@@ -71,6 +71,9 @@ Two damaged copies of the repository, outside it and not committed, ran the same
 
 Both end in the watchdog after 40 errors.
 
+The ``late`` run also passed from bench seeds 2 to 6 with zeros, random values and all ones at the
+start, and every test of the new list passed from three more random starts (bench-start-2, 39 runs).
+
 Mutants and coverage
 --------------------
 

@@ -177,3 +177,4 @@ bench-mut-5,xcor_top,mutants,,,,,,,,bench of bench-run-4; 26 of 30 caught over a
 bench-mut-5,xcor_slice,mutants,,,,,,,,bench of bench-run-4; 26 of 30 caught over all modules and 15 of 20 in control logic (3 proved equivalent; 1 and 1 set aside); the survivors of bench-mut-4
 assertions-1,xcor_top,bench,,,,,,,,"make assertions on the release 1.4 list: 24 of 24 runs pass with every assertion on, from a random and an all-ones start"
 assertion-cases-1,xcor_top,bench,,,,,,,,make assertion-cases with the release 1.4 bench: each of the three damaged copies trips its assertion (the release test still runs alone)
+bench-start-2,xcor_top,bench,,,,,,,,"every test of the release 1.4 list and the release test alone on bench-run-4's build, from random starts with seeds 22 to 24 (bench seed 1), 39 of 39 pass; the late run from bench seeds 2 to 6 with zeros, random values and all ones at the start, 5 of 5 pass"
