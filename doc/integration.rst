@@ -1881,8 +1881,8 @@ holds it in shift mode as the table states.
      - ``rst_n`` into the reset synchronizer
      - The reset asserts asynchronously and reaches only the synchronizer,
        which retimes its release.
-     - The reset crossing entry below and the bench's ``reset`` and
-       ``release`` runs.
+     - The reset crossing entry below and the bench's ``reset`` run with
+       its release sequence.
    * - ``[[crossing]]`` synchronizer: ``reg_req``, top
      - The request into ``clk_core``
      - The controller's request is asynchronous and passes a two-flop
