@@ -85,8 +85,6 @@ Limits of what was checked:
 - The RTL-to-netlist comparison leaves 132 of 11,279 compare points of the top on random cycles.
 - Clock-domain crossings are checked for structure only, and surviving mutants are argued redundant
   in `doc/verification.rst` with the port sequences tried, not proved.
-- The bench's model takes a mismatch strobe one to three periods after an integration's last sample
-  as a realignment, where the specification abandons the integration; no run uses those spacings.
 
 ## Building and testing
 
