@@ -183,7 +183,9 @@ set ::reset_tree_sink_load 4.8
 set ::reset_tree_wire_load 0.173
 set ::reset_tree_drives {{sg13g2_buf_2 45} {sg13g2_buf_4 90} {sg13g2_buf_8 180} {sg13g2_buf_16 1e9}}
 set ::reset_tree_input_load {sg13g2_buf_2 2.5 sg13g2_buf_4 3.5 sg13g2_buf_8 8.0 sg13g2_buf_16 16.0}
-set ::reset_tree_repeater_spacing 400
+# Repeaters cost about 0.14 ns each at the slow corner, and a millimetre of routed wire far less, so they
+# stand only where a run is longer than this.
+set ::reset_tree_repeater_spacing 1500
 set ::reset_tree_region_levels 2
 
 # Region of a point among the macros
@@ -417,7 +419,7 @@ proc build_reset_trees {} {
             set fraction [expr {$port ? double($step) / $steps : double($step) / ($steps + 1)}]
             lassign [reset_tree_clear [expr {round($x + ($start_x - $x) * $fraction)}] \
                 [expr {round($y + ($start_y - $y) * $fraction)}]] repeater_x repeater_y
-            set repeater [reset_tree_insert $block ${::reset_tree_prefix}${index}_repeater_$step sg13g2_buf_8 \
+            set repeater [reset_tree_insert $block ${::reset_tree_prefix}${index}_repeater_$step sg13g2_buf_16 \
                 $repeater_x $repeater_y]
             [$driven findITerm A] connect [[$repeater findITerm X] getNet]
             lappend tree $repeater
