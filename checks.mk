@@ -95,3 +95,27 @@ feed-points-case:
 
 congestion-slice: $(SLICE)/grt.def
 	python3 flow/congestion_map.py $< $(SLICE_RESULTS)/route.guide $(SLICE)/congestion.png
+
+# Reset trees after each stage
+# Every reset pin must be reached through the tree's own buffers at a fanout of eight or less, at one
+# depth, with the tree's nets kept from repair, after every stage that repairs timing.
+.PHONY: reset-tree-slice reset-tree-top
+
+RESET_TREE_STAGES = 3_place 4_cts 5_1_grt 6_final
+
+# $(1) level, $(2) results folder, $(3) report folder
+define reset_tree_check
+	@status=0; for stage in $(RESET_TREE_STAGES); do \
+		test -f $(2)/$$stage.odb || { echo "$(1): no $$stage.odb"; status=1; continue; }; \
+		echo "$(1): $$stage"; \
+		DB_FILE=$(2)/$$stage.odb $(LAYOUT_TOOL) -exit flow/check_reset_tree.tcl > $(3)/reset_tree_$$stage.log 2>&1 \
+			|| status=1; \
+		grep -E '^reset_tree: (total|PASSED|.*FAILED)' $(3)/reset_tree_$$stage.log || { tail -3 $(3)/reset_tree_$$stage.log; status=1; }; \
+	done; exit $$status
+endef
+
+reset-tree-slice: $(SLICE)/final.def
+	$(call reset_tree_check,reset-tree-slice,$(SLICE_RESULTS),$(SLICE))
+
+reset-tree-top: $(TOP)/final.def
+	$(call reset_tree_check,reset-tree-top,$(TOP_RESULTS),$(TOP))

@@ -55,6 +55,12 @@ run_case clock/late_acc_branch.tcl "skew .* FAIL" late_acc_branch \
     LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 REPORT_FILE=$work/late_acc_branch.rpt \
     $layout_tool -threads 4 -exit flow/clock_report.tcl
 
+# Plain buffer in the reset tree
+echo "slice_cases: reset tree check on the placed slice"
+run_case reset/chain_buffer.tcl "outside the tree" chain_buffer \
+    env DB_FILE=$results/3_place.odb CHECK=flow/check_reset_tree.tcl \
+    $layout_tool -exit tests/gate_check.tcl
+
 # Cut scan chain
 echo "slice_cases: scan shift through a cut chain"
 if MUTATION=tests/cases/scan/cut_link.tcl EXPECT_FAIL=1 LAYOUT_TOOL=$layout_tool \
@@ -70,4 +76,4 @@ if [ $failures -gt 0 ]; then
     echo "slice_cases: $failures cases not caught"
     exit 1
 fi
-echo "slice_cases: 4 passed, 0 failed"
+echo "slice_cases: 5 passed, 0 failed"
