@@ -8,3 +8,7 @@ source [file join [file dirname [info script]] .. clock_gates.tcl]
 gather_gated_registers
 source [file join [file dirname [info script]] .. port_buffers.tcl]
 buffer_outputs_at_pins held
+
+# Build the reset trees
+source [file join [file dirname [info script]] .. reset_tree.tcl]
+build_reset_trees
