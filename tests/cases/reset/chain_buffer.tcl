@@ -12,6 +12,7 @@ foreach net [$block getNets] {
 if {$leaf eq ""} {
     error "chain_buffer: no reset tree leaf"
 }
+$leaf setDoNotTouch 0
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] reset_chain]
 set chained [odb::dbNet_create $block reset_chain]
 foreach iterm [$leaf getITerms] {
