@@ -317,10 +317,12 @@ proc reset_tree_buffer {block name items} {
 }
 
 # Create a buffer and its output net, centred on a point of the core
+# The net takes the buffer's name with a suffix, because a netlist reader refuses a cell and a wire of
+# one name.
 proc reset_tree_insert {block name cell x y} {
     set master [[ord::get_db] findMaster $cell]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType SIGNAL
     [$inst findITerm X] connect $net
     set core [$block getCoreArea]
