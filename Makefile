@@ -309,7 +309,7 @@ ci:
 # slice's sign-off then runs beside the top's layout and the own checks, and the top's sign-off follows,
 # because its LVS needs the slice's passing run. The hand-off views are written last and held to both
 # runs. The target fails at the end if any check failed.
-OWN_CHECKS = clock-slice utilization-slice scan-slice scan-top flat-timing four-state assertions feed-points
+OWN_CHECKS = clock-slice utilization-slice scan-slice scan-top flat-timing four-state assertions feed-points reset-tree-slice reset-tree-top
 SIGNOFF_JOBS ?= 8
 
 signoff:
