@@ -93,9 +93,11 @@ proc reset_tree_cone {root} {
             if {[reset_tree_is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
                 set output [[$inst findITerm X] getNet]
                 lappend buffers $inst
+                # A repeater on a long branch is no level of the tree
+                set step [expr {[string match $::reset_tree_prefix*_repeater_* [$inst getName]] ? 0 : 1}]
                 if {$output ne "NULL"} {
                     lappend nets $output
-                    lappend queue [list $output [expr {$level + 1}]]
+                    lappend queue [list $output [expr {$level + $step}]]
                 }
             } else {
                 lappend sinks $iterm
@@ -305,15 +307,35 @@ proc reset_tree_buffer {block name items} {
     }
     set inst [reset_tree_insert $block $name $cell $x $y]
     set net [[$inst findITerm X] getNet]
+
+    # Repeat the branches that run further than the repeater spacing
+    # A group of far-apart members, such as a register unit's copies at both ends of the top, would
+    # otherwise leave one buffer driving millimetres of wire, beyond the kit's slew limit.
+    set repeaters {}
+    set number 0
     foreach item $items {
-        set object [lindex $item 0]
-        if {[string match *dbInst $object]} {
-            [$object findITerm A] connect $net
-        } else {
-            $object connect $net
+        lassign $item object item_x item_y
+        set target $net
+        set distance [expr {(abs($item_x - $x) + abs($item_y - $y)) / double($dbu)}]
+        set steps [expr {int($distance / $::reset_tree_repeater_spacing)}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            set fraction [expr {double($step) / ($steps + 1)}]
+            lassign [reset_tree_clear [expr {round($x + ($item_x - $x) * $fraction)}] \
+                [expr {round($y + ($item_y - $y) * $fraction)}]] repeater_x repeater_y
+            set repeater [reset_tree_insert $block ${name}_repeater_${number}_$step sg13g2_buf_16 \
+                $repeater_x $repeater_y]
+            [$repeater findITerm A] connect $target
+            set target [[$repeater findITerm X] getNet]
+            lappend repeaters $repeater
         }
+        if {[string match *dbInst $object]} {
+            [$object findITerm A] connect $target
+        } else {
+            $object connect $target
+        }
+        incr number
     }
-    return [list $inst $x $y]
+    return [list $inst $x $y $repeaters]
 }
 
 # Create a buffer and its output net, centred on a point of the core
@@ -368,6 +390,10 @@ proc build_reset_trees {} {
         set source [reset_tree_driver $root]
 
         # Take out the old buffers
+        # A tree built before is taken out too, so its nets are released from repair first.
+        foreach net $nets {
+            $net setDoNotTouch 0
+        }
         foreach sink $sinks {
             $sink disconnect
         }
@@ -394,9 +420,10 @@ proc build_reset_trees {} {
             set next {}
             set number 0
             foreach group $groups {
-                lassign [reset_tree_buffer $block ${::reset_tree_prefix}${index}_${level}_$number $group] inst x y
+                lassign [reset_tree_buffer $block ${::reset_tree_prefix}${index}_${level}_$number $group] inst x y \
+                    repeaters
                 lappend next [list $inst $x $y]
-                lappend tree $inst
+                lappend tree $inst {*}$repeaters
                 incr number
             }
             puts "reset_tree: [$root getName] level $level, [llength $groups] buffers"
@@ -434,8 +461,9 @@ proc build_reset_trees {} {
         foreach inst $tree {
             [[$inst findITerm X] getNet] setDoNotTouch 1
         }
+        set repeaters [llength [lsearch -all [lmap inst $tree {$inst getName}] *_repeater_*]]
         puts [format "reset_tree: %s: %d loads, %d buffers taken out, %d levels and %d repeaters built as %s%d_*" \
-            [$root getName] [llength $sinks] [llength $buffers] $level $steps $::reset_tree_prefix $index]
+            [$root getName] [llength $sinks] [llength $buffers] $level $repeaters $::reset_tree_prefix $index]
         incr index
     }
     global_connect
