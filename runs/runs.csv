@@ -165,3 +165,16 @@ top-signoff-23,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a 
 handoff-10,xcor_top,hand-off,,,,,,,,"views and plain constraints of slice-route-14 and top-route-26 written and checked in signoff-time-10: the same compare reports, pin order tables and Liberty views as handoff-9; every judged view figure within 0.120 ns of sign-off; every plain file within 0.0000 ns of the source constraints; PASSED"
 slice-release-7,xcor_slice,release,0.342,0.000,0.049,0,0,382069,,signoff run --release on slice-route-14 in the clean checkout of 1782b53 beside signoff-time-10: SIGNOFF PASS (30 checks; release bars; lock and record 17 of 17)
 top-release-5,xcor_top,release,0.073,,0.083,,0,471512,,signoff run --release on top-route-26 in the clean checkout of 1782b53 after signoff-time-10: SIGNOFF PASS (31 checks; release bars; lock and record 20 of 20)
+reset-tree-1-498,xcor_slice,global route,0.146,0.000,0.201,1,,379919,18618,498 rows at THREADS=4 with the reset tree built after global placement and a repeater every 400 um from the north pin: recovery +0.157 ns; utilization 51.9% at global route
+reset-tree-1-499,xcor_slice,global route,0.056,0.000,0.198,1,,376871,18473,499 rows as reset-tree-1-498: recovery +0.278 ns; utilization 51.2% at global route
+reset-tree-1-500,xcor_slice,global route,0.059,0.000,0.199,0,,376229,18717,500 rows as reset-tree-1-498: recovery +0.198 ns; utilization 50.9% at global route
+reset-tree-2-498,xcor_slice,global route,0.085,0.000,0.182,0,,374980,18659,498 rows at THREADS=4 with the buffer at the north pin driving the reset tree's top: recovery +0.322 ns; with sign-off's Liberty recovery +0.374 ns slow and removal +0.376 ns fast; 516 tree buffers (9039 um2); utilization 51.2%
+reset-tree-2-499,xcor_slice,global route,0.186,0.000,0.193,0,,376201,18531,499 rows as reset-tree-2-498: recovery +0.404 ns; with sign-off's Liberty +0.453 ns slow and removal +0.367 ns fast; 516 tree buffers (8700 um2); utilization 51.1%
+reset-tree-2-500,xcor_slice,global route,0.140,0.000,0.199,1,,379661,18811,500 rows as reset-tree-2-498: recovery +0.412 ns; with sign-off's Liberty +0.461 ns slow and removal +0.332 ns fast; 514 tree buffers (8965 um2); utilization 51.3%
+reset-tree-route-1,xcor_slice,routed,0.132,0.000,0.229,0,0,376212,18533,reset-tree-2-499 routed at THREADS=4: ECO func slow +0.132 hold +0.229; fast hold +0.067; 516 tree buffers (8700 um2) against 1189 (16259 um2) in slice-route-14; make utilization-slice FAILED at 51.1%; make reset-tree-slice scan-slice clock-slice slice-cases pass
+reset-tree-signoff-1,xcor_slice,sign-off,0.115,,0.062,,0,376212,,signoff run on reset-tree-route-1: SIGNOFF FAIL on record alone (setup slack 0.115 against the recorded 0.342; wire length 1.2943e6 against 1.3347e6); recovery +0.306 ns slow and removal +0.449 ns fast; electrical and lvs pass; 14.80 mW
+reset-tree-top-1,xcor_top,routed,-0.058,-0.064,0.001,,0,,,make final-top with the top's reset trees on the views of reset-tree-route-1 at THREADS=4: 395 tree buffers (3801 um2) against 646 (7428 um2) in top-route-26; one tree branch of about 5 mm failed sign-off's slew check (reset-tree-top-signoff-1); smp_sync window early end 0.081 ns; flat timing FAILED on clk_core skew 0.807 ns and smp_sync hold -0.019 ns
+reset-tree-top-2,xcor_top,routed,-0.014,-0.024,-0.010,,0,,,"reset-tree-top-1 without the top's own reset trees, on the same slice views: smp_sync window early end 0.128 ns; flat timing FAILED on clk_core skew 0.815 ns; 374 gcells over capacity at global route against 41"
+reset-tree-top-signoff-1,xcor_top,sign-off,0.127,,0.063,,,,,"signoff run on reset-tree-top-1, stopped after its electrical and slack checks: electrical FAILED on one pin (rst_tree_1_2_3/A slew 3.749 ns at the slow corner against 2.507); slack passed with recovery +1.231 ns slow and removal +0.383 ns fast"
+reset-tree-top-3,xcor_top,routed,0.070,,0.022,,0,495032,29527,"reset-tree-top-1 with repeaters on the reset trees' long branches (405 tree buffers, 4222 um2): ECO func slow +0.070 hold +0.022; fast hold +0.087; make flat-timing PASSED (clk_core skew 0.666 ns); smp_sync window early end 0.122 ns, under review R10's 0.2 ns; make reset-tree-top passes"
+reset-tree-top-signoff-2,xcor_top,sign-off,0.108,,0.080,,0,495032,,signoff run on reset-tree-top-3 beside reset-tree-signoff-1: SIGNOFF FAIL on levels (the slice's run fails record) and record (cell area 4.9503e5 against 4.7151e5; power 98.683 mW against 94.927; wire length 3.5009e6 against 3.2768e6; excepted endpoints 4943 against 4951); the other 29 checks pass; fast hold +0.085; recovery +1.454 ns slow and removal +0.312 ns fast
