@@ -536,6 +536,24 @@ three clock domains, so no domain is reset alone.
 No port accepts a transfer while the logic behind it is in reset. ``beam_valid``,
 ``frm_valid`` and ``reg_ack`` stay low.
 
+Each reset net is laid out as a buffer tree of its own, built after global
+placement and before the clock tree. Its root is the slice's ``rst_n`` pin,
+or at the top the output of a synchronizer stage or the ``rst_n`` port. The
+reset pins are clustered by place into leaves of at most eight, because the
+kit's fanout limit of 8 holds on every net, and the leaves are joined eight at
+a time. The leaves and their first joins stay within one band, one part of the
+slice's east column or one top region. The slice's 3,520 reset pins take four
+levels (446, 60, 8 and 1 buffers) behind one buffer at the pin, and a branch
+longer than 1,500 um gets repeaters. The tree's nets are kept from timing
+repair, which may size the tree's buffers but never adds or removes one.
+
+The slice's reset has 2.286 ns at its pin (the top takes 60% of the period).
+After uncertainty, recovery time, early clock arrival and OCV about 1.5 ns is
+left for the tree. Global route reads the slice up to 0.2 ns better than
+extraction, so the tree must show at least 0.25 ns of recovery slack at global
+route, at the chosen row count and one row either side. Removal is checked at
+the fast corner like any hold.
+
 The restart command (``CONTROL`` bit 1) is the only partial reset. It returns
 the sequencer to idle, sets the block sequence number to 0 and clears the
 pulse count. A window that is running stops at once. The slice starts a fresh
