@@ -29,7 +29,7 @@ repair fails the check. ``tests/slice_cases.sh`` puts a plain buffer under the f
 slice, and the check reports it::
 
     reset_tree: reset_chain (sg13g2_buf_2) is a buffer below rst_n outside the tree
-    reset_tree: loads below rst_n sit at depths 5, 6, not at one
+    reset_tree: loads below rst_n sit at depths 4, 5, not at one
     slice_cases: reset/chain_buffer.tcl caught (outside the tree)
 
 Trials at three row counts
@@ -50,8 +50,8 @@ sign-off's cell Liberty.
 Global route, worst slack (ns)        498 rows         499 rows         500 rows
 ====================================  ===============  ===============  ===============
 Release 1.3 (slice-trial-1)           +0.090 (design)  +0.267           -0.320
-Tree, repeater every 400 um           +0.157           +0.278           +0.198
-Tree, buffer at the pin only          +0.322           +0.404           +0.412
+reset-tree-1, repeater every 400 um   +0.157           +0.278           +0.198
+reset-tree-2, buffer at the pin only  +0.322           +0.404           +0.412
 Recovery, slow, sign-off's Liberty    +0.374           +0.453           +0.461
 Removal, fast, sign-off's Liberty     +0.376           +0.367           +0.332
 Setup, slow                           +0.085           +0.186           +0.140
@@ -63,7 +63,8 @@ Tree buffers, area (um²)              516, 9,039       516, 8,700       514, 8,
 
 Release 1.3's trial reported recovery only within the design's setup figure at 498 rows. Every row
 count now has at least 0.32 ns of recovery at global route, and the tree has four levels (446 leaves,
-60, 8 and 1) behind the buffer at the pin, so five buffers between the pin and every reset pin.
+60, 8 and 1) behind the buffer at the pin, so five buffers between the pin and every reset pin. The
+check counts the four levels and leaves repeaters out.
 
 The routed slice
 ----------------
@@ -94,11 +95,11 @@ Sign-off passes every check but record, which holds the main figures to release 
 The wire is 3.0% shorter with the tree. The worst setup path (+0.115 ns) ends at
 ``u_buffer.drain_sum_q[16]`` and is no reset path: a ``nand4_1`` from repair drives 67 fF over about
 330 um from the east column into band 1, with a slew of 1.23 ns, and the ECO leaves it because it is
-above the ECO's margin of 0.06 ns. The next
-setup endpoint has +0.391 ns. The tree's buffers went through repair's sizing in both directions: 7,553
-um² as built, 12,233 um² after the clock tree stage, where recovery read -0.012 ns on placement
-estimates, and 8,700 um² after the repair at global route. The check finds the same 516 buffers, all
-the tree's, after every stage.
+above the ECO's margin of 0.06 ns. The next setup endpoint has +0.391 ns.
+
+The tree's buffers went through repair's sizing in both directions: 7,553 um² as built, 12,233 um²
+after the clock tree stage, where recovery read -0.012 ns on placement estimates, and 8,700 um² after
+the repair at global route. The check finds the same 516 buffers, all the tree's, after every stage.
 
 Utilization and the spares
 --------------------------
