@@ -176,5 +176,5 @@ reset-tree-signoff-1,xcor_slice,sign-off,0.115,,0.062,,0,376212,,signoff run on 
 reset-tree-top-1,xcor_top,routed,-0.058,-0.064,0.001,,0,,,make final-top with the top's reset trees on the views of reset-tree-route-1 at THREADS=4: 395 tree buffers (3801 um2) against 646 (7428 um2) in top-route-26; one tree branch of about 5 mm failed sign-off's slew check (reset-tree-top-signoff-1); smp_sync window early end 0.081 ns; flat timing FAILED on clk_core skew 0.807 ns and smp_sync hold -0.019 ns
 reset-tree-top-2,xcor_top,routed,-0.014,-0.024,-0.010,,0,,,"reset-tree-top-1 without the top's own reset trees, on the same slice views: smp_sync window early end 0.128 ns; flat timing FAILED on clk_core skew 0.815 ns; 374 gcells over capacity at global route against 41"
 reset-tree-top-signoff-1,xcor_top,sign-off,0.127,,0.063,,,,,"signoff run on reset-tree-top-1, stopped after its electrical and slack checks: electrical FAILED on one pin (rst_tree_1_2_3/A slew 3.749 ns at the slow corner against 2.507); slack passed with recovery +1.231 ns slow and removal +0.383 ns fast"
-reset-tree-top-3,xcor_top,routed,0.070,,0.022,,0,495032,29527,"reset-tree-top-1 with repeaters on the reset trees' long branches (405 tree buffers, 4222 um2): ECO func slow +0.070 hold +0.022; fast hold +0.087; make flat-timing PASSED (clk_core skew 0.666 ns); smp_sync window early end 0.122 ns, under review R10's 0.2 ns; make reset-tree-top passes"
+reset-tree-top-3,xcor_top,routed,0.070,,0.022,,0,495032,29527,"reset-tree-top-1 with repeaters on the reset trees' long branches (405 tree buffers, 4222 um2): ECO func slow +0.070 hold +0.022; fast hold +0.087; make flat-timing PASSED (clk_core skew 0.666 ns); smp_sync window early end 0.122 ns, under review R10's 0.2 ns; make reset-tree-top and scan-top pass"
 reset-tree-top-signoff-2,xcor_top,sign-off,0.108,,0.080,,0,495032,,signoff run on reset-tree-top-3 beside reset-tree-signoff-1: SIGNOFF FAIL on levels (the slice's run fails record) and record (cell area 4.9503e5 against 4.7151e5; power 98.683 mW against 94.927; wire length 3.5009e6 against 3.2768e6; excepted endpoints 4943 against 4951); the other 29 checks pass; fast hold +0.085; recovery +1.454 ns slow and removal +0.312 ns fast
