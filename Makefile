@@ -96,7 +96,7 @@ floorplan-slice: $(SLICE)/floorplan.def
 # Slice placement: global placement, port buffers, repair_design, detailed placement
 $(SLICE)/place.sha: $(SLICE)/floorplan.def FORCE
 	$(call stamp,$< $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/pin_places.tcl flow/release_pins.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/check_placed.tcl \
-		$(SLICE_FLOW)/global_place.tcl flow/port_buffers.tcl \
+		$(SLICE_FLOW)/global_place.tcl flow/port_buffers.tcl flow/spares.tcl \
 		$(SLICE_FLOW)/check_supplies.tcl flow/report_timing.tcl flow/picture.tcl tools/tools.mk,)
 
 $(SLICE)/place.def: $(SLICE)/place.sha

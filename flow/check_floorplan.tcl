@@ -148,6 +148,81 @@ if {$intruders > 0} {
     pass "no standard cell within 10 um of a macro"
 }
 
+# Outline the standard-cell regions
+# Slice: the two bands between each bank's memories, and the east column. Top: the west and east regions
+# and the north strip, where the beam copies stand. The south strip and the channels hold no logic.
+set regions {}
+if {$level eq "xcor_slice" && [llength $macros] == 4} {
+    set column [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $macros]
+    set column_right [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    lappend regions [list "band 0" [$core xMin] [[[lindex $column 1] getBBox] yMax] $column_right \
+        [[[lindex $column 0] getBBox] yMin]]
+    lappend regions [list "band 1" [$core xMin] [[[lindex $column 3] getBBox] yMax] $column_right \
+        [[[lindex $column 2] getBBox] yMin]]
+    lappend regions [list "east column" $column_right [$core yMin] [$core xMax] [$core yMax]]
+}
+if {$level eq "xcor_top" && [llength $slices] == 4} {
+    set row_left [[[lindex $slices 0] getBBox] xMin]
+    set row_right [[[lindex $slices end] getBBox] xMax]
+    set row_top [[[lindex $slices 0] getBBox] yMax]
+    lappend regions [list "west region" [$core xMin] [$core yMin] $row_left [$core yMax]]
+    lappend regions [list "east region" $row_right [$core yMin] [$core xMax] [$core yMax]]
+    lappend regions [list "north strip" $row_left $row_top $row_right [$core yMax]]
+}
+if {[llength $regions] == 0} {
+    fail "no standard-cell regions, since the macros are not as planned"
+}
+
+# Count spare groups by region
+# Every region must hold at least one group, so that a metal-only ECO finds spare gates nearby. A group
+# goes by its number, and every cell of it must lie in the same region.
+set group_regions [dict create]
+set strays 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found ""
+    foreach region $regions {
+        lassign $region name left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            set found $name
+            break
+        }
+    }
+    if {$found eq ""} {
+        incr strays
+        if {$strays <= 5} {
+            puts "check_floorplan: [$inst getName] lies in no standard-cell region"
+        }
+        continue
+    }
+    dict lappend group_regions $group $found
+}
+if {$strays > 0} {
+    fail "$strays spare cells lie outside the standard-cell regions"
+}
+set region_groups [dict create]
+dict for {group names} $group_regions {
+    set names [lsort -unique $names]
+    if {[llength $names] > 1} {
+        fail "spare group $group is split over [join $names { and }]"
+    }
+    dict lappend region_groups [lindex $names 0] $group
+}
+foreach region $regions {
+    set name [lindex $region 0]
+    set count [expr {[dict exists $region_groups $name] ? [llength [dict get $region_groups $name]] : 0}]
+    if {$count == 0} {
+        fail "$name holds no spare group"
+    } else {
+        pass "$name holds $count spare groups"
+    }
+}
+
 # Check standard-cell utilization
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]

@@ -50,6 +50,9 @@ expect_finding pin_wrong_side "the floorplan puts it north" "$output" $?
 output=$(run_check "$config" "0 100" "$cases/cell_in_keepout.tcl")
 expect_finding cell_in_keepout "within 10 um of a macro" "$output" $?
 
+output=$(run_check "$config" "0 100" "$cases/spares_east_only.tcl")
+expect_finding spares_east_only "band 0 holds no spare group" "$output" $?
+
 # Damage the settings
 output=$(run_check "$cases/routing_layer.mk" "0 100" "")
 expect_finding routing_layer "MAX_ROUTING_LAYER is not Metal5" "$output" $?
@@ -61,4 +64,4 @@ if [ "$failures" -gt 0 ]; then
     echo "floorplan_cases: $failures cases not caught"
     exit 1
 fi
-echo "floorplan_cases: 5 passed, 0 failed"
+echo "floorplan_cases: 6 passed, 0 failed"

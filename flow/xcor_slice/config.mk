@@ -68,6 +68,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Each output is driven from a buffer beside its pin, ahead of the repair that follows placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+# Spare groups for metal-only ECOs, spread over the bands and the east column after global placement
+export SPARE_GROUPS = 20
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/check_placed.tcl
 
 # Repair

@@ -3,3 +3,7 @@
 # Drive each output from its pin, ahead of the repair that follows placement
 source [file join [file dirname [info script]] .. port_buffers.tcl]
 buffer_outputs_at_pins
+
+# Add the spare groups
+source [file join [file dirname [info script]] .. spares.tcl]
+place_spare_groups $::env(SPARE_GROUPS)
