@@ -301,7 +301,7 @@ ci:
 	$(MAKE) synth-top
 	$(MAKE) early SIGNOFF_OUT=build/ci
 	@echo "ci: own checks on damaged inputs"
-	$(MAKE) check-cases four-state-case assertion-cases slice-cases feed-points-case
+	$(MAKE) check-cases four-state-case assertion-cases slice-cases feed-points-case spares-case
 	@echo "ci: all checks passed"
 
 # Full sign-off of each level
@@ -309,7 +309,7 @@ ci:
 # slice's sign-off then runs beside the top's layout and the own checks, and the top's sign-off follows,
 # because its LVS needs the slice's passing run. The hand-off views are written last and held to both
 # runs. The target fails at the end if any check failed.
-OWN_CHECKS = clock-slice utilization-slice scan-slice scan-top flat-timing four-state assertions feed-points
+OWN_CHECKS = clock-slice utilization-slice scan-slice scan-top flat-timing four-state assertions feed-points spares
 SIGNOFF_JOBS ?= 8
 
 signoff:

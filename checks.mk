@@ -96,3 +96,38 @@ feed-points-case:
 
 congestion-slice: $(SLICE)/grt.def
 	python3 flow/congestion_map.py $< $(SLICE_RESULTS)/route.guide $(SLICE)/congestion.png
+
+# Spare groups of the routed blocks
+# Every group must be whole, unresized, tied and placed as the spare step left it. The tables in doc/ that
+# the integration notes include must be the routed blocks' own.
+.PHONY: spares spares-case
+
+SLICE_SPARE_GROUPS = $(shell awk '$$1 == "export" && $$2 == "SPARE_GROUPS" {print $$4}' $(SLICE_FLOW)/config.mk)
+TOP_SPARE_GROUPS = $(shell awk '$$1 == "export" && $$2 == "SPARE_GROUPS" {print $$4}' flow/xcor_top/config.mk)
+
+# $(1) level, $(2) database, $(3) groups, $(4) table
+define spare_table
+	DB_FILE=$(2) LEVEL=$(1) SPARE_GROUPS=$(3) TABLE_FILE=$(4) $(LAYOUT_TOOL) -exit flow/spare_table.tcl \
+		> $(4:.inc=.log) 2>&1 || (grep spare_table $(4:.inc=.log); exit 1)
+	@grep spare_table $(4:.inc=.log)
+	@diff -q doc/spares_$(1).inc $(4) > /dev/null \
+		|| (echo "spares: doc/spares_$(1).inc is not the routed block's; copy $(4) there"; exit 1)
+endef
+
+spares: $(SLICE)/final.def $(TOP)/final.def
+	$(call spare_table,xcor_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_SPARE_GROUPS),$(SLICE)/spares.inc)
+	$(call spare_table,xcor_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SPARE_GROUPS),$(TOP)/spares.inc)
+	@echo "spares: PASSED"
+
+# A resized and a missing spare on the placed slice must fail
+spares-case: $(SLICE)/place.def
+	@mkdir -p build/cases/spares
+	@if DB_FILE=$(SLICE_RESULTS)/3_place.odb LEVEL=xcor_slice SPARE_GROUPS=$(SLICE_SPARE_GROUPS) \
+		TABLE_FILE=build/cases/spares/table.inc MUTATION=tests/cases/spares/resized.tcl \
+		$(LAYOUT_TOOL) -exit flow/spare_table.tcl > build/cases/spares/run.log 2>&1; then \
+		echo "spares-case: the damaged groups passed"; exit 1; \
+	elif grep "FAIL group 03 holds" build/cases/spares/run.log; then \
+		echo "spares-case: the damaged groups fail the check, as they must"; \
+	else \
+		tail -5 build/cases/spares/run.log; echo "spares-case: failed, but not on group 03"; exit 1; \
+	fi

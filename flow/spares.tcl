@@ -299,18 +299,16 @@ proc spare_group {block group row left} {
     return $cells
 }
 
-# Place the spare groups
-proc place_spare_groups {count} {
-    set block [ord::get_db_block]
+# Measure one group, ties included
+# Returns the group's width in database units, its area in um2 and its tie cells.
+proc spare_group_size {} {
     set db [ord::get_db]
-    set dbu [$block getDbUnitsPerMicron]
-
-    # Measure one group, ties included
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
-    set group_width 0
-    set group_area 0.0
+    set width 0
+    set area 0.0
     set inputs 0
-    foreach {kind number} $::spare_kinds {
+    foreach {kind count} $::spare_kinds {
         set master [$db findMaster "sg13g2_$kind"]
         if {$master eq "NULL"} {
             error "spares: the kit has no sg13g2_$kind"
@@ -320,16 +318,29 @@ proc place_spare_groups {count} {
         }
         foreach mterm [$master getMTerms] {
             if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-                incr inputs $number
+                incr inputs $count
             }
         }
-        incr group_width [expr {$number * [$master getWidth]}]
-        set group_area [expr {$group_area + $number * [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr width [expr {$count * [$master getWidth]}]
+        set area [expr {$area + $count * [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
     set tie [$db findMaster sg13g2_tielo]
     set ties [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
-    incr group_width [expr {$ties * [$tie getWidth]}]
-    set group_area [expr {$group_area + $ties * [$tie getWidth] * [$tie getHeight] / double($dbu) / $dbu}]
+    incr width [expr {$ties * [$tie getWidth]}]
+    set area [expr {$area + $ties * [$tie getWidth] * [$tie getHeight] / double($dbu) / $dbu}]
+    return [list $width $area $inputs $ties]
+}
+
+# Place the spare groups
+proc place_spare_groups {count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            error "spares: the block has spare cells already ([$inst getName])"
+        }
+    }
+    lassign [spare_group_size] group_width group_area inputs ties
     puts [format "spares: a group has %d inputs on %d tie cells, %.2f um wide, %.1f um2" $inputs $ties \
         [expr {$group_width / double($dbu)}] $group_area]
 
