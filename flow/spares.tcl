@@ -15,12 +15,15 @@ set ::spare_kinds {
 set ::spare_tie_fanout 8
 
 # Free row intervals of a rectangle
-# Rows are clipped to the rectangle, and every placement blockage, soft ones too, is cut out of them, so
-# that a group never lands in a strip kept for wires. Each interval is {row left right} in database units.
-proc spare_free_intervals {block left bottom right top} {
+# Rows are clipped to the rectangle, and every placement blockage, soft ones too unless soft is 0, is cut
+# out of them, so that a group never lands in a strip kept for wires. Each interval is {row left right} in
+# database units.
+proc spare_free_intervals {block left bottom right top {soft 1}} {
     set blockages {}
     foreach blockage [$block getBlockages] {
-        lappend blockages [$blockage getBBox]
+        if {$soft || ![$blockage isSoft]} {
+            lappend blockages [$blockage getBBox]
+        }
     }
     set intervals {}
     foreach row [$block getRows] {
@@ -59,7 +62,8 @@ proc spare_free_intervals {block left bottom right top} {
 # The macros' bounding box leaves a region on each side of it, and each gap between two neighbouring
 # macros is a band (one above the other) or a channel (side by side). Regions are split where blockages
 # leave separate pockets, and a pocket or region in which no row interval takes a whole group is dropped.
-# Each region is {name left bottom right top intervals}.
+# Each region is {name left bottom right top intervals outer_bottom outer_top}, where the outer limits are
+# those of the side or gap that holds the pocket.
 proc spare_regions {block group_width} {
     set core [$block getCoreArea]
     set macros {}
@@ -130,7 +134,7 @@ proc spare_regions {block group_width} {
             set high [tcl::mathfunc::max {*}[lmap member $members {[[lindex $member 0] getBBox] yMax}]]
             set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
             dict set counts $kind [expr {$index + 1}]
-            lappend regions [list "${kind}_$index" $from $low $to $high $members]
+            lappend regions [list "${kind}_$index" $from $low $to $high $members $y0 $y1]
         }
     }
 
@@ -225,6 +229,76 @@ proc spare_spot {region x y group_width} {
         if {$distance < $best_distance} {
             set best [list $row $left]
             set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Share of a region's free rows that placed cells take
+proc spare_region_fill {block region} {
+    lassign $region name left bottom right top
+    set taken 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            set taken [expr {$taken + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {$taken / max(1.0, [spare_region_area $region])}]
+}
+
+# Free spot nearest a grid point, beside a full region
+# The rows of the side or gap that holds the region, outside the region's own rows and within its width,
+# blocked rows included, are searched for a gap between placed cells that takes the whole group.
+proc spare_free_spot {block region x y group_width} {
+    lassign $region name left bottom right top intervals outer_bottom outer_top
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $outer_bottom && [$box yMin] < $outer_top} {
+            lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set best {}
+    set best_distance 1e18
+    foreach interval [spare_free_intervals $block $left $outer_bottom $right $outer_top 0] {
+        lassign $interval row from to
+        set box [$row getBBox]
+        if {[$box yMax] > $bottom && [$box yMin] < $top} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach cell $cells {
+            lassign $cell cell_left cell_bottom cell_right cell_top
+            if {$cell_top > [$box yMin] && $cell_bottom < [$box yMax]} {
+                lappend taken [list $cell_left $cell_right]
+            }
+        }
+        set gap_from $from
+        foreach cell [concat [lsort -integer -index 0 $taken] [list [list $to $to]]] {
+            lassign $cell cell_left cell_right
+            set gap_to [expr {min($cell_left, $to)}]
+            set spot [expr {max($x - $group_width / 2.0, $gap_from)}]
+            set spot [expr {[$box xMin] + int(ceil(($spot - [$box xMin]) / double($site))) * $site}]
+            set spot [expr {min($spot, [$box xMin] + (($gap_to - $group_width - [$box xMin]) / $site) * $site)}]
+            if {$spot >= $gap_from && $spot + $group_width <= $gap_to} {
+                set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y) + abs($spot + $group_width / 2.0 - $x)}]
+                if {$distance < $best_distance} {
+                    set best [list $row $spot]
+                    set best_distance $distance
+                }
+            }
+            set gap_from [expr {max($gap_from, $cell_right)}]
         }
     }
     return $best
@@ -353,14 +427,35 @@ proc place_spare_groups {count} {
         puts [format "spares: region %s (%.1f, %.1f) to (%.1f, %.1f) um, %.0f um2 of rows, %d groups" $name \
             [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] \
             [expr {$top / double($dbu)}] [expr {[spare_region_area $region] / $dbu / $dbu}] $share]
+
+        # Stand the groups of a full region beside it
+        # The north strip's pockets are overfull with the beam copies, and detailed placement scattered a
+        # group put inside one over 200 um of the strip. Such a group goes to a gap in the rows beside
+        # the pocket and is held there (FIRM), so that the pocket's overflow is legalized around it.
+        set fill [spare_region_fill $block $region]
+        if {$fill > 0.9} {
+            puts [format "spares: region %s is %.0f%% full, so its groups stand in free rows beside it" $name \
+                [expr {100.0 * $fill}]]
+        }
         foreach point [spare_grid $region $share] {
             lassign $point x y
-            set spot [spare_spot $region $x $y $group_width]
+            set spot ""
+            set status PLACED
+            if {$fill > 0.9} {
+                set spot [spare_free_spot $block $region $x $y $group_width]
+                set status FIRM
+            }
+            if {$spot eq ""} {
+                set spot [spare_spot $region $x $y $group_width]
+                set status PLACED
+            }
             if {$spot eq ""} {
                 error "spares: no row in $name takes a group"
             }
             lassign $spot row spot_x
-            spare_group $block $group $row $spot_x
+            foreach inst [spare_group $block $group $row $spot_x] {
+                $inst setPlacementStatus $status
+            }
             puts [format "spares: group %02d in %s at (%.2f, %.2f) um" $group $name [expr {$spot_x / double($dbu)}] \
                 [expr {[[$row getBBox] yMin] / double($dbu)}]]
             incr group

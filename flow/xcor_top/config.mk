@@ -81,6 +81,8 @@ export GPL_TIMING_DRIVEN = 1
 # After global placement the beam copies are put back beside the slices' pins, and each output is driven
 # from a buffer beside its own pin
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+# Spare groups for metal-only ECOs, spread over the west and east regions and the north strip's pockets
+export SPARE_GROUPS = 40
 # Later stages would push the output buffers away from the crowded pins by the register file
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1

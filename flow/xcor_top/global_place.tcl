@@ -8,3 +8,7 @@ source [file join [file dirname [info script]] .. clock_gates.tcl]
 gather_gated_registers
 source [file join [file dirname [info script]] .. port_buffers.tcl]
 buffer_outputs_at_pins held
+
+# Add the spare groups
+source [file join [file dirname [info script]] .. spares.tcl]
+place_spare_groups $::env(SPARE_GROUPS)

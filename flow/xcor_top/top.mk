@@ -79,6 +79,7 @@ floorplan-top: $(TOP)/floorplan.def
 $(TOP)/place.sha: $(TOP)/floorplan.def FORCE
 	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_places.tcl flow/release_pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place_skip_io.tcl \
 		$(TOP_FLOW)/beam_copies.tcl $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/detail_place.tcl flow/port_buffers.tcl flow/clock_gates.tcl flow/utilization.tcl \
+		flow/spares.tcl \
 		flow/report_timing.tcl tools/tools.mk,)
 
 $(TOP)/place.def: $(TOP)/place.sha
