@@ -1512,6 +1512,100 @@ because their branches belong to the ``clk_core`` tree. No chain ends on a
 synchronizer's first stage. The slice's own chains (``scan_in[1:0]`` to
 ``scan_out[1:0]``) are reached only through the top.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a logic fix can be made
+later by changing metal alone. Every group holds the same cells, the kit's
+smallest drives, and takes 165.1 µm² with its tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Instance names in group 07
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_07_inv_1_a``, ``spare_07_inv_1_b``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_07_nand2_1_a``, ``spare_07_nand2_1_b``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``spare_07_nor2_1_a``, ``spare_07_nor2_1_b``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``spare_07_a21oi_1``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``spare_07_xor2_1``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``spare_07_mux2_1``
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``spare_07_buf_2``
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - ``spare_07_dfrbp_1``
+   * - ``sg13g2_tielo``
+     - 3
+     - ``spare_07_tielo_a`` to ``_c``, driving nets ``spare_07_low_a`` to ``_c``
+
+The 22 inputs of a group are tied low, at most eight to a tie cell, and
+every output is left open. The flop's clock is tied low, so it belongs to
+no clock tree and to no scan chain, and the chains keep their lengths (1,760
+in each slice chain, 2,189 to 2,198 at the top, measured by ``make
+scan-slice`` and ``make scan-top`` on spares-1-slice-20 and spares-1-top-40).
+Its reset is tied low as well. With no clock edge ever arriving, the held
+reset is what gives the flop a known state (Q at 0) in a four-state
+simulation of the netlist and after power-up. Its D input is low, so the
+flop also stays at 0 if an ECO frees the reset before it connects the clock.
+
+The groups are placed right after global placement, in every standard-cell
+region, by free row area and at least one to a region, each at the legal
+row spot nearest a point of an even grid over its region. The gates and tie
+cells carry dont_touch, and so do the tie nets, so that timing repair
+neither resizes nor removes them. The flop does not, because the clock tree
+builder stops on a flop that it may not change. ``make spares`` checks on
+both routed databases that every group is whole, unresized, tied and
+unloaded, and writes the tables below from them (``flow/spare_table.tcl``).
+The tables are generated, so edit the flow, not the tables.
+
+Spare groups by region
+----------------------
+
+In the slice, ``band_0`` and ``band_1`` are the bands between the memories
+of bank 0 and of bank 1, and ``east`` is the east column. The groups of
+spares-1-slice-20 take 3,302 µm², 0.45 points of the slice's utilization.
+
+.. include:: spares_xcor_slice.inc
+
+At the top, ``west`` and ``east`` are the west and east regions. The north
+strip holds logic only in its pockets above each slice's beam pins, where
+the beam register copies stand, so ``north_0`` to ``north_3`` are the
+pockets above ``u_slice0`` to ``u_slice3``. Those pockets are full, and
+each of their groups stands in the strip rows right beside its pocket. The
+south strip and the channels hold no logic and no spares. The groups of
+spares-1-top-40 take 6,604 µm².
+
+.. include:: spares_xcor_top.inc
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO may change signal routing on Metal1 to Metal5 and the vias
+between them (Via1 to Via4). Every base layer (wells, implants, active,
+poly and contacts) and every supply shape (the Metal1 rails, the Metal5 and
+TopMetal1 straps and their vias) stays frozen, and TopMetal2 belongs to the
+chip. Cells therefore keep their places, and a fix can use only the spare
+gates that stand near it. Find the nearest ones by name and place, for
+example every free NAND2 by ``get_cells spare_*_nand2_1_*``. Before you
+rewire a spare, clear dont_touch on it and on its tie net, because the
+database refuses to disconnect a pin from a net that carries it.
+
 Power
 =====
 
