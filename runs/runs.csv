@@ -165,3 +165,10 @@ top-signoff-23,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a 
 handoff-10,xcor_top,hand-off,,,,,,,,"views and plain constraints of slice-route-14 and top-route-26 written and checked in signoff-time-10: the same compare reports, pin order tables and Liberty views as handoff-9; every judged view figure within 0.120 ns of sign-off; every plain file within 0.0000 ns of the source constraints; PASSED"
 slice-release-7,xcor_slice,release,0.342,0.000,0.049,0,0,382069,,signoff run --release on slice-route-14 in the clean checkout of 1782b53 beside signoff-time-10: SIGNOFF PASS (30 checks; release bars; lock and record 17 of 17)
 top-release-5,xcor_top,release,0.073,,0.083,,0,471512,,signoff run --release on top-route-26 in the clean checkout of 1782b53 after signoff-time-10: SIGNOFF PASS (31 checks; release bars; lock and record 20 of 20)
+spares-1-slice-20,xcor_slice,routed,0.237,0.000,0.198,0,0,387864,19402,"20 spare groups (3,302 um2) placed after global placement, from ef05da8 at THREADS=4 on 1.3's netlist: placed 49.3%; global route +0.150 / +0.195, no overflow; ECO func slow +0.237 hold +0.198; fast hold +0.064; utilization 52.7% (make utilization-slice FAILED, 0.7 points over 52%); scan-slice, equiv-slice and clock-slice passed"
+spares-1-slice-16,xcor_slice,routed,0.084,0.000,0.260,0,0,387474,19872,"16 spare groups (2,642 um2), otherwise spares-1-slice-20, in a second build folder: placed 49.2%; global route +0.063 / +0.197, no overflow; ECO func slow +0.084 hold +0.260; fast hold +0.069; utilization 52.6% (make utilization-slice FAILED); not signed off"
+spares-1-slice-signoff,xcor_slice,sign-off,0.249,,0.059,,0,387864,,signoff run on spares-1-slice-20: SIGNOFF PASS (30 checks; record 17 of 17 within 2% of 1.3); 14.56 mW; no entry needed for the spares
+spares-1-top-40,xcor_top,routed,0.036,,0.180,171,0,481139,29147,"40 spare groups (6,604 um2) on spares-1-slice-20, from 9dd9a7f at THREADS=4: the four north-strip groups held beside their full pockets; ECO func slow +0.036 (smp_sync window ends 0.236 late and 0.289 early) hold +0.180; fast hold +0.084; 171 gcells over capacity at global route, router clean; flat-timing, scan-top and spares passed"
+spares-1-top-signoff,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40: SIGNOFF FAIL on record alone (cell area +2.04%, wire length -3.7%, excepted endpoints 4939 against 4951 after the top's new synthesis); 30 checks passed; 94.55 mW"
+spares-1-top-record,xcor_top,sign-off,,,,,,481139,,"signoff run --only placement,routing,exceptions --record on spares-1-top-40: the top's area, wire length and exception figures of runs/signoff.csv renewed"
+spares-1-top-signoff-2,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40 after spares-1-top-record: SIGNOFF PASS (31 checks; levels on spares-1-slice-signoff; record 20 of 20); 94.55 mW with the slices, 36.30 mW own; no entry needed for the spares"
