@@ -80,12 +80,11 @@ proc spare_regions {block group_width} {
     set right [tcl::mathfunc::max {*}[lmap box $macros {$box xMax}]]
     set top [tcl::mathfunc::max {*}[lmap box $macros {$box yMax}]]
 
-    # List the sides, north to south and west to east
+    # List the sides, the bands and the channels
     set candidates [list \
         [list west [$core xMin] [$core yMin] $left [$core yMax]] \
         [list north $left $top $right [$core yMax]]]
     set by_height [lsort -integer -decreasing -index 1 [lmap box $macros {list $box [$box yMin]}]]
-    set bands 0
     foreach upper [lrange $by_height 0 end-1] lower [lrange $by_height 1 end] {
         set upper [lindex $upper 0]
         set lower [lindex $lower 0]
