@@ -71,7 +71,7 @@ Utilization
 The spares themselves add 0.36 points (16 groups) or 0.45 points (20 groups) to 1.3's 51.9%, which would
 stay under 52.5%. The rest comes from timing repair, which built the reset net differently on the new
 placement. The buffers on ``rst_n`` grew from 16,259 um² in 1.3 to 19,160 um² with 20 groups and 16,819
-um² with 16, and those on ``scan_en`` by about 1,000 um² in both. The 16-group build also took 960 um²
+um² with 16, and those on ``scan_en`` by 1,059 and 851 um². The 16-group build also took 960 um²
 more inverters. The reset tree of release 1.4 replaces the repair's chains on ``rst_n``, so the count of
 slice groups has to be set on its trial, from the area that remains under 52.5%.
 
