@@ -1556,17 +1556,19 @@ smallest drives, and takes 165.1 µm² with its tie cells.
 
 The 22 inputs of a group are tied low, at most eight to a tie cell, and
 every output is left open. The flop's clock is tied low, so it belongs to
-no clock tree and to no scan chain, and the chains keep their lengths (1,760
-in each slice chain, 2,189 to 2,198 at the top, measured by ``make
+no clock tree. It is no scan flop and is placed after the chains are
+stitched, so no chain takes it, and the chains keep their lengths (1,760 in
+each slice chain, 2,189 to 2,198 at the top, measured by ``make
 scan-slice`` and ``make scan-top`` on spares-1-slice-20 and spares-1-top-40).
 Its reset is tied low as well. With no clock edge ever arriving, the held
 reset is what gives the flop a known state (Q at 0) in a four-state
-simulation of the netlist and after power-up. Its D input is low, so the
-flop also stays at 0 if an ECO frees the reset before it connects the clock.
+simulation of the netlist and after power-up. Its D input is low like the
+rest, which matches that state.
 
 The groups are placed right after global placement, in every standard-cell
 region, by free row area and at least one to a region, each at the legal
-row spot nearest a point of an even grid over its region. The gates and tie
+row spot nearest a point of an even grid over its region. The count is
+``SPARE_GROUPS`` in each level's layout settings. The gates and tie
 cells carry dont_touch, and so do the tie nets, so that timing repair
 neither resizes nor removes them. The flop does not, because the clock tree
 builder stops on a flop that it may not change. ``make spares`` checks on
