@@ -172,3 +172,4 @@ spares-1-top-40,xcor_top,routed,0.036,,0.180,171,0,481139,29147,"40 spare groups
 spares-1-top-signoff,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40: SIGNOFF FAIL on record alone (cell area +2.04%, wire length -3.7%, excepted endpoints 4939 against 4951 after the top's new synthesis); 30 checks passed; 94.55 mW"
 spares-1-top-record,xcor_top,sign-off,,,,,,481139,,"signoff run --only placement,routing,exceptions --record on spares-1-top-40: the top's area, wire length and exception figures of runs/signoff.csv renewed"
 spares-1-top-signoff-2,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40 after spares-1-top-record: SIGNOFF PASS (31 checks; levels on spares-1-slice-signoff; record 20 of 20); 94.55 mW with the slices, 36.30 mW own; no entry needed for the spares"
+spares-1-handoff,xcor_top,hand-off,,,,,,,,"make handoff handoff-check on spares-1-slice-20 and spares-1-top-40, judged against spares-1-slice-signoff and spares-1-top-signoff-2: output drive, constraint compare and view compare of both levels PASSED; the hand-off netlists keep the spares with their outputs unconnected"

@@ -107,7 +107,11 @@ ns and 94.55 mW, of which 36.30 mW is the top's own. The slice's figures stayed 
 were not renewed.
 
 The equivalence script also proved the routed slice's netlist equal to the RTL, with the spare cells
-left out of the comparison as cells that drive nothing.
+left out of the comparison as cells that drive nothing. ``make handoff handoff-check``, judged against
+the two sign-offs above (spares-1-handoff), passed the output drive, constraint and view comparisons of
+both levels, and the hand-off netlists keep the spares with their outputs unconnected. ``make
+check-cases``, ``make slice-cases``, ``make spares-case`` and the early sign-off of the placed slice
+passed as well.
 
 What was not checked
 --------------------
