@@ -8,9 +8,10 @@ placement hook. A group holds two ``inv_1``, two ``nand2_1``, two ``nor2_1``, an
 ``tielo`` cells (165.1 um² in all). The groups are shared among the standard-cell regions by free row
 area, at least one to a region, and the count is one setting of each level (``SPARE_GROUPS``).
 
-Each build is the flow of this branch from 1.3's synthesized netlists at ``THREADS=4``. The slice was
-built with 20 groups (spares-1-slice-20) and, in a second build folder, with 16 (spares-1-slice-16). The
-top was built with 40 groups on the 20-group slice (spares-1-top-40).
+Each build is the flow of this branch at ``THREADS=4``. The slice starts from 1.3's synthesized netlist,
+and the top is synthesized again, because it reads the slice's new timing views. The slice was built
+with 20 groups (spares-1-slice-20) and, in a second build folder, with 16 (spares-1-slice-16). The top
+was built with 40 groups on the 20-group slice (spares-1-top-40).
 
 Placement
 ---------
@@ -33,9 +34,10 @@ above their pockets::
     spares: group 27 in north_0 at (1186.56, 2041.20) um
 
 The slice's regions are about half full, so its placement did not change. In the routed databases each
-slice group lies within 63 um and five rows, and each top group within 59 um and ten rows. The generated tables in the integration notes (``make spares``) give the groups by region and kind.
-Both levels' routed databases hold every spare cell, unresized and tied as placed: 280 in the slice and
-560 at the top. The global-route repair, the ECO's repair on the routed wires and fill changed none of
+slice group lies within 63 um and five rows, and each top group within 59 um and ten rows. The
+generated tables in the integration notes (``make spares``) give the groups by region and kind. Both
+levels' routed databases hold every spare cell, unresized and tied as placed: 280 in the slice and 560
+at the top. The global-route repair, the ECO's repair on the routed wires and fill changed none of
 them.
 
 Results
@@ -56,7 +58,7 @@ Router violations                0                0                0            
 
 The slice 1.3 column is slice-trial-1-499 and slice-route-14. The top's setup at the end of its ECO is
 the ``smp_sync`` window (late end 0.236 ns, early end 0.289 ns, slow corner), and the top's global route
-left 171 gcells over capacity on the north strip west of the first pocket (40 in the first top build),
+left 171 gcells over capacity on the north strip, between x = 500 and 1,200 um (40 in the first top build),
 which detailed routing cleared.
 
 Utilization
@@ -81,7 +83,7 @@ Other checks
 On the 20-group slice and the 40-group top, ``make scan-slice`` and ``make scan-top`` passed with the
 chain lengths of 1.3 (1,760 in each slice chain, 2,189 to 2,198 at the top). The spare flops are placed
 after stitching and are no scan flops, so no chain takes them. ``make equiv-slice`` proved the placed
-slice equal to the RTL, with the spare logic unmatched and unobservable. ``make flat-timing`` passed in
+slice, spares included, equal to the RTL. ``make flat-timing`` passed in
 both modes at both corners (flat ``clk_core`` skew 0.438 ns, ``clk_smp`` 0.637 ns, slow corner), and the
 slice's clock report and ``make four-state`` passed.
 
@@ -106,8 +108,8 @@ sign-off then gave SIGNOFF PASS with 31 checks (spares-1-top-signoff-2), setup +
 ns and 94.55 mW, of which 36.30 mW is the top's own. The slice's figures stayed within 2% of 1.3 and
 were not renewed.
 
-The equivalence script also proved the routed slice's netlist equal to the RTL, with the spare cells
-left out of the comparison as cells that drive nothing. ``make handoff handoff-check``, judged against
+The equivalence script also proved the routed slice's netlist equal to the RTL. Its checker dropped the
+cells that drive nothing (83,004 instances, fill and spares among them). ``make handoff handoff-check``, judged against
 the two sign-offs above (spares-1-handoff), passed the output drive, constraint and view comparisons of
 both levels, and the hand-off netlists keep the spares with their outputs unconnected. ``make
 check-cases``, ``make slice-cases``, ``make spares-case`` and the early sign-off of the placed slice
