@@ -191,3 +191,11 @@ reset-tree-top-2,xcor_top,routed,-0.014,-0.024,-0.010,,0,,,"reset-tree-top-1 wit
 reset-tree-top-signoff-1,xcor_top,sign-off,0.127,,0.063,,,,,"signoff run on reset-tree-top-1, stopped after its electrical and slack checks: electrical FAILED on one pin (rst_tree_1_2_3/A slew 3.749 ns at the slow corner against 2.507); slack passed with recovery +1.231 ns slow and removal +0.383 ns fast"
 reset-tree-top-3,xcor_top,routed,0.070,,0.022,,0,495032,29527,"reset-tree-top-1 with repeaters on the reset trees' long branches (405 tree buffers, 4222 um2): ECO func slow +0.070 hold +0.022; fast hold +0.087; make flat-timing PASSED (clk_core skew 0.666 ns); smp_sync window early end 0.122 ns, under review R10's 0.2 ns; make reset-tree-top and scan-top pass"
 reset-tree-top-signoff-2,xcor_top,sign-off,0.108,,0.080,,0,495032,,signoff run on reset-tree-top-3 beside reset-tree-signoff-1: SIGNOFF FAIL on levels (the slice's run fails record) and record (cell area 4.9503e5 against 4.7151e5; power 98.683 mW against 94.927; wire length 3.5009e6 against 3.2768e6; excepted endpoints 4943 against 4951); the other 29 checks pass; fast hold +0.085; recovery +1.454 ns slow and removal +0.312 ns fast
+spares-1-slice-20,xcor_slice,routed,0.237,0.000,0.198,0,0,387864,19402,"20 spare groups (3,302 um2) placed after global placement, from ef05da8 at THREADS=4 on 1.3's netlist: placed 49.3%; global route +0.150 / +0.195, no overflow; ECO func slow +0.237 hold +0.198; fast hold +0.064; utilization 52.7% (make utilization-slice FAILED, 0.7 points over 52%); scan-slice, equiv-slice and clock-slice passed"
+spares-1-slice-16,xcor_slice,routed,0.084,0.000,0.260,0,0,387474,19872,"16 spare groups (2,642 um2), otherwise spares-1-slice-20, in a second build folder: placed 49.2%; global route +0.063 / +0.197, no overflow; ECO func slow +0.084 hold +0.260; fast hold +0.069; utilization 52.6% (make utilization-slice FAILED); not signed off"
+spares-1-slice-signoff,xcor_slice,sign-off,0.249,,0.059,,0,387864,,signoff run on spares-1-slice-20: SIGNOFF PASS (30 checks; record 17 of 17 within 2% of 1.3); 14.56 mW; no entry needed for the spares
+spares-1-top-40,xcor_top,routed,0.036,,0.180,171,0,481139,29147,"40 spare groups (6,604 um2) on spares-1-slice-20, from 9dd9a7f at THREADS=4: the four north-strip groups held beside their full pockets; ECO func slow +0.036 (smp_sync window ends 0.236 late and 0.289 early) hold +0.180; fast hold +0.084; 171 gcells over capacity at global route, router clean; flat-timing, scan-top and spares passed"
+spares-1-top-signoff,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40: SIGNOFF FAIL on record alone (cell area +2.04%, wire length -3.7%, excepted endpoints 4939 against 4951 after the top's new synthesis); 30 checks passed; 94.55 mW"
+spares-1-top-record,xcor_top,sign-off,,,,,,481139,,"signoff run --only placement,routing,exceptions --record on spares-1-top-40: the top's area, wire length and exception figures of runs/signoff.csv renewed"
+spares-1-top-signoff-2,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40 after spares-1-top-record: SIGNOFF PASS (31 checks; levels on spares-1-slice-signoff; record 20 of 20); 94.55 mW with the slices, 36.30 mW own; no entry needed for the spares"
+spares-1-handoff,xcor_top,hand-off,,,,,,,,"make handoff handoff-check on spares-1-slice-20 and spares-1-top-40, judged against spares-1-slice-signoff and spares-1-top-signoff-2: output drive, constraint compare and view compare of both levels PASSED; the hand-off netlists keep the spares with their outputs unconnected"

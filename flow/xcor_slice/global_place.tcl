@@ -7,3 +7,7 @@ buffer_outputs_at_pins
 # Build the reset tree
 source [file join [file dirname [info script]] .. reset_tree.tcl]
 build_reset_trees
+
+# Add the spare groups
+source [file join [file dirname [info script]] .. spares.tcl]
+place_spare_groups $::env(SPARE_GROUPS)

@@ -12,3 +12,7 @@ buffer_outputs_at_pins held
 # Build the reset trees
 source [file join [file dirname [info script]] .. reset_tree.tcl]
 build_reset_trees
+
+# Add the spare groups
+source [file join [file dirname [info script]] .. spares.tcl]
+place_spare_groups $::env(SPARE_GROUPS)
