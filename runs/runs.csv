@@ -199,3 +199,5 @@ spares-1-top-signoff,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on s
 spares-1-top-record,xcor_top,sign-off,,,,,,481139,,"signoff run --only placement,routing,exceptions --record on spares-1-top-40: the top's area, wire length and exception figures of runs/signoff.csv renewed"
 spares-1-top-signoff-2,xcor_top,sign-off,0.063,,0.079,,0,481139,,"signoff run on spares-1-top-40 after spares-1-top-record: SIGNOFF PASS (31 checks; levels on spares-1-slice-signoff; record 20 of 20); 94.55 mW with the slices, 36.30 mW own; no entry needed for the spares"
 spares-1-handoff,xcor_top,hand-off,,,,,,,,"make handoff handoff-check on spares-1-slice-20 and spares-1-top-40, judged against spares-1-slice-signoff and spares-1-top-signoff-2: output drive, constraint compare and view compare of both levels PASSED; the hand-off netlists keep the spares with their outputs unconnected"
+slice-route-15,xcor_slice,route,0.266,,0.069,,0,379576,18742,"release 1.4 slice at 499 rows with the reset tree and 20 spare groups, THREADS=8 (main at b76b038): ECO setup +0.266 ns, fast hold +0.069 ns; routed utilization 51.6% (make utilization-slice); a trial copy with 24 groups read 52.0%"
+slice-signoff-20,xcor_slice,sign-off,0.282,,0.064,,0,379576,,"signoff run --record on slice-route-15: SIGNOFF PASS (29 checks, lock 2 of 2); the slice rows of runs/signoff.csv written by it; 14.54 mW"

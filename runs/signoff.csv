@@ -2,18 +2,18 @@ name,figure,value
 xcor_slice,bench_beam_latency_periods,3
 xcor_slice,bench_lag_products_per_set,128
 xcor_slice,bench_lags,8
-xcor_slice,cell_area_um2,382069
+xcor_slice,cell_area_um2,379576
 xcor_slice,core_area_um2,1.79266e+06
 xcor_slice,die_area_um2,1.81803e+06
 xcor_slice,excepted_endpoints,0
 xcor_slice,exceptions,5
-xcor_slice,hold_slack_ns,0.04884
+xcor_slice,hold_slack_ns,0.064116
 xcor_slice,period_ns,5.714
-xcor_slice,power_mw,14.6381
-xcor_slice,setup_slack_ns,0.341696
+xcor_slice,power_mw,14.5405
+xcor_slice,setup_slack_ns,0.281649
 xcor_slice,synth_cells,13500
 xcor_slice,timed_endpoints,18226
-xcor_slice,wire_length_um,1.33467e+06
+xcor_slice,wire_length_um,1.29853e+06
 xcor_top,bench_beam_latency_periods,3
 xcor_top,bench_lag_products_per_set,128
 xcor_top,bench_lags,8
