@@ -173,7 +173,7 @@ if {$step eq "find"} {
     # branch to the beam register copies crossed it four times), and on routed wires those sinks came up
     # to 1 ns after the strip's ends. Each tree cell that drives only other tree cells goes to the median
     # of its driver and its loads, from the leaves up, in two passes. The cells that drive registers or
-    # the clock gate stay.
+    # the clock gate stay, and so do the trunk's repeaters, which are kept from every later step.
     set block [ord::get_db_block]
     set source [get_full_name [lindex [get_property [get_clocks clk_smp] sources] 0]]
     set root [[$block findITerm $source] getNet]
@@ -210,7 +210,7 @@ if {$step eq "find"} {
                     set inner 0
                 }
             }
-            if {!$inner} {
+            if {!$inner || [$inst isDoNotTouch]} {
                 continue
             }
             set xs {}
@@ -316,6 +316,47 @@ if {$step eq "find"} {
         extract_corner $work
     } else {
         global_route -end_incremental
+    }
+
+    # Balance the clock taps on the routed wires
+    # The tree step padded the taps on estimates, which price the trunk's long wires above extraction,
+    # so the taps with long trunks come early here and the padded ones late. The taps are brought to the
+    # latest latency that every tap can reach with its pads taken out, so that the insertion delay, and
+    # with it the derates' share of the smp_sync window, stays as low as the trunk allows.
+    source [file join [file dirname [info script]] clock_taps.tcl]
+    for {set round 1} {$round <= 4} {incr round} {
+        set latencies [tap_latencies [dict get $::slice_clock_latency clk_core latency]]
+        if {[dict size $latencies] == 0} {
+            break
+        }
+        if {$round == 1} {
+            set target [tap_floor $latencies]
+        }
+
+        # Raise the target to any tap that is late with no pads left
+        # A pad taken out saves a little less than the 0.115 ns that the floor counts on.
+        dict for {name time} $latencies {
+            if {[llength [tap_pads $name]] == 0} {
+                set target [expr {max($target, $time)}]
+            }
+        }
+        set off [dict filter $latencies script {name time} {expr {abs($time - $target) > 0.06}}]
+        puts [format "eco: clock taps from %.3f to %.3f ns, target %.3f ns, %d off" \
+            [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]] \
+            $target [dict size $off]]
+        if {[dict size $off] == 0} {
+            break
+        }
+        set before [net_signatures]
+        global_route -start_incremental
+        set changed [unpad_taps $latencies $target 0.06]
+        incr changed [pad_taps $latencies $target 0.06]
+        if {$changed == 0} {
+            global_route -end_incremental
+            break
+        }
+        route_changed $before $work
+        extract_corner $work
     }
 
     # Bring the early clk_smp registers within 0.62 ns of the latest

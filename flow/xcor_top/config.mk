@@ -100,6 +100,9 @@ export TNS_END_PERCENT = 100
 # across the hierarchy at 0.77 ns, and 0.2 ns brings it to 0.50 ns. A tree of buf_4 and buf_8 alone took
 # no less power on the workload, and its 0.4 ns of extra insertion delay narrowed the pulse-sync window.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A trunk from the root reaches each region, each slice pin and the north strip through taps that are
+# balanced after the tree, and the tree builder makes only the local trees below the taps and the gates.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)

@@ -1,5 +1,45 @@
 # After the clock tree
 
+# Balance the clock taps
+# The slices' view gives their registers' mean latency behind the clock pin. Its file also sets the
+# variable that switches the constraints to the flat budget reference, which needs one corner loaded,
+# so that variable is dropped again once read.
+source [file join [file dirname [info script]] .. clock_taps.tcl]
+source [regsub {_slow\.lib$} [lindex $::env(ADDITIONAL_SLOW_LIBS) 0] _slow.clock]
+set slice_latency [dict get $::slice_clock_latency clk_core latency]
+unset ::slice_clock_latency
+
+# Hold the trunk where it stands while the taps are balanced
+# Left movable, the repeaters drifted along the trunk by up to 500 um while the pads went in. They are
+# released at the end, because cells that later steps fix in place would otherwise overlap them.
+proc hold_trunk {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_* [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+hold_trunk FIRM
+
+# Pad the early taps up to the tap that is latest at the start
+# The estimates here price the trunk's long wires above extraction, so the ECO balances the taps again
+# on the routed wires.
+for {set round 1} {$round <= 10} {incr round} {
+    estimate_parasitics -placement
+    set latencies [tap_latencies $slice_latency]
+    if {$round == 1} {
+        set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+    }
+    puts [format "post_cts: clock taps round %d, %d taps from %.3f to %.3f ns" $round [dict size $latencies] \
+        [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]]]
+    if {[pad_taps $latencies $latest 0.06] == 0} {
+        break
+    }
+    detailed_placement
+    hold_trunk FIRM
+}
+hold_trunk PLACED
+
 # Read the constraints again
 # Port budgets count from the registers' mean clock arrival, which is known only once the tree is built.
 set ::clock_tree_built 1

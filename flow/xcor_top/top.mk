@@ -127,7 +127,8 @@ TOP_REPORTS = $(PROJECT_ROOT)/$(TOP)/orfs/reports/ihp-sg13g2/xcor_top/base
 
 # Top clock tree, with timing repaired against the constraints read again after it
 $(TOP)/cts.sha: $(TOP)/place.def FORCE
-	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl constraints/xcor_top.sdc flow/report_timing.tcl \
+	$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/clock_trunk.tcl flow/clock_taps.tcl $(TOP_FLOW)/post_cts.tcl \
+		constraints/xcor_top.sdc flow/report_timing.tcl \
 		tools/tools.mk,)
 
 $(TOP)/cts.def: $(TOP)/cts.sha
@@ -184,7 +185,7 @@ define eco_step
 endef
 
 $(TOP)/eco.sha: $(TOP)/route.def FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(TOP_FLOW)/top.mk constraints/xcor_top.sdc $(SLICE_VIEW_FILES) \
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl $(TOP_FLOW)/top.mk constraints/xcor_top.sdc $(SLICE_VIEW_FILES) \
 		$(SLICE_VIEWS)/xcor_slice_slow.clock $(SLICE_VIEWS)/xcor_slice_fast.clock \
 		$(ECO_LIBS_slow) \
 		$(ECO_LIBS_fast) tools/tools.mk,)
