@@ -68,7 +68,7 @@ proc pad_taps {latencies target bound} {
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         unset_dont_touch [get_cells $name]
         for {set index 0} {$index < $count} {incr index} {
-            set pad [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/A] \
+            set pad [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name clock_pad -net_name clock_pad]
             set_dont_touch $pad

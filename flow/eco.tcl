@@ -246,7 +246,8 @@ if {$step eq "find"} {
     # copies along the north strip, hang on long tree branches and came up to 0.6 ns after the median of
     # the top's registers, and the next step would then delay all of clk_smp toward them. Each tree buffer
     # of which at least half the registers are more than 0.3 ns after the median grows one size, round
-    # by round, on the present parasitics, and the changed cells are routed once at the end.
+    # by round, on the present parasitics, and the changed cells are routed once at the end. The trunk's
+    # cells, which are kept from changes, stay as they are.
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set before [net_signatures]
     global_route -start_incremental
@@ -279,7 +280,7 @@ if {$step eq "find"} {
         dict for {name count} $late_counts {
             set inst [$block findInst $name]
             set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$size == [llength $sizes] - 1} {
+            if {$size == [llength $sizes] - 1 || [$inst isDoNotTouch]} {
                 continue
             }
             set sinks 0
@@ -324,7 +325,7 @@ if {$step eq "find"} {
     # latest latency that every tap can reach with its pads taken out, so that the insertion delay, and
     # with it the derates' share of the smp_sync window, stays as low as the trunk allows.
     source [file join [file dirname [info script]] clock_taps.tcl]
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
         set latencies [tap_latencies [dict get $::slice_clock_latency clk_core latency]]
         if {[dict size $latencies] == 0} {
             break

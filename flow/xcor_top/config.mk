@@ -97,9 +97,9 @@ export TNS_END_PERCENT = 100
 # follows the constraints sourced again after the tree is built. The tree takes no cell below buf_4,
 # because three buf_1 stages on one clk_smp branch made slews of 0.49 ns and 0.4 ns a stage. With the
 # register groups' clock gates, a bound of 0.35 ns left the gated branches 0.3 ns early and clk_core's skew
-# across the hierarchy at 0.77 ns, and 0.2 ns brings it to 0.50 ns. A tree of buf_4 and buf_8 alone took
-# no less power on the workload, and its 0.4 ns of extra insertion delay narrowed the pulse-sync window.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# across the hierarchy at 0.77 ns, and 0.2 ns brings it to 0.50 ns. The builder makes only the local trees
+# below the trunk's taps, and with buf_16 allowed it put 500 of them there, which doubled the clock power.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -buf_list {sg13g2_buf_4 sg13g2_buf_8}
 # A trunk from the root reaches each region, each slice pin and the north strip through taps that are
 # balanced after the tree, and the tree builder makes only the local trees below the taps and the gates.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
