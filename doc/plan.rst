@@ -344,6 +344,17 @@ it balances the four slices' clock pins to within 0.1 ns, because
 ``clk_acc``'s skew across the slices adds the spread of those pins to the
 skew inside a slice (0.42 ns).
 
+At the top the root does not feed one tree for the whole die. A trunk of
+``sg13g2_buf_16`` repeaters, the same number on every branch, runs from the
+clock generator along the north strip to a tap for each slice's clock pin, for
+the west and east regions and for each part of the north strip beside a slice,
+and the tree builder makes only the local trees below the taps and behind the
+gates. ``clk_smp`` has trunks of its own behind its gate. A register clock gate
+whose registers lie in more than one region has a copy with the same enable in
+each of them. Buffers in front of the taps bring them to one latency, first on
+estimates after the tree and again in the ECO on the routed wires, where
+buffers also come out where a tap is late (top-clock-1).
+
 Register clock gates
 --------------------
 

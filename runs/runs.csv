@@ -165,3 +165,10 @@ top-signoff-23,xcor_top,sign-off,0.073,,0.083,,0,471512,,in make signoff from a 
 handoff-10,xcor_top,hand-off,,,,,,,,"views and plain constraints of slice-route-14 and top-route-26 written and checked in signoff-time-10: the same compare reports, pin order tables and Liberty views as handoff-9; every judged view figure within 0.120 ns of sign-off; every plain file within 0.0000 ns of the source constraints; PASSED"
 slice-release-7,xcor_slice,release,0.342,0.000,0.049,0,0,382069,,signoff run --release on slice-route-14 in the clean checkout of 1782b53 beside signoff-time-10: SIGNOFF PASS (30 checks; release bars; lock and record 17 of 17)
 top-release-5,xcor_top,release,0.073,,0.083,,0,471512,,signoff run --release on top-route-26 in the clean checkout of 1782b53 after signoff-time-10: SIGNOFF PASS (31 checks; release bars; lock and record 20 of 20)
+top-clock-1,xcor_top,routed,0.011,,0.069,814,0,,,"trunk of buf_16 repeaters from the root to 14 taps (west, east, each slice pin, each part of the north strip), gate copies per region, taps padded on estimates after the tree only; routed before the ECO the top's registers spread 2.93 to 3.95 ns (clk_core) and 3.12 to 4.21 ns (clk_smp); not flat-timed"
+top-clock-2,xcor_top,routed,0.048,,-0.042,814,0,,,"top-clock-1 with the taps padded again to the latest tap in the ECO on the corner extraction: flat skew clk_core 0.412 clk_acc 0.537 clk_smp 0.477 ns; insertion 3.68 to 4.28 ns; smp_sync hold -0.042 ns slow and -0.004 ns fast beyond the widened window: flat timing fails"
+top-clock-3,xcor_top,routed,0.084,,0.076,814,0,,,"the ECO aims at the lowest latency that every tap can reach, but the pads' removal is refused: flat skew clk_core 0.448 clk_acc 0.459 clk_smp 0.624 ns; insertion 2.90 to 3.60 ns; flat timing passes; smp_sync early end 0.176 ns slow and 0.140 ns fast, under review R10's 0.2 ns"
+top-clock-4,xcor_top,routed,0.079,,0.110,920,0,,,"a repeater beside the root on each trunk in place of one shared repeater per side: insertion 2.85 to 3.49 ns; smp_sync ends 0.279 and 0.210 ns slow; flat skew clk_core 0.613 ns over the 0.55 ns goal because the late taps kept their pads"
+top-clock-5,xcor_top,routed,0.023,,0.178,920,0,,,"top-clock-4 with the pads freed for removal; the ECO brings 14 taps to 2.966 to 3.064 ns; flat skew clk_core 0.439 clk_acc 0.495 clk_smp 0.497 ns; crossings at most 0.415 ns; insertion 2.77 to 3.33 ns; gate enables +0.560 ns; smp_sync ends 0.223 and 0.278 ns slow, 0.658 and 0.235 ns fast; flat timing passes in both modes at both corners"
+top-clock-6,xcor_top,routed,0.045,,0.127,635,0,,,"top-clock-5 with buf_4 pads and buf_4 and buf_8 asked of the tree builder (it still sized 457 local cells to buf_16); the ECO brings 14 taps to 3.052 to 3.172 ns; flat skew clk_core 0.408 clk_acc 0.470 clk_smp 0.302 ns; crossings at most 0.381 ns; insertion 2.88 to 3.41 ns; gate enables +0.497 ns; smp_sync ends 0.245 and 0.227 ns slow, 0.640 and 0.246 ns fast; flat timing passes in both modes at both corners; the same final DEF rebuilt from the committed flow"
+top-signoff-24,xcor_top,sign-off,0.051,,0.069,,0,503438,,"signoff run on top-clock-5 with the seeded slice: 30 checks pass and record fails on the changed figures (cell area, excepted endpoints, power 102.41 mW, wire length); clock network 13.02 mW against 5.86 mW; clock-skew figure 0.575 ns (0.850 in release 1.3); clock slew 147.2 ps; not signed off"
