@@ -21,6 +21,46 @@ proc hold_trunk {status} {
 }
 hold_trunk FIRM
 
+# Split a tap's net over the fanout limit
+# The tree builder can leave a tap over a narrow strip driving a dozen or more leaf buffers directly,
+# and timing repair leaves clock nets alone, so sign-off's fanout limit of 8 would fail on it. The loads
+# are cut into runs along x, each behind a buffer of its own, so every branch of the tap gains the same
+# stage and the tap balance below takes up its delay.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_tap_* [$inst getName]]} {
+        continue
+    }
+    set tap_name [$inst getName]
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set run [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 0}]] / double([llength $run]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / double([llength $run]) / $dbu}]
+        set pins [lmap load $run {
+            set iterm [lindex $load 2]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_split_${tap_name}_$group -net_name clock_split_${tap_name}_$group
+    }
+    puts "post_cts: $tap_name drove [llength $loads] loads, split into $groups runs"
+}
+detailed_placement
+hold_trunk FIRM
+
 # Pad the early taps up to the tap that is latest at the start
 # The estimates here price the trunk's long wires above extraction, so the ECO balances the taps again
 # on the routed wires.
