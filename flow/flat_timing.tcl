@@ -181,6 +181,24 @@ if {[llength $gate_pins] == 0} {
     }
 }
 
+# Report the pulse-sync window's ends
+# The constraints widen the window by 0.2 ns at its late end and 0.1 ns at its early end, so an end is
+# that widening plus the slack beyond it. The slack itself is judged with the other port paths above.
+if {$mode eq "func"} {
+    set window_ends {}
+    foreach {delay widening} {max 0.2 min 0.1} {
+        set path [lindex [find_timing_paths -from [get_ports smp_sync] -path_delay $delay] 0]
+        if {$path eq ""} {
+            puts [format "flat_timing: smp_sync has no timed path %s" [verdict 1]]
+            lappend window_ends -1.0
+            continue
+        }
+        lappend window_ends [expr {[get_property $path slack] + $widening}]
+    }
+    puts $report [format "smp_sync window ends, late %.3f ns, early %.3f ns" {*}$window_ends]
+    puts [format "flat_timing: smp_sync window ends, late %.3f ns, early %.3f ns" {*}$window_ends]
+}
+
 # Measure insertion delay at every clock pin
 # The arrival is the late one, counted from the clk_core port, so it is the whole insertion delay,
 # clock gates and the slices' own trees included. A master clock is also traced through an open gate,
