@@ -271,6 +271,49 @@ above the middle of the slice row. The layout derives the top's outline, the
 slices' places, the grid over them and the IR feed points from the slice's
 abstract, so only the row count is set by hand.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes. A group holds
+two inverters, two NAND2, two NOR2, an AND-OR-invert, an XOR2, a 2:1 mux, a
+buffer of drive 2 and a reset flop, all of the kit's smallest drive, with
+three tie cells for its 22 inputs at a fanout of at most 8. Its outputs are
+left open. The groups are placed after global placement, in proportion to
+each region's free row area and at least one to a region, so a fix anywhere
+finds a group within a few hundred micrometres.
+
+Spares count in the slice's utilization, so their number follows from what
+the reset tree leaves. The tree replaced the 1,189 buffers that timing
+repair had strung on ``rst_n`` (16,259 µm² in release 1.3) with 516
+(8,700 µm²), and the routed slice fell from 51.9% to about 51.1%. The
+sizes below set the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - One group with its tie cells
+     - 165.1 µm², 0.022 points of the slice's 0.736 mm²
+   * - Headroom from 51.1% to the band's upper edge, 52.5%
+     - about 10,300 µm², 61 groups
+   * - Groups to reach the band's lower edge, 51.5%
+     - 18
+   * - Slice groups chosen
+     - 20 (3,302 µm²): 4 in ``band_0``, 3 in ``band_1``, 13 in the east
+       column
+   * - Top groups chosen
+     - 40 (6,604 µm²): 27 west, 9 east, one beside each of the four
+       north-strip pockets
+
+Twenty groups keep the slice nearest the middle of the band that the
+repairs' spread allows. The repairs move the routed area by up to
+3,000 µm² between placements of the same netlist (a trial with 24 groups
+read 52.0%, 0.4 points above 20 groups for 0.09 points of spares), so the
+count is judged on the routed slice, as the row count was. The 499-row
+slice reads 51.6% with them (slice-route-15).
+
 Clocks
 ======
 
