@@ -294,6 +294,15 @@ foreach inst [$::block getInsts] {
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 
+# Keep the gates' trees as they are built
+# The second call otherwise resized 457 of their cells to buf_16 while it balanced the gated branches,
+# which doubled the clock network's power. Kept, they are balanced by the cells of the taps' trees.
+foreach inst [$::block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Build the taps' trees in the flow's own step
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
 puts "clock_trunk: $gates_copied gate copies, trees on [llength $gated_nets] gated nets and [llength $tap_nets] taps"
