@@ -172,3 +172,5 @@ top-clock-4,xcor_top,routed,0.079,,0.110,920,0,,,"a repeater beside the root on 
 top-clock-5,xcor_top,routed,0.023,,0.178,920,0,,,"top-clock-4 with the pads freed for removal; the ECO brings 14 taps to 2.966 to 3.064 ns; flat skew clk_core 0.439 clk_acc 0.495 clk_smp 0.497 ns; crossings at most 0.415 ns; insertion 2.77 to 3.33 ns; gate enables +0.560 ns; smp_sync ends 0.223 and 0.278 ns slow, 0.658 and 0.235 ns fast; flat timing passes in both modes at both corners"
 top-clock-6,xcor_top,routed,0.045,,0.127,635,0,,,"top-clock-5 with buf_4 pads and buf_4 and buf_8 asked of the tree builder (it still sized 457 local cells to buf_16); the ECO brings 14 taps to 3.052 to 3.172 ns; flat skew clk_core 0.408 clk_acc 0.470 clk_smp 0.302 ns; crossings at most 0.381 ns; insertion 2.88 to 3.41 ns; gate enables +0.497 ns; smp_sync ends 0.245 and 0.227 ns slow, 0.640 and 0.246 ns fast; flat timing passes in both modes at both corners; the same final DEF rebuilt from the committed flow"
 top-signoff-24,xcor_top,sign-off,0.051,,0.069,,0,503438,,"signoff run on top-clock-5 with the seeded slice: 30 checks pass and record fails on the changed figures (cell area, excepted endpoints, power 102.41 mW, wire length); clock network 13.02 mW against 5.86 mW; clock-skew figure 0.575 ns (0.850 in release 1.3); clock slew 147.2 ps; not signed off"
+top-signoff-25,xcor_top,sign-off,,,,,,,,"signoff run on top-clock-6 stopped after 11 checks had passed (slack, electrical, clocks, crossings among them), its DRC over 20 minutes beside other sign-offs on the machine; superseded by top-clock-7"
+top-clock-7,xcor_top,routed,0.051,,0.116,388,0,,,"top-clock-6 with the gates' trees kept from the taps' tree step: 53 buf_16 among 795 tree cells (530 among 790 before); flat skew clk_core 0.416 clk_acc 0.460 clk_smp 0.412 ns; crossings at most 0.381 ns; insertion 2.92 to 3.44 ns; gate enables +0.420 ns; smp_sync ends 0.251 and 0.216 ns slow, 0.677 and 0.207 ns fast; flat timing passes in both modes at both corners; the same final DEF rebuilt from the committed flow"
