@@ -12,10 +12,10 @@ equiv-slice: $(SLICE)/place.v
 	$(EQUIV_SCRIPT) xcor_slice $(SLICE)/equiv $< "$(SLICE_RTL)" "$(SLICE_LIBS_SLOW)"
 
 # Floorplan targets of the placed slice
-# The placed slice reads 49.3% on the derivative outline with 20 spare groups (spares-1-slice-20), about
-# three points below the routed figure, which make utilization-slice holds to 52%. The range catches a
-# wrong outline early.
-SLICE_UTIL_RANGE ?= 48.8 49.8
+# The placed slice reads 48.8% with the reset tree and 20 spare groups (slice-route-15), about three
+# points below the routed 51.6%, which make utilization-slice holds to 52%. The range catches a wrong
+# outline early.
+SLICE_UTIL_RANGE ?= 48.3 49.3
 
 check-floorplan-slice: $(SLICE)/place.def
 	LEF_FILES="$(SLICE_LEFS)" DEF_FILE=$< LEVEL=xcor_slice CONFIG_MK=$(SLICE_FLOW)/config.mk \

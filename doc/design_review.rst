@@ -524,6 +524,127 @@ three findings.
      - top-route-25 and top-route-26; ``make abstract-compare`` against
        release 1.2 (abstracts-5); ``make feed-points``; signoff-time-10
 
+Review of the reset tree, clock margin and spare cells
+=====================================================
+
+Release 1.4 builds the reset nets as planned trees, gives the top's clock a
+trunk with balanced taps, and adds spare cells at both levels, on 1.3's
+outlines. The plan was reviewed before the layouts were built, with four
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - A reset tree with one buffer for each band and part of the east
+       column would drive about 590 reset pins a net, about 4 pF with the
+       wire. Sign-off holds every net to a fanout of 8, and resizing cannot
+       lower a fanout, so every cluster net would fail.
+     - high
+     - The tree is built like a clock tree: leaves of at most 8 reset pins
+       by place, joined 8 at a time, four levels and 516 buffers in the
+       slice (8,700 µm²), 400 at the top. The tree's nets are kept from
+       repair, which may only resize its buffers.
+     - sign-off's ``electrical`` check at both levels; ``make
+       reset-tree-slice`` and ``make reset-tree-top`` after every stage
+       (a buffered leaf fails, ``make slice-cases``); reset-tree-1
+   * - DR-12
+     - 30 spare groups (4,953 µm²) would take the 499-row slice to 52.58%,
+       beyond the band of 52% within half a point, and the plan left the
+       reset tree's area uncounted.
+     - medium
+     - The count was set after the reset tree's trial. The tree freed
+       about 7,500 µm² (the slice fell to 51.1%), and 20 groups bring it to
+       51.6% on 1.3's outline, so the rows stay at 499.
+     - ``make utilization-slice`` (slice-route-15); ``make spares``; the
+       spares' tables in the integration notes; spares-1
+   * - DR-13
+     - ``clk_smp`` has 1,823 registers at the two ends of the 4,400 µm top
+       and read 0.98 ns of skew from the tree alone, so a goal of 0.55 ns
+       for every clock could not be met from the tree.
+     - medium
+     - The 0.55 ns goal applies to ``clk_core`` and ``clk_acc``.
+       ``clk_smp`` and the crossings stay held to 0.7 ns and no worse than
+       release 1.3. The trunk gives each region, north-strip part and
+       slice pin its own tap, and ``clk_smp`` its own trunks, so
+       ``clk_smp`` came to SMPSKEW ns.
+     - ``make flat-timing`` (top-route-27); top-clock-1
+   * - DR-14
+     - The slice's reset has about 1.5 ns left for the tree, and global
+       route reads the slice about 0.2 ns better than extraction. A tree
+       that passes at global route with a small slack can fail sign-off,
+       as the repair-built reset did (+0.166 ns at global route, -0.609 ns
+       routed, slice-route-4 and slice-route-5).
+     - medium
+     - The tree is judged at global route with at least 0.25 ns of
+       recovery slack at 498, 499 and 500 rows (+0.322, +0.404 and
+       +0.412 ns), and accepted on the routed slice with sign-off's
+       extraction at the slow and fast corners.
+     - reset-tree-1 (three row counts); slice-signoff-20 (``slack``,
+       recovery and removal at both corners)
+
+Review of release 1.3
+=====================
+
+The review of release 1.3 (read at 783e078) found four items, each fixed in
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The slice's reset was built by timing repair: chains of a dozen
+       buffers and more to about 3,520 reset pins, and one row more (500
+       rows) left 927 recovery endpoints failing by up to 0.32 ns at global
+       route.
+     - high
+     - A planned reset tree at both levels, built after global placement
+       and before the clock tree (DR-11, DR-14).
+     - reset-tree-1; ``make reset-tree-slice``, ``make reset-tree-top``
+   * - R15
+     - The top's clock skew closed only by the ECO's clock steps:
+       ``clk_core`` 1.01 ns from the tree, 0.664 ns after the ECO against
+       0.7 ns, and the clock-gate enables' setup fell from +0.894 to
+       +0.178 ns. The sign-off report's clock-skew figure (0.850 ns) was
+       not analysed.
+     - medium
+     - A clock trunk with balanced taps and local trees below each tap
+       (DR-13). ``clk_core`` came to CORESKEW ns and ``clk_acc`` to ACCSKEW ns at
+       the slow corner. The sign-off figure is explained in top-clock-1:
+       it is the spread of the top's own register latencies, the midpoint
+       of early and late arrival, in shift mode at the slow corner, with no
+       pessimism removed and no limit checked against it.
+     - ``make flat-timing`` (top-route-27); top-clock-1
+   * - R16
+     - Neither level had spare cells, so neither could take a metal-only
+       ECO.
+     - medium
+     - 20 spare groups in the slice and 40 at the top, tied, kept from
+       repair and listed by kind and region in the integration notes
+       (DR-12). The CI floorplan check fails a region without a group.
+     - ``make spares``; ``make check-floorplan-slice`` and its damaged
+       case; spares-1
+   * - R17
+     - The README had 319 lines and a targets table with eight result
+       columns, where the requirements ask for a short one.
+     - low
+     - The README gives the current release's targets, one line per
+       release, the open items and use. Earlier releases' figures moved to
+       the release history.
+     - the README and the release history
+
 State of the checks
 ===================
 
