@@ -573,8 +573,8 @@ findings.
        ``clk_smp`` and the crossings stay held to 0.7 ns and no worse than
        release 1.3. The trunk gives each region, north-strip part and
        slice pin its own tap, and ``clk_smp`` its own trunks, so
-       ``clk_smp`` came to SMPSKEW ns.
-     - ``make flat-timing`` (top-route-27); top-clock-1
+       ``clk_smp`` came to 0.365 ns.
+     - ``make flat-timing`` (top-route-29); top-clock-1
    * - DR-14
      - The slice's reset has about 1.5 ns left for the tree, and global
        route reads the slice about 0.2 ns better than extraction. A tree
@@ -621,12 +621,13 @@ release 1.4.
        not analysed.
      - medium
      - A clock trunk with balanced taps and local trees below each tap
-       (DR-13). ``clk_core`` came to CORESKEW ns and ``clk_acc`` to ACCSKEW ns at
+       (DR-13). ``clk_core`` came to 0.384 ns and ``clk_acc`` to 0.473 ns at
        the slow corner. The sign-off figure is explained in top-clock-1:
        it is the spread of the top's own register latencies, the midpoint
        of early and late arrival, in shift mode at the slow corner, with no
-       pessimism removed and no limit checked against it.
-     - ``make flat-timing`` (top-route-27); top-clock-1
+       pessimism removed and no limit checked against it. It reads 0.596 ns
+       on release 1.4 (top-signoff-27).
+     - ``make flat-timing`` (top-route-29); top-clock-1
    * - R16
      - Neither level had spare cells, so neither could take a metal-only
        ECO.
@@ -670,6 +671,13 @@ among them, and the release bars from a clean checkout of 1782b53
 (signoff-time-10, release-5). The pending list holds only the project's own
 rows: C-5 and the top's own power target of release 1.1, which three
 attempts missed (gating-1) and release 1.3 misses by 0.57 mW.
+Release 1.4 adds the reset trees, the clock trunk and the spare cells
+(DR-11 to DR-14, R14 to R17), and a bench run that launches a mismatch
+strobe one to five sample periods after an integration's last sample
+(bench-late-2), where the model now follows the specification. It passes
+both sign-offs, every project check and the release bars from a clean
+checkout (signoff-time-11, release-6). The top's own power misses its
+target by 2.95 mW.
 
 Figures rechecked without a fault
 =================================

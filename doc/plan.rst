@@ -398,6 +398,20 @@ each of them. Buffers in front of the taps bring them to one latency, first on
 estimates after the tree and again in the ECO on the routed wires, where
 buffers also come out where a tap is late (top-clock-1).
 
+The trunk's goal is 0.55 ns of skew in ``clk_core`` and ``clk_acc`` at the
+end of the flow, 0.15 ns inside the limit of 0.7 ns, which leaves room for
+one tap pad (about 0.11 ns on the routed wires) and the spread between the
+estimates and extraction. ``clk_acc`` is the spread of the four slice pins
+plus the slice's own 0.38 ns, so the slice pins' taps must agree within
+about 0.15 ns. The tree builder leaves a tap over a narrow part of the north
+strip driving up to 17 leaf buffers, so the flow splits such a tap's loads
+into runs of at most eight behind a buffer each, before the taps are
+balanced. The gates' own trees are kept from the taps' tree step, because
+it otherwise sized 457 of their cells up to ``sg13g2_buf_16`` and doubled
+the clock network's power. Release 1.4 reads 0.384 ns (``clk_core``),
+0.473 ns (``clk_acc``) and 0.365 ns (``clk_smp``) at the slow corner
+(top-route-29), against 0.664, 0.491 and 0.646 ns in release 1.3.
+
 Register clock gates
 --------------------
 
