@@ -8,13 +8,13 @@ east. It contains four correlator slices (``xcor_slice``, 960 ×
 1,893.78 µm) in a row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm,
 with the beamformer, register port, sequencer, clock generator and output
 framer around them. It runs from one chip clock, ``clk_core`` at 175 MHz,
-and makes its divided clocks itself. These are the outlines of release 1.3;
-releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
+and makes its divided clocks itself. These are the outlines of releases 1.3
+and 1.4; releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
 2,199.62 µm and 960 × 1,999.62 µm. What the ports and registers do is
 specified in the Foothill-XCOR interface specification, and the design
 behind them in the Foothill-XCOR specification.
 
-The block has four releases. Use release 1.3 for a new chip floorplan. Use
+The block has five releases. Use release 1.4 for a new chip floorplan. Use
 release 1.2, whose layouts, timing views and abstracts are those of release
 1.1, for a floorplan that holds the outline of RTL freeze; it stays
 buildable at its own commit with ``make signoff THREADS=8``.
@@ -58,6 +58,26 @@ buildable at its own commit with ``make signoff THREADS=8``.
        project check passes, the slice's utilization (51.9%) and the
        hand-off check (handoff-10) included. ``signoff run --release``
        passed on both levels (slice-release-7, top-release-5, release-5).
+   * - 1.4
+     - 7d1f24d
+     - slice-route-15, top-route-29, on 1.3's outlines
+     - ``make signoff`` from a clean checkout (signoff-time-11):
+       slice-signoff-22 and top-signoff-28 give SIGNOFF PASS, and every project check
+       passes, the reset trees, the spares and the hand-off check
+       (handoff-11) included. ``signoff run --release`` passed on both
+       levels (release-6).
+
+Release 1.4 keeps 1.3's function, pins, pin order, positions and outlines,
+so a floorplan made for 1.3 takes it unchanged (abstracts-6). Its layouts
+differ in three ways that matter for the chip:
+
+* Each reset net is a planned buffer tree (516 buffers in the slice, 400
+  at the top), kept from timing repair (see Resets in the specification).
+* The top's clock runs from a trunk with balanced taps, which brings the
+  skew within ``clk_core`` to 0.384 ns and within ``clk_acc`` to 0.473 ns
+  (top-route-29, slow corner). The top's clock latency and the views'
+  timing change with it (see Clock latency).
+* Both levels carry spare cells for metal-only fixes (see Spare cells).
 
 Release 1.3 is a derivative of 1.2 with the same RTL, source constraints,
 function, pins and pin order, on outlines 106 µm shorter at both levels
@@ -126,8 +146,9 @@ runs as a listed miss, read 45.7% against the 52% of RTL freeze.
 top-release-3).
 
 The items open in the project's pending list, with their figures, are the
-top's own power target (see Power; 36.37 mW in release 1.3 and 36.14 mW in
-1.1 and 1.2, against 35.8 mW) and the flow's own wire figures.
+top's own power target (see Power; 38.75 mW in release 1.4, 36.37 mW in
+release 1.3 and 36.14 mW in 1.1 and 1.2, against 35.8 mW) and the flow's own
+wire figures.
 
 Figures of release 1.0 in this document come from slice-signoff-8,
 top-signoff-9 and top-signoff-10, which judged the same layouts as
@@ -1056,25 +1077,25 @@ registers as they would without the gates.
      - Skew
      - Run
    * - Slice ``clk_core`` pin to its ``clk_core`` flops
-     - 1.486 to 1.697 ns
-     - 0.211 ns
-     - slice-route-14
+     - 1.444 to 1.608 ns
+     - 0.164 ns
+     - slice-route-15
    * - Slice ``clk_core`` pin to its ``clk_acc`` flops and macros
-     - 1.229 to 1.619 ns
-     - 0.390 ns
-     - slice-route-14
+     - 1.159 to 1.543 ns
+     - 0.384 ns
+     - slice-route-15
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.725 to 3.389 ns
-     - 0.664 ns
-     - top-route-26, flat timing
+     - 2.925 to 3.309 ns
+     - 0.384 ns
+     - top-route-29, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.597 to 3.088 ns
-     - 0.491 ns
-     - top-route-26, flat timing
+     - 2.768 to 3.241 ns
+     - 0.473 ns
+     - top-route-29, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.728 to 3.374 ns
-     - 0.646 ns
-     - top-route-26, flat timing
+     - 2.869 to 3.234 ns
+     - 0.365 ns
+     - top-route-29, flat timing
 
 Between related clocks the skew is measured at the flops where data crosses
 from one clock to the other:
@@ -1089,41 +1110,42 @@ from one clock to the other:
      - Run
    * - Slice, ``clk_core`` to and from ``clk_acc``
      - 6,338
-     - 0.386 ns
-     - slice-route-14
+     - 0.383 ns
+     - slice-route-15
    * - ``clk_core`` to ``clk_acc``
      - 2,440
-     - 0.381 ns
-     - top-route-26, flat timing
+     - 0.404 ns
+     - top-route-29, flat timing
    * - ``clk_acc`` to ``clk_core``
      - 512
-     - 0.063 ns
-     - top-route-26, flat timing
+     - 0.039 ns
+     - top-route-29, flat timing
    * - ``clk_core`` to ``clk_smp``
-     - 3,146
-     - 0.623 ns (0.388 ns between data registers; the largest is a reset
-       synchronizer's pair)
-     - top-route-26, flat timing
+     - 3,147
+     - 0.295 ns
+     - top-route-29, flat timing
    * - ``clk_smp`` to ``clk_core``
      - 1,543
-     - 0.419 ns
-     - top-route-26, flat timing
+     - 0.373 ns
+     - top-route-29, flat timing
    * - Across the slice pins, every clock
      - 828
-     - 0.419 ns
-     - top-route-26, flat timing
+     - 0.373 ns
+     - top-route-29, flat timing
 
 Every clock is within the specification's limits, and every path across the
 hierarchy meets setup and hold at both corners in both modes (see Clock
 pairs). The slice's figures come from its clock report (``make
 clock-slice``) and the top's from flat timing (``make flat-timing``), both at
-the slow corner, in the clean checkout of signoff-time-10 (release 1.3). The
-margins to 0.7 ns are thin at the top: 0.036 ns on ``clk_core`` and
-0.054 ns on ``clk_smp``. At the fast corner the top's insertion delay is
-1.135 to 1.662 ns and its largest skew 0.476 ns (``clk_smp``). Release 1.2
-has the figures of release 1.1 (the README's targets table); its largest
-skew across the hierarchy was 0.662 ns (``clk_smp``, top-route-24), and
-release 1.0's 0.588 ns (``clk_smp``, top-route-21).
+the slow corner, for the layouts of release 1.4. The top's clock runs from
+the pin through a trunk with a tap for each slice pin, the west and east
+regions and each part of the north strip, and its skew keeps 0.166 ns to
+the release's goal of 0.55 ns in ``clk_core`` and 0.077 ns in ``clk_acc``.
+At the fast corner the top's insertion delay is 1.226 to 1.436 ns and its
+largest skew 0.186 ns (``clk_smp``). Release 1.3 had 0.664 ns (``clk_core``),
+0.491 ns (``clk_acc``) and 0.646 ns (``clk_smp``) at the slow corner
+(top-route-26), release 1.2 0.662 ns (``clk_smp``, top-route-24) and release
+1.0 0.588 ns (``clk_smp``, top-route-21).
 
 The port budgets count from the mean clock arrival at the registers behind
 the ports, not from the clock pin. They therefore assume that the
@@ -1131,7 +1153,10 @@ neighbors' port registers see ``clk_core`` with the same latency as the
 block's own. The chip's clock tree must deliver ``clk_core`` to the
 down-converter's, the recorder's and the link block's port registers this
 long after it reaches the block's ``clk_core`` pin. Sign-off measures these
-means:
+means. They were read for release 1.3 and not again for release 1.4, whose
+trunk moves the top's slow-corner insertion delay from 2.60 to 3.39 ns to
+2.77 to 3.31 ns. Use the hand-off constraints of release 1.4, which name the
+reference register of each port group, for the new figures:
 
 .. list-table::
    :header-rows: 1

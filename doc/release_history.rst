@@ -5,8 +5,8 @@ Release history
 Foothill-XCOR has been released five times on two pairs of outlines. Each
 release builds from its own commit with ``make signoff THREADS=8``, and each
 was signed off by one clean run of that target followed by ``signoff run
---release`` on both levels. The README gives the current release. This
-document keeps the figures and the account of the earlier ones.
+--release`` on both levels. The README gives the current release, 1.4.
+This document keeps the figures and the account of the earlier ones.
 
 Releases
 ========
@@ -34,6 +34,10 @@ Releases
      - 1782b53
      - slice-route-14, top-route-26
      - a derivative of 1.2 with the same RTL, source constraints, function, pins and pin order, on outlines 106 um shorter at both levels, which bring the slice back to 52% utilization; signed off by signoff-time-10 and release-5
+   * - 1.4
+     - 7d1f24d
+     - slice-route-15, top-route-29
+     - 1.3's function, pins, pin order and outlines with planned reset trees, a clock trunk with balanced taps at the top and spare cells at both levels; signed off by signoff-time-11 and release-6, with its figures in the README
 
 Release 1.2 (0978022) remains the release for an integration that holds the
 outline of RTL freeze, and release 1.3 (1782b53) the first on the shorter
