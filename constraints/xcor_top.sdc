@@ -147,12 +147,10 @@ if {$mode ne "shift"} {
     set_input_delay {*}$sample_edge -min 0.0 $samples
 
     # West pulse sync
-    # The window is widened at both ends for the neighbor's clock: 0.2 ns late and 0.1 ns early at every
-    # corner. The layout centres the capture in its data path, and the clock keeps its skew budget. The
-    # early end keeps 0.2 ns at the slow corner too, but a data path slow enough for that at the fast
-    # corner costs the slow corner's setup end more than it has, so only 0.1 ns is held at every corner.
+    # The window is widened by 0.2 ns at both ends for the neighbor's clock, at every corner. The layout
+    # centres the capture in its data path, and the clock keeps its skew budget.
     set sync_late 0.2
-    set sync_early 0.1
+    set sync_early 0.2
     set_input_delay {*}$sample_edge -max [expr {10.3 + $sync_late}] [get_ports smp_sync]
     set_input_delay {*}$sample_edge -min [expr {6.0 - $sync_early}] [get_ports smp_sync]
 

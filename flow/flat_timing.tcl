@@ -181,22 +181,35 @@ if {[llength $gate_pins] == 0} {
     }
 }
 
-# Report the pulse-sync window's ends
-# The constraints widen the window by 0.2 ns at its late end and 0.1 ns at its early end, so an end is
-# that widening plus the slack beyond it. The slack itself is judged with the other port paths above.
+# Judge the pulse-sync window's ends
+# The constraints widen the window at each end, so an end is that widening plus the slack beyond it.
+# Each end is held to the window limit, whatever widening the constraints give.
 if {$mode eq "func"} {
+    if {![info exists ::sync_late] || ![info exists ::sync_early]} {
+        error "flat_timing: the constraints set no smp_sync widening"
+    }
+    set window_limit $::env(SYNC_WINDOW_LIMIT)
     set window_ends {}
-    foreach {delay widening} {max 0.2 min 0.1} {
+    set window_failed 0
+    foreach {delay widening} [list max $::sync_late min $::sync_early] {
         set path [lindex [find_timing_paths -from [get_ports smp_sync] -path_delay $delay] 0]
         if {$path eq ""} {
             puts [format "flat_timing: smp_sync has no timed path %s" [verdict 1]]
             lappend window_ends -1.0
+            set window_failed 1
             continue
         }
-        lappend window_ends [expr {[get_property $path slack] + $widening}]
+        set window_end [expr {[get_property $path slack] + $widening}]
+        lappend window_ends $window_end
+        if {$window_end < $window_limit} {
+            set window_failed 1
+        }
     }
-    puts $report [format "smp_sync window ends, late %.3f ns, early %.3f ns" {*}$window_ends]
-    puts [format "flat_timing: smp_sync window ends, late %.3f ns, early %.3f ns" {*}$window_ends]
+    set window_line [format "smp_sync window ends, late %.3f ns, early %.3f ns, at least %.3f ns" \
+        {*}$window_ends $window_limit]
+    set window_verdict [verdict $window_failed]
+    puts $report "$window_line $window_verdict"
+    puts "flat_timing: $window_line $window_verdict"
 }
 
 # Measure insertion delay at every clock pin

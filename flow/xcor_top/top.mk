@@ -240,7 +240,7 @@ FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF ?= $(SLICE)/spef
 FLAT_MUTATION ?=
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typ fast
 
 # Corner parasitics of each routed level
 # The kit's via resistance and the corners' capacitance, as sign-off extracts them. The routed databases
@@ -268,7 +268,7 @@ define flat_run
 		LIB_FILES="$(TIMING_LIB_$(2)) $(SRAM_LIB_$(2))" SDC_FILE=constraints/xcor_top.sdc \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)/$(2).spef \
 		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)/$(2).spef MUTATION=$(FLAT_MUTATION) \
-		LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 REPORT_FILE=$(FLAT)/$(1)_$(2).rpt \
+		LATENCY_LIMIT=5.1 SKEW_LIMIT=0.7 SYNC_WINDOW_LIMIT=0.2 REPORT_FILE=$(FLAT)/$(1)_$(2).rpt \
 		PAIRS_FILE=$(FLAT)/$(1)_$(2)_pairs.csv CROSSINGS_FILE=$(FLAT)/$(1)_$(2)_crossings.csv \
 		$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 \
 		|| (touch $(FLAT)/failed; grep -E 'Error|ERROR' $(FLAT)/$(1)_$(2).log | head -3)
@@ -314,6 +314,11 @@ flat-cases:
 	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case_gate FLAT_MODES=func FLAT_CORNERS=slow \
 		FLAT_MUTATION=tests/cases/flat/late_gate_enable.tcl
 	@grep -q '^flat_timing: setup    clock gate enables, .*u_lookup_gate.*FAIL$$' $(TOP)/flat_case_gate/func_slow.log \
+		|| (echo "flat-cases: failed for another reason"; exit 1)
+	@echo "flat-cases: a late clock at the pulse-sync capture flop must fail the window's early end"
+	! $(MAKE) --no-print-directory flat-timing FLAT=$(TOP)/flat_case_sync FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_MUTATION=tests/cases/flat/late_sync_capture.tcl
+	@grep -q '^flat_timing: smp_sync window ends, .*FAIL$$' $(TOP)/flat_case_sync/func_slow.log \
 		|| (echo "flat-cases: failed for another reason"; exit 1)
 	@echo "flat-cases: PASSED"
 
