@@ -262,6 +262,7 @@ module xcor_slice #(
     end
 
     // Check clk_acc spacing
-    assert property (@(posedge clk_core) disable iff (!rst_n) acc_enable |=> !acc_enable);
+    // In test mode every clock gate passes every edge and smp_phase carries shift data, so the check is off.
+    acc_spacing : assert property (@(posedge clk_core) disable iff (!rst_n || test_mode) acc_enable |=> !acc_enable);
 
 endmodule

@@ -29,6 +29,10 @@ module xcor_framer #(
     logic        issuing;
     logic        stopping;
     logic        stop;
+    logic        halt;
+    logic        end_queued;
+    logic        frame_opening;
+    logic        finish_frame;
     logic [3:0]  issue_pair;
     logic [5:0]  issue_gate;
     logic [3:0]  issue_word;
@@ -74,13 +78,21 @@ module xcor_framer #(
     assign discard = flushing & ~output_in_frame;
     assign pop = (fifo_count != 3'd0) & (output_free | discard);
 
+    // Decide what a restart lets through
+    // The issue counters run up to five words ahead of the port. They are still inside the frame on the port
+    // only when that frame is open, or its header pops on this edge, and no frame end has been issued since.
+    // That frame is then issued to its end, and otherwise the reads stop at once.
+    assign frame_opening = pop & ~discard & fifo_start[read_pointer];
+    assign finish_frame = (output_in_frame | frame_opening) & ~end_queued;
+    assign halt = readout_abort & ~finish_frame;
+
     // Issue a word when its place in the FIFO is free
     // Words in flight count against the FIFO, so the slices' fixed read latency never overruns it.
     assign outstanding_after_pop = outstanding - 3'(pop);
     assign stop = readout_abort | stopping;
     assign frame_last_word = (issue_word == 4'(LAGS));
     assign readout_last_word = frame_last_word & (issue_gate == 6'd63) & (issue_pair == 4'd15);
-    assign issue = issuing & (outstanding_after_pop < 3'(DEPTH)) & ~(stop & (issue_word == 4'd0));
+    assign issue = issuing & (outstanding_after_pop < 3'(DEPTH)) & ~halt & ~(stop & (issue_word == 4'd0));
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,7 +108,10 @@ module xcor_framer #(
             issue_gate <= 6'd0;
             issue_word <= 4'd0;
         end else begin
-            if (readout_abort && issuing) begin
+            if (halt) begin
+                issuing <= 1'b0;
+                stopping <= 1'b0;
+            end else if (readout_abort && issuing) begin
                 stopping <= 1'b1;
             end
             if (stop && issue_word == 4'd0) begin
@@ -127,6 +142,18 @@ module xcor_framer #(
             outstanding <= 3'd0;
         end else begin
             outstanding <= outstanding_after_pop + 3'(issue);
+        end
+    end
+
+    // Track a frame end issued and not yet popped
+    // A frame is longer than the words in flight, so at most one end is queued at a time.
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+        if (!rst_n) begin
+            end_queued <= 1'b0;
+        end else if (issue && frame_last_word) begin
+            end_queued <= 1'b1;
+        end else if (pop && fifo_end[read_pointer]) begin
+            end_queued <= 1'b0;
         end
     end
 
@@ -273,6 +300,8 @@ module xcor_framer #(
         end
     end
 
-    assign busy = issuing | (outstanding != 3'd0) | frm_valid;
+    // Report busy
+    // After a restart only the frame on the port counts. Words read for later frames are dropped without holding it.
+    assign busy = flushing ? (output_in_frame | frm_valid) : (issuing | (outstanding != 3'd0) | frm_valid);
 
 endmodule

@@ -67,8 +67,9 @@ module xcor_sequencer #(
     assign integrating = (state == INTEGRATE) | (state == DRAIN);
 
     // Apply the floor of LAGS to the gate start
-    // The first integration after a commit starts with the staged value, which becomes active on the same edge.
-    assign gate_start_chosen = commit_pending ? staged_gate_start : active_gate_start;
+    // An integration start with a commit pending takes the staged value, which becomes active on the same edge.
+    // Every later window of the integration keeps the active value, whatever has been staged since.
+    assign gate_start_chosen = (integration_start & commit_pending) ? staged_gate_start : active_gate_start;
     assign gate_start_floor = (gate_start_chosen < 16'(LAGS)) ? 16'(LAGS) : gate_start_chosen;
 
     // Find the last pulse of the integration
