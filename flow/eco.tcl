@@ -682,16 +682,14 @@ if {$step eq "find"} {
 
 } elseif {$step eq "centre"} {
     # Centre the pulse-sync window in its data path
-    # The constraints widen the window for the neighbor's clock by 0.2 ns at its late end and 0.1 ns at
-    # its early end, so the neighbor's clock may be late by 0.2 ns plus the setup slack and early by
-    # 0.1 ns plus the hold slack. The pin reaches the capture flop through one cell, because sign-off
-    # wants a buffer between every input and its logic: the one of the candidates that leaves the shorter
-    # of those two ends the longest with both slacks met, or else the one whose shorter slack is the
-    # longest. Balancing the two slacks instead left the early end at 0.172 ns on the derivative top,
-    # under the 0.2 ns that design review R10 asks for. The fast corner's hold only gains from the cell,
-    # since every candidate is slower at the slow corner.
+    # The constraints widen the window for the neighbor's clock by 0.2 ns at each end, so the neighbor's
+    # clock may be late by 0.2 ns plus the setup slack and early by 0.2 ns plus the hold slack. The pin
+    # reaches the capture flop through one cell, because sign-off wants a buffer between every input and
+    # its logic: the one of the candidates that leaves the shorter of those two ends the longest with
+    # both slacks met, or else the one whose shorter slack is the longest. The fast corner's hold only
+    # gains from the cell, since every candidate is slower at the slow corner.
     set ::window_late 0.2
-    set ::window_early 0.1
+    set ::window_early 0.2
     proc window_score {setup hold} {
         if {$setup >= 0 && $hold >= 0} {
             return [expr {min($setup + $::window_late, $hold + $::window_early)}]

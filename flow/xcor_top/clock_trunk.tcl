@@ -261,11 +261,15 @@ foreach clock {core smp} {
     }
 
     # Give every tap the same number of repeaters, set by the longest
+    # The count is rounded to the nearest, not up, so that a trunk a few microns over a multiple of the
+    # spacing does not add a repeater on every branch: 3,502 um gave every clk_smp tap a sixth repeater
+    # and raised the insertion delay by 0.4 ns. The spacing then lies between 0.8 and 1.2 times the
+    # nominal one.
     set longest 0
     dict for {name iterms} $taps {
         set longest [expr {max($longest, [way_length [trunk_way {*}[pins_centre $iterms]]])}]
     }
-    set stages [expr {int(ceil($longest / double($::dbu) / $trunk_spacing)) - 1}]
+    set stages [expr {max(0, int(round($longest / double($::dbu) / $trunk_spacing)) - 1)}]
     dict for {name iterms} $taps {
         set tap_net [build_tap $name $iterms $stages]
         puts "clock_trunk: tap $name with [llength $iterms] loads behind [expr {$stages + 1}] repeaters"
