@@ -351,11 +351,12 @@ The phase count lives in the top's clock generator on the root clock. It
 steps by one in every core cycle except while alignment holds it, and reset
 release starts it at 0. ``clk_smp`` rises on the core edge where the count
 goes from 3 to 0. ``clk_acc`` rises where it goes from 1 to 2 and from 3 to 0,
-so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. Each gate's
-enable comes straight from a flop, with no logic between the flop and the
-gate's enable pin, to keep the enable glitch-free and timed. The ``clk_smp``
-enable is a flop that is set while the phase count is 3. The ``clk_acc``
-enable is bit 0 of the slice's phase input register.
+so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. The
+``clk_smp`` enable is a flop that is set while the phase count is 3, ORed in
+one gate with the inverted synchronized reset, so ``clk_smp`` also runs in
+reset (see Resets). The ``clk_acc`` enable is bit 0
+of the slice's phase input register, with no logic between the flop and the
+gate.
 
 The dividers are clock gates rather than toggle flops. The divided clocks
 therefore leave the same tree as ``clk_core`` with one cell of delay, and the
@@ -419,7 +420,9 @@ Registers that share a load enable and load on few edges sit behind a clock
 gate of their own (``xcor_clock_gate``, one ``sg13g2_slgcp_1``), one gate per
 group and per module copy, so that each gate is placed with its registers. The
 gate's enable is the group's load condition, which comes from a flop or a
-gate or two of logic on flops, and its test enable is ``test_mode``, so every
+gate or two of logic on flops. In the top, a gate whose registers have a reset
+also opens on the inverted reset, so that its registers are cleared by clock
+edges as well as by the reset level. The gate's test enable is ``test_mode``, so every
 gate passes every edge in test mode and the scan chains are as they would be
 without it. Registers behind a gate load on every edge of the gated clock,
 with no feedback multiplexer. A group that loads on nearly every edge, or
@@ -473,8 +476,7 @@ that has only a few flops, stays on its clock.
 
 The beamformer's multiply-accumulators load on almost every edge, so their
 gates save little clock power. They remove the feedback multiplexers at the
-end of the multiplier paths instead. In the top, a gate whose registers have a
-reset also opens while reset is asserted. The ``clk_smp`` registers (framer,
+end of the multiplier paths instead. The ``clk_smp`` registers (framer,
 sequencer) stay ungated: they load at a quarter of the core rate, and a second
 gate level behind the ``clk_smp`` divider made ``clk_smp`` later than
 ``clk_core`` at the pulse-sync capture.
@@ -580,10 +582,14 @@ three clock domains, so no domain is reset alone.
    * - Domain or unit
      - State in reset and at release
    * - Clock generator
-     - Phase count 0, gate enables low, not aligned. The divided clocks do
-       not pulse during reset. The reset releases at the fourth core edge
-       after ``rst_n`` rises, through the synchronizer and the second stage
-       beside each unit. The first ``clk_acc`` edge comes two core edges after
+     - Phase count 0, not aligned. ``clk_smp`` runs at the core rate while
+       the synchronized reset is low, which is while ``rst_n`` is low and for
+       two core edges after it rises, so the ``clk_smp`` flops that have a
+       reset are cleared by clock edges as well as by the reset level. It
+       stops two core edges before release, and ``clk_acc`` does not run in
+       reset. The reset releases at the fourth core edge after ``rst_n``
+       rises, through the synchronizer and the second stage beside each
+       unit. The first ``clk_acc`` edge comes two core edges after
        that release and the first ``clk_smp`` edge four, so eight core edges
        after ``rst_n`` rises.
    * - ``clk_core`` logic
