@@ -233,7 +233,8 @@ pairs 0 to 3. The top passes no parameter to the slice, so the slice's
      - in
      - 2
      - The value the top's phase count takes in the next core cycle. Once
-       registered, the slice's copy equals the top's count.
+       registered, the slice's copy equals the top's count. Free while
+       ``test_mode`` is high.
    * - ``beam_data``
      - in
      - 96
@@ -267,7 +268,10 @@ pairs 0 to 3. The top passes no parameter to the slice, so the slice's
    * - ``rd_valid``
      - in
      - 1
-     - A read request in this sample period.
+     - A read request in this sample period. The same word must not be
+       requested in two sample periods running, because the second read
+       would meet the first read's clearing write on one address in one
+       ``clk_acc`` cycle.
    * - ``rd_pair``
      - in
      - 2
@@ -284,8 +288,8 @@ pairs 0 to 3. The top passes no parameter to the slice, so the slice's
      - out
      - 64
      - {I[31:0], Q[31:0]} of the accumulator read. Zero when no read is
-       answered. A lag at or above ``LAGS`` returns a word that is never
-       written.
+       answered. A lag at or above ``LAGS`` returns the memory's word
+       there, which no integration writes, and clears it like any read.
 
 The top launches ``beam_data``, ``seq_``, ``cfg_`` and ``rd_`` on the core edge
 where its phase count becomes 0, and they hold for the whole sample period.
@@ -339,7 +343,9 @@ is three periods with the same count after every reset and pulse sync.
 
 ``beam_valid`` is the set's ``smp_valid``, except that it stays low until the
 first alignment after reset has ended. The first set that can be marked valid
-is the one captured at the aligned edge. ``beam_data`` is zero whenever
+is the one captured at the aligned edge, the first ``clk_smp`` edge after E3
+of the first rise. That is E4 when ``clk_smp`` already rises on the
+neighbors' sample edges, and E8 otherwise. ``beam_data`` is zero whenever
 ``beam_valid`` is low. ``beam_phase`` toggles on every ``clk_smp`` edge. When the
 block is aligned it therefore toggles on the sample edges. There is no
 back-pressure on the beam stream.
@@ -390,10 +396,10 @@ word.
 
 A word transfers at a ``clk_smp`` edge where ``frm_valid`` and ``frm_ready`` are
 both high. While ``frm_valid`` is high and ``frm_ready`` is low, ``frm_data``,
-``frm_start`` and ``frm_end`` hold. ``frm_valid`` does not wait for ``frm_ready``
-and stays high until its word transfers. If ``frm_ready`` stays high through a
-readout, one word transfers in every sample period from the first header to
-the last word. A readout is then exactly 16 × 64 × (``LAGS`` + 1) periods long
+``frm_start`` and ``frm_end`` hold. They are free while ``frm_valid`` is low.
+``frm_valid`` does not wait for ``frm_ready`` and stays high until its word
+transfers. If ``frm_ready`` stays high through a readout, one word transfers
+in every sample period from the first header to the last word. A readout is then exactly 16 × 64 × (``LAGS`` + 1) periods long
 (9,216 at ``LAGS`` = 8). ``frm_phase`` toggles on every ``clk_smp`` edge.
 
 The accumulator of pair P, gate g and lag k is the sum, over the pulses of
@@ -489,8 +495,8 @@ periods after you launch the last sample, so a strobe whose sample 0 you
 launch within four sample periods after the last sample of the running window
 counts as an overlap. The next window starts only from a strobe whose E0 is
 at least five sample periods after that sample, which makes the shortest
-pulse repetition interval G + 1,028 sample periods. A window that continues
-after a restart or a mismatch also counts as running.
+pulse repetition interval G + 1,028 sample periods. A window runs until the
+sample edge that takes a restart or a mismatch.
 
 A strobe that finds a mismatch is taken by the sequencer at E8, one sample
 edge later than an aligned strobe. The mismatch is detected in the cycle
@@ -601,9 +607,10 @@ synchronizer stage sees ``reg_req`` high, the block acts as follows.
      - ``reg_ack`` rises, four core cycles after ``reg_rdata``.
 
 ``reg_ack`` falls at the second core edge after the first synchronizer stage
-sees ``reg_req`` low. Both counts are exact, not bounds. ``reg_rdata`` changes only when a read registers it, so it
-holds from C0 + 7 until the next read, at least until ``reg_ack`` falls. After a
-write it keeps the data of the last read.
+sees ``reg_req`` low. Both counts are exact, not bounds. ``reg_rdata`` is zero
+from reset until the first read, and changes only when a read registers it, so
+it holds from C0 + 7 until the next read, at least until ``reg_ack`` falls.
+After a write it keeps the data of the last read.
 
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes.
 Unused bits read 0. Writes to read-only registers are ignored.
@@ -715,7 +722,8 @@ The ``STATUS`` bits mean:
        or until a staging write cancels it.
    * - 1
      - aligned
-     - From the first rise of ``smp_sync`` after reset. Only reset clears it.
+     - From the first rise of ``smp_sync`` after reset (set at E3). Only
+       reset clears it.
    * - 2
      - integrating
      - While the sequencer collects the windows of an integration or waits
@@ -728,8 +736,8 @@ The ``STATUS`` bits mean:
        transferred, including the frame that finishes after a restart.
    * - 4
      - window running
-     - While a window runs, as in Pulse sync outcomes, including a window
-       that continues after a restart or a mismatch.
+     - While a window runs, as in Pulse sync outcomes. A window runs until
+       the sample edge that takes a restart or a mismatch.
 
 BSN is 32 bits and is read in two halves that are not captured together. To
 read it, read ``BSN_HIGH``, ``BSN_LOW`` and ``BSN_HIGH`` again, and repeat if the
@@ -764,20 +772,20 @@ Resets
 ======
 
 While ``rst_n`` is low, ``beam_valid``, ``frm_valid`` and ``reg_ack`` are low,
-``beam_data`` is zero, and ``beam_phase`` and ``frm_phase`` are low. No port
-accepts a transfer. ``rst_n`` is released through a two-flop synchronizer and
-a second stage beside each unit and slice, so every flop of the block leaves
-reset at the fourth core edge after ``rst_n`` rises. In the rest of this
+``beam_data`` and ``reg_rdata`` are zero, and ``beam_phase`` and ``frm_phase``
+are low. No port accepts a transfer. ``rst_n`` is released through a two-flop
+synchronizer and a second stage beside each unit and slice, so every flop of
+the block leaves reset at the fourth core edge after ``rst_n`` rises. In the rest of this
 document, release means that edge. The first ``clk_acc`` edge follows two core
 edges after release and the first ``clk_smp`` edge four, which is eight core
 edges after ``rst_n`` rises. In test mode both stages are bypassed.
 
 ``clk_smp`` runs at the core rate while the first synchronizer holds, which is
 while ``rst_n`` is low and for two core edges after it rises, and the active
-configuration's clock gate is open in reset. Every sample-clock flop is then
-cleared by clock edges as well as by its reset level, which a simulation from a
-random power-up state needs. ``clk_smp`` stops two core edges before release,
-and ``clk_acc`` does not run in reset.
+configuration's clock gate is open in reset. Every sample-clock flop that has
+a reset is then cleared by clock edges as well as by its reset level, which a
+simulation from a random power-up state needs. ``clk_smp`` stops two core
+edges before release, and ``clk_acc`` does not run in reset.
 
 After release the block is unaligned and idle. Registers hold their reset
 values, the counters and BSN are 0, and no commit is pending. The accumulator
@@ -815,8 +823,10 @@ Where requests meet
      - Both act. The sequencer goes idle and the commit stays pending.
    * - Restart during a readout
      - The frame whose header has been offered completes through
-       ``frm_end``. No further frame is sent. Strobes taken before that frame
-       has transferred are dropped and counted in ``DROP_COUNT``.
+       ``frm_end``. A header launched on the edge that takes the restart
+       counts as offered. No further frame is sent. Strobes taken before that
+       frame has transferred are dropped and counted in ``DROP_COUNT``. A
+       restart taken at the edge where BSN would increment leaves it at 0.
    * - Restart or mismatch during a window
      - The window stops at once, and the next aligned strobe starts an
        integration.
@@ -840,7 +850,9 @@ Where requests meet
      - ``MISMATCH_COUNT``, ``DROP_COUNT`` and ``OVERLAP_COUNT`` stay at 65,535.
        Only reset clears them.
    * - Counter update and a read of it in the same cycle
-     - The order is free. The read returns the old or the new value.
+     - ``MISMATCH_COUNT`` is updated at E3 of the strobe, and ``DROP_COUNT``
+       and ``OVERLAP_COUNT`` at the sample edge that takes the strobe. The
+       order is free. The read returns the old or the new value.
    * - Reset during a readout
      - ``frm_valid`` falls at once and the frame is cut without ``frm_end``.
        You must discard a frame cut by reset. No readout follows.

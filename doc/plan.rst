@@ -523,10 +523,12 @@ cycles that a two-flop synchronizer would allow.
 
 The clocks are aligned when ``clk_smp`` rises on E4, E8 and so on. Then the
 phase count is 2 in the cycle from E2 to E3. At each detected rise the clock
-generator compares its count with that value. If it differs, or if this is the
-first rise after reset, the count is held at 0 or 2 for the extra cycles that
-put the next ``clk_smp`` edge on E8. The count is never held at 1 or 3,
-because a gate enabled in a held cycle would pass every core edge.
+generator compares its count with that value. If it differs, the count is held
+at 0 or 2 for the extra cycles that put the next ``clk_smp`` edge after E3 on
+E8. If it matches, the next edge is E4. The first rise after reset aligns the
+same way and sets the block aligned instead of counting a mismatch. The count
+is never held at 1 or 3, because a gate enabled in a held cycle would pass
+every core edge.
 
 .. list-table:: Alignment cases, by the phase count c in the cycle from E2 to E3
    :header-rows: 1
@@ -776,7 +778,8 @@ Readout
 The framer issues reads against credits for a four-word FIFO. Words in
 flight count against the FIFO, so it sends one word per sample period while
 ``frm_ready`` is high and stops reading when the FIFO fills. A read of a lag at
-or above ``LAGS`` returns a word that is never written.
+or above ``LAGS`` returns the memory's word there, which no integration writes,
+and clears it like any read.
 
 Memory map
 ==========

@@ -87,8 +87,10 @@ Phase outputs
 
 On every core cycle the bench checks that ``beam_phase`` and ``frm_phase``
 toggle together and that two toggles are never less than four core cycles
-apart (DR-2). From the aligned edge of each strobe on (E8), they must toggle
-on every sample edge and on no other core edge (DR-1, DR-4). The ``clk_acc``
+apart (DR-2). From the aligned edge of each strobe on (the first ``clk_smp``
+edge after E3, which is E4 when ``clk_smp`` already rose on the neighbors'
+sample edges and E8 otherwise), they must toggle on every sample edge and on
+no other core edge (DR-1, DR-4). The ``clk_acc``
 spacing cannot be seen at the ports and is checked by assertions in the RTL.
 
 Frames
