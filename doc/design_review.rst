@@ -276,8 +276,9 @@ Review of release 1.0
 =====================
 
 Release 1.1 adds register clock gates for power, and the review of release 1.0
-gave two findings for it. R9 is fixed in the 1.1 candidate, and R10 in part. The rows below also
-list what the gated design's layout showed on its way to sign-off.
+gave two findings for it. R9 is fixed in the 1.1 candidate, and R10 is fixed.
+The rows below also list what the gated design's layout showed on its way to
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -304,16 +305,18 @@ list what the gated design's layout showed on its way to sign-off.
        only 0.12 ns early at ``smp_sync`` (slow corner), because the capture
        path's hold slack (+0.126 ns flat) lay far below its setup slack.
      - medium
-     - Fixed in release 1.1. The constraints widen the window by 0.2 ns at
-       the late end and 0.1 ns at the early end at every corner, and
-       sign-off and flat timing hold both. The ECO's last step puts the one
-       cell between pin and flop that centres the window at the slow
-       corner, and where even that leaves setup short, one cell on the
-       capture flop's clock pin. On the 1.1 candidate the early end kept
-       only 0.188 and 0.147 ns at the typical and fast corners; release 1.1
-       keeps at least 0.214 ns at its early end and 0.333 ns at its late
-       end at every corner.
-     - gating-1, top-signoff-12, signoff-time-5, ``make flat-timing``.
+     - The constraints widen the window by 0.2 ns at each end at every
+       corner (input delays of 10.5 ns ``-max`` and 5.8 ns ``-min`` against
+       the sample edge). Sign-off's setup and hold checks judge both ends,
+       and flat timing prints them with a verdict. The ECO's last step puts
+       the one cell between pin and flop that leaves the shorter end the
+       longest at the slow corner, and where even that leaves setup short,
+       one cell on the capture flop's clock pin. On the 1.1 candidate the
+       early end kept only 0.188 and 0.147 ns at the typical and fast
+       corners; release 1.1 keeps at least 0.214 ns at its early end and
+       0.333 ns at its late end at every corner.
+     - gating-1, top-signoff-12, signoff-time-5, ``make flat-timing``,
+       ``make flat-cases``.
    * - R-1
      - With the register groups gated, the tree's branches behind the gates
        came 0.3 ns early, and skew across the hierarchy reached 0.767 ns

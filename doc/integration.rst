@@ -126,10 +126,9 @@ same pin order tables. Release 1.1 differs from 1.0 in four ways:
 
 * Register groups that load on few edges have clock gates of their own,
   which lower the workload power (see Clock latency and Power).
-* The constraints widen the ``smp_sync`` capture window by 0.2 ns at its
-  late end and 0.1 ns at its early end at every corner, and the layout
-  centres the capture in the window. Design review R10 asked for 0.2 ns at
-  each end at every corner (see The smp_sync window).
+* The constraints widen the ``smp_sync`` capture window at both ends for
+  the neighbor's clock, and the layout centres the capture in the window, as
+  design review R10 asked (see The smp_sync window).
 * The hand-off adds Liberty views of shift mode at all three corners, as
   design review R9 asked (see Hand-off views).
 * Every output leaves through a buffer beside its pin, so that the views
@@ -1212,31 +1211,29 @@ The down-converter launches ``smp_sync`` from a ``clk_core`` flop one core
 cycle after its sample edge E0, so the strobe changes 6.0 to 10.3 ns after
 E0. One ``clk_core`` flop beside the west pin (``sync_capture`` in the clock
 generator) captures it at E2, the second core edge. The constraints give the
-port a setup multicycle of 2 and keep the hold check at E1. In release 1.1
-they also widen the strobe's range by 0.2 ns at the late end and 0.1 ns at
-the early end, to an input delay of 10.5 ns (``-max``) and 5.9 ns
-(``-min``), so that sign-off and flat timing hold the capture to a neighbor
-clock 0.2 ns late or 0.1 ns early at every corner. Before the capture flop's
-own setup and hold times, the budget leaves 5.9 − 5.714 − 0.05 = 0.136 ns for
-hold at E1 and 11.428 − 10.5 − 0.17 = 0.758 ns for setup at E2.
+port a setup multicycle of 2 and keep the hold check at E1. They also widen
+the strobe's range by 0.2 ns at each end, to input delays of 10.5 ns
+(``-max``) and 5.8 ns (``-min``) against the sample edge, so that sign-off's
+setup and hold checks hold the capture to a neighbor clock 0.2 ns late or
+0.2 ns early at every corner. Flat timing prints both ends of the window with
+a verdict against 0.2 ns. Before the capture flop's own setup and hold times,
+the budget leaves 5.8 − 5.714 − 0.05 = 0.036 ns for hold at E1 and
+11.428 − 10.5 − 0.17 = 0.758 ns for setup at E2.
 
 The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
-that leaves the slow corner's setup and hold slack nearest each other
-(``sg13g2_buf_1`` in top-route-22, top-route-24 and top-route-26). Where even the fastest
-cell leaves setup short and hold has more than the shortfall, the step also
-puts one cell on the capture flop's clock pin, chosen the same way; the
-flop stays within the skew of ``clk_core``. A cell slow enough to keep 0.2 ns at
-the early end at the fast corner too would take more than the slow corner's
-setup end has, because a cell's delay falls by more than half from the slow
-to the fast corner.
+that leaves the shorter end of the window at the slow corner the longest
+(``sg13g2_buf_1`` in top-route-22, top-route-24 and top-route-26). Where even
+the fastest cell leaves setup short and hold has more than the shortfall, the
+step also puts one cell on the capture flop's clock pin, chosen the same way,
+and the flop stays within the skew of ``clk_core``.
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
 mean arrival at the block's ``clk_smp`` port registers (the table above). A
 later neighbor clock spends setup slack, and an earlier one spends hold
 slack. The slack below is what the port path keeps beyond the widened
-window, so Δ may be 0.2 ns plus the setup slack late and 0.1 ns plus the
+window, so Δ may be 0.2 ns plus the setup slack late and 0.2 ns plus the
 hold slack early. Flat timing times the slow and fast corners across the
 hierarchy. The top's sign-off (top-signoff-22 for release 1.3) times all
 three corners on the slice's views and counts the budgets from the mean arrival at the top's own
@@ -1332,7 +1329,7 @@ registers, so its figures differ a little from flat timing's.
      - +0.161 ns
      - +0.166 ns
 
-Keep Δ between −0.1 ns and +0.2 ns at every corner, the range that the
+Keep Δ between −0.2 ns and +0.2 ns at every corner, the range that the
 constraints hold. Release 1.3 leaves more than that, at least 0.237 ns
 early and 0.250 ns late at every corner (the rows marked 1.3; the rows after
 them are the 1.1 candidate's and release 1.1's, which release 1.2 repeats).
@@ -1341,7 +1338,7 @@ early and 0.333 ns late at every corner (the 1.1 candidate left 0.147 and
 0.269 ns). In release 1.0 the window allowed −0.12 ns to +0.37 ns
 (top-route-21, slow corner).
 
-Design review R10 asked for 0.2 ns at each end at every corner. The 1.1
+Design review R10 asks for 0.2 ns at each end at every corner. The 1.1
 candidate (top-route-22, the first rows) kept 0.2 ns at the late end at
 every corner and at both ends at the slow corner, but only 0.147 ns at the
 early end at the fast corner (flat timing) and 0.188 ns at the typical
@@ -1351,11 +1348,11 @@ corner: its ECO puts a ``sg13g2_dlygate4sd1_1`` on the capture flop's clock
 pin, because the data path's fastest cell left setup short there. R10 is
 met. On release 1.3's shorter top the first ECO kept only 0.172 ns at the
 early end at the slow corner and 0.194 ns at the fast corner (top-route-25),
-because its centring step balanced the setup and hold slacks, while the
-constraints widen the window by 0.2 ns late and only 0.1 ns early. The step
-now keeps the candidate whose shorter end is the longest. With that step corrected, top-route-26 puts ``sg13g2_buf_2`` on
-the capture flop's clock pin and keeps at least 0.237 ns early and
-0.250 ns late at every corner. R10 is met in release 1.3.
+because its centring step balanced the setup and hold slacks. The step now
+keeps the candidate whose shorter end is the longest. With that step,
+top-route-26 puts ``sg13g2_buf_2`` on the capture flop's clock pin and keeps
+at least 0.237 ns early and 0.250 ns late at every corner. R10 is met in
+release 1.3.
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way
@@ -1895,12 +1892,11 @@ damaged copy. No false path or clock group is set among ``clk_core``,
 ``clk_acc`` and ``clk_smp``. Neither configuration has a ``[[retimed]]`` or
 a ``macro_pin`` entry.
 
-Release 1.1 adds no timing exception. The ``smp_sync`` window is tightened,
-by 0.2 ns at the late end and 0.1 ns at the early end, rather than excepted
-(see The smp_sync window). The enables of the register groups' clock gates
-are timed against their gates' clock as clock-gating checks, in both modes
-at both corners, and flat timing reports the worst of them on its ``clock
-gate enables`` lines. In top-route-22 the 110 enable pins of the hierarchy
+Release 1.1 adds no timing exception. The ``smp_sync`` window is tightened
+at both ends rather than excepted (see The smp_sync window). The enables of
+the register groups' clock gates are timed against their gates' clock as
+clock-gating checks, in both modes at both corners, and flat timing reports
+the worst of them on its ``clock gate enables`` lines. In top-route-22 the 110 enable pins of the hierarchy
 keep at least +0.242 ns of setup (``u_reg_file``'s scalar gate, slow corner)
 and +0.493 ns of hold (fast corner); in release 1.3's top-route-26 they keep
 +0.178 ns of setup (the ``clk_smp`` gate of the clock generator, slow
@@ -1956,8 +1952,8 @@ holds it in shift mode as the table states.
      - The bench's check at the port that every change of ``smp_sync``
        falls inside the capture window, bench runs with the strobe at 6.0
        and 10.3 ns, and both checks of the path in sign-off and flat timing
-       with the window widened by 0.2 ns at the late end and 0.1 ns at the
-       early end (see The smp_sync window).
+       with the window widened by 0.2 ns at each end (see The smp_sync
+       window).
    * - ``set_max_delay 20 -ignore_clock_latency`` and ``set_false_path
        -hold`` from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        top

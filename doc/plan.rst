@@ -961,13 +961,11 @@ arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
 up to 0.958 ns later, less its setup time. The Foothill-XCOR integration
 notes, The smp_sync window, carry these figures for the chip team.
 
-The constraints widen the window for the neighbor's clock, by 0.2 ns at the
-late end and 0.1 ns at the early end, and timing holds the capture to both at
-every corner. The pin drives the flop through one cell, which the layout
-chooses so that the setup and hold slack left at the slow corner are nearest
-each other. A cell slow enough to keep 0.2 ns at the early end at the fast
-corner too would take more than the slow corner's setup end has, because a
-cell's delay falls by more than half from the slow to the fast corner. Where
+The constraints widen the window for the neighbor's clock by 0.2 ns at each
+end, so sign-off's setup and hold checks hold the capture to a neighbor clock
+0.2 ns late or early at every corner, and flat timing prints both ends with a
+verdict. The pin drives the flop through one cell, which the layout chooses so
+that the shorter end of the window at the slow corner is the longest. Where
 the tree leaves the capture flop so early that even the fastest cell misses
 setup while hold keeps more than the shortfall, the layout also puts one
 cell on the flop's clock pin, chosen the same way, and the flop stays within
