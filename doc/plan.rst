@@ -351,11 +351,12 @@ The phase count lives in the top's clock generator on the root clock. It
 steps by one in every core cycle except while alignment holds it, and reset
 release starts it at 0. ``clk_smp`` rises on the core edge where the count
 goes from 3 to 0. ``clk_acc`` rises where it goes from 1 to 2 and from 3 to 0,
-so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. Each gate's
-enable comes straight from a flop, with no logic between the flop and the
-gate's enable pin, to keep the enable glitch-free and timed. The ``clk_smp``
-enable is a flop that is set while the phase count is 3. The ``clk_acc``
-enable is bit 0 of the slice's phase input register.
+so ``clk_acc`` and ``clk_smp`` rise together on every sample edge. The
+``clk_smp`` enable is a flop that is set while the phase count is 3, ORed in
+one gate with the inverted synchronized reset, so ``clk_smp`` also runs in
+reset (see Resets). The ``clk_acc`` enable is bit 0
+of the slice's phase input register, with no logic between the flop and the
+gate.
 
 The dividers are clock gates rather than toggle flops. The divided clocks
 therefore leave the same tree as ``clk_core`` with one cell of delay, and the
@@ -419,7 +420,9 @@ Registers that share a load enable and load on few edges sit behind a clock
 gate of their own (``xcor_clock_gate``, one ``sg13g2_slgcp_1``), one gate per
 group and per module copy, so that each gate is placed with its registers. The
 gate's enable is the group's load condition, which comes from a flop or a
-gate or two of logic on flops, and its test enable is ``test_mode``, so every
+gate or two of logic on flops. In the top, a gate whose registers have a reset
+also opens on the inverted reset, so that its registers are cleared by clock
+edges as well as by the reset level. The gate's test enable is ``test_mode``, so every
 gate passes every edge in test mode and the scan chains are as they would be
 without it. Registers behind a gate load on every edge of the gated clock,
 with no feedback multiplexer. A group that loads on nearly every edge, or
@@ -473,8 +476,7 @@ that has only a few flops, stays on its clock.
 
 The beamformer's multiply-accumulators load on almost every edge, so their
 gates save little clock power. They remove the feedback multiplexers at the
-end of the multiplier paths instead. In the top, a gate whose registers have a
-reset also opens while reset is asserted. The ``clk_smp`` registers (framer,
+end of the multiplier paths instead. The ``clk_smp`` registers (framer,
 sequencer) stay ungated: they load at a quarter of the core rate, and a second
 gate level behind the ``clk_smp`` divider made ``clk_smp`` later than
 ``clk_core`` at the pulse-sync capture.
@@ -521,10 +523,12 @@ cycles that a two-flop synchronizer would allow.
 
 The clocks are aligned when ``clk_smp`` rises on E4, E8 and so on. Then the
 phase count is 2 in the cycle from E2 to E3. At each detected rise the clock
-generator compares its count with that value. If it differs, or if this is the
-first rise after reset, the count is held at 0 or 2 for the extra cycles that
-put the next ``clk_smp`` edge on E8. The count is never held at 1 or 3,
-because a gate enabled in a held cycle would pass every core edge.
+generator compares its count with that value. If it differs, the count is held
+at 0 or 2 for the extra cycles that put the next ``clk_smp`` edge after E3 on
+E8. If it matches, the next edge is E4. The first rise after reset aligns the
+same way and sets the block aligned instead of counting a mismatch. The count
+is never held at 1 or 3, because a gate enabled in a held cycle would pass
+every core edge.
 
 .. list-table:: Alignment cases, by the phase count c in the cycle from E2 to E3
    :header-rows: 1
@@ -580,10 +584,14 @@ three clock domains, so no domain is reset alone.
    * - Domain or unit
      - State in reset and at release
    * - Clock generator
-     - Phase count 0, gate enables low, not aligned. The divided clocks do
-       not pulse during reset. The reset releases at the fourth core edge
-       after ``rst_n`` rises, through the synchronizer and the second stage
-       beside each unit. The first ``clk_acc`` edge comes two core edges after
+     - Phase count 0, not aligned. ``clk_smp`` runs at the core rate while
+       the synchronized reset is low, which is while ``rst_n`` is low and for
+       two core edges after it rises, so the ``clk_smp`` flops that have a
+       reset are cleared by clock edges as well as by the reset level. It
+       stops two core edges before release, and ``clk_acc`` does not run in
+       reset. The reset releases at the fourth core edge after ``rst_n``
+       rises, through the synchronizer and the second stage beside each
+       unit. The first ``clk_acc`` edge comes two core edges after
        that release and the first ``clk_smp`` edge four, so eight core edges
        after ``rst_n`` rises.
    * - ``clk_core`` logic
@@ -770,7 +778,8 @@ Readout
 The framer issues reads against credits for a four-word FIFO. Words in
 flight count against the FIFO, so it sends one word per sample period while
 ``frm_ready`` is high and stops reading when the FIFO fills. A read of a lag at
-or above ``LAGS`` returns a word that is never written.
+or above ``LAGS`` returns the memory's word there, which no integration writes,
+and clears it like any read.
 
 Memory map
 ==========
@@ -952,13 +961,11 @@ arrive up to 0.236 ns earlier than the block's, less the flop's hold time, or
 up to 0.958 ns later, less its setup time. The Foothill-XCOR integration
 notes, The smp_sync window, carry these figures for the chip team.
 
-The constraints widen the window for the neighbor's clock, by 0.2 ns at the
-late end and 0.1 ns at the early end, and timing holds the capture to both at
-every corner. The pin drives the flop through one cell, which the layout
-chooses so that the setup and hold slack left at the slow corner are nearest
-each other. A cell slow enough to keep 0.2 ns at the early end at the fast
-corner too would take more than the slow corner's setup end has, because a
-cell's delay falls by more than half from the slow to the fast corner. Where
+The constraints widen the window for the neighbor's clock by 0.2 ns at each
+end, so sign-off's setup and hold checks hold the capture to a neighbor clock
+0.2 ns late or early at every corner, and flat timing prints both ends with a
+verdict. The pin drives the flop through one cell, which the layout chooses so
+that the shorter end of the window at the slow corner is the longest. Where
 the tree leaves the capture flop so early that even the fastest cell misses
 setup while hold keeps more than the shortfall, the layout also puts one
 cell on the flop's clock pin, chosen the same way, and the flop stays within
