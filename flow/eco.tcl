@@ -764,6 +764,43 @@ if {$step eq "find"} {
             puts "eco: $clock_best on the capture flop's clock pin"
         }
     }
+
+    # Size the leaf buffer that clocks the capture flop
+    # The data cell and a clock cell each move the window by about 0.1 ns, which can be more than the
+    # whole window has to spare. The leaf buffer moves it in steps of 0.01 to 0.06 ns, and it clocks only
+    # the capture flop and the synchronizers beside it. Its size stays unless another lengthens the
+    # shorter end.
+    lassign [sync_slacks $capture] setup hold
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $capture] -filter "name == CLK"]
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+    set leaf_size [get_property $leaf ref_name]
+    if {[string match clkbuf_* [get_full_name $leaf]] && [string match sg13g2_buf_* $leaf_size]} {
+        set leaf_kept [[[ord::get_db_block] findInst [get_full_name $leaf]] isDoNotTouch]
+        unset_dont_touch $leaf
+        set leaf_best $leaf_size
+        set leaf_score [window_score $setup $hold]
+        foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            if {$cell eq $leaf_size} {
+                continue
+            }
+            replace_cell $leaf [get_lib_cells */$cell]
+            lassign [sync_slacks $capture] trial_setup trial_hold
+            puts [format "eco: capture leaf %s as %s, setup %.3f ns, hold %.3f ns" [get_full_name $leaf] $cell \
+                $trial_setup $trial_hold]
+            set score [window_score $trial_setup $trial_hold]
+            if {$score > $leaf_score} {
+                set leaf_best $cell
+                set leaf_score $score
+            }
+        }
+        replace_cell $leaf [get_lib_cells */$leaf_best]
+        if {$leaf_kept} {
+            set_dont_touch $leaf
+        }
+        puts "eco: capture leaf [get_full_name $leaf] is $leaf_best, was $leaf_size"
+    } else {
+        puts "eco: the capture flop's clock comes from [get_full_name $leaf], not a tree buffer, and keeps it"
+    }
     route_changed $before $work
     extract_corner $work
     lassign [sync_slacks $capture] setup hold

@@ -141,6 +141,35 @@ foreach inst [$::block getInsts] {
     }
 }
 
+# Place each register clock gate at the centre of its registers
+# The placer leaves a gate beside the logic of its enable. The active set's gate stood in the south-west
+# corner, 1.8 mm from its furthest registers, and its tree came out 0.4 ns deeper than the others. That
+# tree sets the floor that every tap is padded to, and with it the insertion delay.
+set gates_moved 0
+foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst eq $smp_gate} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_place $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+puts "clock_trunk: $gates_moved register clock gates placed at the centre of their registers"
+
 # Point at a distance along a line of points
 proc point_along {points distance} {
     for {set index 1} {$index < [llength $points]} {incr index} {
