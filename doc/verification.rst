@@ -98,12 +98,13 @@ The link block checks every transferred word against the model, in order: the
 header, then ``LAGS`` lag words, with ``frm_start`` on the header and ``frm_end``
 on the last lag word. While ``frm_ready`` is low the word and its flags must
 hold, and ``frm_valid`` must not fall. ``frm_valid`` must stay low whenever no
-frame is due, before alignment included. After a restart, the frame whose
-header was offered by the first sample edge after ``reg_ack`` rose may
-complete, and no later frame may start. The first header of every readout
-must be offered exactly 42 sample periods after the edge on which the last
-sample of the integration was launched. The bench skips this check when a
-realignment fell between that sample and the header.
+frame is due, before alignment included. The bench takes a restart at the
+first sample edge after C0 + 5, where the write takes effect. The frame whose
+header has been offered by that edge must complete, and no later frame may
+start. The first header of every readout must be offered exactly 42 sample
+periods after the edge on which the last sample of the integration was
+launched. The bench skips this check when a realignment fell between that
+sample and the header.
 
 Register port
 -------------
@@ -172,15 +173,31 @@ Runs
        ``rst_n`` released between ``scan_clk`` edges, after which
        ``beam_phase`` and ``frm_phase`` must toggle on every ``scan_clk``
        edge from the first on. ``rst_n`` asserted between edges must clear
-       them at once. Then functional mode, where the first ``clk_smp`` edge
-       must come eight core edges after ``rst_n`` rises.
-     - Resets (test mode), Clocks.
+       them at once. A second slice, placed in the bench beside the top, is
+       then shifted alone for 24 ``scan_clk`` cycles with ``test_mode`` and
+       ``scan_en`` high and ``smp_phase`` stepping 1, 3, 1, 3 as shift data,
+       and no assertion may fire. Then functional mode, where the first
+       ``clk_smp`` edge must come eight core edges after ``rst_n`` rises.
+     - Resets (test mode), Clocks, Test.
    * - ``+test=restart``
      - Restart in mid-window, which must leave the sequencer idle so that the
        next strobe starts an integration. A complete integration (BSN 0), then
        a restart in mid-readout with a frame stalled halfway and
-       ``frm_ready`` random, and a complete integration with BSN 0 again.
-     - Resets (restart), Where requests meet. C4.
+       ``frm_ready`` random. Two restarts on the last frame of a readout while
+       ``frm_ready`` holds it, with ``STATUS`` busy and a strobe that must be
+       dropped and counted until the frame has transferred. A restart at
+       L + 40, before the first header, after which ``STATUS`` must read the
+       framer idle and a strobe at L + 44 must start an integration with
+       BSN 0. A restart at L + 48 while frame 0 is on the port, which must
+       complete with its last transfer at L + 51 and no later frame, after
+       which ``STATUS`` registered at L + 53 must read the framer idle and a
+       strobe at L + 54 must start an integration with BSN 0. A restart at
+       L + 42, the edge that launches the first header, after which frame 0
+       must still complete at L + 51. Then a complete integration with BSN 0.
+       These ``STATUS`` reads are compared with the model as it stood at
+       C0 + 6.
+     - Resets (restart), Where requests meet, Pulse sync outcomes, Register
+       map. C4.
    * - ``+test=phase``
      - From each of the four release phases of reset: an aligning strobe, an
        integration start, three realignments after the neighbor moves by one,
@@ -201,8 +218,12 @@ Runs
        cancelled by a later staging write, each time followed by a start that
        must still use set A. Set B committed and used by a complete
        integration. Set B has ``GATE_START`` 2, so its first gate must use
-       only beams formed with set B.
-     - Commit. DR-6, C3, C5.
+       only beams formed with set B. Then an integration of two windows with
+       ``GATE_START`` 30, where ``GATE_START`` 8 is written and committed in
+       the first window. The second window must keep 30, so its sums match
+       the model and the first header comes at L + 42, and the commit must
+       stay pending until the next integration start.
+     - Commit, Gates and integrations, Where requests meet. DR-6, C3, C5.
    * - ``+test=registers``
      - Reads all 256 addresses after reset. Writes three patterns to every
        staged register and reads them back. Writes to the read-only and

@@ -196,6 +196,7 @@ package xcor_model_pkg;
         int window_last;
         int last_window_last;
         int last_readout_end;
+        bit finishing;
         xcor_config_t integration;
         int unsigned mismatch_count;
         int unsigned drop_count;
@@ -243,6 +244,7 @@ package xcor_model_pkg;
             window_last = -1000;
             last_window_last = -1000;
             last_readout_end = -1000;
+            finishing = 0;
             mismatch_count = 0;
             drop_count = 0;
             overlap_count = 0;
@@ -302,7 +304,7 @@ package xcor_model_pkg;
             if (commit_pending) value |= STATUS_PENDING;
             if (aligned) value |= STATUS_ALIGNED;
             if (state == SEQ_INTEGRATING || state == SEQ_DRAINING) value |= STATUS_INTEGRATING;
-            if (state == SEQ_READOUT) value |= STATUS_READOUT;
+            if (state == SEQ_READOUT || finishing) value |= STATUS_READOUT;
             if (window_active) value |= STATUS_WINDOW;
             return value;
         endfunction
@@ -407,7 +409,8 @@ package xcor_model_pkg;
                 return PULSE_AMBIGUOUS;
             end
 
-            if (state == SEQ_DRAINING || state == SEQ_READOUT) begin
+            // A frame that finishes after a restart keeps the framer busy until its last word transfers
+            if (state == SEQ_DRAINING || state == SEQ_READOUT || finishing) begin
                 if (drop_count < 16'hffff) begin
                     drop_count++;
                 end

@@ -58,6 +58,36 @@ module xcor_tb;
         .reg_rdata  (reg_rdata)
     );
 
+    // Lone slice, shifted in test mode by the testmode run
+    logic        lone_clk = 1'b0;
+    logic        lone_rst_n = 1'b1;
+    logic [1:0]  lone_phase = 2'd0;
+    logic [1:0]  lone_scan_in = 2'd0;
+    logic [1:0]  lone_scan_out;
+    logic [63:0] lone_rd_data;
+
+    xcor_slice u_lone_slice (
+        .clk_core     (lone_clk),
+        .rst_n        (lone_rst_n),
+        .test_mode    (1'b1),
+        .scan_en      (1'b1),
+        .scan_in      (lone_scan_in),
+        .scan_out     (lone_scan_out),
+        .smp_phase    (lone_phase),
+        .beam_data    (96'd0),
+        .seq_sample   (1'b0),
+        .seq_gate_end (1'b0),
+        .seq_gate     (6'd0),
+        .seq_first    (1'b0),
+        .cfg_pair_a   (12'd0),
+        .cfg_pair_b   (12'd0),
+        .rd_valid     (1'b0),
+        .rd_pair      (2'd0),
+        .rd_lag       (3'd0),
+        .rd_gate      (6'd0),
+        .rd_data      (lone_rd_data)
+    );
+
     localparam int BEAM_DELAY_EDGES = 5;
     localparam int RELEASE_EDGES = 4;
     localparam int ERROR_LIMIT = 40;
@@ -90,6 +120,7 @@ module xcor_tb;
     bit sample_edge_now;
     int sample_index;
     realtime sample_edge_time;
+    longint sample_edge_cycle;
     realtime core_edge_time;
     bit phase_match;
 
@@ -158,6 +189,7 @@ module xcor_tb;
     longint lag_products_verified = 0;
     bit restart_cut_armed;
     bit cut_after_frame;
+    longint restart_after_cycle;
     bit stray_valid_seen;
     // Outputs are defined only once rst_n has been low
     bit reset_applied = 0;
@@ -166,6 +198,8 @@ module xcor_tb;
     // Register port
     realtime rdata_change_time = 0.0;
     int reg_accesses = 0;
+    longint request_edge_cycle;
+    logic [15:0] status_history[64];
 
     function automatic void fail(string message);
         errors++;
@@ -228,9 +262,18 @@ module xcor_tb;
         rst_n = 1'b0;
     end
 
+    // Clear the lone slice at once and leave it released with its clock stopped
+    initial begin
+        #(0.1);
+        lone_rst_n = 1'b0;
+        #(0.9);
+        lone_rst_n = 1'b1;
+    end
+
     always @(posedge clk_core) begin
         cycle++;
         core_edge_time = $realtime;
+        status_history[cycle % 64] = model.status();
 
         // Release the pulse-sync strobe
         if (sync_fall_countdown > 0) begin
@@ -246,7 +289,15 @@ module xcor_tb;
             stretch_cycles = 0;
             sample_index++;
             sample_edge_time = $realtime;
+            sample_edge_cycle = cycle;
             on_sample_edge(sample_index);
+
+            // Take a restart at the first sample edge after its write, and judge the frame port one edge later
+            if (restart_after_cycle >= 0 && cycle > restart_after_cycle) begin
+                restart_after_cycle = -1;
+                restart_cut_armed = 1;
+                note($sformatf("restart taken at edge %0d", sample_index));
+            end
         end else begin
             edge_countdown--;
         end
@@ -524,6 +575,7 @@ module xcor_tb;
         word_in_frame = 0;
         restart_cut_armed = 0;
         cut_after_frame = 0;
+        restart_after_cycle = -1;
         stray_valid_seen = 0;
         link_on = 0;
     endtask
@@ -573,6 +625,7 @@ module xcor_tb;
             restart_cut_armed = 0;
             if (word_in_frame > 0 || header_offered) begin
                 cut_after_frame = 1;
+                model.finishing = 1;
                 note($sformatf("restart seen at edge %0d, frame pair %0d gate %0d to complete", n,
                                word_in_frame > 0 ? frame_pair : int'(seen_frm_data[11:8]),
                                word_in_frame > 0 ? frame_gate : int'(seen_frm_data[5:0])));
@@ -626,6 +679,7 @@ module xcor_tb;
             frames_in_readout++;
             if (cut_after_frame) begin
                 cut_after_frame = 0;
+                model.finishing = 0;
                 model.frame_words.delete();
                 note($sformatf("frame in progress completed at edge %0d after restart", n));
             end else if (model.frame_words.size() == 0) begin
@@ -655,7 +709,7 @@ module xcor_tb;
     endtask
 
     task automatic reg_access(bit write, logic [7:0] addr, logic [15:0] wdata, output logic [15:0] rdata,
-                              input real setup_ns = -1.0);
+                              input real setup_ns = -1.0, input bit quick = 0);
         realtime ack_time;
         realtime req_rise_time;
         realtime req_fall_time;
@@ -674,6 +728,12 @@ module xcor_tb;
         req_rise_time = $realtime;
         first_edge_time = core_edge_time + period_ns;
         edge_clear = (req_rise_time - core_edge_time > 0.01);
+
+        // Note C0, and the edge C0 + 5 at which a restart takes effect
+        request_edge_cycle = cycle + 1;
+        if (write && addr == ADDR_CONTROL && wdata[1]) begin
+            restart_after_cycle = request_edge_cycle + 5;
+        end
         wait_ack(1'b1, 400, ok);
         if (!ok) begin
             fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", addr));
@@ -703,7 +763,8 @@ module xcor_tb;
         end
 
         // Sample the data after the port's full return budget
-        #(1.0 + real'($urandom_range(0, 190)) / 10.0);
+        // A quick access takes the shortest waits, so that a test can place the next one to the core cycle.
+        #(quick ? 1.0 : 1.0 + real'($urandom_range(0, 190)) / 10.0);
         if (!write && rdata_change_time > ack_time) begin
             fail($sformatf("reg_rdata changed while reg_ack was high (address %h)", addr));
         end
@@ -713,7 +774,7 @@ module xcor_tb;
         reg_addr = 8'($urandom);
         reg_wdata = 16'($urandom);
         reg_write = 1'($urandom);
-        #(0.5 + real'($urandom_range(0, 40)) / 10.0);
+        #(quick ? 0.5 : 0.5 + real'($urandom_range(0, 40)) / 10.0);
         reg_req = 1'b0;
         req_fall_time = $realtime;
         first_edge_time = core_edge_time + period_ns;
@@ -729,12 +790,12 @@ module xcor_tb;
             fail($sformatf("reg_rdata changed before reg_ack fell (address %h)", addr));
         end
         reg_accesses++;
-        #(1.0 + real'($urandom_range(0, 100)) / 10.0);
+        #(quick ? 1.0 : 1.0 + real'($urandom_range(0, 100)) / 10.0);
     endtask
 
-    task automatic reg_write_word(logic [7:0] addr, logic [15:0] data, input real setup_ns = -1.0);
+    task automatic reg_write_word(logic [7:0] addr, logic [15:0] data, input real setup_ns = -1.0, input bit quick = 0);
         logic [15:0] unused;
-        reg_access(1'b1, addr, data, unused, setup_ns);
+        reg_access(1'b1, addr, data, unused, setup_ns, quick);
     endtask
 
     task automatic reg_check(logic [7:0] addr, string what = "");
@@ -744,6 +805,33 @@ module xcor_tb;
         expected = model.reg_read(addr);
         if (value !== expected) begin
             fail($sformatf("register %h %s reads %h, expected %h", addr, what, value, expected));
+        end
+    endtask
+
+    // Read STATUS and compare it with the model as it stood in the cycle before C0 + 6, which registers the read
+    task automatic status_check(string what, input real setup_ns = -1.0);
+        logic [15:0] value;
+        logic [15:0] expected;
+        longint sampled;
+        reg_access(1'b0, ADDR_STATUS, 16'h0000, value, setup_ns);
+        sampled = request_edge_cycle + 6;
+        expected = status_history[sampled % 64];
+        if (value !== expected) begin
+            fail($sformatf("STATUS %s reads %h, expected %h (registered at core edge %0d)", what, value, expected,
+                           sampled));
+        end else begin
+            note($sformatf("STATUS %s reads %h", what, value));
+        end
+    endtask
+
+    // Wait for the negedge that follows core edge count after sample edge target
+    task automatic wait_after_edge(int target, int count);
+        wait_until_edge(target);
+        if (sample_index != target || cycle > sample_edge_cycle + count) begin
+            fail($sformatf("bench: core edge %0d after sample edge %0d already passed", count, target));
+        end
+        while (cycle < sample_edge_cycle + count) begin
+            @(negedge clk_core);
         end
     endtask
 
@@ -1117,6 +1205,21 @@ module xcor_tb;
         end
     endtask
 
+    task automatic shift_lone_slice(int cycles);
+        lone_rst_n = 1'b0;
+        #(5.0);
+        lone_rst_n = 1'b1;
+        note($sformatf("lone slice in shift mode for %0d scan_clk cycles, smp_phase 1, 3, 1, 3", cycles));
+        for (int i = 0; i < cycles; i++) begin
+            lone_phase = (i % 2 == 0) ? 2'd1 : 2'd3;
+            lone_scan_in = 2'($urandom);
+            #(20.0);
+            lone_clk = 1'b1;
+            #(20.0);
+            lone_clk = 1'b0;
+        end
+    endtask
+
     task automatic test_testmode();
         logic expected;
 
@@ -1158,6 +1261,10 @@ module xcor_tb;
             @(posedge scan_clk);
         end
 
+        // Shift the lone slice with smp_phase stepping between odd values, as shift data can
+        // Every clock gate passes every edge in test mode, so no clk_acc spacing may be checked.
+        shift_lone_slice(24);
+
         // Return to functional mode inside reset
         test_mode = 1'b0;
         note("test mode off");
@@ -1175,6 +1282,7 @@ module xcor_tb;
     task automatic test_restart();
         xcor_config_t cfg;
         int edge_index;
+        int last_sample;
 
         start_run(0);
         cfg = random_config(8, 9, 1);
@@ -1187,7 +1295,6 @@ module xcor_tb;
         pulse(10.3, 4, PULSE_START, edge_index);
         wait_until_edge(edge_index + 9 + 16 * 30 + 7);
         reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
-        restart_cut_armed = 1;
         wait_edges(20);
         check_counters();
 
@@ -1208,7 +1315,6 @@ module xcor_tb;
         ready_mode = READY_LOW;
         wait_edges(6);
         reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
-        restart_cut_armed = 1;
         wait_edges(12);
         ready_mode = READY_RANDOM;
         wait_edges(400);
@@ -1218,8 +1324,75 @@ module xcor_tb;
         note($sformatf("%0d frames before the restart took effect", frames_in_readout));
         check_counters();
 
-        // Run a complete integration after the restart
+        // Restart twice on the last frame, held by frm_ready low, and drop a strobe while it waits
+        ready_mode = READY_HIGH;
         pulse(6.0, 4, PULSE_START, edge_index);
+        begin_readout_count();
+        while (!(frames_in_readout == PAIRS * GATES - 1 && word_in_frame == 3)) begin
+            @(negedge clk_core);
+        end
+        ready_mode = READY_LOW;
+        reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
+        wait_edges(2);
+        reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
+        wait_edges(2);
+        status_check("with the last frame held after two restarts");
+        pulse(10.3, 4, PULSE_DROP, edge_index);
+        wait_edges(4);
+        ready_mode = READY_HIGH;
+        wait_edges(20);
+        if (cut_after_frame || model.frame_words.size() != 0) begin
+            fail("the last frame did not complete after two restarts");
+        end
+        check_counters();
+
+        // Restart at L + 40, after the drain wait and before the first header at L + 42
+        // The framer is idle from the edge that takes it, so a strobe at L + 44 starts an integration with BSN 0.
+        pulse(10.3, 4, PULSE_START, edge_index);
+        last_sample = model.window_last;
+        begin_readout_count();
+        wait_until_edge(last_sample + 38);
+        reg_write_word(ADDR_CONTROL, CONTROL_RESTART, 0.5, 1);
+        fork
+            status_check("after a restart before the first header", 0.5);
+            begin
+                wait_until_edge(last_sample + 43);
+                pulse(6.0, 4, PULSE_START, edge_index);
+            end
+        join
+
+        // Restart at L + 48, while frame 0 is on the port
+        // Frame 0 finishes and its last word transfers at L + 51. STATUS registered at L + 53 shows the
+        // framer idle, and a strobe at L + 54 starts an integration with BSN 0.
+        last_sample = model.window_last;
+        wait_until_edge(last_sample + 46);
+        reg_write_word(ADDR_CONTROL, CONTROL_RESTART, 0.5, 1);
+        wait_after_edge(last_sample + 51, 1);
+        fork
+            status_check("after frame 0 finished behind a restart", 0.5);
+            begin
+                wait_until_edge(last_sample + 53);
+                pulse(10.3, 4, PULSE_START, edge_index);
+            end
+        join
+        if (frames_in_readout != 1 || cut_after_frame) begin
+            fail($sformatf("%0d frames sent after a restart at L + 48, expected frame 0 alone", frames_in_readout));
+        end
+
+        // Restart at L + 42, on the edge that launches the first header
+        // That header counts as offered, so frame 0 must be read to its end, which transfers at L + 51.
+        last_sample = model.window_last;
+        begin_readout_count();
+        wait_until_edge(last_sample + 40);
+        reg_write_word(ADDR_CONTROL, CONTROL_RESTART, 0.5, 1);
+        wait_until_edge(last_sample + 51);
+        status_check("after frame 0 finished behind a restart on its header");
+        if (frames_in_readout != 1 || cut_after_frame) begin
+            fail($sformatf("%0d frames sent after a restart at L + 42, expected frame 0 alone", frames_in_readout));
+        end
+        pulse(6.0, 4, PULSE_START, edge_index);
+
+        // Run a complete integration after the restart
         begin_readout_count();
         wait_readout(1);
         check_counters();
@@ -1379,7 +1552,6 @@ module xcor_tb;
         pulse(6.0, 4, PULSE_START, edge_index);
         wait_edges(60);
         reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
-        restart_cut_armed = 1;
         wait_edges(30);
 
         // A staging write after the commit cancels it
@@ -1389,7 +1561,6 @@ module xcor_tb;
         pulse(10.3, 4, PULSE_START, edge_index);
         wait_edges(60);
         reg_write_word(ADDR_CONTROL, CONTROL_RESTART);
-        restart_cut_armed = 1;
         wait_edges(30);
 
         // Commit again: the next integration runs on set B
@@ -1400,6 +1571,28 @@ module xcor_tb;
         begin_readout_count();
         wait_readout(1);
         check_counters();
+
+        // Commit a new gate start in the first window of two
+        // The second window keeps the integration's gate start of 30, so the first header comes 42 periods
+        // after its last sample, and the commit waits for the next integration start.
+        reg_write_word(ADDR_INT_LENGTH, 16'd2);
+        reg_write_word(ADDR_GATE_START, 16'd30);
+        commit();
+        pulse(10.3, 4, PULSE_START, edge_index);
+        wait_edges(100);
+        reg_write_word(ADDR_GATE_START, 16'd8);
+        commit();
+        pulse_after_window(edge_index, 6.0, PULSE_NEXT, edge_index);
+        wait_edges(60);
+        reg_check(ADDR_STATUS, "STATUS in the second window with a commit pending");
+        note($sformatf("second window started at edge %0d, last sample at edge %0d", edge_index, model.window_last));
+        begin_readout_count();
+        wait_readout(2);
+        check_counters();
+        pulse(6.0, 4, PULSE_START, edge_index);
+        wait_edges(20);
+        reg_check(ADDR_STATUS, "STATUS after the next integration start");
+        reg_check(ADDR_GATE_START, "GATE_START");
     endtask
 
     task automatic test_registers();
