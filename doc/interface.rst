@@ -733,7 +733,9 @@ The ``STATUS`` bits mean:
    * - 3
      - framer busy
      - From the end of the drain wait until the last word of the readout has
-       transferred, including the frame that finishes after a restart.
+       transferred, including the frame that finishes after a restart. A
+       restart taken before any header has been offered ends it at the edge
+       that takes the restart.
    * - 4
      - window running
      - While a window runs, as in Pulse sync outcomes. A window runs until

@@ -393,9 +393,12 @@ At the top the root does not feed one tree for the whole die. A trunk of
 clock generator along the north strip to a tap for each slice's clock pin, for
 the west and east regions and for each part of the north strip beside a slice,
 and the tree builder makes only the local trees below the taps and behind the
-gates. ``clk_smp`` has trunks of its own behind its gate. A register clock gate
-whose registers lie in more than one region has a copy with the same enable in
-each of them. Buffers in front of the taps bring them to one latency, first on
+gates. ``clk_smp`` has trunks of its own behind its gate. Every branch has
+the number of repeaters that puts them about 700 µm apart on the longest one,
+rounded to the nearest whole number. A register clock gate whose registers lie
+in more than one region has a copy with the same enable in each of them, and
+every gate and copy stands at the centre of its registers, so that no gate's
+tree sets a later floor for the taps. Buffers in front of the taps bring them to one latency, first on
 estimates after the tree and again in the ECO on the routed wires, where
 buffers also come out where a tap is late (top-clock-1).
 
@@ -969,7 +972,10 @@ that the shorter end of the window at the slow corner is the longest. Where
 the tree leaves the capture flop so early that even the fastest cell misses
 setup while hold keeps more than the shortfall, the layout also puts one
 cell on the flop's clock pin, chosen the same way, and the flop stays within
-the skew of ``clk_core``. The integration notes give the figures that the
+the skew of ``clk_core``. Each of those cells moves the window by about 0.1 ns,
+so the layout then sizes the tree's leaf buffer that clocks the capture flop
+and the synchronizers beside it, which moves the window in steps of 0.01 to
+0.06 ns, and keeps the size that lengthens the shorter end. The integration notes give the figures that the
 layout reaches at each corner.
 
 Counting from the mean arrival also protects the capture edge. With a budget
