@@ -1084,17 +1084,17 @@ registers as they would without the gates.
      - 0.384 ns
      - slice-route-15
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 2.925 to 3.309 ns
-     - 0.384 ns
-     - top-route-29, flat timing
+     - 3.157 to 3.639 ns
+     - 0.482 ns
+     - top-route-34, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.768 to 3.241 ns
-     - 0.473 ns
-     - top-route-29, flat timing
+     - 3.084 to 3.571 ns
+     - 0.487 ns
+     - top-route-34, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 2.869 to 3.234 ns
-     - 0.365 ns
-     - top-route-29, flat timing
+     - 3.144 to 3.390 ns
+     - 0.245 ns
+     - top-route-34, flat timing
 
 Between related clocks the skew is measured at the flops where data crosses
 from one clock to the other:
@@ -1114,34 +1114,36 @@ from one clock to the other:
    * - ``clk_core`` to ``clk_acc``
      - 2,440
      - 0.404 ns
-     - top-route-29, flat timing
+     - top-route-34, flat timing
    * - ``clk_acc`` to ``clk_core``
      - 512
      - 0.039 ns
-     - top-route-29, flat timing
+     - top-route-34, flat timing
    * - ``clk_core`` to ``clk_smp``
-     - 3,147
-     - 0.295 ns
-     - top-route-29, flat timing
+     - 3,118
+     - 0.333 ns
+     - top-route-34, flat timing
    * - ``clk_smp`` to ``clk_core``
-     - 1,543
-     - 0.373 ns
-     - top-route-29, flat timing
+     - 1,547
+     - 0.420 ns
+     - top-route-34, flat timing
    * - Across the slice pins, every clock
      - 828
-     - 0.373 ns
-     - top-route-29, flat timing
+     - 0.420 ns
+     - top-route-34, flat timing
 
 Every clock is within the specification's limits, and every path across the
-hierarchy meets setup and hold at both corners in both modes (see Clock
+hierarchy meets setup and hold at all three corners in both modes (see Clock
 pairs). The slice's figures come from its clock report (``make
 clock-slice``) and the top's from flat timing (``make flat-timing``), both at
-the slow corner, for the layouts of release 1.4. The top's clock runs from
+the slow corner, for the layouts of release 1.5. The top's clock runs from
 the pin through a trunk with a tap for each slice pin, the west and east
-regions and each part of the north strip, and its skew keeps 0.166 ns to
-the release's goal of 0.55 ns in ``clk_core`` and 0.077 ns in ``clk_acc``.
-At the fast corner the top's insertion delay is 1.226 to 1.436 ns and its
-largest skew 0.186 ns (``clk_smp``). Release 1.3 had 0.664 ns (``clk_core``),
+regions and each part of the north strip, and its skew keeps 0.068 ns to
+the release's goal of 0.55 ns in ``clk_core`` and 0.063 ns in ``clk_acc``.
+At the fast corner the top's insertion delay is 1.304 to 1.593 ns and its
+largest skew 0.274 ns (``clk_core``). Release 1.4 had 0.384 ns
+(``clk_core``), 0.473 ns (``clk_acc``) and 0.365 ns (``clk_smp``) at the slow
+corner with an insertion delay of 2.77 to 3.31 ns (top-route-29), and release 1.3 had 0.664 ns (``clk_core``),
 0.491 ns (``clk_acc``) and 0.646 ns (``clk_smp``) at the slow corner
 (top-route-26), release 1.2 0.662 ns (``clk_smp``, top-route-24) and release
 1.0 0.588 ns (``clk_smp``, top-route-21).
@@ -1152,10 +1154,8 @@ neighbors' port registers see ``clk_core`` with the same latency as the
 block's own. The chip's clock tree must deliver ``clk_core`` to the
 down-converter's, the recorder's and the link block's port registers this
 long after it reaches the block's ``clk_core`` pin. Sign-off measures these
-means. They were read for release 1.3 and not again for release 1.4, whose
-trunk moves the top's slow-corner insertion delay from 2.60 to 3.39 ns to
-2.77 to 3.31 ns. Use the hand-off constraints of release 1.4, which name the
-reference register of each port group, for the new figures:
+means. They were not read for release 1.4, whose hand-off constraints name
+the reference register of each port group:
 
 .. list-table::
    :header-rows: 1
@@ -1166,6 +1166,16 @@ reference register of each port group, for the new figures:
      - slow
      - typical
      - fast
+   * - ``clk_smp`` registers (west and east ports), release 1.5
+     - top-signoff-30
+     - 3.107 ns
+     - 1.995 ns
+     - 1.357 ns
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports), release 1.5
+     - top-signoff-30
+     - 3.088 ns
+     - 1.977 ns
+     - 1.350 ns
    * - ``clk_smp`` registers (west and east ports), release 1.3
      - top-signoff-22
      - 2.714 ns
@@ -1224,18 +1234,21 @@ The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
 that leaves the shorter end of the window at the slow corner the longest
-(``sg13g2_buf_1`` in top-route-22, top-route-24 and top-route-26). Where even
-the fastest cell leaves setup short and hold has more than the shortfall, the
-step also puts one cell on the capture flop's clock pin, chosen the same way,
-and the flop stays within the skew of ``clk_core``.
+(``sg13g2_buf_1`` in top-route-34). Where even the fastest cell leaves setup
+short and hold has more than the shortfall, the step also puts one cell on the
+capture flop's clock pin, chosen the same way, and the flop stays within the
+skew of ``clk_core``. Each of these cells moves the window by about 0.1 ns,
+so the step then sizes the leaf buffer that clocks the capture flop and the
+synchronizers beside it, which moves it by 0.01 to 0.06 ns (``sg13g2_buf_4``
+in top-route-34).
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
 mean arrival at the block's ``clk_smp`` port registers (the table above). A
 later neighbor clock spends setup slack, and an earlier one spends hold
 slack. The slack below is what the port path keeps beyond the widened
 window, so Δ may be 0.2 ns plus the setup slack late and 0.2 ns plus the
-hold slack early. Flat timing times the slow and fast corners across the
-hierarchy. The top's sign-off (top-signoff-22 for release 1.3) times all
+hold slack early. Flat timing times the slow, typical and fast corners across
+the hierarchy. The top's sign-off (top-signoff-30 for release 1.5) times all
 three corners on the slice's views and counts the budgets from the mean arrival at the top's own
 registers, so its figures differ a little from flat timing's.
 
@@ -1248,6 +1261,36 @@ registers, so its figures differ a little from flat timing's.
      - slow
      - typical
      - fast
+   * - Setup slack beyond the window, release 1.5
+     - flat timing of top-route-34
+     - +0.038 ns
+     - +0.283 ns
+     - +0.445 ns
+   * - Hold slack beyond the window, release 1.5
+     - flat timing of top-route-34
+     - +0.012 ns
+     - +0.042 ns
+     - +0.036 ns
+   * - Setup slack beyond the window, release 1.5
+     - top-signoff-30
+     - +0.064 ns
+     - +0.297 ns
+     - +0.456 ns
+   * - Hold slack beyond the window, release 1.5
+     - top-signoff-30
+     - +0.023 ns
+     - +0.045 ns
+     - +0.039 ns
+   * - Δ may be this much later, release 1.5
+     - flat timing of top-route-34
+     - +0.238 ns
+     - +0.483 ns
+     - +0.645 ns
+   * - Δ may be this much earlier, release 1.5
+     - flat timing of top-route-34
+     - −0.212 ns
+     - −0.242 ns
+     - −0.236 ns
    * - Setup slack beyond the window, release 1.3
      - flat timing of top-route-26
      - +0.050 ns
@@ -1330,7 +1373,9 @@ registers, so its figures differ a little from flat timing's.
      - +0.166 ns
 
 Keep Δ between −0.2 ns and +0.2 ns at every corner, the range that the
-constraints hold. Release 1.3 leaves more than that, at least 0.237 ns
+constraints hold. Release 1.5 leaves at least 0.212 ns early and 0.238 ns
+late at every corner in flat timing, and 0.223 ns and 0.264 ns in its
+sign-off (the rows marked 1.5). Release 1.3 leaves more than that, at least 0.237 ns
 early and 0.250 ns late at every corner (the rows marked 1.3; the rows after
 them are the 1.1 candidate's and release 1.1's, which release 1.2 repeats).
 Release 1.1 leaves at least 0.214 ns
@@ -1352,7 +1397,9 @@ because its centring step balanced the setup and hold slacks. The step now
 keeps the candidate whose shorter end is the longest. With that step,
 top-route-26 puts ``sg13g2_buf_2`` on the capture flop's clock pin and keeps
 at least 0.237 ns early and 0.250 ns late at every corner. R10 is met in
-release 1.3.
+release 1.3. From release 1.5 on the constraints hold 0.2 ns at both ends,
+so a layout that keeps less fails sign-off and flat timing, and the
+centring step also sizes the capture flop's leaf buffer (top-route-34).
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way
