@@ -649,6 +649,56 @@ release 1.4.
        the release history.
      - the README and the release history
 
+Review of release 1.4
+=====================
+
+The review of release 1.4 (read at 503cc52) found four items, each fixed in
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A commit written during an integration changed ``GATE_START`` for the
+       integration's later windows, so each accumulator added two ranges
+       of samples and the readout started 22 periods early.
+     - high
+     - The sequencer takes the staged gate start only at an integration
+       start with a commit pending, the edge that copies the staging set.
+       No other staged value reaches the datapath.
+     - bench ``commit`` (bench-release15-1)
+   * - R19
+     - After a restart in a readout the framer read on to the end of the
+       frame it was issuing, up to five words ahead of the port, and stayed
+       busy for about ten periods after the last frame, so strobes that
+       should start an integration were dropped.
+     - medium
+     - Reads stop at once unless a frame is open on the port, which is read
+       to its end, and the busy bit then follows only the frame on the
+       port.
+     - bench ``restart`` (bench-release15-1)
+   * - R20
+     - The slice's ``clk_acc`` spacing assertion fired in test mode, where
+       ``smp_phase`` carries shift data and every gate passes every edge.
+     - low
+     - The assertion is off in test mode, as the clock generator's period
+       assertions are.
+     - bench ``testmode`` (bench-release15-1)
+   * - R21
+     - R10's 0.2 ns at the early end of the ``smp_sync`` window was held by
+       no check: the constraints widened it by 0.1 ns.
+     - medium
+     - The constraints widen both ends by 0.2 ns, flat timing judges both
+       ends against 0.2 ns at three corners, and the ECO also sizes the
+       capture flop's leaf buffer to centre the window (top-route-34).
+     - sign-off ``slack``; ``make flat-timing`` and ``make flat-cases``
+
 State of the checks
 ===================
 
@@ -680,7 +730,10 @@ strobe one to five sample periods after an integration's last sample
 (bench-late-2), where the model now follows the specification. It passes
 both sign-offs, every project check and the release bars from a clean
 checkout (signoff-time-11, release-6). The top's own power misses its
-target by 2.95 mW.
+target by 2.95 mW. Release 1.5 mends R18 to R21 and passes both sign-offs,
+every project check and the release bars from a clean checkout
+(signoff-time-12, release-7). The top's own power misses its target by
+4.60 mW.
 
 Figures rechecked without a fault
 =================================

@@ -2,10 +2,10 @@
 Release history
 ===============
 
-Foothill-XCOR has been released five times on two pairs of outlines. Each
+Foothill-XCOR has been released six times on two pairs of outlines. Each
 release builds from its own commit with ``make signoff THREADS=8``, and each
 was signed off by one clean run of that target followed by ``signoff run
---release`` on both levels. The README gives the current release, 1.4.
+--release`` on both levels. The README gives the current release, 1.5.
 This document keeps the figures and the account of the earlier ones.
 
 Releases
@@ -37,7 +37,11 @@ Releases
    * - 1.4
      - 7d1f24d
      - slice-route-15, top-route-29
-     - 1.3's function, pins, pin order and outlines with planned reset trees, a clock trunk with balanced taps at the top and spare cells at both levels; signed off by signoff-time-11 and release-6, with its figures in the README
+     - 1.3's function, pins, pin order and outlines with planned reset trees, a clock trunk with balanced taps at the top and spare cells at both levels; signed off by signoff-time-11 and release-6
+   * - 1.5
+     - RELEASE_COMMIT
+     - slice-route-15, top-route-34
+     - 1.4's pins, pin order and outlines with the gate start held to the active set within an integration, the framer's busy bit ended with the frame on the port after a restart, the slice's ``clk_acc`` spacing assertion off in test mode, and the ``smp_sync`` window held to 0.2 ns at both ends; signed off by signoff-time-12 and release-7, with its figures in the README
 
 Release 1.2 (0978022) remains the release for an integration that holds the
 outline of RTL freeze, and release 1.3 (1782b53) the first on the shorter
@@ -79,6 +83,49 @@ specification's limits hold as maxima. Release 1.3 shortens both levels.
      - 4,400 x 2,093.78 um
      - slices at x = 320 + 1,000 k um, y = 100 um
      - channels 40 um, strips 100 um, west and east regions 320 and 120 um, as before
+
+Release 1.4
+===========
+
+Release 1.4 keeps 1.3's function, pins, pin order and outlines, and adds a
+planned reset tree at both levels (516 buffers in the slice, 400 at the top,
+reset-tree-2), a clock trunk with balanced taps at the top (top-clock-1) and
+spare cells at both levels (20 groups in the slice, 40 at the top,
+spares-1). ``make signoff THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout
+of 7d1f24d (signoff-time-11) gave ``SIGNOFF PASS`` for both levels
+(slice-signoff-22, top-signoff-28), and ``signoff run --release`` passed on
+both (release-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``xcor_slice``
+     - ``xcor_top``
+   * - Setup and hold, sign-off
+     - +0.282 and +0.064 ns
+     - +0.072 and +0.091 ns
+   * - Timing across the hierarchy (flat)
+     -
+     - setup +0.075 ns, hold +0.069 ns
+   * - Skew, slow corner
+     - 0.164 ns (``clk_core``), 0.384 ns (``clk_acc``)
+     - 0.384 ns (``clk_core``), 0.473 ns (``clk_acc``), 0.365 ns (``clk_smp``)
+   * - Insertion delay, slow corner
+     - 1.16 to 1.61 ns
+     - 2.77 to 3.31 ns
+   * - ``smp_sync`` window ends, early and late (slow, typical, fast)
+     -
+     - 0.225, 0.246, 0.246 ns and 0.275, 0.521, 0.655 ns, with 0.1 ns held by the constraints at the early end
+   * - Power of the workload
+     - 14.54 mW
+     - 38.75 mW own, 96.92 mW block
+   * - Static IR drop
+     - 0.092%
+     - 0.205%
+   * - Clock-gate enables (flat)
+     -
+     - 114, setup +0.118 ns, hold +0.440 ns
 
 Release 1.3
 ===========

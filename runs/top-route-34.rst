@@ -6,7 +6,10 @@ assertion, which synthesis leaves out: the slice's netlist is the same file as r
 slice's layout (slice-route-15) stands. The constraints now widen the ``smp_sync`` window by 0.2 ns
 at the early end as well as the late end (input delay 5.8 ns at ``-min``), and flat timing judges
 both ends against 0.2 ns at the slow, typical and fast corners. Every run below is ``make final-top
-THREADS=8`` followed by ``make flat-timing``.
+THREADS=8`` followed by ``make flat-timing``. The new flat case (``make flat-cases``, on
+top-route-30) delays the capture flop's clock by 0.15 ns and fails the early end::
+
+    flat_timing: smp_sync window ends, late 0.417 ns, early 0.068 ns, at least 0.200 ns FAIL
 
 Release 1.4's RTL laid out with the new constraints (top-route-30) gave release 1.4's layout again,
 with early ends of 0.225, 0.237 and 0.246 ns (slow, typical, fast). The new RTL (top-route-31) missed
