@@ -108,16 +108,23 @@ proc unpad_taps {latencies target bound} {
         if {$count == 0} {
             continue
         }
-        # Free the tap, its pads and the trunk's last repeater, which the removal reconnects
-        set names [lrange $pads 0 $count-1]
-        set driver [[[[[ord::get_db_block] findInst [lindex $pads end]] findITerm A] getNet] getFirstOutput]
-        set kept [concat $name [lrange $pads $count end] [list [[$driver getInst] getName]]]
-        unset_dont_touch [get_cells [concat $names $kept]]
-        remove_buffers {*}$names
-        set_dont_touch [get_cells $kept]
+        unpad_tap $name $count
         incr changed
     }
     return $changed
+}
+
+# Take the nearest pads out of one tap
+proc unpad_tap {name count} {
+    set pads [tap_pads $name]
+
+    # Free the tap, its pads and the trunk's last repeater, which the removal reconnects
+    set names [lrange $pads 0 $count-1]
+    set driver [[[[[ord::get_db_block] findInst [lindex $pads end]] findITerm A] getNet] getFirstOutput]
+    set kept [concat $name [lrange $pads $count end] [list [[$driver getInst] getName]]]
+    unset_dont_touch [get_cells [concat $names $kept]]
+    remove_buffers {*}$names
+    set_dont_touch [get_cells $kept]
 }
 
 # Latest latency that each tap can reach down to, its pads taken out

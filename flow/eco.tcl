@@ -462,11 +462,28 @@ if {$step eq "find"} {
         if {[llength $early] == 0} {
             break
         }
+
+        # Take a pad out of the latest pin's tap where that alone brings the four together
+        # A delay buffer adds about 0.16 ns, more than the bound, so buffering the early pins can overshoot
+        # the latest and buffer the rest in the next round: three slices then stood 0.1 ns later than the
+        # taps' target, and the top's view of its insertion delay 0.27 ns above the top's own registers.
+        set latest_name [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
+        set others [dict values [dict remove $arrivals $latest_name]]
+        set lowered [expr {$latest - 0.115}]
+        set low [expr {min($lowered, [tcl::mathfunc::min {*}$others])}]
+        set high [expr {max($lowered, [tcl::mathfunc::max {*}$others])}]
+        set tap [[[[$block findITerm $latest_name] getNet] getFirstOutput] getInst]
         set before [net_signatures]
         global_route -start_incremental
-        foreach name $early {
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name slice_clock_delay \
-                -net_name slice_clock_delay
+        if {[string match clock_tap_* [$tap getName]] && [llength [tap_pads [$tap getName]]] > 0 \
+                && $high - $low <= 0.1 && $low >= $floor} {
+            unpad_tap [$tap getName] 1
+            puts "eco: one pad out of [$tap getName] in front of $latest_name"
+        } else {
+            foreach name $early {
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name slice_clock_delay \
+                    -net_name slice_clock_delay
+            }
         }
         route_changed $before $work
         extract_corner $work
