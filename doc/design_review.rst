@@ -696,7 +696,7 @@ release 1.5.
      - medium
      - The constraints widen both ends by 0.2 ns, flat timing judges both
        ends against 0.2 ns at three corners, and the ECO also sizes the
-       capture flop's leaf buffer to centre the window (top-route-34).
+       capture flop's leaf buffer to centre the window (top-route-35).
      - sign-off ``slack``; ``make flat-timing`` and ``make flat-cases``
 
 State of the checks
@@ -732,7 +732,7 @@ both sign-offs, every project check and the release bars from a clean
 checkout (signoff-time-11, release-6). The top's own power misses its
 target by 2.95 mW. Release 1.5 mends R18 to R21 and passes both sign-offs,
 every project check and the release bars from a clean checkout
-(signoff-time-12, release-7). The top's own power misses its target by
+(signoff-time-13, release-7). The top's own power misses its target by
 4.60 mW.
 
 Figures rechecked without a fault

@@ -9,12 +9,12 @@ east. It contains four correlator slices (``xcor_slice``, 960 ×
 with the beamformer, register port, sequencer, clock generator and output
 framer around them. It runs from one chip clock, ``clk_core`` at 175 MHz,
 and makes its divided clocks itself. These are the outlines of releases 1.3
-and 1.4; releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
+to 1.5; releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
 2,199.62 µm and 960 × 1,999.62 µm. What the ports and registers do is
 specified in the Foothill-XCOR interface specification, and the design
 behind them in the Foothill-XCOR specification.
 
-The block has five releases. Use release 1.4 for a new chip floorplan. Use
+The block has six releases. Use release 1.5 for a new chip floorplan. Use
 release 1.2, whose layouts, timing views and abstracts are those of release
 1.1, for a floorplan that holds the outline of RTL freeze; it stays
 buildable at its own commit with ``make signoff THREADS=8``.
@@ -66,6 +66,27 @@ buildable at its own commit with ``make signoff THREADS=8``.
        passes, the reset trees, the spares and the hand-off check
        (handoff-11) included. ``signoff run --release`` passed on both
        levels (release-6).
+   * - 1.5
+     - RELEASE_COMMIT
+     - slice-route-15, top-route-35, on 1.3's outlines
+     - ``make signoff`` from a clean checkout (signoff-time-13):
+       slice-signoff-27 and top-signoff-33 give SIGNOFF PASS, and every
+       project check passes, the hand-off check (handoff-14) included.
+       ``signoff run --release`` passed on both levels (release-7).
+
+Release 1.5 keeps 1.4's pins, pin order, positions and outlines
+(abstracts-7), and the slice's layout is release 1.4's. What changes for the
+chip:
+
+* The sequencer holds ``GATE_START`` to the active set for every window of
+  an integration, and after a restart the framer's busy bit ends with the
+  frame on the port (Foothill-XCOR interface specification, Where requests
+  meet).
+* The constraints hold the ``smp_sync`` window to 0.2 ns at both ends (see
+  The smp_sync window).
+* The top's clock latency rises by 0.16 to 0.23 ns at the slow corner, and
+  the timing views and port-register means change with it (see Clock
+  latency).
 
 Release 1.4 keeps 1.3's function, pins, pin order, positions and outlines,
 so a floorplan made for 1.3 takes it unchanged (abstracts-6). Its layouts
@@ -1084,17 +1105,17 @@ registers as they would without the gates.
      - 0.384 ns
      - slice-route-15
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 3.157 to 3.639 ns
-     - 0.482 ns
-     - top-route-34, flat timing
+     - 3.156 to 3.467 ns
+     - 0.311 ns
+     - top-route-35, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 3.084 to 3.571 ns
-     - 0.487 ns
-     - top-route-34, flat timing
+     - 2.937 to 3.399 ns
+     - 0.462 ns
+     - top-route-35, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 3.144 to 3.390 ns
-     - 0.245 ns
-     - top-route-34, flat timing
+     - 3.141 to 3.380 ns
+     - 0.240 ns
+     - top-route-35, flat timing
 
 Between related clocks the skew is measured at the flops where data crosses
 from one clock to the other:
@@ -1114,23 +1135,23 @@ from one clock to the other:
    * - ``clk_core`` to ``clk_acc``
      - 2,440
      - 0.404 ns
-     - top-route-34, flat timing
+     - top-route-35, flat timing
    * - ``clk_acc`` to ``clk_core``
      - 512
      - 0.039 ns
-     - top-route-34, flat timing
+     - top-route-35, flat timing
    * - ``clk_core`` to ``clk_smp``
      - 3,118
-     - 0.333 ns
-     - top-route-34, flat timing
+     - 0.176 ns
+     - top-route-35, flat timing
    * - ``clk_smp`` to ``clk_core``
      - 1,547
-     - 0.420 ns
-     - top-route-34, flat timing
+     - 0.251 ns
+     - top-route-35, flat timing
    * - Across the slice pins, every clock
      - 828
-     - 0.420 ns
-     - top-route-34, flat timing
+     - 0.251 ns
+     - top-route-35, flat timing
 
 Every clock is within the specification's limits, and every path across the
 hierarchy meets setup and hold at all three corners in both modes (see Clock
@@ -1138,10 +1159,10 @@ pairs). The slice's figures come from its clock report (``make
 clock-slice``) and the top's from flat timing (``make flat-timing``), both at
 the slow corner, for the layouts of release 1.5. The top's clock runs from
 the pin through a trunk with a tap for each slice pin, the west and east
-regions and each part of the north strip, and its skew keeps 0.068 ns to
-the release's goal of 0.55 ns in ``clk_core`` and 0.063 ns in ``clk_acc``.
-At the fast corner the top's insertion delay is 1.304 to 1.593 ns and its
-largest skew 0.274 ns (``clk_core``). Release 1.4 had 0.384 ns
+regions and each part of the north strip, and its skew keeps 0.239 ns to
+the release's goal of 0.55 ns in ``clk_core`` and 0.088 ns in ``clk_acc``.
+At the fast corner the top's insertion delay is 1.276 to 1.535 ns and its
+largest skew 0.223 ns (``clk_acc``). Release 1.4 had 0.384 ns
 (``clk_core``), 0.473 ns (``clk_acc``) and 0.365 ns (``clk_smp``) at the slow
 corner with an insertion delay of 2.77 to 3.31 ns (top-route-29), and release 1.3 had 0.664 ns (``clk_core``),
 0.491 ns (``clk_acc``) and 0.646 ns (``clk_smp``) at the slow corner
@@ -1167,15 +1188,15 @@ the reference register of each port group:
      - typical
      - fast
    * - ``clk_smp`` registers (west and east ports), release 1.5
-     - top-signoff-30
-     - 3.107 ns
-     - 1.995 ns
-     - 1.357 ns
+     - top-signoff-32
+     - 3.102 ns
+     - 1.991 ns
+     - 1.354 ns
    * - ``clk_core`` registers (``smp_sync`` capture, scan ports), release 1.5
-     - top-signoff-30
-     - 3.088 ns
-     - 1.977 ns
-     - 1.350 ns
+     - top-signoff-32
+     - 3.086 ns
+     - 1.976 ns
+     - 1.349 ns
    * - ``clk_smp`` registers (west and east ports), release 1.3
      - top-signoff-22
      - 2.714 ns
@@ -1234,13 +1255,13 @@ The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
 that leaves the shorter end of the window at the slow corner the longest
-(``sg13g2_buf_1`` in top-route-34). Where even the fastest cell leaves setup
+(``sg13g2_buf_1`` in top-route-35). Where even the fastest cell leaves setup
 short and hold has more than the shortfall, the step also puts one cell on the
 capture flop's clock pin, chosen the same way, and the flop stays within the
 skew of ``clk_core``. Each of these cells moves the window by about 0.1 ns,
 so the step then sizes the leaf buffer that clocks the capture flop and the
 synchronizers beside it, which moves it by 0.01 to 0.06 ns (``sg13g2_buf_4``
-in top-route-34).
+in top-route-35).
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
 mean arrival at the block's ``clk_smp`` port registers (the table above). A
@@ -1248,7 +1269,7 @@ later neighbor clock spends setup slack, and an earlier one spends hold
 slack. The slack below is what the port path keeps beyond the widened
 window, so Δ may be 0.2 ns plus the setup slack late and 0.2 ns plus the
 hold slack early. Flat timing times the slow, typical and fast corners across
-the hierarchy. The top's sign-off (top-signoff-30 for release 1.5) times all
+the hierarchy. The top's sign-off (top-signoff-32 for release 1.5) times all
 three corners on the slice's views and counts the budgets from the mean arrival at the top's own
 registers, so its figures differ a little from flat timing's.
 
@@ -1262,35 +1283,35 @@ registers, so its figures differ a little from flat timing's.
      - typical
      - fast
    * - Setup slack beyond the window, release 1.5
-     - flat timing of top-route-34
-     - +0.038 ns
-     - +0.283 ns
-     - +0.445 ns
+     - flat timing of top-route-35
+     - +0.043 ns
+     - +0.286 ns
+     - +0.447 ns
    * - Hold slack beyond the window, release 1.5
-     - flat timing of top-route-34
-     - +0.012 ns
-     - +0.042 ns
-     - +0.036 ns
-   * - Setup slack beyond the window, release 1.5
-     - top-signoff-30
-     - +0.064 ns
-     - +0.297 ns
-     - +0.456 ns
-   * - Hold slack beyond the window, release 1.5
-     - top-signoff-30
-     - +0.023 ns
-     - +0.045 ns
+     - flat timing of top-route-35
+     - +0.008 ns
      - +0.039 ns
+     - +0.034 ns
+   * - Setup slack beyond the window, release 1.5
+     - top-signoff-32
+     - +0.069 ns
+     - +0.300 ns
+     - +0.458 ns
+   * - Hold slack beyond the window, release 1.5
+     - top-signoff-32
+     - +0.019 ns
+     - +0.043 ns
+     - +0.038 ns
    * - Δ may be this much later, release 1.5
-     - flat timing of top-route-34
-     - +0.238 ns
-     - +0.483 ns
-     - +0.645 ns
+     - flat timing of top-route-35
+     - +0.243 ns
+     - +0.486 ns
+     - +0.647 ns
    * - Δ may be this much earlier, release 1.5
-     - flat timing of top-route-34
-     - −0.212 ns
-     - −0.242 ns
-     - −0.236 ns
+     - flat timing of top-route-35
+     - −0.208 ns
+     - −0.239 ns
+     - −0.234 ns
    * - Setup slack beyond the window, release 1.3
      - flat timing of top-route-26
      - +0.050 ns
@@ -1373,8 +1394,8 @@ registers, so its figures differ a little from flat timing's.
      - +0.166 ns
 
 Keep Δ between −0.2 ns and +0.2 ns at every corner, the range that the
-constraints hold. Release 1.5 leaves at least 0.212 ns early and 0.238 ns
-late at every corner in flat timing, and 0.223 ns and 0.264 ns in its
+constraints hold. Release 1.5 leaves at least 0.208 ns early and 0.243 ns
+late at every corner in flat timing, and 0.219 ns and 0.269 ns in its
 sign-off (the rows marked 1.5). Release 1.3 leaves more than that, at least 0.237 ns
 early and 0.250 ns late at every corner (the rows marked 1.3; the rows after
 them are the 1.1 candidate's and release 1.1's, which release 1.2 repeats).
@@ -1399,7 +1420,7 @@ top-route-26 puts ``sg13g2_buf_2`` on the capture flop's clock pin and keeps
 at least 0.237 ns early and 0.250 ns late at every corner. R10 is met in
 release 1.3. From release 1.5 on the constraints hold 0.2 ns at both ends,
 so a layout that keeps less fails sign-off and flat timing, and the
-centring step also sizes the capture flop's leaf buffer (top-route-34).
+centring step also sizes the capture flop's leaf buffer (top-route-35).
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way

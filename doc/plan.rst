@@ -412,9 +412,9 @@ strip driving up to 17 leaf buffers, so the flow splits such a tap's loads
 into runs of at most eight behind a buffer each, before the taps are
 balanced. The gates' own trees are kept from the taps' tree step, because
 it otherwise sized 457 of their cells up to ``sg13g2_buf_16`` and doubled
-the clock network's power. Release 1.5 reads 0.482 ns (``clk_core``),
-0.487 ns (``clk_acc``) and 0.245 ns (``clk_smp``) at the slow corner
-(top-route-34), against 0.384, 0.473 and 0.365 ns in release 1.4.
+the clock network's power. Release 1.5 reads 0.311 ns (``clk_core``),
+0.462 ns (``clk_acc``) and 0.240 ns (``clk_smp``) at the slow corner
+(top-route-35), against 0.384, 0.473 and 0.365 ns in release 1.4.
 
 Register clock gates
 --------------------

@@ -8,15 +8,15 @@ sums leave east as 64-bit frames. The correlator slice `xcor_slice` (four SRAMs)
 placed four times in the top `xcor_top`, which holds the clock generator, beamformer, register port,
 sequencer and output framer.
 
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top with its four slices, run top-route-34" width="560">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top with its four slices, run top-route-35" width="560">
 
-The routed top of release 1.5 with its four slices (run top-route-34, 4,400 x 2,093.78 um), drawn by
+The routed top of release 1.5 with its four slices (run top-route-35, 4,400 x 2,093.78 um), drawn by
 `make pictures`.
 
 ## Status
 
 **Release 1.5 is declared at commit RELEASE_COMMIT.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
-checkout (signoff-time-12) gave `SIGNOFF PASS` for `xcor_slice` (SLICE_SO) and `xcor_top`
+checkout (signoff-time-13) gave `SIGNOFF PASS` for `xcor_slice` (SLICE_SO) and `xcor_top`
 (TOP_SO) and ended with status 0, every own check passing, and `signoff run --release` passed
 on both levels (release-7). Release 1.5 keeps 1.4's pins, pin order and outlines. It mends the gate
 start of an integration's later windows after a commit, the framer's busy bit after a restart and
@@ -25,38 +25,38 @@ both ends.
 
 | Target | Limit | `xcor_slice` | `xcor_top` | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.064 ns | SLICE_SO, TOP_SO |
-| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.023 ns | SLICE_SO, TOP_SO |
-| Timing across the hierarchy, both modes, three corners | no negative slack | | setup +0.038 ns, hold +0.012 ns | signoff-time-12 (`make flat-timing`) |
-| Clock-gate enables across the hierarchy | no negative slack | | 116 enables, setup +0.234 ns, hold +0.440 ns | signoff-time-12 (`make flat-timing`) |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.16 to 1.61 ns | 3.08 to 3.64 ns | signoff-time-12 |
-| Skew within each clock | at most 0.7 ns; 0.55 ns for `clk_core` and `clk_acc` at the top | 0.164 ns (`clk_core`), 0.384 ns (`clk_acc`) | 0.482 ns (`clk_core`), 0.487 ns (`clk_acc`), 0.245 ns (`clk_smp`) | signoff-time-12 |
-| Skew at crossing flops | at most 0.7 ns | 0.383 ns | 0.420 ns | signoff-time-12 |
-| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.212, 0.242, 0.236 ns; late 0.238, 0.483, 0.645 ns (slow, typical, fast) | signoff-time-12 (`make flat-timing`), TOP_SO |
+| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.069 ns | SLICE_SO, TOP_SO |
+| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.019 ns | SLICE_SO, TOP_SO |
+| Timing across the hierarchy, both modes, three corners | no negative slack | | setup +0.043 ns, hold +0.008 ns | signoff-time-13 (`make flat-timing`) |
+| Clock-gate enables across the hierarchy | no negative slack | | 116 enables, setup +0.232 ns, hold +0.440 ns | signoff-time-13 (`make flat-timing`) |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.16 to 1.61 ns | 2.94 to 3.47 ns | signoff-time-13 |
+| Skew within each clock | at most 0.7 ns; 0.55 ns for `clk_core` and `clk_acc` at the top | 0.164 ns (`clk_core`), 0.384 ns (`clk_acc`) | 0.311 ns (`clk_core`), 0.462 ns (`clk_acc`), 0.240 ns (`clk_smp`) | signoff-time-13 |
+| Skew at crossing flops | at most 0.7 ns | 0.383 ns | 0.404 ns | signoff-time-13 |
+| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.208, 0.239, 0.234 ns; late 0.243, 0.486, 0.647 ns (slow, typical, fast) | signoff-time-13 (`make flat-timing`), TOP_SO |
 | Reset recovery at global route, 498 to 500 rows | at least 0.25 ns | +0.322 to +0.412 ns | | reset-tree-2 |
 | Static IR drop per rail | 1.5% per level | 0.092% | 0.183% at 440 feed points a net | SLICE_SO, TOP_SO |
-| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 40.40 mW own (missed), 98.57 mW block | TOP_SO |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 40.36 mW own (missed), 98.52 mW block | TOP_SO |
 | Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | TOP_SO (`bench`) |
 | Lags per pair, lag product rate | 6 to 8; 16 pairs x lags per set | | 8; 128 per set | TOP_SO |
 | Phase after reset and pulse sync | same phase, periods never shortened | | passes | TOP_SO (`bench`) |
 | Die area | at most 1,919,640 and 9,678,400 um2 | 1,818,029 um2 | 9,212,632 um2 | SLICE_SO, TOP_SO |
-| Slice utilization, spares counted | 52% within half a point | 51.6% | | signoff-time-12 (`make utilization-slice`) |
-| Spare groups | at least 16 in the slice, about 40 at the top | 20 | 40 | signoff-time-12 (`make spares`) |
+| Slice utilization, spares counted | 52% within half a point | 51.6% | | signoff-time-13 (`make utilization-slice`) |
+| Spare groups | at least 16 in the slice, about 40 at the top | 20 | 40 | signoff-time-13 (`make spares`) |
 | Cells | slice 37,000, top 30,000 | 13,081 logic cells | 18,825 logic cells | SLICE_SO, TOP_SO |
 | Pins and pin order | those of 1.4 | same names, edges, order, positions | same | ABSTRACTS |
 | Output drive | a buffer beside each output's pin | 66 buf_2 within 31.3 um | 191 buf_1 within 14.3 um | HANDOFF |
-| Hand-off views against sign-off | within 0.25 ns | VIEW_SLICE ns | VIEW_TOP ns | HANDOFF |
+| Hand-off views against sign-off | within 0.25 ns | 0.105 ns | 0.130 ns | HANDOFF |
 | Hand-off SDC against the source constraints | within 0.005 ns | 0.0000 ns | 0.0000 ns | HANDOFF |
 | DRC, LVS, antenna | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | SLICE_SO, TOP_SO |
-| Scan shift through every chain | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | signoff-time-12 |
+| Scan shift through every chain | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | signoff-time-13 |
 | Coverage (lines, branches) | 90% | 100%, 100% | 100%, 99.6% | SLICE_SO, TOP_SO |
 | Mutants (all, control) | 85%, 70% | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 | SLICE_SO, TOP_SO |
-| Gate-level runs, four-state, assertions | pass, none fires | 24 runs | 24 runs; `make four-state`; 24 of 24 | signoff-time-12 |
+| Gate-level runs, four-state, assertions | pass, none fires | 24 runs | 24 runs; `make four-state`; 24 of 24 | signoff-time-13 |
 
 All figures are from commit RELEASE_COMMIT. Commits after it add records and documents, which no build step
 reads. The commit, restart and testmode runs of the bench fail on release 1.4's RTL and pass on
 1.5's (bench-release15-1). The `smp_sync` window's ends are flat timing's; the top's sign-off
-reads them 0.011 to 0.026 ns longer. The
+reads them 0.004 to 0.026 ns longer. The
 records of each run are in `runs/`, and the figures of earlier releases with their account are in
 `doc/release_history.rst`.
 
@@ -69,7 +69,7 @@ records of each run are in `runs/`, and the figures of earlier releases with the
 | 1.2 | 0978022 | 1.1's layouts with plain SDC in the hand-off and a bench from random starts; the release for the 1.0 outline (signoff-time-7, release-4) |
 | 1.3 | 1782b53 | 1.2's RTL on outlines 106 um shorter, slice at 52% utilization (signoff-time-10, release-5) |
 | 1.4 | 7d1f24d | 1.3's function, pins and outlines with planned reset trees, a top clock trunk and spare cells (signoff-time-11, release-6) |
-| 1.5 | RELEASE_COMMIT | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends; the release for a new floorplan (signoff-time-12, release-7) |
+| 1.5 | RELEASE_COMMIT | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends; the release for a new floorplan (signoff-time-13, release-7) |
 
 Each builds from its own commit with `make signoff THREADS=8`.
 
@@ -77,7 +77,7 @@ Each builds from its own commit with `make signoff THREADS=8`.
 
 These stand in `signoff/pending` with their figures and causes:
 
-- `top_own_power`: the top's own power is 40.40 mW against 35.8 mW (TOP_SO), 1.65 mW above
+- `top_own_power`: the top's own power is 40.36 mW against 35.8 mW (TOP_SO), 1.6 mW above
   release 1.4 and 4.0 mW above release 1.3. The clock trunk's buffers and the taps' pads, padded to a
   floor about 0.25 ns later than in release 1.4, take most of the rise. The beamformer's
   multiply-accumulators, which load on every core edge, take about 21 mW.
@@ -87,13 +87,13 @@ These stand in `signoff/pending` with their figures and causes:
 
 Limits of what was checked:
 
-- Margins that stay thin: the `smp_sync` window keeps 0.038 ns (late) and 0.012 ns (early) beyond
-  0.2 ns at the slow corner in flat timing, less than the 0.1 ns step of a cell, and two of the five
+- Margins that stay thin: the `smp_sync` window keeps 0.043 ns (late) and 0.008 ns (early) beyond
+  0.2 ns at the slow corner in flat timing, less than the 0.1 ns step of a cell, and two of the six
   top layouts tried for release 1.5 missed it (top-route-31, top-route-33). `clk_acc` skew at the
-  top is 0.487 ns and `clk_core` 0.482 ns against the goal of 0.55 ns, and one tap pad (about
-  0.11 ns) moves either by more than the margin.
-- The top's insertion delay is about 0.25 ns above release 1.4's, because the west `clk_smp` tap's
-  local tree, which sets the floor that every tap is padded to, is deeper (top-route-34).
+  top is 0.462 ns against the goal of 0.55 ns, and one tap pad (about 0.11 ns) moves it by more
+  than the margin.
+- The top's insertion delay is 0.16 to 0.23 ns above release 1.4's, because the west `clk_smp` tap's
+  local tree, which sets the floor that every tap is padded to, is deeper (top-route-35).
 - The top's clock-gate copies make 116 gate enables where release 1.4 had 114; every one is timed.
 - The tree builder leaves three north-strip `clk_smp` taps over the fanout limit, and the flow splits
   them after the tree (top-route-28).
@@ -106,7 +106,7 @@ Limits of what was checked:
 - The reset trees' nets are kept from timing repair, so their slew rests on the trees' shape and
   sign-off's electrical check. The 498- and 500-row slices were judged at global route only
   (reset-tree-2).
-- Sign-off's clock-skew figure (0.275 ns at the top) is the spread of the top's own register
+- Sign-off's clock-skew figure (0.274 ns at the top) is the spread of the top's own register
   latencies, with no pessimism removed, and no check judges it (top-clock-1).
 - The testbench's restart cases a and b share one run, so on release 1.4's RTL case a cannot fail on
   its own once case b's strobe has been dropped; it was seen to fail alone only in a copy of the
