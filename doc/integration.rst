@@ -67,7 +67,7 @@ buildable at its own commit with ``make signoff THREADS=8``.
        (handoff-11) included. ``signoff run --release`` passed on both
        levels (release-6).
    * - 1.5
-     - RELEASE_COMMIT
+     - 6befb10
      - slice-route-15, top-route-35, on 1.3's outlines
      - ``make signoff`` from a clean checkout (signoff-time-13):
        slice-signoff-27 and top-signoff-33 give SIGNOFF PASS, and every

@@ -39,7 +39,7 @@ Releases
      - slice-route-15, top-route-29
      - 1.3's function, pins, pin order and outlines with planned reset trees, a clock trunk with balanced taps at the top and spare cells at both levels; signed off by signoff-time-11 and release-6
    * - 1.5
-     - RELEASE_COMMIT
+     - 6befb10
      - slice-route-15, top-route-35
      - 1.4's pins, pin order and outlines with the gate start held to the active set within an integration, the framer's busy bit ended with the frame on the port after a restart, the slice's ``clk_acc`` spacing assertion off in test mode, and the ``smp_sync`` window held to 0.2 ns at both ends; signed off by signoff-time-13 and release-7, with its figures in the README
 

@@ -15,9 +15,9 @@ The routed top of release 1.5 with its four slices (run top-route-35, 4,400 x 2,
 
 ## Status
 
-**Release 1.5 is declared at commit RELEASE_COMMIT.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
-checkout (signoff-time-13) gave `SIGNOFF PASS` for `xcor_slice` (SLICE_SO) and `xcor_top`
-(TOP_SO) and ended with status 0, every own check passing, and `signoff run --release` passed
+**Release 1.5 is declared at commit 6befb10.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
+checkout (signoff-time-13) gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-27) and `xcor_top`
+(top-signoff-33) and ended with status 0, every own check passing, and `signoff run --release` passed
 on both levels (release-7). Release 1.5 keeps 1.4's pins, pin order and outlines. It mends the gate
 start of an integration's later windows after a commit, the framer's busy bit after a restart and
 the slice's `clk_acc` spacing assertion in test mode, and holds the `smp_sync` window to 0.2 ns at
@@ -25,35 +25,35 @@ both ends.
 
 | Target | Limit | `xcor_slice` | `xcor_top` | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.069 ns | SLICE_SO, TOP_SO |
-| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.019 ns | SLICE_SO, TOP_SO |
+| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.069 ns | slice-signoff-27, top-signoff-33 |
+| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.019 ns | slice-signoff-27, top-signoff-33 |
 | Timing across the hierarchy, both modes, three corners | no negative slack | | setup +0.043 ns, hold +0.008 ns | signoff-time-13 (`make flat-timing`) |
 | Clock-gate enables across the hierarchy | no negative slack | | 116 enables, setup +0.232 ns, hold +0.440 ns | signoff-time-13 (`make flat-timing`) |
 | Insertion delay, all three clocks | at most 5.1 ns | 1.16 to 1.61 ns | 2.94 to 3.47 ns | signoff-time-13 |
 | Skew within each clock | at most 0.7 ns; 0.55 ns for `clk_core` and `clk_acc` at the top | 0.164 ns (`clk_core`), 0.384 ns (`clk_acc`) | 0.311 ns (`clk_core`), 0.462 ns (`clk_acc`), 0.240 ns (`clk_smp`) | signoff-time-13 |
 | Skew at crossing flops | at most 0.7 ns | 0.383 ns | 0.404 ns | signoff-time-13 |
-| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.208, 0.239, 0.234 ns; late 0.243, 0.486, 0.647 ns (slow, typical, fast) | signoff-time-13 (`make flat-timing`), TOP_SO |
+| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.208, 0.239, 0.234 ns; late 0.243, 0.486, 0.647 ns (slow, typical, fast) | signoff-time-13 (`make flat-timing`), top-signoff-33 |
 | Reset recovery at global route, 498 to 500 rows | at least 0.25 ns | +0.322 to +0.412 ns | | reset-tree-2 |
-| Static IR drop per rail | 1.5% per level | 0.092% | 0.183% at 440 feed points a net | SLICE_SO, TOP_SO |
-| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 40.36 mW own (missed), 98.52 mW block | TOP_SO |
-| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | TOP_SO (`bench`) |
-| Lags per pair, lag product rate | 6 to 8; 16 pairs x lags per set | | 8; 128 per set | TOP_SO |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes | TOP_SO (`bench`) |
-| Die area | at most 1,919,640 and 9,678,400 um2 | 1,818,029 um2 | 9,212,632 um2 | SLICE_SO, TOP_SO |
+| Static IR drop per rail | 1.5% per level | 0.092% | 0.183% at 440 feed points a net | slice-signoff-27, top-signoff-33 |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 40.36 mW own (missed), 98.52 mW block | top-signoff-33 |
+| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | top-signoff-33 (`bench`) |
+| Lags per pair, lag product rate | 6 to 8; 16 pairs x lags per set | | 8; 128 per set | top-signoff-33 |
+| Phase after reset and pulse sync | same phase, periods never shortened | | passes | top-signoff-33 (`bench`) |
+| Die area | at most 1,919,640 and 9,678,400 um2 | 1,818,029 um2 | 9,212,632 um2 | slice-signoff-27, top-signoff-33 |
 | Slice utilization, spares counted | 52% within half a point | 51.6% | | signoff-time-13 (`make utilization-slice`) |
 | Spare groups | at least 16 in the slice, about 40 at the top | 20 | 40 | signoff-time-13 (`make spares`) |
-| Cells | slice 37,000, top 30,000 | 13,081 logic cells | 18,825 logic cells | SLICE_SO, TOP_SO |
-| Pins and pin order | those of 1.4 | same names, edges, order, positions | same | ABSTRACTS |
-| Output drive | a buffer beside each output's pin | 66 buf_2 within 31.3 um | 191 buf_1 within 14.3 um | HANDOFF |
-| Hand-off views against sign-off | within 0.25 ns | 0.105 ns | 0.130 ns | HANDOFF |
-| Hand-off SDC against the source constraints | within 0.005 ns | 0.0000 ns | 0.0000 ns | HANDOFF |
-| DRC, LVS, antenna | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | SLICE_SO, TOP_SO |
+| Cells | slice 37,000, top 30,000 | 13,081 logic cells | 18,825 logic cells | slice-signoff-27, top-signoff-33 |
+| Pins and pin order | those of 1.4 | same names, edges, order, positions | same | abstracts-7 |
+| Output drive | a buffer beside each output's pin | 66 buf_2 within 31.3 um | 191 buf_1 within 14.3 um | handoff-14 |
+| Hand-off views against sign-off | within 0.25 ns | 0.105 ns | 0.130 ns | handoff-14 |
+| Hand-off SDC against the source constraints | within 0.005 ns | 0.0000 ns | 0.0000 ns | handoff-14 |
+| DRC, LVS, antenna | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | slice-signoff-27, top-signoff-33 |
 | Scan shift through every chain | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | signoff-time-13 |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 99.6% | SLICE_SO, TOP_SO |
-| Mutants (all, control) | 85%, 70% | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 | SLICE_SO, TOP_SO |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 99.6% | slice-signoff-27, top-signoff-33 |
+| Mutants (all, control) | 85%, 70% | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 | slice-signoff-27, top-signoff-33 |
 | Gate-level runs, four-state, assertions | pass, none fires | 24 runs | 24 runs; `make four-state`; 24 of 24 | signoff-time-13 |
 
-All figures are from commit RELEASE_COMMIT. Commits after it add records and documents, which no build step
+All figures are from commit 6befb10. Commits after it add records and documents, which no build step
 reads. The commit, restart and testmode runs of the bench fail on release 1.4's RTL and pass on
 1.5's (bench-release15-1). The `smp_sync` window's ends are flat timing's; the top's sign-off
 reads them 0.004 to 0.026 ns longer. The
@@ -69,7 +69,7 @@ records of each run are in `runs/`, and the figures of earlier releases with the
 | 1.2 | 0978022 | 1.1's layouts with plain SDC in the hand-off and a bench from random starts; the release for the 1.0 outline (signoff-time-7, release-4) |
 | 1.3 | 1782b53 | 1.2's RTL on outlines 106 um shorter, slice at 52% utilization (signoff-time-10, release-5) |
 | 1.4 | 7d1f24d | 1.3's function, pins and outlines with planned reset trees, a top clock trunk and spare cells (signoff-time-11, release-6) |
-| 1.5 | RELEASE_COMMIT | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends; the release for a new floorplan (signoff-time-13, release-7) |
+| 1.5 | 6befb10 | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends; the release for a new floorplan (signoff-time-13, release-7) |
 
 Each builds from its own commit with `make signoff THREADS=8`.
 
@@ -77,7 +77,7 @@ Each builds from its own commit with `make signoff THREADS=8`.
 
 These stand in `signoff/pending` with their figures and causes:
 
-- `top_own_power`: the top's own power is 40.36 mW against 35.8 mW (TOP_SO), 1.6 mW above
+- `top_own_power`: the top's own power is 40.36 mW against 35.8 mW (top-signoff-33), 1.6 mW above
   release 1.4 and 4.0 mW above release 1.3. The clock trunk's buffers and the taps' pads, padded to a
   floor about 0.25 ns later than in release 1.4, take most of the rise. The beamformer's
   multiply-accumulators, which load on every core edge, take about 21 mW.
@@ -127,8 +127,8 @@ The test command, which CI runs on every landing through `.ci/run`:
 
 It runs the testbench with mutants and coverage, takes the slice through placement with its
 equivalence, floorplan, scan-shift and four-state checks, runs the assertions and the early sign-off of
-both levels, and shows each own check failing on a damaged input. It took CI_TIME s in a fresh clone
-of CI_COMMIT.
+both levels, and shows each own check failing on a damaged input. It took 678 s in a fresh clone
+of 6befb10.
 
 | Target | What it builds or runs |
 |---|---|
