@@ -97,25 +97,111 @@ proc loads_by_region {net} {
     return $found
 }
 
-# Copy the gates whose registers lie in more than one region
-# The register file's pair and active groups have their gates in the west region, and the placer puts
-# about a tenth of their registers in the east region and along the north strip, next to the logic that
-# they feed. Behind one gate those registers hang on branches across the die, which came out up to
-# 0.6 ns late on the routed wires. Each other region gets its own copy of the gate, with the same
-# enable and test enable, beside its registers, and the copy's clock comes from that region's tap.
+# Centre of a list of pins
+proc pins_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [pin_place $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Median place of a list of pins
+# Gates stand at the median of their registers, so that a few registers far off do not pull a gate
+# away from the rest, or onto a slice.
+proc pins_median {iterms} {
+    set xs [lsort -real [lmap iterm $iterms {lindex [pin_place $iterm] 0}]]
+    set ys [lsort -real [lmap iterm $iterms {lindex [pin_place $iterm] 1}]]
+    set middle [expr {[llength $xs] / 2}]
+    return [list [expr {int([lindex $xs $middle])}] [expr {int([lindex $ys $middle])}]]
+}
+
+# Runs of a gate's registers along y
+# The west and east regions are 2 mm tall, and one gate's registers there can stand at both ends. They
+# are cut into runs wherever two neighbours stand more than split_gap apart, and a run of fewer than
+# run_minimum registers joins the run beside it.
+set ::split_gap 300
+set ::run_minimum 4
+proc y_runs {iterms} {
+    set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_place $iterm] 1]}]]
+    set runs {}
+    set run {}
+    set last {}
+    foreach entry $sorted {
+        lassign $entry iterm y
+        if {$last ne {} && $y - $last > $::split_gap * $::dbu} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $iterm
+        set last $y
+    }
+    lappend runs $run
+    # Join short runs to the neighbour nearer in y
+    set changed 1
+    while {$changed && [llength $runs] > 1} {
+        set changed 0
+        for {set index 0} {$index < [llength $runs]} {incr index} {
+            set run [lindex $runs $index]
+            if {[llength $run] >= $::run_minimum} {
+                continue
+            }
+            if {$index == 0} {
+                set other 1
+            } elseif {$index == [llength $runs] - 1} {
+                set other [expr {$index - 1}]
+            } else {
+                set y [lindex [pins_centre $run] 1]
+                set below [expr {$y - [lindex [pins_centre [lindex $runs $index-1]] 1]}]
+                set above [expr {[lindex [pins_centre [lindex $runs $index+1]] 1] - $y}]
+                set other [expr {$below <= $above ? $index - 1 : $index + 1}]
+            }
+            lset runs $other [concat [lindex $runs $other] $run]
+            set runs [lreplace $runs $index $index]
+            set changed 1
+            break
+        }
+    }
+    return $runs
+}
+
+# Copy the gates whose registers lie apart
+# The placer puts some of a gate's registers beside the logic that they feed, in another region or at
+# the far end of the gate's own region. One tree behind one gate across such registers is as deep as
+# the distance, and the deepest tree sets the floor to which every tap is padded. Each run of
+# registers in each region gets its own copy of the gate, with the same enable and test enable, at the
+# median of its registers, and the copy's clock comes from the tap of its region.
 set gates_copied 0
 foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst eq $smp_gate} {
         continue
     }
-    set gated [[$inst findITerm GCLK] getNet]
-    set regions [loads_by_region $gated]
     set home [region_of $inst]
-    dict for {region iterms} $regions {
-        if {$region eq $home} {
+    set kept [loads_by_region [[$inst findITerm GCLK] getNet]]
+
+    # Cut each region's group into runs along y; the first run of the home region stays on the gate
+    set groups {}
+    dict for {region iterms} $kept {
+        set runs [y_runs $iterms]
+        set index 0
+        foreach run $runs {
+            lappend groups [list $region [expr {[llength $runs] > 1 ? "${region}_$index" : $region}] $run]
+            incr index
+        }
+    }
+    set stays [lsearch -index 0 $groups $home]
+    if {$stays < 0} {
+        set stays 0
+    }
+    foreach group $groups {
+        lassign $group region label iterms
+        if {[llength $iterms] == 0 || $group eq [lindex $groups $stays]} {
             continue
         }
-        set name "[$inst getName]_$region"
+        set name "[$inst getName]_$label"
         set copy [odb::dbInst_create $::block [$inst getMaster] $name]
         foreach pin {CLK GATE SCE} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -123,52 +209,37 @@ foreach inst [$::block getInsts] {
         set net [odb::dbNet_create $::block "${name}_clock"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
-        set xs {}
-        set ys {}
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $net
-            lassign [pin_place $iterm] x y
-            lappend xs $x
-            lappend ys $y
         }
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [pins_median $iterms] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        puts "clock_trunk: [$inst getName] copied to the $region region for [llength $iterms] registers"
+        puts "clock_trunk: [$inst getName] copied as $label for [llength $iterms] registers"
         incr gates_copied
     }
 }
 
-# Place each register clock gate at the centre of its registers
-# The placer leaves a gate beside the logic of its enable. The active set's gate stood in the south-west
-# corner, 1.8 mm from its furthest registers, and its tree came out 0.4 ns deeper than the others. That
-# tree sets the floor that every tap is padded to, and with it the insertion delay.
+# Place each register clock gate at the median of its registers
+# The placer leaves a gate beside the logic of its enable, which can stand far from its registers, and
+# the tree behind such a gate is deeper than the others.
 set gates_moved 0
 foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst eq $smp_gate} {
         continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [pin_place $iterm] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {[llength $xs] == 0} {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] ""]
+    if {[llength $loads] == 0} {
         continue
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setLocation $x $y
+    $inst setLocation {*}[pins_median $loads]
     $inst setPlacementStatus PLACED
     incr gates_moved
 }
-puts "clock_trunk: $gates_moved register clock gates placed at the centre of their registers"
+puts "clock_trunk: $gates_moved register clock gates placed at the median of their registers"
 
 # Point at a distance along a line of points
 proc point_along {points distance} {
@@ -206,23 +277,8 @@ proc way_length {points} {
     return $length
 }
 
-# Centre of a list of pins
-proc pins_centre {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [pin_place $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# Build a tap and its trunk
-# The tap buffer stands at the centre of its loads, and the given number of repeaters are spaced evenly
-# along the trunk's way to it. One more repeater stands beside the root, so that the root buffer drives
-# short wires only: eight trunks fanning out from one net took 0.5 ns in their first stage.
-proc build_tap {name loads stages} {
+# Place a tap buffer at the centre of its loads
+proc place_tap {name loads} {
     lassign [pins_centre $loads] x y
 
     # Keep a slice's tap clear of the diodes that are fixed in the rows next to its pins
@@ -238,23 +294,74 @@ proc build_tap {name loads stages} {
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set tap [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
         -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_tap_$name -net_name clock_tap_$name]
-    set way [trunk_way $x $y]
-    set length [way_length $way]
-    set load [get_pins [get_full_name $tap]/A]
-    for {set stage $stages} {$stage >= 0} {incr stage -1} {
-        set along [expr {$stage == 0 ? $::root_clearance * $::dbu : $length * $stage / ($stages + 1.0)}]
-        set point [lmap value [point_along $way $along] {expr {$value / $::dbu}}]
-        set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location $point \
-            -buffer_name clock_trunk_${name}_$stage -net_name clock_trunk_${name}_$stage]
-        set load [get_pins [get_full_name $repeater]/A]
-    }
-    return [[[$::block findInst [get_full_name $tap]] findITerm X] getNet]
+    return [list [get_full_name $tap] $x $y]
 }
 
-# Drive each clock's trunks from one strong buffer
-# The root multiplexer and the clk_smp gate have drives of 2 and 1 and would pass a slow edge to eight
-# and six trunks. The clk_smp gate itself stays on the multiplexer, so that the root buffer drives no
-# more than the eight trunks of clk_core.
+# Insert a repeater in front of the given pins
+proc repeater {name pins point} {
+    set cell [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [lmap value $point {expr {$value / double($::dbu)}}] -buffer_name $name -net_name $name]
+    return [get_pins [get_full_name $cell]/A]
+}
+
+# Build one clock's trunk
+# The trunk runs from the root along the north strip, west and east, with a repeater every
+# trunk_spacing, and each tap branches off at the repeater nearest to the point where its way leaves
+# the strip: straight down in the west and east regions, down the nearest channel inside the row. A
+# branch longer than the spacing gets repeaters of its own. The taps share the strip's wire and
+# repeaters, where a trunk of its own to each tap would lay one wire per tap along the strip, each
+# switching on every edge. Taps nearer the root arrive earlier, and the balance after the tree pads
+# them to the latest. One repeater stands beside the root on each side, so that the root buffer drives
+# short wires only.
+proc build_trunk {clock taps spacing} {
+    lassign $::root_place root_x root_y
+    set step [expr {$spacing * $::dbu}]
+    set attached [dict create]
+    set reach [dict create west 0 east 0]
+    set tap_nets {}
+    dict for {name loads} $taps {
+        lassign [place_tap $name $loads] tap x y
+        set way [trunk_way $x $y]
+        lassign [lindex $way 1] leave_x
+        set side [expr {$leave_x < $root_x ? "west" : "east"}]
+        set index [expr {int(round(abs($leave_x - $root_x) / double($step)))}]
+        dict set reach $side [expr {max([dict get $reach $side], $index)}]
+
+        # Repeaters along the branch, nearest the tap first
+        set branch [lrange $way 1 end]
+        set length [way_length $branch]
+        set count [expr {int(round($length / double($step)))}]
+        set head [get_pins $tap/A]
+        for {set stage $count} {$stage >= 1} {incr stage -1} {
+            set point [point_along $branch [expr {$length * $stage / ($count + 1.0)}]]
+            set head [repeater clock_trunk_${name}_b$stage $head $point]
+        }
+        dict lappend attached "$side $index" $head
+        lappend tap_nets [list $name [[[$::block findInst $tap] findITerm X] getNet] $count]
+    }
+
+    # The strip's repeaters, furthest first; index 0 stands beside the root
+    dict for {side furthest} $reach {
+        set sign [expr {$side eq "west" ? -1 : 1}]
+        set load {}
+        for {set index $furthest} {$index >= 0} {incr index -1} {
+            set pins $load
+            if {[dict exists $attached "$side $index"]} {
+                lappend pins {*}[dict get $attached "$side $index"]
+            }
+            if {[llength $pins] == 0} {
+                continue
+            }
+            set along [expr {$index == 0 ? $::root_clearance * $::dbu : $index * $step}]
+            set load [repeater clock_trunk_${clock}_${side}$index $pins [list [expr {$root_x + $sign * $along}] $root_y]]
+        }
+    }
+    return $tap_nets
+}
+
+# Drive each clock's trunk from one strong buffer
+# The root multiplexer and the clk_smp gate have drives of 2 and 1. The clk_smp gate itself stays on
+# the multiplexer, so that the root buffer drives only clk_core's trunk.
 foreach {name net} [list core $root_net smp $sample_net] {
     set driver [$net getFirstOutput]
     lassign [centre [$driver getInst]] x y
@@ -289,19 +396,9 @@ foreach clock {core smp} {
         }
     }
 
-    # Give every tap the same number of repeaters, set by the longest
-    # The count is rounded to the nearest, not up, so that a trunk a few microns over a multiple of the
-    # spacing does not add a repeater on every branch: 3,502 um gave every clk_smp tap a sixth repeater
-    # and raised the insertion delay by 0.4 ns. The spacing then lies between 0.8 and 1.2 times the
-    # nominal one.
-    set longest 0
-    dict for {name iterms} $taps {
-        set longest [expr {max($longest, [way_length [trunk_way {*}[pins_centre $iterms]]])}]
-    }
-    set stages [expr {max(0, int(round($longest / double($::dbu) / $trunk_spacing)) - 1)}]
-    dict for {name iterms} $taps {
-        set tap_net [build_tap $name $iterms $stages]
-        puts "clock_trunk: tap $name with [llength $iterms] loads behind [expr {$stages + 1}] repeaters"
+    foreach entry [build_trunk $clock $taps $trunk_spacing] {
+        lassign $entry name tap_net branch
+        puts "clock_trunk: tap $name with [llength [dict get $taps $name]] loads, [expr {$branch}] repeaters on its branch"
         if {![string match *u_slice* $name]} {
             lappend tap_nets [$tap_net getName]
         }
