@@ -398,7 +398,7 @@ of the fix showed two more, R-4 and R-5, both fixed.
        starts, because each register is written again, or cleared by the
        free-running clock, before any sum reaches a bank. Every surviving
        control mutant of both levels has the port sequences tried and its
-       reason in Verification (Release 1.2), and the ``realign`` run's
+       reason in the Foothill-XCOR verification plan (Coverage and mutants, Survivors), and the ``realign`` run's
        second window now catches ``phase_step`` stuck at 1 (slice control
        mutants 15 of 20, bench-mut-4 and slice-signoff-15). In the
        sign-off command's RTL build

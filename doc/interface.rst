@@ -191,7 +191,8 @@ specification's limits and are timed in shift mode only.
 For scan shift, hold ``test_mode``, ``scan_en`` and ``rst_n`` high and clock
 ``scan_clk``. The reset synchronizer is bypassed in test mode, so ``rst_n``
 acts directly. Chain c runs through top segments and then through chain c%2
-of slice c/2. The chain lengths are known once the chains are stitched.
+of slice c/2. The Foothill-XCOR integration notes, Scan chains, give the
+chain lengths.
 
 Ports of xcor_slice
 ===================

@@ -91,21 +91,22 @@ Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 Slice
 -----
 
-The plan's first estimate for the slice was about 950 × 2,000 µm. The outline
-at RTL freeze is 960 × 1,999.62 µm, with the core from
-(4.8, 3.78) to (955.2, 1,995.84) µm. The height is 529 rows of 3.78 µm, and one
-row and ten sites are kept free along the edges for the pins. The width is
-set by the power grid (see Power grid below). The four macros
+The slice is 960 × 1,893.78 µm, with the core from (4.8, 3.78) to
+(955.2, 1,890.00) µm. The core is 499 rows of 3.78 µm, and one row and ten
+sites are kept free along the edges for the pins. The width is set by the
+power grid (see Power grid below) and the row count by the utilization (see
+Derivative outline). The four macros
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 × 385.37 µm) form a column along
 the west edge of the core. From north to south the column holds:
 
-#. the bank 0 I macro (R0, pins down),
-#. a logic band of 58 rows (219.2 µm) with bank 0's read-modify-write pipeline,
-#. the bank 0 Q macro (MX, pins up),
-#. the bank 1 I macro (R0, pins down), two rows (7.56 µm) below the bank 0 Q
-   macro,
-#. a second band of 58 rows with bank 1's pipeline,
-#. the bank 1 Q macro (MX, pins up).
+#. the bank 0 I macro (R0, pins down) at y = 1,500.09 µm,
+#. a logic band of 44 rows (166.32 µm) with bank 0's read-modify-write
+   pipeline,
+#. the bank 0 Q macro (MX, pins up) at y = 948.40 µm,
+#. the bank 1 I macro (R0, pins down) at y = 555.47 µm, two rows (7.56 µm)
+   below the bank 0 Q macro,
+#. a second band of 44 rows with bank 1's pipeline,
+#. the bank 1 Q macro (MX, pins up) at y = 3.78 µm.
 
 Each macro's pins face its band, so the read and write buses stay short.
 Macros are placed R0 or MX only and are never rotated by 90 degrees, and each
@@ -126,34 +127,23 @@ The main sizes follow from the macro and the outline.
      - 1.0567 mm²
    * - Macro column height, 4 × 385.37 µm
      - 1,541.5 µm
-   * - Core height, 527 rows of 3.78 µm
-     - 1,992.06 µm
-   * - Two bands, (1,992.06 − 1,541.48 − 7.56) / 2, rounded down to rows
-     - 58 rows, 219.2 µm each
+   * - Core height, 499 rows of 3.78 µm
+     - 1,886.22 µm
+   * - Two bands, (1,886.22 − 1,541.48 − 7.56) / 2, rounded down to rows
+     - 44 rows, 166.32 µm each
    * - East column width, 955.2 − 4.8 − 685.49 µm
      - 264.9 µm
-   * - Slice core, 950.4 × 1,992.06 µm
-     - 1.893 mm²
-   * - Core less macros
-     - 0.837 mm²
+   * - Core less macros, 950.4 × 1,886.22 µm − 1.0567 mm²
+     - 0.736 mm²
 
-The planned size of the slice is about 18,500 cells. At the trial netlist the
-slice measured 18,256 logic cells at ``LAGS`` = 8 (3,519 registers) and 14,335
-at ``LAGS`` = 6, so ``LAGS`` = 8 stays. The flow's first synthesis run
-(slice-synth-1) counted 18,980 cells, 18,185 of them logic cells without
-buffers and ties, with 320,094 µm² of standard-cell area. These are trial
-figures.
+The slice is planned at about 18,500 cells, and ``LAGS`` = 8 fits it. The
+trial netlist measured 18,256 logic cells at ``LAGS`` = 8 (3,519 registers)
+and 14,335 at ``LAGS`` = 6.
 
 Utilization is the placed standard-cell area (scan flops, clock gates and
 buffers included, fill and decap excluded) over the core area less the
-macros. On the trial outline it measured 41.5% after placement
-(slice-place-1) and 48.2% with scan inserted (slice-scan-1). The freeze aims
-at 52%. Outlines of 523 to 529 rows gave 50.4% to 53.5% (slice-route-3 to
-slice-route-9), since the area after repair moves by up to 3% between
-outlines. The 527-row outline gives 52.3% (slice-route-9, ``make
-utilization-slice``), the nearest to 52%, and meets timing, so it is the
-outline at RTL freeze. ``make utilization-slice`` holds the routed slice to
-52% within half a point, about one row's worth of core.
+macros. The target is 52%, and ``make utilization-slice`` holds the routed
+slice to it within half a point, about one row's worth of core.
 
 The slice's ``beam_``, ``seq_``, ``cfg_`` and ``smp_phase`` pins are on its
 north edge, and its ``rd_`` pins on its south edge. The clock, reset and test
@@ -166,18 +156,19 @@ to 950 µm), so that no pin wire crosses a macro. The north edge carries about
 Top
 ---
 
-The plan's first estimate for the top was about 4,400 × 2,200 µm. The outline
-at RTL freeze is 4,400 × 2,199.62 µm (2:1, 9.68 mm²). The four slices stand R0 in a
-row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, so each slice and one
-plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
+The top is 4,400 × 2,093.78 µm (2.10:1, 9.21 mm²). The four slices stand R0
+in a row at x = 320 + 1,000 k µm (k = 0 to 3) and y = 100 µm, so each slice
+and one plain 40 µm channel span 1,000 µm, ten strap pitches. The arithmetic:
 
 * width: 320 µm west region + 4 × 960 µm + 3 × 40 µm + 120 µm east region =
   4,400 µm,
-* height: 1,999.62 µm of slice + a 100 µm strip north + a 100 µm strip south =
-  2,199.62 µm.
+* height: 1,893.78 µm of slice + a 100 µm strip north + a 100 µm strip south =
+  2,093.78 µm.
 
-The layout reads the slice's size from its abstract, so the top outline
-follows the slice's from the same widths.
+The width is fixed by the 1,000 µm slice pitch, so only the height follows
+the slice. The layout derives the top's outline, the slices' places, the
+grid over them and the IR feed points from the slice's abstract, so only the
+slice's row count is set by hand.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +192,9 @@ follows the slice's from the same widths.
        south half of the east edge.
 
 The strips are kept for wires by soft placement blockages across the row of
-slices. Left open, they filled with beamformer and register logic, and global
-routing found 13,169 gcell edges over capacity (top-place-1). Repair can still
-put repeaters and bus buffers in them. The strips are sized by their
+slices, because beamformer and register logic would otherwise fill them
+(13,169 gcell edges over capacity at global route, top-place-1). Repair can
+still put repeaters and bus buffers in them. The strips are sized by their
 horizontal tracks. Metal3 and Metal5 run horizontally at a 0.42 µm pitch, so a
 100 µm strip offers about 238 tracks on each layer, 476 in all. The north
 strip carries the 96-bit beam bus, four 24-bit pair maps, the 9 ``seq_`` bits,
@@ -211,25 +202,20 @@ strip carries the 96-bit beam bus, four 24-bit pair maps, the 9 ``seq_`` bits,
 south strip carries four 64-bit ``rd_data`` buses and the 12 request bits,
 about 270 wires (57%).
 
-The specification planned about 15,000 cells for the top's own logic. At the
-trial netlist the top measured 20,664 logic cells (2,967 registers). The
-excess comes from the 420 bits of staging and 420 bits of active
-configuration, the framer's FIFO and the 32 beamformer multipliers. The
-planned size of the top is therefore about 21,000 cells from now on. The
-specification's limits keep a ceiling of 30,000 cells for the top. The flow's
-first synthesis run (top-synth-1) counted 21,811 cells, 20,814 of them logic
-cells without buffers and ties.
+The top is planned at about 21,000 cells of its own, above the 15,000 first
+planned, because of the 420 bits of staging and 420 bits of active
+configuration, the framer's FIFO and the 32 beamformer multipliers. The trial
+netlist measured 20,664 logic cells (2,967 registers). The specification's
+limits keep a ceiling of 30,000 cells for the top.
 
 Derivative outline
 ------------------
 
-Release 1.1's register clock gates removed about 2,400 hold multiplexers, and
-the routed slice's standard cells fell from 437,196 to 382,477 µm². On the
-527-row outline that is 45.7% of the core less the macros. Release 1.3 keeps
-the RTL, the constraints, the pins and the pin order, and takes rows out of
-the two logic bands to return to 52%. The slice stays 960 µm wide, so that it
-and one 40 µm channel still span ten strap pitches of the top, and the macro
-column (1,541.48 µm and the 7.56 µm between the middle pair) stays as it is.
+The slice's row count is the one whose routed standard cells come nearest
+52% of the core less the macros. The slice is 960 µm wide, so that it and one
+40 µm channel span ten strap pitches of the top, and the macro column
+(1,541.48 µm and the 7.56 µm between the middle pair) is fixed, so the row
+count sets only the height of the two logic bands.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +227,26 @@ column (1,541.48 µm and the 7.56 µm between the middle pair) stays as it is.
      - 3,593 µm², about 0.5 points of utilization
    * - Rows for 52% at 1.2's 382,477 µm², (382,477 / 0.52 + 1,056,669) / 3,593
      - 499 rows
-   * - Core height, 499 rows
-     - 1,886.22 µm
-   * - Two bands, (1,886.22 − 1,541.48 − 7.56) / 2, rounded down to rows
-     - 44 rows, 166.32 µm each
    * - Slice outline, 501 rows high
      - 960 × 1,893.78 µm
-   * - Core less macros, 950.4 × 1,886.22 µm − 1.0567 mm²
-     - 0.736 mm²
-   * - Top outline, 1,893.78 + 2 × 100 µm high
-     - 4,400 × 2,093.78 µm (2.10:1, 9.21 mm²)
 
-The macros stand at y = 3.78 (bank 1 Q), 555.47 (bank 1 I), 948.40 (bank 0 Q)
-and 1,500.09 µm (bank 0 I), each band losing 14 of its 58 rows, a quarter of
-its area. The cells that the tree and the repairs add move between outlines,
-so the row count was chosen on the routed slice. Of 498, 499 and 500 rows
-(slice-trial-1), 499 rows is the only one within half a point of 52% after
-routing (51.9%, against 52.8% for 498 rows), and it has no overflow and
-meets timing. Placement reads it about three points lower (48.8%), before
-the tree and the repairs.
+The cells that the tree and the repairs add move the area by up to 3% between
+outlines, so the row count is chosen on the routed slice. Of 498, 499 and 500
+rows (slice-trial-1), 499 rows is the only one within half a point of 52%
+after routing (51.9%, against 52.8% for 498 rows), and it has no overflow and
+meets timing. Placement reads it about three points lower (48.8%), before the
+tree and the repairs.
 
-Every pin keeps its edge and order. The slice's south pins stay where they
-are, and its north pins keep their x positions on the new north edge. The
-top's north pins keep their x positions too. Its west and east pins are
-spread over the shorter edges in proportion, on the Metal3 tracks, at least
-0.84 µm apart: the ``smp_`` pins from y = 1,016.82 to 2,044.98 µm, and the
-``frm_`` and ``beam_`` pins from 35.70 to 1,275.54 µm, the beam stream still
-above the middle of the slice row. The layout derives the top's outline, the
-slices' places, the grid over them and the IR feed points from the slice's
-abstract, so only the row count is set by hand.
+The outlines of RTL freeze, 960 × 1,999.62 µm for the slice (527 core rows)
+and 4,400 × 2,199.62 µm for the top, are the die-area ceilings of the
+specification's limits, and the outlines above stay below them. Every pin has
+the edge and order that it has on those outlines. The slice's south pins keep
+their places, and its north pins their x positions on the north edge. The
+top's north pins keep their x positions too. Its west and east pins are spread
+over the shorter edges in proportion, on the Metal3 tracks, at least 0.84 µm
+apart: the ``smp_`` pins from y = 1,016.82 to 2,044.98 µm, and the ``frm_``
+and ``beam_`` pins from 35.70 to 1,275.54 µm, the beam stream above the middle
+of the slice row.
 
 Spare cells
 -----------
@@ -282,11 +259,9 @@ left open. The groups are placed after global placement, in proportion to
 each region's free row area and at least one to a region, so a fix anywhere
 finds a group within a few hundred micrometres.
 
-Spares count in the slice's utilization, so their number follows from what
-the reset tree leaves. The tree replaced the 1,189 buffers that timing
-repair had strung on ``rst_n`` (16,259 µm² in release 1.3) with 516
-(8,700 µm²), and the routed slice fell from 51.9% to about 51.1%. The
-sizes below set the count.
+Spares count in the slice's utilization, so their number follows from the
+room that the slice leaves. With its reset tree (516 buffers, 8,700 µm²) and
+no spares the routed slice reads about 51.1%. The sizes below set the count.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +286,7 @@ Twenty groups keep the slice nearest the middle of the band that the
 repairs' spread allows. The repairs move the routed area by up to
 3,000 µm² between placements of the same netlist (a trial with 24 groups
 read 52.0%, 0.4 points above 20 groups for 0.09 points of spares), so the
-count is judged on the routed slice, as the row count was. The 499-row
+count is judged on the routed slice, as the row count is. The 499-row
 slice reads 51.6% with them (slice-route-15).
 
 Clocks
@@ -480,9 +455,9 @@ that has only a few flops, stays on its clock.
 The beamformer's multiply-accumulators load on almost every edge, so their
 gates save little clock power. They remove the feedback multiplexers at the
 end of the multiplier paths instead. The ``clk_smp`` registers (framer,
-sequencer) stay ungated: they load at a quarter of the core rate, and a second
-gate level behind the ``clk_smp`` divider made ``clk_smp`` later than
-``clk_core`` at the pulse-sync capture.
+sequencer) stay ungated, because they load at a quarter of the core rate and
+a second gate level behind the ``clk_smp`` divider would make ``clk_smp``
+later than ``clk_core`` at the pulse-sync capture.
 
 The tree builder balances the branches behind the gates against the rest of
 each clock. The gate's enable must meet the gate's own clock, which arrives
@@ -573,12 +548,12 @@ phase after reset and after every strobe, from all four start phases.
 Resets
 ======
 
-``rst_n`` asserts asynchronously everywhere. It is released through a
-two-flop synchronizer on ``clk_core``. The synchronized reset drives only a
-second stage beside each unit of the top and each slice, which keeps every
-reset tree local (one tree across the die missed recovery by up to 2 ns), and
-every flop leaves reset at the same edge. In test mode the synchronizer is bypassed. There is one reset for all
-three clock domains, so no domain is reset alone.
+``rst_n`` asserts asynchronously everywhere. It is released through a two-flop
+synchronizer on ``clk_core``. The synchronized reset drives only a second
+stage beside each unit of the top and each slice, which keeps every reset tree
+local, and every flop leaves reset at the same edge. A single tree across the
+die misses recovery by up to 2 ns. In test mode the synchronizer is bypassed.
+There is one reset for all three clock domains, so no domain is reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -1008,12 +983,12 @@ Other margins
    * - ``reg_rdata`` ahead of ``reg_ack`` (four core cycles)
      - 22.856 − 20 = 2.86 ns
 
-A single register driving the east pins and all four slices missed the
-slice's capture by 0.99 ns (top-signoff-1), because the wire to the slices
-spans 3.7 mm and the capture comes one core cycle after the sample edge. The
-register is therefore copied once for each slice, and the layout places each
-copy just outside its slice's north edge beside the pins it drives, so the
-long wires run between ``clk_smp`` registers. The north strip is a soft
+The beam register is copied once for each slice, because the wire to the
+slices spans 3.7 mm and the slice captures one core cycle after the sample
+edge. A single register driving the east pins and all four slices misses that
+capture by 0.99 ns (top-signoff-1). The layout places each copy just outside
+its slice's north edge beside the pins it drives, so the long wires run
+between ``clk_smp`` registers. The north strip is a soft
 blockage, in which the detailed placer puts only buffers, so the floorplan
 leaves a pocket 50 µm deep over each slice's beam pins for its copy
 (top-route-10). The east copy stands beside the east pins.
@@ -1101,7 +1076,7 @@ follows from the slice step:
 
 * slice step = slice width + channel = 960 + 40 = 1,000 µm,
 * the pitch must divide the step, and 1,000 µm / 10 = 100 µm,
-* ten VDD and ten VSS straps cross each slice, and the routed slice showed a
+* ten VDD and ten VSS straps cross each slice, and the routed slice reads a
   static drop of 1.68 mV (0.14%) on that grid (slice-route-1), well inside
   its share of 18 mV.
 
@@ -1140,17 +1115,8 @@ Status
 ======
 
 RTL freeze is declared. Later RTL changes need a reason from a report, a
-review or a failing test. The slice is 960 × 1,999.62 µm (52.3% utilization)
-and the top 4,400 × 2,199.62 µm. Both levels are scan-stitched, given their
-clock trees, routed, taken through a timing ECO on sign-off's corner
-parasitics and streamed to GDS (slice-route-10, top-route-19). The slice
-passes every check of the sign-off (slice-signoff-6). On the top's final layout every check that finished passes (top-signoff-8,
-26 checks, timing among them), LVS and the level checks pass on it
-(top-lvs-1), and its DRC did not finish in the session. Flat
-timing passes every functional path at both corners and keeps ``clk_core``
-and ``clk_acc`` within the skew limit, and it leaves two items open: skew
-within ``clk_smp`` (1.228 ns) and a shift-mode output hold at
-``beam_data[38]`` (-0.070 ns), as the sign-off's pending list records. Figures that name a run were measured in it, and the others are
-derivations from the kit's data and the specification's limits, or the
+review or a failing test. The Foothill-XCOR release history gives each
+release with its sign-off figures. Figures that name a run were measured in it, and the others
+are derivations from the kit's data and the specification's limits, or the
 plan's estimates. Figures that rest on the slice's abstract and timing views
 at the top are estimates.

@@ -277,6 +277,19 @@ the slice (bench-run-4, by the sign-off command's count, with other jobs on
 the machine), of which the ``late`` run takes 1.1 to 1.8 s. Each integration
 with its readout takes about 11,000 sample periods.
 
+The sign-off command takes twelve entries in a bench list, so the
+``release`` sequence runs inside the ``reset`` run, after the reset
+sequence. It also runs alone as ``+test=release``, which ``make
+assertion-cases`` uses.
+
+The ``late`` run fails on two damaged copies outside the repository, a
+sequencer that lets a window's end win over a mismatch on the same edge
+(bench-late-3) and a model that keeps the integration at three periods
+(bench-late-4). Both fail at the first strobe three periods after a last
+sample, on ``STATUS`` and, for the sequencer, on a frame that no integration
+owns (run record bench-late-2). The ``commit``, ``restart`` and
+``testmode`` runs fail on release 1.4's RTL (bench-release15-1).
+
 Figures
 =======
 
@@ -315,198 +328,10 @@ Coverage and mutants are measured by the sign-off command at each level:
    signoff run signoff/xcor_slice.toml --only mutants
 
 The slice is measured where it stands, through the top's testbench, with
-the runs that its own design file lists. The slice's figures below were
-measured on the RTL as it stood before the register read was pipelined over
-three cycles, and before the bench checked the exact acknowledge count. The
-top's figures were measured with all twelve runs on the RTL at freeze. The two
-unused state codes of the register port and of the sequencer's window are
-excluded from the top's coverage, because no input sequence reaches them. The
-test-mode arm of the reset synchronizer is reached by the ``testmode`` run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 21 21
-
-   * - Level
-     - Run
-     - Lines
-     - Branches
-     - Mutants, all
-     - Mutants, control
-   * - ``xcor_top``
-     - bench-cov-2, bench-mut-2
-     - 100% (714)
-     - 100% (300)
-     - 28 of 30
-     - 17 of 20
-   * - ``xcor_slice``
-     - bench-cov-1, bench-mut-1
-     - 100% (210)
-     - 100% (72)
-     - 28 of 30
-     - 16 of 20
-
-The bars are 90% of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic.
-
-The ``realign`` run catches four mutants that act only while the count is
-held. An inverted bit of the gate buffer's held sums (drawn in slices 1 and
-3) also feeds the register's own hold path, so it toggles in every core cycle
-and reads right at each drain step as long as the number of core cycles since
-the copy stays the same. A hold of three core cycles between the copy and a
-drain step shows it. The drain's ``drain_valid`` loading off the drain step
-instead of on it shows only when a hold follows the last drain step of a gate,
-and a beam product register that loads in held cycles shows only in the beams
-formed across a hold.
-
-The top's draw leaves five survivors, and none of them changes a port in
-functional mode:
-
-* ``xcor_ingest``: ``sample_data`` without reset, and the ingest's second
-  reset stage stuck high, which leaves the whole ingest register without
-  reset. ``clk_smp`` runs at the core rate while the first reset stage holds,
-  so the register loads ``smp_data``, and ``smp_valid`` gated by the cleared
-  ``aligned``, at every core edge in reset. The set is therefore invalid from
-  the first core edge of a reset until the first alignment, and the
-  beamformer gives zero beams for an invalid set whatever its data.
-* ``xcor_reset_sync``: the sequencer's second reset stage without reset. Its
-  first stage clears at once, so the second follows at the first core edge
-  after ``rst_n`` falls, while every other unit is held in reset. No port is
-  driven by the sequencer, and its release edge is unchanged.
-* ``xcor_sequencer``: bit 0 of the next ``seq_gate`` inverted, except on a
-  restart or an abandoned integration. The bit then toggles in every sample
-  period and is right again on the 16th sample of every gate. The slice takes
-  the gate index only with ``seq_gate_end``, and the window end compares it
-  only on that sample.
-* ``xcor_acc_bank``: the write address loads when ``reading`` is low instead
-  of high, which is at the read edge instead of the edge after it. A bank
-  never reads on two consecutive ``clk_acc`` edges, because the readout reads
-  on the edges that end phase 1 and the drain on those that end phase 3, and
-  a readout never overlaps a drain. The address holds across both edges, so
-  the same word is written.
-
-The slice's draw leaves six survivors. They are redundant by the timing of
-the slice's requests, which hold for a whole sample period while the banks
-and the drain sample them on fewer edges:
-
-* ``xcor_sram_2p``: one macro's clock inverted.
-* ``xcor_gate_buffer``: the drain sums load when not draining (``drain_valid``
-  stays low), and ``held_first`` loads outside a copy (it changes only between
-  windows).
-* ``xcor_lag_mac`` and ``xcor_lag_array``: ``ring_q`` and ``operand_valid``
-  without reset, and the lag 0 ring loading on an invalid product. Each is
-  written again before the first gate sum that reaches a bank.
-
-The register port's ``access_write`` without reset is proved equivalent when
-the analysis finishes in time, because every access loads it before the
-write strobe and the read data use it. Under machine load the analysis can
-time out, and the figure then reads 27 of 30.
-
-Release 1.1
------------
-
-Release 1.1 puts register groups behind clock gates and drops their feedback
-multiplexers, so the mutants are drawn from new logic. The bench is the one
-of release 1.0, unchanged. Both levels pass the bars again in signoff-time-3
-(slice-signoff-10, top-signoff-12), on the 1.1 candidate at e3d0f35:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 21 21
-
-   * - Level
-     - Run
-     - Lines
-     - Branches
-     - Mutants, all
-     - Mutants, control
-   * - ``xcor_top``
-     - top-signoff-12
-     - 100% (708)
-     - 99.6% (273 of 274)
-     - 26 of 30
-     - 16 of 20
-   * - ``xcor_slice``
-     - slice-signoff-10
-     - 100% (209)
-     - 100% (61)
-     - 26 of 30
-     - 14 of 20
-
-The top's one uncovered branch is the mismatch count held at its maximum in
-the clock generator, which now stands alone behind the count's clock gate.
-The bench never counts 65,535 mismatches, and the bar is met without a new
-exclusion. The slice's control mutants stand on the
-bar of 14 of 20. Its survivors are
-these, and none of them changes a port in functional mode:
-
-* Registers without their reset (``history_b``, ``history_sample``,
-  ``ring_i``, ``operand_valid``, ``product_valid``). Every bench run starts
-  from the reset values, and each register is written again before the first
-  gate sum that reaches a bank.
-* ``xcor_lag_array``: ``history_gate_end`` stuck at 1 in the load condition
-  of ``copy_gate`` and ``copy_first``. They then load at every pair 3 issue,
-  but the last load before a copy is always the one at the gate's end, so the
-  copy takes the right values.
-* ``xcor_lag_array``: ``phase_step`` stuck at 1 in ``issue``. It differs only
-  while alignment holds the phase count, and no sample is in a gate then,
-  because an aligning pulse is never integrated.
-* ``xcor_gate_buffer``: the drain sums loading when not draining, and
-  ``xcor_sram_2p``: one macro's clock inverted, as in release 1.0.
-
-The top's draw adds one survivor to those of release 1.0: the register
-port's ``access_load`` stuck at 1, which reloads the access registers from
-the pins at every core edge. The interface specification holds the
-register pins for the whole handshake, and the registers are used only in
-the execute cycle and when the read data are taken, so they hold the same
-values then.
-
-Release 1.2
------------
-
-Release 1.2 starts part of the bench from unknown register values (R12). The
-RTL and the draw are those of release 1.1. Five entries of each level's list
-add a start state:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Level
-     - Random start (``+verilator+rand+reset+2``)
-     - All ones (``+verilator+rand+reset+1``)
-   * - ``xcor_top``
-     - ``reset`` (seed 2), ``restart`` (seed 3), ``cases`` (seed 4),
-       ``release`` (seed 5)
-     - ``registers``
-   * - ``xcor_slice``
-     - ``reset`` (seed 6), ``cases`` (seed 7), ``backpressure`` (seed 8),
-       ``realign`` (seed 9)
-     - ``restart``
-
-The other runs start from zeros. Note that the mutant check has always run
-every entry a second time from all ones, so the survivors of release 1.1
-had already been tried from that state.
-
-A copy of the bench built with the sign-off command's options showed which
-values a start state reaches. Every register of the RTL starts random, except
-those that Verilator (5.046) holds in the temporary of their module's output
-port. Those start at zero whatever the plusargs: ``history_b`` of the beam
-history, the banks' ``word_i`` and ``word_q``, and the beamformer's sums
-(``sum_i`` and ``sum_q``). Each SRAM model starts with one random word, the
-same at every address, and a different word in each macro. The bench cannot
-reach inside the design to change either. The mutant check simulates a
-netlist of the design, in which those registers start from the same random
-values or ones as every other. The reset run fills the memories with real
-sums through the ports before its integration over the stale accumulators.
-
-All 24 runs pass (bench-run-3). Every run also passes from ten further
-random starts (seeds 2 to 11) and from all ones on the sign-off command's own
-build of bench-run-3, 132 runs in bench-start-1. The random starts found no
-fault in the design or the bench. Coverage is that of release 1.1 at both
-levels (bench-cov-3).
-
-The mutant figures before and after release 1.2's bench:
+the runs that its own design file lists. The two unused state codes of the
+register port and of the sequencer's window are excluded from the top's
+coverage, because no input sequence reaches them. The test-mode arm of the
+reset synchronizer is reached by the ``testmode`` run.
 
 .. list-table::
    :header-rows: 1
@@ -514,39 +339,58 @@ The mutant figures before and after release 1.2's bench:
 
    * - Level
      - Runs
-     - All, before
-     - Control, before
-     - All, after
-     - Control, after
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
    * - ``xcor_top``
-     - bench-mut-3, bench-mut-4
-     - 26 of 30
-     - 16 of 20
+     - bench-cov-4, bench-mut-5
+     - 100% (708)
+     - 99.6% (273 of 274)
      - 26 of 30
      - 16 of 20
    * - ``xcor_slice``
-     - bench-mut-3, bench-mut-4
-     - 26 of 30
-     - 14 of 20
+     - bench-cov-4, bench-mut-5
+     - 100% (209)
+     - 100% (61)
      - 26 of 30
      - 15 of 20
 
-The second window of the ``realign`` run catches ``phase_step`` stuck at 1 in
-``issue`` (``xcor_lag_array``). A strobe four sample periods after the last
-sample of the window is taken in the drain wait, and it holds phase 0 for one
-core cycle while that sample's pairs 2 and 3 are still to be added. The
-mutant issues pair 2 again in the held cycle, and every pair of gate 63 then
-reads wrong. The strobe is taken after the window has ended, so only the
-clocks are realigned, while the last sample is still in the history. The
-holds of the first window come after that sample has left the history.
+The bars are 90% of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. The top's one uncovered branch is the
+mismatch count held at its maximum in the clock generator, which stands
+alone behind the count's clock gate. The bench never counts 65,535
+mismatches, and the bar is met without an exclusion for it.
 
-No sequence at the ports shows the other survivors. The sequences tried are
-the random and all-ones starts above, resets in mid-window, mid-drain and
-mid-readout with a request held through them (``reset``), releases at each
-of the four phases (``phase``) and one core cycle before a sample edge
-(``release``), and alignment holds of one, two and three core cycles in
-phases 0 and 2, in a window, in the drain and in the readout (``phase``,
-``cases``, ``realign``). The reasons are these:
+The ``realign`` run catches mutants that act only while the count is held.
+An inverted bit of the gate buffer's held sums (drawn in slices 1 and 3)
+also feeds the register's own hold path, so it toggles in every core cycle
+and reads right at each drain step as long as the number of core cycles
+since the copy stays the same. A hold of three core cycles between the copy
+and a drain step shows it. The drain's ``drain_valid`` loading off the drain
+step instead of on it shows only when a hold follows the last drain step of
+a gate, and a beam product register that loads in held cycles shows only in
+the beams formed across a hold. The run's second window catches
+``phase_step`` stuck at 1 in ``issue`` (``xcor_lag_array``). A strobe four
+sample periods after the last sample of the window is taken in the drain
+wait, and it holds phase 0 for one core cycle while that sample's pairs 2
+and 3 are still to be added. The mutant issues pair 2 again in the held
+cycle, and every pair of gate 63 then reads wrong. The strobe is taken after
+the window has ended, so only the clocks are realigned, while the last
+sample is still in the history. The holds of the first window come after
+that sample has left the history.
+
+Survivors
+---------
+
+No survivor changes a port in functional mode, and no sequence at the ports
+shows one. The sequences tried are the random and all-ones starts (see
+Random start states), resets in mid-window, mid-drain and mid-readout with a
+request held through them (``reset``), releases at each of the four phases
+(``phase``) and one core cycle before a sample edge (``release``), and
+alignment holds of one, two and three core cycles in phases 0 and 2, in a
+window, in the drain and in the readout (``phase``, ``cases``,
+``realign``). The reasons are these:
 
 * ``operand_valid`` and ``product_valid`` without reset (slice). Both are
   clocked by the free-running core clock and load ``issue`` and
@@ -562,9 +406,10 @@ phases 0 and 2, in a window, in the drain and in the readout (``phase``,
   ring that reset cleared. ``ring_i`` is loaded afresh by the first sample of
   every gate, before any sum leaves it.
 * ``history_gate_end`` stuck at 1 in the load of ``copy_gate`` and
-  ``copy_first`` (slice). The held registers take them three core cycles
-  after the gate's last pair 3 issue, and the next pair 3 issue comes at
-  least four core cycles later, because a hold only lengthens phase 0 or 2.
+  ``copy_first`` (slice). They then load at every pair 3 issue. The held
+  registers take them three core cycles after the gate's last pair 3 issue,
+  and the next pair 3 issue comes at least four core cycles later, because a
+  hold only lengthens phase 0 or 2.
 * ``draining`` stuck at 1 in the load of the drain sums (slice) and of
   ``drain_first`` (top). The drain registers then also load at the drain
   steps outside a drain, while ``drain_valid`` stays low, so no bank reads.
@@ -576,78 +421,37 @@ phases 0 and 2, in a window, in the drain and in the readout (``phase``,
   ``reg_wdata`` from the rise of ``reg_req`` until you see ``reg_ack`` high
   (C0 + 11), and the registers are used only up to C0 + 7. The bench changes
   all three to random values right after every acknowledge.
-* The ingest's ``sample_data`` without reset and its second reset stage
-  stuck high, the sequencer's second reset stage without reset, bit 0 of
-  ``seq_gate``, and the bank write address loading at the read edge (top).
-  The reasons of release 1.0 above hold from a random start too. The
-  sequencer's second stage is low from the first core edge after ``rst_n``
-  falls, because the first synchronizer holds its input low until two core
-  edges after ``rst_n`` rises.
-* One macro's clock inverted (slice, all modules), as in release 1.0.
+* ``xcor_ingest``: ``sample_data`` without reset, and the ingest's second
+  reset stage stuck high, which leaves the whole ingest register without
+  reset. ``clk_smp`` runs at the core rate while the first reset stage holds,
+  so the register loads ``smp_data``, and ``smp_valid`` gated by the cleared
+  ``aligned``, at every core edge in reset. The set is therefore invalid from
+  the first core edge of a reset until the first alignment, and the
+  beamformer gives zero beams for an invalid set whatever its data.
+* ``xcor_reset_sync``: the sequencer's second reset stage without reset. The
+  first synchronizer holds its input low until two core edges after
+  ``rst_n`` rises, so the second stage is low from the first core edge after
+  ``rst_n`` falls, while every other unit is held in reset. No port is
+  driven by the sequencer, and its release edge is unchanged.
+* ``xcor_sequencer``: bit 0 of the next ``seq_gate`` inverted, except on a
+  restart or an abandoned integration. The bit then toggles in every sample
+  period and is right again on the 16th sample of every gate. The slice takes
+  the gate index only with ``seq_gate_end``, and the window end compares it
+  only on that sample.
+* ``xcor_acc_bank``: the write address loads when ``reading`` is low instead
+  of high, which is at the read edge instead of the edge after it. A bank
+  never reads on two consecutive ``clk_acc`` edges, because the readout reads
+  on the edges that end phase 1 and the drain on those that end phase 3, and
+  a readout never overlaps a drain. The address holds across both edges, so
+  the same word is written.
+* ``xcor_sram_2p``: one macro's clock inverted (slice, all modules). The
+  slice's requests hold for a whole sample period, while the banks sample
+  them on fewer edges.
 
-Release 1.4
------------
-
-Release 1.4 adds the ``late`` run (Pulse sync outcomes, mismatch after the
-last sample) and keeps the RTL of release 1.3. The sign-off command takes
-twelve entries in a bench list, so the ``release`` sequence now runs inside
-the ``reset`` run, after the reset sequence, and ``late`` takes the release
-run's entry and start state: random with seed 5 at the top, zeros at the
-slice. Each level still has five entries that start from random values or
-all ones. The ``release`` sequence also runs alone as ``+test=release``,
-which ``make assertion-cases`` uses.
-
-The ``late`` run was seen to fail on two damaged copies outside the
-repository, a sequencer that lets a window's end win over a mismatch on the
-same edge (bench-late-3) and a model that keeps the integration at three
-periods (bench-late-4). Both fail at the first strobe three periods after a
-last sample, on ``STATUS`` and, for the sequencer, on a frame that no
-integration owns (run record bench-late-2).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 16 16 16 16
-
-   * - Level
-     - Runs
-     - Lines
-     - Branches
-     - Mutants, all
-     - Mutants, control
-   * - ``xcor_top``
-     - bench-cov-4, bench-mut-5
-     - 100% (708)
-     - 99.6% (273 of 274)
-     - 26 of 30
-     - 16 of 20
-   * - ``xcor_slice``
-     - bench-cov-4, bench-mut-5
-     - 100% (209)
-     - 100% (61)
-     - 26 of 30
-     - 15 of 20
-
-These are the figures of release 1.3 (bench-cov-3, bench-mut-4), with the
-same survivors, which the reasons above cover. ``make
-assertions`` passes all 24 runs of the new list (assertions-1), and ``make
-assertion-cases`` still trips its three assertions (assertion-cases-1).
-
-Resolved failures
-=================
-
-After the register read was pipelined over three cycles, every listed run
-failed once per access because ``reg_ack`` rose at C0 + 11 against the
-C0 + 10 of the interface specification (bench-run-1). The extra cycle is
-needed for timing, so the specification's Handshake table now gives C0 + 7
-for ``reg_rdata`` and C0 + 11 for ``reg_ack``, and the bench checks those.
-
-The ``release`` run found two more faults. A strobe that rose in the first
-core cycle after release was compared with a reset value and ignored, so the
-clocks stayed unaligned. The capture flop now keeps sampling in reset. A
-request that rises in the core cycle before release was acknowledged, while
-the run expected it to be ignored. The synchronizer shows ``reg_req`` one
-core edge late, so the specification now leaves that one cycle free, and the
-run no longer raises a request there. All eleven runs pass (bench-run-2).
+The register port's ``access_write`` without reset is proved equivalent when
+the analysis finishes in time, because every access loads it before the
+write strobe and the read data use it. Under machine load the analysis can
+time out, and the mutant then counts as a survivor.
 
 Assertions
 ==========
@@ -689,30 +493,60 @@ on each: a clock generator that passes a ``clk_smp`` edge right after
 release trips ``smp_after_release``, a register port that leaves reset with
 access data 1 trips ``register_file_quiet``, and one that leaves reset about
 to take read data trips ``register_read_late``. All three trip their
-assertion, and all 24 runs pass on the RTL.
+assertion (assertion-cases-1), and all 24 runs pass on the RTL
+(assertions-1).
 
 Random start states
 ===================
 
+Five entries of each level's bench list start the RTL from unknown register
+values (R12), and the other runs start from zeros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Random start (``+verilator+rand+reset+2``)
+     - All ones (``+verilator+rand+reset+1``)
+   * - ``xcor_top``
+     - ``reset`` (seed 2), ``restart`` (seed 3), ``cases`` (seed 4),
+       ``late`` (seed 5)
+     - ``registers``
+   * - ``xcor_slice``
+     - ``reset`` (seed 6), ``cases`` (seed 7), ``backpressure`` (seed 8),
+       ``realign`` (seed 9)
+     - ``restart``
+
+The mutant check runs every entry a second time from all ones. With the
+sign-off command's build options every register of the RTL starts random,
+except those that Verilator (5.046) holds in the temporary of their module's
+output port. Those start at zero whatever the plusargs: ``history_b`` of the
+beam history, the banks' ``word_i`` and ``word_q``, and the beamformer's sums
+(``sum_i`` and ``sum_q``). Each SRAM model starts with one random word, the
+same at every address, and a different word in each macro. The bench cannot
+reach inside the design to change either. The mutant check simulates a
+netlist of the design, in which those registers start from the same random
+values or ones as every other. The reset run fills the memories with real
+sums through the ports before its integration over the stale accumulators.
+Every run also passes from ten further random starts (seeds 2 to 11) and
+from all ones (132 runs in bench-start-1, on a list that gives ``release``
+its own entry in place of ``late``).
+
 The gate-level runs of the sign-off start from three random states and from
-all ones. From one random start the beams of the first seven sample sets
-after alignment came out saturated (slice-signoff-2, top-signoff-1). A unit
-reset that powered up low never fell in the simulator, and ``clk_smp`` and
-the active configuration's clock were stopped in reset, so those flops kept
-their power-up values. ``clk_smp`` now runs while the first reset stage
-holds, and the active set's clock gate is open in reset. All eleven runs then
-passed on the RTL from all ones, from zeros and from eleven random starts
-(143 runs), and the gate-level runs pass at the slice's sign-off
-(slice-signoff-3). The bench also no longer judges ``frm_valid`` before
-``rst_n`` has been low. The slice's ``clk_acc`` flops (the banks'
-read and write flags and their registers) are still cleared by their reset
-level alone, since ``clk_acc`` does not run in reset. From a random start a
-simulation can therefore leave one bank write pending at the first ``clk_acc``
-edge after release. It writes a word that the first pulse of every
-integration overwrites, and no run has shown an error from it, but no run
-checks that write either. Since release 1.2, five runs of each level also
-start the RTL from random values or all ones (Release 1.2, under Coverage and
-mutants).
+all ones. In simulation a unit's reset that starts low never falls, so the
+flops behind it are cleared only by clock edges in reset. ``clk_smp``
+therefore runs while the first reset stage holds, and the active set's clock
+gate is open in reset. On an RTL whose ``clk_smp`` and active-set clock stop
+in reset, a random start leaves the beams of the first seven sample sets
+after alignment saturated (slice-signoff-2, top-signoff-1).
+
+The slice's ``clk_acc`` flops (the banks' read and write flags and their
+registers) are cleared by their reset level alone, since ``clk_acc`` does
+not run in reset. From a random start a simulation can therefore leave one
+bank write pending at the first ``clk_acc`` edge after release. It writes a
+word that the first pulse of every integration overwrites, and no run has
+shown an error from it, but no run checks that write either.
 
 Scan shift
 ==========
