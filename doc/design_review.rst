@@ -528,7 +528,7 @@ three findings.
        release 1.2 (abstracts-5); ``make feed-points``; signoff-time-10
 
 Review of the reset tree, clock margin and spare cells
-=====================================================
+======================================================
 
 Release 1.4 builds the reset nets as planned trees, gives the top's clock a
 trunk with balanced taps, and adds spare cells at both levels, on 1.3's
@@ -699,6 +699,35 @@ release 1.5.
        capture flop's leaf buffer to centre the window (top-route-35).
      - sign-off ``slack``; ``make flat-timing`` and ``make flat-cases``
 
+Review of release 1.5
+=====================
+
+Release 1.5's sign-off figures, read against the pending list, show one
+item, fixed in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The top's own power on the workload rose from 38.75 mW (release 1.4)
+       to 40.36 mW, so a listed miss grew. The tree behind the register
+       file's active gate, whose registers stand at both ends of the west
+       region, set a floor 0.25 ns later, every other tap was padded to it,
+       and each tap had a trunk of its own from the root, two of them for
+       four pair registers each.
+     - medium
+     - Each gate has a copy for every run of its registers, at their
+       median, and the taps share one trunk for each clock along the north
+       strip. The top reads 37.16 mW and every other target of release 1.5
+       is still met (top-route-39).
+     - sign-off ``power`` figure (top-signoff-34) and the pending list
+
 State of the checks
 ===================
 
@@ -733,7 +762,9 @@ checkout (signoff-time-11, release-6). The top's own power misses its
 target by 2.95 mW. Release 1.5 mends R18 to R21 and passes both sign-offs,
 every project check and the release bars from a clean checkout
 (signoff-time-13, release-7). The top's own power misses its target by
-4.60 mW.
+4.56 mW. Release 1.6 mends R22 and passes both sign-offs, every project
+check and the release bars from a clean checkout (signoff-time-14,
+release-8). The top's own power misses its target by 1.36 mW.
 
 Figures rechecked without a fault
 =================================

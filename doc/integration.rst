@@ -9,12 +9,12 @@ east. It contains four correlator slices (``xcor_slice``, 960 ×
 with the beamformer, register port, sequencer, clock generator and output
 framer around them. It runs from one chip clock, ``clk_core`` at 175 MHz,
 and makes its divided clocks itself. These are the outlines of releases 1.3
-to 1.5; releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
+to 1.6; releases 1.0 to 1.2 have the taller outlines of RTL freeze, 4,400 ×
 2,199.62 µm and 960 × 1,999.62 µm. What the ports and registers do is
 specified in the Foothill-XCOR interface specification, and the design
 behind them in the Foothill-XCOR specification.
 
-The block has six releases. Use release 1.5 for a new chip floorplan. Use
+The block has seven releases. Use release 1.6 for a new chip floorplan. Use
 release 1.2, whose layouts, timing views and abstracts are those of release
 1.1, for a floorplan that holds the outline of RTL freeze; it stays
 buildable at its own commit with ``make signoff THREADS=8``.
@@ -73,6 +73,26 @@ buildable at its own commit with ``make signoff THREADS=8``.
        slice-signoff-27 and top-signoff-33 give SIGNOFF PASS, and every
        project check passes, the hand-off check (handoff-14) included.
        ``signoff run --release`` passed on both levels (release-7).
+   * - 1.6
+     - 175132e
+     - slice-route-15, top-route-39, on 1.3's outlines
+     - ``make signoff`` from a clean checkout (signoff-time-14):
+       slice-signoff-29 and top-signoff-35 give SIGNOFF PASS, and every
+       project check passes, the hand-off check (handoff-15) included.
+       ``signoff run --release`` passed on both levels (release-8).
+
+Release 1.6 keeps 1.5's RTL, constraints, pins, pin order, positions and
+outlines, and the slice's layout. Only the top's clock network changes: its
+taps share one trunk for each clock, and each register clock gate has a copy
+for each run of its registers. What changes for the chip:
+
+* The top's own power on the workload falls from 40.36 to 37.16 mW, and the
+  block's from 98.52 to 95.32 mW (top-signoff-34).
+* The top's clock latency falls by 0.25 to 0.40 ns at the slow corner, and
+  the timing views and port-register means change with it (see Clock
+  latency).
+* The ``smp_sync`` window keeps at least 0.257 ns at both ends at every
+  corner (see The smp_sync window).
 
 Release 1.5 keeps 1.4's pins, pin order, positions and outlines
 (abstracts-7), and the slice's layout is release 1.4's. What changes for the
@@ -166,9 +186,8 @@ runs as a listed miss, read 45.7% against the 52% of RTL freeze.
 top-release-3).
 
 The items open in the project's pending list, with their figures, are the
-top's own power target (see Power; 38.75 mW in release 1.4, 36.37 mW in
-release 1.3 and 36.14 mW in 1.1 and 1.2, against 35.8 mW) and the flow's own
-wire figures.
+top's own power target (see Power; 37.16 mW in release 1.6, against
+35.8 mW) and the flow's own wire figures.
 
 Figures of release 1.0 in this document come from slice-signoff-8,
 top-signoff-9 and top-signoff-10, which judged the same layouts as
@@ -1105,17 +1124,17 @@ registers as they would without the gates.
      - 0.384 ns
      - slice-route-15
    * - Top ``clk_core`` pin to every ``clk_core`` flop and macro, slices included
-     - 3.156 to 3.467 ns
-     - 0.311 ns
-     - top-route-35, flat timing
+     - 2.694 to 3.089 ns
+     - 0.394 ns
+     - top-route-39, flat timing
    * - Top ``clk_core`` pin to every ``clk_acc`` flop and macro
-     - 2.937 to 3.399 ns
-     - 0.462 ns
-     - top-route-35, flat timing
+     - 2.522 to 3.021 ns
+     - 0.498 ns
+     - top-route-39, flat timing
    * - Top ``clk_core`` pin to every ``clk_smp`` flop
-     - 3.141 to 3.380 ns
-     - 0.240 ns
-     - top-route-35, flat timing
+     - 2.740 to 3.019 ns
+     - 0.278 ns
+     - top-route-39, flat timing
 
 Between related clocks the skew is measured at the flops where data crosses
 from one clock to the other:
@@ -1135,39 +1154,35 @@ from one clock to the other:
    * - ``clk_core`` to ``clk_acc``
      - 2,440
      - 0.404 ns
-     - top-route-35, flat timing
+     - top-route-39, flat timing
    * - ``clk_acc`` to ``clk_core``
      - 512
      - 0.039 ns
-     - top-route-35, flat timing
+     - top-route-39, flat timing
    * - ``clk_core`` to ``clk_smp``
      - 3,118
-     - 0.176 ns
-     - top-route-35, flat timing
+     - 0.260 ns
+     - top-route-39, flat timing
    * - ``clk_smp`` to ``clk_core``
      - 1,547
-     - 0.251 ns
-     - top-route-35, flat timing
+     - 0.259 ns
+     - top-route-39, flat timing
    * - Across the slice pins, every clock
      - 828
-     - 0.251 ns
-     - top-route-35, flat timing
+     - 0.259 ns
+     - top-route-39, flat timing
 
 Every clock is within the specification's limits, and every path across the
 hierarchy meets setup and hold at all three corners in both modes (see Clock
 pairs). The slice's figures come from its clock report (``make
 clock-slice``) and the top's from flat timing (``make flat-timing``), both at
-the slow corner, for the layouts of release 1.5. The top's clock runs from
-the pin through a trunk with a tap for each slice pin, the west and east
-regions and each part of the north strip, and its skew keeps 0.239 ns to
-the release's goal of 0.55 ns in ``clk_core`` and 0.088 ns in ``clk_acc``.
-At the fast corner the top's insertion delay is 1.276 to 1.535 ns and its
-largest skew 0.223 ns (``clk_acc``). Release 1.4 had 0.384 ns
-(``clk_core``), 0.473 ns (``clk_acc``) and 0.365 ns (``clk_smp``) at the slow
-corner with an insertion delay of 2.77 to 3.31 ns (top-route-29), and release 1.3 had 0.664 ns (``clk_core``),
-0.491 ns (``clk_acc``) and 0.646 ns (``clk_smp``) at the slow corner
-(top-route-26), release 1.2 0.662 ns (``clk_smp``, top-route-24) and release
-1.0 0.588 ns (``clk_smp``, top-route-21).
+the slow corner, for the layouts of release 1.6. The top's clock runs from
+the pin along one trunk for each clock, with a tap for each slice pin, the
+west and east regions and each part of the north strip, and its skew keeps
+0.156 ns to the release's goal of 0.55 ns in ``clk_core`` and 0.052 ns in
+``clk_acc``. At the fast corner the top's insertion delay is 1.090 to
+1.393 ns and its largest skew 0.267 ns (``clk_acc``). The figures of earlier
+releases are in the Foothill-XCOR release history.
 
 The port budgets count from the mean clock arrival at the registers behind
 the ports, not from the clock pin. They therefore assume that the
@@ -1187,6 +1202,16 @@ the reference register of each port group:
      - slow
      - typical
      - fast
+   * - ``clk_smp`` registers (west and east ports), release 1.6
+     - top-signoff-34
+     - 2.698 ns
+     - 1.743 ns
+     - 1.194 ns
+   * - ``clk_core`` registers (``smp_sync`` capture, scan ports), release 1.6
+     - top-signoff-34
+     - 2.633 ns
+     - 1.701 ns
+     - 1.170 ns
    * - ``clk_smp`` registers (west and east ports), release 1.5
      - top-signoff-32
      - 3.102 ns
@@ -1255,13 +1280,14 @@ The window is centred in the data path at the slow corner. The pin drives
 the flop through one cell, without an input buffer, and the flow's hold
 repair leaves that net alone. The timing ECO's last step chooses the cell
 that leaves the shorter end of the window at the slow corner the longest
-(``sg13g2_buf_1`` in top-route-35). Where even the fastest cell leaves setup
+(``sg13g2_buf_1`` in top-route-39). Where even the fastest cell leaves setup
 short and hold has more than the shortfall, the step also puts one cell on the
-capture flop's clock pin, chosen the same way, and the flop stays within the
-skew of ``clk_core``. Each of these cells moves the window by about 0.1 ns,
-so the step then sizes the leaf buffer that clocks the capture flop and the
-synchronizers beside it, which moves it by 0.01 to 0.06 ns (``sg13g2_buf_4``
-in top-route-35).
+capture flop's clock pin, chosen the same way (``sg13g2_buf_2`` in
+top-route-39), and the flop stays within the skew of ``clk_core``. Each of
+these cells moves the window by about 0.1 ns. Where the capture flop is
+clocked straight from a leaf buffer of the tree, the step then sizes that
+buffer, which also clocks the synchronizers beside the flop and moves the
+window by 0.01 to 0.06 ns.
 
 Let Δ be the clock arrival at the down-converter's launching flop less the
 mean arrival at the block's ``clk_smp`` port registers (the table above). A
@@ -1269,7 +1295,7 @@ later neighbor clock spends setup slack, and an earlier one spends hold
 slack. The slack below is what the port path keeps beyond the widened
 window, so Δ may be 0.2 ns plus the setup slack late and 0.2 ns plus the
 hold slack early. Flat timing times the slow, typical and fast corners across
-the hierarchy. The top's sign-off (top-signoff-32 for release 1.5) times all
+the hierarchy. The top's sign-off (top-signoff-34 for release 1.6) times all
 three corners on the slice's views and counts the budgets from the mean arrival at the top's own
 registers, so its figures differ a little from flat timing's.
 
@@ -1282,6 +1308,36 @@ registers, so its figures differ a little from flat timing's.
      - slow
      - typical
      - fast
+   * - Setup slack beyond the window, release 1.6
+     - flat timing of top-route-39
+     - +0.057 ns
+     - +0.301 ns
+     - +0.455 ns
+   * - Hold slack beyond the window, release 1.6
+     - flat timing of top-route-39
+     - +0.075 ns
+     - +0.074 ns
+     - +0.060 ns
+   * - Setup slack beyond the window, release 1.6
+     - top-signoff-34
+     - +0.076 ns
+     - +0.309 ns
+     - +0.461 ns
+   * - Hold slack beyond the window, release 1.6
+     - top-signoff-34
+     - +0.094 ns
+     - +0.083 ns
+     - +0.067 ns
+   * - Δ may be this much later, release 1.6
+     - flat timing of top-route-39
+     - +0.257 ns
+     - +0.501 ns
+     - +0.655 ns
+   * - Δ may be this much earlier, release 1.6
+     - flat timing of top-route-39
+     - −0.275 ns
+     - −0.274 ns
+     - −0.260 ns
    * - Setup slack beyond the window, release 1.5
      - flat timing of top-route-35
      - +0.043 ns
@@ -1394,33 +1450,16 @@ registers, so its figures differ a little from flat timing's.
      - +0.166 ns
 
 Keep Δ between −0.2 ns and +0.2 ns at every corner, the range that the
-constraints hold. Release 1.5 leaves at least 0.208 ns early and 0.243 ns
-late at every corner in flat timing, and 0.219 ns and 0.269 ns in its
-sign-off (the rows marked 1.5). Release 1.3 leaves more than that, at least 0.237 ns
-early and 0.250 ns late at every corner (the rows marked 1.3; the rows after
-them are the 1.1 candidate's and release 1.1's, which release 1.2 repeats).
-Release 1.1 leaves at least 0.214 ns
-early and 0.333 ns late at every corner (the 1.1 candidate left 0.147 and
-0.269 ns). In release 1.0 the window allowed −0.12 ns to +0.37 ns
-(top-route-21, slow corner).
+constraints hold. Release 1.6 leaves at least 0.257 ns at both ends at every
+corner in flat timing, and at least 0.267 ns early and 0.276 ns late in its
+sign-off (the rows marked 1.6). The other rows are those of releases 1.5 and
+1.3, of the 1.1 candidate (top-route-22) and of release 1.1 (top-route-24),
+which release 1.2 repeats. In release 1.0 the window allowed −0.12 ns to
++0.37 ns (top-route-21, slow corner).
 
-Design review R10 asks for 0.2 ns at each end at every corner. The 1.1
-candidate (top-route-22, the first rows) kept 0.2 ns at the late end at
-every corner and at both ends at the slow corner, but only 0.147 ns at the
-early end at the fast corner (flat timing) and 0.188 ns at the typical
-corner (top-signoff-12). Release 1.1 (top-route-24, the last rows) keeps
-at least 0.214 ns at the early end and 0.333 ns at the late end at every
-corner: its ECO puts a ``sg13g2_dlygate4sd1_1`` on the capture flop's clock
-pin, because the data path's fastest cell left setup short there. R10 is
-met. On release 1.3's shorter top the first ECO kept only 0.172 ns at the
-early end at the slow corner and 0.194 ns at the fast corner (top-route-25),
-because its centring step balanced the setup and hold slacks. The step now
-keeps the candidate whose shorter end is the longest. With that step,
-top-route-26 puts ``sg13g2_buf_2`` on the capture flop's clock pin and keeps
-at least 0.237 ns early and 0.250 ns late at every corner. R10 is met in
-release 1.3. From release 1.5 on the constraints hold 0.2 ns at both ends,
-so a layout that keeps less fails sign-off and flat timing, and the
-centring step also sizes the capture flop's leaf buffer (top-route-35).
+Design review R10 asks for 0.2 ns at each end at every corner. The
+constraints hold exactly that, so a layout that keeps less fails sign-off
+and flat timing.
 
 A neighbor clock that arrives earlier than this makes the strobe change
 before E1 has passed, and one that arrives later makes it miss E2. Either way
@@ -1463,10 +1502,11 @@ both nets reach the top's own cells there directly, and the pairs between
 them cross the slices' straps, which the top's straps cover. Each crossing
 needs a TopVia2 array over the full 4 µm by 10 µm overlap.
 
-With release 1.3's 440 feed points a net and the sustained workload's
-94.93 mW (the slices at their own 14.64 mW), the top's static drop is
-2.34 mV (0.195%) on VDD and 1.41 mV (0.118%) on VSS in top-signoff-22.
-With release 1.1's 484 points and 96.03 mW, the top's static drop was 1.98 mV
+With the 440 feed points a net of releases 1.3 to 1.6 and release 1.6's
+sustained workload of 95.32 mW (the slices at their own 14.54 mW), the top's
+static drop is 2.14 mV (0.179%) on VDD and 1.22 mV (0.102%) on VSS in
+top-signoff-34. Release 1.3 dropped 2.34 mV (0.195%) and 1.41 mV (0.118%)
+at 94.93 mW (top-signoff-22). With release 1.1's 484 points and 96.03 mW, the top's static drop was 1.98 mV
 (0.165%) on VDD and 1.62 mV (0.135%) on VSS in top-signoff-12, against 1.5%
 for the top. The worst points lie at the west edge. In release 1.0, at
 198 mW, the drop was 2.86 mV (0.238%) on VDD and 2.04 mV (0.170%) on VSS in
@@ -1720,6 +1760,14 @@ TopMetal1 straps comes on top of that. Both levels' drops are static.
      - ``VDD``
      - ``VSS``
      - Limit
+   * - Slice, 1.4 to 1.6, slice-signoff-28
+     - 1.11 mV (0.093%)
+     - 1.03 mV (0.086%)
+     - 1.5%
+   * - Top, 1.6, top-signoff-34
+     - 2.14 mV (0.179%)
+     - 1.22 mV (0.102%)
+     - 1.5%
    * - Slice, 1.3, slice-signoff-19
      - 1.22 mV (0.102%)
      - 0.64 mV (0.053%)
@@ -1747,8 +1795,8 @@ TopMetal1 straps comes on top of that. Both levels' drops are static.
 
 The slice is measured on its own supply pins and the top at the TopMetal2
 feed points above. The top's analysis draws the slices' current at their
-power from the slice's own sign-off, 14.64 mW each in releases 1.1 and
-1.3 and 38.32 mW in release 1.0.
+power from the slice's own sign-off, 14.54 mW each in releases 1.4 to 1.6,
+14.64 mW in releases 1.1 and 1.3 and 38.32 mW in release 1.0.
 
 The sustained workload is the bench's ``workload`` run (266.2 µs of
 simulated time at the core period of 5.714 ns), and the sign-off takes the
@@ -1766,6 +1814,24 @@ so glitch power is left out.
      - Switching
      - Leakage
      - Clock network
+   * - One slice, 1.4 to 1.6, slice-signoff-28 (activity of ``u_slice0``)
+     - 14.54
+     - 10.66
+     - 3.88
+     - 0.008
+     - 3.06
+   * - Top without its slices, 1.6, top-signoff-34
+     - 37.16
+     - 21.87
+     - 15.28
+     - 0.007
+     - 7.75
+   * - Block, 1.6, top-signoff-34
+     - 95.32
+     -
+     -
+     -
+     -
    * - One slice, 1.3, slice-signoff-19 (activity of ``u_slice0``)
      - 14.64
      - 10.69
@@ -1822,59 +1888,59 @@ so glitch power is left out.
      -
 
 The top's sign-off counts each slice with the power of the slice's own run,
-58.55 mW for the four in releases 1.1 and 1.3 (4 × 14.64 mW) and 153.27 mW
-in release 1.0. The top-only figure is the sum of the power of the top's instances, in
-which the slices count zero, so in release 1.3 it is 94.93 − 58.55 =
-36.37 mW, and in the 1.1 candidate's top-signoff-12 96.03 − 58.55 =
-37.48 mW. The block's total is therefore an estimate that takes the activity
+58.16 mW for the four in releases 1.4 to 1.6 (4 × 14.54 mW). The top-only
+figure is the sum of the power of the top's instances, in which the slices
+count zero, so in release 1.6 it is 95.32 − 58.16 = 37.16 mW. The block's total is therefore an estimate that takes the activity
 of one slice for all four. In release 1.0 the four slices differed by at most
 0.17 mW on this workload, and ``u_slice0`` drew the most (power-1).
 
-The clock network is the clock tree with its clock gates. In release 1.3 it
-takes 3.14 mW of the slice's 14.64 mW (21%) and 5.86 mW of the top's own
-36.37 mW (16%). In the 1.1 candidate it
-takes 3.19 mW of the slice's 14.64 mW (22%) and 6.10 mW of the top's own
-37.48 mW (16%). In release 1.0 it took 8.67 mW of the slice's 38.32 mW (23%)
-and 7.44 mW of the top's 44.72 mW (17%).
+The clock network is the clock tree with its clock gates. In release 1.6 it
+takes 3.06 mW of the slice's 14.54 mW (21%) and 7.75 mW of the top's own
+37.16 mW (21%), of which the trunk's repeaters take 0.65 mW and the taps'
+pads 0.33 mW (top-route-39).
 
-Releases 1.1 to 1.3 have these power targets on the workload:
+Releases 1.1 to 1.6 have these power targets on the workload:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 18 18 12 18
+   :widths: 16 12 15 15 15 11 16
 
    * - Part
      - Target of 1.1
+     - Release 1.6
      - Release 1.3
      - Releases 1.1 and 1.2
      - Release 1.0
      - Result
    * - One slice
      - at most 28.7 mW
+     - 14.54 mW (slice-signoff-28)
      - 14.64 mW (slice-signoff-19)
      - 14.73 mW (slice-signoff-13)
      - 38.32 mW
      - met
    * - Top without its slices
      - at most 35.8 mW
+     - 37.16 mW (top-signoff-34)
      - 36.37 mW (top-signoff-22)
      - 36.14 mW (top-signoff-16)
      - 44.72 mW
-     - missed by 0.57 mW in 1.3 and 0.34 mW in 1.1 and 1.2
+     - missed by 1.36 mW in 1.6
    * - Block
      - at most 151 mW
+     - 95.32 mW (top-signoff-34)
      - 94.93 mW (top-signoff-22)
      - 95.07 mW (top-signoff-16)
      - 198.0 mW
      - met
 
 The slice and the block meet their targets with wide margins. The top's own
-power misses its target, although it is 19% below release 1.0's. On
-gating-1's trial layouts (builds D to G) it lay between 36.12 and 36.81 mW,
-and it moves by up to 0.7 mW from one layout to the next, mostly in the clock
+power misses its target, although it is 17% below release 1.0's. It moves by
+up to 0.7 mW from one layout of the same RTL to the next, mostly in the clock
 tree and the repair buffers. What remains is mostly the beamformer's eight
 multiply-accumulators and their operands, which load on every core edge. The
-miss stays open in the project's pending list with its figure.
+miss stays open in the project's pending list with its figure. Releases 1.4
+and 1.5 read 38.75 and 40.36 mW (top-signoff-27, top-signoff-32).
 
 Clock pairs
 ===========

@@ -363,33 +363,39 @@ it balances the four slices' clock pins to within 0.1 ns, because
 ``clk_acc``'s skew across the slices adds the spread of those pins to the
 skew inside a slice (0.42 ns).
 
-At the top the root does not feed one tree for the whole die. A trunk of
-``sg13g2_buf_16`` repeaters, the same number on every branch, runs from the
-clock generator along the north strip to a tap for each slice's clock pin, for
-the west and east regions and for each part of the north strip beside a slice,
-and the tree builder makes only the local trees below the taps and behind the
-gates. ``clk_smp`` has trunks of its own behind its gate. Every branch has
-the number of repeaters that puts them about 700 µm apart on the longest one,
-rounded to the nearest whole number. A register clock gate whose registers lie
-in more than one region has a copy with the same enable in each of them, and
-every gate and copy stands at the centre of its registers, so that no gate's
-tree sets a later floor for the taps. Buffers in front of the taps bring them to one latency, first on
-estimates after the tree and again in the ECO on the routed wires, where
-buffers also come out where a tap is late (top-clock-1).
+At the top the root does not feed one tree for the whole die. Each clock has
+a trunk of ``sg13g2_buf_16`` repeaters that runs from the clock generator
+west and east along the north strip, with a repeater about every 700 µm and
+one beside the root on each side. Taps hang off it: one for each slice's
+clock pin, one for the west and one for the east region, and one for each
+part of the north strip beside a slice. A tap branches off at the repeater
+nearest to where its way leaves the strip, and a branch longer than 700 µm
+(down the west and east regions) has repeaters of its own. ``clk_smp`` has a
+trunk of its own behind its gate. The tree builder makes only the local trees
+below the taps and behind the gates.
+
+A register clock gate has a copy, with the same enable, for each run of its
+registers in each region, and runs are cut where two registers stand more
+than 300 µm apart along the 2 mm of the west and east regions (runs of fewer
+than four registers join a neighbour). Every gate and copy stands at the
+median of its registers. No gate's tree then reaches across a region, which
+would set a later floor for the taps. Buffers in front of the taps bring them
+to the latency of the latest one, first on estimates after the tree and
+again in the ECO on the routed wires, where buffers also come out where a tap
+is late. The taps nearest the root take the most of them.
 
 The trunk's goal is 0.55 ns of skew in ``clk_core`` and ``clk_acc`` at the
 end of the flow, 0.15 ns inside the limit of 0.7 ns, which leaves room for
 one tap pad (about 0.11 ns on the routed wires) and the spread between the
 estimates and extraction. ``clk_acc`` is the spread of the four slice pins
 plus the slice's own 0.38 ns, so the slice pins' taps must agree within
-about 0.15 ns. The tree builder leaves a tap over a narrow part of the north
-strip driving up to 17 leaf buffers, so the flow splits such a tap's loads
-into runs of at most eight behind a buffer each, before the taps are
-balanced. The gates' own trees are kept from the taps' tree step, because
-it otherwise sized 457 of their cells up to ``sg13g2_buf_16`` and doubled
-the clock network's power. Release 1.5 reads 0.311 ns (``clk_core``),
-0.462 ns (``clk_acc``) and 0.240 ns (``clk_smp``) at the slow corner
-(top-route-35), against 0.384, 0.473 and 0.365 ns in release 1.4.
+about 0.15 ns. The tree builder can leave a tap over a narrow part of the
+north strip driving more than eight leaf buffers, so the flow splits such a
+tap's loads into runs of at most eight behind a buffer each, before the taps
+are balanced. The gates' own trees are kept from the taps' tree step, because
+that step would size their cells up to ``sg13g2_buf_16``. Release 1.6 reads
+0.394 ns (``clk_core``), 0.498 ns (``clk_acc``) and 0.278 ns (``clk_smp``) at
+the slow corner (top-route-39).
 
 Register clock gates
 --------------------

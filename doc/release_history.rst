@@ -2,10 +2,10 @@
 Release history
 ===============
 
-Foothill-XCOR has been released six times on two pairs of outlines. Each
+Foothill-XCOR has been released seven times on two pairs of outlines. Each
 release builds from its own commit with ``make signoff THREADS=8``, and each
 was signed off by one clean run of that target followed by ``signoff run
---release`` on both levels. The README gives the current release, 1.5.
+--release`` on both levels. The README gives the current release, 1.6.
 This document keeps the figures and the account of the earlier ones.
 
 Releases
@@ -41,7 +41,11 @@ Releases
    * - 1.5
      - 6befb10
      - slice-route-15, top-route-35
-     - 1.4's pins, pin order and outlines with the gate start held to the active set within an integration, the framer's busy bit ended with the frame on the port after a restart, the slice's ``clk_acc`` spacing assertion off in test mode, and the ``smp_sync`` window held to 0.2 ns at both ends; signed off by signoff-time-13 and release-7, with its figures in the README
+     - 1.4's pins, pin order and outlines with the gate start held to the active set within an integration, the framer's busy bit ended with the frame on the port after a restart, the slice's ``clk_acc`` spacing assertion off in test mode, and the ``smp_sync`` window held to 0.2 ns at both ends; signed off by signoff-time-13 and release-7
+   * - 1.6
+     - 175132e
+     - slice-route-15, top-route-39
+     - 1.5's RTL, constraints, pins and outlines with a register clock gate copy for each run of its registers and one clock trunk for each clock at the top, which bring the top's own power from 40.36 to 37.16 mW; signed off by signoff-time-14 and release-8, with its figures in the README
 
 Release 1.2 (0978022) remains the release for an integration that holds the
 outline of RTL freeze, and release 1.3 (1782b53) the first on the shorter
@@ -83,6 +87,58 @@ specification's limits hold as maxima. Release 1.3 shortens both levels.
      - 4,400 x 2,093.78 um
      - slices at x = 320 + 1,000 k um, y = 100 um
      - channels 40 um, strips 100 um, west and east regions 320 and 120 um, as before
+
+Release 1.5
+===========
+
+Release 1.5 keeps 1.4's pins, pin order, outlines and slice layout. It
+mends the gate start of an integration's later windows after a commit, the
+framer's busy bit after a restart and the slice's ``clk_acc`` spacing
+assertion in test mode (R18 to R20), and its constraints hold the
+``smp_sync`` window to 0.2 ns at both ends (R21). ``make signoff THREADS=8
+SIGNOFF_JOBS=8`` from a clean checkout of 6befb10 (signoff-time-13) gave
+``SIGNOFF PASS`` for both levels (slice-signoff-27, top-signoff-33), and
+``signoff run --release`` passed on both (release-7). Its layout raised the
+top's own power, which release 1.6 mends (R22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``xcor_slice``
+     - ``xcor_top``
+   * - Setup and hold, sign-off
+     - +0.282 and +0.064 ns
+     - +0.069 and +0.019 ns
+   * - Timing across the hierarchy (flat)
+     -
+     - setup +0.043 ns, hold +0.008 ns
+   * - Skew, slow corner
+     - 0.164 ns (``clk_core``), 0.384 ns (``clk_acc``)
+     - 0.311 ns (``clk_core``), 0.462 ns (``clk_acc``), 0.240 ns (``clk_smp``)
+   * - Insertion delay, slow corner
+     - 1.16 to 1.61 ns
+     - 2.94 to 3.47 ns
+   * - ``smp_sync`` window ends, early and late (slow, typical, fast)
+     -
+     - 0.208, 0.239, 0.234 ns and 0.243, 0.486, 0.647 ns
+   * - Power of the workload
+     - 14.54 mW
+     - 40.36 mW own, 98.52 mW block
+   * - Static IR drop
+     - 0.092%
+     - 0.183%
+   * - Clock-gate enables (flat)
+     -
+     - 116, setup +0.232 ns, hold +0.440 ns
+   * - Sign-off's clock-skew figure
+     -
+     - 0.274 ns
+
+The commit, restart and testmode runs of the bench fail on release 1.4's
+RTL and pass on 1.5's (bench-release15-1). The restart cases a and b share
+one run, so on release 1.4's RTL case a fails on its own only in a copy of
+the bench without case b.
 
 Release 1.4
 ===========

@@ -344,13 +344,13 @@ reset synchronizer is reached by the ``testmode`` run.
      - Mutants, all
      - Mutants, control
    * - ``xcor_top``
-     - bench-cov-4, bench-mut-5
-     - 100% (708)
-     - 99.6% (273 of 274)
+     - top-signoff-34
+     - 100% (719)
+     - 99.6% (280 of 281)
      - 26 of 30
      - 16 of 20
    * - ``xcor_slice``
-     - bench-cov-4, bench-mut-5
+     - slice-signoff-28
      - 100% (209)
      - 100% (61)
      - 26 of 30

@@ -8,57 +8,58 @@ sums leave east as 64-bit frames. The correlator slice `xcor_slice` (four SRAMs)
 placed four times in the top `xcor_top`, which holds the clock generator, beamformer, register port,
 sequencer and output framer.
 
-<img src="doc/img/xcor_top.png" alt="Routed xcor_top with its four slices, run top-route-35" width="560">
+<img src="doc/img/xcor_top.png" alt="Routed xcor_top with its four slices, run top-route-39" width="560">
 
-The routed top of release 1.5 with its four slices (run top-route-35, 4,400 x 2,093.78 um), drawn by
+The routed top of release 1.6 with its four slices (run top-route-39, 4,400 x 2,093.78 um), drawn by
 `make pictures`.
 
 ## Status
 
-**Release 1.5 is declared at commit 6befb10.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
-checkout (signoff-time-13) gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-27) and `xcor_top`
-(top-signoff-33) and ended with status 0, every own check passing, and `signoff run --release` passed
-on both levels (release-7). Release 1.5 keeps 1.4's pins, pin order and outlines. It mends the gate
-start of an integration's later windows after a commit, the framer's busy bit after a restart and
-the slice's `clk_acc` spacing assertion in test mode, and holds the `smp_sync` window to 0.2 ns at
-both ends.
+**Release 1.6 is declared at commit 175132e.** `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean
+checkout (signoff-time-14) gave `SIGNOFF PASS` for `xcor_slice` (slice-signoff-29) and `xcor_top`
+(top-signoff-35) and ended with status 0, every own check passing, and `signoff run --release` passed
+on both levels (release-8). Release 1.6 has release 1.5's RTL, constraints, pins, pin order, outlines
+and slice layout. At the top each register clock gate has a copy for every run of its registers, and
+the clock taps share one trunk for each clock, which brings the top's own power to 37.16 mW.
 
 | Target | Limit | `xcor_slice` | `xcor_top` | Run |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.069 ns | slice-signoff-27, top-signoff-33 |
-| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.019 ns | slice-signoff-27, top-signoff-33 |
-| Timing across the hierarchy, both modes, three corners | no negative slack | | setup +0.043 ns, hold +0.008 ns | signoff-time-13 (`make flat-timing`) |
-| Clock-gate enables across the hierarchy | no negative slack | | 116 enables, setup +0.232 ns, hold +0.440 ns | signoff-time-13 (`make flat-timing`) |
-| Insertion delay, all three clocks | at most 5.1 ns | 1.16 to 1.61 ns | 2.94 to 3.47 ns | signoff-time-13 |
-| Skew within each clock | at most 0.7 ns; 0.55 ns for `clk_core` and `clk_acc` at the top | 0.164 ns (`clk_core`), 0.384 ns (`clk_acc`) | 0.311 ns (`clk_core`), 0.462 ns (`clk_acc`), 0.240 ns (`clk_smp`) | signoff-time-13 |
-| Skew at crossing flops | at most 0.7 ns | 0.383 ns | 0.404 ns | signoff-time-13 |
-| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.208, 0.239, 0.234 ns; late 0.243, 0.486, 0.647 ns (slow, typical, fast) | signoff-time-13 (`make flat-timing`), top-signoff-33 |
+| Setup, slow corner, 5% OCV | at least 0 | +0.282 ns | +0.076 ns | slice-signoff-29, top-signoff-35 |
+| Hold, both modes, slow and fast | at least 0 | +0.064 ns | +0.067 ns | slice-signoff-29, top-signoff-35 |
+| Timing across the hierarchy, both modes, three corners | no negative slack | | setup +0.057 ns, hold +0.060 ns | signoff-time-14 (`make flat-timing`) |
+| Clock-gate enables across the hierarchy | no negative slack | | 124 enables, setup +0.327 ns, hold +0.440 ns | signoff-time-14 (`make flat-timing`) |
+| Insertion delay, all three clocks | at most 5.1 ns | 1.16 to 1.61 ns | 2.52 to 3.09 ns | signoff-time-14 |
+| Skew within each clock | at most 0.7 ns; 0.55 ns for `clk_core` and `clk_acc` at the top | 0.164 ns (`clk_core`), 0.384 ns (`clk_acc`) | 0.394 ns (`clk_core`), 0.498 ns (`clk_acc`), 0.278 ns (`clk_smp`) | signoff-time-14 |
+| Skew at crossing flops | at most 0.7 ns | 0.383 ns | 0.404 ns | signoff-time-14 |
+| `smp_sync` window (R10) | 0.2 ns early and late at every corner | | early 0.275, 0.274, 0.260 ns; late 0.257, 0.501, 0.655 ns (slow, typical, fast) | signoff-time-14 (`make flat-timing`), top-signoff-35 |
 | Reset recovery at global route, 498 to 500 rows | at least 0.25 ns | +0.322 to +0.412 ns | | reset-tree-2 |
-| Static IR drop per rail | 1.5% per level | 0.092% | 0.183% at 440 feed points a net | slice-signoff-27, top-signoff-33 |
-| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 40.36 mW own (missed), 98.52 mW block | top-signoff-33 |
-| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | top-signoff-33 (`bench`) |
-| Lags per pair, lag product rate | 6 to 8; 16 pairs x lags per set | | 8; 128 per set | top-signoff-33 |
-| Phase after reset and pulse sync | same phase, periods never shortened | | passes | top-signoff-33 (`bench`) |
-| Die area | at most 1,919,640 and 9,678,400 um2 | 1,818,029 um2 | 9,212,632 um2 | slice-signoff-27, top-signoff-33 |
-| Slice utilization, spares counted | 52% within half a point | 51.6% | | signoff-time-13 (`make utilization-slice`) |
-| Spare groups | at least 16 in the slice, about 40 at the top | 20 | 40 | signoff-time-13 (`make spares`) |
-| Cells | slice 37,000, top 30,000 | 13,081 logic cells | 18,825 logic cells | slice-signoff-27, top-signoff-33 |
-| Pins and pin order | those of 1.4 | same names, edges, order, positions | same | abstracts-7 |
-| Output drive | a buffer beside each output's pin | 66 buf_2 within 31.3 um | 191 buf_1 within 14.3 um | handoff-14 |
-| Hand-off views against sign-off | within 0.25 ns | 0.105 ns | 0.130 ns | handoff-14 |
-| Hand-off SDC against the source constraints | within 0.005 ns | 0.0000 ns | 0.0000 ns | handoff-14 |
-| DRC, LVS, antenna | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | slice-signoff-27, top-signoff-33 |
-| Scan shift through every chain | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | signoff-time-13 |
-| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 99.6% | slice-signoff-27, top-signoff-33 |
-| Mutants (all, control) | 85%, 70% | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 | slice-signoff-27, top-signoff-33 |
-| Gate-level runs, four-state, assertions | pass, none fires | 24 runs | 24 runs; `make four-state`; 24 of 24 | signoff-time-13 |
+| Static IR drop per rail | 1.5% per level | 0.092% | 0.179% at 440 feed points a net | slice-signoff-29, top-signoff-35 |
+| Power of the sustained workload | slice 28.7 mW, top's own 35.8 mW, block 151 mW | 14.54 mW | 37.16 mW own (missed), 95.32 mW block | top-signoff-35 |
+| Beam latency, pin to pin | at most 5 periods, fixed | | 3 periods | top-signoff-35 (`bench`) |
+| Lags per pair, lag product rate | 6 to 8; 16 pairs x lags per set | | 8; 128 per set | top-signoff-35 |
+| Phase after reset and pulse sync | same phase, periods never shortened | | passes | top-signoff-35 (`bench`) |
+| Die area | at most 1,919,640 and 9,678,400 um2 | 1,818,029 um2 | 9,212,632 um2 | slice-signoff-29, top-signoff-35 |
+| Slice utilization, spares counted | 52% within half a point | 51.6% | | signoff-time-14 (`make utilization-slice`) |
+| Spare groups | at least 16 in the slice, about 40 at the top | 20 | 40 | signoff-time-14 (`make spares`) |
+| Cells | slice 37,000, top 30,000 | 13,081 logic cells | 18,825 logic cells | slice-signoff-29, top-signoff-35 |
+| Pins and pin order | those of 1.5 | same names, edges, order, positions | same | abstracts-8 |
+| Output drive | a buffer beside each output's pin | 66 buf_2 within 31.3 um | 191 buf_1 within 14.3 um | handoff-15 |
+| Hand-off views against sign-off | within 0.25 ns | 0.105 ns | 0.098 ns | handoff-15 |
+| Hand-off SDC against the source constraints | within 0.005 ns | 0.0000 ns | 0.0000 ns | handoff-15 |
+| DRC, LVS, antenna | clean | pass (main and extra rules) | pass (main rules, slices as black boxes) | slice-signoff-29, top-signoff-35 |
+| Scan shift through every chain | intact | 2 chains of 1,760 | 8 chains of 2,189 to 2,198 | signoff-time-14 |
+| Coverage (lines, branches) | 90% | 100%, 100% | 100%, 99.6% | slice-signoff-29, top-signoff-35 |
+| Mutants (all, control) | 85%, 70% | 26 of 30, 15 of 20 | 26 of 30, 16 of 20 | slice-signoff-29, top-signoff-35 |
+| Gate-level runs, four-state, assertions | pass, none fires | 24 runs | 24 runs; `make four-state`; 24 of 24 | signoff-time-14 |
 
-All figures are from commit 6befb10. Commits after it add records and documents, which no build step
-reads. The commit, restart and testmode runs of the bench fail on release 1.4's RTL and pass on
-1.5's (bench-release15-1). The `smp_sync` window's ends are flat timing's; the top's sign-off
-reads them 0.004 to 0.026 ns longer. The
-records of each run are in `runs/`, and the figures of earlier releases with their account are in
+All figures are from commit 175132e. Commits after it add records and documents, which no build step
+reads. The `smp_sync` window's ends are flat timing's; the top's sign-off reads them 0.006 to 0.019 ns
+longer. The records of each run are in `runs/`, and the figures of earlier releases are in
 `doc/release_history.rst`.
+
+No ECO script or metal-change patch is left that the layout no longer needs. The ECO's steps are part
+of the flow and run on every layout; on top-route-39 the capture leaf's sizing and the slice pins'
+balance found nothing to change.
 
 ## Releases
 
@@ -69,7 +70,8 @@ records of each run are in `runs/`, and the figures of earlier releases with the
 | 1.2 | 0978022 | 1.1's layouts with plain SDC in the hand-off and a bench from random starts; the release for the 1.0 outline (signoff-time-7, release-4) |
 | 1.3 | 1782b53 | 1.2's RTL on outlines 106 um shorter, slice at 52% utilization (signoff-time-10, release-5) |
 | 1.4 | 7d1f24d | 1.3's function, pins and outlines with planned reset trees, a top clock trunk and spare cells (signoff-time-11, release-6) |
-| 1.5 | 6befb10 | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends; the release for a new floorplan (signoff-time-13, release-7) |
+| 1.5 | 6befb10 | 1.4's pins and outlines with three RTL mends and the `smp_sync` window held to 0.2 ns at both ends (signoff-time-13, release-7) |
+| 1.6 | 175132e | 1.5's design with gate copies for each run of registers and one clock trunk for each clock at the top, for the top's own power; the release for a new floorplan (signoff-time-14, release-8) |
 
 Each builds from its own commit with `make signoff THREADS=8`.
 
@@ -77,26 +79,25 @@ Each builds from its own commit with `make signoff THREADS=8`.
 
 These stand in `signoff/pending` with their figures and causes:
 
-- `top_own_power`: the top's own power is 40.36 mW against 35.8 mW (top-signoff-33), 1.6 mW above
-  release 1.4 and 4.0 mW above release 1.3. The clock trunk's buffers and the taps' pads, padded to a
-  floor about 0.25 ns later than in release 1.4, take most of the rise. The beamformer's
-  multiply-accumulators, which load on every core edge, take about 21 mW.
+- `top_own_power`: the top's own power is 37.16 mW against 35.8 mW (top-signoff-35). The
+  beamformer's multiply-accumulators, which load on every core edge, take about 21 mW, the top's
+  clock network 7.75 mW and the repair buffers 4.0 mW (top-route-39).
 - `flow_wire_figures`: the flow's own timing reads the slice about 0.2 ns better and the top about
   0.5 ns worse than extraction, and the ECO on the corner extraction closes both levels (flow-rc-1 to
   flow-rc-3).
 
 Limits of what was checked:
 
-- Margins that stay thin: the `smp_sync` window keeps 0.043 ns (late) and 0.008 ns (early) beyond
-  0.2 ns at the slow corner in flat timing, less than the 0.1 ns step of a cell, and two of the six
-  top layouts tried for release 1.5 missed it (top-route-31, top-route-33). `clk_acc` skew at the
-  top is 0.462 ns against the goal of 0.55 ns, and one tap pad (about 0.11 ns) moves it by more
+- Margins that stay thin: the `smp_sync` window keeps 0.057 ns (late) and 0.075 ns (early) beyond
+  0.2 ns at the slow corner in flat timing, less than the 0.1 ns step of a cell. `clk_acc` skew at
+  the top is 0.498 ns against the goal of 0.55 ns, and one tap pad (about 0.11 ns) moves it by more
   than the margin.
-- The top's insertion delay is 0.16 to 0.23 ns above release 1.4's, because the west `clk_smp` tap's
-  local tree, which sets the floor that every tap is padded to, is deeper (top-route-35).
-- The top's clock-gate copies make 116 gate enables where release 1.4 had 114; every one is timed.
-- The tree builder leaves three north-strip `clk_smp` taps over the fanout limit, and the flow splits
-  them after the tree (top-route-28).
+- The top's clock-gate copies make 124 gate enables; every one is timed. Two north-strip taps clock
+  only four pair registers each, behind 8 and 10 pads.
+- The tree builder leaves one north-strip `clk_smp` tap over the fanout limit, and the flow splits
+  its loads after the tree (top-route-28).
+- The top's own power moves by up to 0.7 mW between layouts of the same RTL, mostly in the clock tree
+  and the repair buffers, so the figure holds for this layout only.
 - The top's DRC runs the kit's main rules with the slices as black boxes; metal density is not checked.
 - IR drop is static with ideal supplies at the feed points, and power leaves out glitches.
 - The RTL-to-netlist comparison leaves 132 of 11,273 compare points of the top on random cycles.
@@ -106,11 +107,14 @@ Limits of what was checked:
 - The reset trees' nets are kept from timing repair, so their slew rests on the trees' shape and
   sign-off's electrical check. The 498- and 500-row slices were judged at global route only
   (reset-tree-2).
-- Sign-off's clock-skew figure (0.274 ns at the top) is the spread of the top's own register
-  latencies, with no pessimism removed, and no check judges it (top-clock-1).
-- The testbench's restart cases a and b share one run, so on release 1.4's RTL case a cannot fail on
-  its own once case b's strobe has been dropped; it was seen to fail alone only in a copy of the
-  bench without case b (bench-release15-1).
+- Sign-off's clock-skew figure (0.531 ns at the top, 0.274 ns in release 1.5) is the spread of the
+  top's own register latencies, with no pessimism removed, and no check judges it. It comes from
+  shift mode at the slow corner, between the scan chains' lockup latches and the register file's
+  active registers; the functional spread is 0.388 ns (the sink tables of top-signoff-35's timing).
+- The testbench's restart cases a and b share one run, so a fault that only case a shows can be
+  masked by case b (bench-release15-1).
+- `make power-groups` stops on the spare flops, which match none of its register groups, so the power
+  split of top-route-39 was summed from the power check's instance table by name instead.
 - The bench places a fifth slice beside the top to shift it alone in test mode; its outputs are not
   judged, and it adds time to every run.
 
@@ -127,8 +131,8 @@ The test command, which CI runs on every landing through `.ci/run`:
 
 It runs the testbench with mutants and coverage, takes the slice through placement with its
 equivalence, floorplan, scan-shift and four-state checks, runs the assertions and the early sign-off of
-both levels, and shows each own check failing on a damaged input. It took 678 s in a fresh clone
-of 6befb10.
+both levels, and shows each own check failing on a damaged input. It took 664 s in a fresh clone
+of 175132e.
 
 | Target | What it builds or runs |
 |---|---|
