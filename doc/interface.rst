@@ -862,7 +862,9 @@ Where requests meet
    * - Reset during a register handshake
      - ``reg_ack`` falls. A write not yet sampled is lost, and every register
        returns to its reset value anyway. A ``reg_req`` held through reset is
-       ignored until it has been seen low.
+       ignored until it has been seen low. Keep it low for at least two core
+       cycles before you raise it again, because no acknowledge shows when it
+       has been seen low.
    * - Register access in the first cycle after reset
      - Accepted normally if ``reg_req`` rises at or after release. A request
        that is high at the core edge before release is held through reset and
